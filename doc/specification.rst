@@ -1,0 +1,216 @@
+Specification
+=============
+
+Lewisia-DFE is the digital front end between the modem's converters and its frequency-domain PHY engine. It carries one real 12-bit sample per clock each way, half duplex, at 75 Msps for HomePlug AV (3,072-point symbols) and at 50 Msps for the G.hn 25 MHz bandplan (2,048-point symbols). The block is ``lewisia_dfe``, one flat layout on sky130hd with nine 512x32 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``). Ports and registers are in :doc:`interface`. This chapter gives the function exactly enough for the reference model (``model/``) and the RTL to agree bit for bit.
+
+Notation
+--------
+
+*t* is the sample index. The ADC sample captured by the converter port flop at the *k*-th rising edge of ``clk_samp`` after the sample-domain reset is released has index *k* (the first captured sample is 0). ``x >> n`` is an arithmetic shift right (floor). ``sat_b(x)`` clips *x* to the signed *b*-bit range. Every rate setting (*N*, *P*, *R*, *L*, *K*, guards, FIR coefficients) is the copy of the rate in effect.
+
+Data path
+---------
+
+.. code-block:: text
+
+   adc_data -> port flop -> rx_agc --12b--> rx_guard_strip -> RX FIFO -> rx_data
+                               |                  ^ frame start
+                               +--8b--> det_autocorr, det_matched -> det_control
+   tx_data -> TX FIFO -> tx_framer (4 SRAMs) -> tx_fir -> port flop -> dac_data
+
+All units in ``clk_samp`` take or give one sample per cycle. There is no stall anywhere between the ADC and the RX FIFO, or between the framer and the DAC.
+
+Receive gain control (``rx_agc``)
+---------------------------------
+
+The AGC output is the ADC sample unchanged, *r(t)*. Gain is applied in the converter's amplifier through ``agc_gain``.
+
+Per sample:
+
+1. *a(t)* = min(\|r(t)\|, 2047).
+2. *E(t)* = *E(t-1)* + *a(t)* - (*E(t-1)* >> ``SHIFT``), a 22-bit unsigned average scaled by 2\ :sup:`SHIFT`, with *E* = 0 at reset. ``SHIFT`` is 0 to 10. The level compared below is *e(t)* = *E(t)* >> ``SHIFT``.
+3. Adaptation runs while ``STATUS.DIR`` is receive, no receive frame is in progress, and ``FREEZE`` is 0. While a frame is in progress the gain is held.
+4. A hold-off counter *h* counts down to 0 once per sample. When *h* = 0 and adaptation runs: if *e* > ``HIGH`` and gain > 0, gain decreases by 1 and *h* = ``HOLDOFF``; else if *e* < ``LOW`` and gain < 63, gain increases by 1 and *h* = ``HOLDOFF``.
+5. gain = ``INIT_GAIN`` and *h* = 0 at reset.
+
+``agc_gain`` shows the gain register through the output port flop. The loop from ``adc_data`` to ``agc_gain`` is 6 cycles (limit 7): port flop, magnitude, average, compare, gain, port flop. With ``SHIFT`` = 0 and ``HOLDOFF`` = 0, a single ADC sample above ``HIGH`` changes ``agc_gain`` 6 rising edges after the edge that captured it.
+
+The detector copy is *s(t)* = sat_8((*r(t)* + 8) >> 4).
+
+Preamble detector
+-----------------
+
+The detector has a sliding-window autocorrelator (the 2D sliding-window autocorrelator of *Joint Synchronization Using Cyclic Property*, section III) and a matched filter (the convolution metric of *A Novel Timing Synchronization Algorithm Based on Preamble Convolution*, section 3.1). Both read *s(t)*. The signal is real, so only frame timing and sample-clock offset are estimated, and no carrier offset.
+
+Autocorrelator (``det_autocorr``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*L* is the preamble repetition period (384 samples in AV, 256 in G.hn) and *K* the window. For the five lags *d* = *L* + *j*, *j* = -2 to +2:
+
+- lag products *p_j(t)* = *s(t)* · *s(t - L - j)*, and moving sums *C_j(t)* = sum over *i* = 0 to *K*-1 of *p_j(t-i)*
+- newer energy *E_n(t)* = sum over *i* < *K* of *s(t-i)*\ :sup:`2`
+- older energy *O(t)* = sum over *i* < *K* of *s(t - L + 2 - i)*\ :sup:`2`, and for lag *j*, *E_o,j(t)* = *O(t - j - 2)*, so that lag *j* uses the window that starts *L* + *j* samples before the newer one
+- metric *M_j(t)* = \|*C_j(t)*\| - ((*E_n(t)* + *E_o,j(t)*) >> 1)
+
+This is the energy-normalized metric *C[n,l]* = \|*R[n,l]*\| - *P[n,l]* of the reference, with the sum running backwards from the newest sample. Each sum is updated as *S(t)* = *S(t-1)* + entering - leaving, where the leaving lag product and the leaving newer-energy term come from the product history SRAMs (``u_prod0`` to ``u_prod2``, written *K* samples earlier) and the leaving older-energy term from the delay line (``u_delay``).
+
+**Refill.** The SRAMs are not reset. After a restart every moving sum is cleared, entering terms are forced to zero while *u* < *L* + 2 and leaving terms while *u* < *L* + *K* + 2, where *u* counts samples from 0 since the restart. Every sum then equals its definition from *u* = *L* + *K* + 1, and the older energy of lag +2, which is four samples older, from *u* = *L* + *K* + 5. ``STATUS.DET_READY`` is set from *u* = *L* + *K* + 6. The detector restarts after ``rst_samp_n``, after a change of the mode bit, after a write to ``DET_LAG`` of the rate in effect, and on every return to receive. No decision is made before ``DET_READY``.
+
+Widths: *p* is 16 bits, *C* 25 bits signed, *E_n* and *O* 24 bits unsigned, *M* 26 bits signed.
+
+Matched filter (``det_matched``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*y(t)* = sum over *k* = 0 to TAPS-1 of *c_k* · *s(t-k)*, with 4-bit signed coefficients *c_k* (-8 to 7). TAPS is 128 (64 to 192 accepted, multiple of 8). *y* is 19 bits signed. The coefficients are the last TAPS samples of the preamble as seen through the channel estimate, reversed in time and quantized, so that *y* peaks at the last preamble sample.
+
+Templates are held in ``u_template``, 8 taps per word, tap 8\ *w* + *i* in bits 4\ *i* + 3 to 4\ *i*. Template *e* (0 to 7) of bank *b* starts at word 256\ *b* + 32\ *e* and has TAPS/8 words. A coefficient load copies template *e* = eighth index of bank ``TPL_BANK`` into the filter, one word a cycle. A load starts when the eighth index changes, when a swap is requested, after reset, at a change of the mode bit, and at every return to receive (after the detector clocks start), and a load that is requested during another starts after it. A pending swap flips ``TPL_BANK`` at the start of a load. No decision is made while a load is in progress or before the first load after reset has ended.
+
+Decision (``det_control``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``DET_ENABLE`` = 1, ``DET_READY``, no load in progress, the direction receive and no receive frame in progress:
+
+1. **Search.** Let *A(t)* = (*E_n(t)* + *E_o,0(t)*) >> 1. The autocorrelator arms when *M_0(t)* + (*A(t)* >> ``ACQ_SHIFT``) ≥ 0 and *A(t)* ≥ ``ENERGY_MIN`` · 256.
+2. **Armed.** For up to ``ARM_TIME`` · 256 samples the detector records the autocorrelator peak. The peak starts as (arming sample, *j* = 0). At each sample from the arming sample on, *M_-1*, *M_0* and *M_+1* are compared in that order and replace the peak when strictly greater. The five metrics *M_-2..2* at the peak's sample are kept with it. A matched-filter peak ends the armed state: the first *t* at which \|*y(t-1)*\| ≥ ``MF_THRESH``, \|*y(t-1)*\| ≥ \|*y(t)*\| and \|*y(t-1)*\| > \|*y(t-2)*\|. The frame starts after sample *t_p* = *t* - 1. If ``ARM_TIME`` · 256 samples pass without a peak, the detector returns to search.
+3. **Frame.** ``FRAME_TIME`` = *t_p*, ``SFO`` is computed, ``FRAME_DET`` is set, and the guard strip starts the frame.
+
+**SFO.** With *j_p* the autocorrelator peak lag and *m_-*, *m_0*, *m_+* the metrics at *j_p* - 1, *j_p*, *j_p* + 1, the estimate in 1/256 sample is *θ* = 256 · *j_p* + *μ*, where *μ* = trunc(128 · (*m_-* - *m_+*) / (*m_-* - 2\ *m_0* + *m_+*)), truncated toward zero and clipped to ±128, and 0 if the denominator is 0. This is the vertex of the parabola through the three metrics: the slope over the curvature. The reference's fractional estimator needs lags *j_p* ± 2 around a peak that may itself be at ±1, so ±3 in all, which the five lags do not give. The model records the bias of this estimator. The sample clock offset is *θ* / (256 *L*).
+
+Receive guard strip (``rx_guard_strip``)
+----------------------------------------
+
+A frame starts with the header guard at sample *t_p* + 1. It then has ``RX_HEADER`` symbols of guard *G_h*, ``RX_LEAD`` symbols of guard *G_l*, and ``RX_PAYLOAD`` symbols of guard *G_p* (0 symbols: until an abort), each symbol being a guard followed by *N* body samples. *G_h* + 1 must be at least 24, the detector's latency. The guard strip drops the guards and writes the body samples, 12 bits, to the RX FIFO, with ``rx_sof`` on the first body sample of the first symbol. Header and leading settings, and *N*, are taken at the frame start. ``RX_PAYLOAD`` is taken at its deadline: the last body sample of the last leading symbol (the frame start, if there are no header or leading symbols). A write to ``RX_PAYLOAD`` of the rate in effect after that within the frame sets ``GUARD_LATE`` and waits for the next frame.
+
+A frame ends after its last payload symbol, at ``ABORT``, at an overflow, at a PHY reset (synchronized into ``clk_samp``) and at a change of the mode bit. ``RX_END`` is then set, the AGC adapts again and the detector searches again.
+
+Transmit framer (``tx_framer``)
+-------------------------------
+
+The PHY's samples are written to a ring of 4,096 samples in the four transmit SRAMs (``u_txbuf0`` to ``u_txbuf3``, two samples a word, the lower sample in bits 11:0, the upper in bits 27:16). Symbol *m* is stored at *N* consecutive ring positions following symbol *m* - 1. A ring position is free once the framer's body read has passed it. The framer starts a symbol only when all its *N* samples are in the ring.
+
+For each symbol, with *x(n)* its body sample *n* (0 to *N*-1), the framer produces *P* + *N* - *R* output samples. Prefix sample *i* (0 to *P*-1) is *x((N - P mod N + i) mod N)*, so prefix reads start at *N* - (*P* mod *N*) and wrap at *N*. The output of a symbol is:
+
+- *i* = 0 to *R*-1: the overlap, sat_12((pre_i · *w_up(i)* + tail_i · *w_dn(i)* + 2048) >> 12), where pre_i is prefix sample *i* and tail_i is body sample *N* - *R* + *i* of the previous symbol of the frame (0 for the first symbol)
+- *i* = *R* to *P*-1: prefix sample *i*
+- then body samples 0 to *N* - *R* - 1
+
+After the last symbol of a frame (the symbol whose last sample had ``tx_last``) the framer sends *R* more samples: sat_12((tail_i · *w_dn(i)* + 2048) >> 12). The frame then ends (``TX_END``). If the next symbol of a frame is not complete when the framer needs it, the frame ends in the same way and ``TX_UNDERRUN`` is set. The symbols that follow start a new frame. Between frames the framer sends zeros.
+
+**Window.** *φ(i)* = (``WIN_STEP`` · *i* + (``WIN_STEP`` >> 1)) mod 2\ :sup:`16`, *q(i)* = *φ(i)* >> 9 (0 to 127), *w_up(i)* = W[*q(i)*] and *w_dn(i)* = W[127 - *q(i)*], where W[*q*] = min(4095, round(4096 · (1 - cos(π (*q* + 0.5) / 128)) / 2)). ``WIN_STEP`` should be round(65536 / *R*). The table is generated by ``model/gen_window_rom.py`` into ``rtl/tx_window_rom.sv``.
+
+*N*, *P*, *R* and ``WIN_STEP`` are taken at the start of each symbol (the overlap uses the new symbol's *R*). A change of the mode bit, ``ABORT`` and a PHY reset end the frame at once (the output drops to zero with no tail), empty the ring and restart the framer at the next sample from the TX FIFO, which begins a new symbol.
+
+Transmit filter (``tx_fir``)
+----------------------------
+
+*f(t)* = sat_12((sum over *k* = 0 to 7 of *c_k* · (*v(t-k)* + *v(t-15+k)*) + 1024) >> 11), with *v* the framer output and *c_k* signed 12-bit coefficients (1024 is 0.5). The filter's own pipeline delay is not part of this formula. ``dac_data`` is *f* through the port flop.
+
+Direction
+---------
+
+``STATUS.DIR`` follows ``CTRL.DIR_REQ``:
+
+- to transmit: once no receive frame is in progress
+- to receive: once no transmit frame is in progress and 32 further cycles have flushed the transmit filter with zeros
+
+The transmit groups (framer, the four transmit SRAMs, FIR) are clocked only while ``DIR`` is transmit or the flush runs. The receive groups (autocorrelator, matched filter, ``u_delay``, ``u_prod0`` to ``u_prod2``, template port 1) are clocked only while ``DIR`` is receive. While a group is gated off its outputs into ungated logic are forced to zero and its strobes low. At the return to receive the detector restarts and a coefficient load follows.
+
+Rate
+----
+
+The running branch of the clock mux is synchronized into ``clk_samp`` as the mode bit (``STATUS.RATE``). It selects the AV or G.hn copy of every rate setting. A change of the mode bit ends any frame, restarts the framer, the detector and the guard strip, and starts a coefficient load.
+
+Mains phase (``mains_phase``)
+-----------------------------
+
+``mains_zc`` is synchronized into ``clk_samp``. Each edge of the synchronized signal is a zero crossing. A counter adds 2 each cycle at the AV rate and 3 at the G.hn rate, so it counts in units of 1/150 us at either rate. At each zero crossing its value becomes the half-cycle length (``MAINS`` bits 23:0, saturating at 2\ :sup:`24` - 1), the counter restarts at 0 and the eighth index at 0. During a half-cycle the eighth index is the largest *e* ≤ 7 with counter ≥ *e* · (length >> 3), using the last measured length. Before the first full half-cycle the eighth index stays 0. ``mains_phase`` is on the ungated clock.
+
+Register port (``host_port``, ``reg_file``)
+-------------------------------------------
+
+``host_port`` in ``clk_host`` registers the request and its fields, and passes a request level to the sample domain through a two-flop synchronizer. ``reg_file`` performs the access and returns a done level the same way. The address, data and read-data words cross as held data, qualified by these levels. ``host_port`` raises ``reg_ack`` when done arrives, lowers its request level, and lowers ``reg_ack`` once ``reg_req`` is low. It takes a new request only when its synchronized done is low. ``reg_irq`` is the synchronized OR of the enabled status bits.
+
+Template accesses go to ``u_template`` port 0, which has its own clock gate, opened while a template access is pending.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk_s75``
+     - 13.333 ns
+     - The clock mux's enable flops on the 75 MHz side
+   * - ``clk_s50``
+     - 20 ns
+     - The clock mux's enable flops on the 50 MHz side
+   * - ``clk_samp``
+     - 13.333 ns (av), 20 ns (ghn)
+     - The data path, registers and all nine SRAMs
+   * - ``clk_phy``
+     - 10 ns
+     - The PHY sides of both FIFOs
+   * - ``clk_host``
+     - 20 ns
+     - The host side of the register handshake
+   * - ``clk_scan``
+     - 50 ns
+     - Every flop in scan shift
+
+``clk_samp`` is the output of a glitch-free mux of ``clk_s75``, ``clk_s50`` and ``clk_scan``. Each branch passes a ``sky130_fd_sc_hd__sdlclkp`` gate whose enable is synchronized on the falling edge of its own clock, and each branch's enable request is qualified by the other branches' synchronized enables, so that one branch has closed before the next opens. The gated clocks are combined by inverters and a NAND, whose rise and fall delays are matched, so that neither phase is shortened. ``test_mode`` enables only the ``clk_scan`` branch. Balanced test muxes select ``clk_scan`` for ``clk_phy``, ``clk_host`` and the mux's own enable flops while ``test_mode`` is high.
+
+Clock gating is at the leaves. Each gated group has its own ``sky130_fd_sc_hd__sdlclkp`` with its test enable on ``scan_en``.
+
+Resets
+------
+
+``rst_samp_n``, ``rst_phy_n`` and ``rst_host_n`` are each asserted asynchronously and released through a two-flop synchronizer in their own domain (``reset_sync``). In test mode each synchronized reset is replaced by its port. A stream FIFO side is reset by its own domain's reset or by the other side's reset synchronized into its clock.
+
+Units and interfaces
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``lewisia_dfe``
+     - Top: ports, port flops, clock gates, SRAM wrappers and units
+   * - ``clock_mux_glitch_free``
+     - Three-input ``clk_samp`` mux
+   * - ``clock_mux_test``
+     - Balanced scan clock mux
+   * - ``clock_gate``
+     - Wrapper of ``sky130_fd_sc_hd__sdlclkp``
+   * - ``sync_bit``
+     - Two-flop synchronizer
+   * - ``reset_sync``
+     - Reset synchronizer with test bypass
+   * - ``sram_512x32``
+     - Wrapper of the SRAM macro with registered inputs and read data
+   * - ``stream_fifo``
+     - 16-word asynchronous FIFO, Gray pointers
+   * - ``host_port``, ``reg_file``
+     - Register handshake and registers
+   * - ``rx_agc``, ``rx_guard_strip``
+     - Receive units
+   * - ``det_autocorr``, ``det_matched``, ``det_control``
+     - Detector
+   * - ``tx_framer``, ``tx_window_rom``, ``tx_fir``
+     - Transmit units
+   * - ``mains_phase``
+     - Mains half-cycle measurement
+   * - ``dir_control``
+     - Direction, flush and clock-gate enables
+
+``sram_512x32`` has ports ``clk0``, ``clk1``, port 0 (``en0``, ``we0``, ``addr0[8:0]``, ``wdata0[31:0]``, ``rdata0[31:0]``) and port 1 (``en1``, ``addr1[8:0]``, ``rdata1[31:0]``). A request presented in cycle *n* is registered beside the macro at edge *n* + 1, the macro takes it at edge *n* + 2 and its read data is registered beside the macro at edge *n* + 3, so read data is valid in cycle *n* + 3 and stays until the next read on that port. The wrapper never issues a write and a read of one address on one edge, and the units never request one.
+
+Verification
+------------
+
+The Python model in ``model/`` implements this chapter and writes the bench's vectors in ``tests/cases/``. The top-level bench in ``tb/`` is self-checking and compares the block with those vectors bit for bit. Its runs are listed in :doc:`verification`.
