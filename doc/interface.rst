@@ -105,7 +105,7 @@ Ports
      - 1
      - E
      - clk_phy
-     - First sample of a frame (first body sample of the first header symbol)
+     - First sample of a frame (first body sample of the frame's first symbol)
    * - ``rx_ready``
      - in
      - 1
@@ -227,7 +227,7 @@ Both streams use valid/ready on ``clk_phy``. A word moves on a rising edge at wh
 
 **Receive.** After a frame is detected, the block sends the *N* body samples of every symbol, without guard intervals, in order. ``rx_sof`` is high on the first sample of the frame. The PHY counts *N* samples per symbol from ``rx_sof``. ``rx_valid`` stays low while either reset is asserted.
 
-The PHY may hold ``rx_ready`` low for at most 12 ``clk_phy`` cycles at a time while a frame is being received. A longer stall can fill the FIFO. A sample that finds the FIFO full is an overflow: the rest of the frame is discarded, ``IRQ_STATUS.RX_OVERFLOW`` is set, and output resumes with the next detected frame and its ``rx_sof``. No partial symbol is ever delivered after a lost sample.
+While a frame is being received, the PHY may hold ``rx_ready`` low for at most 12 ``clk_phy`` cycles at a time, and must then hold it high for at least 48 cycles before the next stall. A stall of 12 cycles adds at most 9 samples at 75 Msps to the words in flight, and the 48 cycles drain them again. A longer stall can fill the FIFO. A sample that finds the FIFO full is an overflow: the rest of the frame is discarded, ``IRQ_STATUS.RX_OVERFLOW`` is set, and output resumes with the next detected frame and its ``rx_sof``. No partial symbol is ever delivered after a lost sample.
 
 Register port
 -------------
@@ -556,8 +556,8 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - Template write to the bank in use
-     - Acknowledged at once and discarded. ``TPL_WRITE_ERR`` is set. Software reads ``STATUS.TPL_BANK`` first and writes the other bank.
+   * - Template write to the bank in use, or to either bank while ``SWAP_PENDING``
+     - Acknowledged at once and discarded, and ``TPL_ADDR`` still advances. ``TPL_WRITE_ERR`` is set. Software reads ``STATUS.TPL_BANK`` and ``SWAP_PENDING`` first and writes the other bank.
    * - Template write to the other bank during a coefficient load
      - Performed. The load reads only the bank in use.
    * - ``TPL_SWAP`` during a coefficient load

@@ -29,11 +29,11 @@ Per sample:
 
 1. *a(t)* = min(\|r(t)\|, 2047).
 2. *E(t)* = *E(t-1)* + *a(t)* - (*E(t-1)* >> ``SHIFT``), a 22-bit unsigned average scaled by 2\ :sup:`SHIFT`, with *E* = 0 at reset. ``SHIFT`` is 0 to 10. The level compared below is *e(t)* = *E(t)* >> ``SHIFT``.
-3. Adaptation runs while ``STATUS.DIR`` is receive, no receive frame is in progress, and ``FREEZE`` is 0. While a frame is in progress the gain is held.
+3. Adaptation runs while ``STATUS.DIR`` is receive, no receive frame is in progress, and ``FREEZE`` is 0. While a frame is in progress the gain is held. The hold begins within 32 samples after the matched-filter peak *t_p* and ends within 32 samples of the frame's last body sample. The sample on which it begins or ends is not specified, so gain changes that close to either point are not bit-exact.
 4. A hold-off counter *h* counts down to 0 once per sample. When *h* = 0 and adaptation runs: if *e* > ``HIGH`` and gain > 0, gain decreases by 1 and *h* = ``HOLDOFF``; else if *e* < ``LOW`` and gain < 63, gain increases by 1 and *h* = ``HOLDOFF``.
 5. gain = ``INIT_GAIN`` and *h* = 0 at reset.
 
-``agc_gain`` shows the gain register through the output port flop. The loop from ``adc_data`` to ``agc_gain`` is 6 cycles (limit 7): port flop, magnitude, average, compare, gain, port flop. With ``SHIFT`` = 0 and ``HOLDOFF`` = 0, a single ADC sample above ``HIGH`` changes ``agc_gain`` 6 rising edges after the edge that captured it.
+``agc_gain`` shows the gain register through the output port flop. The loop from ``adc_data`` to ``agc_gain`` has six register stages (port flop, magnitude, average, compare, gain, port flop), so it spans 6 cycles from pin to pin against the limit of 7. With ``SHIFT`` = 0 and ``HOLDOFF`` = 0, a single ADC sample above ``HIGH`` changes ``agc_gain`` at the fifth rising edge after the edge that captured it.
 
 The detector copy is *s(t)* = sat_8((*r(t)* + 8) >> 4).
 
@@ -50,9 +50,9 @@ Autocorrelator (``det_autocorr``)
 - lag products *p_j(t)* = *s(t)* · *s(t - L - j)*, and moving sums *C_j(t)* = sum over *i* = 0 to *K*-1 of *p_j(t-i)*
 - newer energy *E_n(t)* = sum over *i* < *K* of *s(t-i)*\ :sup:`2`
 - older energy *O(t)* = sum over *i* < *K* of *s(t - L + 2 - i)*\ :sup:`2`, and for lag *j*, *E_o,j(t)* = *O(t - j - 2)*, so that lag *j* uses the window that starts *L* + *j* samples before the newer one
-- metric *M_j(t)* = \|*C_j(t)*\| - ((*E_n(t)* + *E_o,j(t)*) >> 1)
+- metric *M_j(t)* = *C_j(t)* - ((*E_n(t)* + *E_o,j(t)*) >> 1)
 
-This is the energy-normalized metric *C[n,l]* = \|*R[n,l]*\| - *P[n,l]* of the reference, with the sum running backwards from the newest sample. Each sum is updated as *S(t)* = *S(t-1)* + entering - leaving, where the leaving lag product and the leaving newer-energy term come from the product history SRAMs (``u_prod0`` to ``u_prod2``, written *K* samples earlier) and the leaving older-energy term from the delay line (``u_delay``).
+This is the energy-normalized metric *C[n,l]* = \|*R[n,l]*\| - *P[n,l]* of the reference, with the sum running backwards from the newest sample, except that the sum keeps its sign. The signal is real and a repeated preamble correlates positively at its period, so a negative sum is never a peak. The G.hn preamble's band (2 to 24 MHz at 50 Msps) correlates negatively one sample off the period, and the magnitude would fold those neighbours upwards and reverse the sign of the SFO estimate. Each sum is updated as *S(t)* = *S(t-1)* + entering - leaving, where the leaving lag product and the leaving newer-energy term come from the product history SRAMs (``u_prod0`` to ``u_prod2``, written *K* samples earlier) and the leaving older-energy term from the delay line (``u_delay``).
 
 **Refill.** The SRAMs are not reset. After a restart every moving sum is cleared, entering terms are forced to zero while *u* < *L* + 2 and leaving terms while *u* < *L* + *K* + 2, where *u* counts samples from 0 since the restart. Every sum then equals its definition from *u* = *L* + *K* + 1, and the older energy of lag +2, which is four samples older, from *u* = *L* + *K* + 5. ``STATUS.DET_READY`` is set from *u* = *L* + *K* + 6. The detector restarts after ``rst_samp_n``, after a change of the mode bit, after a write to ``DET_LAG`` of the rate in effect, and on every return to receive. No decision is made before ``DET_READY``.
 
@@ -94,7 +94,7 @@ For each symbol, with *x(n)* its body sample *n* (0 to *N*-1), the framer produc
 - *i* = *R* to *P*-1: prefix sample *i*
 - then body samples 0 to *N* - *R* - 1
 
-After the last symbol of a frame (the symbol whose last sample had ``tx_last``) the framer sends *R* more samples: sat_12((tail_i · *w_dn(i)* + 2048) >> 12). The frame then ends (``TX_END``). If the next symbol of a frame is not complete when the framer needs it, the frame ends in the same way and ``TX_UNDERRUN`` is set. The symbols that follow start a new frame. Between frames the framer sends zeros.
+After the last symbol of a frame (the symbol whose last sample had ``tx_last``) the framer sends *R* more samples: sat_12((tail_i · *w_dn(i)* + 2048) >> 12). The frame then ends (``TX_END``). If the next symbol of a frame is not complete when the framer needs it, the frame ends in the same way and ``TX_UNDERRUN`` is set. The symbols that follow start a new frame. Between frames the framer sends zeros, at least 24 of them. The gap depends on when the next frame's first symbol is complete, so frames are compared one at a time, each from its first sample.
 
 **Window.** *φ(i)* = (``WIN_STEP`` · *i* + (``WIN_STEP`` >> 1)) mod 2\ :sup:`16`, *q(i)* = *φ(i)* >> 9 (0 to 127), *w_up(i)* = W[*q(i)*] and *w_dn(i)* = W[127 - *q(i)*], where W[*q*] = min(4095, round(4096 · (1 - cos(π (*q* + 0.5) / 128)) / 2)). ``WIN_STEP`` should be round(65536 / *R*). The table is generated by ``model/gen_window_rom.py`` into ``rtl/tx_window_rom.sv``.
 
@@ -209,6 +209,17 @@ Units and interfaces
      - Direction, flush and clock-gate enables
 
 ``sram_512x32`` has ports ``clk0``, ``clk1``, port 0 (``en0``, ``we0``, ``addr0[8:0]``, ``wdata0[31:0]``, ``rdata0[31:0]``) and port 1 (``en1``, ``addr1[8:0]``, ``rdata1[31:0]``). A request presented in cycle *n* is registered beside the macro at edge *n* + 1, the macro takes it at edge *n* + 2 and its read data is registered beside the macro at edge *n* + 3, so read data is valid in cycle *n* + 3 and stays until the next read on that port. The wrapper never issues a write and a read of one address on one edge, and the units never request one.
+
+Cycle-level behaviour
+---------------------
+
+The formulas above fix every output value. The following rules fix the cycles on which the units act, where the bench or the host can see them.
+
+**Detector.** det_matched gives y(t) six cycles after s(t) enters it, for every TAPS, and det_autocorr gives the metrics of s(t) twelve cycles after it. det_control holds y to meet them and raises the frame start 14 cycles after sample t_p + 1 entered the detector. FRAME_TIME changes with the frame start and SFO 12 cycles later, and ``FRAME_DET`` is set one cycle after SFO, so that a host that answers the interrupt reads the new SFO. The sample beside the restart pulse at det_autocorr has u = 0, and after rst_samp_n it is the sample in the first cycle after the release. L and K are taken at the restart, and DET_READY falls in the cycle after it. Each product history word is written at u mod 512, and in the same cycle the word at u - K + 3 is read, so that with the read latency of three cycles each leaving term arrives when its sample is K old and no read meets the write address. The arming sample counts as the first armed sample, so the peak is updated and the matched-filter test is made on it too. The detector searches again from the sample after ARM_TIME · 256 armed samples, which is one sample when ARM_TIME is 0, and it also returns to search on any sample where a decision condition fails. No decision is made on the sample after a decision, nor until 14 cycles after the last coefficient word of a load, so that y(t - 2) to y(t) all come from one template. Loads run only while the direction is receive. A load cut short by the change to transmit runs again on the return, and its template reads start two cycles after the load starts, after any bank flip. The matched-filter delay line is cleared by rst_samp_n and keeps its samples while the receive clocks are stopped. Every metric lies between -2^24 and 2^23, and the SFO division relies on this range.
+
+**Receive and transmit units.** The AGC loop has six registers from pin to pin, so a sample captured at edge k changes ``agc_gain`` at edge k + 5. The gain decision for sample t uses ``STATUS.DIR``, ``FREEZE`` and the receive-frame state as they are when sample t + 2 leaves ``rx_agc``, and the port flop content from before the first edge after reset is not averaged. The guard strip accepts a frame start until the cycle in which the first body sample, t_p + 1 plus the first guard, is at its input. With header symbols and no leading symbols, ``RX_PAYLOAD`` is taken at the last body sample of the last header symbol. A write to ``RX_PAYLOAD`` in the cycle of the deadline is taken and is not late. The framer decides on the next symbol 24 cycles before its first output sample. A symbol that is not complete by then ends the frame as an underrun. The same happens when P + N − 2R is below 24, because the tail read of the previous symbol has not finished. The tail overlapped with a new symbol is the last R samples of the previous one for the new symbol's R, and the framer keeps the last 372 samples of every symbol in the ring until that symbol is finished. The tail that ends a frame uses the R and ``WIN_STEP`` of the last symbol. A new frame starts at least 28 cycles after the previous one ends. Every unit registers its settings, which take effect one cycle after they change.
+
+**Clocks, resets and registers.** The clock mux holds the selected converter branch open while ``rst_samp_n`` is asserted, so ``clk_samp`` runs through the reset and every clock gate is open then too. After the release ``clk_samp`` pauses for about two cycles of the selected clock while the branch enable passes its synchronizer. A branch counts as busy from the first stage of its synchronizer, so ``rate_sel`` may change at any time, but ``test_mode`` must change only while ``rst_samp_n`` is asserted. The mode bit is synchronized without reset and ``STATUS.RATE`` is valid in the first cycle after the release. ``host_port`` takes no request for eight ``clk_host`` cycles after its reset, and ``reg_file`` raises done only while the request is still present. A request cut short by a host reset may therefore have been performed without an acknowledge, and an access performed just before ``rst_samp_n`` may still be acknowledged during that reset. A template write is discarded with ``TPL_WRITE_ERR``, and ``TPL_ADDR`` still advances, when its bank is in use or while ``SWAP_PENDING`` is set, because the pending swap can put either bank in use at the next load. An abort that arrives while the transmit clocks are stopped is held and given to the framer at its next clock edge. A transmit frame that starts during the filter flush returns the direction to transmit. The ``RX_PAYLOAD`` and ``DET_LAG`` write pulses are high in the cycle in which the new value is first seen. Bits 15:12 of ``tx_data`` are not stored, and ``rx_data`` and ``rx_sof`` read zero while ``rx_valid`` is low.
 
 Verification
 ------------

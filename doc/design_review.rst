@@ -1,0 +1,121 @@
+Design review
+=============
+
+The architecture was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a failing case were kept. Findings R1 to R15 come from that review, and S1 to S6 from the same review of the specification that followed. Every finding is fixed, in :doc:`specification`, :doc:`interface` and :doc:`floorplan`, and R15 in the pipeline of ``det_matched``.
+
+The cover names the bench run or the check (:doc:`verification`) that shows the fix. Every bench run named here exists in the testbench, although none has passed yet at this revision. A check marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - With AV symbols at a prefix of 3,534 and an overlap of 372 in a 4,096-sample ring with a postfix, the next symbol's samples 1,024 to 1,395 land on postfix cells and its prefix starts at sample 2,610, so the framer waits about 980 cycles or sends wrong data.
+     - Serious
+     - No postfix. The last *R* body samples of a symbol are added to the first *R* prefix samples of the next, and prefix reads wrap at *N* instead of the ring size.
+     - ``av_tx_back_to_back``
+   * - R2
+     - After ``rst_samp_n`` alone in mid-frame, or *K* changed from 384 to 512 while receiving, the moving sums subtract stale or unknown words from the histories, which are not reset, and keep a permanent offset.
+     - Serious
+     - Leaving terms are forced to zero while the histories refill, and no decision is made before ``DET_READY``. The rule was completed in S2.
+     - ``refill``, four-state reset simulation (planned)
+   * - R3
+     - A template write during a 2 ms AV transmit frame waits for the end of the frame, because port 0 of ``u_template`` sits behind the receive clock gate, and the host cannot even write ``DIR_REQ`` back.
+     - Serious
+     - Port 0 of ``u_template`` has its own clock gate, opened while a template access is pending.
+     - ``registers``
+   * - R4
+     - With the guard strip after the 8-bit scaling, ADC codes 32 to 47 reach the PHY as one value.
+     - Serious
+     - The guard strip and ``rx_data`` carry the 12-bit sample, and only the detector gets the 8-bit copy.
+     - ``detect_eighths``, ``rx_guards``
+   * - R5
+     - A frame whose payload guard changes from 417 to 567 samples has its register written only after the PHY decodes the frame control, so payload symbols 1 and 2 are cut 150 and 300 samples short and the count never recovers.
+     - Serious
+     - A guard schedule of header, leading and payload guards, with ``RX_PAYLOAD`` taken at a stated deadline and a late write flagged by ``GUARD_LATE``.
+     - ``rx_guards``
+   * - R6
+     - A 6 dB AGC step between the two windows makes the metric, normalized by the newer window's energy alone, -2E0 where the reference gives -0.5E0.
+     - Minor
+     - A moving sum of the older window's energy, fed from delay-line taps and delayed by registers for the five lags.
+     - ``detect_eighths``, model check (planned)
+   * - R7
+     - The reference's fractional estimator needs the metric at lags *L* - 3 and *L* + 3, so with five lags the SFO register always reads 0.
+     - Minor
+     - A fractional estimate from the slope over the curvature at the peak, within the five lags, with its bias recorded by the model.
+     - ``detect_eighths``, model check (planned)
+   * - R8
+     - When ``rate_sel`` rises during a 3,534-sample prefix, ``clk_samp`` moves to 50 MHz but *L*, the guards and the FIR coefficients keep their AV values, and the eighths of the mains half-cycle come out 1.5 times too wide.
+     - Serious
+     - The running mux branch, synchronized as the mode bit, selects the AV or G.hn copy of every rate setting and restarts the framer, the detector and the guard strip. ``mains_phase`` counts in units of 1/150 us.
+     - ``rate_switch``
+   * - R9
+     - A change to receive stops the FIR with about 20 tail samples inside, the DAC port flop repeats the frozen output through the whole receive, and the next transmit frame starts with the old tail.
+     - Serious
+     - The change to receive waits for a zero flush of the FIR, and a gated group forces its outputs into ungated logic to zero.
+     - ``tx_rx_tx``
+   * - R10
+     - A swap that lands 7 cycles into a 16-word coefficient load gives words 8 to 15 from the other bank, and the filter runs a whole eighth on a mixed template.
+     - Serious
+     - A swap takes effect only at the start of a load, and ``STATUS.TPL_BANK`` shows the bank in use. A write to that bank is handled as in S1.
+     - ``registers``
+   * - R11
+     - A 2 ms transmit frame across a zero crossing stops ``mains_phase`` with the detector clock, so the eighth index lags until a clean half-cycle has been measured.
+     - Minor
+     - ``mains_phase`` and its synchronizer are on the ungated clock.
+     - ``detect_eighths``
+   * - R12
+     - With ``clk_s75`` at 50% duty, mux2 and or2 cells in the clock path fall 0.19 to 0.27 ns slower than they rise at ss and leave a low phase of about 6.0 ns at the sinks.
+     - Serious
+     - The mux combines its gated clocks through inverters and a NAND with matched edges, and no test mux sits in the ``clk_samp`` path.
+     - ``rate_switch``, sign-off pulse-width check, clock phase report (planned)
+   * - R13
+     - 1.70 ns of cells ahead of the tree and sinks spread over 3 mm give 3.15 to 3.83 ns of ``clk_samp`` insertion and 1.0 to 1.7 ns of skew.
+     - Serious
+     - ``clk_scan`` is the mux's third input, clock gates sit at the leaves, no sink lies more than about 2.5 mm from the root, and the converter port branch is padded into the skew window.
+     - Clock insertion and skew report (planned)
+   * - R14
+     - A core of 2,050 x 3,270 um with a 10 um margin gives a die of 1.589:1.
+     - Minor
+     - The die is fixed at 1.6:1 and the core derived from it.
+     - Floorplan check (planned)
+   * - R15
+     - A register every two full-adder levels in the matched filter uses only 4 to 6.4 ns of the 13.333 ns stage and adds 700 to 1,300 flip-flops to the cell count and the scan chains.
+     - Minor
+     - A register every three compressor levels, about 7 ns of logic at ss.
+     - Sign-off size check at the first synthesis, setup at global placement in CI (planned)
+   * - S1
+     - A template write to the bank in use waits for a swap, but the swap can only be requested through the same register port, so the port hangs.
+     - Serious
+     - The write is acknowledged at once and discarded, and ``TPL_WRITE_ERR`` is set.
+     - ``registers``
+   * - S2
+     - After a restart the moving sums still hold terms that entered before it, because only the leaving terms were forced to zero.
+     - Serious
+     - Every sum is cleared at the restart, entering terms are forced to zero for *L* + 2 samples and leaving terms for *L* + *K* + 2. ``DET_READY`` is set at *L* + *K* + 6, because the older energy of lag +2 is four samples older.
+     - ``refill``
+   * - S3
+     - Nothing ends a received frame, so a change of ``DIR_REQ`` to transmit waits forever.
+     - Serious
+     - ``RX_PAYLOAD`` gives a payload symbol count (0 means until ``ABORT``), and ``CTRL.ABORT`` ends a frame.
+     - ``rx_guards``
+   * - S4
+     - A PHY reset in the middle of a transmit symbol clears the FIFO but leaves the framer counting the old symbol, so every later symbol is misaligned.
+     - Serious
+     - The PHY reset is synchronized into ``clk_samp`` as an abort of both directions.
+     - ``reset_phy``
+   * - S5
+     - Detector restarts and template loads requested while transmitting are lost, so after the return to receive the detector decides on stale sums and an old eighth's template.
+     - Serious
+     - Every return to receive restarts the detector and loads the current eighth's template before a decision.
+     - ``refill``, ``tx_rx_tx``
+   * - S6
+     - An ``rx_ready`` stall longer than the FIFO can absorb drops samples silently, and the PHY's symbol count slips.
+     - Serious
+     - An overflow discards the rest of the frame, sets ``RX_OVERFLOW`` and resumes at the next ``rx_sof``. The tolerated stall is 12 ``clk_phy`` cycles.
+     - ``workload``, ``rx_guards``

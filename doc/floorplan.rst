@@ -1,0 +1,340 @@
+Floorplan and clocking
+======================
+
+The block is a rectangle of 1.6:1 with its long edges west and east. A logic band crosses the core from west to east, so that both streams run straight between the converter pins on the west edge and the PHY pins on the east edge. The four transmit buffers form a 2 x 2 bank north of the band, and the delay line and the three product histories a 2 x 2 bank south of it. The template SRAM, which is read only at coefficient loads, sits below the detector bank. The banks keep to the west so that a side strip of open core runs along the east edge from the north edge to the south edge. The ``clk_samp`` root sits at the west end of the band beside the clock mux.
+
+Every figure in this chapter is derived from the planned cell count and the SRAM abstract before the first synthesis, so each is an estimate. The outline is derived again from the first synthesis and fixed at RTL freeze.
+
+Outline
+-------
+
+The starting utilization counts the synthesized standard cells and the macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Estimate
+   * - Standard cells, about 39,000
+     - 0.45 mm²
+   * - Nine SRAM macros of 683.1 x 416.54 um
+     - 2.561 mm²
+   * - Cells and macros
+     - 3.011 mm²
+   * - Core area at 45% utilization
+     - 6.691 mm²
+
+The die is *W* wide and 1.6 *W* tall, and the core lies 10 um inside it on every side. The core area (*W* - 20)(1.6 *W* - 20) must be at least 6.691 mm², which gives *W* ≥ 2,061.2 um. Rounded up to 5 um, the die is 2,065 x 3,304 um and the core 2,045 x 3,284 um (6.716 mm²), so utilization starts at 44.8%. The floorplan script repeats this derivation from the synthesized cell area. Tap cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``, 0.46 x 2.72 um, one every 28 um of row in a checkerboard) add about 0.07 mm² over the 4.15 mm² that the macros leave free. Sign-off's utilization figure includes them and reads about one point higher.
+
+Macro placement
+---------------
+
+The SRAM has signal pins on all four edges (see the table under Pins), so no macro can abut the core edge. Every macro row therefore has a channel of at least 60 um on both sides, including the rows at the north and south core edges, and the west column has a 60 um channel along the west core edge. The channels carry the SRAM port flops, which are placed beside the pins, and the routes from the far rows. Each macro is then moved towards the band until its top edge lies 0.8 um above a multiple of 6.9 um, because that position routes cleanly on sky130hd. This widens each channel behind a macro by up to 6.9 um and narrows the band.
+
+.. list-table:: Vertical stack at the estimate, die coordinates
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Region
+     - Height (um)
+     - From y (um)
+     - To y (um)
+   * - Channel at the south core edge
+     - 64.16
+     - 10.00
+     - 74.16
+   * - Template row
+     - 416.54
+     - 74.16
+     - 490.70
+   * - Channel
+     - 66.46
+     - 490.70
+     - 557.16
+   * - Detector bank, far row
+     - 416.54
+     - 557.16
+     - 973.70
+   * - Channel
+     - 66.46
+     - 973.70
+     - 1,040.16
+   * - Detector bank, near row
+     - 416.54
+     - 1,040.16
+     - 1,456.70
+   * - Logic band
+     - 873.76
+     - 1,456.70
+     - 2,330.46
+   * - Transmit bank, near row
+     - 416.54
+     - 2,330.46
+     - 2,747.00
+   * - Channel
+     - 66.46
+     - 2,747.00
+     - 2,813.46
+   * - Transmit bank, far row
+     - 416.54
+     - 2,813.46
+     - 3,230.00
+   * - Channel at the north core edge
+     - 64.00
+     - 3,230.00
+     - 3,294.00
+
+Before the macros are moved, the band between the near rows is 3,284 - 5 x 416.54 - 5 x 60 = 901.3 um tall. The moves take 27.5 um of it in the estimate. The 60 um along each near row are channels for that row's port flops, and the band holds 1.79 mm² of the 4.15 mm² that the macros leave free.
+
+Across the core, the west channel runs from x = 10 to 70 um, the west column from 70 to 753.10 um, the channel between the columns from 753.10 to 813.16 um and the east column from 813.16 to 1,496.26 um. The east column starts on the site grid. The east side strip is the remaining 558.7 um up to the core edge at x = 2,055 um.
+
+.. list-table:: Macro instances
+   :header-rows: 1
+   :widths: 18 34 14 14 20
+
+   * - Instance
+     - Row
+     - Column
+     - Orientation
+     - Facing the band
+   * - ``u_txbuf2``
+     - Transmit bank, far
+     - West
+     - MX
+     -
+   * - ``u_txbuf3``
+     - Transmit bank, far
+     - East
+     - MX
+     -
+   * - ``u_txbuf0``
+     - Transmit bank, near
+     - West
+     - R0
+     - Port 0, ``clk0``
+   * - ``u_txbuf1``
+     - Transmit bank, near
+     - East
+     - R0
+     - Port 0, ``clk0``
+   * - ``u_delay``
+     - Detector bank, near
+     - West
+     - MX
+     - Port 0, ``clk0``
+   * - ``u_prod0``
+     - Detector bank, near
+     - East
+     - MX
+     - Port 0, ``clk0``
+   * - ``u_prod1``
+     - Detector bank, far
+     - West
+     - R0
+     -
+   * - ``u_prod2``
+     - Detector bank, far
+     - East
+     - R0
+     -
+   * - ``u_template``
+     - Template row
+     - West
+     - R0
+     -
+
+The near rows turn port 0, the edge with the most pins, towards the band, and ``clk0`` then lies 41.7 um from the band side of the macro. The far rows are mirrored against the near rows, so that the port 1 edges of both rows share the channel between them and each far row's port 0 faces the channel at the core edge. The mirror also keeps ``clk1`` of the east column 2.35 mm from the clock root, where the other orientation would put it at 2.76 mm. Port 1 of ``u_template`` (coefficient loads) faces the detector bank and port 0 (host access) the south core edge. Port 0 of the transmit and detector SRAMs only writes, so ``dout0`` is left open on those eight macros.
+
+Soft placement blockages cover the middle of the channels between the rows and between the columns and leave 20 um along each macro edge open for the port flops. The placer therefore does not crowd the channel mouths with other logic. Rows stop 5 um from each macro.
+
+.. list-table:: Logic regions
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - Band, west end
+     - Clock mux and test muxes, converter port flops within 50 um of their pins, AGC, transmit filter, window and overlap-add
+   * - Band, middle
+     - Framer under the transmit bank, autocorrelator over the detector bank, matched filter between them and the west end
+   * - Band, east end
+     - Stream FIFOs, guard strip, register file and the host side of the register port
+   * - Channels and side strip
+     - SRAM port flops, routes from the far bank rows
+
+Pins
+----
+
+.. list-table:: Block pins
+   :header-rows: 1
+   :widths: 10 50 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - West
+     - ``clk_s75``, ``clk_s50``, ``rst_samp_n``, ``adc_data``, ``dac_data``, ``agc_gain``
+     - 33
+     - Within 200 um of the band's middle, y = 1,693.6 to 2,093.6 um
+   * - East
+     - ``clk_phy``, ``rst_phy_n``, ``tx_*``, ``rx_*``
+     - 40
+     - Within 200 um of the band's middle
+   * - North
+     - ``clk_host``, ``rst_host_n``, ``reg_*``, ``mains_zc``, ``rate_sel``
+     - 80
+     - Above the east side strip, x = 1,556.3 to 2,035 um
+   * - South
+     - ``clk_scan``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 19
+     - Below the east side strip, same span
+
+Pins on the west and east edges are on met3 and pins on the north and south edges on met2. The north and south pins keep 60 um clear of the east column.
+
+.. list-table:: SRAM pins in R0 (MX exchanges north and south)
+   :header-rows: 1
+   :widths: 12 60 12 16
+
+   * - Edge
+     - Pins
+     - Layer
+     - Port
+   * - South
+     - ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]``
+     - met4
+     - 0, two bits of 1
+   * - West
+     - ``clk0`` (41.7 um from the south edge), ``csb0``, ``web0``, ``addr0[8:2]``
+     - met3
+     - 0
+   * - North
+     - ``dout1``, ``addr1[1:0]``, ``clk1`` (654.3 um from the west edge)
+     - met4
+     - 1
+   * - East
+     - ``csb1``, ``addr1[6:2]``
+     - met3
+     - 1
+
+Note that ``addr1[8:7]`` lie on the port 0 edge, 616 um from the west edge of the macro. Their flops belong with the rest of port 1, and the two nets are routed round the east end of the macro. On a far row of the east column, a flop beside those two pins would lie 2.73 mm from the clock root. The supply rings (``vccd1``, ``vssd1``) run on met4 along the west and east sides and on met3 along the south and north sides, inside the outline.
+
+Clock distribution
+------------------
+
+The root of ``clk_samp`` is the output of the three-input mux at the west end of the band, at about (40, 1,894) um. The sinks farthest from it, in Manhattan distance at the estimate, are listed below. No sink is more than about 2.5 mm from the root, which sets the trunk length in the latency budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Sink
+     - Distance (mm)
+   * - East end of the band (stream FIFOs, register file)
+     - 2.02 to 2.45
+   * - Port 0 flops of ``u_txbuf3`` and ``u_prod2`` (far rows, east column)
+     - 2.41
+   * - Port 0 flops of ``u_template``
+     - 2.38
+   * - ``clk1`` of ``u_txbuf3`` and ``u_prod2``
+     - 2.35
+   * - ``clk1`` of ``u_txbuf1`` and ``u_prod0``
+     - 2.28
+   * - ``clk1`` of ``u_template``
+     - 2.09
+
+The planned latency at ss uses 0.5 ns per mm for a buffered trunk.
+
+.. list-table:: ``clk_samp`` latency at ss, both rate modes
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - ns
+   * - Input buffer, branch gate, inverter and NAND combine
+     - 1.00
+   * - Trunk, 2.5 mm
+     - 1.25
+   * - Leaf buffer or clock gate
+     - 0.35
+   * - Latest sink
+     - 2.60
+   * - Latest sink with the 5% late derate
+     - 2.73
+   * - Limit of the specification
+     - 3.00
+   * - Margin
+     - 0.27
+   * - Earliest sink allowed by the 0.6 ns skew limit (2.60 - 0.60)
+     - 2.00
+   * - Converter port flops, on a padded branch
+     - 2.10 to 2.30
+
+The ``clk_s50`` branch of the mux has the same cells as the ``clk_s75`` branch, so the table holds in both rate modes. The converter port flops hang on a short branch of their own, padded only as far as the skew window needs, because every nanosecond of their insertion comes out of the output budget below.
+
+At 75 MHz and 50% duty each phase is 6.667 ns. The 6.6 ns limit on every phase at the sinks leaves 0.067 ns for the difference between rise and fall delay along the whole path, from the ``clk_s75`` pin to the sink. The SRAM drives its read data after the falling edge, so the low phase matters as much as the high phase.
+
+West edge budgets
+-----------------
+
+The converter ports are timed against the edge of the running converter clock at its block pin, at ss with a 5% derate. The input and output budgets of the specification give the port delays below. The output must be valid 4.6 ns after the edge, so the output delay is the period less 4.6 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - av
+     - ghn
+   * - Period
+     - 13.333 ns
+     - 20.0 ns
+   * - Setup uncertainty (3% of the period)
+     - 0.40 ns
+     - 0.60 ns
+   * - Hold uncertainty
+     - 0.05 ns
+     - 0.05 ns
+   * - ADC input delay, min and max
+     - 1.5, 8.7 ns
+     - 1.5, 13.0 ns
+   * - DAC and gain output delay, min and max
+     - -0.5, 8.733 ns
+     - -0.5, 15.4 ns
+
+**Output setup.** Data must reach the pin within 4.6 ns less the setup uncertainty, which is 4.2 ns in av and 4.0 ns in ghn. The arrival is the port flop insertion plus clock-to-output and the output path, all derated by 5%. With the flop and output path held to 1.2 ns (clock-to-output of ``dfxtp`` is about 0.6 ns at ss, the output buffer about 0.2 ns, and the flop sits within 50 um of the pin) and the insertion at most 2.3 ns, the arrival is 1.05 x (2.3 + 1.2) = 3.68 ns. The margin is 0.52 ns in av and 0.32 ns in ghn. The output budget is tighter in ghn, because the uncertainty grows with the period while the 4.6 ns does not.
+
+**Output hold.** The outputs must hold for 0.5 ns, so the arrival must be at least 0.5 + 0.05 = 0.55 ns at ff. Cell delays at ff are about 0.4 times those at ss in the kit's Liberty, which puts the port flop insertion near 0.8 ns and clock-to-output near 0.2 ns, a margin of about 0.45 ns.
+
+**ADC hold.** The sample may change 1.5 ns after the edge at the pin, and the port flop captures on its own clock, which arrives later. The input path *D* (pin buffer and delay cells) must satisfy 1.5 + 0.95 *D* ≥ 1.05 x 2.3 + *t*\ :sub:`hold` + 0.05. Taking the flop's hold time as zero (it is slightly negative at ss), this gives *D* ≥ 1.01 ns. About 1.4 ns is planned, one ``dlygate4sd3_1`` (1.0 ns at ss) and the pin buffer with some padding, which keeps 0.37 ns of margin. Note that this hold check binds at ss and not at ff, because the converter's 1.5 ns does not scale with the corner while the insertion does. At ff the same cells give a margin of about 1 ns. The delay goes between pin and flop, and the flop is never moved away from the pin to gain it.
+
+**ADC setup.** The sample is valid 8.7 ns after the edge in av. With *D* = 1.4 ns and a setup time of at most 0.3 ns, the data path needs 8.7 + 1.05 x 1.4 + 0.3 = 10.47 ns. The capture edge arrives at 13.333 + 0.95 x 2.1 - 0.40 = 14.93 ns, so the slack is about 4.5 ns. In ghn the same sum gives 14.77 ns against 21.40 ns, a slack of about 6.6 ns.
+
+Power grid
+----------
+
+The planned grid has met1 rails along the cell rows, met4 straps running north and south (1.6 um wide at a pitch of 27.14 um) and met5 straps running east and west (1.6 um wide at a pitch of 27.2 um). The met5 straps are the block's supply pins and must match the pitch of the chip grid. The met4 straps stop at the macros, and the met5 straps pass over them and join each SRAM's met4 ring sides by via4 at every crossing. About 15 straps of each net cross a macro, which gives about 30 joints per net on each SRAM.
+
+The IR-drop limit of the specification is 2% of 1.80 V at the typical corner, 36 mV on each rail. Each SRAM draws 6 mW, which is 3.3 mA on each rail. The logic is bounded at 0.3 uW per um² of cell area. This is a region packed with ``dfxtp`` flops that all toggle every cycle at 75 MHz (about 0.06 pJ a cycle on 20 um² in the typical Liberty), rounded up for wire switching. The average over the block is well below it.
+
+.. list-table:: Static drop per rail at the bound, fed on every met5 strap
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Estimate (mV)
+   * - met1 rail between two met4 straps, 0.91 uA per um over 27.14 um
+     - 0.02
+   * - Via stack from met1 to met4, 25 uA through about 3.4 ohm
+     - 0.08
+   * - met4 strap between two met5 straps
+     - 0.01
+   * - via4 at a met4 and met5 crossing, 0.12 mA through 0.38 ohm
+     - 0.05
+   * - SRAM joints and ring, 3.3 mA over about 30 joints
+     - 0.08
+   * - Total
+     - 0.24
+
+The drop inside the SRAM is not in its abstract and is not counted. The estimate leaves nearly all of the 36 mV unused. If the chip fed each met5 strap only at the west and east die edges, a strap over the band would carry about 2.3 mA (the bound at the band's average cell density of 25%) and drop about 11 mV at its middle, under a third of the limit.
