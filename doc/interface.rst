@@ -288,7 +288,7 @@ Registers are 32 bits wide, indexed by ``reg_addr``, and live in the sample doma
    * - 0x01
      - ``CTRL``
      - RW/W1S
-     - 0x0000_0008
+     - 0
      - Direction and commands, below
    * - 0x02
      - ``STATUS``
@@ -387,7 +387,7 @@ CTRL
    * - 3
      - ``DET_ENABLE``
      - RW
-     - 1 lets the detector make decisions.
+     - 1 lets the detector make decisions. It is 0 after reset, because the template SRAM is not reset: the host loads the templates of the bank in use first, then sets it.
 
 STATUS
 ~~~~~~

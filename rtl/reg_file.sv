@@ -252,7 +252,7 @@ module reg_file (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dir_req <= 1'b0;
-      det_enable <= 1'b1;
+      det_enable <= 1'b0;
       irq_enable <= '0;
       acq_shift <= 4'd2;
       energy_min <= 8'd4;
