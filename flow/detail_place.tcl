@@ -1,0 +1,19 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_stage 3_3_resize
+read_constraints av
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# The converter port flops and the clock mux stay where they are from here on, so that clock tree
+# and hold repair cannot pull them away from their pins.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[regexp {^(adc_q|dac_q|gain_q)\[\d+\]|^u_clock_mux\.} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+write_db $stage_dir/3_4_place.odb

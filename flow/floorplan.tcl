@@ -1,0 +1,191 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_lef $::env(SRAM_VIEW_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_verilog $stage_dir/1_synth.v
+link_design $top
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow*}]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+# The core is sized so that the synthesized cells and the nine macros fill 45% of it. With the die
+# w x 1.6w and a fixed margin m, (w - 2m)(1.6w - 2m) = core area, and w is rounded up to 5 um.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization 0.45
+set aspect 1.6
+set margin 10.0
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
+set c [expr {4.0 * $margin * $margin - $core_area}]
+set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+set die_width [expr {5.0 * ceil($die_width / 5.0)}]
+set die_height [expr {$aspect * $die_width}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%, die %.1f x %.1f um" \
+    $cell_area $macro_area $core_area [expr {100 * $utilization}] $die_width $die_height]
+
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# macro banks
+# Two columns of SRAMs stand 60 um from the west core edge, which leaves room for their west-edge pins.
+# A 2 x 2 transmit bank hangs from the top and the detector bank with the template below it stands
+# on the bottom, each 60 um from the core edge and from each other. Rows facing the band turn port 0
+# and clk0 towards it (R0 above, MX below). The far rows are mirrored so that both port 1 edges share
+# the channel between the rows, and so that every SRAM clock pin lies within 2.5 mm of the clock mux.
+# Top edges sit 0.8 um above a multiple of 6.9 um, which routes cleanly on sky130hd.
+set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set channel 60.0
+set site 0.46
+set column_x [list [expr {$core_left + $channel}]]
+lappend column_x [expr {$core_left + $site * ceil(($channel * 2 + $sram_width) / $site)}]
+
+proc top_at_or_below {limit} {
+    return [expr {6.9 * floor(($limit - 0.8) / 6.9) + 0.8}]
+}
+proc top_at_or_above {limit} {
+    return [expr {6.9 * ceil(($limit - 0.8) / 6.9) + 0.8}]
+}
+
+set tx_far_top [top_at_or_below [expr {$core_top - $channel}]]
+set tx_near_top [top_at_or_below [expr {$tx_far_top - $sram_height - $channel}]]
+set template_top [top_at_or_above [expr {$core_bottom + $channel + $sram_height}]]
+set det_far_top [top_at_or_above [expr {$template_top + $channel + $sram_height}]]
+set det_near_top [top_at_or_above [expr {$det_far_top + $channel + $sram_height}]]
+set band_bottom [expr {$det_near_top}]
+set band_top [expr {$tx_near_top - $sram_height}]
+puts [format "band: %.1f to %.1f um (%.1f um tall)" $band_bottom $band_top [expr {$band_top - $band_bottom}]]
+
+set placement {
+    u_txbuf0   0 tx_near_top  R0
+    u_txbuf1   1 tx_near_top  R0
+    u_txbuf2   0 tx_far_top   MX
+    u_txbuf3   1 tx_far_top   MX
+    u_delay    0 det_near_top MX
+    u_prod0    1 det_near_top MX
+    u_prod1    0 det_far_top  R0
+    u_prod2    1 det_far_top  R0
+    u_template 0 template_top R0
+}
+set placed {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![regexp {^(u_\w+)[./]u_macro$} $name -> wrapper] || [set row [lsearch -exact $placement $wrapper]] < 0} {
+        error "macro $name has no place in the floorplan"
+    }
+    lassign [lrange $placement $row+1 $row+3] column top_name orientation
+    set x [lindex $column_x $column]
+    set y [expr {[set $top_name] - $sram_height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    lappend placed $wrapper
+}
+if {[llength $placed] != 9} {
+    error "expected nine SRAM macros, found [llength $placed]: $placed"
+}
+
+# legality: inside the core, no overlap
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro [$inst getName] leaves the core"
+        }
+        foreach other $boxes {
+            lassign $other name x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                error "macro [$inst getName] overlaps $name"
+            }
+        }
+        lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# channel keep-outs
+# Soft blockages hold the global placer out of the middle of the channels between the rows and
+# between the columns, so that logic does not crowd the channel mouths. 20 um along each macro edge
+# stay open for the SRAM port flops.
+set strip 20.0
+set west_left [lindex $column_x 0]
+set west_right [expr {$west_left + $sram_width}]
+set east_left [lindex $column_x 1]
+set east_right [expr {$east_left + $sram_width}]
+set blockages [list \
+    [list [expr {$west_right + $strip}] [expr {$tx_near_top - $sram_height}] [expr {$east_left - $strip}] $tx_far_top] \
+    [list [expr {$west_right + $strip}] [expr {$det_far_top - $sram_height}] [expr {$east_left - $strip}] $det_near_top] \
+    [list $west_left [expr {$tx_near_top + $strip}] $east_right [expr {$tx_far_top - $sram_height - $strip}]] \
+    [list $west_left [expr {$det_far_top + $strip}] $east_right [expr {$det_near_top - $sram_height - $strip}]] \
+    [list $west_left [expr {$template_top + $strip}] $west_right [expr {$det_far_top - $sram_height - $strip}]]]
+foreach box $blockages {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+
+# pins
+# Converter pins face the west end of the band and PHY pins its east end. The register port sits on
+# the north edge above the east side strip, and scan on the south edge below it.
+set band_middle [expr {($band_bottom + $band_top) / 2.0}]
+set side_left [expr {$east_right + $channel}]
+set west_pins [get_ports {adc_* dac_* agc_* clk_s75 clk_s50 rst_samp_n}]
+set east_pins [get_ports {tx_* rx_* clk_phy rst_phy_n}]
+set north_pins [get_ports {reg_* clk_host rst_host_n mains_zc rate_sel}]
+set south_pins [get_ports {clk_scan test_mode scan_en scan_in* scan_out*}]
+set all_pins [concat $west_pins $east_pins $north_pins $south_pins]
+if {[llength $all_pins] != [llength [get_ports *]]} {
+    error "[expr {[llength [get_ports *]] - [llength $all_pins]}] ports have no edge"
+}
+set_io_pin_constraint -pin_names $west_pins -region [format "left:%.1f-%.1f" [expr {$band_middle - 200}] [expr {$band_middle + 200}]]
+set_io_pin_constraint -pin_names $east_pins -region [format "right:%.1f-%.1f" [expr {$band_middle - 200}] [expr {$band_middle + 200}]]
+set_io_pin_constraint -pin_names $north_pins -region [format "top:%.1f-%.1f" $side_left [expr {$core_right - 20}]]
+set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.1f-%.1f" $side_left [expr {$core_right - 20}]]
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+
+# 5 um keep-out around every macro: no rows there, and a hard blockage for the global placer
+set keep_out 5.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set margin [expr {round($keep_out * $dbu)}]
+        odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    }
+}
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $keep_out -halo_width_y $keep_out
+
+write_db $stage_dir/2_1_floorplan.odb

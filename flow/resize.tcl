@@ -1,0 +1,22 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_stage 3_2_scan_stitch
+read_constraints av
+
+estimate_parasitics -placement
+
+# a buffer at every switching port; buffer_ports leaves out the inputs under case analysis
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+foreach port {test_mode scan_en} {
+    insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name ${port}_buffer
+}
+
+repair_design
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+repair_timing -setup -setup_margin 0.1 -max_utilization 70
+
+report_worst_slack -max
+report_tns
+
+global_connect
+write_db $stage_dir/3_3_resize.odb

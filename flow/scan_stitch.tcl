@@ -1,0 +1,215 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_stage 3_1_global_place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains 8
+
+# clock domain of a flop
+# The clock is traced back through gates, buffers and the test muxes' functional inputs to a port or
+# to the sample clock mux. Inverters count towards the active edge.
+proc clock_domain {inst} {
+    if {[dict exists $::domain_of [$inst getName]]} {
+        return [dict get $::domain_of [$inst getName]]
+    }
+    set iterm [$inst findITerm CLK]
+    set edge rising
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm CLK_N]
+        set edge falling
+    }
+    set net [$iterm getNet]
+    while {1} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            set port [lindex [$net getBTerms] 0]
+            if {$port eq ""} {
+                error "the clock of [$inst getName] has no driver"
+            }
+            set root [$port getName]
+            break
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[$cell getName] eq "u_clock_mux.u_combine"} {
+            set root clk_samp
+            break
+        }
+        switch -regexp -- $master {
+            {__sdlclkp_|__dlclkp_} { set input CLK }
+            {__mux2_} { set input A0 }
+            {__(clk)?inv_} { set input A; set edge [expr {$edge eq "rising" ? "falling" : "rising"}] }
+            {__(clk)?buf_} { set input A }
+            default { error "cannot trace the clock of [$inst getName] through $master" }
+        }
+        set net [[$cell findITerm $input] getNet]
+    }
+    dict set ::domain_of [$inst getName] [list $root $edge]
+    return [list $root $edge]
+}
+set domain_of {}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# flops by domain, each domain in a serpentine order over 200 um wide vertical strips
+set flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]} {
+        dict lappend flops [clock_domain $inst] $inst
+    }
+}
+set strip [expr {200 * $dbu}]
+set domains {}
+dict for {domain members} $flops {
+    set keyed {}
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $strip}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    lappend domains [list $domain [llength $ordered] $ordered]
+}
+
+# A flop whose output feeds nothing but the data input of one other flop on the same clock net is
+# followed by that flop. Every synchronizer's first stage then feeds only its second stage, and a chain
+# never ends on a first stage.
+proc follower {inst} {
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL" || [llength [$q getBTerms]]} {
+        return ""
+    }
+    set loads {}
+    foreach iterm [$q getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set load [lindex $loads 0]
+    set next [$load getInst]
+    if {$next eq $inst || [[$load getMTerm] getName] ne "D" || ![regexp {^sky130_fd_sc_hd__sdf} [[$next getMaster] getName]]} {
+        return ""
+    }
+    if {[clock_domain $next] ne [clock_domain $inst]} {
+        return ""
+    }
+    return $next
+}
+set next_of {}
+set led {}
+foreach inst [$block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]] && [set next [follower $inst]] ne ""} {
+        dict set next_of [$inst getName] $next
+        dict set led [$next getName] 1
+    }
+}
+
+# rising-edge domains first, largest first, falling-edge domains at the chain ends
+set sequence {}
+set linked {}
+set taken {}
+set order [lsort -integer -decreasing -index 1 $domains]
+foreach wanted {rising falling} {
+    foreach entry $order {
+        lassign $entry domain count members
+        if {[lindex $domain 1] ne $wanted} {
+            continue
+        }
+        foreach inst $members {
+            if {[dict exists $led [$inst getName]]} {
+                continue
+            }
+            while {$inst ne "" && ![dict exists $taken [$inst getName]]} {
+                dict set taken [$inst getName] 1
+                lappend sequence $inst
+                set name [$inst getName]
+                set inst [expr {[dict exists $next_of $name] ? [dict get $next_of $name] : ""}]
+                if {$inst ne ""} {
+                    dict set linked $name 1
+                }
+            }
+        }
+    }
+}
+set total [llength $sequence]
+if {$total != [dict size $domain_of]} {
+    error "[expr {[dict size $domain_of] - $total}] scan flops were left out of the order"
+}
+puts "scan flops: $total in [llength $domains] clock domains"
+foreach entry $order {
+    puts [format "  %6d %s" [lindex $entry 1] [lindex $entry 0]]
+}
+
+# stitch
+set lockups 0
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $chains}]
+    while {$end < $total && [dict exists $linked [[lindex $sequence $end-1] getName]]} {
+        incr end
+    }
+    set members [lrange $sequence $start $end-1]
+    set start $end
+
+    set previous ""
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $members {
+        set domain [clock_domain $inst]
+        # A lockup latch on the launching clock holds the bit for half a cycle where the chain
+        # changes domain, which covers the skew between the two clock trees.
+        if {$previous ne "" && $domain ne [clock_domain $previous]} {
+            set rising [expr {[lindex [clock_domain $previous] 1] eq "rising"}]
+            set latch_master [$db findMaster [expr {$rising ? "sky130_fd_sc_hd__dlxtn_1" : "sky130_fd_sc_hd__dlxtp_1"}]]
+            set latch [odb::dbInst_create $block $latch_master "scan_lockup_$lockups"]
+            [$latch findITerm D] connect $net
+            set clock_pin [expr {[$previous findITerm CLK] eq "NULL" ? "CLK_N" : "CLK"}]
+            [$latch findITerm [expr {$rising ? "GATE_N" : "GATE"}]] connect [[$previous findITerm $clock_pin] getNet]
+            set net [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
+            [$latch findITerm Q] connect $net
+            lassign [$previous getLocation] x y
+            $latch setLocation $x $y
+            $latch setPlacementStatus PLACED
+            incr lockups
+        }
+        [$inst findITerm SCD] connect $net
+        set net [output_net $inst]
+        set previous $inst
+    }
+
+    # scan_out leaves its tie and takes the last flop of the chain
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $net
+    foreach iterm [$tied getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isOutputSignal] && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+            odb::dbInst_destroy $cell
+        }
+    }
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+        odb::dbNet_destroy $tied
+    }
+    puts [format "chain %d: %d flops" $chain [llength $members]]
+}
+puts "lockup latches: $lockups"
+global_connect
+
+write_db $stage_dir/3_2_scan_stitch.odb
