@@ -124,7 +124,7 @@ bench:
 
 ci:
 	python3 -m pytest -q model
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/$(TOP).ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/$(TOP).ci
 	$(MAKE) ci-flow
 
 signoff: place

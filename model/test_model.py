@@ -536,12 +536,17 @@ def test_transmit_frames_have_their_own_sequences():
         if meta[2] != 1:
             continue
         dac = hex_words(os.path.join(folder, 'dac.hex'))
+        regs = hex_words(os.path.join(folder, 'regs.hex'))
+        guard = [w & 0xFFFF_FFFF for w in regs if w >> 32 == reg.rate_address(meta[1], reg.TX_GUARD)]
+        overlap = guard[-1] >> 16 & 0x1FF if guard else 372
         position = 0
         for f in range(meta[11]):
             words = meta[24 + 8 * f:32 + 8 * f]
             assert words[3] == position and words[6] == words[4] + FILTER_FLUSH
             assert not any(dac[words[3]:words[5]]) and dac[words[5]]
-            assert dac[words[3] + words[6] - 1] == 0
+            # a tail windows the frame down to zero; without one the last body sample still reaches the last word
+            if overlap:
+                assert dac[words[3] + words[6] - 1] == 0
             position += words[6]
         assert position == meta[8] and meta[16] == meta[24 + 5]
 

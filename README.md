@@ -42,7 +42,7 @@ The project needs the machine's installed tools: Yosys (with `read_slang`), Open
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,mutants`, then synthesis, floorplan, power grid, global placement, the constraint and floorplan checks and `signoff run --early` on the placed database |
+| `make ci` | The test command: the model's pytest, `signoff run --only lock,design,bench,mutants,coverage`, then synthesis, floorplan, power grid, global placement, the constraint and floorplan checks and `signoff run --early` on the placed database |
 | `make vectors` | Writes the bench's vectors in `tests/cases/` from the model |
 | `make bench` | Builds the bench with Verilator and runs its twelve runs |
 | `make place` | Synthesis through detailed placement, with timing reports at ss in av and ghn |
