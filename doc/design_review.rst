@@ -1,9 +1,9 @@
 Design review
 =============
 
-The architecture was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a failing case were kept. Findings R1 to R15 come from that review, and S1 to S6 from the same review of the specification that followed. Every finding is fixed, in :doc:`specification`, :doc:`interface` and :doc:`floorplan`, and R15 in the pipeline of ``det_matched``.
+The architecture was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a failing case were kept. Findings R1 to R15 come from that review, and S1 to S6 from the same review of the specification that followed. F1 was found later by the project's four-state simulation of the RTL. Every finding is fixed, in :doc:`specification`, :doc:`interface` and :doc:`floorplan`, R15 in the pipeline of ``det_matched`` and F1 in the reset value of ``CTRL``.
 
-The cover names the bench run or the check (:doc:`verification`) that shows the fix. Every bench run named here exists in the testbench, although none has passed yet at this revision. A check marked planned does not exist yet.
+The cover names the bench run or the check of :doc:`verification` that shows the fix. All twelve bench runs pass on the RTL of commit 29ae17f (``signoff --only design,bench``). A check marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ The cover names the bench run or the check (:doc:`verification`) that shows the 
      - After ``rst_samp_n`` alone in mid-frame, or *K* changed from 384 to 512 while receiving, the moving sums subtract stale or unknown words from the histories, which are not reset, and keep a permanent offset.
      - Serious
      - Leaving terms are forced to zero while the histories refill, and no decision is made before ``DET_READY``. The rule was completed in S2.
-     - ``refill``, four-state reset simulation (planned)
+     - ``refill``, four-state simulation
    * - R3
      - A template write during a 2 ms AV transmit frame waits for the end of the frame, because port 0 of ``u_template`` sits behind the receive clock gate, and the host cannot even write ``DIR_REQ`` back.
      - Serious
@@ -33,7 +33,7 @@ The cover names the bench run or the check (:doc:`verification`) that shows the 
      - With the guard strip after the 8-bit scaling, ADC codes 32 to 47 reach the PHY as one value.
      - Serious
      - The guard strip and ``rx_data`` carry the 12-bit sample, and only the detector gets the 8-bit copy.
-     - ``detect_eighths``, ``rx_guards``
+     - ``rx_guards`` (every 12-bit code), ``detect_eighths``
    * - R5
      - A frame whose payload guard changes from 417 to 567 samples has its register written only after the PHY decodes the frame control, so payload symbols 1 and 2 are cut 150 and 300 samples short and the count never recovers.
      - Serious
@@ -43,12 +43,12 @@ The cover names the bench run or the check (:doc:`verification`) that shows the 
      - A 6 dB AGC step between the two windows makes the metric, normalized by the newer window's energy alone, -2E0 where the reference gives -0.5E0.
      - Minor
      - A moving sum of the older window's energy, fed from delay-line taps and delayed by registers for the five lags.
-     - ``detect_eighths``, model check (planned)
+     - Model tests, ``detect_eighths``
    * - R7
      - The reference's fractional estimator needs the metric at lags *L* - 3 and *L* + 3, so with five lags the SFO register always reads 0.
      - Minor
      - A fractional estimate from the slope over the curvature at the peak, within the five lags, with its bias recorded by the model.
-     - ``detect_eighths``, model check (planned)
+     - Model tests, ``detect_eighths``, ``refill`` (clip at both signs)
    * - R8
      - When ``rate_sel`` rises during a 3,534-sample prefix, ``clk_samp`` moves to 50 MHz but *L*, the guards and the FIR coefficients keep their AV values, and the eighths of the mains half-cycle come out 1.5 times too wide.
      - Serious
@@ -73,22 +73,22 @@ The cover names the bench run or the check (:doc:`verification`) that shows the 
      - With ``clk_s75`` at 50% duty, mux2 and or2 cells in the clock path fall 0.19 to 0.27 ns slower than they rise at ss and leave a low phase of about 6.0 ns at the sinks.
      - Serious
      - The mux combines its gated clocks through inverters and a NAND with matched edges, and no test mux sits in the ``clk_samp`` path.
-     - ``rate_switch``, sign-off pulse-width check, clock phase report (planned)
+     - ``rate_switch`` (phases at the ports), sign-off pulse-width check, clock phase report (planned)
    * - R13
      - 1.70 ns of cells ahead of the tree and sinks spread over 3 mm give 3.15 to 3.83 ns of ``clk_samp`` insertion and 1.0 to 1.7 ns of skew.
      - Serious
      - ``clk_scan`` is the mux's third input, clock gates sit at the leaves, no sink lies more than about 2.5 mm from the root, and the converter port branch is padded into the skew window.
-     - Clock insertion and skew report (planned)
+     - Clock insertion and skew report (planned). The placed design breaks the 2.5 mm rule, see below.
    * - R14
      - A core of 2,050 x 3,270 um with a 10 um margin gives a die of 1.589:1.
      - Minor
      - The die is fixed at 1.6:1 and the core derived from it.
-     - Floorplan check (planned)
+     - Floorplan check
    * - R15
      - A register every two full-adder levels in the matched filter uses only 4 to 6.4 ns of the 13.333 ns stage and adds 700 to 1,300 flip-flops to the cell count and the scan chains.
      - Minor
      - A register every three compressor levels, about 7 ns of logic at ss.
-     - Sign-off size check at the first synthesis, setup at global placement in CI (planned)
+     - Placed timing at ss (``runs/placement.rst``), first synthesis (``runs/synthesis.rst``)
    * - S1
      - A template write to the bank in use waits for a swap, but the swap can only be requested through the same register port, so the port hangs.
      - Serious
@@ -118,4 +118,34 @@ The cover names the bench run or the check (:doc:`verification`) that shows the 
      - An ``rx_ready`` stall longer than the FIFO can absorb drops samples silently, and the PHY's symbol count slips.
      - Serious
      - An overflow discards the rest of the frame, sets ``RX_OVERFLOW`` and resumes at the next ``rx_sof``. The tolerated stall is 12 ``clk_phy`` cycles.
-     - ``workload``, ``rx_guards``
+     - ``workload`` (stalls up to 12), ``rx_guards`` (stall of 30)
+   * - F1
+     - With ``DET_ENABLE`` reset to 1, a constant ADC level after reset arms the autocorrelator, and the matched filter then reads template words that were never written. Unknown values reach ``rx_valid``, ``rx_sof``, ``rx_data`` and ``reg_irq``.
+     - Serious
+     - ``DET_ENABLE`` resets to 0. The host loads the templates of the bank in use and then sets it.
+     - Four-state simulation, ``registers`` and ``reset_samp`` (``CTRL`` reset value)
+
+Known weaknesses
+----------------
+
+The following are open at commit 29ae17f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Weakness
+     - Effect
+     - Figure
+   * - The transmit prefix is one value per rate (``TX_GUARD``). There is no schedule of header and payload prefixes like the receive guard schedule.
+     - A frame whose header and payload symbols need different prefixes cannot be sent. ``TX_GUARD`` is taken at each symbol start, but the specification gives no deadline for a write between symbols, so rewriting it is not a supported way round.
+     -
+   * - ``scan_en`` is not buffered at placement.
+     - The input port drives every SCE pin directly, and repair at placement skips the net. It must be buffered as a tree before the clock tree step.
+     - 8,942 SCE pins at a 246 ns slew against 1.5 ns (``runs/placement.rst``)
+   * - TAPS is still 128, against a cell count twice the plan.
+     - ABC's delay mapping breaks the compressor trees into two-input gates. TAPS = 64 with an area-oriented mapping is the nearest count to 39,000 in the accepted range, and needs new vectors from the model.
+     - 77,718 logic cells against 39,000 planned (``runs/synthesis.rst``). 44,722 cells in the TAPS = 64 trial (``runs/placement.rst``)
+   * - ``clk_samp`` sinks lie farther from the clock mux than the 2.5 mm that the latency budget of R13 assumes.
+     - The placer spreads ``det_autocorr`` and ``det_control`` into the east side strip down to the south core edge. At 0.5 ns per mm the farthest sink gives 3.04 ns of derated insertion against the limit of 3.0 ns. Placement must be held nearer the root before the clock tree step.
+     - Up to 3.09 mm, about 1,080 flops beyond 2.5 mm, in the detail-placed database of the placement run (:doc:`floorplan`)

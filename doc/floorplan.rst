@@ -3,36 +3,55 @@ Floorplan and clocking
 
 The block is a rectangle of 1.6:1 with its long edges west and east. A logic band crosses the core from west to east, so that both streams run straight between the converter pins on the west edge and the PHY pins on the east edge. The four transmit buffers form a 2 x 2 bank north of the band, and the delay line and the three product histories a 2 x 2 bank south of it. The template SRAM, which is read only at coefficient loads, sits below the detector bank. The banks keep to the west so that a side strip of open core runs along the east edge from the north edge to the south edge. The ``clk_samp`` root sits at the west end of the band beside the clock mux.
 
-Every figure in this chapter is derived from the planned cell count and the SRAM abstract before the first synthesis, so each is an estimate. The outline is derived again from the first synthesis and fixed at RTL freeze.
+The floorplan script (``flow/floorplan.tcl``) derives the outline and every macro position from the synthesized netlist by the rules below. The outline and the band come from the first synthesis (``runs/synthesis.rst``). Macro positions, pin spans, tap cells and sink distances were read from the floorplan and detail-placed databases of the placement run (``runs/placement.rst``), which has the same outline. Both runs are at TAPS = 128. The latency, port and IR-drop budgets are estimates from the specification's figures and the plan, because no clock tree or routing exists yet.
 
 Outline
 -------
 
-The starting utilization counts the synthesized standard cells and the macros over the core area.
+The starting utilization counts the synthesized standard cells and the macros over the core area. The plan's estimate is kept beside the figures of the first synthesis, which replace it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 27 27
 
    * - Item
-     - Estimate
-   * - Standard cells, about 39,000
-     - 0.45 mm²
+     - Plan estimate
+     - ``runs/synthesis.rst``
+   * - Standard cells
+     - 0.45 mm² (39,000 cells)
+     - 0.5409 mm²
    * - Nine SRAM macros of 683.1 x 416.54 um
      - 2.561 mm²
+     - 2.5608 mm²
    * - Cells and macros
      - 3.011 mm²
+     - 3.1017 mm²
    * - Core area at 45% utilization
      - 6.691 mm²
+     - 6.893 mm²
+   * - Die width *W*
+     - 2,061.2 um, rounded to 2,065 um
+     - 2,091.8 um, rounded to 2,095 um
+   * - Die
+     - 2,065 x 3,304 um
+     - 2,095 x 3,352 um
+   * - Core
+     - 2,045 x 3,284 um
+     - 2,074.6 x 3,329.3 um on the site grid (6.907 mm²)
+   * - Starting utilization
+     - 44.8%
+     - 44.9%
 
-The die is *W* wide and 1.6 *W* tall, and the core lies 10 um inside it on every side. The core area (*W* - 20)(1.6 *W* - 20) must be at least 6.691 mm², which gives *W* ≥ 2,061.2 um. Rounded up to 5 um, the die is 2,065 x 3,304 um and the core 2,045 x 3,284 um (6.716 mm²), so utilization starts at 44.8%. The floorplan script repeats this derivation from the synthesized cell area. Tap cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``, 0.46 x 2.72 um, one every 28 um of row in a checkerboard) add about 0.07 mm² over the 4.15 mm² that the macros leave free. Sign-off's utilization figure includes them and reads about one point higher.
+The die is *W* wide and 1.6 *W* tall, and the core lies 10 um inside it on every side. The core area (*W* - 20)(1.6 *W* - 20) must be at least the cells and macros over 0.45, and *W* is rounded up to 5 um. The rows then snap to the site grid, so the core runs from (10.12, 10.88) to (2,084.72, 3,340.16) um. Tap cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``, 0.46 x 2.72 um, in a checkerboard) are added after this count. The placed database holds 56,489 of them, 0.071 mm² of the 4.35 mm² that the macros leave free, so sign-off's utilization figure reads about one point higher.
+
+With TAPS = 64, the trial synthesis (``runs/placement.rst``) gives 0.417 mm² of standard cells. The same derivation then gives a core of 6.618 mm² and a die of 2,055 x 3,288 um, an estimate until that netlist is placed.
 
 Macro placement
 ---------------
 
 The SRAM has signal pins on all four edges (see the table under Pins), so no macro can abut the core edge. Every macro row therefore has a channel of at least 60 um on both sides, including the rows at the north and south core edges, and the west column has a 60 um channel along the west core edge. The channels carry the SRAM port flops, which are placed beside the pins, and the routes from the far rows. Each macro is then moved towards the band until its top edge lies 0.8 um above a multiple of 6.9 um, because that position routes cleanly on sky130hd. This widens each channel behind a macro by up to 6.9 um and narrows the band.
 
-.. list-table:: Vertical stack at the estimate, die coordinates
+.. list-table:: Vertical stack, die coordinates
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -41,8 +60,8 @@ The SRAM has signal pins on all four edges (see the table under Pins), so no mac
      - From y (um)
      - To y (um)
    * - Channel at the south core edge
-     - 64.16
-     - 10.00
+     - 63.28
+     - 10.88
      - 74.16
    * - Template row
      - 416.54
@@ -65,29 +84,29 @@ The SRAM has signal pins on all four edges (see the table under Pins), so no mac
      - 1,040.16
      - 1,456.70
    * - Logic band
-     - 873.76
+     - 922.06
      - 1,456.70
-     - 2,330.46
+     - 2,378.76
    * - Transmit bank, near row
      - 416.54
-     - 2,330.46
-     - 2,747.00
+     - 2,378.76
+     - 2,795.30
    * - Channel
      - 66.46
-     - 2,747.00
-     - 2,813.46
+     - 2,795.30
+     - 2,861.76
    * - Transmit bank, far row
      - 416.54
-     - 2,813.46
-     - 3,230.00
+     - 2,861.76
+     - 3,278.30
    * - Channel at the north core edge
-     - 64.00
-     - 3,230.00
-     - 3,294.00
+     - 61.86
+     - 3,278.30
+     - 3,340.16
 
-Before the macros are moved, the band between the near rows is 3,284 - 5 x 416.54 - 5 x 60 = 901.3 um tall. The moves take 27.5 um of it in the estimate. The 60 um along each near row are channels for that row's port flops, and the band holds 1.79 mm² of the 4.15 mm² that the macros leave free.
+Before the macros are moved, the band between the near rows is 3,329.28 - 5 x 416.54 - 5 x 60 = 946.6 um tall, and the moves take 24.5 um of it. The 60 um along each near row are channels for that row's port flops. The band covers 1.91 mm² of the 4.35 mm² that the macros leave free.
 
-Across the core, the west channel runs from x = 10 to 70 um, the west column from 70 to 753.10 um, the channel between the columns from 753.10 to 813.16 um and the east column from 813.16 to 1,496.26 um. The east column starts on the site grid. The east side strip is the remaining 558.7 um up to the core edge at x = 2,055 um.
+Across the core, the west channel runs from x = 10.12 to 70.12 um, the west column from 70.12 to 753.22 um, the channel between the columns from 753.22 to 813.28 um and the east column from 813.28 to 1,496.38 um. The east column starts on the site grid, which makes its channel 60.06 um wide. The east side strip is the remaining 588.3 um up to the core edge at x = 2,084.72 um.
 
 .. list-table:: Macro instances
    :header-rows: 1
@@ -144,9 +163,9 @@ Across the core, the west channel runs from x = 10 to 70 um, the west column fro
      - R0
      -
 
-The near rows turn port 0, the edge with the most pins, towards the band, and ``clk0`` then lies 41.7 um from the band side of the macro. The far rows are mirrored against the near rows, so that the port 1 edges of both rows share the channel between them and each far row's port 0 faces the channel at the core edge. The mirror also keeps ``clk1`` of the east column 2.35 mm from the clock root, where the other orientation would put it at 2.76 mm. Port 1 of ``u_template`` (coefficient loads) faces the detector bank and port 0 (host access) the south core edge. Port 0 of the transmit and detector SRAMs only writes, so ``dout0`` is left open on those eight macros.
+The near rows turn port 0, the edge with the most pins, towards the band, and ``clk0`` then lies 41.7 um from the band side of the macro. The far rows are mirrored against the near rows, so that the port 1 edges of both rows share the channel between them and each far row's port 0 faces the channel at the core edge. The mirror also keeps ``clk1`` of ``u_txbuf3`` 2.54 mm from the clock root, where the other orientation would put it at 2.96 mm. Port 1 of ``u_template`` (coefficient loads) faces the detector bank and port 0 (host access) the south core edge. Port 0 of the transmit and detector SRAMs only writes, so ``dout0`` is left open on those eight macros.
 
-Soft placement blockages cover the middle of the channels between the rows and between the columns and leave 20 um along each macro edge open for the port flops. The placer therefore does not crowd the channel mouths with other logic. Rows stop 5 um from each macro.
+Soft placement blockages cover the middle of the channels between the rows and between the columns and leave 20 um along each macro edge open for the port flops. The placer therefore does not crowd the channel mouths with other logic. Rows stop 5 um from each macro, and a hard blockage covers the same keep-out.
 
 .. list-table:: Logic regions
    :header-rows: 1
@@ -163,12 +182,14 @@ Soft placement blockages cover the middle of the channels between the rows and b
    * - Channels and side strip
      - SRAM port flops, routes from the far bank rows
 
+The regions are the plan. In the placement run only the macros and the 30 converter port flops were placed by the flow's own rules, and the run shows the rest of the logic packed into the middle and east of the band and down the channel beside the detector bank (``runs/placement.rst``).
+
 Pins
 ----
 
 .. list-table:: Block pins
    :header-rows: 1
-   :widths: 10 50 10 30
+   :widths: 10 42 8 40
 
    * - Edge
      - Ports
@@ -177,21 +198,21 @@ Pins
    * - West
      - ``clk_s75``, ``clk_s50``, ``rst_samp_n``, ``adc_data``, ``dac_data``, ``agc_gain``
      - 33
-     - Within 200 um of the band's middle, y = 1,693.6 to 2,093.6 um
+     - Within 200 um of the band's middle, y = 1,717.7 to 2,117.7 um. Placed at y = 1,717.9 to 1,761.4 um.
    * - East
      - ``clk_phy``, ``rst_phy_n``, ``tx_*``, ``rx_*``
      - 40
-     - Within 200 um of the band's middle
+     - Same span. Placed at y = 1,717.9 to 1,770.9 um.
    * - North
      - ``clk_host``, ``rst_host_n``, ``reg_*``, ``mains_zc``, ``rate_sel``
      - 80
-     - Above the east side strip, x = 1,556.3 to 2,035 um
+     - Above the east side strip, x = 1,556.4 to 2,064.7 um. Placed at x = 1,556.3 to 1,629.0 um.
    * - South
      - ``clk_scan``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 19
-     - Below the east side strip, same span
+     - Below the east side strip, same span. Placed at x = 1,556.3 to 1,572.9 um.
 
-Pins on the west and east edges are on met3 and pins on the north and south edges on met2. The north and south pins keep 60 um clear of the east column.
+Pins on the west and east edges are on met3 and pins on the north and south edges on met2. The north and south pins keep 60 um clear of the east column. The pin placer packs each group at the low end of its span, so the west pins and the clock mux beside them sit about 170 um below the band's middle.
 
 .. list-table:: SRAM pins in R0 (MX exchanges north and south)
    :header-rows: 1
@@ -218,67 +239,79 @@ Pins on the west and east edges are on met3 and pins on the north and south edge
      - met3
      - 1
 
-Note that ``addr1[8:7]`` lie on the port 0 edge, 616 um from the west edge of the macro. Their flops belong with the rest of port 1, and the two nets are routed round the east end of the macro. On a far row of the east column, a flop beside those two pins would lie 2.73 mm from the clock root. The supply rings (``vccd1``, ``vssd1``) run on met4 along the west and east sides and on met3 along the south and north sides, inside the outline.
+Note that ``addr1[8:7]`` lie on the port 0 edge, 616 um from the west edge of the macro. Their flops belong with the rest of port 1, and the two nets are routed round the east end of the macro. The supply rings (``vccd1``, ``vssd1``) run on met4 along the west and east sides and on met3 along the south and north sides, inside the outline.
 
 Clock distribution
 ------------------
 
-The root of ``clk_samp`` is the output of the three-input mux at the west end of the band, at about (40, 1,894) um. The sinks farthest from it, in Manhattan distance at the estimate, are listed below. No sink is more than about 2.5 mm from the root, which sets the trunk length in the latency budget.
+The root of ``clk_samp`` is the output of the three-input mux at the west end of the band. In the placed database its NAND stands at (41, 1,745) um. The planned tree assumes that no sink lies more than about 2.5 mm (Manhattan) from the root. The placed database breaks that assumption. The ``clk1`` pin of ``u_txbuf3`` and 1,077 flops lie farther: 757 of ``det_autocorr``, 297 of ``det_control`` and 23 others, most of them port flops of ``u_txbuf3`` and ``u_prod2``. The placer spreads the autocorrelator and the decision logic into the east side strip down to the south core edge.
 
-.. list-table::
+.. list-table:: Farthest ``clk_samp`` sinks in the placed database
    :header-rows: 1
    :widths: 70 30
 
    * - Sink
      - Distance (mm)
-   * - East end of the band (stream FIFOs, register file)
-     - 2.02 to 2.45
-   * - Port 0 flops of ``u_txbuf3`` and ``u_prod2`` (far rows, east column)
-     - 2.41
-   * - Port 0 flops of ``u_template``
-     - 2.38
-   * - ``clk1`` of ``u_txbuf3`` and ``u_prod2``
-     - 2.35
-   * - ``clk1`` of ``u_txbuf1`` and ``u_prod0``
-     - 2.28
+   * - ``det_autocorr`` and ``det_control`` flops in the east side strip near the south core edge
+     - up to 3.09
+   * - ``clk1`` of ``u_txbuf3``
+     - 2.54
+   * - ``clk1`` of ``u_txbuf1``
+     - 2.48
+   * - ``clk0`` of ``u_txbuf3``
+     - 2.26
+   * - ``clk1`` of ``u_prod2``
+     - 2.20
+   * - ``clk1`` of ``u_prod0``
+     - 2.13
    * - ``clk1`` of ``u_template``
-     - 2.09
+     - 1.94
 
-The planned latency at ss uses 0.5 ns per mm for a buffered trunk.
+The latency budget takes 0.5 ns per mm for a buffered trunk at ss. The planned column uses the 2.5 mm of the plan, and the placed column the 3.09 mm above.
 
-.. list-table:: ``clk_samp`` latency at ss, both rate modes
+.. list-table:: ``clk_samp`` latency at ss, both rate modes (estimate)
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
    * - Stage
-     - ns
+     - Planned (ns)
+     - As placed (ns)
    * - Input buffer, branch gate, inverter and NAND combine
      - 1.00
-   * - Trunk, 2.5 mm
+     - 1.00
+   * - Trunk, 2.5 mm and 3.09 mm
      - 1.25
+     - 1.55
    * - Leaf buffer or clock gate
+     - 0.35
      - 0.35
    * - Latest sink
      - 2.60
+     - 2.90
    * - Latest sink with the 5% late derate
      - 2.73
+     - 3.04
    * - Limit of the specification
+     - 3.00
      - 3.00
    * - Margin
      - 0.27
-   * - Earliest sink allowed by the 0.6 ns skew limit (2.60 - 0.60)
+     - -0.04
+   * - Earliest sink allowed by the 0.6 ns skew limit (latest less 0.60)
      - 2.00
+     - 2.30
    * - Converter port flops, on a padded branch
      - 2.10 to 2.30
+     - 2.30
 
-The ``clk_s50`` branch of the mux has the same cells as the ``clk_s75`` branch, so the table holds in both rate modes. The converter port flops hang on a short branch of their own, padded only as far as the skew window needs, because every nanosecond of their insertion comes out of the output budget below.
+The ``clk_s50`` branch of the mux has the same cells as the ``clk_s75`` branch, so the table holds in both rate modes. The converter port flops hang on a short branch of their own, padded only as far as the skew window needs, because every nanosecond of their insertion comes out of the output budget below. As placed, the latest sink would exceed the limit, and the skew window would push the port flops to the top of their planned range. The far logic must therefore be held within about 2.5 mm of the root before the clock tree step.
 
 At 75 MHz and 50% duty each phase is 6.667 ns. The 6.6 ns limit on every phase at the sinks leaves 0.067 ns for the difference between rise and fall delay along the whole path, from the ``clk_s75`` pin to the sink. The SRAM drives its read data after the falling edge, so the low phase matters as much as the high phase.
 
 West edge budgets
 -----------------
 
-The converter ports are timed against the edge of the running converter clock at its block pin, at ss with a 5% derate. The input and output budgets of the specification give the port delays below. The output must be valid 4.6 ns after the edge, so the output delay is the period less 4.6 ns.
+The converter ports are timed against the edge of the running converter clock at its block pin, at ss with a 5% derate. The input and output budgets of the specification give the port delays below. The output must be valid 4.6 ns after the edge, so the output delay is the period less 4.6 ns. The margins below are estimates until the clock tree gives the port flop insertion.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +347,7 @@ The converter ports are timed against the edge of the running converter clock at
 Power grid
 ----------
 
-The planned grid has met1 rails along the cell rows, met4 straps running north and south (1.6 um wide at a pitch of 27.14 um) and met5 straps running east and west (1.6 um wide at a pitch of 27.2 um). The met5 straps are the block's supply pins and must match the pitch of the chip grid. The met4 straps stop at the macros, and the met5 straps pass over them and join each SRAM's met4 ring sides by via4 at every crossing. About 15 straps of each net cross a macro, which gives about 30 joints per net on each SRAM.
+The grid (``flow/pdn.tcl``) has met1 rails along the cell rows, met4 straps running north and south (1.6 um wide at a pitch of 27.14 um) and met5 straps running east and west (1.6 um wide at a pitch of 27.2 um). The met5 straps are the block's supply pins and must match the pitch of the chip grid. The met4 straps stop at the macros, and the met5 straps pass over them and join each SRAM's met4 ring sides by via4 at every crossing. About 15 straps of each net cross a macro, which gives about 30 joints per net on each SRAM.
 
 The IR-drop limit of the specification is 2% of 1.80 V at the typical corner, 36 mV on each rail. Each SRAM draws 6 mW, which is 3.3 mA on each rail. The logic is bounded at 0.3 uW per um² of cell area. This is a region packed with ``dfxtp`` flops that all toggle every cycle at 75 MHz (about 0.06 pJ a cycle on 20 um² in the typical Liberty), rounded up for wire switching. The average over the block is well below it.
 
@@ -337,4 +370,6 @@ The IR-drop limit of the specification is 2% of 1.80 V at the typical corner, 36
    * - Total
      - 0.24
 
-The drop inside the SRAM is not in its abstract and is not counted. The estimate leaves nearly all of the 36 mV unused. If the chip fed each met5 strap only at the west and east die edges, a strap over the band would carry about 2.3 mA (the bound at the band's average cell density of 25%) and drop about 11 mV at its middle, under a third of the limit.
+The drop inside the SRAM is not in its abstract and is not counted. The estimate leaves nearly all of the 36 mV unused.
+
+If the chip fed each met5 strap only at the west and east die edges, a strap over the band would carry the logic of a strip 27.2 um tall and 2,074.6 um long. The placed design holds 0.705 mm² of standard cells (``runs/placement.rst``, 3,265,567 um² less the macros). Even with all of them in the band, the density there is 37%, and at the bound such a strap carries 3.5 mA and drops 16 mV at its middle (met5 at 0.0285 ohm per square), under half of the limit. The plan's density of 25% gave 2.3 mA and 11 mV.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Lewisia-DFE is delivered as one hard block, ``lewisia_dfe``, of about 2,065 x 3,304 um (an estimate until RTL freeze, see :doc:`floorplan`). It takes the converter clocks, the PHY engine clock, the host bus clock and a scan clock, each with its own reset where it has logic behind it. Its ports and registers are described in :doc:`interface`, and this chapter gives what the chip must provide around them.
+Lewisia-DFE is delivered as one hard block, ``lewisia_dfe``, of 2,095 x 3,352 um. That outline was derived from the first synthesis (``runs/synthesis.rst``) and is fixed at RTL freeze. If TAPS moves to 64, the same derivation gives about 2,055 x 3,288 um (an estimate from the trial synthesis area, see :doc:`floorplan`). The block takes the converter clocks, the PHY engine clock, the host bus clock and a scan clock, each with its own reset where it has logic behind it. Its ports and registers are described in :doc:`interface`, and this chapter gives what the chip must provide around them.
 
 Clocks
 ------
@@ -43,7 +43,7 @@ Clocks
 
 The sample clock ``clk_samp`` is generated inside the block by a glitch-free mux of ``clk_s75``, ``clk_s50`` and ``clk_scan``, and ``rate_sel`` chooses between the two converter clocks. The block forwards no clock. The converters take the running converter clock directly from the chip, and the west port timing below counts from that clock's edge at the block pin.
 
-The mux closes the running branch on that branch's own clock and opens the new branch on the new clock. A change of ``rate_sel`` therefore completes only while both converter clocks run. If the new clock is not running, ``clk_samp`` stays stopped until it starts. The converter clock that ``rate_sel`` selects must run whenever the block is out of reset.
+The mux closes the running branch on that branch's own clock and opens the new branch on the new clock. Both converter clocks must therefore run for a change of ``rate_sel`` to complete. If the old clock has stopped, its branch never closes and the new one never opens, and if the new clock is not running, ``clk_samp`` stays stopped until it starts. The converter clock that ``rate_sel`` selects must run whenever the block is out of reset.
 
 The 6.6 ns limit on each phase of ``clk_samp`` assumes ``clk_s75`` at 50% duty at the pin (6.667 ns phases). The block may use up to 0.067 ns of that for its own difference between rise and fall delay, and the clock phase report gives the figure. Each phase of ``clk_s75`` at the block pin must therefore be at least 6.6 ns plus that figure.
 
@@ -73,6 +73,8 @@ Each reset is active low, asserted asynchronously and released through a two-flo
 
 A FIFO side comes out of the other side's reset only on its own clock. All three resets should therefore be asserted together at power-up and released once all clocks run. ``tx_ready``, ``rx_valid`` and ``reg_ack`` stay low while the logic behind them is in reset.
 
+``CTRL.DET_ENABLE`` is 0 after every ``rst_samp_n``, because the template SRAM is not reset and holds unknown words at power-up. No frame is detected until the host has loaded the templates of the bank in use (``STATUS.TPL_BANK``) and set ``DET_ENABLE``. The templates survive a later ``rst_samp_n``, but ``DET_ENABLE`` must then be set again.
+
 Static and asynchronous inputs
 ------------------------------
 
@@ -83,11 +85,11 @@ Static and asynchronous inputs
    * - Input
      - Requirement
    * - ``test_mode``
-     - Held low in functional operation. The functional timing is closed with ``test_mode`` at 0 only.
+     - Held low in functional operation. The functional timing is closed with ``test_mode`` at 0 only. It may change only while ``rst_samp_n`` is asserted, because it closes the converter branches and opens the ``clk_scan`` branch directly, without the glitch-free handover that ``rate_sel`` gets. The testbench asserts all three resets around every change of ``test_mode``.
    * - ``scan_en``
-     - Held low in functional operation, for the same reason.
+     - Held low in functional operation, where the timing is closed with it at 0.
    * - ``clk_scan``
-     - Not used in functional operation and can be held low.
+     - Not used in functional operation and should be held low then.
    * - ``rate_sel``
      - Asynchronous. It may change at any time, with both converter clocks running.
    * - ``mains_zc``
@@ -140,7 +142,7 @@ The converter budgets are 65% of the 75 MHz period each way because the converte
 Scan and test mode
 ------------------
 
-The block has full scan with mux-D flops in eight chains of about equal length, each within one clock domain or with a lockup latch where it changes domain. The chains are stitched in the flow, and ``scan_out`` is driven low in the RTL until then.
+The block has full scan with mux-D flops in eight chains of about equal length, each within one clock domain or with a lockup latch where it changes domain. Every flop is swapped for its scan twin after the floorplan, and the chains are stitched after global placement. The placed design has 8,942 scan flops, about 1,118 a chain (``runs/placement.rst``). In the RTL, before stitching, ``scan_out`` is driven low.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +156,7 @@ The block has full scan with mux-D flops in eight chains of about equal length, 
      - High in every test mode
    * - ``scan_en``
      - 1
-     - Shift enable, also the test enable of every clock gate
+     - Shift enable, also the test enable of every clock gate. Not yet buffered inside the block at placement, see below.
    * - ``clk_scan``
      - 1
      - Shift and capture clock, 20 MHz
@@ -167,12 +169,14 @@ The block has full scan with mux-D flops in eight chains of about equal length, 
 
 With ``test_mode`` high, ``clk_samp`` runs from the mux's ``clk_scan`` branch, and balanced test muxes put ``clk_scan`` on the ``clk_phy`` and ``clk_host`` roots and on the mux's own enable flops. Each synchronized reset is replaced by its port, so the tester controls the resets directly. The synchronizers and the mux's enable flops are scanned like other flops, and no chain ends on the first stage of a synchronizer.
 
+The testbench checks test mode at the ports: with ``test_mode`` high, ``clk_samp``, ``clk_phy`` and ``clk_host`` follow ``clk_scan``, and the port outputs change only on rising edges of ``clk_scan``. No pattern has been shifted through the chains yet, because the scan shift simulation is planned and not written. At placement ``scan_en`` still drives every SCE pin straight from the port (a 246 ns slew, ``runs/placement.rst``). A buffer tree inside the block is planned before the clock tree, and the pin load in the block's Liberty view will follow from it.
+
 Shift is the only timed test mode. Capture runs on ``clk_scan`` with ``scan_en`` low but is not constrained as a mode of its own, so flops that capture across the functional clock domains should be masked in the patterns. The SRAMs are not scanned, and the flops that capture their read data should be masked as well.
 
 Supplies and power grid
 -----------------------
 
-The block has one supply net and one ground net (``VDD``, ``VSS``). The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the block. The supply pins are the block's met5 straps, which run east and west at the pitch of the chip grid, and the chip's met5 grid joins them where it overlaps the block. Signals stay on met1 to met4. The block's static IR drop is limited to 2% of the supply on each rail, measured from its met5 pins, and the chip's own drop down to met5 comes on top of it. The budget is derived in :doc:`floorplan`.
+The block has one supply net and one ground net (``VDD``, ``VSS``). The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the block. The supply pins are the block's met5 straps, which run east and west at the pitch of the chip grid (27.2 um), and the chip's met5 grid joins them where it overlaps the block. Signals stay on met1 to met4. The block's static IR drop is limited to 2% of the supply on each rail, measured from its met5 pins, and the chip's own drop down to met5 comes on top of it. The budget is derived in :doc:`floorplan`.
 
 SRAM views
 ----------

@@ -1,14 +1,16 @@
 Verification
 ============
 
-Lewisia-DFE is verified against a Python reference model of :doc:`specification`, kept in ``model/``. The model writes the vectors of every bench run into ``tests/cases/``. The top-level testbench in ``tb/`` is written from the specification and the interface chapter, drives and watches only the ports of ``lewisia_dfe``, and compares them with the vectors bit for bit. The sign-off tool runs the bench on the RTL and on both netlists, measures coverage and mutants, and judges equivalence, crossings, timing, layout, IR drop, DRC and LVS. A few scripts of the project's own cover the targets that the tool does not measure.
+Lewisia-DFE is verified against a Python reference model of :doc:`specification`, kept in ``model/``. The model writes the vectors of every bench run into ``tests/cases/``. The top-level testbench in ``tb/`` is written from the specification and the interface chapter, drives and watches only the ports of ``lewisia_dfe``, and compares them with the vectors bit for bit. The sign-off tool runs the bench on the RTL and on the netlists, measures coverage and mutants, and judges equivalence, crossings, timing, layout, IR drop, DRC and LVS. A few scripts of the project's own cover the targets that the tool does not measure.
 
-At this revision no bench run has passed yet, because the RTL is not complete, and no flow check has been executed. A check marked planned below does not exist yet.
+All twelve bench runs pass on the RTL of commit 29ae17f (``signoff --only design,bench``). No netlist has been simulated yet, because the flow stops after detailed placement.
 
 Bench runs
 ----------
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` when every comparison has held. A watchdog ends a run that stalls. All twelve runs together must stay under 40 seconds, because the gate-level and mutant checks repeat them. The layout of the vectors is described in ``tests/cases/README.rst``, and the findings are those of :doc:`design_review`.
+
+Two comparisons are looser than bit for bit, because the specification leaves the cycle open. Transmit frames are compared one at a time, each from its first sample (found from its first nonzero word), and at least 24 zero samples must lie between the end of one frame and the start of the next. A change of ``agc_gain`` decided within 32 samples of a frame's start or end is loose: its value and its place in the order are checked, but not its sample. Every other gain change is exact in value and sample.
 
 .. list-table::
    :header-rows: 1
@@ -18,77 +20,132 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` when every c
      - Stimulus and checks
      - Findings
    * - ``workload``
-     - A G.hn receive frame at a sample-clock offset of +100 ppm through the detector, with ``rx_ready`` stalls of up to 12 ``clk_phy`` cycles, then a G.hn transmit frame of four symbols through a filter with all eight coefficients in use. Every port is compared with the model. The run prints ``FIGURE samples_per_clock`` over the steady stretch, which must be at least 1.0, and its activity gives the power figure.
+     - An AV receive frame at a sample-clock offset of +100 ppm through the detector, with random ``rx_ready`` stalls of up to 12 ``clk_phy`` cycles and at least 48 ready cycles between them, then an AV transmit frame of four symbols through a filter with all eight coefficients in use. Every port is compared with the model. The run prints ``FIGURE samples_per_clock`` over both frames, which must be at least 1.0, and its activity gives the power figure.
      - S6
    * - ``reset_samp``
-     - ``rst_samp_n`` alone in a transmit frame, with a register write requested during the reset. Checks that the frame ends, the write is performed after the release, registers return to their reset values, a template word is kept, ``dac_data`` is zero, and the words offered since the reset start a clean frame.
-     -
+     - ``rst_samp_n`` alone in a transmit frame, with a register write requested during the reset. Checks that the frame ends, the write is performed after the release, registers return to their reset values, a template word is kept, ``dac_data`` is zero, and the words offered since the reset start a clean frame. Then a read raised in the first ``clk_host`` cycle after a release. Then a test-mode section, entered and left with all three resets asserted: ``clk_samp``, ``clk_phy`` and ``clk_host`` follow ``clk_scan`` (the gain steps every 17 ``clk_scan`` cycles, register reads and writes complete, ``tx_ready`` rises), and ``agc_gain``, ``dac_data``, ``reg_ack`` and ``tx_ready`` change only on rising edges of ``clk_scan``. ``clk_scan`` is held low outside test mode.
+     - F1
    * - ``reset_phy``
-     - ``rst_phy_n`` alone in the middle of a transmit frame and of a receive frame. Checks that the transmit frame ends at once and ``dac_data`` returns to zero, ``TX_END`` and ``RX_END`` are set, registers keep their values, and the next frame in each direction is aligned.
+     - ``rst_phy_n`` alone in the middle of a transmit frame and of a receive frame. Checks that the transmit frame ends at once and ``dac_data`` returns to zero, ``TX_END`` and ``RX_END`` are set, registers keep their values, and the next frame in each direction is bit-exact.
      - S4
    * - ``reset_host``
-     - ``rst_host_n`` in every phase of the handshake while a frame is received. Checks ``reg_ack`` and ``reg_irq``, the sample-domain registers, the received frame, and a read requested in the first ``clk_host`` cycle after the release.
+     - ``rst_host_n`` in three phases of the handshake (request raised, acknowledge high, request lowered) while a frame is received. Checks that ``reg_ack`` and ``reg_irq`` fall, the sample-domain registers and the received frame are kept, and a read raised in the first ``clk_host`` cycle after the release returns the right value.
      -
    * - ``rate_switch``
-     - 200 flips of ``rate_sel`` at random phase under transmit traffic, then a checked single-symbol frame after each of the last five flips. The bench sees only the ports, so it takes the ``clk_samp`` edges from the times at which ``dac_data`` changes. Each change must fall on a rising edge of ``clk_s75`` or ``clk_s50``, and no low phase may be shorter than 6.6 ns.
+     - 200 flips of ``rate_sel`` at random phase under transmit traffic, then a checked single-symbol frame after each of the last five flips. The bench sees only the ports, so it takes the ``clk_samp`` edges from the times at which ``dac_data`` changes. Each change must fall on a rising edge of ``clk_s75`` or ``clk_s50``, no low phase may be shorter than 6.6 ns, and at least 150 of the clock changes must be seen.
      - R8, R12
    * - ``registers``
-     - Reset value and access type of every index, reserved bits, ``CTRL`` commands and ``IRQ_STATUS`` clearing. Template writes and read-back in both banks and during a transmit frame, a write to the bank in use, swaps while transmitting (two of them make one), a swap among back-to-back coefficient loads, a direction change that waits for the end of a transmit frame, and ``DET_LAG`` writes of both rates.
-     - R3, R10, S1
+     - Reset value and access type of every index, reserved bits, ``CTRL`` commands and ``IRQ_STATUS`` clearing. Template writes and read-back in both banks and during a transmit frame, a write to the bank in use, swaps while transmitting (two of them make one). Back-to-back coefficient loads from short mains half-cycles, during which ``LOADING`` must be seen in at least 20 of 40 ``STATUS`` reads, with a template write and a swap among them. Direction changes during loads: a change to transmit that cuts a load short, and a change back to transmit during the filter flush with a swap pending. ``DET_LAG`` writes of both rates.
+     - R3, R10, S1, F1
    * - ``detect_eighths``
-     - A short G.hn mains half-cycle with one frame detected in each eighth, each through its own channel and template. Checks ``rx_data``, ``rx_sof``, ``FRAME_TIME`` and ``SFO`` against the model. Then zero crossings during a transmit frame, with ``MAINS`` and the eighth index read afterwards.
+     - A G.hn mains half-cycle of 40,000 cycles with one frame detected in each eighth, each through its own channel and template. Checks ``rx_data``, ``rx_sof``, ``FRAME_TIME`` and ``SFO`` against the model. Then zero crossings during a transmit frame, and half-cycles of a few samples, with ``MAINS`` and the eighth index read afterwards.
      - R4, R6, R7, R11
    * - ``av_tx_back_to_back``
-     - AV symbols back to back at prefixes of 3,534 and 417 samples, then G.hn symbols at a prefix of 3,534, with ``tx_valid`` high whenever ``tx_ready`` allows. Checks ``dac_data`` bit for bit from the first sample to the last.
+     - AV symbols back to back at prefixes of 3,534 and 417 samples, then eight short AV frames through eight sets of filter coefficients that together give every Booth digit of every coefficient each of its values (folders ``fir_digits``), then G.hn symbols at a prefix of 3,534. The short frames also take prefix reads from sample 0, *R* = 0 and two-symbol frames. ``tx_valid`` is high whenever ``tx_ready`` allows, and ``dac_data`` is compared bit for bit.
      - R1
    * - ``rx_guards``
-     - Four AV frames back to back with payload guards of 417, 567, 3,534 and 417 samples, the last set by a write after the deadline, and payload samples that cover every 12-bit code. An ``rx_ready`` stall of 30 cycles in the third frame and ``ABORT`` in the last. Checks ``rx_data`` and ``rx_sof`` bit for bit, ``GUARD_LATE``, ``RX_OVERFLOW``, and that both frames are cut and the next frame starts at its ``rx_sof``.
+     - Four AV frames back to back with payload guards of 417, 567, 3,534 and 417 samples, the last set by a write after the deadline, and payload samples that cover every 12-bit code. ``SYM_LEN`` is written in the header guard of the first frame, which must keep the *N* of its start. An ``rx_ready`` stall of 30 cycles in the third frame and ``ABORT`` in the last. Checks ``rx_data`` and ``rx_sof`` bit for bit, ``GUARD_LATE``, ``RX_OVERFLOW``, that both frames are cut, and that ``STATUS.RX_FRAME`` falls after each frame end.
      - R4, R5, S3, S6
    * - ``refill``
-     - ``rst_samp_n`` in mid-frame with stale SRAM contents, a change of *K* from 384 to 512, and a return to receive after a transmit frame. Checks that the next preamble is detected with the model's ``FRAME_TIME`` and ``SFO`` each time, and that the return to receive restarts the detector and loads a template before any decision.
-     - R2, S2, S5
+     - ``rst_samp_n`` in mid-frame with stale SRAM contents, a change of *K* from 384 to 512, and a return to receive after a transmit frame with a swap pending. Checks that each next preamble is detected with the model's ``FRAME_TIME`` and ``SFO``, and that the return restarts the detector and loads a template before any decision. Then folder ``thresholds``: eight preambles, each played with ``MF_THRESH`` one above the model's peak \|*y*\| (no detection) and then exactly at it (detection on that sample), with templates that give each Booth digit of every tap all its values, and offsets that take the SFO estimate to its clip at both signs.
+     - R2, R7, S2, S5
    * - ``agc``
-     - One sample above ``HIGH`` with ``SHIFT`` and ``HOLDOFF`` at 0, a level step that the gain follows, a frame whose preamble the gain adapts on and whose payload it holds over, ``FREEZE``, and transmitting. Checks ``agc_gain`` against the model and the loop latency against its limit of 7 cycles.
+     - A level step that the gain follows, a frame whose preamble the gain adapts on and whose payload it holds over, then one sample above ``HIGH`` with ``SHIFT`` and ``HOLDOFF`` at 0, ``FREEZE``, transmitting and the return to receive. Checks ``agc_gain`` against the model and the loop latency against its limit of 7 cycles.
      -
    * - ``tx_rx_tx``
-     - Transmit, receive and transmit again in G.hn. Checks that ``dac_data`` is zero through the receive part, the frame received after the return is detected, and the second transmit frame is bit-exact from its first sample.
+     - Transmit, receive and transmit again in G.hn. The PHY offers the second frame's words during the receive part, and exactly 16 of them must enter the transmit FIFO, with ``tx_ready`` low after that. Checks that ``dac_data`` is zero through the receive part, the frame received in between is detected, and the second transmit frame is bit-exact from its first sample.
      - R9, S5
+
+Mutants and coverage
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 14 22
+
+   * - Figure
+     - Result
+     - Limit
+     - Run
+   * - Mutants caught, all modules
+     - 27 of 30 (90%)
+     - 85%
+     - ``signoff --only mutants``
+   * - Mutants caught, control
+     - 18 of 20 (90%)
+     - 70%
+     - ``signoff --only mutants``
+   * - Line coverage
+     - 98.9%
+     - 90%
+     - ``signoff --only coverage``
+   * - Branch coverage
+     - 98.1%
+     - 90%
+     - ``signoff --only coverage``
+
+All four figures are from the RTL of commit 29ae17f. The surviving mutants change nothing that a port can show, or only under input that the specification forbids:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Mutant
+     - Why it survives
+   * - Guard strip tests bit 12 of the start distance in place of its bit 13
+     - The two bits are always equal where they are tested.
+   * - ``tx_enable`` never reset
+     - ``clk_samp`` runs through the reset, and everything that the enable feeds is itself in reset.
+   * - ``!busy_s75`` in the clock mux stuck at 1
+     - It shows only if ``test_mode`` rises while the 75 MHz branch runs, which the specification forbids.
+   * - The ``!setup_active`` term of the framer's decision
+     - The term is redundant with the other conditions of the decision.
+   * - The framer's ``read_valid`` at an abort
+     - The flag is overwritten before it is used.
 
 Checks beside the sign-off tool
 -------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 52 12 14
+   :widths: 20 48 18 14
 
    * - Check
      - What it holds
-     - Runs in
+     - Result
      - Findings
-   * - Four-state reset simulation
-     - Icarus Verilog on the RTL, with every flip-flop and SRAM output unknown at the start. After each reset no control output (``tx_ready``, ``rx_valid``, ``rx_sof``, ``reg_ack``, ``reg_irq``, ``dac_data``, ``agc_gain``) is unknown. Planned.
-     - ``make signoff``
-     - R2
+   * - Four-state simulation (``scripts/four_state.sh``)
+     - Icarus Verilog on the RTL, written out as plain Verilog by Yosys, with every flip-flop and SRAM word unknown at the start. All three resets, then idle and register accesses in av, a change to ghn, and a constant ADC level that arms the autocorrelator in ghn and after the change back to av. No output (``tx_ready``, ``rx_valid``, ``rx_sof``, ``rx_data``, ``reg_ack``, ``reg_rdata``, ``reg_irq``, ``dac_data``, ``agc_gain``, ``scan_out``) may be unknown from two ``clk_host`` cycles into the reset to the end of the run.
+     - Passes. Seen to fail on damaged RTL copies.
+     - R2, F1
+   * - AGC loop latency (``scripts/agc_latency.sh``)
+     - One loud sample at the latest valid time of ``adc_data``, with ``SHIFT`` and ``HOLDOFF`` at 0. Counts converter clock cycles from the pin to the step of ``agc_gain`` in av and ghn, against the limit of 7.
+     - 6 cycles in av and ghn. Seen to fail on damaged RTL copies.
+     -
+   * - Floorplan check (``scripts/check_floorplan.py``, ``make check-floorplan``)
+     - On the floorplan and the placed database: a 1.6:1 die, 45% starting utilization, core margin, macro instances, orientations, top edges and channels, the band height, row and placement keep-outs, pin sides and layers, converter port flops within 50 um of their pins, routing layers of the flow, and eight balanced scan chains.
+     - Runs in CI. Its record on a database with faults put in is ``runs/floorplan_check.rst``.
+     - R14
+   * - Model tests (``model/test_model.py``)
+     - The model against the formulas of the specification, among them the autocorrelator metric with a 6 dB step between the windows and the sign and bias of the SFO estimate at -100, 0 and +100 ppm.
+     - Runs in CI (pytest).
+     - R6, R7
    * - Scan shift simulation
-     - On the netlist after scan insertion, with ``test_mode`` and ``scan_en`` high, a pattern is shifted through each of the eight chains and compared at ``scan_out`` after the chain's length. Planned.
-     - ``make signoff``
+     - On the netlist after scan insertion, with ``test_mode`` and ``scan_en`` high, a pattern is shifted through each of the eight chains and compared at ``scan_out`` after the chain's length.
+     - Planned
      -
    * - Clock insertion and skew report
-     - Insertion of ``clk_samp`` at every sink, SRAM clock pins included, at most 3.0 ns, and skew at most 0.6 ns, in av and ghn at ss, after the clock tree and after routing. Sign-off's own clock figures count registers only. Planned.
-     - ``make signoff``
+     - Insertion of ``clk_samp`` at every sink, SRAM clock pins included, at most 3.0 ns, and skew at most 0.6 ns, in av and ghn at ss, after the clock tree and after routing. Sign-off's own clock figures count registers only.
+     - Planned, no clock tree yet
      - R13
    * - Clock phase report
-     - High and low phases of ``clk_samp`` at every sink at ss, from the routed rise and fall arrivals with 50% duty at the source pin, in av and ghn. Each phase is at least 6.6 ns. Planned.
-     - ``make signoff``
+     - High and low phases of ``clk_samp`` at every sink at ss, from the routed rise and fall arrivals with 50% duty at the source pin, in av and ghn. Each phase is at least 6.6 ns.
+     - Planned, no clock tree yet
      - R12
-   * - Floorplan check
-     - On the placed design and the flow's settings: a 1.6:1 die with its long edges west and east, 45% starting utilization, the channels and macro orientations of :doc:`floorplan`, pin sides, converter port flops within 50 um of their pins, eight scan chains, and signals on met1 to met4. Planned.
-     - CI
-     - R14
-   * - Model checks
-     - The model's autocorrelator metric against the reference formula with a gain step between the windows, and its SFO estimate and bias at -100, 0 and +100 ppm. Planned.
-     - ``make signoff``
-     - R6, R7
+   * - Routed utilization report
+     - Utilization of the routed design, cells and macros over the core, beside the starting 45%.
+     - Planned, no routing yet
+     -
 
 Timing across a hierarchy needs no script of its own, because the block is one flat level.
 
@@ -97,38 +154,51 @@ Targets
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 38 30 32
 
    * - Target
      - Checked by
+     - Status at commit 29ae17f
    * - Setup and hold in av, ghn and shift at ss and ff, uncertainty, port budgets
      - Sign-off timing
+     - Not run. Placed setup slack at ss with ideal clocks is +0.13 ns in av and ghn (``runs/placement.rst``).
    * - ``clk_samp`` minimum pulse width in both rate modes
-     - Sign-off slack
+     - Sign-off timing
+     - Not run
    * - ``clk_samp`` insertion at most 3.0 ns and skew at most 0.6 ns in both rate modes
      - Clock insertion and skew report
+     - Planned
    * - No ``clk_samp`` phase under 6.6 ns
      - Clock phase report, ``rate_switch``
+     - ``rate_switch`` passes at the ports. Report planned.
    * - 200 rate flips, a bit-exact symbol after each of the last five
      - ``rate_switch``
+     - Passes
    * - AGC loop at most 7 cycles
-     - ``agc``
+     - ``agc``, ``scripts/agc_latency.sh``
+     - 6 cycles in av and ghn
    * - One sample per clock
      - ``workload`` and the sign-off goal on its figure
+     - ``samples_per_clock`` 1.0
    * - Outline 1.6:1, 45% starting utilization
      - Floorplan check, sign-off placement figures
+     - 2,095 x 3,352 um, 44.9% (``runs/synthesis.rst``)
    * - Signals on met1 to met4
-     - Sign-off routing, floorplan check
+     - Floorplan check, sign-off routing
+     - Flow settings held by the floorplan check. No routing yet.
    * - Static IR drop at most 2% per rail at 6 mW per SRAM
      - Sign-off IR drop
+     - Not run
    * - Control outputs known after reset
-     - Four-state reset simulation
+     - Four-state simulation
+     - Passes
    * - Every scan chain shifts
      - Scan shift simulation
+     - Planned. The floorplan check traces the eight chains in the placed database.
 
 Where the checks run
 --------------------
 
-CI runs on every landing. It runs the sign-off tool on the lock, the design description and the bench, with mutants from the first landing whose bench passes and coverage from RTL freeze on. It runs the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and then the sign-off tool's early check on the placed database and the floorplan check.
+CI runs ``make ci`` on every landing: the model tests, the sign-off tool on the lock, the design description, the bench, mutants and coverage, then the flow through global placement and scan stitching, the constraint check, the floorplan check and the sign-off tool's early check on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The CI flow takes about an hour against the 20 minutes aimed at, most of it in timing-driven global placement (``runs/placement.rst``).
 
-``make signoff`` rebuilds the block from a clean checkout to GDS, runs the sign-off tool on it and then the project's own checks above. It takes hours and runs outside CI. Until the block is signed off, each miss stands in ``signoff/pending`` with its figure, and a miss of an own check is listed under a key without a colon.
+``make signoff`` rebuilds the block from a clean checkout and runs the sign-off tool on it. At this revision the flow stops after detailed placement, and the four-state and AGC latency scripts are run from the command line, because ``make signoff`` does not call them yet. Until the block is signed off, each miss stands in ``signoff/pending`` with its figure, and a miss of an own check is listed under a key without a colon.

@@ -1,0 +1,47 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at ss_100C_1v60 in av with 5% derates and 3% setup uncertainty, ideal clocks and placement parasitics unless the row says otherwise. Hold before the clock tree is not meaningful and is given only as read. Overflow and DRC need global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 9 9 9 8 7 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - ``synth-taps128``
+     - 2114395
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 80,109 cells, 0.544 mm²
+   * - ``place-taps128``
+     - 29ae17f
+     - detailed placement
+     - +0.13 (ghn +0.13)
+     - 0.00
+     - -0.13
+     - not run
+     - not run
+     - 47% of the core
+   * - ``synth-taps64-trial``
+     - 29ae17f with TAPS = 64 and the area mapping
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 44,722 cells, 0.417 mm²
+
+Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial).

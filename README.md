@@ -8,21 +8,21 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-The figures below come from commit `FIGURES_COMMIT` and the runs named beside them. The design is **not signed off**: the flow stops after detailed placement, so every layout, timing and deck check of the sign-off is open and listed in `signoff/pending`.
+The figures below come from commit `29ae17f` and the runs named beside them. The design is **not signed off**: the flow stops after detailed placement, so every layout, timing and deck check of the sign-off is open and listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bench runs on the RTL | 12 of 12 pass | 12 of 12 pass | `signoff --only bench` |
 | Throughput | 1.0 sample per clock | 1.0 | bench run `workload` |
-| Mutants caught, all modules / control | 85% / 70% | MUTANTS_FIGURE | `signoff --only mutants` |
+| Mutants caught, all modules / control | 85% / 70% | 27 of 30 (90%) / 18 of 20 (90%) | `signoff --only mutants` |
 | Coverage of lines and branches | 90% | passes (3 of 3 items) | `signoff --only coverage` |
 | AGC loop, `adc_data` to `agc_gain` | at most 7 cycles | 6 in av and ghn | `scripts/agc_latency.sh` |
 | No unknown control output after reset | none | none | `scripts/four_state.sh` |
 | Synthesized logic cells | about 39,000 planned, at most 117,000 | 77,718 (TAPS = 128) | `runs/synthesis.rst` |
 | Outline | rectangle 1.6:1, long edges west and east | 2,095 x 3,352 um | `runs/synthesis.rst` |
 | Starting utilization | 45% | 44.9% | `runs/synthesis.rst` |
-| Placed setup slack, ss, av (ideal clocks) | within 5% of the period (-0.67 ns) | PLACE_AV | `runs/` placement record |
-| Placed setup slack, ss, ghn (ideal clocks) | reported | PLACE_GHN | `runs/` placement record |
+| Placed setup slack, ss, av (ideal clocks) | within 5% of the period (-0.67 ns) | +0.13 ns (TNS 0) | `runs/placement.rst` |
+| Placed setup slack, ss, ghn (ideal clocks) | reported | +0.13 ns (TNS 0) | `runs/placement.rst` |
 | Setup and hold at ss and ff, every mode, routed | no violation | not run | open |
 | clk_samp insertion and skew | 3.0 ns, 0.6 ns | not run, no clock tree yet | open |
 | clk_samp phases at the sinks | at least 6.6 ns | 6.667 ns at the ports in the bench; routed report not run | open |
@@ -34,6 +34,9 @@ The figures below come from commit `FIGURES_COMMIT` and the runs named beside th
 - TAPS is 128. The first synthesis counted 77,718 logic cells, twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. A trial synthesis with TAPS = 64 and an area-oriented mapping gave 44,722 cells, the nearest to 39,000 that the accepted range allows. Moving to TAPS = 64 needs new vectors from the model and is the next step.
 - Clock tree, routing, GDS and the full sign-off run (`make signoff`) are not built yet. The scan chains are stitched after global placement, but the scan shift simulation through every chain, the clk_samp insertion, skew and phase reports and the utilization report of the routed design are not written yet.
 - The transmit prefix is one value per rate. A frame that needs a different prefix for its header and its payload symbols cannot be sent yet.
+- `scan_en` is not buffered after placement: its 8,942 scan-enable pins show a 246 ns slew against the 1.5 ns limit (`runs/placement.rst`).
+- In the placed database 1,077 flops and one SRAM clock pin lie more than 2.5 mm from the clock mux, up to 3.09 mm, which the 3.0 ns insertion budget does not allow (`doc/floorplan.rst`). The west end of the band is nearly empty.
+- `make signoff` does not yet run the project's own scripts (`scripts/four_state.sh`, `scripts/agc_latency.sh`), which pass when run by hand.
 - The SRAM has only a typical timing view, so every SRAM figure is an estimate with a 10% derate.
 
 ## Use
