@@ -50,6 +50,8 @@ def check(name, ok, detail):
 
 
 def load(path):
+    if not Path(path).is_file():
+        sys.exit(f"no database {path}")
     db = odb.dbDatabase.create()
     odb.read_db(db, str(path))
     return db.getChip().getBlock()
