@@ -34,4 +34,44 @@ The first synthesis counted 77,718 logic cells against the planned 39,000, so TA
    44722  2.98E+06 cells
    Chip area for module '\lewisia_dfe': 2978128.973200
 
-This is the nearest count to 39,000 in the accepted range. The move to TAPS = 64 also needs the model's vectors regenerated with 64-tap templates, whose thresholds the generator sets, and is not part of this commit.
+This is the nearest count to 39,000 in the accepted range. The same trial tree was then placed with the flow of commit 29ae17f unchanged. Global placement took 28 minutes instead of 47, and placed timing stayed inside the target:
+
+.. code-block:: text
+
+   mode av, ideal clocks, placement parasitics
+   worst slack max 0.06
+   tns max 0.00
+   rx_data[3] (output)                     5.20    5.14    0.06 (MET)
+   u_det_autocorr.product[0][15]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   12.64   12.05    0.59 (MET)
+   Design area 3119517 um^2 47% utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Placement, ss, av, ideal clocks
+     - TAPS 128, delay mapping
+     - TAPS 64, ``&nf`` mapping
+     - Change
+   * - Synthesized cells
+     - 80,109
+     - 44,722
+     - -44%
+   * - Worst setup slack
+     - +0.13 ns
+     - +0.06 ns
+     - -0.07 ns
+   * - Worst ``clk_samp`` slack
+     - +1.61 ns
+     - +0.59 ns
+     - -1.02 ns
+   * - Global placement time
+     - 47 min
+     - 28 min
+     -
+   * - Scan flops
+     - 8,942
+     - 7,636
+     -
+
+The worst ``clk_samp`` path moves to the autocorrelator's lag products, whose multipliers the area mapping no longer spreads for delay. The move to TAPS = 64 also needs the model's vectors regenerated with 64-tap templates, whose thresholds the generator sets (its threshold case stopped on an assertion with 64 taps), and so is not part of this commit.

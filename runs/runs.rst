@@ -43,5 +43,14 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      -
      -
      - 44,722 cells, 0.417 mm²
+   * - ``place-taps64-trial``
+     - 29ae17f with TAPS = 64 and the area mapping
+     - detailed placement
+     - +0.06 (ghn +0.06)
+     - 0.00
+     - -0.11
+     - not run
+     - not run
+     - 47% of the core
 
 Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial).
