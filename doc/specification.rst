@@ -61,7 +61,7 @@ Widths: *p* is 16 bits, *C* 25 bits signed, *E_n* and *O* 24 bits unsigned, *M* 
 Matched filter (``det_matched``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-*y(t)* = sum over *k* = 0 to TAPS-1 of *c_k* · *s(t-k)*, with 4-bit signed coefficients *c_k* (-8 to 7). TAPS is 128 (64 to 192 accepted, multiple of 8). *y* is 19 bits signed. The coefficients are the last TAPS samples of the preamble as seen through the channel estimate, reversed in time and quantized, so that *y* peaks at the last preamble sample.
+*y(t)* = sum over *k* = 0 to TAPS-1 of *c_k* · *s(t-k)*, with 4-bit signed coefficients *c_k* (-8 to 7). TAPS is 64. The accepted range is 64 to 192 in multiples of 8, and 64 was set after the first synthesis because it brings the cell count nearest the planned 39,000. *y* is 19 bits signed. The coefficients are the last TAPS samples of the preamble as seen through the channel estimate, reversed in time and quantized, so that *y* peaks at the last preamble sample.
 
 Templates are held in ``u_template``, 8 taps per word, tap 8\ *w* + *i* in bits 4\ *i* + 3 to 4\ *i*. Template *e* (0 to 7) of bank *b* starts at word 256\ *b* + 32\ *e* and has TAPS/8 words. A coefficient load copies template *e* = eighth index of bank ``TPL_BANK`` into the filter, one word a cycle. A load starts when the eighth index changes, when a swap is requested, after reset, at a change of the mode bit, and at every return to receive (after the detector clocks start), and a load that is requested during another starts after it. A pending swap flips ``TPL_BANK`` at the start of a load. No decision is made while a load is in progress or before the first load after reset has ended.
 

@@ -2,7 +2,7 @@ import numpy as np
 
 from fixed import fits_signed
 
-TAPS = 128
+TAPS = 64
 
 
 class DetMatched:

@@ -9,7 +9,7 @@ import signals
 from datapath import FILTER_FLUSH, Receiver, Transmitter
 from det_autocorr import DetAutocorr, reference_sums
 from det_control import sfo_estimate
-from det_matched import DetMatched, reference_output
+from det_matched import TAPS, DetMatched, reference_output
 from mains_phase import MainsPhase
 from rx_agc import HOLD_SLACK, RxAgc, detector_sample, hold_variants, hold_windows, replay
 from rx_guard_strip import RxGuardStrip
@@ -344,14 +344,15 @@ def test_metric_keeps_the_sign_of_the_correlation():
     assert metrics[2] == -2 * energy
 
 
-def test_matched_filter_matches_its_definition():
+@pytest.mark.parametrize('taps', [64, 128, 192])
+def test_matched_filter_matches_its_definition(taps):
     generator = np.random.default_rng(9)
-    coefficients = [int(c) for c in generator.integers(-8, 8, 128)]
+    coefficients = [int(c) for c in generator.integers(-8, 8, taps)]
     samples = random_detector_samples(generator, 600)
-    matched = DetMatched(128)
+    matched = DetMatched(taps)
     matched.set_coefficients(coefficients)
     outputs = [matched.step(s) for s in samples]
-    for t in (0, 5, 127, 128, 300, 599):
+    for t in (0, 5, taps - 1, taps, 300, 599):
         assert outputs[t] == reference_output(samples, t, coefficients)
 
 
@@ -366,18 +367,22 @@ def test_sfo_estimate_known_values():
     assert sfo_estimate(0, [0, -10, -5, -30, 0]) == -85
 
 
+# the 64-tap peaks of these preambles are 3441 or more, and no other sample passes 2504
+PREAMBLE_THRESHOLD = 3000
+
+
 def detect_preamble(rate, lag, sfo_ppm, seed):
     preamble = signals.preamble(lag, rate, seed, sfo_ppm)
     clean = np.concatenate([preamble, np.zeros(300)]) * 350
     lead = 2 * lag + 64
     adc = np.concatenate([np.zeros(lead, dtype=np.int64), signals.quantize(clean)])
-    template = signals.template_from(clean[:len(preamble)], 128)
+    template = signals.template_from(clean[:len(preamble)], TAPS)
     registers = reg.Registers(rate)
     registers.write(reg.rate_address(rate, reg.SYM_LEN), 128)
     registers.write(reg.rate_address(rate, reg.RX_HEADER), 100 | 1 << 16)
     registers.write(reg.rate_address(rate, reg.RX_LEAD), 0)
     registers.write(reg.rate_address(rate, reg.RX_PAYLOAD), 50 | 1 << 16)
-    registers.write(reg.MF_THRESH, 5000)
+    registers.write(reg.MF_THRESH, PREAMBLE_THRESHOLD)
     registers.apply_setup([(reg.TPL_ADDR, 256)] + [(reg.TPL_DATA, w) for w in reg.pack_template(template)]
                           + [(reg.CTRL, reg.CTRL_DET_ENABLE | reg.CTRL_TPL_SWAP)])
     result = Receiver(registers).run(adc)
@@ -470,13 +475,13 @@ def test_receiver_detects_a_preamble_at_its_end():
     clean = signals.through_channel(np.concatenate([preamble, tail]), [1.0, 0.3]) * 350
     adc = np.concatenate([np.zeros(600, dtype=np.int64), signals.quantize(clean)])
     end = 600 + len(preamble) - 1
-    template = signals.template_from(clean[:len(preamble)], 128)
+    template = signals.template_from(clean[:len(preamble)], TAPS)
     registers = reg.Registers(rate)
     registers.write(reg.rate_address(rate, reg.SYM_LEN), 128)
     registers.write(reg.rate_address(rate, reg.RX_HEADER), 100 | 1 << 16)
     registers.write(reg.rate_address(rate, reg.RX_LEAD), 0)
     registers.write(reg.rate_address(rate, reg.RX_PAYLOAD), 50 | 1 << 16)
-    registers.write(reg.MF_THRESH, 5000)
+    registers.write(reg.MF_THRESH, PREAMBLE_THRESHOLD)
     registers.apply_setup([(reg.TPL_ADDR, 256)] + [(reg.TPL_DATA, w) for w in reg.pack_template(template)]
                           + [(reg.CTRL, reg.CTRL_DET_ENABLE | reg.CTRL_TPL_SWAP)])
     result = Receiver(registers).run(adc)

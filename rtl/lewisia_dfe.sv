@@ -33,7 +33,7 @@ module lewisia_dfe (
   output logic [7:0]  scan_out
 );
 
-  localparam int TAPS = 128;
+  localparam int TAPS = 64;
 
   // clocks
   logic clk_samp;
