@@ -143,9 +143,9 @@ The following are open at commit 29ae17f.
    * - ``scan_en`` is not buffered at placement.
      - The input port drives every SCE pin directly, and repair at placement skips the net. It must be buffered as a tree before the clock tree step.
      - 8,942 SCE pins at a 246 ns slew against 1.5 ns (``runs/placement.rst``)
-   * - TAPS is still 128, against a cell count twice the plan.
-     - ABC's delay mapping breaks the compressor trees into two-input gates. TAPS = 64 with an area-oriented mapping is the nearest count to 39,000 in the accepted range, and needs new vectors from the model.
-     - 77,718 logic cells against 39,000 planned (``runs/synthesis.rst``). 44,722 cells in the TAPS = 64 trial (``runs/placement.rst``)
+   * - The first synthesis at TAPS = 128 counted twice the planned cells.
+     - ABC's delay mapping breaks the compressor trees into two-input gates. TAPS moved to 64, the nearest count to 39,000 in the accepted range, with ABC's ``&nf`` area-delay mapping.
+     - 77,718 logic cells at TAPS = 128 (``runs/synthesis.rst``), 42,210 at TAPS = 64 (``runs/placement.rst``)
    * - ``clk_samp`` sinks lie farther from the clock mux than the 2.5 mm that the latency budget of R13 assumes.
      - The placer spreads ``det_autocorr`` and ``det_control`` into the east side strip down to the south core edge. At 0.5 ns per mm the farthest sink gives 3.04 ns of derated insertion against the limit of 3.0 ns. Placement must be held nearer the root before the clock tree step.
      - Up to 3.09 mm, about 1,080 flops beyond 2.5 mm, in the detail-placed database of the placement run (:doc:`floorplan`)

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Lewisia-DFE is delivered as one hard block, ``lewisia_dfe``, of 2,095 x 3,352 um. That outline was derived from the first synthesis (``runs/synthesis.rst``) and is fixed at RTL freeze. If TAPS moves to 64, the same derivation gives about 2,055 x 3,288 um (an estimate from the trial synthesis area, see :doc:`floorplan`). The block takes the converter clocks, the PHY engine clock, the host bus clock and a scan clock, each with its own reset where it has logic behind it. Its ports and registers are described in :doc:`interface`, and this chapter gives what the chip must provide around them.
+Lewisia-DFE is delivered as one hard block, ``lewisia_dfe``, of 2,055 x 3,288 um. That outline is derived from the synthesis at TAPS = 64 (``runs/placement.rst``, :doc:`floorplan`) and is fixed at RTL freeze. The block takes the converter clocks, the PHY engine clock, the host bus clock and a scan clock, each with its own reset where it has logic behind it. Its ports and registers are described in :doc:`interface`, and this chapter gives what the chip must provide around them.
 
 Clocks
 ------

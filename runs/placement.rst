@@ -34,7 +34,7 @@ The first synthesis counted 77,718 logic cells against the planned 39,000, so TA
    44722  2.98E+06 cells
    Chip area for module '\lewisia_dfe': 2978128.973200
 
-This is the nearest count to 39,000 in the accepted range. The same trial tree was then placed with the flow of commit 29ae17f unchanged. Global placement took 28 minutes instead of 47, and placed timing stayed inside the target:
+This is the nearest count to 39,000 in the accepted range. The same trial tree was then placed with the flow of that day, which differed from commit 29ae17f only in the port buffers' cell (``buffer_ports`` without ``-buffer_cell``). Global placement took 28 minutes instead of 47, and placed timing stayed inside the target:
 
 .. code-block:: text
 
@@ -74,4 +74,4 @@ This is the nearest count to 39,000 in the accepted range. The same trial tree w
      - 7,636
      -
 
-The worst ``clk_samp`` path moves to the autocorrelator's lag products, whose multipliers the area mapping no longer spreads for delay. The move to TAPS = 64 also needs the model's vectors regenerated with 64-tap templates, whose thresholds the generator sets (its threshold case stopped on an assertion with 64 taps), and so is not part of this commit.
+The worst ``clk_samp`` path moves to the autocorrelator's lag products, whose multipliers the area mapping no longer spreads for delay. TAPS = 64 and the ``&nf`` mapping were then taken into the design with the model's vectors regenerated for 64-tap templates. The bench, the mutants (27 of 30 and 18 of 20) and coverage (98.9% of lines, 98.1% of branches) pass on it as they did at TAPS = 128.

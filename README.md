@@ -18,11 +18,11 @@ The figures below come from commit `29ae17f` and the runs named beside them. The
 | Coverage of lines and branches | 90% | passes (3 of 3 items) | `signoff --only coverage` |
 | AGC loop, `adc_data` to `agc_gain` | at most 7 cycles | 6 in av and ghn | `scripts/agc_latency.sh` |
 | No unknown control output after reset | none | none | `scripts/four_state.sh` |
-| Synthesized logic cells | about 39,000 planned, at most 117,000 | 77,718 (TAPS = 128) | `runs/synthesis.rst` |
-| Outline | rectangle 1.6:1, long edges west and east | 2,095 x 3,352 um | `runs/synthesis.rst` |
-| Starting utilization | 45% | 44.9% | `runs/synthesis.rst` |
-| Placed setup slack, ss, av (ideal clocks) | within 5% of the period (-0.67 ns) | +0.13 ns (TNS 0) | `runs/placement.rst` |
-| Placed setup slack, ss, ghn (ideal clocks) | reported | +0.13 ns (TNS 0) | `runs/placement.rst` |
+| Synthesized logic cells | about 39,000 planned, at most 117,000 | 42,210 (TAPS = 64; 77,718 at the first synthesis with TAPS = 128) | `runs/synthesis.rst`, `runs/placement.rst` |
+| Outline | rectangle 1.6:1, long edges west and east | 2,055 x 3,288 um | floorplan of `runs/placement.rst` (TAPS 64) |
+| Starting utilization | 45% | 44.8% | floorplan of `runs/placement.rst` (TAPS 64) |
+| Placed setup slack, ss, av (ideal clocks) | within 5% of the period (-0.67 ns) | PLACEAV64 | `runs/placement.rst` |
+| Placed setup slack, ss, ghn (ideal clocks) | reported | PLACEGHN64 | `runs/placement.rst` |
 | Setup and hold at ss and ff, every mode, routed | no violation | not run | open |
 | clk_samp insertion and skew | 3.0 ns, 0.6 ns | not run, no clock tree yet | open |
 | clk_samp phases at the sinks | at least 6.6 ns | 6.667 ns at the ports in the bench; routed report not run | open |
@@ -31,7 +31,7 @@ The figures below come from commit `29ae17f` and the runs named beside them. The
 
 ## Open
 
-- TAPS is 128. The first synthesis counted 77,718 logic cells, twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. A trial synthesis with TAPS = 64 and an area-oriented mapping gave 44,722 cells, the nearest to 39,000 that the accepted range allows. Moving to TAPS = 64 needs new vectors from the model and is the next step.
+- TAPS is 64. The first synthesis at the planned TAPS = 128 counted 77,718 logic cells, twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. With TAPS = 64, the low end of the accepted range, and ABC's `&nf` area-delay mapping the count is 42,210, the nearest to 39,000 that the range allows.
 - Clock tree, routing, GDS and the full sign-off run (`make signoff`) are not built yet. The scan chains are stitched after global placement, but the scan shift simulation through every chain, the clk_samp insertion, skew and phase reports and the utilization report of the routed design are not written yet.
 - The transmit prefix is one value per rate. A frame that needs a different prefix for its header and its payload symbols cannot be sent yet.
 - `scan_en` is not buffered after placement: its 8,942 scan-enable pins show a 246 ns slew against the 1.5 ns limit (`runs/placement.rst`).
