@@ -36,6 +36,7 @@ The figures below come from commit `29ae17f` and the runs named beside them. The
 - The transmit prefix is one value per rate. A frame that needs a different prefix for its header and its payload symbols cannot be sent yet.
 - `scan_en` is not buffered after placement: its 8,942 scan-enable pins show a 246 ns slew against the 1.5 ns limit (`runs/placement.rst`).
 - In the placed database 1,077 flops and one SRAM clock pin lie more than 2.5 mm from the clock mux, up to 3.09 mm, which the 3.0 ns insertion budget does not allow (`doc/floorplan.rst`). The west end of the band is nearly empty.
+- Scan chain 7 ends on the clock mux's scan-branch enable flop, which no clock reaches in av or ghn, so `signoff run --early` reports `scan_out[7]` as an output without a budget. It is on the pending list; the stitching must end every chain on a `clk_samp` flop, and no chain may end on a synchronizer's first stage.
 - `make signoff` does not yet run the project's own scripts (`scripts/four_state.sh`, `scripts/agc_latency.sh`), which pass when run by hand.
 - The SRAM has only a typical timing view, so every SRAM figure is an estimate with a 10% derate.
 
