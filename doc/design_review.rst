@@ -140,9 +140,9 @@ The following are open at commit 29ae17f.
    * - The transmit prefix is one value per rate (``TX_GUARD``). There is no schedule of header and payload prefixes like the receive guard schedule.
      - A frame whose header and payload symbols need different prefixes cannot be sent. ``TX_GUARD`` is taken at each symbol start, but the specification gives no deadline for a write between symbols, so rewriting it is not a supported way round.
      -
-   * - ``scan_en`` is not buffered at placement.
-     - The input port drives every SCE pin directly, and repair at placement skips the net. It must be buffered as a tree before the clock tree step.
-     - 8,942 SCE pins at a 246 ns slew against 1.5 ns (``runs/placement.rst``)
+   * - ``scan_en`` was not buffered at the first placement.
+     - The input port drove every SCE pin directly, and repair skipped the net. Buffering the input ports ahead of repair fixed it.
+     - 8,942 SCE pins at a 246 ns slew at TAPS = 128, none at TAPS = 64 (``runs/placement.rst``)
    * - The first synthesis at TAPS = 128 counted twice the planned cells.
      - ABC's delay mapping breaks the compressor trees into two-input gates. TAPS moved to 64, the nearest count to 39,000 in the accepted range, with ABC's ``&nf`` area-delay mapping.
      - 77,718 logic cells at TAPS = 128 (``runs/synthesis.rst``), 42,210 at TAPS = 64 (``runs/placement.rst``)

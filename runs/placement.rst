@@ -16,11 +16,11 @@ The worst path in both rate modes is the receive FIFO's read side to ``rx_data``
 
 .. image:: place_layout.png
 
-The picture (``scripts/layout_picture.py``, 8 um a pixel, darker is denser) shows the standard cells packed into the middle and east of the band and down the channel beside the detector bank, with the west end of the band almost empty. The SRAM port flops pull the logic towards the macros' pin edges, and nothing holds the AGC, FIR and window logic near the converter pins apart from the 30 port flops, which the floorplan script moves to their pins. This is to be read again once the clock tree shows the converter-port insertion.
+The picture (``scripts/layout_picture.py``, 8 um a pixel, darker is denser) is of the TAPS = 64 placement in the last section, which looks the same in this respect. It shows the standard cells packed into the middle and east of the band and down the channel beside the detector bank, with the west end of the band almost empty. The SRAM port flops pull the logic towards the macros' pin edges, and nothing holds the AGC, FIR and window logic near the converter pins apart from the 30 port flops, which the floorplan script moves to their pins. This is to be read again once the clock tree shows the converter-port insertion.
 
 What failed or was not judged:
 
-- ``scan_en`` is not buffered. It drives the SCE pin of all 8,942 scan flops, and the placed report lists each of them at a 246 ns slew against the 1.5 ns limit. Repair at placement skips the net from the input port. It must be buffered as a tree before the clock tree step.
+- ``scan_en`` is not buffered in this run. It drives the SCE pin of all 8,942 scan flops, and the placed report lists each of them at a 246 ns slew against the 1.5 ns limit. Repair at placement skips the net from the input port. It must be buffered as a tree before the clock tree step.
 - Hold is read with ideal clocks and is not meaningful before the tree.
 - No global route was run, so there is no overflow figure.
 
@@ -75,3 +75,19 @@ This is the nearest count to 39,000 in the accepted range. The same trial tree w
      -
 
 The worst ``clk_samp`` path moves to the autocorrelator's lag products, whose multipliers the area mapping no longer spreads for delay. TAPS = 64 and the ``&nf`` mapping were then taken into the design with the model's vectors regenerated for 64-tap templates. The bench, the mutants (27 of 30 and 18 of 20) and coverage (98.9% of lines, 98.1% of branches) pass on it as they did at TAPS = 128.
+
+TAPS = 64 at commit ac0c45b
+---------------------------
+
+The design at TAPS = 64 was placed once more with the committed flow, in a clean clone (``make ci-flow`` and then ``make place``). This flow buffers the input ports ahead of repair, so ``scan_en`` is now driven through a buffer tree and no SCE pin breaks the slew limit. The only slew misses left are 15 pins of the unbuffered ``clk_scan`` net, which the clock tree step will drive.
+
+.. code-block:: text
+
+   mode av, ideal clocks, placement parasitics
+   worst slack max 0.09
+   tns max 0.00
+   rx_sof (output)                         5.20    5.10    0.10 (MET)
+   u_det_autocorr.product[0][31]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   12.47   11.83    0.64 (MET)
+   Design area 3120766 um^2 47% utilization.
+
+The picture at the top of this record is of this placement. Global placement took 28 minutes, the constraint check passed in every mode and the floorplan check passed all 20 items (eight chains of 952 or 953 flops).

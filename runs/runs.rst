@@ -52,5 +52,14 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - not run
      - not run
      - 47% of the core
+   * - ``place-taps64``
+     - ac0c45b
+     - detailed placement
+     - +0.09 (ghn +0.09)
+     - 0.00
+     - -0.21
+     - not run
+     - not run
+     - 47% of the core
 
 Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial).

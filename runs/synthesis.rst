@@ -32,7 +32,7 @@ The first synthesis of the complete RTL (TAPS = 128) ran ``flow/synth.tcl``: Yos
    * - Planned logic cells
      - 39,000
 
-The count is twice the plan. ABC's delay mapping decomposes the carry-save compressors of the matched filter, the FIR and the autocorrelator into ``nand2``, ``inv`` and ``xor2`` cells. The RTL's compressor trees were sized for one full-adder cell per compressor, which is where the plan's 12,000 cells for ``det_matched`` came from. As a comparison only, the same RTL with Yosys's ``extract_fa`` and a map to ``sky130_fd_sc_hd__fa_1`` gave 54,441 cells (52,242 logic cells) and 0.523 mm². The flow keeps the delay mapping. The count is inside the specification's ceiling of 1.5 x 78,000 synthesized logic cells, but TAPS cannot bring it near 39,000, since even TAPS = 64 removes only about half of the matched filter.
+The count is twice the plan. ABC's delay mapping decomposes the carry-save compressors of the matched filter, the FIR and the autocorrelator into ``nand2``, ``inv`` and ``xor2`` cells. The RTL's compressor trees were sized for one full-adder cell per compressor, which is where the plan's 12,000 cells for ``det_matched`` came from. As a comparison only, the same RTL with Yosys's ``extract_fa`` and a map to ``sky130_fd_sc_hd__fa_1`` gave 54,441 cells (52,242 logic cells) and 0.523 mm². The count is inside the specification's ceiling of 1.5 x 78,000 synthesized logic cells. With the delay mapping, TAPS alone cannot bring it near 39,000, since even TAPS = 64 removes only about half of the matched filter. The design then moved to TAPS = 64 and ABC's ``&nf`` area-delay mapping, which gives 44,722 cells (``runs/placement.rst``).
 
 Outline
 -------

@@ -8,7 +8,7 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-The figures below come from commit `29ae17f` and the runs named beside them. The design is **not signed off**: the flow stops after detailed placement, so every layout, timing and deck check of the sign-off is open and listed in `signoff/pending`.
+The figures below come from commit `ac0c45b` (TAPS 64) and the runs named beside them; the first synthesis and the TAPS 128 placement are from commit `29ae17f`. The design is **not signed off**: the flow stops after detailed placement, so every layout, timing and deck check of the sign-off is open and listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,8 +21,8 @@ The figures below come from commit `29ae17f` and the runs named beside them. The
 | Synthesized logic cells | about 39,000 planned, at most 117,000 | 42,210 (TAPS = 64; 77,718 at the first synthesis with TAPS = 128) | `runs/synthesis.rst`, `runs/placement.rst` |
 | Outline | rectangle 1.6:1, long edges west and east | 2,055 x 3,288 um | floorplan of `runs/placement.rst` (TAPS 64) |
 | Starting utilization | 45% | 44.8% | floorplan of `runs/placement.rst` (TAPS 64) |
-| Placed setup slack, ss, av (ideal clocks) | within 5% of the period (-0.67 ns) | PLACEAV64 | `runs/placement.rst` |
-| Placed setup slack, ss, ghn (ideal clocks) | reported | PLACEGHN64 | `runs/placement.rst` |
+| Placed setup slack, ss, av (ideal clocks) | within 5% of the period (-0.67 ns) | +0.09 ns (TNS 0) | `runs/placement.rst`, TAPS 64 at HEAD's flow |
+| Placed setup slack, ss, ghn (ideal clocks) | reported | +0.09 ns (TNS 0) | `runs/placement.rst`, TAPS 64 at HEAD's flow |
 | Setup and hold at ss and ff, every mode, routed | no violation | not run | open |
 | clk_samp insertion and skew | 3.0 ns, 0.6 ns | not run, no clock tree yet | open |
 | clk_samp phases at the sinks | at least 6.6 ns | 6.667 ns at the ports in the bench; routed report not run | open |
@@ -34,7 +34,6 @@ The figures below come from commit `29ae17f` and the runs named beside them. The
 - TAPS is 64. The first synthesis at the planned TAPS = 128 counted 77,718 logic cells, twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. With TAPS = 64, the low end of the accepted range, and ABC's `&nf` area-delay mapping the count is 42,210, the nearest to 39,000 that the range allows.
 - Clock tree, routing, GDS and the full sign-off run (`make signoff`) are not built yet. The scan chains are stitched after global placement, but the scan shift simulation through every chain, the clk_samp insertion, skew and phase reports and the utilization report of the routed design are not written yet.
 - The transmit prefix is one value per rate. A frame that needs a different prefix for its header and its payload symbols cannot be sent yet.
-- `scan_en` is not buffered after placement: its 8,942 scan-enable pins show a 246 ns slew against the 1.5 ns limit (`runs/placement.rst`).
 - In the placed database 1,077 flops and one SRAM clock pin lie more than 2.5 mm from the clock mux, up to 3.09 mm, which the 3.0 ns insertion budget does not allow (`doc/floorplan.rst`). The west end of the band is nearly empty.
 - Scan chain 7 ends on the clock mux's scan-branch enable flop, which no clock reaches in av or ghn, so `signoff run --early` reports `scan_out[7]` as an output without a budget. It is on the pending list; the stitching must end every chain on a `clk_samp` flop, and no chain may end on a synchronizer's first stage.
 - `make signoff` does not yet run the project's own scripts (`scripts/four_state.sh`, `scripts/agc_latency.sh`), which pass when run by hand.
