@@ -29,12 +29,14 @@ The figures below come from commit `ac0c45b` (TAPS 64) and the runs named beside
 | Static IR drop | 2% per rail | not run | open |
 | DRC, LVS, antennas | clean | not run, no routing yet | open |
 
+The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 counted 77,718 logic cells, twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. With TAPS = 64, the low end of the accepted range, and ABC's `&nf` area-delay mapping the count is 42,210, the nearest to 39,000 that the range allows.
+
+
 ## Open
 
-- TAPS is 64. The first synthesis at the planned TAPS = 128 counted 77,718 logic cells, twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. With TAPS = 64, the low end of the accepted range, and ABC's `&nf` area-delay mapping the count is 42,210, the nearest to 39,000 that the range allows.
 - Clock tree, routing, GDS and the full sign-off run (`make signoff`) are not built yet. The scan chains are stitched after global placement, but the scan shift simulation through every chain, the clk_samp insertion, skew and phase reports and the utilization report of the routed design are not written yet.
 - The transmit prefix is one value per rate. A frame that needs a different prefix for its header and its payload symbols cannot be sent yet.
-- In the placed database 1,077 flops and one SRAM clock pin lie more than 2.5 mm from the clock mux, up to 3.09 mm, which the 3.0 ns insertion budget does not allow (`doc/floorplan.rst`). The west end of the band is nearly empty.
+- In the TAPS 128 placement 1,077 flops and one SRAM clock pin lie more than 2.5 mm from the clock mux, up to 3.09 mm, which the 3.0 ns insertion budget does not allow (`doc/floorplan.rst`). The west end of the band is nearly empty.
 - Scan chain 7 ends on the clock mux's scan-branch enable flop, which no clock reaches in av or ghn, so `signoff run --early` reports `scan_out[7]` as an output without a budget. It is on the pending list; the stitching must end every chain on a `clk_samp` flop, and no chain may end on a synchronizer's first stage.
 - `make signoff` does not yet run the project's own scripts (`scripts/four_state.sh`, `scripts/agc_latency.sh`), which pass when run by hand.
 - The SRAM has only a typical timing view, so every SRAM figure is an estimate with a 10% derate.
