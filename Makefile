@@ -5,6 +5,8 @@ SCRATCH := build/flow
 CONFIG := signoff/$(TOP).toml
 
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 
@@ -26,14 +28,14 @@ CHECK := openroad -python -exit scripts/check_floorplan.py
 
 -include model/vectors.mk
 
-.PHONY: all synth floorplan place ci-flow early check-constraints check-floorplan signoff bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route gds inspect ci-flow early check-constraints check-floorplan signoff bench ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pdn.odb
-place: $(BUILD)/3_4_place.odb $(BUILD)/reports/3_4_place_av.rpt $(BUILD)/reports/3_4_place_ghn.rpt
+place: $(BUILD)/3_5_place.odb $(BUILD)/reports/3_5_place_av.rpt $(BUILD)/reports/3_5_place_ghn.rpt
 
 # SRAM views for the flow: antenna gate area on every input, and no 40 ps input slew limit, which no
 # cell meets. Each corner gets its own copy of the typical timing view under a name of its own.
@@ -55,9 +57,15 @@ inputs_floorplan := $(BUILD)/1_synth.v flow/floorplan.tcl $(SETUP)
 inputs_scan := $(BUILD)/2_1_floorplan.odb flow/scan_replace.tcl $(SETUP)
 inputs_pdn := $(BUILD)/2_2_scan.odb flow/pdn.tcl $(SETUP)
 inputs_global_place := $(BUILD)/2_3_pdn.odb flow/global_place.tcl constraints/av.sdc $(SETUP)
-inputs_scan_stitch := $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl $(SETUP)
-inputs_resize := $(BUILD)/3_2_scan_stitch.odb flow/resize.tcl constraints/av.sdc $(SETUP)
-inputs_detail_place := $(BUILD)/3_3_resize.odb flow/detail_place.tcl constraints/av.sdc $(SETUP)
+inputs_port_flops := $(BUILD)/3_1_global_place.odb flow/port_flops.tcl $(SETUP)
+inputs_scan_stitch := $(BUILD)/3_2_port_flops.odb flow/scan_stitch.tcl $(SETUP)
+inputs_resize := $(BUILD)/3_3_scan_stitch.odb flow/resize.tcl constraints/av.sdc $(SETUP)
+inputs_detail_place := $(BUILD)/3_4_resize.odb flow/detail_place.tcl constraints/av.sdc $(SETUP)
+inputs_cts := $(BUILD)/3_5_place.odb flow/cts.tcl constraints/av.sdc $(SETUP)
+inputs_cts_repair := $(BUILD)/4_1_cts.odb flow/cts_repair.tcl constraints/av.sdc $(SETUP)
+inputs_global_route := $(BUILD)/4_2_cts_repair.odb flow/global_route.tcl constraints/av.sdc $(SETUP)
+inputs_detail_route := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(SETUP)
+inputs_fill := $(BUILD)/5_2_route.odb flow/fill.tcl $(SETUP)
 
 $(BUILD)/digest/%: FORCE
 	@mkdir -p $(@D) $(LOGS)
@@ -68,9 +76,15 @@ $(BUILD)/digest/floorplan: $(BUILD)/1_synth.v $(VIEWS)
 $(BUILD)/digest/scan: $(BUILD)/2_1_floorplan.odb
 $(BUILD)/digest/pdn: $(BUILD)/2_2_scan.odb
 $(BUILD)/digest/global_place: $(BUILD)/2_3_pdn.odb
-$(BUILD)/digest/scan_stitch: $(BUILD)/3_1_global_place.odb
-$(BUILD)/digest/resize: $(BUILD)/3_2_scan_stitch.odb
-$(BUILD)/digest/detail_place: $(BUILD)/3_3_resize.odb
+$(BUILD)/digest/port_flops: $(BUILD)/3_1_global_place.odb
+$(BUILD)/digest/scan_stitch: $(BUILD)/3_2_port_flops.odb
+$(BUILD)/digest/resize: $(BUILD)/3_3_scan_stitch.odb
+$(BUILD)/digest/detail_place: $(BUILD)/3_4_resize.odb
+$(BUILD)/digest/cts: $(BUILD)/3_5_place.odb
+$(BUILD)/digest/cts_repair: $(BUILD)/4_1_cts.odb
+$(BUILD)/digest/global_route: $(BUILD)/4_2_cts_repair.odb
+$(BUILD)/digest/detail_route: $(BUILD)/5_1_global_route.odb
+$(BUILD)/digest/fill: $(BUILD)/5_2_route.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/digest/synth
 	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
@@ -87,35 +101,78 @@ $(BUILD)/2_3_pdn.odb: $(BUILD)/digest/pdn
 $(BUILD)/3_1_global_place.odb: $(BUILD)/digest/global_place
 	$(OPENROAD) flow/global_place.tcl -log $(LOGS)/3_1_global_place.log
 
-$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/digest/scan_stitch
-	$(OPENROAD) flow/scan_stitch.tcl -log $(LOGS)/3_2_scan_stitch.log
+$(BUILD)/3_2_port_flops.odb: $(BUILD)/digest/port_flops
+	$(OPENROAD) flow/port_flops.tcl -log $(LOGS)/3_2_port_flops.log
 
-$(BUILD)/3_3_resize.odb: $(BUILD)/digest/resize
-	$(OPENROAD) flow/resize.tcl -log $(LOGS)/3_3_resize.log
+$(BUILD)/3_3_scan_stitch.odb: $(BUILD)/digest/scan_stitch
+	$(OPENROAD) flow/scan_stitch.tcl -log $(LOGS)/3_3_scan_stitch.log
 
-$(BUILD)/3_4_place.odb: $(BUILD)/digest/detail_place
-	$(OPENROAD) flow/detail_place.tcl -log $(LOGS)/3_4_place.log
+$(BUILD)/3_4_resize.odb: $(BUILD)/digest/resize
+	$(OPENROAD) flow/resize.tcl -log $(LOGS)/3_4_resize.log
+
+$(BUILD)/3_5_place.odb: $(BUILD)/digest/detail_place
+	$(OPENROAD) flow/detail_place.tcl -log $(LOGS)/3_5_place.log
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/digest/cts
+	$(OPENROAD) flow/cts.tcl -log $(LOGS)/4_1_cts.log
+
+$(BUILD)/4_2_cts_repair.odb: $(BUILD)/digest/cts_repair
+	$(OPENROAD) flow/cts_repair.tcl -log $(LOGS)/4_2_cts_repair.log
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/digest/global_route
+	$(OPENROAD) flow/global_route.tcl -log $(LOGS)/5_1_global_route.log
+
+# The detailed router runs on eight threads, and its result repeats only at a fixed count.
+$(BUILD)/5_2_route.odb: $(BUILD)/digest/detail_route
+	ROUTE_THREADS=8 $(OPENROAD) flow/detail_route.tcl -log $(LOGS)/5_2_route.log
+
+$(BUILD)/6_final.odb: $(BUILD)/digest/fill
+	$(OPENROAD) flow/fill.tcl -log $(LOGS)/6_final.log
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.spef: $(BUILD)/6_final.odb flow/extract.tcl
+	RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(OPENROAD) flow/extract.tcl -log $(LOGS)/6_extract.log
+
+# GDS: the DEF merged with the kit's cell and SRAM layouts. KLayout finds the LEFs relative to
+# the DEF's folder, so the technology file is written there.
+GDS_IN := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
+$(BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(VIEWS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --reference-dir $(BUILD) --lef-files $(TECH_LEF) $(CELL_LEFS) $(BUILD)/views/$(SRAM).lef
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
+	klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/6_final.def -rd in_files="$(GDS_IN)" \
+	    -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	@if grep -q "ERROR\|WARN" $(LOGS)/6_gds.log; then grep "ERROR\|WARN" $(LOGS)/6_gds.log | head; exit 1; fi
 
 # placed timing in each functional mode, with placement parasitics and ideal clocks
-$(BUILD)/reports/3_4_place_%.rpt: $(BUILD)/3_4_place.odb constraints/%.sdc flow/report.tcl
-	MODE=$* REPORT_STAGE=3_4_place $(OPENROAD) flow/report.tcl -log $(LOGS)/report_3_4_place_$*.log
+$(BUILD)/reports/3_5_place_%.rpt: $(BUILD)/3_5_place.odb constraints/%.sdc flow/report.tcl
+	MODE=$* REPORT_STAGE=3_5_place $(OPENROAD) flow/report.tcl -log $(LOGS)/report_3_5_place_$*.log
+
+# for the run records: a picture of the cell density, and the congestion of a trial global route
+inspect: $(BUILD)/3_5_place.odb flow/inspect.tcl
+	openroad -python -exit scripts/layout_picture.py $(BUILD)/3_5_place.odb runs/place_layout.png
+	$(OPENROAD) flow/inspect.tcl -log $(LOGS)/inspect.log
 
 # An endpoint or register that no mode times fails, and so does a loop in any mode. Each mode's
 # findings come from check_setup on the stitched database, read with that mode's SDC.
-$(BUILD)/checks/%.txt: $(BUILD)/3_2_scan_stitch.odb constraints/%.sdc flow/check_constraints.tcl
-	MODE=$* CHECK_STAGE=3_2_scan_stitch $(OPENROAD) flow/check_constraints.tcl -log $(LOGS)/check_$*.log
+$(BUILD)/checks/%.txt: $(BUILD)/3_3_scan_stitch.odb constraints/%.sdc flow/check_constraints.tcl
+	MODE=$* CHECK_STAGE=3_3_scan_stitch $(OPENROAD) flow/check_constraints.tcl -log $(LOGS)/check_$*.log
 
 check-constraints: $(BUILD)/checks/av.txt $(BUILD)/checks/ghn.txt $(BUILD)/checks/shift.txt
 	@sort $^ | uniq -c | awk '$$1 == 3 || $$2 ~ /loop/' > $(BUILD)/checks/failing.txt
 	@if [ -s $(BUILD)/checks/failing.txt ]; then head -20 $(BUILD)/checks/failing.txt; echo "check-constraints: $$(wc -l < $(BUILD)/checks/failing.txt) findings in every mode"; exit 1; fi
 	@echo "check-constraints: every endpoint and register is timed in some mode"
 
-# checks held to the floorplan targets
-check-floorplan: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_2_scan_stitch.odb
-	$(CHECK) $(BUILD)/2_1_floorplan.odb $(BUILD)/3_2_scan_stitch.odb
+# checks held to the floorplan targets, on the stitched global placement or on any later database
+CHECKED := $(BUILD)/3_3_scan_stitch.odb
+check-floorplan: $(BUILD)/2_1_floorplan.odb $(CHECKED)
+	$(CHECK) $(BUILD)/2_1_floorplan.odb $(CHECKED)
 
-early: $(BUILD)/3_2_scan_stitch.odb
-	signoff run $(CONFIG) --early $(BUILD)/3_2_scan_stitch.odb -j 4 --out build/signoff/$(TOP).early
+early: $(BUILD)/3_3_scan_stitch.odb
+	signoff run $(CONFIG) --early $(BUILD)/3_3_scan_stitch.odb -j 4 --out build/signoff/$(TOP).early
 
 ci-flow: check-constraints check-floorplan early
 
@@ -127,8 +184,13 @@ ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/$(TOP).ci
 	$(MAKE) ci-flow
 
-signoff: place
+route: $(BUILD)/5_2_route.odb
+gds: $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef
+
+# the whole sign-off: every check in every mode and corner, then the project's own scripts
+signoff: gds
 	signoff run $(CONFIG) -j 4
+	scripts/own_checks.sh
 
 clean-flow:
 	rm -rf $(BUILD) $(SCRATCH)

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 3_3_resize
+read_stage 3_4_resize
 read_constraints av
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -16,4 +16,4 @@ foreach inst [$block getInsts] {
     }
 }
 
-write_db $stage_dir/3_4_place.odb
+write_db $stage_dir/3_5_place.odb

@@ -157,6 +157,12 @@ foreach box $blockages {
     $blockage setSoft
 }
 
+# The template row has no macro in the east column. A soft blockage over that slot keeps the global
+# placer from filling it with logic whose nets to the band would have to cross the detector bank.
+set slot [odb::dbBlockage_create $block [expr {round($east_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+    [expr {round($east_right * $dbu)}] [expr {round(($det_far_top - $sram_height - $strip) * $dbu)}]]
+$slot setSoft
+
 # pins
 # Converter pins face the west end of the band and PHY pins its east end. The register port sits on
 # the north edge above the east side strip, and scan on the south edge below it.

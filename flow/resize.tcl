@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 3_2_scan_stitch
+read_stage 3_3_scan_stitch
 read_constraints av
 
 # Sign-off holds scan_en and test_mode by case analysis in each mode. The flow leaves them free, so
@@ -20,4 +20,4 @@ report_worst_slack -max
 report_tns
 
 global_connect
-write_db $stage_dir/3_3_resize.odb
+write_db $stage_dir/3_4_resize.odb

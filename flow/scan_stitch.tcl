@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 3_1_global_place
+read_stage 3_2_port_flops
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -121,34 +121,68 @@ foreach inst [$block getInsts] {
     }
 }
 
-# rising-edge domains first, largest first, falling-edge domains at the chain ends
+# A chain never ends on a flop that feeds the data input of another flop on its clock, which a
+# synchronizer's first stage does.
+proc feeds_flop {inst} {
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [regexp {__sdf} [[[$iterm getInst] getMaster] getName]]
+                && [clock_domain [$iterm getInst]] eq [clock_domain $inst]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The small domains come first, falling-edge ones ahead of rising-edge ones, and clk_samp last, so that
+# every chain ends on a clk_samp flop, which av and ghn time up to scan_out.
 set sequence {}
 set linked {}
 set taken {}
-set order [lsort -integer -decreasing -index 1 $domains]
-foreach wanted {rising falling} {
-    foreach entry $order {
-        lassign $entry domain count members
-        if {[lindex $domain 1] ne $wanted} {
+set order {}
+foreach wanted {falling rising} {
+    foreach entry [lsort -integer -increasing -index 1 $domains] {
+        if {[lindex $entry 0 1] eq $wanted} {
+            lappend order $entry
+        }
+    }
+}
+foreach entry $order {
+    lassign $entry domain count members
+    # Each domain's part of the order ends on a flop that feeds no other flop of it, so that a chain
+    # never leaves a domain through a lockup latch from a synchronizer's first stage.
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $members $index]
+        if {![feeds_flop $inst] && ![dict exists $led [$inst getName]]} {
+            set members [concat [lreplace $members $index $index] [list $inst]]
+            break
+        }
+    }
+    foreach inst $members {
+        if {[dict exists $led [$inst getName]]} {
             continue
         }
-        foreach inst $members {
-            if {[dict exists $led [$inst getName]]} {
-                continue
-            }
-            while {$inst ne "" && ![dict exists $taken [$inst getName]]} {
-                dict set taken [$inst getName] 1
-                lappend sequence $inst
-                set name [$inst getName]
-                set inst [expr {[dict exists $next_of $name] ? [dict get $next_of $name] : ""}]
-                if {$inst ne ""} {
-                    dict set linked $name 1
-                }
+        while {$inst ne "" && ![dict exists $taken [$inst getName]]} {
+            dict set taken [$inst getName] 1
+            lappend sequence $inst
+            set name [$inst getName]
+            set inst [expr {[dict exists $next_of $name] ? [dict get $next_of $name] : ""}]
+            if {$inst ne ""} {
+                dict set linked $name 1
             }
         }
     }
 }
+
 set total [llength $sequence]
+
+# the last chain ends on a flop that feeds no flop, taken from the end of the order
+for {set index [expr {$total - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $sequence $index]
+    if {![feeds_flop $inst] && ![dict exists $led [$inst getName]] && ![dict exists $linked [$inst getName]]} {
+        set sequence [concat [lreplace $sequence $index $index] [list $inst]]
+        break
+    }
+}
 if {$total != [dict size $domain_of]} {
     error "[expr {[dict size $domain_of] - $total}] scan flops were left out of the order"
 }
@@ -162,7 +196,7 @@ set lockups 0
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set end [expr {($chain + 1) * $total / $chains}]
-    while {$end < $total && [dict exists $linked [[lindex $sequence $end-1] getName]]} {
+    while {$end < $total && [feeds_flop [lindex $sequence $end-1]]} {
         incr end
     }
     set members [lrange $sequence $start $end-1]
@@ -173,8 +207,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     foreach inst $members {
         set domain [clock_domain $inst]
         # A lockup latch on the launching clock holds the bit for half a cycle where the chain
-        # changes domain, which covers the skew between the two clock trees.
-        if {$previous ne "" && $domain ne [clock_domain $previous]} {
+        # changes domain, which covers the skew between the two clock trees. A falling-edge flop
+        # ahead of a rising-edge one already gives that half cycle, and a latch there would open
+        # on the capturing edge.
+        set half_cycle [expr {$previous ne "" && [lindex [clock_domain $previous] 1] eq "falling" && [lindex $domain 1] eq "rising"}]
+        if {$previous ne "" && $domain ne [clock_domain $previous] && !$half_cycle} {
             set rising [expr {[lindex [clock_domain $previous] 1] eq "rising"}]
             set latch_master [$db findMaster [expr {$rising ? "sky130_fd_sc_hd__dlxtn_1" : "sky130_fd_sc_hd__dlxtp_1"}]]
             set latch [odb::dbInst_create $block $latch_master "scan_lockup_$lockups"]
@@ -212,4 +249,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 puts "lockup latches: $lockups"
 global_connect
 
-write_db $stage_dir/3_2_scan_stitch.odb
+write_db $stage_dir/3_3_scan_stitch.odb

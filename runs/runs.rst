@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of the flow that decided something. Slack is at ss_100C_1v60 in av with 5% derates and 3% setup uncertainty, ideal clocks and placement parasitics unless the row says otherwise. Hold before the clock tree is not meaningful and is given only as read. Overflow and DRC need global and detailed routing, which no run has reached yet.
+One row for each run of the flow that decided something. Slack is at ss_100C_1v60 in av with 5% derates and 3% setup uncertainty, ideal clocks and placement parasitics unless the row says otherwise. Hold before the clock tree is not meaningful and is given only as read. Overflow comes from a trial global route of the placed design (``make inspect``). DRC needs detailed routing, which no run has reached yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,13 +25,31 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      -
      -
      - 80,109 cells, 0.544 mm²
+   * - ``gplace-taps128-timing``
+     - 2114395 RTL, flow before 29ae17f
+     - global placement and repair_design
+     - +0.26
+     - 0.00
+     -
+     - not run
+     - not run
+     -
+   * - ``gplace-taps128-plain``
+     - 2114395 RTL, flow before 29ae17f, no ``-timing_driven``
+     - global placement and repair_design
+     - -2.19
+     - -26.3
+     -
+     - not run
+     - not run
+     -
    * - ``place-taps128``
      - 29ae17f
      - detailed placement
      - +0.13 (ghn +0.13)
      - 0.00
      - -0.13
-     - not run
+     - 2,614 (trial route)
      - not run
      - 47% of the core
    * - ``synth-taps64-trial``
@@ -58,8 +76,17 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - +0.09 (ghn +0.09)
      - 0.00
      - -0.21
+     - 30,023 (trial route)
      - not run
+     - 47% of the core
+   * - ``place-taps64-slot``
+     - 5aff8f5 with the template-row slot blocked
+     - detailed placement
+     - +0.17 (ghn +0.17)
+     - 0.00
+     - -0.22
+     - 30,474 (trial route)
      - not run
      - 47% of the core
 
-Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial).
+Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global route and the template-row slot), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database).

@@ -183,8 +183,8 @@ def keep_outs(block, geometry):
         between = [name for name, m in halos if (b[0] >= m[2] - 0.01 or b[2] <= m[0] + 0.01 or b[1] >= m[3] - 0.01 or b[3] <= m[1] + 0.01)]
         if len(between) == len(halos):
             inside.append(b)
-    check("channel blockages", len(soft) >= 5 and len(inside) == len(soft),
-          f"{len(soft)} soft blockages, {len(inside)} of them clear of every macro")
+    check("channel blockages", len(soft) >= 6 and len(inside) == len(soft),
+          f"{len(soft)} soft blockages (five channels and the open slot of the template row), {len(inside)} of them clear of every macro")
 
 
 def legalized(block):
@@ -329,12 +329,10 @@ def clock_domain(inst, cache={}):
     return root, edge
 
 
-def feeds_one_flop(inst):
-    """Whether the flop's output feeds only the data input of one flop on the same clock, as a synchronizer's first stage does."""
-    loads = [t for t in inst.findITerm("Q").getNet().getITerms() if t.isInputSignal() and t.getMTerm().getName() != "SCD"]
-    if len(loads) != 1 or loads[0].getMTerm().getName() != "D" or "__sdf" not in loads[0].getInst().getMaster().getName():
-        return False
-    return clock_domain(loads[0].getInst()) == clock_domain(inst)
+def feeds_flop(inst):
+    """Whether the flop's output feeds the data input of a flop on the same clock, as a synchronizer's first stage does."""
+    return any(t.isInputSignal() and t.getMTerm().getName() == "D" and "__sdf" in t.getInst().getMaster().getName()
+               and clock_domain(t.getInst()) == clock_domain(inst) for t in inst.findITerm("Q").getNet().getITerms())
 
 
 def scan_chains(block):
@@ -348,7 +346,7 @@ def scan_chains(block):
         if start is None or end is None:
             faults.append(f"chain {chain} has no scan_in or scan_out port")
             continue
-        net, previous, length, falling_seen, last = start.getNet(), None, 0, False, None
+        net, previous, length, last = start.getNet(), None, 0, None
         for _ in range(len(flops) + 1000):
             if net is None:
                 faults.append(f"chain {chain} breaks after {length} flops")
@@ -379,12 +377,14 @@ def scan_chains(block):
             if previous is not None:
                 locked = isinstance(previous, tuple) and previous[0] == "lockup"
                 before = clock_domain(previous[1]) if locked else clock_domain(previous)
-                if before != domain and not locked:
+                half_cycle = before[1] == "falling" and domain[1] == "rising"
+                if before != domain and not locked and not half_cycle:
                     faults.append(f"chain {chain} goes from {before} to {domain} at {inst.getName()} without a lockup latch")
-            if domain[1] == "falling":
-                falling_seen = True
-            elif falling_seen:
-                faults.append(f"chain {chain} has a rising-edge flop {inst.getName()} after a falling-edge one")
+                if before != domain and locked and half_cycle:
+                    faults.append(f"chain {chain} has a lockup latch from {before} to {domain} at {inst.getName()}, which opens on the capturing edge")
+                leaving = previous[1] if locked else previous
+                if before != domain and feeds_flop(leaving):
+                    faults.append(f"chain {chain} leaves {before} from {leaving.getName()}, which may be a synchronizer's first stage")
             if inst.getName() in seen:
                 faults.append(f"{inst.getName()} is on two chains")
             seen.add(inst.getName())
@@ -393,8 +393,10 @@ def scan_chains(block):
             previous = inst
             net = inst.findITerm("Q").getNet()
         lengths.append(length)
-        if last is not None and feeds_one_flop(last):
+        if last is not None and feeds_flop(last):
             faults.append(f"chain {chain} ends on {last.getName()}, which may be a synchronizer's first stage")
+        if last is not None and clock_domain(last)[0] != "clk_samp":
+            faults.append(f"chain {chain} ends on {last.getName()} in {clock_domain(last)[0]}, which no functional mode times to scan_out")
     missing = len(flops) - len(seen)
     check("scan chains", not faults and not missing and len(lengths) == CHAINS,
           "; ".join(faults[:5]) or f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {missing} flops on no chain")

@@ -42,3 +42,74 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM's Liberty limits these inputs to a 40 ps slew, which no cell of the kit gives over a placed net; they are held to the SDC's 1.5 ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mains_zc"]
+to = ["u_sync_mains.meta"]
+reason = "the zero-crossing comparator output is asynchronous and passes a two-flop synchronizer into clk_samp"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
+reason = "stream FIFO pointers cross between clk_samp and clk_phy in Gray code, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_port.req_level", "u_reg_file.done_level", "u_reg_file.irq_level"]
+reason = "the register port's request and done levels and the interrupt level cross between clk_host and clk_samp through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel"]
+to = ["u_clock_mux.pending_s75", "u_clock_mux.pending_s50"]
+gated_by = ["u_clock_mux.pending_s75", "u_clock_mux.enable_s75", "u_clock_mux.pending_s50", "u_clock_mux.enable_s50"]
+reason = "rate_sel is asynchronous and enters the branch enable synchronizer of the sample clock mux on the falling edge of each converter clock, gated by the other branch's busy state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.pending_s75", "u_clock_mux.enable_s75", "u_clock_mux.pending_s50", "u_clock_mux.enable_s50"]
+to = ["u_clock_mux.pending_s75", "u_clock_mux.pending_s50"]
+gated_by = ["rate_sel"]
+reason = "each branch of the sample clock mux counts as busy from the first stage of its enable synchronizer, and that state enters the other branch's synchronizer so that one branch opens only after the other has closed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.enable_s50", "rate_sel"]
+to = ["u_sync_rate.meta"]
+gated_by = ["rate_sel"]
+reason = "the clk_s50 branch enable of the sample clock mux is synchronized into clk_samp as the mode bit, and rate_sel joins it only while rst_samp_n holds the selected branch open"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_samp_n"]
+modes = ["av", "ghn"]
+reason = "the sample reset is asserted asynchronously and released through two-flop synchronizers in clk_samp and clk_phy, and it clears the clock mux's enable synchronizers directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_phy_n"]
+modes = ["av", "ghn"]
+reason = "the PHY reset is asserted asynchronously and released through two-flop synchronizers in clk_phy and clk_samp, and a third synchronizer in clk_samp turns its assertion into a frame abort"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_host_n"]
+modes = ["av", "ghn"]
+reason = "the host reset is asserted asynchronously and released through a two-flop synchronizer in clk_host"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_port.cap_we", "u_host_port.cap_addr", "u_host_port.cap_wdata"]
+reason = "request fields are held in clk_host from the acceptance of a request until its done level returns, and clk_samp reads them only after the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.samp_rdata"]
+to = ["u_host_port.reg_rdata"]
+reason = "read data is held in clk_samp while the done level is high, and clk_host captures it only after the synchronized done level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.storage", "u_rx_fifo.storage"]
+reason = "FIFO words are written before the Gray write pointer moves past them and read only behind the synchronized pointer"

@@ -1,0 +1,47 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_stage 4_2_cts_repair
+set ::clock_tree_built 1
+read_constraints av
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+# Lower layers keep room for pin access and the cells' own met1. The router's default of 0.2 on
+# every layer left the detector bank's channels overflowing at placement.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+file mkdir $stage_dir/reports
+pin_access
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $stage_dir/reports/5_1_congestion.rpt
+
+# repair with global route parasitics
+estimate_parasitics -global_routing
+puts "before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/reports/5_1_congestion_repair.rpt
+
+# antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts "after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout
+
+global_connect
+write_db $stage_dir/5_1_global_route.odb

@@ -1,0 +1,48 @@
+Congestion at placement
+=======================
+
+``make inspect`` runs a trial global route on the detail-placed database with the layer adjustments planned for routing (0.45, 0.35, 0.1 and 0.1 on met1 to met4) and at most 20 extra congestion iterations, and writes the violations to ``build/lewisia_dfe/reports/3_5_place_congestion.rpt``. The route is not saved. Signals stay on met1 to met4, so nothing crosses an SRAM.
+
+On the TAPS = 64 placement at ac0c45b the trial route finished with heavy overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            660140        173038           26.21%             6 /  1 / 12123
+   met2            687940        231036           33.58%             1 /  9 / 15196
+   met3            730197        135673           18.58%             4 /  1 / 1744
+   met4            468395         58316           12.45%             1 /  3 / 960
+   Total          2546672        598063           23.48%            12 / 14 / 30023
+   [INFO GRT-0303] Global routing runtime = 00:08:59
+
+Average usage is low. Nearly all the overflow lies over the two columns of the detector bank (x = 400 to 1,400 um, y = 600 to 1,400 um), in cells of no capacity, so the router had pushed nets straight across ``u_delay``, ``u_prod0``, ``u_prod1`` and ``u_prod2``. The global placer had put most of the matched filter (``u_det_matched``) into the open slot of the template row, east of ``u_template`` and south of the detector bank, which looked like the cause.
+
+The floorplan now puts a soft placement blockage over that slot, from the east column's west edge to its east edge and from the core's south edge to 20 um below the detector bank's far row. The template's east-edge pins keep their 60 um channel, and the far row keeps its strip for port flops. The matched filter moved out of the slot and setup slack improved, but the overflow did not fall:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Trial global route, TAPS = 64
+     - Slot open (ac0c45b)
+     - Slot blocked
+   * - Total overflow
+     - 30,023
+     - 30,474
+   * - Worst setup slack, av
+     - +0.09 ns
+     - +0.17 ns
+   * - Worst ``clk_samp`` slack, av
+     - +0.58 ns
+     - +0.83 ns
+   * - Route time
+     - 9 min
+     - 9 min
+
+The overflow still lies over the detector bank and the template row (x = 0 to 1,600 um, y = 400 to 1,600 um). The nets named most often in the report are SRAM nets of the south stack, for example ``u_template.din0[7]`` and ``cg_prod0.gated_clk``. The pins that face away from the band (port 0 of the far row and of ``u_template``, port 1 of the near row) can be reached from the band only through the 60 um west strip, the 60 um channel between the columns and the east strip. The router charges less for overflow over the macros than for the detour, so the real demand of those channels is not known yet. This is a floorplan matter for the routing step: wider side channels, or fewer nets to the far edges, since signals may not use met5 to cross the macros. The soft blockage over the slot stays, because it keeps the matched filter in the band.
+
+.. image:: place_layout.png
+
+The picture (``make inspect``, from ``scripts/layout_picture.py``) shows this placement: the logic fills the band from the west end to the middle, the port flops line the macro edges, and the slot beside ``u_template`` stays empty.
+
+The TAPS = 128 placement at 29ae17f, whose SRAM port flops were still where the global placer left them, had given 2,614 of overflow in the same kind of trial route (with 50 extra iterations, 37 minutes). Routing itself, and its DRC count, are the next step and have not been run.
