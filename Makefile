@@ -189,7 +189,7 @@ gds: $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef
 
 # the whole sign-off: every check in every mode and corner, then the project's own scripts
 signoff: gds
-	signoff run $(CONFIG) -j 4
+	signoff run $(CONFIG) -j 8
 	scripts/own_checks.sh
 
 clean-flow:

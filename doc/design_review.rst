@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a failing case were kept. Findings R1 to R15 come from that review, and S1 to S6 from the same review of the specification that followed. F1 was found later by the project's four-state simulation of the RTL. Every finding is fixed, in :doc:`specification`, :doc:`interface` and :doc:`floorplan`, R15 in the pipeline of ``det_matched`` and F1 in the reset value of ``CTRL``.
+The architecture was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a failing case were kept. Findings R1 to R15 come from that review, and S1 to S6 from the same review of the specification that followed. F1 was found later by the project's four-state simulation of the RTL. Every finding of those is fixed, in :doc:`specification`, :doc:`interface` and :doc:`floorplan`, R15 in the pipeline of ``det_matched`` and F1 in the reset value of ``CTRL``. C1 was found by the sign-off tool's crossings check on the placed database and is open.
 
 The cover names the bench run or the check of :doc:`verification` that shows the fix. All twelve bench runs pass on the RTL of commit 29ae17f (``signoff --only design,bench``). A check marked planned does not exist yet.
 
@@ -124,6 +124,12 @@ The cover names the bench run or the check of :doc:`verification` that shows the
      - Serious
      - ``DET_ENABLE`` resets to 0. The host loads the templates of the bank in use and then sets it.
      - Four-state simulation, ``registers`` and ``reset_samp`` (``CTRL`` reset value)
+
+   * - C1
+     - The sample clock mux counts a branch as busy from the first stage of its enable synchronizer (``busy_s75 = pending_s75 || enable_s75``), and the other branch's first stage samples that state. A first stage that may be metastable thus feeds another clock domain, and the OR of a branch's two stages can glitch low for an instant when ``pending`` falls as ``enable`` rises. A falling edge of the other converter clock in that instant could open its branch while this one is open.
+     - Serious
+     - Open. The interlock must take one glitch-free state per branch that has passed its own synchronizer, with a hand-over that still tolerates ``rate_sel`` changing at any time. The zero-delay bench cannot show the glitch, so the change needs a structural check of its own besides ``rate_switch``.
+     - Sign-off crossings check (3 of 16 items fail: ``rate_sel``, the mux interlock and ``rst_samp_n``)
 
 Known weaknesses
 ----------------

@@ -308,6 +308,18 @@ The ``clk_s50`` branch of the mux has the same cells as the ``clk_s75`` branch, 
 
 At 75 MHz and 50% duty each phase is 6.667 ns. The 6.6 ns limit on every phase at the sinks leaves 0.067 ns for the difference between rise and fall delay along the whole path, from the ``clk_s75`` pin to the sink. The SRAM drives its read data after the falling edge, so the low phase matters as much as the high phase.
 
+Clock tree as built
+~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage (``flow/cts.tcl``) changes the clock network before the tree builder runs:
+
+* Each block clock gate (``cg_*``) is cloned once for every cluster of at most 16 of its sinks within 60 um, and each clone sits at its cluster's middle, so the gates are at the leaves.
+* The ``clk_samp`` registers that no block gate covers get gates of their own (``cg_free_*``) with the enable tied high, so that every sink of the ``clk_samp`` tree is a gate.
+* A root buffer (``clk_samp_root``) drives the tree, and the 30 converter port flops hang on one buffer of their own beside the mux (``clk_samp_port``), off the tree.
+* The tree builder works on the ``clk_samp``, ``clk_phy`` and ``clk_host`` roots only. The converter clocks between their pins and the mux keep their few cells.
+
+The builder places its root near the middle of the sinks, about 1 mm east of the mux, and the farthest sinks lie about 2.6 mm from it. A ``clkbuf_16`` stage with a few hundred microns of met3 or met4 costs 0.3 to 0.45 ns at ss, about twice the 0.5 ns per mm of the estimate above. After the tree and its timing repair, with placement parasitics, ``clk_samp`` reaches its latest sink 6.33 ns after the ``clk_s75`` pin in av and its tree sinks from about 4.8 ns on. The converter port flops see it at 1.47 ns. The skew over every sink is therefore 4.86 ns, the insertion limit of 3.0 ns and the skew limit of 0.6 ns are missed, and the timing repair after the tree absorbs the difference between the port branch and the tree (``runs/clock_tree.rst``). The low phase at the port flops is 6.39 ns in av, under the 6.6 ns limit, because the branch gate and the buffers fall slower than they rise.
+
 West edge budgets
 -----------------
 

@@ -130,21 +130,21 @@ Checks beside the sign-off tool
      - The model against the formulas of the specification, among them the autocorrelator metric with a 6 dB step between the windows and the sign and bias of the SFO estimate at -100, 0 and +100 ppm.
      - Runs in CI (pytest).
      - R6, R7
-   * - Scan shift simulation
-     - On the netlist after scan insertion, with ``test_mode`` and ``scan_en`` high, a pattern is shifted through each of the eight chains and compared at ``scan_out`` after the chain's length.
-     - Planned
+   * - Scan shift simulation (``scripts/scan_shift.sh``)
+     - The netlist is written from a database and each chain is traced from ``scan_in`` to ``scan_out`` (``scripts/scan_chains.py``), which gives its length and fails on a broken, forked or crossed chain or a scan flop in no chain. Icarus then shifts a pseudo-random sequence of twice the longest chain plus 64 bits through all eight chains in shift mode and compares each ``scan_out`` with its input delayed by the chain's length.
+     - Passes on the repaired clock tree database: 8 chains of 951 to 953 cycles, 0 wrong bits. Seen to fail with two scan connections swapped and with a wrong length.
      -
-   * - Clock insertion and skew report
-     - Insertion of ``clk_samp`` at every sink, SRAM clock pins included, at most 3.0 ns, and skew at most 0.6 ns, in av and ghn at ss, after the clock tree and after routing. Sign-off's own clock figures count registers only.
-     - Planned, no clock tree yet
+   * - Clock insertion and skew report (``scripts/clock_report.tcl``)
+     - Insertion of ``clk_samp`` at every sink, SRAM clock pins included, at most 3.0 ns, and skew at most 0.6 ns, in av and ghn at ss, after the clock tree and after routing (with the routed SPEF). Sign-off's own clock figures count registers only.
+     - Fails after the tree: 6.33 ns and 4.86 ns in av (``runs/clock_tree.rst``). Seen to fail on a database without a tree and on a missing input.
      - R13
-   * - Clock phase report
+   * - Clock phase report (in ``scripts/clock_report.tcl``)
      - High and low phases of ``clk_samp`` at every sink at ss, from the routed rise and fall arrivals with 50% duty at the source pin, in av and ghn. Each phase is at least 6.6 ns.
-     - Planned, no clock tree yet
+     - Low phase 6.39 ns at the converter port flops in av after the tree, with placement parasitics; both phases pass in ghn.
      - R12
-   * - Routed utilization report
-     - Utilization of the routed design, cells and macros over the core, beside the starting 45%.
-     - Planned, no routing yet
+   * - Routed utilization
+     - The floorplan check run by ``scripts/own_checks.sh`` on the final database, beside the sign-off tool's placement areas.
+     - Not run, no final database yet
      -
 
 Timing across a hierarchy needs no script of its own, because the block is one flat level.
@@ -201,4 +201,4 @@ Where the checks run
 
 CI runs ``make ci`` on every landing: the model tests, the sign-off tool on the lock, the design description, the bench, mutants and coverage, then the flow through global placement and scan stitching, the constraint check, the floorplan check and the sign-off tool's early check on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The CI flow takes about an hour against the 20 minutes aimed at, most of it in timing-driven global placement (``runs/placement.rst``).
 
-``make signoff`` rebuilds the block from a clean checkout and runs the sign-off tool on it. At this revision the flow stops after detailed placement, and the four-state and AGC latency scripts are run from the command line, because ``make signoff`` does not call them yet. Until the block is signed off, each miss stands in ``signoff/pending`` with its figure, and a miss of an own check is listed under a key without a colon.
+``make signoff`` rebuilds the block from a clean checkout to GDS, runs the sign-off tool on it in every mode and corner, and then runs the own checks through ``scripts/own_checks.sh``, which fails unless each check passes or stands in ``signoff/pending``. Until the block is signed off, each miss stands in ``signoff/pending`` with its figure, and a miss of an own check is listed under a key without a colon.

@@ -102,7 +102,7 @@ set port_flops 0
 set port_x 0
 set port_y 0
 foreach iterm [$sample_net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(adc_q|dac_q|gain_q)\[\d+\]} [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(adc_q|dac_q|gain_q)\\?\[\d+\\?\]} [[$iterm getInst] getName]]} {
         $iterm disconnect
         $iterm connect $port_net
         lassign [$iterm getAvgXY] found x y

@@ -11,7 +11,7 @@ check_placement -verbose
 # and hold repair cannot pull them away from their pins.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    if {[regexp {^(adc_q|dac_q|gain_q)\[\d+\]|^u_clock_mux\.} [$inst getName]]} {
+    if {[regexp {^(adc_q|dac_q|gain_q)\\?\[\d+\\?\]|^u_clock_mux\.} [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }

@@ -5,7 +5,7 @@ set_thread_count $::env(ROUTE_THREADS)
 file mkdir $stage_dir/reports
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $stage_dir/reports/5_2_route_drc.rpt \
-    -or_seed 42 -verbose 1
+    -or_seed 42 -droute_end_iter 10 -verbose 1
 
 # Long nets rerouted by the detailed router can break the antenna rule again.
 check_antennas -report_file $stage_dir/reports/5_2_route_antenna.rpt

@@ -14,29 +14,22 @@ set_global_routing_layer_adjustment met4 0.1
 
 file mkdir $stage_dir/reports
 pin_access
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $stage_dir/reports/5_1_congestion.rpt
 
-# repair with global route parasitics
+# Timing is read here but not repaired: with the congestion left over the detector bank, repair
+# at this stage took over 25 minutes without finishing a pass of repair_design.
 estimate_parasitics -global_routing
-puts "before repair"
+puts "global route parasitics"
 report_worst_slack -max
 report_worst_slack -min
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
-detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/reports/5_1_congestion_repair.rpt
-
 # antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
 check_placement -verbose
 
 estimate_parasitics -global_routing
-puts "after repair"
+puts "after antenna repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

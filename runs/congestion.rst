@@ -46,3 +46,25 @@ The overflow still lies over the detector bank and the template row (x = 0 to 1,
 The picture (``make inspect``, from ``scripts/layout_picture.py``) shows this placement: the logic fills the band from the west end to the middle, the port flops line the macro edges, and the slot beside ``u_template`` stays empty.
 
 The TAPS = 128 placement at 29ae17f, whose SRAM port flops were still where the global placer left them, had given 2,614 of overflow in the same kind of trial route (with 50 extra iterations, 37 minutes). Routing itself, and its DRC count, are the next step and have not been run.
+
+After the clock tree
+--------------------
+
+A trial global route of the repaired clock tree database (``4_2_cts_repair.odb``, commit 8001c09's flow with the tree of ``runs/clock_tree.rst``), with the same layer adjustments and five extra congestion iterations, took 74 seconds:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            656435        143876           21.92%             2 /  1 / 2199
+   met2            687940        209268           30.42%             1 /  5 / 12328
+   met3            730197        153450           21.01%             3 /  1 / 689
+   met4            468395         71211           15.20%             1 /  4 / 1790
+   Total          2542967        577805           22.72%             7 / 11 / 17006
+
+.. image:: congestion_trial.png
+
+Every marker in the picture (``scripts/congestion_picture.py``) lies over the two rows of the detector bank, and nearly all of them are cells of no capacity with one net across. 481 nets account for 12,748 markers. The most frequent ones run from the port flops of ``u_template`` and of the far detector row (``u_prod1``, ``u_prod2`` port 0) south of the bank to buffers and logic in the band, for example ``u_template.address1[4]`` (flop at y = 156 um, driver at y = 1,323 um) and ``u_prod1.address0[7]``. The only ways round the bank are the 60 um west channel, the 60 um channel between the columns and the east strip. The transmit bank, whose far row has no third row behind it, shows almost none.
+
+The same route with 50 extra iterations had not finished after 30 minutes in two runs (with adjustments of 0.45 and 0.35 on met1 and met2, and with 0.2 on both), and both were stopped. The flow's global route now stops after 10 extra iterations and carries on with the congestion that is left, so that detailed routing and the sign-off run can be reached. Detailed routing is limited to 10 iterations for the same reason.
+
+The cause is the floorplan: three macro rows south of the band send about 500 nets through two 60 um channels. The wider channels of a trial floorplan (100 um between rows, 120 um between the columns, band 715 um) placed at +0.02 ns, but its trial global route stopped at the eighth extra iteration with ``GRT-0229`` (an edge usage of 65,535 at x = 1,511 um, y = 1,546 um, the corner of the near detector row's east macro), so it was not taken. Moving the template out from behind the detector bank, or turning the far detector row's busy port towards a wide channel, is the next floorplan change.

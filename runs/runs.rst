@@ -88,5 +88,41 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - 30,474 (trial route)
      - not run
      - 47% of the core
+   * - ``place-8001c09``
+     - 8001c09
+     - detailed placement
+     - +0.17 (ghn +0.17)
+     - 0.00
+     - -0.22
+     -
+     - not run
+     - 47% of the core
+   * - ``cts-stock``
+     - 8001c09 flow, stock tree builder
+     - clock tree and repair
+     - -6.49
+     - -113.3
+     - -7.58
+     -
+     - not run
+     - worst latency 9.37 ns
+   * - ``cts-port-branch``
+     - 8001c09 flow with this record's tree (gate clones, held-open gates, port branch)
+     - clock tree and repair, propagated clocks
+     - +0.10
+     - 0.00
+     - +0.10
+     - 17,006 (trial route, 5 iterations)
+     - not run
+     - 377 hold buffers; insertion 6.33 ns, skew 4.86 ns
+   * - ``grt-10``
+     - the same, global route with 10 extra iterations
+     - global route and antenna repair
+     - -4.71 (global route parasitics, no repair)
+     -
+     - -0.17
+     - 9,676
+     - see ``runs/routing.rst``
+     - 4,709 diodes, 782 jumpers
 
-Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global route and the template-row slot), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database).
+Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database).

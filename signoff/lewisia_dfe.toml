@@ -39,6 +39,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+[[allow]]
+what = "unread_input"
+names = ["tx_data[12]", "tx_data[13]", "tx_data[14]", "tx_data[15]"]
+reason = "transmit samples are 12 bits wide and bits 15:12 of tx_data are not stored, as the interface chapter states"
+
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM's Liberty limits these inputs to a 40 ps slew, which no cell of the kit gives over a placed net; they are held to the SDC's 1.5 ns"

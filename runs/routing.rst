@@ -1,0 +1,24 @@
+Routing
+=======
+
+Global routing runs on the repaired clock tree database with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 and ten extra congestion iterations, and carries on with the congestion that is left (``flow/global_route.tcl``). Pin access took about 8 minutes and the route 4 to 5 minutes on four threads.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            656435        168317           25.64%             3 /  1 / 1664
+   met2            687940        232507           33.80%             1 /  4 / 6475
+   met3            730197        156530           21.44%             4 /  1 / 678
+   met4            468395         71549           15.28%             1 /  3 / 859
+   Total          2542967        628903           24.73%             9 /  9 / 9676
+   global route parasitics
+   worst slack max -4.71
+   worst slack min -0.17
+
+.. image:: congestion_route.png
+
+The congestion picture (``scripts/congestion_picture.py`` on ``5_1_congestion.rpt``, 8,581 markers) shows the same region as the trial route in ``runs/congestion.rst``: the two rows of the detector bank, crossed by the nets between the band and the port flops of ``u_template`` and of the far detector row. The setup miss with global route parasitics comes from those detours.
+
+Timing repair at this stage was tried and stopped: ``repair_design`` with global route parasitics had not finished its first pass after 25 minutes. The stage now reads timing without repairing it. Antenna repair found 1,484 violations, inserted 782 jumpers on 603 nets and 4,709 diodes, and then rerouted 2,535 nets.
+
+Detailed routing is limited to ten iterations on eight threads, so that a routed database exists for the sign-off run even with the congestion. It had not finished when this record was written.

@@ -1,0 +1,27 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 0dff9c0, the last commit that changed ``rtl/`` or ``design.json`` (the matched filter at TAPS = 64). From here on an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message.
+
+The outline below is the one that the floorplan script derives from the synthesized netlist of that commit, at 45% starting utilization and a 1.6:1 die with a 10 um core margin (``build/lewisia_dfe/logs/2_1_floorplan.log`` and the floorplan check of the same database).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Synthesized standard cells
+     - 44,722 cells (42,210 logic cells), 0.417 mm²
+   * - Macros
+     - nine ``sky130_sram_2kbyte_1rw1r_32x512_8``, 2.561 mm²
+   * - Core area for 45%
+     - 6.618 mm² (6.646 mm² once the rows snap to the site grid, 44.81%)
+   * - Die
+     - 2,055.0 x 3,288.0 um (1.6000:1), long edges west and east
+   * - Core
+     - 10 um inside the die on every side
+   * - Logic band
+     - 1,456.7 to 2,316.7 um (860.0 um tall)
+
+One finding against the frozen RTL is open. The sample clock mux counts a branch as busy from the first stage of its enable synchronizer, and the other branch's first stage samples that state (signoff's crossings check on the placed database, three of sixteen items). A branch first stage therefore fans out to another clock domain, and the OR of a branch's two enable stages can glitch ahead of the other branch's first stage. The change that removes it is the next RTL change, and it needs a bench run that reproduces the hazard first.
