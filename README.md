@@ -8,7 +8,7 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `0dff9c0` (`runs/rtl_freeze.rst`). The flow now runs through the clock tree, global routing and antenna repair; the figures below come from the flow of commit `HEADCOMMIT` and the runs named beside them, and `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The RTL is frozen at commit `0dff9c0` (`runs/rtl_freeze.rst`). The flow now runs through the clock tree, global routing and antenna repair; the figures below come from the flow of commit `2ba835a` and the runs named beside them, and `signoff/pending` lists every open item with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
