@@ -1,9 +1,10 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_stage 5_1_global_route
 set_thread_count $::env(ROUTE_THREADS)
+source $::env(FLOW_DIR)/rc.tcl
 
 file mkdir $stage_dir/reports
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route \
     -output_drc $stage_dir/reports/5_2_route_drc.rpt \
     -or_seed 42 -droute_end_iter 10 -verbose 1
 

@@ -24,14 +24,8 @@ puts "global route parasitics"
 report_worst_slack -max
 report_worst_slack -min
 
-# antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
-check_placement -verbose
-
-estimate_parasitics -global_routing
-puts "after antenna repair"
-report_worst_slack -max
-report_worst_slack -min
+# Antennas are not repaired here. With the overflow over the detector bank, the reroute after the
+# first round of diodes had not finished after 27 minutes.
 report_tns
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout

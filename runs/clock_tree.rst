@@ -1,7 +1,7 @@
 Clock tree
 ==========
 
-The tree is built on the detail-placed database of commit 8001c09's flow (TAPS = 64, the 60 um channel floorplan). Figures are at ss_100C_1v60 in av with placement parasitics. "Worst pair" is the launch and capture latency of the worst-skew path that ``report_clock_skew`` prints after the tree, before any timing repair. The sink spread is from ``scripts/clock_report.tcl`` over every ``clk_samp`` register and SRAM clock pin.
+The tree is built on the detail-placed database of the flow (TAPS = 64, the 60 um channel floorplan). The attempts in the table before the last ran on the placement made before the stitching changes of commit 8001c09, and the last one on the flow of commit 2ba835a. Figures are at ss_100C_1v60 in av with placement parasitics. "Worst pair" is the launch and capture latency of the worst-skew path that ``report_clock_skew`` prints after the tree, before any timing repair. The sink spread is from ``scripts/clock_report.tcl`` over every ``clk_samp`` register and SRAM clock pin.
 
 The first tree used the tree builder as it comes. It kept the fourteen block clock gates where the global placer had left them, next to their enable logic and up to 2.4 mm from their sinks. The builder then treated the gates as macros, built their fan-out as separate trees, and balanced those against the free registers by putting fourteen delay buffers in series after the mux. The worst ``clk_samp`` latency was 9.37 ns.
 
@@ -49,7 +49,7 @@ After timing repair on the tree before it (347 hold buffers) every internal path
 
 The tree builder places its root at the middle of the sinks, about 1 mm east of the mux, and the farthest sinks lie about 2.6 mm from that root. At ss a ``clkbuf_16`` stage with a few hundred microns of met3 or met4 costs 0.3 to 0.45 ns, about twice the 0.5 ns per mm that the latency budget assumed. The 3.0 ns insertion and 0.6 ns skew of the design review's clock finding are therefore not met by this floorplan.
 
-The flow's tree, after its timing repair, read by ``scripts/clock_report.tcl`` with placement parasitics (the database ``4_2_cts_repair.odb`` of the flow at commit 8001c09 plus the changes of this record):
+The flow's tree, after its timing repair, read by ``scripts/clock_report.tcl`` with placement parasitics (the database ``4_2_cts_repair.odb`` of the flow at commit 2ba835a):
 
 .. code-block:: text
 

@@ -1,7 +1,7 @@
 Routing
 =======
 
-Global routing runs on the repaired clock tree database with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 and ten extra congestion iterations, and carries on with the congestion that is left (``flow/global_route.tcl``). Pin access took about 8 minutes and the route 4 to 5 minutes on four threads.
+Global routing runs on the repaired clock tree database with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 and ten extra congestion iterations, and carries on with the congestion that is left (``flow/global_route.tcl``). The figures below are from the run on the flow of commit 2ba835a. Pin access took about 8 minutes and the route 4 to 5 minutes on four threads.
 
 .. code-block:: text
 
@@ -19,6 +19,6 @@ Global routing runs on the repaired clock tree database with layer adjustments o
 
 The congestion picture (``scripts/congestion_picture.py`` on ``5_1_congestion.rpt``, 8,581 markers) shows the same region as the trial route in ``runs/congestion.rst``: the two rows of the detector bank, crossed by the nets between the band and the port flops of ``u_template`` and of the far detector row. The setup miss with global route parasitics comes from those detours.
 
-Timing repair at this stage was tried and stopped: ``repair_design`` with global route parasitics had not finished its first pass after 25 minutes. The stage now reads timing without repairing it. Antenna repair found 1,484 violations, inserted 782 jumpers on 603 nets and 4,709 diodes, and then rerouted 2,535 nets.
+Timing repair at this stage was tried and stopped: ``repair_design`` with global route parasitics had not finished its first pass after 25 minutes. Antenna repair was tried next and stopped as well. It found 1,484 violations, inserted 782 jumpers on 603 nets and 4,709 diodes, and then spent 27 minutes rerouting 2,535 nets through the congested region without finishing its first round. The stage now reads timing and writes the route without either repair, so that detailed routing can start.
 
-Detailed routing is limited to ten iterations on eight threads, so that a routed database exists for the sign-off run even with the congestion. It had not finished when this record was written.
+Detailed routing is limited to ten iterations on eight threads, so that a routed database exists even with the congestion. It had not finished when this record was written, so there is no routed database, DRC count, antenna report or GDS yet, and the sign-off tool has not run on a layout.

@@ -107,7 +107,7 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - not run
      - worst latency 9.37 ns
    * - ``cts-port-branch``
-     - 8001c09 flow with this record's tree (gate clones, held-open gates, port branch)
+     - 2ba835a (gate clones, held-open gates, port branch)
      - clock tree and repair, propagated clocks
      - +0.10
      - 0.00
@@ -116,13 +116,13 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - not run
      - 377 hold buffers; insertion 6.33 ns, skew 4.86 ns
    * - ``grt-10``
-     - the same, global route with 10 extra iterations
-     - global route and antenna repair
+     - 2ba835a, global route with 10 extra iterations
+     - global route (timing and antenna repair tried and stopped)
      - -4.71 (global route parasitics, no repair)
      -
      - -0.17
      - 9,676
-     - see ``runs/routing.rst``
-     - 4,709 diodes, 782 jumpers
+     - not run
+     - detailed routing not finished
 
 Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database).

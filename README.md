@@ -8,7 +8,7 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `0dff9c0` (`runs/rtl_freeze.rst`). The flow now runs through the clock tree, global routing and antenna repair; the figures below come from the flow of commit `2ba835a` and the runs named beside them, and `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The RTL is frozen at commit `0dff9c0` (`runs/rtl_freeze.rst`). The flow runs through the clock tree and global routing, and detailed routing has not finished yet; the figures below come from the flow of commit `2ba835a` and the runs named beside them, and `signoff/pending` lists every open item with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,6 +38,7 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 
 ## Open
 
+- No routed database, GDS or whole sign-off run yet. `make signoff` is written (flow to GDS, `signoff run` in every mode and corner, then `scripts/own_checks.sh`), but detailed routing had not finished, so the layout, timing, DRC and LVS checks stand in `signoff/pending`. Antenna and timing repair at global route were stopped after 27 and 25 minutes in the congested region and are not in the flow now (`runs/routing.rst`).
 - Routing congestion. Three macro rows south of the band (the detector bank and the template) send about 500 nets through two 60 um channels, and the global route leaves 9,676 of overflow over the detector bank. The floorplan needs the template moved out from behind the detector bank or much wider channels (`runs/congestion.rst`).
 - Clock tree. `clk_samp` insertion is 6.33 ns and skew over every sink 4.86 ns against 3.0 and 0.6 ns, because the farthest sinks lie about 2.6 mm from the tree's root and a buffered trunk costs about twice the planned 0.5 ns per mm at ss. The converter port flops hang on their own branch at 1.47 ns so that the converter output budget holds. The low phase at those flops is 6.39 ns against 6.6 ns (`runs/clock_tree.rst`).
 - Crossings (C1 in `doc/design_review.rst`): the sample clock mux's interlock reads the other branch's first synchronizer stage. The RTL change that removes it is the next one after the freeze.
