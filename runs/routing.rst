@@ -21,4 +21,21 @@ The congestion picture (``scripts/congestion_picture.py`` on ``5_1_congestion.rp
 
 Timing repair at this stage was tried and stopped: ``repair_design`` with global route parasitics had not finished its first pass after 25 minutes. Antenna repair was tried next and stopped as well. It found 1,484 violations, inserted 782 jumpers on 603 nets and 4,709 diodes, and then spent 27 minutes rerouting 2,535 nets through the congested region without finishing its first round. The stage now reads timing and writes the route without either repair, so that detailed routing can start.
 
-Detailed routing is limited to ten iterations on eight threads, so that a routed database exists even with the congestion. It had not finished when this record was written, so there is no routed database, DRC count, antenna report or GDS yet, and the sign-off tool has not run on a layout.
+Detailed routing is limited to ten iterations on eight threads, so that a routed database exists even with the congestion. The run on the flow of commit 5b20df3 started from this global route and counted, after its first iterations (about 12 minutes each):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Iteration
+     - Violations
+   * - 0
+     - 44,219
+   * - 1
+     - 21,513
+   * - 2
+     - 20,353
+   * - 3
+     - 10,014
+
+The count halves in the fourth iteration but stays far from zero, as the congestion over the detector bank leads one to expect. The run had not finished when this record was written, so there is no routed database, final DRC count, antenna report or GDS yet, and the sign-off tool has not run on a layout. The first run of the stage stopped at once on the deprecated ``-bottom_routing_layer`` option, and the stage now takes its layers from ``flow/rc.tcl`` like the others.

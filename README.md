@@ -8,7 +8,7 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `0dff9c0` (`runs/rtl_freeze.rst`). The flow runs through the clock tree and global routing, and detailed routing has not finished yet; the figures below come from the flow of commit `2ba835a` and the runs named beside them, and `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The RTL is frozen at commit `0dff9c0` (`runs/rtl_freeze.rst`). The flow runs through the clock tree and global routing, and detailed routing has not finished yet; the figures below come from the flow of commits `2ba835a` (clock tree, global route) and `5b20df3` (detailed route) and the runs named beside them, and `signoff/pending` lists every open item with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,7 +30,7 @@ The design is **not signed off**. The RTL is frozen at commit `0dff9c0` (`runs/r
 | clk_samp insertion and skew, av | 3.0 ns, 0.6 ns | 6.33 ns, 4.86 ns (placement parasitics) | `scripts/clock_report.tcl`, `runs/clock_tree.rst` |
 | clk_samp phases at the sinks, av | at least 6.6 ns | high 6.63 ns, low 6.39 ns (placement parasitics) | `scripts/clock_report.tcl` |
 | Global route overflow | none | 9,676, all over the detector bank | `runs/routing.rst` |
-| Detailed routing, DRC, LVS, antennas | clean | not finished in this session | open |
+| Detailed routing, DRC, LVS, antennas | clean | not finished: 10,014 violations after the fourth of ten iterations | `runs/routing.rst` |
 | Setup and hold at ss and ff, every mode, routed | no violation | not run on a routed database; -4.71 ns setup and -0.17 ns hold with global route parasitics in av, no repair | `runs/routing.rst` |
 | Static IR drop | 2% per rail | not run | open |
 
