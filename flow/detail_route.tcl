@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/rc.tcl
 file mkdir $stage_dir/reports
 detailed_route \
     -output_drc $stage_dir/reports/5_2_route_drc.rpt \
-    -or_seed 42 -droute_end_iter 10 -verbose 1
+    -or_seed 42 -droute_end_iter 30 -verbose 1
 
 # Long nets rerouted by the detailed router can break the antenna rule again.
 check_antennas -report_file $stage_dir/reports/5_2_route_antenna.rpt

@@ -56,19 +56,25 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
 # macro banks
-# Two columns of SRAMs stand 60 um from the west core edge, which leaves room for their west-edge pins.
-# A 2 x 2 transmit bank hangs from the top and the detector bank with the template below it stands
-# on the bottom, each 60 um from the core edge and from each other. Rows facing the band turn port 0
-# and clk0 towards it (R0 above, MX below). The far rows are mirrored so that both port 1 edges share
-# the channel between the rows, and so that every SRAM clock pin lies within 2.5 mm of the clock mux.
+# Two columns of SRAMs stand 100 um from the west core edge and 160 um apart. A 2 x 2 transmit bank
+# hangs from the top and the detector bank with the template below its east column stands on the
+# bottom, each 60 um from the core edge and from each other. About 450 nets run from the rows behind
+# the near detector row to the band, and with 60 um side channels they overflowed global routing
+# over the bank. The wider channels and the template beside the east strip carry them. Rows facing
+# the band turn port 0 and clk0 towards it (R0 above, MX below). The far rows are mirrored so that
+# both port 1 edges share the channel between the rows, and so that every SRAM clock pin lies within
+# 2.5 mm of the clock mux.
 # Top edges sit 0.8 um above a multiple of 6.9 um, which routes cleanly on sky130hd.
 set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set channel 60.0
+set west_channel 100.0
+set middle_channel 160.0
+set template_column 1
 set site 0.46
-set column_x [list [expr {$core_left + $channel}]]
-lappend column_x [expr {$core_left + $site * ceil(($channel * 2 + $sram_width) / $site)}]
+set column_x [list [expr {$core_left + $west_channel}]]
+lappend column_x [expr {$core_left + $site * ceil(($west_channel + $middle_channel + $sram_width) / $site)}]
 
 proc top_at_or_below {limit} {
     return [expr {6.9 * floor(($limit - 0.8) / 6.9) + 0.8}]
@@ -95,8 +101,9 @@ set placement {
     u_prod0    1 det_near_top MX
     u_prod1    0 det_far_top  R0
     u_prod2    1 det_far_top  R0
-    u_template 0 template_top R0
+    u_template $template_column template_top R0
 }
+set placement [subst -nocommands $placement]
 set placed {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -149,7 +156,8 @@ set blockages [list \
     [list [expr {$west_right + $strip}] [expr {$det_far_top - $sram_height}] [expr {$east_left - $strip}] $det_near_top] \
     [list $west_left [expr {$tx_near_top + $strip}] $east_right [expr {$tx_far_top - $sram_height - $strip}]] \
     [list $west_left [expr {$det_far_top + $strip}] $east_right [expr {$det_near_top - $sram_height - $strip}]] \
-    [list $west_left [expr {$template_top + $strip}] $west_right [expr {$det_far_top - $sram_height - $strip}]]]
+    [list [lindex $column_x $template_column] [expr {$template_top + $strip}] \
+        [expr {[lindex $column_x $template_column] + $sram_width}] [expr {$det_far_top - $sram_height - $strip}]]]
 foreach box $blockages {
     lassign $box x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
@@ -157,10 +165,12 @@ foreach box $blockages {
     $blockage setSoft
 }
 
-# The template row has no macro in the east column. A soft blockage over that slot keeps the global
-# placer from filling it with logic whose nets to the band would have to cross the detector bank.
-set slot [odb::dbBlockage_create $block [expr {round($east_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
-    [expr {round($east_right * $dbu)}] [expr {round(($det_far_top - $sram_height - $strip) * $dbu)}]]
+# The template row has a macro in one column only. A soft blockage over the other column's slot keeps
+# the global placer from filling it with logic whose nets to the band would have to cross the
+# detector bank.
+set slot_left [lindex $column_x [expr {1 - $template_column}]]
+set slot [odb::dbBlockage_create $block [expr {round($slot_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+    [expr {round(($slot_left + $sram_width) * $dbu)}] [expr {round(($det_far_top - $sram_height - $strip) * $dbu)}]]
 $slot setSoft
 
 # pins

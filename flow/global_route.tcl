@@ -17,15 +17,18 @@ pin_access
 global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $stage_dir/reports/5_1_congestion.rpt
 
-# Timing is read here but not repaired: with the congestion left over the detector bank, repair
-# at this stage took over 25 minutes without finishing a pass of repair_design.
+# antenna diodes
+# The margin covers the gate area that the SRAM abstract gains in the flow's copy of its LEF.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
+
+# timing is read here and repaired after routing
 estimate_parasitics -global_routing
 puts "global route parasitics"
 report_worst_slack -max
 report_worst_slack -min
 
-# Antennas are not repaired here. With the overflow over the detector bank, the reroute after the
-# first round of diodes had not finished after 27 minutes.
 report_tns
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout

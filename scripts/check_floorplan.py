@@ -31,7 +31,7 @@ MACROS = {
     "u_prod0": ("det_near", 1, "MX"),
     "u_prod1": ("det_far", 0, "R0"),
     "u_prod2": ("det_far", 1, "R0"),
-    "u_template": ("template", 0, "R0"),
+    "u_template": ("template", 1, "R0"),
 }
 EDGES = [
     ("west", re.compile(r"^(adc_|dac_|agc_|clk_s75$|clk_s50$|rst_samp_n$)")),
