@@ -65,7 +65,8 @@ inputs_cts := $(BUILD)/3_5_place.odb flow/cts.tcl constraints/av.sdc $(SETUP)
 inputs_cts_repair := $(BUILD)/4_1_cts.odb flow/cts_repair.tcl constraints/av.sdc $(SETUP)
 inputs_global_route := $(BUILD)/4_2_cts_repair.odb flow/global_route.tcl constraints/av.sdc $(SETUP)
 inputs_detail_route := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(SETUP)
-inputs_fill := $(BUILD)/5_2_route.odb flow/fill.tcl $(SETUP)
+inputs_eco := $(BUILD)/5_2_route.odb flow/eco.tcl constraints/av.sdc $(SETUP)
+inputs_fill := $(BUILD)/5_3_eco.odb flow/fill.tcl $(SETUP)
 
 $(BUILD)/digest/%: FORCE
 	@mkdir -p $(@D) $(LOGS)
@@ -84,7 +85,8 @@ $(BUILD)/digest/cts: $(BUILD)/3_5_place.odb
 $(BUILD)/digest/cts_repair: $(BUILD)/4_1_cts.odb
 $(BUILD)/digest/global_route: $(BUILD)/4_2_cts_repair.odb
 $(BUILD)/digest/detail_route: $(BUILD)/5_1_global_route.odb
-$(BUILD)/digest/fill: $(BUILD)/5_2_route.odb
+$(BUILD)/digest/eco: $(BUILD)/5_2_route.odb
+$(BUILD)/digest/fill: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/digest/synth
 	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
@@ -126,6 +128,9 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/digest/global_route
 $(BUILD)/5_2_route.odb: $(BUILD)/digest/detail_route
 	ROUTE_THREADS=8 $(OPENROAD) flow/detail_route.tcl -log $(LOGS)/5_2_route.log
 
+# timing repair on the routed database, with routed parasitics, and routing of what it changed
+$(BUILD)/5_3_eco.odb: $(BUILD)/digest/eco
+	ROUTE_THREADS=8 RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(OPENROAD) flow/eco.tcl -log $(LOGS)/5_3_eco.log
 $(BUILD)/6_final.odb: $(BUILD)/digest/fill
 	$(OPENROAD) flow/fill.tcl -log $(LOGS)/6_final.log
 
@@ -181,6 +186,7 @@ bench:
 
 ci:
 	python3 -m pytest -q model
+	tests/clock_mux/run.sh
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/$(TOP).ci
 	$(MAKE) ci-flow
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a failing case were kept. Findings R1 to R15 come from that review, and S1 to S6 from the same review of the specification that followed. F1 was found later by the project's four-state simulation of the RTL. Every finding of those is fixed, in :doc:`specification`, :doc:`interface` and :doc:`floorplan`, R15 in the pipeline of ``det_matched`` and F1 in the reset value of ``CTRL``. C1 was found by the sign-off tool's crossings check on the placed database and is open.
+The architecture was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a failing case were kept. Findings R1 to R15 come from that review, and S1 to S6 from the same review of the specification that followed. F1 was found later by the project's four-state simulation of the RTL. Every finding of those is fixed, in :doc:`specification`, :doc:`interface` and :doc:`floorplan`, R15 in the pipeline of ``det_matched`` and F1 in the reset value of ``CTRL``. C1 was found by the sign-off tool's crossings check on the placed database and is fixed in the clock mux.
 
 The cover names the bench run or the check of :doc:`verification` that shows the fix. All twelve bench runs pass on the RTL of commit 29ae17f (``signoff --only design,bench``). A check marked planned does not exist yet.
 
@@ -128,8 +128,8 @@ The cover names the bench run or the check of :doc:`verification` that shows the
    * - C1
      - The sample clock mux counts a branch as busy from the first stage of its enable synchronizer (``busy_s75 = pending_s75 || enable_s75``), and the other branch's first stage samples that state. A first stage that may be metastable thus feeds another clock domain, and the OR of a branch's two stages can glitch low for an instant when ``pending`` falls as ``enable`` rises. A falling edge of the other converter clock in that instant could open its branch while this one is open.
      - Serious
-     - Open. The interlock must take one glitch-free state per branch that has passed its own synchronizer, with a hand-over that still tolerates ``rate_sel`` changing at any time. The zero-delay bench cannot show the glitch, so the change needs a structural check of its own besides ``rate_switch``.
-     - Sign-off crossings check (3 of 16 items fail: ``rate_sel``, the mux interlock and ``rst_samp_n``)
+     - Fixed. The branches hand over a right to open. Each converter branch synchronizes ``rate_sel`` through two flops of its own, and only the branch that holds the right may open (the ``clk_s75`` branch after reset). The holder closes its gate once its own select leaves it, keeps the gate closed for a cycle and then toggles a handover flop, which the other branch takes through a two-flop synchronizer. Only the handover flops cross between the branches, every first stage feeds only its second stage, and each branch leaves reset through a reset synchronizer of its own. Because the ``clk_s75`` branch holds the right after reset, ``clk_s75`` must run for three cycles after the release of ``rst_samp_n`` in G.hn.
+     - Formal check of the clock mux (``tests/clock_mux/run.sh``): the converter branches never pass a clock together, every ``clk_samp`` phase holds a whole phase of its source, and the selected branch is open within 8 rounds of both clocks. Sign-off crossings check on the floorplan netlist, where the four items of the mux (``rate_sel``, the handover, the mode bit and ``rst_samp_n``) pass. ``rate_switch``
 
 Known weaknesses
 ----------------

@@ -63,7 +63,7 @@ Each reset is active low, asserted asynchronously and released through a two-flo
      - Requirement on the chip
    * - ``rst_samp_n``
      - ``clk_samp``
-     - The converter clock that ``rate_sel`` selects must run at the release, because the mux leaves reset on that branch and ``clk_samp`` then clocks the synchronizer.
+     - The converter clock that ``rate_sel`` selects must run at the release, because the mux leaves reset on that branch and ``clk_samp`` then clocks the synchronizer. In G.hn ``clk_s75`` must also run for three cycles after the release, because the ``clk_s75`` branch holds the mux's right to open after reset and hands it over.
    * - ``rst_phy_n``
      - ``clk_phy``
      - ``clk_phy`` must run at the release. The sample side of the FIFOs sees this reset through a synchronizer on ``clk_samp``.
@@ -91,7 +91,7 @@ Static and asynchronous inputs
    * - ``clk_scan``
      - Not used in functional operation and should be held low then.
    * - ``rate_sel``
-     - Asynchronous. It may change at any time, with both converter clocks running.
+     - Asynchronous. It may change at any time out of reset, with both converter clocks running. While ``rst_samp_n`` is asserted the mux holds the selected branch open directly from ``rate_sel``, so ``rate_sel`` must be stable from a handover (about four cycles of the slower clock) before the reset is asserted until the release.
    * - ``mains_zc``
      - Asynchronous. Each level must last at least 4 ``clk_samp`` cycles.
 

@@ -134,6 +134,10 @@ Checks beside the sign-off tool
      - The netlist is written from a database and each chain is traced from ``scan_in`` to ``scan_out`` (``scripts/scan_chains.py``), which gives its length and fails on a broken, forked or crossed chain or a scan flop in no chain. Icarus then shifts a pseudo-random sequence of twice the longest chain plus 64 bits through all eight chains in shift mode and compares each ``scan_out`` with its input delayed by the chain's length.
      - Passes on the repaired clock tree database: 8 chains of 951 to 953 cycles, 0 wrong bits. Seen to fail with two scan connections swapped and with a wrong length.
      -
+   * - Formal check of the sample clock mux (``tests/clock_mux/run.sh``)
+     - SymbiYosys on the mux RTL with models of the kit's gate, inverter and NAND cells, the three clocks and ``rate_sel`` free and mutually asynchronous. The two converter gated clocks are never high together, every ``clk_samp`` high phase is one whole high phase of its source, every low phase holds a whole low phase of the new source (and of the old one after a handover), and the selected branch is open within 8 rounds of both clocks after ``rate_sel`` settles. Proved by PDR with ``test_mode`` at 0 and at 1, and a cover to depth 60 reaches both handovers. The model has zero delay, so metastability rests on the crossings check.
+     - Passes. Fails on the interlock that counted a branch busy from its second stage only (both gated clocks high after 9 steps), on the interlock before C1 (a short low phase after 10 steps), and without the wait before the handover.
+     - C1
    * - Clock insertion and skew report (``scripts/clock_report.tcl``)
      - Insertion of ``clk_samp`` at every sink, SRAM clock pins included, at most 3.0 ns, and skew at most 0.6 ns, in av and ghn at ss, after the clock tree and after routing (with the routed SPEF). Sign-off's own clock figures count registers only.
      - Fails after the tree: 6.33 ns and 4.86 ns in av (``runs/clock_tree.rst``). Seen to fail on a database without a tree and on a missing input.

@@ -11,18 +11,28 @@ module clock_mux_glitch_free (
 
   logic clk_s75_select;
   logic clk_s50_select;
-  logic request_s75;
-  logic request_s50;
-  logic request_scan;
-  logic pending_s75;
-  logic pending_s50;
-  logic pending_scan;
+  logic reset_meta_s75;
+  logic reset_meta_s50;
+  logic released_s75;
+  logic released_s50;
+  logic rst_s75_n;
+  logic rst_s50_n;
+  logic select_meta_s75;
+  logic select_meta_s50;
+  logic select_s75;
+  logic select_s50;
+  logic handover_s75;
+  logic handover_s50;
+  logic handover_s50_meta;
+  logic handover_s75_meta;
+  logic handover_s50_seen;
+  logic handover_s75_seen;
+  logic owner_s75;
+  logic owner_s50;
+  logic want_s75;
+  logic want_s50;
   logic enable_s75;
   logic enable_s50;
-  logic enable_scan;
-  logic busy_s75;
-  logic busy_s50;
-  logic busy_scan;
   logic hold_s75;
   logic hold_s50;
   logic gate_s75;
@@ -49,55 +59,115 @@ module clock_mux_glitch_free (
     .clk_out       (clk_s50_select)
   );
 
-  // Break before make. A branch counts as busy from the first stage of its
-  // synchronizer on, because a request already in flight still completes
-  // after the select has moved, and another branch must not open meanwhile.
-  assign busy_s75 = pending_s75 || enable_s75;
-  assign busy_s50 = pending_s50 || enable_s50;
-  assign busy_scan = pending_scan || enable_scan;
-  assign request_s75 = !test_mode && !rate_sel && !busy_s50 && !busy_scan;
-  assign request_s50 = !test_mode && rate_sel && !busy_s75 && !busy_scan;
-  assign request_scan = test_mode && !busy_s75 && !busy_s50;
-
-  // enables on the falling edge of each branch
+  // branch resets
   always_ff @(negedge clk_s75_select or negedge rst_n) begin
     if (!rst_n) begin
-      pending_s75 <= 1'b0;
-      enable_s75 <= 1'b0;
+      reset_meta_s75 <= 1'b0;
+      released_s75 <= 1'b0;
     end else begin
-      pending_s75 <= request_s75;
-      enable_s75 <= pending_s75;
+      reset_meta_s75 <= 1'b1;
+      released_s75 <= reset_meta_s75;
     end
   end
 
   always_ff @(negedge clk_s50_select or negedge rst_n) begin
     if (!rst_n) begin
-      pending_s50 <= 1'b0;
-      enable_s50 <= 1'b0;
+      reset_meta_s50 <= 1'b0;
+      released_s50 <= 1'b0;
     end else begin
-      pending_s50 <= request_s50;
-      enable_s50 <= pending_s50;
+      reset_meta_s50 <= 1'b1;
+      released_s50 <= reset_meta_s50;
     end
   end
 
-  always_ff @(negedge clk_scan or negedge rst_n) begin
+  assign rst_s75_n = test_mode ? rst_n : released_s75;
+  assign rst_s50_n = test_mode ? rst_n : released_s50;
+
+  // The rate_sel synchronizers leave reset with rst_n itself, so that they hold rate_sel by the
+  // time the branch reset is released two edges later.
+  always_ff @(negedge clk_s75_select or negedge rst_n) begin
     if (!rst_n) begin
-      pending_scan <= 1'b0;
-      enable_scan <= 1'b0;
+      select_meta_s75 <= 1'b0;
+      select_s75 <= 1'b0;
     end else begin
-      pending_scan <= request_scan;
-      enable_scan <= pending_scan;
+      select_meta_s75 <= rate_sel;
+      select_s75 <= select_meta_s75;
     end
   end
 
-  // The selected branch is held open while rst_samp_n is asserted, so that
-  // clk_samp clocks the reset into every flop of the sample domain. After the
-  // release it pauses until its own enable has passed the synchronizer.
-  assign hold_s75 = !rst_n && !rate_sel;
-  assign hold_s50 = !rst_n && rate_sel;
+  always_ff @(negedge clk_s50_select or negedge rst_n) begin
+    if (!rst_n) begin
+      select_meta_s50 <= 1'b0;
+      select_s50 <= 1'b0;
+    end else begin
+      select_meta_s50 <= rate_sel;
+      select_s50 <= select_meta_s50;
+    end
+  end
 
-  // Scan shift also loads the enable flops, so test_mode closes the converter
-  // branches and holds the scan branch open through SCE, whatever they hold.
+  // handover synchronizers
+  always_ff @(negedge clk_s75_select or negedge rst_s75_n) begin
+    if (!rst_s75_n) begin
+      handover_s50_meta <= 1'b0;
+      handover_s50_seen <= 1'b0;
+    end else begin
+      handover_s50_meta <= handover_s50;
+      handover_s50_seen <= handover_s50_meta;
+    end
+  end
+
+  always_ff @(negedge clk_s50_select or negedge rst_s50_n) begin
+    if (!rst_s50_n) begin
+      handover_s75_meta <= 1'b0;
+      handover_s75_seen <= 1'b0;
+    end else begin
+      handover_s75_meta <= handover_s75;
+      handover_s75_seen <= handover_s75_meta;
+    end
+  end
+
+  // Break before make. Only the owner may open, and the clk_s75 branch owns after reset. An owner
+  // that is no longer selected keeps its gate closed for a cycle before it toggles its handover
+  // flop, and the other branch owns from the edge at which the toggle arrives.
+  assign owner_s75 = handover_s75 == handover_s50_seen;
+  assign owner_s50 = handover_s50 != handover_s75_seen;
+  assign want_s75 = !select_s75;
+  assign want_s50 = select_s50;
+
+  // enables and handovers on the falling edge of each branch
+  always_ff @(negedge clk_s75_select or negedge rst_s75_n) begin
+    if (!rst_s75_n) begin
+      enable_s75 <= 1'b0;
+      handover_s75 <= 1'b0;
+    end else begin
+      enable_s75 <= owner_s75 && want_s75 && !test_mode;
+      if (owner_s75 && !want_s75 && !enable_s75) begin
+        handover_s75 <= !handover_s75;
+      end
+    end
+  end
+
+  always_ff @(negedge clk_s50_select or negedge rst_s50_n) begin
+    if (!rst_s50_n) begin
+      enable_s50 <= 1'b0;
+      handover_s50 <= 1'b0;
+    end else begin
+      enable_s50 <= owner_s50 && want_s50 && !test_mode;
+      if (owner_s50 && !want_s50 && !enable_s50) begin
+        handover_s50 <= !handover_s50;
+      end
+    end
+  end
+
+  // The selected branch is held open while rst_n is asserted, so that clk_samp clocks the reset into
+  // every flop of the sample domain. After the release it stays closed until its branch reset and
+  // its enable have passed their synchronizers. The hold follows rate_sel directly, so rate_sel must
+  // not change around the reset.
+  assign hold_s75 = !rst_n && !rate_sel && !test_mode;
+  assign hold_s50 = !rst_n && rate_sel && !test_mode;
+
+  // Scan shift also loads the mux flops, so test_mode closes the converter branches and holds the
+  // scan branch open through SCE, whatever they hold.
   assign gate_s75 = (enable_s75 || hold_s75) && !test_mode;
   assign gate_s50 = (enable_s50 || hold_s50) && !test_mode;
 
@@ -118,7 +188,7 @@ module clock_mux_glitch_free (
 
   sky130_fd_sc_hd__sdlclkp_4 u_gate_scan (
     .CLK (clk_scan),
-    .GATE(enable_scan),
+    .GATE(1'b0),
     .SCE (test_mode),
     .GCLK(gated_scan)
   );
@@ -146,6 +216,8 @@ module clock_mux_glitch_free (
     .Y(clk_samp)
   );
 
-  assign rate_enable = gate_s50;
+  // The mode bit is taken ahead of the test_mode term, so that the case analysis on the GATE pin
+  // in the functional constraints does not hide its crossing into clk_samp.
+  assign rate_enable = enable_s50 || hold_s50;
 
 endmodule

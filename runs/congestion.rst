@@ -68,3 +68,43 @@ Every marker in the picture (``scripts/congestion_picture.py``) lies over the tw
 The same route with 50 extra iterations had not finished after 30 minutes in two runs (with adjustments of 0.45 and 0.35 on met1 and met2, and with 0.2 on both), and both were stopped. The flow's global route now stops after 10 extra iterations and carries on with the congestion that is left, so that detailed routing and the sign-off run can be reached. Detailed routing is limited to 10 iterations for the same reason.
 
 The cause is the floorplan: three macro rows south of the band send about 500 nets through two 60 um channels. The wider channels of a trial floorplan (100 um between rows, 120 um between the columns, band 715 um) placed at +0.02 ns, but its trial global route stopped at the eighth extra iteration with ``GRT-0229`` (an edge usage of 65,535 at x = 1,511 um, y = 1,546 um, the corner of the near detector row's east macro), so it was not taken. Moving the template out from behind the detector bank, or turning the far detector row's busy port towards a wide channel, is the next floorplan change.
+
+Wider channels and the template under the east column
+-----------------------------------------------------
+
+Two trial floorplans were taken through global placement and the port-flop stage of the flow and then routed globally with the routing step's layer adjustments and five extra congestion iterations. The same route was run on the port-flop database of the 60 um floorplan for comparison. The databases are not legalized, so the figures compare floorplans and do not predict the final overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Overflow after five extra iterations
+     - 60 um channels, template west (16c2c12)
+     - Template under the east column
+     - Template east, 100 um west and 160 um middle channel (7b065ad)
+   * - met1
+     - 688
+     - 775
+     - 645
+   * - met2
+     - 9,739
+     - 4,308
+     - 681
+   * - met3
+     - 61
+     - 151
+     - 105
+   * - met4
+     - 1,084
+     - 886
+     - 70
+   * - Total
+     - 11,572
+     - 6,120
+     - 1,501
+
+Under the east column the template's nets reach the band through the east strip, which halved the overflow. Widening the west channel to 100 um and the middle channel to 160 um, out of the east strip, removed most of the rest. The remaining markers are single nets at macro pin rows and at the mouth of the middle channel, where the near detector row's port 1 nets turn into the band.
+
+.. image:: congestion_channels.png
+
+The floorplan of commit 7b065ad takes both changes. The macros keep R0 and MX, 60 um channels between the rows and the top edges on the 6.9 um grid, and the band keeps its 860 um. The global placer now puts the logic in the middle and east of the band and a group of cells in the east strip beside the template.

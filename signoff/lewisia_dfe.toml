@@ -56,8 +56,8 @@ reason = "the zero-crossing comparator output is asynchronous and passes a two-f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
-reason = "stream FIFO pointers cross between clk_samp and clk_phy in Gray code, each bit through its own two-flop synchronizer"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.read_count[4]"]
+reason = "stream FIFO pointers cross between clk_samp and clk_phy in Gray code, each bit through its own two-flop synchronizer; the top bit of a Gray count equals that of its binary count, and synthesis keeps the transmit FIFO's read pointer bit under the binary name"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -67,16 +67,14 @@ reason = "the register port's request and done levels and the interrupt level cr
 [[crossing]]
 scheme = "synchroniser"
 from = ["rate_sel"]
-to = ["u_clock_mux.pending_s75", "u_clock_mux.pending_s50"]
-gated_by = ["u_clock_mux.pending_s75", "u_clock_mux.enable_s75", "u_clock_mux.pending_s50", "u_clock_mux.enable_s50"]
-reason = "rate_sel is asynchronous and enters the branch enable synchronizer of the sample clock mux on the falling edge of each converter clock, gated by the other branch's busy state"
+to = ["u_clock_mux.select_meta_s75", "u_clock_mux.select_meta_s50"]
+reason = "rate_sel is asynchronous and passes a two-flop synchronizer of its own on the falling edge of each converter clock in the sample clock mux"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_mux.pending_s75", "u_clock_mux.enable_s75", "u_clock_mux.pending_s50", "u_clock_mux.enable_s50"]
-to = ["u_clock_mux.pending_s75", "u_clock_mux.pending_s50"]
-gated_by = ["rate_sel"]
-reason = "each branch of the sample clock mux counts as busy from the first stage of its enable synchronizer, and that state enters the other branch's synchronizer so that one branch opens only after the other has closed"
+from = ["u_clock_mux.handover_s75", "u_clock_mux.handover_s50"]
+to = ["u_clock_mux.handover_s75_meta", "u_clock_mux.handover_s50_meta"]
+reason = "a branch of the sample clock mux passes the right to open by toggling its handover flop once its gate has been closed for a cycle, and the other branch takes the toggle through a two-flop synchronizer on the falling edge of its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -89,7 +87,7 @@ reason = "the clk_s50 branch enable of the sample clock mux is synchronized into
 scheme = "reset"
 from = ["rst_samp_n"]
 modes = ["av", "ghn"]
-reason = "the sample reset is asserted asynchronously and released through two-flop synchronizers in clk_samp and clk_phy, and it clears the clock mux's enable synchronizers directly"
+reason = "the sample reset is asserted asynchronously and released through two-flop synchronizers in clk_samp and clk_phy, and in the sample clock mux through a two-flop synchronizer on the falling edge of each converter clock, which resets that branch's flops, and it clears the mux's rate_sel synchronizers directly"
 
 [[crossing]]
 scheme = "reset"
