@@ -68,7 +68,7 @@ Mutants and coverage
      - Limit
      - Run
    * - Mutants caught, all modules
-     - 27 of 30 (90%)
+     - 28 of 30 (93%)
      - 85%
      - ``signoff --only mutants``
    * - Mutants caught, control
@@ -76,15 +76,15 @@ Mutants and coverage
      - 70%
      - ``signoff --only mutants``
    * - Line coverage
-     - 98.9%
+     - 99.0%
      - 90%
      - ``signoff --only coverage``
    * - Branch coverage
-     - 98.1%
+     - 98.2%
      - 90%
      - ``signoff --only coverage``
 
-All four figures are from the RTL of commit 29ae17f. The surviving mutants change nothing that a port can show, or only under input that the specification forbids:
+All four figures are from the RTL of commit f3cb522 (the clock mux of finding C1). The surviving mutants change nothing that a port can show, or only under input that the specification forbids:
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +96,6 @@ All four figures are from the RTL of commit 29ae17f. The surviving mutants chang
      - The two bits are always equal where they are tested.
    * - ``tx_enable`` never reset
      - ``clk_samp`` runs through the reset, and everything that the enable feeds is itself in reset.
-   * - ``!busy_s75`` in the clock mux stuck at 1
-     - It shows only if ``test_mode`` rises while the 75 MHz branch runs, which the specification forbids.
    * - The ``!setup_active`` term of the framer's decision
      - The term is redundant with the other conditions of the decision.
    * - The framer's ``read_valid`` at an abort

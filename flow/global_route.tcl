@@ -17,11 +17,9 @@ pin_access
 global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $stage_dir/reports/5_1_congestion.rpt
 
-# antenna diodes
-# The margin covers the gate area that the SRAM abstract gains in the flow's copy of its LEF.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement
+# Antennas are not repaired here. With 510 of overflow left, the first round found 1,459
+# violations, inserted 809 jumpers and 4,820 diodes, and its reroute of 2,782 nets had not
+# finished after 28 minutes.
 
 # timing is read here and repaired after routing
 estimate_parasitics -global_routing

@@ -18,3 +18,18 @@ Floorplan check on a faulty database
    11 passed, 9 failed
 
 The script exits with 1. Each fault shows in the check that covers it. Turning the macro about its origin also moved it down into the band, which the top-edge, bank, row and blockage checks report as well. The moved flop lies off the site grid, so the database no longer counts as legalized and the cells' keep-out is not judged. On the unaltered database all 21 checks pass.
+
+Chains behind hold buffers
+--------------------------
+
+On the routed database of the 16c2c12 flow the chain trace stopped on three chains although the scan shift simulation shifted all eight:
+
+.. code-block:: text
+
+   FAIL  scan chains: chain 2 ends at net net11090 after 331 flops, not at scan_out; chain 5 ends at net net11217 after 36 flops, not at scan_out; chain 7 ends at net net10950 after 679 flops, not at scan_out
+
+Hold repair had put delay cells on the functional fan-out of some flops whose scan successor hangs behind another buffer, and the trace followed the first buffer it met into a functional ``D`` pin. The trace now searches every buffer and delay cell behind a net and takes the scan inputs and lockup latches that it reaches, so a dead-end buffer is passed over and two scan successors still count as a fork. On the same database all 21 checks then pass, with chains of 952 and 953 flops. With the scan input of ``u_det_control.magnitude[1][47]`` disconnected (``odb``, written to a copy) the check fails again:
+
+.. code-block:: text
+
+   FAIL  scan chains: chain 3 ends at net u_det_autocorr.ready_line\[1\] after 97 flops, not at scan_out

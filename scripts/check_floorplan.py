@@ -351,27 +351,20 @@ def scan_chains(block):
             if net is None:
                 faults.append(f"chain {chain} breaks after {length} flops")
                 break
-            if end in list(net.getBTerms()):
-                break
-            step = [t for t in net.getITerms() if t.isInputSignal() and (
-                t.getMTerm().getName() == "SCD" or (t.getMTerm().getName() == "D" and "__dlx" in t.getInst().getMaster().getName())
-                or BUFFER.search(t.getInst().getMaster().getName()))]
-            scan_steps = [t for t in step if t.getMTerm().getName() == "SCD" or "__dlx" in t.getInst().getMaster().getName()]
-            if len(scan_steps) > 1:
+            steps, ends = scan_steps(net, end)
+            if len(steps) + ends > 1:
                 faults.append(f"chain {chain} forks at net {net.getName()}")
                 break
-            if not step:
+            if ends:
+                break
+            if not steps:
                 faults.append(f"chain {chain} ends at net {net.getName()} after {length} flops, not at scan_out")
                 break
-            term = (scan_steps or step)[0]
-            inst = term.getInst()
+            inst = steps[0].getInst()
             name = inst.getMaster().getName()
             if "__dlx" in name:
                 previous = ("lockup", previous)
                 net = inst.findITerm("Q").getNet()
-                continue
-            if BUFFER.search(name):
-                net = inst.findITerm("X").getNet()
                 continue
             domain = clock_domain(inst)
             if previous is not None:
@@ -402,6 +395,28 @@ def scan_chains(block):
           "; ".join(faults[:5]) or f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {missing} flops on no chain")
     if lengths:
         check("chain balance", max(lengths) - min(lengths) <= max(2, 0.01 * max(lengths)), f"lengths {', '.join(map(str, lengths))}")
+
+
+def scan_steps(net, end):
+    """The scan inputs and lockup latches that a net reaches through buffers and delay cells, and
+    whether it reaches the chain's scan_out port. Hold buffers on the functional fan-out of a flop
+    lead nowhere and are passed over."""
+    found, ends, pending, visited = [], False, [net], set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in visited:
+            continue
+        visited.add(current.getName())
+        ends = ends or end in list(current.getBTerms())
+        for term in current.getITerms():
+            if not term.isInputSignal():
+                continue
+            master = term.getInst().getMaster().getName()
+            if term.getMTerm().getName() == "SCD" or (term.getMTerm().getName() == "D" and "__dlx" in master):
+                found.append(term)
+            elif BUFFER.search(master):
+                pending.append(term.getInst().findITerm("X").getNet())
+    return found, ends
 
 
 def main():

@@ -20,5 +20,5 @@ while not layers.at_end():
         view.set_layer_properties(layers, props)
     layers.next()
 
-view.save_image(png, 1285, 2056)
+view.save_image(png, 800, 1280)
 print(f"gds_picture: wrote {png}")
