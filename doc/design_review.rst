@@ -129,7 +129,7 @@ The cover names the bench run or the check of :doc:`verification` that shows the
      - The sample clock mux counts a branch as busy from the first stage of its enable synchronizer (``busy_s75 = pending_s75 || enable_s75``), and the other branch's first stage samples that state. A first stage that may be metastable thus feeds another clock domain, and the OR of a branch's two stages can glitch low for an instant when ``pending`` falls as ``enable`` rises. A falling edge of the other converter clock in that instant could open its branch while this one is open.
      - Serious
      - Fixed. The branches hand over a right to open. Each converter branch synchronizes ``rate_sel`` through two flops of its own, and only the branch that holds the right may open (the ``clk_s75`` branch after reset). The holder closes its gate once its own select leaves it, keeps the gate closed for a cycle and then toggles a handover flop, which the other branch takes through a two-flop synchronizer. Only the handover flops cross between the branches, every first stage feeds only its second stage, and each branch leaves reset through a reset synchronizer of its own. Because the ``clk_s75`` branch holds the right after reset, ``clk_s75`` must run for three cycles after the release of ``rst_samp_n`` in G.hn.
-     - Formal check of the clock mux (``tests/clock_mux/run.sh``): the converter branches never pass a clock together, every ``clk_samp`` phase holds a whole phase of its source, and the selected branch is open within 8 rounds of both clocks. Sign-off crossings check on the floorplan netlist, where the four items of the mux (``rate_sel``, the handover, the mode bit and ``rst_samp_n``) pass. ``rate_switch``
+     - Formal check of the clock mux (``tests/clock_mux/run.sh``): the converter branches never pass a clock together, every ``clk_samp`` phase holds a whole phase of its source, and the selected branch is open within 8 rounds of both clocks. Sign-off crossings check, where the four items of the mux (``rate_sel``, the handover, the mode bit and ``rst_samp_n``) pass on the floorplan netlist, and every item passes on the repaired clock tree database of the flow of commit f3cb522. ``rate_switch``
 
 Known weaknesses
 ----------------

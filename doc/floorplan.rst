@@ -1,7 +1,7 @@
 Floorplan and clocking
 ======================
 
-The block is a rectangle of 1.6:1 with its long edges west and east. A logic band crosses the core from west to east, so that both streams run straight between the converter pins on the west edge and the PHY pins on the east edge. The four transmit buffers form a 2 x 2 bank north of the band, and the delay line and the three product histories a 2 x 2 bank south of it. The template SRAM, which is read only at coefficient loads, sits below the detector bank. The banks keep to the west so that a side strip of open core runs along the east edge from the north edge to the south edge. The ``clk_samp`` root sits at the west end of the band beside the clock mux.
+The block is a rectangle of 1.6:1 with its long edges west and east. A logic band crosses the core from west to east, so that both streams run straight between the converter pins on the west edge and the PHY pins on the east edge. The four transmit buffers form a 2 x 2 bank north of the band, and the delay line and the three product histories a 2 x 2 bank south of it. The template SRAM, which is read only at coefficient loads, sits below the detector bank's east column. The banks keep to the west so that a side strip of open core runs along the east edge from the north edge to the south edge. The ``clk_samp`` root sits at the west end of the band beside the clock mux.
 
 The floorplan script (``flow/floorplan.tcl``) derives the outline and every macro position from the synthesized netlist by the rules below. The outline and the band come from the first synthesis (``runs/synthesis.rst``). Macro positions, pin spans, tap cells and sink distances were read from the floorplan and detail-placed databases of the placement run (``runs/placement.rst``), which has the same outline. Both runs are at TAPS = 128. TAPS is now 64, and its outline is given below. The latency, port and IR-drop budgets are estimates from the specification's figures and the plan, because no clock tree or routing exists yet.
 
@@ -49,7 +49,7 @@ With TAPS = 64, the trial synthesis (``runs/placement.rst``) gives 0.417 mm² of
 Macro placement
 ---------------
 
-The SRAM has signal pins on all four edges (see the table under Pins), so no macro can abut the core edge. Every macro row therefore has a channel of at least 60 um on both sides, including the rows at the north and south core edges, and the west column has a 60 um channel along the west core edge. The channels carry the SRAM port flops, which are placed beside the pins, and the routes from the far rows. Each macro is then moved towards the band until its top edge lies 0.8 um above a multiple of 6.9 um, because that position routes cleanly on sky130hd. This widens each channel behind a macro by up to 6.9 um and narrows the band.
+The SRAM has signal pins on all four edges (see the table under Pins), so no macro can abut the core edge. Every macro row therefore has a channel of at least 60 um on both sides, including the rows at the north and south core edges. The west column stands 100 um from the west core edge and the columns 160 um apart, because about 450 nets run from the rows behind the near detector row to the band and the first floorplan's 60 um side channels overflowed in global routing (``runs/congestion.rst``). The channels carry the SRAM port flops, which are placed beside the pins, and the routes from the far rows. Each macro is then moved towards the band until its top edge lies 0.8 um above a multiple of 6.9 um, because that position routes cleanly on sky130hd. This widens each channel behind a macro by up to 6.9 um and narrows the band.
 
 .. list-table:: Vertical stack, die coordinates
    :header-rows: 1
@@ -106,7 +106,7 @@ The SRAM has signal pins on all four edges (see the table under Pins), so no mac
 
 Before the macros are moved, the band between the near rows is 3,329.28 - 5 x 416.54 - 5 x 60 = 946.6 um tall, and the moves take 24.5 um of it. The 60 um along each near row are channels for that row's port flops. The band covers 1.91 mm² of the 4.35 mm² that the macros leave free.
 
-Across the core, the west channel runs from x = 10.12 to 70.12 um, the west column from 70.12 to 753.22 um, the channel between the columns from 753.22 to 813.28 um and the east column from 813.28 to 1,496.38 um. The east column starts on the site grid, which makes its channel 60.06 um wide. The east side strip is the remaining 588.3 um up to the core edge at x = 2,084.72 um.
+Across the core of the TAPS = 64 outline, the west channel runs from x = 10.12 to 110.12 um, the west column from 110.12 to 793.22 um, the channel between the columns from 793.22 to 953.58 um and the east column from 953.58 to 1,636.68 um. The east column starts on the site grid, which makes its channel 160.36 um wide. The east side strip is the remaining 408 um up to the core edge at x = 2,044.7 um. The template sits under the east column, so that its nets reach the band through the east strip, and a soft blockage covers the empty slot under the west column.
 
 .. list-table:: Macro instances
    :header-rows: 1
@@ -159,11 +159,11 @@ Across the core, the west channel runs from x = 10.12 to 70.12 um, the west colu
      -
    * - ``u_template``
      - Template row
-     - West
+     - East
      - R0
      -
 
-The near rows turn port 0, the edge with the most pins, towards the band, and ``clk0`` then lies 41.7 um from the band side of the macro. The far rows are mirrored against the near rows, so that the port 1 edges of both rows share the channel between them and each far row's port 0 faces the channel at the core edge. The mirror also keeps ``clk1`` of ``u_txbuf3`` 2.54 mm from the clock root, where the other orientation would put it at 2.96 mm. Port 1 of ``u_template`` (coefficient loads) faces the detector bank and port 0 (host access) the south core edge. Port 0 of the transmit and detector SRAMs only writes, so ``dout0`` is left open on those eight macros.
+The near rows turn port 0, the edge with the most pins, towards the band, and ``clk0`` then lies 41.7 um from the band side of the macro. The far rows are mirrored against the near rows, so that the port 1 edges of both rows share the channel between them and each far row's port 0 faces the channel at the core edge. The mirror also keeps ``clk1`` of ``u_txbuf3`` 2.54 mm from the clock root, where the other orientation would put it at 2.96 mm. Port 1 of ``u_template`` (coefficient loads) faces the detector bank and port 0 (host access) the south core edge, and its east edge faces the east strip. Port 0 of the transmit and detector SRAMs only writes, so ``dout0`` is left open on those eight macros.
 
 Soft placement blockages cover the middle of the channels between the rows and between the columns and leave 20 um along each macro edge open for the port flops. The placer therefore does not crowd the channel mouths with other logic. Rows stop 5 um from each macro, and a hard blockage covers the same keep-out.
 

@@ -62,3 +62,39 @@ The flow's tree, after its timing repair, read by ``scripts/clock_report.tcl`` w
 In ghn the insertion is 6.36 ns and the skew the same, and both phases pass (9.94 and 9.74 ns of a 20 ns period). The timing repair after the tree met setup and hold in av at ss and ff with placement parasitics (+0.10 ns each, TNS 0).
 
 Nothing here meets the design review's 3.0 ns and 0.6 ns, and the low phase at the port flops misses 6.6 ns by 0.22 ns. A shorter tree needs the far sinks nearer the root or faster trunk wires (wide met4 with a non-default rule), and the phase needs a branch gate with matched edges. Both are open.
+
+Where the insertion goes
+------------------------
+
+The late ``clk_samp`` arrival at an autocorrelator register on the worst setup path of the same database (av, ss, placement parasitics, ``report_checks -format full_clock_expanded``) adds up as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Delay (ns)
+     - Arrival (ns)
+   * - ``clk_s75`` pin
+     - 0.06
+     - 0.06
+   * - Branch gate ``u_gate_s75`` (sdlclkp_4)
+     - 0.35
+     - 0.41
+   * - Inverter and ``u_combine`` (nand3_4, 0.56 ns slew into 0.115 pF)
+     - 0.51
+     - 0.93
+   * - Repair buffer on the mux output, root buffer
+     - 0.76
+     - 1.69
+   * - Seven ``clkbuf_16`` levels of the tree (0.33 to 0.41 ns each)
+     - 2.60
+     - 4.29
+   * - Repair buffer, leaf buffer
+     - 1.01
+     - 5.30
+   * - Leaf gate clone ``cg_autocorr.u_cell_18``
+     - 0.30
+     - 5.60
+
+The mux and the leaf gate take 1.2 ns of the 3.0 ns budget before any wire is driven, and each tree level costs about 0.36 ns at ss, so the budget leaves room for about four levels. The NAND's slow edge comes from the wire to the root buffer, which therefore belongs right at the mux output. Fewer and stronger levels (wider clusters, a met4 trunk with a non-default rule) are the next things to try on the tree.

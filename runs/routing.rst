@@ -21,7 +21,7 @@ The congestion picture (``scripts/congestion_picture.py`` on ``5_1_congestion.rp
 
 Timing repair at this stage was tried and stopped: ``repair_design`` with global route parasitics had not finished its first pass after 25 minutes. Antenna repair was tried next and stopped as well. It found 1,484 violations, inserted 782 jumpers on 603 nets and 4,709 diodes, and then spent 27 minutes rerouting 2,535 nets through the congested region without finishing its first round. The stage now reads timing and writes the route without either repair, so that detailed routing can start.
 
-Detailed routing is limited to ten iterations on eight threads, so that a routed database exists even with the congestion. The run on the flow of commit 5b20df3 started from this global route and counted, after its first iterations (about 12 minutes each):
+Detailed routing ran on eight threads with its iteration limit set to ten (``-droute_end_iter 10``, iterations 0 to 10), on the flow of commit 5b20df3 from this global route. It took 1 h 52 min and counted:
 
 .. list-table::
    :header-rows: 1
@@ -37,5 +37,25 @@ Detailed routing is limited to ten iterations on eight threads, so that a routed
      - 20,353
    * - 3
      - 10,014
+   * - 4
+     - 7,812
+   * - 5
+     - 7,073
+   * - 6
+     - 6,686
+   * - 7
+     - 6,252
+   * - 8
+     - 5,855
+   * - 9
+     - 5,549
+   * - 10
+     - 5,107
 
-The count halves in the fourth iteration but stays far from zero, as the congestion over the detector bank leads one to expect. The run had not finished when this record was written, so there is no routed database, final DRC count, antenna report or GDS yet, and the sign-off tool has not run on a layout. The first run of the stage stopped at once on the deprecated ``-bottom_routing_layer`` option, and the stage now takes its layers from ``flow/rc.tcl`` like the others.
+The count fell by about 6% an iteration at the end and would not have reached zero in any useful time. The router's last report (``5_2_route_drc.rpt``) holds 3,771 shorts, 1,324 metal spacing markers and 12 to be rechecked, almost all over the detector bank and its channels. The wires are 4.38 m long with 463,290 vias, met2 carrying the most (1.62 m). ``check_antennas`` after the route found 1,034 nets and 1,357 pins over the ratio limits, since no antenna repair ran.
+
+Fill (302,920 filler and decap cells), extraction and the GDS of the 16c2c12 flow then ran on this route in 19, 42 and 21 seconds, so this is the first routed GDS of the block, dirty as it is. Its picture (``scripts/gds_picture.py``) shows met1 to met4 with their vias, the met4 straps of the supply grid among them, and hides met5 and the layers below met1:
+
+.. image:: route_layout_16c2c12.png
+
+The sign-off run on it is recorded in ``runs/signoff_16c2c12.rst``. The first run of the stage stopped at once on the deprecated ``-bottom_routing_layer`` option, and the stage now takes its layers from ``flow/rc.tcl`` like the others.

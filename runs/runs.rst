@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of the flow that decided something. Slack is at ss_100C_1v60 in av with 5% derates and 3% setup uncertainty, ideal clocks and placement parasitics unless the row says otherwise. Hold before the clock tree is not meaningful and is given only as read. Overflow comes from a trial global route of the placed design (``make inspect``). DRC needs detailed routing, which no run has reached yet.
+One row for each run of the flow that decided something. Slack is at ss_100C_1v60 in av with 5% derates and 3% setup uncertainty, ideal clocks and placement parasitics unless the row says otherwise. Hold before the clock tree is not meaningful and is given only as read. Overflow comes from a trial global route of the placed design (``make inspect``). DRC counts the router's markers and the sign-off deck's.
 
 .. list-table::
    :header-rows: 1
@@ -125,4 +125,50 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - not run
      - detailed routing not finished
 
-Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database).
+   * - ``route-16c2c12``
+     - 16c2c12 (the ``grt-10`` route)
+     - detailed routing (11 iterations), fill, GDS, whole sign-off
+     - -5.98 (ghn -2.82), sign-off at ss with extracted parasitics
+     - -108.5
+     - -0.23 (shift -4.15)
+     - 9,676
+     - 5,107 router markers, 4,647 DRC markers
+     - 47.9% of the core; 4.38 m of wire
+   * - ``trial-template-east``
+     - 16c2c12 with the template under the east column
+     - global placement, port flops, trial route (5 iterations)
+     -
+     -
+     -
+     - 6,120 (trial route)
+     - not run
+     -
+   * - ``trial-channels``
+     - 7b065ad (template east, 100 and 160 um channels)
+     - global placement, port flops, trial route (5 iterations)
+     -
+     -
+     -
+     - 1,501 (trial route; 11,572 for 16c2c12 in the same route)
+     - not run
+     -
+   * - ``cts-f3cb522``
+     - f3cb522 (clock mux of C1, floorplan of 7b065ad)
+     - clock tree and repair, propagated clocks
+     - -1.96 (worst path a scan hop from the mux to ``u_host_port``, timed only because the flow leaves ``scan_en`` free)
+     - -5.13
+     - +0.10
+     -
+     - not run
+     -
+   * - ``grt-e1fe078``
+     - f3cb522 RTL, e1fe078 flow (no antenna repair)
+     - global route
+     - -2.09 (global route parasitics, no repair)
+     - -17.23
+     - -0.01
+     - 510
+     - detailed routing started
+     -
+
+Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout).
