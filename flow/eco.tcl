@@ -6,6 +6,15 @@ read_constraints av
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
+# The clock tree's root and port buffers drive nets of their own names, which a SPEF cannot tell
+# apart: the instances are renamed first.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename "[$inst getName]_cell"
+    }
+}
+
 # routed parasitics
 # One extraction with the nominal rules serves both corners here. Sign-off extracts again with its
 # own corner rules, so repair keeps a margin.
@@ -23,7 +32,6 @@ report_tns
 report_tns -min
 
 # pins and places before the edit
-set block [ord::get_db_block]
 set before [dict create]
 foreach net [$block getNets] {
     set pins {}
