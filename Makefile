@@ -28,7 +28,7 @@ CHECK := openroad -python -exit scripts/check_floorplan.py
 
 -include model/vectors.mk
 
-.PHONY: all synth floorplan place route gds inspect ci-flow early check-constraints check-floorplan signoff bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route eco gds inspect ci-flow early check-constraints check-floorplan signoff bench ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -66,7 +66,7 @@ inputs_cts_repair := $(BUILD)/4_1_cts.odb flow/cts_repair.tcl constraints/av.sdc
 inputs_global_route := $(BUILD)/4_2_cts_repair.odb flow/global_route.tcl constraints/av.sdc $(SETUP)
 inputs_detail_route := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(SETUP)
 inputs_eco := $(BUILD)/5_2_route.odb flow/eco.tcl constraints/av.sdc $(SETUP)
-inputs_fill := $(BUILD)/5_3_eco.odb flow/fill.tcl $(SETUP)
+inputs_fill := $(BUILD)/5_2_route.odb flow/fill.tcl $(SETUP)
 
 $(BUILD)/digest/%: FORCE
 	@mkdir -p $(@D) $(LOGS)
@@ -86,7 +86,7 @@ $(BUILD)/digest/cts_repair: $(BUILD)/4_1_cts.odb
 $(BUILD)/digest/global_route: $(BUILD)/4_2_cts_repair.odb
 $(BUILD)/digest/detail_route: $(BUILD)/5_1_global_route.odb
 $(BUILD)/digest/eco: $(BUILD)/5_2_route.odb
-$(BUILD)/digest/fill: $(BUILD)/5_3_eco.odb
+$(BUILD)/digest/fill: $(BUILD)/5_2_route.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/digest/synth
 	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
@@ -128,7 +128,8 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/digest/global_route
 $(BUILD)/5_2_route.odb: $(BUILD)/digest/detail_route
 	ROUTE_THREADS=8 $(OPENROAD) flow/detail_route.tcl -log $(LOGS)/5_2_route.log
 
-# timing repair on the routed database, with routed parasitics, and routing of what it changed
+# Timing repair on the routed database with routed parasitics, and routing of what it changed. It
+# is not in the chain to the GDS yet: its incremental detailed route stops on DRT-1010.
 $(BUILD)/5_3_eco.odb: $(BUILD)/digest/eco
 	ROUTE_THREADS=8 RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(OPENROAD) flow/eco.tcl -log $(LOGS)/5_3_eco.log
 $(BUILD)/6_final.odb: $(BUILD)/digest/fill
@@ -191,6 +192,7 @@ ci:
 	$(MAKE) ci-flow
 
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 gds: $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef
 
 # the whole sign-off: every check in every mode and corner, then the project's own scripts

@@ -55,7 +55,7 @@ The project needs the machine's installed tools: Yosys (with `read_slang`), Symb
 | `make vectors` | Writes the bench's vectors in `tests/cases/` from the model |
 | `make bench` | Builds the bench with Verilator and runs its twelve runs |
 | `make place` | Synthesis through detailed placement, with timing reports at ss in av and ghn |
-| `make gds` | The flow through detailed routing, the ECO stage, fill, the final netlist, parasitics and the GDS |
+| `make gds` | The flow through detailed routing, fill, the final netlist, parasitics and the GDS |
 | `make signoff` | The whole flow, `signoff run signoff/lewisia_dfe.toml` in every mode and corner, and the own checks (`scripts/own_checks.sh`) |
 
 `build/` holds every generated file and is never committed.
