@@ -59,3 +59,68 @@ Fill (302,920 filler and decap cells), extraction and the GDS of the 16c2c12 flo
 .. image:: route_layout_16c2c12.png
 
 The sign-off run on it is recorded in ``runs/signoff_16c2c12.rst``. The first run of the stage stopped at once on the deprecated ``-bottom_routing_layer`` option, and the stage now takes its layers from ``flow/rc.tcl`` like the others.
+
+Routing with the wider channels
+-------------------------------
+
+The floorplan of commit 7b065ad (the template under the east column, a 100 um west channel and a 160 um channel between the columns) was taken through the whole flow on the RTL of commit f3cb522 and the flow of commit e1fe078. Global routing (same adjustments, ten extra iterations, 2 min 42 s) ended with 510 of overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            659076        141115           21.41%             2 /  1 / 77
+   met2            689322        196118           28.45%             1 /  3 / 265
+   met3            732613        129361           17.66%             2 /  0 / 85
+   met4            469518         77043           16.41%             0 /  1 / 83
+   global route parasitics
+   worst slack max -2.09
+   worst slack min -0.01
+
+.. image:: congestion_route_channels.png
+
+The 447 markers left lie at the mouth of the middle channel beside the east detector column and across the east strip at the height of ``u_prod2``, where the cells that the global placer put beside the template reach the band. Antenna repair at this stage was tried once more and stopped: its first round found 1,459 violations, inserted 809 jumpers and 4,820 diodes, and the reroute of 2,782 nets had not finished after 28 minutes. It is not in the flow.
+
+Detailed routing with up to 30 iterations took 40 minutes on eight threads. It fell below 100 markers by the sixth iteration and then stalled:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Iteration
+     - Violations
+   * - 0
+     - 28,701
+   * - 1
+     - 9,955
+   * - 2
+     - 8,831
+   * - 3
+     - 1,271
+   * - 4
+     - 240
+   * - 6
+     - 74
+   * - 12
+     - 19
+   * - 16
+     - 18
+   * - 17
+     - 46
+   * - 30
+     - 23
+
+All 23 markers left belong to one net, ``net8887``, between two repair buffers (``wire8898`` at y = 536 um below ``u_prod2`` and ``wire8897`` at y = 980 um above it), whose route the global router had laid across the macro. The wires are 3.81 m long with 441,633 vias, 13% less wire than the congested layout. ``check_antennas`` found 1,088 nets and 1,346 pins over the ratio limits.
+
+The ECO stage (``flow/eco.tcl``) then ran on this route. With the nominal extraction rules it read setup -1.91 ns (TNS -8.13 ns) and hold -0.16 ns in av, resized 118 cells and added 13 buffers for slew, resized 21 cells for setup, added 17 hold buffers, and marked 601 nets for routing again. The incremental detailed route stopped at once:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(109.02, 597.38) end=(110.4, 597.47), layer met2 on net u_prod1.macro_select0_n
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(411.47, 983.45) end=(423.43, 983.79), layer met2 on net clknet_leaf_450_clk_samp_root
+   Error: eco.tcl, 92 DRT-1010
+
+The router, reading back the wires of 103 untouched nets (30 of them SRAM pin nets, most of the rest clock leaf nets), found segments that are not orthogonal. The routed database itself holds none: a scan of every wire of ``5_2_route.odb`` and of the repaired database before rerouting with the ODB wire decoder found no such segment, so they appear when the router reads back its own pin access and patch shapes. The stage stays in the flow as ``make eco`` and out of the chain to the GDS until it routes. Fill, extraction and the GDS then ran on the detailed route (``make gds`` at commit 0b3eb05):
+
+.. image:: route_layout.png
+
+The sign-off run on this layout is recorded in ``runs/signoff_0b3eb05.rst``.

@@ -171,4 +171,23 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - detailed routing started
      -
 
-Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout).
+   * - ``route-0b3eb05``
+     - f3cb522 RTL, 0b3eb05 flow (the ``grt-e1fe078`` route)
+     - detailed routing (31 iterations), fill, GDS, whole sign-off
+     - -1.89 (a scan hop timed in av; -1.40 on a functional path), sign-off at ss with extracted parasitics
+     - -12.82
+     - -0.19
+     - 510
+     - 23 router markers on one net; 1 DRC marker
+     - 47.9% of the core; 3.81 m of wire
+   * - ``eco-0b3eb05``
+     - 0b3eb05 flow, ``make eco`` on the ``route-0b3eb05`` route
+     - timing repair with extracted parasitics; incremental detailed route stopped (DRT-1010)
+     - -1.91 before repair (nominal rules)
+     - -8.13
+     - -0.16
+     -
+     -
+     - 118 + 21 cells resized, 13 slew and 17 hold buffers, not routed
+
+Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels).

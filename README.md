@@ -2,45 +2,48 @@
 
 Lewisia-DFE is the digital front end of a dual-standard powerline OFDM modem. It sits between the converters and the frequency-domain PHY engine and carries one real 12-bit sample per clock each way, half duplex, at 75 Msps for HomePlug AV and at 50 Msps for the G.hn 25 MHz bandplan. The transmit side frames symbols with a cyclic prefix of up to 3,534 samples, windows and overlaps them, and filters them with a 16-tap symmetric FIR. The receive side controls the converter gain, detects the preamble with a sliding-window autocorrelator and a matched filter whose template follows the mains half-cycle, and strips the guard intervals. The block is `lewisia_dfe`, one flat layout on sky130hd at 75 MHz (ss, 1.60 V, 100 C) with nine 512x32 SRAMs, in the modes av, ghn and scan shift.
 
-![Routed layout of the 16c2c12 flow](runs/route_layout_16c2c12.png)
+![Routed layout of the 0b3eb05 flow](runs/route_layout.png)
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc/interface.rst`, `doc/floorplan.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit `0dff9c0` (`runs/rtl_freeze.rst`) and changed once since, at commit `f3cb522`, for the clock mux finding C1 that the sign-off crossings check reported. The flow runs from synthesis to a routed, filled and extracted database and a GDS. The first routed layout came from the flow of commit `16c2c12`, whose floorplan left 9,676 of global route overflow over the detector bank, and the whole sign-off ran on it (`runs/signoff_16c2c12.rst`). The floorplan of commit `7b065ad` moves the template SRAM under the east column and widens the side channels, and its global route, on the RTL of `f3cb522` and the flow of `e1fe078`, leaves 510 of overflow. That layout has not been routed in detail or signed off yet. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The RTL was frozen at commit `0dff9c0` (`runs/rtl_freeze.rst`) and changed once since, at commit `f3cb522`, for the clock mux finding C1 that the sign-off crossings check reported. The flow runs from synthesis to a routed, filled and extracted database and a GDS, and the whole sign-off has run on two layouts. The first, from the flow of commit `16c2c12`, had 9,676 of global route overflow over the detector bank (`runs/signoff_16c2c12.rst`). The current one, from the flow of commit `0b3eb05` with the floorplan of `7b065ad` (template under the east column, wider side channels), routes with 23 markers on one net, and its sign-off run (`runs/signoff_0b3eb05.rst`) gave `SIGNOFF OPEN`: 21 checks pass, and routing, antenna, DRC, LVS, slack, clocks, electrical and the record stay open on the pending list. The figures below come from that run unless the row names another. `signoff/pending` lists every open item with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL | 12 of 12 pass | 12 of 12 pass (19 of 19 items) | `signoff --only bench` at `f3cb522` |
+| Bench runs on the RTL | 12 of 12 pass | 12 of 12 pass (19 of 19 items) | sign-off `bench` |
 | Throughput | 1.0 sample per clock | 1.0 | bench run `workload` |
-| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93%) / 18 of 20 (90%) | `signoff --only mutants` at `f3cb522` |
-| Coverage of lines and branches | 90% | 99.0% / 98.2% | `signoff --only coverage` at `f3cb522` (in CI) |
-| Bench on the synthesized and routed netlists | pass | pass (24 of 24 items) | sign-off run on the `16c2c12` route |
-| Routed netlist equal to synthesis and RTL | proved | proved | sign-off run on the `16c2c12` route |
-| Crossings | every crossing listed and of its scheme's structure | all items pass | `signoff --only crossings` on the repaired clock tree database of the `f3cb522` flow; 13 of 16 on the `16c2c12` route |
+| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93%) / 18 of 20 (90%) | sign-off `mutants` (in CI) |
+| Coverage of lines and branches | 90% | 99.0% / 98.2% | sign-off `coverage` (in CI) |
+| Bench on the synthesized and routed netlists | pass | pass (24 of 24 items) | sign-off `gatesim` |
+| Routed netlist equal to synthesis and RTL | proved | proved | sign-off `equiv`, `rtl` |
+| Crossings | every crossing listed and of its scheme's structure | 16 of 16 items | sign-off `crossings` |
 | Clock mux exclusion and whole phases | proved | proved (PDR) | `tests/clock_mux/run.sh` (in CI) |
 | AGC loop, `adc_data` to `agc_gain` | at most 7 cycles | 6 in av and ghn | `scripts/agc_latency.sh` |
 | No unknown control output after reset | none | none | `scripts/four_state.sh` |
-| Scan shift through every chain | 8 chains shift | 8 chains of 951 to 953 cycles, 0 wrong bits | `scripts/scan_shift.sh` on the `16c2c12` route |
-| Synthesized cells | about 39,000 planned, at most 117,000 | 44,652 (42,210 logic cells at `16c2c12`) | `runs/synthesis.rst`, sign-off `size` |
-| Outline | rectangle 1.6:1, long edges west and east | 2,055 x 3,288 um | `runs/rtl_freeze.rst` |
-| Starting utilization | 45% | 44.8% (47.9% routed, taps and repair included) | floorplan check, sign-off `placement` |
-| Global route overflow | none | 510 (9,676 with the 60 um channels) | `runs/congestion.rst`, `runs/routing.rst` |
-| Detailed routing, DRC, LVS, antennas | clean | `16c2c12` route: 5,107 router markers, 4,647 DRC markers, LVS fails at the SRAM edges, 1,034 antenna nets | `runs/routing.rst`, `runs/signoff_16c2c12.rst` |
-| Setup and hold at ss, tt and ff, every mode | no violation | `16c2c12` route: av setup -5.98 ns and hold -0.23 ns at ss, shift hold -4.15 ns | `runs/signoff_16c2c12.rst` |
-| clk_samp insertion and skew, av | 3.0 ns, 0.6 ns | 6.97 ns, 5.43 ns (routed SPEF) | `scripts/clock_report.tcl` on the `16c2c12` route |
-| clk_samp phases at the sinks, av | at least 6.6 ns | high 6.59 ns, low 6.33 ns (routed SPEF) | `scripts/clock_report.tcl` on the `16c2c12` route |
-| Static IR drop | 2% per rail | 0.04% (0.76 mV) at 132.8 mW | sign-off `ir` on the `16c2c12` route |
+| Scan shift through every chain | 8 chains shift | 8 chains of 952 to 956 cycles, 0 wrong bits | `scripts/scan_shift.sh` on the routed database |
+| Synthesized cells | about 39,000 planned, at most 117,000 | 44,652 | `runs/synthesis.rst`, sign-off `size` |
+| Outline | rectangle 1.6:1, long edges west and east | 2,055 x 3,288 um | `runs/rtl_freeze.rst`, floorplan check |
+| Starting utilization | 45% | 44.8% | floorplan check |
+| Global route overflow | none | 510 | `runs/routing.rst` |
+| Routing, DRC, LVS | clean | 2 shorts and 24 router markers on one net across `u_prod2`, which also shorts VDD and VSS in LVS; 1 DRC marker (npc.2 beside a tie cell) | `runs/signoff_0b3eb05.rst` |
+| Antennas | no violation | 1,088 nets | sign-off `antenna` |
+| Setup and hold at ss, tt and ff, every mode | no violation | av and ghn setup -1.89 ns at ss (a scan hop timed in av), hold -0.19 ns; shift removal -0.90 ns | `runs/signoff_0b3eb05.rst` |
+| clk_samp insertion and skew, av | 3.0 ns, 0.6 ns | 6.56 ns, 5.17 ns (routed SPEF) | `scripts/clock_report.tcl` |
+| clk_samp phases at the sinks, av | at least 6.6 ns | high 6.66 ns, low 6.38 ns (routed SPEF) | `scripts/clock_report.tcl` |
+| Static IR drop | 2% per rail | 0.04% on VDD and VSS (0.76 and 0.69 mV) at 132.4 mW | sign-off `ir` |
 
 The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 counted 77,718 logic cells, twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. With TAPS = 64, the low end of the accepted range, and ABC's `&nf` area-delay mapping the count is 42,210, the nearest to 39,000 that the range allows.
 
 ## Open
 
-- Routing. The `16c2c12` layout is routed but dirty (5,107 router markers, 4,647 DRC markers, shorts into the SRAM edges), because three macro rows sent about 450 nets through two 60 um channels. The current floorplan (`7b065ad`) cuts the global route overflow to 510; its detailed route, the ECO stage (`flow/eco.tcl`, timing repair with extracted parasitics) and a sign-off run on it are the next steps. Antenna repair after global route did not finish its first reroute in 28 minutes and is not in the flow, so 1,034 nets break the antenna rule on the `16c2c12` route.
-- Clock tree. `clk_samp` insertion is 6.97 ns and skew 5.43 ns against 3.0 and 0.6 ns. The mux and the leaf gate take 1.2 ns and the tree has seven `clkbuf_16` levels of about 0.36 ns each (`runs/clock_tree.rst`). The early branch of the converter port flops keeps the converter budget but breaks sign-off's port skew limit (3.88 ns from the mean arrival against 0.5 ns), and the low phase at the sinks is 6.33 ns against 6.6 ns. A shorter tree is the cure for all three.
-- Shift mode. `clk_scan` reaches the long sample tree and the short PHY and host trees, so scan-mode hold misses by up to 4.15 ns on 691 endpoints at ss, and its registers spread 7.2 ns. `clk_s50`, `clk_s75` and `clk_scan` also need input buffers for sign-off's electrical check.
-- The clock mux now needs `clk_s75` to run for three cycles after the release of `rst_samp_n` in G.hn, and `rate_sel` must be stable around the reset (`doc/integration.rst`).
+- Routing. One net (`net8887`, between two repair buffers on either side of `u_prod2`) is routed across the macro, which gives the only routing markers and the only LVS short. The DRC deck finds one npc.2 marker beside a `conb_1` tie cell. No antenna repair runs, so 1,088 nets break the antenna rule: repair after global route did not finish its reroute in 28 minutes (`runs/routing.rst`).
+- ECO stage. `flow/eco.tcl` repairs timing with extracted parasitics, but its incremental detailed route stops on DRT-1010 (non-orthogonal wires read back on 103 untouched nets), so it is run as `make eco` and is not in the chain to the GDS.
+- Timing. The worst av setup miss (-1.89 ns) is a scan hop from the clock mux's select flops into `u_host_port` that the functional constraints time against `clk_s75`. Real misses of up to -1.40 ns (converter port flop to the AGC, the template SRAM's read port, the autocorrelator) and -0.19 ns of hold at SRAM address pins remain for the ECO stage. In shift mode the removal of `rst_phy_n` at its synchronizer misses by 0.90 ns.
+- Clock tree. `clk_samp` insertion is 6.56 ns and skew 5.17 ns against 3.0 and 0.6 ns. The mux and the leaf gate take 1.2 ns and the tree has seven `clkbuf_16` levels of about 0.36 ns each (`runs/clock_tree.rst`). The early branch of the converter port flops keeps the converter budget but breaks sign-off's port skew limit (4.16 ns from the mean arrival against 0.5 ns), and the low phase at the sinks is 6.38 ns against 6.6 ns. A shorter tree is the cure for all three.
+- Electrical. `clk_s50`, `clk_s75` and `clk_scan` have no input buffer, and the select flops' test muxes see 3.6 ns of slew at ss.
+- The clock mux needs `clk_s75` to run for three cycles after the release of `rst_samp_n` in G.hn, and `rate_sel` must be stable around the reset (`doc/integration.rst`).
 - The transmit prefix is one value per rate. A frame that needs a different prefix for its header and its payload symbols cannot be sent yet.
 - The SRAM has only a typical timing view, so every SRAM figure is an estimate with a 10% derate.
 - CI takes about an hour against the 20 minutes aimed at, most of it in timing-driven global placement.
