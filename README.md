@@ -23,7 +23,7 @@ The design is **not signed off**. The RTL was frozen at commit `0dff9c0` (`runs/
 | AGC loop, `adc_data` to `agc_gain` | at most 7 cycles | 6 in av and ghn | `scripts/agc_latency.sh` |
 | No unknown control output after reset | none | none | `scripts/four_state.sh` |
 | Scan shift through every chain | 8 chains shift | 8 chains of 952 to 956 cycles, 0 wrong bits | `scripts/scan_shift.sh` on the routed database |
-| Synthesized cells | about 39,000 planned, at most 117,000 | 44,652 | `runs/synthesis.rst`, sign-off `size` |
+| Synthesized cells | about 39,000 planned, at most 117,000 | 44,643 (42,145 logic cells) | sign-off `size` |
 | Outline | rectangle 1.6:1, long edges west and east | 2,055 x 3,288 um | `runs/rtl_freeze.rst`, floorplan check |
 | Starting utilization | 45% | 44.8% | floorplan check |
 | Global route overflow | none | 510 | `runs/routing.rst` |
