@@ -24,7 +24,7 @@ The outline below is the one that the floorplan script derives from the synthesi
    * - Logic band
      - 1,456.7 to 2,316.7 um (860.0 um tall)
 
-One finding against the frozen RTL is open. The sample clock mux counts a branch as busy from the first stage of its enable synchronizer, and the other branch's first stage samples that state (signoff's crossings check on the placed database, three of sixteen items). A branch first stage therefore fans out to another clock domain, and the OR of a branch's two enable stages can glitch ahead of the other branch's first stage. The change that removes it is the next RTL change, and it needs a bench run that reproduces the hazard first.
+One finding against the frozen RTL was open at the freeze and is fixed by the change below. The sample clock mux counted a branch as busy from the first stage of its enable synchronizer, and the other branch's first stage samples that state (signoff's crossings check on the placed database, three of sixteen items). A branch first stage therefore fans out to another clock domain, and the OR of a branch's two enable stages can glitch ahead of the other branch's first stage. The zero-delay bench cannot show that hazard, so the change came with a formal check of the mux (``tests/clock_mux/run.sh``) that fails on the old interlock.
 
 Changes after the freeze
 ------------------------
@@ -38,4 +38,4 @@ Changes after the freeze
      - Reason
    * - f3cb522
      - ``clock_mux_glitch_free``: each converter branch synchronizes ``rate_sel`` itself and the branches hand over a right to open through a toggled flop and a two-flop synchronizer; the scan branch's own select flops are gone
-     - The sign-off crossings check on the placed database failed 3 of 16 items (``rate_sel``, the mux interlock and ``rst_samp_n``), finding C1 of :doc:`../doc/design_review`. All 16 items pass on the routed layout of the 0b3eb05 flow.
+     - The sign-off crossings check on the placed database failed 3 of 16 items (``rate_sel``, the mux interlock and ``rst_samp_n``), finding C1 of the design review (``doc/design_review.rst``). All 16 items pass on the routed layout of the 0b3eb05 flow.
