@@ -24,7 +24,7 @@ The outline below is the one that the floorplan script derives from the synthesi
    * - Logic band
      - 1,456.7 to 2,316.7 um (860.0 um tall)
 
-One finding against the frozen RTL was open at the freeze and is fixed by the change below. The sample clock mux counted a branch as busy from the first stage of its enable synchronizer, and the other branch's first stage samples that state (signoff's crossings check on the placed database, three of sixteen items). A branch first stage therefore fans out to another clock domain, and the OR of a branch's two enable stages can glitch ahead of the other branch's first stage. The zero-delay bench cannot show that hazard, so the change came with a formal check of the mux (``tests/clock_mux/run.sh``) that fails on the old interlock.
+One finding against the frozen RTL was open at the freeze and is fixed by the change below. The sample clock mux counted a branch as busy from the first stage of its enable synchronizer, and the other branch's first stage sampled that state (signoff's crossings check on the placed database, three of sixteen items). A branch first stage therefore fanned out to another clock domain, and the OR of a branch's two enable stages could glitch ahead of the other branch's first stage. The zero-delay bench cannot show that hazard, so the change came with a formal check of the mux (``tests/clock_mux/run.sh``) that fails on the old interlock.
 
 Changes after the freeze
 ------------------------
