@@ -120,6 +120,11 @@ set_false_path -hold -from [get_clocks clk_s75] -to [get_clocks clk_s50]
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_s50] -to [get_clocks clk_samp]
 # synchronized crossing, no hold relation
 set_false_path -hold -from [get_clocks clk_s50] -to [get_clocks clk_samp]
+# The scan chain passes from a flop of the clk_s75 branch of the sample clock mux into the register
+# port. No functional path joins the two clocks, and the hop shifts only under clk_scan.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_s75] -to [get_clocks clk_host]
+# scan hop only, no hold relation outside shift
+set_false_path -hold -from [get_clocks clk_s75] -to [get_clocks clk_host]
 # stream FIFO pointers and words and the reset synchronizers cross to clk_phy
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_samp] -to [get_clocks clk_phy]
 # synchronized crossing, no hold relation

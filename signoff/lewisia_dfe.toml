@@ -48,6 +48,12 @@ reason = "transmit samples are 12 bits wide and bits 15:12 of tx_data are not st
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM's Liberty limits these inputs to a 40 ps slew, which no cell of the kit gives over a placed net; they are held to the SDC's 1.5 ns"
 
+# Converter ports are timed against the clock edge at the block pin, and the output budget leaves
+# 4.6 ns for insertion, clock-to-output and wire, less than the sample clock tree's insertion.
+[[timing.offset]]
+name = ["adc_q*", "dac_q*", "gain_q*"]
+reason = "the converter port flops hang on a short branch of their own beside the sample clock mux so that the 4.6 ns converter output budget at the pin holds; the rest of the sample clock tree arrives later"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["mains_zc"]
