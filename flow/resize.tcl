@@ -11,6 +11,21 @@ estimate_parasitics -placement
 # a buffer at every switching port
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
+# buffer_ports skips clock inputs and inputs under case analysis, so the converter and scan clock
+# ports get their buffers here. The scan clock pin is on the south edge, about 1.8 mm from the
+# test muxes at the PHY and host roots and 2 mm from the sample clock mux, hence the larger cell.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {port cell} {clk_s75 clkbuf_8 clk_s50 clkbuf_8 clk_scan clkbuf_16} {
+    lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -net $port -buffer_name ${port}_input \
+        -location [list [expr {($x + round(8.0 * $dbu)) / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# The branch test muxes of the sample clock mux clock its own select and handover flops directly.
+replace_cell u_clock_mux.u_test_mux_s75.u_cell sky130_fd_sc_hd__mux2_4
+replace_cell u_clock_mux.u_test_mux_s50.u_cell sky130_fd_sc_hd__mux2_4
+
 repair_design
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
