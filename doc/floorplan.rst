@@ -311,14 +311,15 @@ At 75 MHz and 50% duty each phase is 6.667 ns. The 6.6 ns limit on every phase a
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
-The clock tree stage (``flow/cts.tcl``) changes the clock network before the tree builder runs:
+The clock tree stage (``flow/cts.tcl``) builds the ``clk_samp`` tree itself:
 
 * Each block clock gate (``cg_*``) is cloned once for every cluster of at most 16 of its sinks within 60 um, and each clone sits at its cluster's middle, so the gates are at the leaves.
-* The ``clk_samp`` registers that no block gate covers get gates of their own (``cg_free_*``) with the enable tied high, so that every sink of the ``clk_samp`` tree is a gate.
-* A root buffer (``clk_samp_root``) drives the tree, and the 30 converter port flops hang on one buffer of their own beside the mux (``clk_samp_port``), off the tree.
-* The tree builder works on the ``clk_samp``, ``clk_phy`` and ``clk_host`` roots only. The converter clocks between their pins and the mux keep their few cells.
+* The ``clk_samp`` registers that no block gate covers get gates of their own (``cg_free_*``) with the enable tied high, so that every sink of the tree is a gate.
+* The 30 converter port flops hang on a branch of their own, off the tree: one buffer right at the mux output (``clk_samp_branch``) and one at the flops' middle (``clk_samp_port``).
+* A root buffer (``clk_samp_root``) right at the mux output drives three levels of ``clkbuf_16``, built from the gates up. Each level groups its sinks into clusters of at most 30 within 1,200 um, 6 within 2,400 um and 6 at any distance (half perimeter), with one buffer at each cluster's middle, which gives 68, 16 and 4 buffers.
+* The tree builder builds the ``clk_phy`` and ``clk_host`` trees. The converter clocks between their pins and the mux keep their few cells, behind an input buffer at each pin.
 
-The builder places its root near the middle of the sinks, about 1 mm east of the mux, and the farthest sinks lie about 2.6 mm from it. A ``clkbuf_16`` stage with a few hundred microns of met3 or met4 costs 0.3 to 0.45 ns at ss, about twice the 0.5 ns per mm of the estimate above. After the tree and its timing repair, with placement parasitics, ``clk_samp`` reaches its latest sink 6.33 ns after the ``clk_s75`` pin in av and its tree sinks from about 4.8 ns on. The converter port flops see it at 1.47 ns. The skew over every sink is therefore 4.86 ns, the insertion limit of 3.0 ns and the skew limit of 0.6 ns are missed, and the timing repair after the tree absorbs the difference between the port branch and the tree (``runs/clock_tree.rst``). The low phase at the port flops is 6.39 ns in av, under the 6.6 ns limit, because the branch gate and the buffers fall slower than they rise.
+A ``clkbuf_16`` at ss costs about 0.2 ns plus 1 ns per pF of load, and the farthest sinks lie about 3.6 mm from the mux, so each level costs 0.5 to 1 ns, far more than the 0.5 ns per mm of the estimate above. Before timing repair, with placement parasitics, ``clk_samp`` reaches its latest sink 5.10 ns after the ``clk_s75`` pin in av and its tree sinks from about 4.1 ns on, and the converter port flops see it at 1.23 ns. The insertion limit of 3.0 ns and the skew limit of 0.6 ns are therefore missed, and the timing repair after the tree absorbs the difference between the port branch and the tree. Heavily loaded buffers rise slower than they fall, so the high phase at the latest sinks is 5.95 ns, under the 6.6 ns limit. The trials behind this tree, and the tree builder's results on the same placement, are in ``runs/clock_tree.rst``.
 
 West edge budgets
 -----------------

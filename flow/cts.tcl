@@ -15,7 +15,10 @@ set dbu [$block getDbUnitsPerMicron]
 # registers alike, and the gates' own outputs need no tree.
 set cluster_size 16
 set cluster_span [expr {round(60.0 * $dbu)}]
-proc split_sinks {sinks size} {
+proc split_sinks {sinks size {span ""}} {
+    if {$span eq ""} {
+        set span $::cluster_span
+    }
     set xs {}
     set ys {}
     foreach sink $sinks {
@@ -25,7 +28,7 @@ proc split_sinks {sinks size} {
     }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $size && $width + $height <= $::cluster_span || [llength $sinks] == 1} {
+    if {[llength $sinks] <= $size && $width + $height <= $span || [llength $sinks] == 1} {
         return [list $sinks]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
@@ -39,7 +42,7 @@ proc split_sinks {sinks size} {
         lappend sorted [lindex $entry 0]
     }
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 $half-1] $size] [split_sinks [lrange $sorted $half end] $size]]
+    return [concat [split_sinks [lrange $sorted 0 $half-1] $size $span] [split_sinks [lrange $sorted $half end] $size $span]]
 }
 
 set clones 0
@@ -89,14 +92,20 @@ foreach gate [$block getInsts] {
 puts "clock gate clones: $clones"
 
 # converter port branch
-# The converter port flops hang on one buffer beside the mux and get no tree, so that their clock
-# arrives early enough for the converter output budget. The rest of the tree comes later, and the
-# timing repair after the tree accounts for the difference.
+# The converter port flops hang on a branch of their own, so that their clock arrives early enough
+# for the converter output budget. A buffer at the mux output drives the branch, so the NAND sees
+# two short loads, and a second one at the flops' middle drives them.
 set sample_net [[[$block findInst u_clock_mux.u_combine] findITerm Y] getNet]
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clk_samp_port]
+set branch_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set branch_buffer [odb::dbInst_create $block $branch_master clk_samp_branch]
+set branch_net [odb::dbNet_create $block clk_samp_branch_out]
+$branch_net setSigType CLOCK
+set port_buffer [odb::dbInst_create $block $branch_master clk_samp_port]
 set port_net [odb::dbNet_create $block clk_samp_port]
 $port_net setSigType CLOCK
-[$port_buffer findITerm A] connect $sample_net
+[$branch_buffer findITerm A] connect $sample_net
+[$branch_buffer findITerm X] connect $branch_net
+[$port_buffer findITerm A] connect $branch_net
 [$port_buffer findITerm X] connect $port_net
 set port_flops 0
 set port_x 0
@@ -116,13 +125,16 @@ if {$port_flops != 30} {
 }
 $port_buffer setLocation [expr {$port_x / $port_flops}] [expr {$port_y / $port_flops}]
 $port_buffer setPlacementStatus PLACED
+lassign [[[$block findInst u_clock_mux.u_combine] findITerm Y] getAvgXY] found x y
+$branch_buffer setLocation [expr {$x + round(4.0 * $dbu)}] [expr {$y - [$branch_master getHeight]}]
+$branch_buffer setPlacementStatus PLACED
 puts "converter port flops on their own branch: $port_flops"
 
 # The free registers of the sample clock get gates too, held open by a tie cell beside each, so
-# that every sink of the tree is a gate and the tree builder balances one kind of sink.
+# that every sink of the tree is a gate and the tree balances one kind of sink.
 set free {}
 foreach iterm [$sample_net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^cg_\w+\.u_cell} [[$iterm getInst] getName]] && [$iterm getInst] ne $port_buffer} {
+    if {[$iterm isInputSignal] && ![regexp {^cg_\w+\.u_cell} [[$iterm getInst] getName]] && [$iterm getInst] ne $branch_buffer} {
         lappend free $iterm
     }
 }
@@ -169,7 +181,7 @@ set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_s
 set root_net [odb::dbNet_create $block clk_samp_root]
 $root_net setSigType CLOCK
 foreach iterm [$sample_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $port_buffer} {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $branch_buffer} {
         $iterm disconnect
         $iterm connect $root_net
     }
@@ -181,35 +193,64 @@ $root_buffer setLocation [expr {$x + round(4.0 * $dbu)}] $y
 $root_buffer setPlacementStatus PLACED
 global_connect
 
-# The tree covers the sample clock from the root buffer and the PHY and host roots. The converter
-# clocks between their pins and the mux are a few cells beside the pins and get no tree.
-set roots [list $root_net]
-foreach name {clk_phy_root clk_host_root} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "no clock net $name"
+# sample clock tree
+# The tree builder's binary tree put ten buffer levels between the mux and the gates and moved the
+# root buffer to the middle of the die. This tree is built from the gates up instead: each level
+# groups its sinks into clusters of at most a given count and span (half perimeter), with one
+# clkbuf_16 in the middle of each, and the root buffer beside the mux drives the last level.
+set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
     }
-    lappend roots $net
 }
-set root_names {}
-foreach net $roots {
-    lappend root_names [$net getName]
+set level 0
+foreach {size span} {30 1200 6 2400 6 100000} {
+    incr level
+    set inputs {}
+    set index 0
+    foreach cluster [split_sinks $sinks $size [expr {round($span * $dbu)}]] {
+        set name "clk_samp_tree_${level}_$index"
+        set buffer [odb::dbInst_create $block $tree_master $name]
+        set net [odb::dbNet_create $block "${name}_out"]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        [$buffer findITerm A] connect $root_net
+        set x 0
+        set y 0
+        foreach sink $cluster {
+            lassign [$sink getAvgXY] found sx sy
+            incr x $sx
+            incr y $sy
+            $sink disconnect
+            $sink connect $net
+        }
+        set count [llength $cluster]
+        $buffer setLocation [expr {$x / $count - [$tree_master getWidth] / 2}] [expr {$y / $count - [$tree_master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend inputs [$buffer findITerm A]
+        incr index
+    }
+    puts "sample clock tree level $level: $index buffers"
+    set sinks $inputs
 }
+global_connect
 
+# PHY and host clocks
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets $root_names \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 60 -macro_clustering_size 20 -macro_clustering_max_diameter 120 -distance_between_buffers 350 \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets {clk_phy_root clk_host_root} \
+    -sink_clustering_size 20 -sink_clustering_max_diameter 60 -distance_between_buffers 350 \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-
-repair_clock_nets -max_wire_length 600
 
 # legalize the tree buffers, with the root buffer beside the mux
 detailed_placement
 $root_buffer setPlacementStatus FIRM
 $port_buffer setPlacementStatus FIRM
+$branch_buffer setPlacementStatus FIRM
 check_placement -verbose
 
 set_propagated_clock [all_clocks]

@@ -98,3 +98,99 @@ The late ``clk_samp`` arrival at an autocorrelator register on the worst setup p
      - 5.60
 
 The mux and the leaf gate take 1.2 ns of the 3.0 ns budget before any wire is driven, and each tree level costs about 0.36 ns at ss, so the budget leaves room for about four levels. The NAND's slow edge comes from the wire to the root buffer, which therefore belongs right at the mux output. Fewer and stronger levels (wider clusters, a met4 trunk with a non-default rule) are the next things to try on the tree.
+
+Tree built from the gates up
+----------------------------
+
+The tree builder's ``clk_samp`` tree is binary. With about 1,540 leaf gates it had nine ``clkbuf_16`` levels between the root and the gates, and it moved the root buffer to the middle of the sinks, about 1 mm east of the mux, with a repeater on the way. The flow now builds the ``clk_samp`` tree itself, from the gates up (``flow/cts.tcl``). Each level groups its sinks into clusters of at most a given count and span (half perimeter), by the same bisection that clusters the gates, and puts one ``clkbuf_16`` in the middle of each cluster. The root buffer beside the mux drives the last level. The tree builder still builds the ``clk_phy`` and ``clk_host`` trees. The port branch now starts with a buffer right at the NAND output, so the NAND sees two short loads.
+
+Trials on the placement of commit 0b3eb05, one tree each, read by ``scripts/clock_report.tcl`` after the tree (av, ss, placement parasitics, before timing repair). Levels are given as count and span in um, from the gates up. The trials of the bottom-up tree had no port branch, so their skew is over the tree's own sinks. The tree builder's trials include the port flops, which then set the earliest arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Tree
+     - Insertion (ns)
+     - Skew (ns)
+     - High phase (ns)
+     - Low phase (ns)
+     - Buffers per level
+   * - Tree builder, flow of 0b3eb05
+     - 6.72
+     - 5.19
+     - 6.73
+     - 6.36
+     - binary
+   * - Tree builder, port branch buffer at the NAND
+     - 6.70
+     - 4.96
+     - 6.71
+     - 6.34
+     - binary
+   * - Tree builder, gate clusters within 250 um
+     - 6.60
+     - 4.86
+     - 6.56
+     - 6.34
+     - binary
+   * - Tree builder, clusters within 250 um, buffers every 800 um
+     - 6.99
+     - 5.25
+     - 6.40
+     - 6.34
+     - binary
+   * - Tree builder, two clustering levels, buffers every 600 um
+     - 6.94
+     - 5.20
+     - 6.38
+     - 6.34
+     - binary
+   * - Bottom-up, 20/250, 8/900, 4/2400
+     - 5.69
+     - 3.00
+     - 5.72
+     - 6.81
+     - 205, 42, 16
+   * - Bottom-up, 20/600, 9/1600, 4/any
+     - 5.40
+     - 0.88
+     - 5.85
+     - 7.24
+     - 157, 30, 8
+   * - Bottom-up, 24/900, 6/2400, 6/any
+     - 5.08
+     - 0.95
+     - 5.91
+     - 7.15
+     - 79, 16, 4
+   * - Bottom-up, the same with one buffer more at the top
+     - 5.50
+     - 0.96
+     - 5.89
+     - 7.17
+     - 79, 16, 4, 1
+   * - Bottom-up, 30/1200, 6/2400, 6/any
+     - 5.05
+     - 0.99
+     - 5.94
+     - 7.13
+     - 68, 16, 4
+   * - The same with ``clkinv_16`` at every level and the root
+     - 7.62
+     - 1.33
+     - 8.34
+     - 4.86
+     - 68, 16, 4
+   * - The same with inverters at the root and the top level only
+     - 7.17
+     - 1.15
+     - 8.08
+     - 5.04
+     - 68, 16, 4
+
+The last ``clkbuf_16`` row is the flow's tree. The per-level arrivals show where its time goes: the mux output switches at 0.60 ns, the root buffer, which drives four buffers spread over the die (about 5 mm of wire), at 1.58 ns with a 1.16 ns rising slew, the top level at 2.63 to 2.75 ns, the middle level at 3.14 to 3.56 ns, the leaf level at 3.67 to 4.40 ns, and the gate outputs by 4.55 ns. At ss a ``clkbuf_16`` costs about 1 ns per pF of load besides its 0.2 ns intrinsic delay, so a level that spans the die costs 0.5 to 1 ns whichever way it is split, and more levels cost 0.35 ns each. The reach from the mux at the west end to the far corners, about 3.6 mm, does not fit in the 3.0 ns of insertion with 0.9 ns of mux and 0.4 ns of leaf gate ahead of and behind the tree.
+
+Every buffer level with a heavy load rises slower than it falls, by 0.1 to 0.2 ns, so the high phase shrinks from 6.64 ns at the mux output to 5.95 ns at the latest sink. The tree builder's lighter levels keep the high phase but lose the low phase at the port flops. Inverting levels reverse the distortion and double it, because ``clkinv_16`` under the same loads is slower still.
+
+With the port branch, the flow's tree gives these figures before repair: insertion 5.10 ns, port flops at 1.23 ns, so 3.88 ns of skew over every sink (0.99 ns over the tree's own sinks), high phase 5.95 ns (fail) and low phase 6.63 ns (pass). Timing repair after it met setup (+0.05 ns) and hold (+0.10 ns) in av at ss and ff with placement parasitics, with 130 hold buffers. The tree builder's tree with the same port branch ended its repair at -0.70 ns on ``u_rx_agc.magnitude[1]``, where the hold buffers that the 3.8 ns from the port flops to the tree called for ate the setup margin. That repair ran with the functional constraints from before the exception for the scan hop from the mux into the register port, so its setup repair also spent effort on a path it could not mend, and the comparison is not exact.
