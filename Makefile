@@ -63,10 +63,11 @@ inputs_resize := $(BUILD)/3_3_scan_stitch.odb flow/resize.tcl constraints/av.sdc
 inputs_detail_place := $(BUILD)/3_4_resize.odb flow/detail_place.tcl constraints/av.sdc $(SETUP)
 inputs_cts := $(BUILD)/3_5_place.odb flow/cts.tcl constraints/av.sdc $(SETUP)
 inputs_cts_repair := $(BUILD)/4_1_cts.odb flow/cts_repair.tcl constraints/av.sdc $(SETUP)
-inputs_global_route := $(BUILD)/4_2_cts_repair.odb flow/global_route.tcl constraints/av.sdc $(SETUP)
+inputs_shift_repair := $(BUILD)/4_2_cts_repair.odb flow/shift_repair.tcl constraints/shift.sdc $(SETUP)
+inputs_global_route := $(BUILD)/4_3_shift_repair.odb flow/global_route.tcl constraints/av.sdc $(SETUP)
 inputs_detail_route := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(SETUP)
 inputs_eco := $(BUILD)/5_2_route.odb flow/eco.tcl constraints/av.sdc $(SETUP)
-inputs_fill := $(BUILD)/5_2_route.odb flow/fill.tcl $(SETUP)
+inputs_fill := $(BUILD)/5_3_eco.odb flow/fill.tcl $(SETUP)
 
 $(BUILD)/digest/%: FORCE
 	@mkdir -p $(@D) $(LOGS)
@@ -83,10 +84,11 @@ $(BUILD)/digest/resize: $(BUILD)/3_3_scan_stitch.odb
 $(BUILD)/digest/detail_place: $(BUILD)/3_4_resize.odb
 $(BUILD)/digest/cts: $(BUILD)/3_5_place.odb
 $(BUILD)/digest/cts_repair: $(BUILD)/4_1_cts.odb
-$(BUILD)/digest/global_route: $(BUILD)/4_2_cts_repair.odb
+$(BUILD)/digest/shift_repair: $(BUILD)/4_2_cts_repair.odb
+$(BUILD)/digest/global_route: $(BUILD)/4_3_shift_repair.odb
 $(BUILD)/digest/detail_route: $(BUILD)/5_1_global_route.odb
 $(BUILD)/digest/eco: $(BUILD)/5_2_route.odb
-$(BUILD)/digest/fill: $(BUILD)/5_2_route.odb
+$(BUILD)/digest/fill: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/digest/synth
 	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
@@ -121,6 +123,9 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/digest/cts
 $(BUILD)/4_2_cts_repair.odb: $(BUILD)/digest/cts_repair
 	$(OPENROAD) flow/cts_repair.tcl -log $(LOGS)/4_2_cts_repair.log
 
+$(BUILD)/4_3_shift_repair.odb: $(BUILD)/digest/shift_repair
+	$(OPENROAD) flow/shift_repair.tcl -log $(LOGS)/4_3_shift_repair.log
+
 $(BUILD)/5_1_global_route.odb: $(BUILD)/digest/global_route
 	$(OPENROAD) flow/global_route.tcl -log $(LOGS)/5_1_global_route.log
 
@@ -128,10 +133,10 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/digest/global_route
 $(BUILD)/5_2_route.odb: $(BUILD)/digest/detail_route
 	ROUTE_THREADS=8 $(OPENROAD) flow/detail_route.tcl -log $(LOGS)/5_2_route.log
 
-# Timing repair on the routed database with routed parasitics, and routing of what it changed. It
-# is not in the chain to the GDS yet: its incremental detailed route stops on DRT-1010.
+# Timing, slew and capacitance repair on the routed database with routed parasitics, routing of
+# what it changed, and antenna repair of the rerouted nets.
 $(BUILD)/5_3_eco.odb: $(BUILD)/digest/eco
-	ROUTE_THREADS=8 RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(OPENROAD) flow/eco.tcl -log $(LOGS)/5_3_eco.log
+	ROUTE_THREADS=8 $(OPENROAD) flow/eco.tcl -log $(LOGS)/5_3_eco.log
 $(BUILD)/6_final.odb: $(BUILD)/digest/fill
 	$(OPENROAD) flow/fill.tcl -log $(LOGS)/6_final.log
 

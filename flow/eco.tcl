@@ -3,8 +3,10 @@ read_stage 5_2_route
 set_thread_count $::env(ROUTE_THREADS)
 set ::clock_tree_built 1
 read_constraints av
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The scan clock is held low in the functional modes, and repair would skip its net as a constant.
+unset_case_analysis [get_ports {scan_en test_mode clk_scan}]
 set_propagated_clock [all_clocks]
+set start [clock seconds]
 
 # The clock tree's root and port buffers drive nets of their own names, which a SPEF cannot tell
 # apart: the instances are renamed first.
@@ -15,21 +17,73 @@ foreach inst [$block getInsts] {
     }
 }
 
-# routed parasitics
-# One extraction with the nominal rules serves both corners here. Sign-off extracts again with its
-# own corner rules, so repair keeps a margin.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $stage_dir/5_3_eco_before.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+proc elapsed {} {
+    return "[expr {([clock seconds] - $::start) / 60}] min"
+}
 
-puts "before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
+proc report_state {label} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s, %s corner: setup %.3f ns (TNS %.2f ns), hold %.3f ns (TNS %.2f ns)" $label $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    }
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow
+    set text [utl::redirectStringEnd]
+    set counts [dict create slew 0 capacitance 0 fanout 0]
+    set check ""
+    foreach line [split $text \n] {
+        if {[regexp {^max (slew|capacitance|fanout)$} [string trim $line] -> check]} {
+            continue
+        }
+        if {[string match "*(VIOLATED)" $line]} {
+            dict incr counts $check
+        }
+    }
+    puts "$label, slow corner: [dict get $counts slew] pins over the slew limit,\
+        [dict get $counts capacitance] over capacitance, [dict get $counts fanout] over fanout"
+}
+
+# Each corner gets the kit's own rules for it, max RC at the slow corner and min RC at the fast
+# one, as sign-off extracts them.
+proc extract_corners {name} {
+    set rules [file normalize $::env(TECH_LEF)/../../../../libs.tech/openlane]
+    foreach {corner extreme} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extreme.calibre
+        write_spef $::stage_dir/${name}_$corner.spef
+    }
+}
+
+proc count_markers {report} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# routed parasitics
+define_process_corner -ext_model_index 0 routed
+extract_corners 5_3_eco_before
+
+# Extraction rewrites every net's wire in its own order, with junctions and shorts, and the
+# detailed router misreads some of those paths as diagonal wires (DRT-1010). The wires are put
+# back as the router wrote them, from the stage's database.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $stage_dir/5_2_route.odb
+set routed_block [[$routed getChip] getBlock]
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        [odb::dbWire_create $net] append [[$routed_block findNet [$net getName]] getWire]
+    }
+}
+odb::dbDatabase_destroy $routed
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/5_3_eco_before_$corner.spef
+}
+report_state "before repair"
 
 # pins and places before the edit
 set before [dict create]
@@ -45,13 +99,42 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# The clock tree's non-default rules are taken off, because incremental global routing can stop
+# on them with a heap underflow (GRT-0183). Wires already routed under them stay as they are.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # repair
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -max_utilization 75
+repair_design -slew_margin 10 -cap_margin 10
+
+# Timing repair holds test mode off: the reset bypass joins the reset ports straight to every
+# reset pin in test mode only, and the shift constraints time that.
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0.1 -max_utilization 75
 repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
+puts "repair done after [elapsed]"
+report_state "after repair, before routing"
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that no wire
+# moves that the repair did not ask for.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+        && [dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # A net keeps its wires only if its pins and their cells are unchanged.
@@ -87,10 +170,34 @@ puts "eco: [dict size $moved] cells added, moved or resized, $rerouted nets to r
 global_route -end_incremental
 
 source $::env(FLOW_DIR)/rc.tcl
-detailed_route \
-    -output_drc $stage_dir/reports/5_3_eco_drc.rpt \
-    -or_seed 42 -droute_end_iter 30 -verbose 1
+set drc_report $stage_dir/reports/5_3_eco_drc.rpt
+detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1
+puts "routed after [elapsed]: [count_markers $drc_report] router markers"
+
+# Diodes go in for as long as the count of failing nets falls, to at most three rounds, since
+# each round routes every diode's net again.
+set antenna_nets [check_antennas]
+for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1
+    set remaining [check_antennas]
+    puts "antenna round $round after [elapsed]: $antenna_nets nets before, $remaining after,\
+        [count_markers $drc_report] router markers"
+    if {$remaining >= $antenna_nets} {
+        set antenna_nets $remaining
+        break
+    }
+    set antenna_nets $remaining
+}
 check_antennas -report_file $stage_dir/reports/5_3_eco_antenna.rpt
 
 global_connect
 write_db $stage_dir/5_3_eco.odb
+
+# after the edit
+extract_corners 5_3_eco_after
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/5_3_eco_after_$corner.spef
+}
+report_state "after routing"
+puts "eco finished after [elapsed]"

@@ -1,25 +1,99 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 4_2_cts_repair
+read_stage 4_3_shift_repair
 set ::clock_tree_built 1
 read_constraints av
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 # Lower layers keep room for pin access and the cells' own met1. The router's default of 0.2 on
-# every layer left the detector bank's channels overflowing at placement.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# every layer left the detector bank's channels overflowing at placement. At 0.45 on met1 and 0.35
+# on met2 the west mouth of the channel between the detector rows and the vertical strip east of
+# the far row overflowed, and nets were sent across the SRAMs instead.
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# The global router prices a path over an SRAM like any other unit of overflow, so with
+# -allow_congestion it can leave a net across a macro, which detailed routing then shorts.
+# A guide of a signal net inside a macro outline fails the stage, except in the ring of edge
+# gcells when the net has a pin on that macro.
+proc macro_crossings {{fail 1}} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+    set outlines {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend outlines [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set crossings {}
+    set guides 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set owned {}
+        foreach iterm [$net getITerms] {
+            lappend owned [[$iterm getInst] getName]
+        }
+        foreach guide [$net getGuides] {
+            incr guides
+            set box [$guide getBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach outline $outlines {
+                lassign $outline name x0 y0 x1 y1
+                if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+                    continue
+                }
+                set edge [expr {$x < $x0 + $step || $x > $x1 - $step || $y < $y0 + $step || $y > $y1 - $step}]
+                if {!$edge || $name ni $owned} {
+                    lappend crossings [list [$net getName] $name [[$guide getLayer] getName]]
+                }
+            }
+        }
+    }
+    if {$guides == 0} {
+        error "no route guides to check"
+    }
+    foreach crossing [lrange $crossings 0 19] {
+        puts "macro crossing: net [lindex $crossing 0] over [lindex $crossing 1] on [lindex $crossing 2]"
+    }
+    if {[llength $crossings] > 0} {
+        if {$fail} {
+            error "[llength $crossings] route guides of signal nets lie over SRAM macros"
+        }
+        puts "macro crossings: [llength $crossings] route guides of signal nets lie over SRAM macros"
+        return
+    }
+    puts "macro crossings: none in $guides route guides"
+}
+
 file mkdir $stage_dir/reports
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -verbose \
-    -congestion_report_file $stage_dir/reports/5_1_congestion.rpt
 
-# Antennas are not repaired here. With 510 of overflow left, the first round found 1,459
-# violations, inserted 809 jumpers and 4,820 diodes, and its reroute of 2,782 nets had not
-# finished after 28 minutes.
+# The overflow left is in the gcell row along each SRAM's top edge, where the router allows one
+# vertical track for each pin and none between them, although the row lies almost wholly outside
+# the macro. Ten rounds of rip-up and reroute still left nets cutting the macros' corners to reach
+# that row, and thirty cleared them.
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $stage_dir/reports/5_1_congestion.rpt
+macro_crossings
+
+# antenna repair
+# Without -allow_congestion the reroute after a repair keeps ripping up and rerouting the nets
+# around any overflow until none is left, and the overflow along the SRAM top edges cannot be
+# removed.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement
+check_antennas -report_file $stage_dir/reports/5_1_antenna.rpt
+
+# The antenna reroute can leave a jumpered net over a macro edge, where the detailed router may
+# still find a way round. Such guides are listed and the detailed router's markers judge them.
+macro_crossings 0
 
 # timing is read here and repaired after routing
 estimate_parasitics -global_routing
