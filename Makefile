@@ -67,7 +67,7 @@ inputs_shift_repair := $(BUILD)/4_2_cts_repair.odb flow/shift_repair.tcl constra
 inputs_global_route := $(BUILD)/4_3_shift_repair.odb flow/global_route.tcl constraints/av.sdc $(SETUP)
 inputs_detail_route := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(SETUP)
 inputs_eco := $(BUILD)/5_2_route.odb flow/eco.tcl constraints/av.sdc $(SETUP)
-inputs_fill := $(BUILD)/5_3_eco.odb flow/fill.tcl $(SETUP)
+inputs_fill := $(BUILD)/5_2_route.odb flow/fill.tcl $(SETUP)
 
 $(BUILD)/digest/%: FORCE
 	@mkdir -p $(@D) $(LOGS)
@@ -88,7 +88,7 @@ $(BUILD)/digest/shift_repair: $(BUILD)/4_2_cts_repair.odb
 $(BUILD)/digest/global_route: $(BUILD)/4_3_shift_repair.odb
 $(BUILD)/digest/detail_route: $(BUILD)/5_1_global_route.odb
 $(BUILD)/digest/eco: $(BUILD)/5_2_route.odb
-$(BUILD)/digest/fill: $(BUILD)/5_3_eco.odb
+$(BUILD)/digest/fill: $(BUILD)/5_2_route.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/digest/synth
 	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
@@ -134,7 +134,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/digest/detail_route
 	ROUTE_THREADS=8 $(OPENROAD) flow/detail_route.tcl -log $(LOGS)/5_2_route.log
 
 # Timing, slew and capacitance repair on the routed database with routed parasitics, routing of
-# what it changed, and antenna repair of the rerouted nets.
+# what it changed, and antenna repair of the rerouted nets. It is run as make eco and is not in
+# the chain to the GDS yet.
 $(BUILD)/5_3_eco.odb: $(BUILD)/digest/eco
 	ROUTE_THREADS=8 $(OPENROAD) flow/eco.tcl -log $(LOGS)/5_3_eco.log
 $(BUILD)/6_final.odb: $(BUILD)/digest/fill

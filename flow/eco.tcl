@@ -174,10 +174,10 @@ set drc_report $stage_dir/reports/5_3_eco_drc.rpt
 detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1
 puts "routed after [elapsed]: [count_markers $drc_report] router markers"
 
-# Diodes go in for as long as the count of failing nets falls, to at most three rounds, since
-# each round routes every diode's net again.
+# Antennas are repaired at global route, so one round here covers the rerouted nets. Each round
+# reruns the router's pin access, about six minutes.
 set antenna_nets [check_antennas]
-for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
+for {set round 1} {$round <= 1 && $antenna_nets > 0} {incr round} {
     repair_antennas
     detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1
     set remaining [check_antennas]

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 5_3_eco
+read_stage 5_2_route
 
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
