@@ -141,7 +141,9 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/digest/eco
 $(BUILD)/6_final.odb: $(BUILD)/digest/fill
 	$(OPENROAD) flow/fill.tcl -log $(LOGS)/6_final.log
 
+# fill writes these too; the recipe makes make look at them again after fill has run
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+	@test -f $@
 
 $(BUILD)/6_final.spef: $(BUILD)/6_final.odb flow/extract.tcl
 	RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(OPENROAD) flow/extract.tcl -log $(LOGS)/6_extract.log
