@@ -73,12 +73,12 @@ The cover names the bench run or the check of :doc:`verification` that shows the
      - With ``clk_s75`` at 50% duty, mux2 and or2 cells in the clock path fall 0.19 to 0.27 ns slower than they rise at ss and leave a low phase of about 6.0 ns at the sinks.
      - Serious
      - The mux combines its gated clocks through inverters and a NAND with matched edges, and no test mux sits in the ``clk_samp`` path.
-     - ``rate_switch`` (phases at the ports), sign-off pulse-width check, clock phase report (planned)
+     - ``rate_switch`` (phases at the ports), sign-off pulse-width check, clock phase report (``scripts/clock_report.tcl``). The mux output keeps 6.64 ns of high phase, and the flow's tree leaves 6.01 ns at the latest sinks in av on the aa67a37 layout (miss), where the low phase passes with 6.61 ns.
    * - R13
      - 1.70 ns of cells ahead of the tree and sinks spread over 3 mm give 3.15 to 3.83 ns of ``clk_samp`` insertion and 1.0 to 1.7 ns of skew.
      - Serious
      - ``clk_scan`` is the mux's third input, clock gates sit at the leaves, no sink lies more than about 2.5 mm from the root, and the converter port branch is padded into the skew window.
-     - Clock insertion and skew report (planned). The placed design breaks the 2.5 mm rule, see below.
+     - Clock insertion and skew report (``scripts/clock_report.tcl``): misses. The tree builder's tree gave 6.56 ns of insertion on the 0b3eb05 layout, and the flow's own three-level tree 5.16 ns and 3.73 ns of skew (the port branch at 1.43 ns) on the aa67a37 layout. About 3.6 mm from the mux to the far sinks costs 0.5 to 1 ns a level at ss (``runs/clock_tree.rst``).
    * - R14
      - A core of 2,050 x 3,270 um with a 10 um margin gives a die of 1.589:1.
      - Minor

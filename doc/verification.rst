@@ -130,7 +130,7 @@ Checks beside the sign-off tool
      - R6, R7
    * - Scan shift simulation (``scripts/scan_shift.sh``)
      - The netlist is written from a database and each chain is traced from ``scan_in`` to ``scan_out`` (``scripts/scan_chains.py``), which gives its length and fails on a broken, forked or crossed chain or a scan flop in no chain. Icarus then shifts a pseudo-random sequence of twice the longest chain plus 64 bits through all eight chains in shift mode and compares each ``scan_out`` with its input delayed by the chain's length.
-     - Passes on the routed database of the 0b3eb05 flow: 8 chains of 952 to 956 cycles, 0 wrong bits. Seen to fail with two scan connections swapped and with a wrong length.
+     - Passes on the routed database of the aa67a37 flow: 8 chains of 952 to 956 cycles, 0 wrong bits. Seen to fail with two scan connections swapped and with a wrong length.
      -
    * - Formal check of the sample clock mux (``tests/clock_mux/run.sh``)
      - SymbiYosys on the mux RTL with models of the kit's gate, inverter and NAND cells, the three clocks and ``rate_sel`` free and mutually asynchronous. The two converter gated clocks are never high together, every ``clk_samp`` high phase is one whole high phase of its source, every low phase holds a whole low phase of the new source (and of the old one after a handover), and the selected branch is open within 8 rounds of both clocks after ``rate_sel`` settles. Proved by PDR with ``test_mode`` at 0 and at 1, and a cover to depth 60 reaches both handovers. The model has zero delay, so metastability rests on the crossings check.
@@ -138,15 +138,15 @@ Checks beside the sign-off tool
      - C1
    * - Clock insertion and skew report (``scripts/clock_report.tcl``)
      - Insertion of ``clk_samp`` at every sink, SRAM clock pins included, at most 3.0 ns, and skew at most 0.6 ns, in av and ghn at ss, after the clock tree and after routing (with the routed SPEF). Sign-off's own clock figures count registers only.
-     - Fails on the routed database of the 0b3eb05 flow: 6.56 ns and 5.17 ns in av, 6.62 ns and 5.17 ns in ghn (``runs/signoff_0b3eb05.rst``). Seen to fail on a database without a tree and on a missing input.
+     - Fails on the routed database of the aa67a37 flow: 5.16 ns and 3.73 ns in av, 5.19 ns and 3.73 ns in ghn (``runs/signoff_aa67a37.rst``), against 6.56 ns and 5.17 ns on the 0b3eb05 layout. Seen to fail on a database without a tree and on a missing input.
      - R13
    * - Clock phase report (in ``scripts/clock_report.tcl``)
      - High and low phases of ``clk_samp`` at every sink at ss, from the routed rise and fall arrivals with 50% duty at the source pin, in av and ghn. Each phase is at least 6.6 ns.
-     - Low phase 6.38 ns in av on the routed database of the 0b3eb05 flow, high phase 6.66 ns; both phases pass in ghn.
+     - High phase 6.01 ns in av on the routed database of the aa67a37 flow, low phase 6.61 ns; both phases pass in ghn. The 0b3eb05 layout missed the low phase instead (6.38 ns).
      - R12
    * - Routed utilization
      - The floorplan check run by ``scripts/own_checks.sh`` on the final database, beside the sign-off tool's placement areas.
-     - Passes on the routed database of the 0b3eb05 flow (all 21 checks)
+     - Passes on the routed database of the aa67a37 flow (all 21 checks)
      -
 
 Timing across a hierarchy needs no script of its own, because the block is one flat level.
@@ -160,19 +160,19 @@ Targets
 
    * - Target
      - Checked by
-     - Status on the layout of commit 0b3eb05
+     - Status on the layout of commit aa67a37
    * - Setup and hold in av, ghn and shift at ss and ff, uncertainty, port budgets
      - Sign-off timing
-     - Misses: av setup -1.89 ns and hold -0.19 ns at ss (``runs/signoff_0b3eb05.rst``)
+     - Misses: av setup -1.26 ns and ghn setup -0.05 ns at ss; hold and shift pass (``runs/signoff_aa67a37.rst``)
    * - ``clk_samp`` minimum pulse width in both rate modes
      - Sign-off timing
      - Passes (no pulse width item fails in av or ghn)
    * - ``clk_samp`` insertion at most 3.0 ns and skew at most 0.6 ns in both rate modes
      - Clock insertion and skew report
-     - Misses: 6.56 ns and 5.17 ns in av
+     - Misses: 5.16 ns and 3.73 ns in av
    * - No ``clk_samp`` phase under 6.6 ns
      - Clock phase report, ``rate_switch``
-     - ``rate_switch`` passes at the ports. The clock phase report misses in av (low phase 6.38 ns).
+     - ``rate_switch`` passes at the ports. The clock phase report misses in av (high phase 6.01 ns).
    * - 200 rate flips, a bit-exact symbol after each of the last five
      - ``rate_switch``
      - Passes

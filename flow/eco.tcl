@@ -135,6 +135,10 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# The antenna diodes of global routing sit against some tie cells inside their padding, so the
+# check here is for legality only.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 
 # A net keeps its wires only if its pins and their cells are unchanged.

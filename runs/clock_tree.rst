@@ -194,3 +194,20 @@ The last ``clkbuf_16`` row is the flow's tree. The per-level arrivals show where
 Every buffer level with a heavy load rises slower than it falls, by 0.1 to 0.2 ns, so the high phase shrinks from 6.64 ns at the mux output to 5.95 ns at the latest sink. The tree builder's lighter levels keep the high phase but lose the low phase at the port flops. Inverting levels reverse the distortion and double it, because ``clkinv_16`` under the same loads is slower still.
 
 With the port branch, the flow's tree gives these figures before repair: insertion 5.10 ns, port flops at 1.23 ns, so 3.88 ns of skew over every sink (0.99 ns over the tree's own sinks), high phase 5.95 ns (fail) and low phase 6.63 ns (pass). Timing repair after it met setup (+0.05 ns) and hold (+0.10 ns) in av at ss and ff with placement parasitics, with 130 hold buffers. The tree builder's tree with the same port branch ended its repair at -0.70 ns on ``u_rx_agc.magnitude[1]``, where the hold buffers that the 3.8 ns from the port flops to the tree called for ate the setup margin. That repair ran with the functional constraints from before the exception for the scan hop from the mux into the register port, so its setup repair also spent effort on a path it could not mend, and the comparison is not exact.
+
+Hold repair in scan shift
+-------------------------
+
+The functional constraints give the reset ports no hold relation, so the flow's hold repair never saw the shift mode's removal checks, where test mode joins each reset port straight to its synchronizer's reset pins. The 0b3eb05 sign-off missed removal of ``rst_phy_n`` at ``u_reset_phy.meta`` by 0.90 ns at ss. A stage after the functional repair (``flow/shift_repair.tcl``) now reads the shift constraints and repairs hold and removal with a 0.1 ns margin. On this flow, with placement parasitics:
+
+.. code-block:: text
+
+   shift before repair
+   worst slack min -0.64
+   u_reset_phy.meta$_DFF_PN0_/RESET_B      4.18    3.54   -0.64 (VIOLATED)
+   u_reset_host.meta$_DFF_PN0_/RESET_B     4.22    4.03   -0.20 (VIOLATED)
+   [INFO RSZ-0046] Found 44 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 11 hold buffers.
+   shift after repair
+   worst slack max 7.95
+   worst slack min 0.11

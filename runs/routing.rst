@@ -121,6 +121,119 @@ The ECO stage (``flow/eco.tcl``) then ran on this route. With the nominal extrac
 
 The router, reading back the wires of 103 untouched nets (30 of them SRAM pin nets, most of the rest clock leaf nets), found segments that are not orthogonal. The routed database itself holds none: a scan of every wire of ``5_2_route.odb`` and of the repaired database before rerouting with the ODB wire decoder found no such segment, so they appear when the router reads back its own pin access and patch shapes. The stage stays in the flow as ``make eco`` and out of the chain to the GDS until it routes. Fill, extraction and the GDS then ran on the detailed route (``make gds`` at commit 0b3eb05):
 
-.. image:: route_layout.png
+.. image:: route_layout_0b3eb05.png
 
 The sign-off run on this layout is recorded in ``runs/signoff_0b3eb05.rst``.
+
+Routing without macro crossings
+-------------------------------
+
+The global router gives every gcell inside an SRAM zero capacity on met1 to met4, but with ``-allow_congestion`` a path through such a gcell costs one unit of overflow, like any crowded gcell. On the 0b3eb05 database 42 guides of 14 signal nets lay inside ``u_prod0`` and ``u_prod2`` (``net8887`` among them), pushed there by two full regions: the west mouth of the channel between ``u_prod2`` and ``u_prod0``, and the strip east of ``u_prod2``. The router also gives the vertical edges out of the gcell row along each SRAM's top edge a capacity equal to the SRAM pins in that gcell, although the row lies almost wholly outside the macro, and all the overflow left at the end is in that row.
+
+The stage now uses adjustments of 0.3 and 0.2 on met1 and met2 (0.1 on met3 and met4 as before) and 30 congestion iterations, and a check (``macro_crossings`` in ``flow/global_route.tcl``) fails it on any signal guide inside a macro outline, apart from the edge ring of a macro that the net has a pin on. The check failed on the 0b3eb05 database (42 guides) and on a trial with ten iterations (3 guides). Antenna repair is back in the stage with ``-allow_congestion``, because without it the reroute after each round keeps ripping up the nets around the top-edge overflow and never ends. Trials on the 0b3eb05 database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Settings
+     - Overflow (met1/met2/met3/met4)
+     - Guides over SRAMs
+     - Router time
+   * - 0.45/0.35, 10 iterations (0b3eb05)
+     - 77/265/85/83 = 510
+     - 42 (14 nets)
+     - 2:42
+   * - met2 at 0.2
+     - 39/137/67/10 = 253
+     - 21 (8 nets)
+     - 2:26
+   * - met1 at 0.3, met2 at 0.2, 10 iterations
+     - 0/91/9/10 = 110
+     - 3 (2 nets)
+     - 2:05
+   * - the same, 30 iterations
+     - 1/45/8/7 = 61
+     - 0
+     - 8:33
+
+On this flow (commit 043ad42, the bottom-up clock tree) the stage took pin access about 8 minutes, the router 8 min 34 s, and antenna repair about 8 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            853717        157954           18.50%             1 /  0 /  2
+   met2            860633        208445           24.22%             0 /  1 / 38
+   met3            732613        110243           15.05%             1 /  1 /  5
+   met4            469518         59419           12.66%             0 /  1 /  6
+   Total          2916481        536061           18.38%             2 /  3 / 51
+   macro crossings: none in 456510 route guides
+
+Antenna repair found 1,501 violations in its first round and 2 in its fifth, and inserted 1,231 jumpers and 5,117 diodes. Its reroute left one guide of ``net8018`` over ``u_prod0`` on met3, so the check after antenna repair lists such guides and leaves them to the detailed router instead of failing the stage.
+
+Repair of slew, capacitance and timing at this stage, with global route parasitics and incremental global routing, was tried on this flow and stopped: ``repair_design`` had not finished its first pass over 50,252 nets after 17 minutes. Electrical and timing repair stay in the ECO stage on the routed database.
+
+Detailed routing (commit aa67a37 flow, 8 threads) took 55 minutes, about twice the 0b3eb05 route, because the first three iterations shared the machine with a CI run. It ended clean after the tenth iteration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Iteration
+     - Violations
+   * - 0
+     - 37,082
+   * - 1
+     - 18,143
+   * - 2
+     - 16,920
+   * - 3
+     - 2,931
+   * - 4
+     - 376
+   * - 5
+     - 65
+   * - 6
+     - 32
+   * - 7, 8
+     - 29 (met1 shorts and spacing, one mcon cut spacing)
+   * - 9 (stubborn tiles, 6 min 41 s)
+     - 0
+
+The ``net8018`` guide over ``u_prod0`` that the antenna reroute left was routed round the macro without a marker. The wires are 3.77 m long with 446,435 vias. ``check_antennas`` after the route found 165 nets and 177 pins over the ratio limits, against 1,088 nets without repair at global route: the repair works on global route wires with a 30% margin, and the detailed router's wires and layer changes break the rule on the rest. Fill, extraction and the GDS followed (``make gds``).
+
+.. image:: route_layout.png
+
+The congestion left by global routing on this flow (``congestion_route_tree.png``) lies in the gcell row along the top edges of ``u_prod1`` and ``u_prod2``:
+
+.. image:: congestion_route_tree.png
+
+ECO on the clean route
+----------------------
+
+The ECO stage's incremental detailed route had stopped on DRT-1010 on the 0b3eb05 route. The cause is the extraction: ``extract_parasitics`` rewrites every net's wire in its own order, with long paths and junctions, and the detailed router reads some of those paths as diagonal wires. For ``u_prod1.macro_select0_n`` the rewritten path runs (109.02, 597.38), (109.02, 597.47), (110.4, 597.47), and DRT-1010 reported a wire from the first point to the last. The stage now puts every wire back from the routed database after extraction (3 seconds). It also extracts each corner with the kit's max or min rules, drops the clock nets' non-default rules before incremental global routing (GRT-0183 inside ``repair_antennas`` otherwise), keeps unchanged cells locked while it legalizes, repairs slew and capacitance with 10% margins, and holds test mode off for timing repair. On the 0b3eb05 route it then ended with net8887's 22 markers only.
+
+``make eco`` on the aa67a37 route first stopped at ``check_placement``, whose padding check failed at 41 tie cells that the antenna diodes of global routing abut. The check in the stage now judges legality only. The second run took 51 minutes on eight threads. Its figures are in the flow's view (``scan_en`` and ``clk_scan`` free), with the kit's max rules at the slow corner and min rules at the fast one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Point
+     - Slow setup / hold (ns)
+     - Fast hold (ns)
+     - Slow slew / capacitance pins over
+   * - Before repair (test mode free)
+     - -3.03 / +0.31
+     - +0.09
+     - 1,789 / 222
+   * - After repair, before routing
+     - +0.11 / +0.31
+     - +0.09
+     - 267 / 33
+   * - After routing and one antenna round
+     - -1.13 / +0.30
+     - +0.09
+     - 513 / 59
+
+The repair resized or added 389 cells and rerouted 892 nets, and the route ended with no marker after 21 minutes. The antenna round took the antenna nets from 201 to 23, again with no router marker. The figure before repair includes the reset bypass paths, which exist in test mode only, so it is not comparable with the others. The repaired nets lose part of their gain once routed, because repair on the routed database cannot see the parasitics of the nets that it adds (EST-0027). The stage is therefore still beside the chain to the GDS, and no sign-off has run on its output.

@@ -189,5 +189,41 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      -
      -
      - 118 + 21 cells resized, 13 slew and 17 hold buffers, not routed
+   * - ``cts-bottomup``
+     - 0b3eb05 placement, the tree of b60e11d
+     - clock tree and its repair (trials of both trees in ``runs/clock_tree.rst``)
+     - +0.05 (placement parasitics, after repair)
+     - 0
+     - +0.10
+     -
+     -
+     - 68, 16 and 4 tree buffers; 130 hold buffers
+   * - ``grt-repair-043ad42``
+     - 043ad42 flow, repair of slew, capacitance and timing at global route
+     - global route, repair stopped
+     - -1.94 (global route parasitics, before repair)
+     -
+     - +0.01
+     - 51
+     - ``repair_design`` had not finished its first pass after 17 minutes
+     -
+   * - ``route-aa67a37``
+     - f3cb522 RTL, aa67a37 flow
+     - global route with antenna repair, detailed routing (10 iterations), fill, GDS, whole sign-off
+     - -1.26 (sign-off, av at ss, SRAM read path of ``u_prod2``)
+     - see ``runs/signoff_aa67a37.rst``
+     - +0.09 (ff)
+     - 51
+     - 0 router markers
+     - 3.77 m of wire
+   * - ``eco-aa67a37``
+     - aa67a37 route, ``make eco`` with the wire restore after extraction
+     - timing, slew and capacitance repair with extracted parasitics, incremental detailed route
+     - -1.13 after routing (kit's max rules, flow view; +0.11 after repair, before routing)
+     - -1.98
+     - +0.09 (fast corner)
+     -
+     - 0 router markers; antenna nets 201 to 23
+     - 389 cells added, moved or resized, 892 nets rerouted; 51 minutes
 
-Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels).
+Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree).
