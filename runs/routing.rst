@@ -119,7 +119,7 @@ The ECO stage (``flow/eco.tcl``) then ran on this route. With the nominal extrac
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(411.47, 983.45) end=(423.43, 983.79), layer met2 on net clknet_leaf_450_clk_samp_root
    Error: eco.tcl, 92 DRT-1010
 
-The router, reading back the wires of 103 untouched nets (30 of them SRAM pin nets, most of the rest clock leaf nets), found segments that are not orthogonal. The routed database itself holds none: a scan of every wire of ``5_2_route.odb`` and of the repaired database before rerouting with the ODB wire decoder found no such segment, so they appear when the router reads back its own pin access and patch shapes. The stage stays in the flow as ``make eco`` and out of the chain to the GDS until it routes. Fill, extraction and the GDS then ran on the detailed route (``make gds`` at commit 0b3eb05):
+The router, reading back the wires of 103 untouched nets (30 of them SRAM pin nets, most of the rest clock leaf nets), found segments that are not orthogonal. The routed database itself holds none: a scan of every wire of ``5_2_route.odb`` and of the repaired database before rerouting with the ODB wire decoder found no such segment, so they were thought to come from the router's own pin access and patch shapes. The real cause, the extraction's rewrite of every wire, was found later (see the ECO section below). The stage stays in the flow as ``make eco`` and out of the chain to the GDS until it routes. Fill, extraction and the GDS then ran on the detailed route (``make gds`` at commit 0b3eb05):
 
 .. image:: route_layout_0b3eb05.png
 
