@@ -483,11 +483,11 @@ Each rate has its own copy at base 0x10 (AV) or 0x20 (G.hn). The copy of the rat
      - 2048
      - at each symbol start
    * - +1
-     - ``TX_GUARD``
-     - 11:0 *P*, 24:16 *R*
-     - P 939, R 372
-     - P 320, R 64
-     - at each symbol start
+     - ``TX_PAYLOAD``
+     - 11:0 payload prefix *P_p*, 24:16 *R*
+     - P 789, R 372
+     - P 384, R 64
+     - *P_p* at frame start, *R* at each symbol start
    * - +2
      - ``WIN_STEP``
      - 15:0 window phase step
@@ -542,8 +542,20 @@ Each rate has its own copy at base 0x10 (AV) or 0x20 (G.hn). The copy of the rat
      - c7 = 1024
      - c7 = 1024
      - at once
+   * - +11
+     - ``TX_HEADER``
+     - 11:0 header prefix *P_h*, 19:16 symbols
+     - 1746, 1
+     - 512, 1
+     - at frame start
+   * - +12
+     - ``TX_LEAD``
+     - 11:0 leading prefix *P_l*, 19:16 symbols
+     - 939, 2
+     - 384, 2
+     - at frame start
 
-Legal values: 0 ≤ *R* ≤ 372, *R* ≤ *P* ≤ 3534, *R* < *N*, 8 ≤ *L* ≤ 1020, 16 ≤ *K* ≤ 512, *L* + *K* + 2 ≤ 2040. A payload symbol count of 0 means that the frame lasts until ``ABORT``. Other values give undefined output but never stop the block or its ports.
+Legal values: 0 ≤ *R* ≤ 372, *R* ≤ *P_h*, *P_l*, *P_p* ≤ 3534, *R* < *N*, 8 ≤ *L* ≤ 1020, 16 ≤ *K* ≤ 512, *L* + *K* + 2 ≤ 2040. A payload symbol count of 0 means that the frame lasts until ``ABORT``. Other values give undefined output but never stop the block or its ports.
 
 A write to ``RX_PAYLOAD`` of the rate in effect while a receive frame is past its deadline (the end of the last leading symbol's body) takes effect at the next frame, and sets ``GUARD_LATE``.
 
@@ -572,6 +584,8 @@ Requests that meet
      - Waits for the frame to end (payload count, ``ABORT``, underrun or a reset), then for the transmit filter flush (to receive).
    * - ``DET_LAG`` write of the rate in effect
      - The detector restarts and refills.
+   * - ``TX_HEADER``, ``TX_LEAD`` or the prefix of ``TX_PAYLOAD`` written during a transmit frame
+     - The frame in progress keeps the schedule that it latched at its start. The new value is used from the next frame on. No status bit is set. A write in the cycle of the frame start is used by that frame.
    * - ``ABORT`` and a frame end in the same cycle
      - One frame end. ``RX_END`` and ``TX_END`` are set once.
    * - ``IRQ_STATUS`` clear and its event in one cycle

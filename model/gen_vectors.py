@@ -86,7 +86,9 @@ def receive_settings(rate, length, header, lead, payload, lag, window):
 def transmit_settings(rate, length, prefix, overlap, step, coefficients=None):
     writes = [
         rate_write(rate, reg.SYM_LEN, length),
-        rate_write(rate, reg.TX_GUARD, prefix | overlap << 16),
+        rate_write(rate, reg.TX_PAYLOAD, prefix | overlap << 16),
+        rate_write(rate, reg.TX_HEADER, prefix),
+        rate_write(rate, reg.TX_LEAD, prefix),
         rate_write(rate, reg.WIN_STEP, step),
     ]
     c = FIR[rate] if coefficients is None else coefficients

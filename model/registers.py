@@ -1,3 +1,5 @@
+from dataclasses import dataclass
+
 from fixed import signed
 
 ID = 0x00
@@ -20,13 +22,15 @@ AV = 0
 GHN = 1
 RATE_BASE = (0x10, 0x20)
 SYM_LEN = 0
-TX_GUARD = 1
+TX_PAYLOAD = 1
 WIN_STEP = 2
 RX_HEADER = 3
 RX_LEAD = 4
 RX_PAYLOAD = 5
 DET_LAG = 6
 FIR_C01 = 7
+TX_HEADER = 11
+TX_LEAD = 12
 
 CTRL_DIR_REQ = 1 << 0
 CTRL_TPL_SWAP = 1 << 1
@@ -67,6 +71,8 @@ RATE_WRITE_MASK = (
     0x0FFF_0FFF,
     0x0FFF_0FFF,
     0x0FFF_0FFF,
+    0x000F_0FFF,
+    0x000F_0FFF,
 )
 
 RESET = {
@@ -79,9 +85,27 @@ RESET = {
     AGC_CTRL: 0x0020_1004,
 }
 RATE_RESET = (
-    (3072, 939 | 372 << 16, 176, 1374 | 1 << 16, 567 | 2 << 16, 417, 384 | 384 << 16, 0, 0, 0, 1024 << 16),
-    (2048, 320 | 64 << 16, 1024, 448 | 1 << 16, 320 | 2 << 16, 320, 256 | 256 << 16, 0, 0, 0, 1024 << 16),
+    (3072, 789 | 372 << 16, 176, 1374 | 1 << 16, 567 | 2 << 16, 417, 384 | 384 << 16, 0, 0, 0, 1024 << 16,
+     1746 | 1 << 16, 939 | 2 << 16),
+    (2048, 384 | 64 << 16, 1024, 448 | 1 << 16, 320 | 2 << 16, 320, 256 | 256 << 16, 0, 0, 0, 1024 << 16,
+     512 | 1 << 16, 384 | 2 << 16),
 )
+
+
+@dataclass(frozen=True)
+class PrefixSchedule:
+    header_prefix: int
+    header_count: int
+    lead_prefix: int
+    lead_count: int
+    payload_prefix: int
+
+    def prefix(self, index):
+        if index < self.header_count:
+            return self.header_prefix
+        if index < self.header_count + self.lead_count:
+            return self.lead_prefix
+        return self.payload_prefix
 
 
 def field(value, low, width):
@@ -157,9 +181,14 @@ class Registers:
     def symbol_length(self):
         return field(self.rate_value(SYM_LEN), 0, 12)
 
-    def tx_guard(self):
-        value = self.rate_value(TX_GUARD)
-        return field(value, 0, 12), field(value, 16, 9)
+    def tx_overlap(self):
+        return field(self.rate_value(TX_PAYLOAD), 16, 9)
+
+    def tx_schedule(self):
+        header = self.rate_value(TX_HEADER)
+        lead = self.rate_value(TX_LEAD)
+        return PrefixSchedule(field(header, 0, 12), field(header, 16, 4), field(lead, 0, 12), field(lead, 16, 4),
+                              field(self.rate_value(TX_PAYLOAD), 0, 12))
 
     def window_step(self):
         return field(self.rate_value(WIN_STEP), 0, 16)

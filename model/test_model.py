@@ -542,7 +542,7 @@ def test_transmit_frames_have_their_own_sequences():
             continue
         dac = hex_words(os.path.join(folder, 'dac.hex'))
         regs = hex_words(os.path.join(folder, 'regs.hex'))
-        guard = [w & 0xFFFF_FFFF for w in regs if w >> 32 == reg.rate_address(meta[1], reg.TX_GUARD)]
+        guard = [w & 0xFFFF_FFFF for w in regs if w >> 32 == reg.rate_address(meta[1], reg.TX_PAYLOAD)]
         overlap = guard[-1] >> 16 & 0x1FF if guard else 372
         position = 0
         for f in range(meta[11]):

@@ -1,5 +1,5 @@
 import math
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 from fixed import saturate
 
@@ -80,7 +80,10 @@ class TxFramer:
     specification allows. The gap is not specified beyond that minimum, so nothing that the
     bench compares depends on it."""
 
-    def __init__(self):
+    def __init__(self, schedules=None):
+        """schedules, when given, sets every symbol's prefix: frame f uses schedules[f], the last entry
+        for every later frame, so that a schedule written during frame f appears at f + 1."""
+        self.schedules = schedules
         self.slack = None
         self.underruns = 0
 
@@ -102,6 +105,8 @@ class TxFramer:
         self.previous = None
         self.symbols = symbols
         self.next_frame = 0
+        self.frame = -1
+        self.frame_symbol = 0
         output = []
         frames = []
         frame_start = None
@@ -141,6 +146,13 @@ class TxFramer:
             return
         if len(self.complete) > self.index and self.complete[self.index] < cycle:
             symbol = self.symbols[self.index]
+            if previous is None:
+                self.frame += 1
+                self.frame_symbol = 0
+            if self.schedules:
+                schedule = self.schedules[min(self.frame, len(self.schedules) - 1)]
+                symbol = replace(symbol, prefix=schedule.prefix(self.frame_symbol))
+            self.frame_symbol += 1
             if previous is not None:
                 margin = cycle - 1 - self.complete[self.index]
                 self.slack = margin if self.slack is None else min(self.slack, margin)
