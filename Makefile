@@ -52,7 +52,7 @@ SETUP := flow/setup.tcl flow/rc.tcl $(VIEWS)
 
 # A stage reruns when the content of its inputs changes: each stage depends on a digest of its
 # inputs that is rewritten only when it differs.
-inputs_synth := $(RTL_FILES) flow/synth.tcl flow/abc.script
+inputs_synth := $(patsubst $(CURDIR)/%,%,$(RTL_FILES)) flow/synth.tcl flow/abc.script
 inputs_floorplan := $(BUILD)/1_synth.v flow/floorplan.tcl $(SETUP)
 inputs_scan := $(BUILD)/2_1_floorplan.odb flow/scan_replace.tcl $(SETUP)
 inputs_pdn := $(BUILD)/2_2_scan.odb flow/pdn.tcl $(SETUP)
