@@ -28,7 +28,7 @@ CHECK := openroad -python -exit scripts/check_floorplan.py
 
 -include model/vectors.mk
 
-.PHONY: all synth floorplan place route eco gds inspect ci-flow early check-constraints check-floorplan signoff bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route eco gds inspect ci-flow ci-signoff early check-constraints check-floorplan signoff bench ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -69,9 +69,15 @@ inputs_detail_route := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(SET
 inputs_eco := $(BUILD)/5_2_route.odb flow/eco.tcl constraints/av.sdc $(SETUP)
 inputs_fill := $(BUILD)/5_2_route.odb flow/fill.tcl $(SETUP)
 
+# Global placement is timing driven unless PLACE_TIMING is 0, which CI's own placement uses. The
+# setting is part of that stage's digest, so a placement made either way is never taken for the other.
+PLACE_TIMING ?= 1
+export PLACE_TIMING
+settings_global_place := PLACE_TIMING=$(PLACE_TIMING)
+
 $(BUILD)/digest/%: FORCE
 	@mkdir -p $(@D) $(LOGS)
-	@sha256sum $(inputs_$*) > $@.new
+	@{ sha256sum $(inputs_$*); echo "$(settings_$*)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/digest/floorplan: $(BUILD)/1_synth.v $(VIEWS)
@@ -193,11 +199,14 @@ ci-flow: check-constraints check-floorplan early
 bench:
 	tb/run.sh
 
+# CI's flow places without the timing-driven passes, beside the bench, mutants and coverage.
 ci:
 	python3 -m pytest -q model
 	tests/clock_mux/run.sh
+	$(MAKE) -j 2 ci-signoff ci-flow PLACE_TIMING=0
+
+ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/$(TOP).ci
-	$(MAKE) ci-flow
 
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
