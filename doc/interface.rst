@@ -585,7 +585,7 @@ Requests that meet
    * - ``DET_LAG`` write of the rate in effect
      - The detector restarts and refills.
    * - ``TX_HEADER``, ``TX_LEAD`` or the prefix of ``TX_PAYLOAD`` written during a transmit frame
-     - The frame in progress keeps the schedule that it latched at its start. The new value is used from the next frame on. No status bit is set. A write in the cycle of the frame start is used by that frame.
+     - The frame in progress keeps the schedule that it latched at its start. The new value is used from the next frame on. No status bit is set. A write that reaches the register file within two ``clk_samp`` cycles of a frame start may be used by that frame or by the next one.
    * - ``ABORT`` and a frame end in the same cycle
      - One frame end. ``RX_END`` and ``TX_END`` are set once.
    * - ``IRQ_STATUS`` clear and its event in one cycle

@@ -45,8 +45,12 @@ module reg_file (
   output logic [5:0]       agc_init_gain,
   output logic             agc_freeze,
   output logic [11:0]      sym_len,
-  output logic [11:0]      tx_prefix,
+  output logic [11:0]      tx_pay_prefix,
   output logic [8:0]       tx_overlap,
+  output logic [11:0]      tx_hdr_prefix,
+  output logic [3:0]       tx_hdr_count,
+  output logic [11:0]      tx_lead_prefix,
+  output logic [3:0]       tx_lead_count,
   output logic [15:0]      win_step,
   output logic [11:0]      hdr_guard,
   output logic [3:0]       hdr_count,
@@ -85,7 +89,7 @@ module reg_file (
 
   typedef struct packed {
     logic [11:0]      sym_len;
-    logic [11:0]      prefix;
+    logic [11:0]      tx_pay_prefix;
     logic [8:0]       overlap;
     logic [15:0]      win_step;
     logic [11:0]      hdr_guard;
@@ -97,17 +101,21 @@ module reg_file (
     logic [10:0]      lag;
     logic [9:0]       window;
     logic [7:0][11:0] fir;
+    logic [11:0]      tx_hdr_prefix;
+    logic [3:0]       tx_hdr_count;
+    logic [11:0]      tx_lead_prefix;
+    logic [3:0]       tx_lead_count;
   } rate_settings_t;
 
   // fields in the order of rate_settings_t
   localparam rate_settings_t AV_RESET = {
-    12'd3072, 12'd939, 9'd372, 16'd176, 12'd1374, 4'd1, 12'd567, 4'd2, 12'd417, 12'd0, 11'd384, 10'd384,
-    12'd1024, 84'd0
+    12'd3072, 12'd789, 9'd372, 16'd176, 12'd1374, 4'd1, 12'd567, 4'd2, 12'd417, 12'd0, 11'd384, 10'd384,
+    12'd1024, 84'd0, 12'd1746, 4'd1, 12'd939, 4'd2
   };
 
   localparam rate_settings_t GHN_RESET = {
-    12'd2048, 12'd320, 9'd64, 16'd1024, 12'd448, 4'd1, 12'd320, 4'd2, 12'd320, 12'd0, 11'd256, 10'd256,
-    12'd1024, 84'd0
+    12'd2048, 12'd384, 9'd64, 16'd1024, 12'd448, 4'd1, 12'd320, 4'd2, 12'd320, 12'd0, 11'd256, 10'd256,
+    12'd1024, 84'd0, 12'd512, 4'd1, 12'd384, 4'd2
   };
 
   typedef enum logic [1:0] {
@@ -121,7 +129,7 @@ module reg_file (
     word = '0;
     case (offset)
       4'h0: word[11:0] = settings.sym_len;
-      4'h1: word = {7'd0, settings.overlap, 4'd0, settings.prefix};
+      4'h1: word = {7'd0, settings.overlap, 4'd0, settings.tx_pay_prefix};
       4'h2: word[15:0] = settings.win_step;
       4'h3: word = {12'd0, settings.hdr_count, 4'd0, settings.hdr_guard};
       4'h4: word = {12'd0, settings.lead_count, 4'd0, settings.lead_guard};
@@ -131,6 +139,8 @@ module reg_file (
       4'h8: word = {4'd0, settings.fir[3], 4'd0, settings.fir[2]};
       4'h9: word = {4'd0, settings.fir[5], 4'd0, settings.fir[4]};
       4'hA: word = {4'd0, settings.fir[7], 4'd0, settings.fir[6]};
+      4'hB: word = {12'd0, settings.tx_hdr_count, 4'd0, settings.tx_hdr_prefix};
+      4'hC: word = {12'd0, settings.tx_lead_count, 4'd0, settings.tx_lead_prefix};
       default: word = '0;
     endcase
     return word;
@@ -312,7 +322,7 @@ module reg_file (
             settings[copy].sym_len <= cap_wdata[11:0];
           end
           4'h1: begin
-            settings[copy].prefix <= cap_wdata[11:0];
+            settings[copy].tx_pay_prefix <= cap_wdata[11:0];
             settings[copy].overlap <= cap_wdata[24:16];
           end
           4'h2: begin
@@ -350,6 +360,14 @@ module reg_file (
             settings[copy].fir[6] <= cap_wdata[11:0];
             settings[copy].fir[7] <= cap_wdata[27:16];
           end
+          4'hB: begin
+            settings[copy].tx_hdr_prefix <= cap_wdata[11:0];
+            settings[copy].tx_hdr_count <= cap_wdata[19:16];
+          end
+          4'hC: begin
+            settings[copy].tx_lead_prefix <= cap_wdata[11:0];
+            settings[copy].tx_lead_count <= cap_wdata[19:16];
+          end
           default: begin
           end
         endcase
@@ -360,8 +378,12 @@ module reg_file (
   // copy of the rate in effect
   assign selected = rate ? settings[1] : settings[0];
   assign sym_len = selected.sym_len;
-  assign tx_prefix = selected.prefix;
+  assign tx_pay_prefix = selected.tx_pay_prefix;
   assign tx_overlap = selected.overlap;
+  assign tx_hdr_prefix = selected.tx_hdr_prefix;
+  assign tx_hdr_count = selected.tx_hdr_count;
+  assign tx_lead_prefix = selected.tx_lead_prefix;
+  assign tx_lead_count = selected.tx_lead_count;
   assign win_step = selected.win_step;
   assign hdr_guard = selected.hdr_guard;
   assign hdr_count = selected.hdr_count;

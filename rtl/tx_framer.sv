@@ -4,7 +4,11 @@ module tx_framer (
     input  logic        fifo_empty,
     input  logic [16:0] fifo_rdata,
     input  logic [11:0] cfg_n,
-    input  logic [11:0] cfg_p,
+    input  logic [11:0] cfg_hdr_prefix,
+    input  logic [3:0]  cfg_hdr_count,
+    input  logic [11:0] cfg_lead_prefix,
+    input  logic [3:0]  cfg_lead_count,
+    input  logic [11:0] cfg_pay_prefix,
     input  logic [8:0]  cfg_r,
     input  logic [15:0] cfg_win_step,
     input  logic        abort,
@@ -67,19 +71,16 @@ localparam logic [1:0] TAIL = 2'd3;
 
 // settings come from the register file across the die, so they are registered here first
 logic [11:0] symbol_n;
-logic [11:0] prefix;
 logic [8:0]  overlap_setting;
 logic [15:0] step_setting;
 
 always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         symbol_n <= 12'd0;
-        prefix <= 12'd0;
         overlap_setting <= 9'd0;
         step_setting <= 16'd0;
     end else begin
         symbol_n <= cfg_n;
-        prefix <= cfg_p;
         overlap_setting <= cfg_r;
         step_setting <= cfg_win_step;
     end
@@ -173,6 +174,7 @@ end
 
 // sequencer state, declared ahead of the read engines
 logic [1:0]  state;
+logic [11:0] prefix;
 logic        current;
 logic        overlap_previous;
 logic [12:0] remaining;
@@ -575,6 +577,48 @@ assign frame_start = decide && !abort && state == IDLE;
 assign underrun = decide && !abort && state == SYMBOL && !last_flag[current] && !continue_frame;
 assign in_window = window_left != 9'd0;
 assign frame_end = !abort && ((state == TAIL && remaining == 13'd1) || (state == SYMBOL && remaining == 13'd1 && frame_ends && overlap == 9'd0));
+
+// prefix schedule
+logic [11:0] header_prefix;
+logic [3:0]  header_left;
+logic [11:0] lead_prefix;
+logic [3:0]  lead_left;
+logic [11:0] payload_prefix;
+
+// The schedule follows the settings between frames and holds from the frame start, with the two counts
+// running down at each symbol start. It also loads in the last cycle of a frame, because the next frame
+// can start in the first idle cycle.
+always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        header_prefix <= 12'd0;
+        header_left <= 4'd0;
+        lead_prefix <= 12'd0;
+        lead_left <= 4'd0;
+        payload_prefix <= 12'd0;
+    end else if (start_symbol) begin
+        if (header_left != 4'd0) begin
+            header_left <= header_left - 4'd1;
+        end else if (lead_left != 4'd0) begin
+            lead_left <= lead_left - 4'd1;
+        end
+    end else if (state == IDLE || frame_end) begin
+        header_prefix <= cfg_hdr_prefix;
+        header_left <= cfg_hdr_count;
+        lead_prefix <= cfg_lead_prefix;
+        lead_left <= cfg_lead_count;
+        payload_prefix <= cfg_pay_prefix;
+    end
+end
+
+always_comb begin
+    if (header_left != 4'd0) begin
+        prefix = header_prefix;
+    end else if (lead_left != 4'd0) begin
+        prefix = lead_prefix;
+    end else begin
+        prefix = payload_prefix;
+    end
+end
 
 always_comb begin
     pop = 2'b00;
