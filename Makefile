@@ -52,7 +52,7 @@ SETUP := flow/setup.tcl flow/rc.tcl $(VIEWS)
 
 # A stage reruns when the content of its inputs changes: each stage depends on a digest of its
 # inputs that is rewritten only when it differs.
-inputs_synth := $(patsubst $(CURDIR)/%,%,$(RTL_FILES)) flow/synth.tcl flow/abc.script
+inputs_synth := $(RTL_FILES) flow/synth.tcl flow/abc.script
 inputs_floorplan := $(BUILD)/1_synth.v flow/floorplan.tcl $(SETUP)
 inputs_scan := $(BUILD)/2_1_floorplan.odb flow/scan_replace.tcl $(SETUP)
 inputs_pdn := $(BUILD)/2_2_scan.odb flow/pdn.tcl $(SETUP)
@@ -67,7 +67,7 @@ inputs_shift_repair := $(BUILD)/4_2_cts_repair.odb flow/shift_repair.tcl constra
 inputs_global_route := $(BUILD)/4_3_shift_repair.odb flow/global_route.tcl constraints/av.sdc $(SETUP)
 inputs_detail_route := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(SETUP)
 inputs_eco := $(BUILD)/5_2_route.odb flow/eco.tcl constraints/av.sdc $(SETUP)
-inputs_fill := $(BUILD)/5_2_route.odb flow/fill.tcl $(SETUP)
+inputs_fill := $(BUILD)/5_3_eco.odb flow/fill.tcl $(SETUP)
 
 # Global placement is timing driven unless PLACE_TIMING is 0, which CI's own placement uses. The
 # setting is part of that stage's digest, so a placement made either way is never taken for the other.
@@ -94,7 +94,7 @@ $(BUILD)/digest/shift_repair: $(BUILD)/4_2_cts_repair.odb
 $(BUILD)/digest/global_route: $(BUILD)/4_3_shift_repair.odb
 $(BUILD)/digest/detail_route: $(BUILD)/5_1_global_route.odb
 $(BUILD)/digest/eco: $(BUILD)/5_2_route.odb
-$(BUILD)/digest/fill: $(BUILD)/5_2_route.odb
+$(BUILD)/digest/fill: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/digest/synth
 	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
@@ -140,8 +140,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/digest/detail_route
 	ROUTE_THREADS=8 $(OPENROAD) flow/detail_route.tcl -log $(LOGS)/5_2_route.log
 
 # Timing, slew and capacitance repair on the routed database with routed parasitics, routing of
-# what it changed, and antenna repair of the rerouted nets. It is run as make eco and is not in
-# the chain to the GDS yet.
+# what it changed, and antenna repair of the rerouted nets.
 $(BUILD)/5_3_eco.odb: $(BUILD)/digest/eco
 	ROUTE_THREADS=8 $(OPENROAD) flow/eco.tcl -log $(LOGS)/5_3_eco.log
 $(BUILD)/6_final.odb: $(BUILD)/digest/fill

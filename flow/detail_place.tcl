@@ -2,7 +2,11 @@ source $::env(FLOW_DIR)/setup.tcl
 read_stage 3_4_resize
 read_constraints av
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Abutted to some neighbours, conb_1 and and2_0 leave a notch in the npc layer under 0.27 um
+# (npc.2). Every pair of the masters in the netlist was checked on the kit's layouts
+# (scripts/npc_abutment.py), and each failing pair holds one of these two. Every legalization
+# keeps one site free on each side of them.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -138,7 +138,7 @@ foreach inst $locked {
 
 # The antenna diodes of global routing sit against some tie cells inside their padding, so the
 # check here is for legality only.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
 check_placement -verbose
 
 # A net keeps its wires only if its pins and their cells are unchanged.

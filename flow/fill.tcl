@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_stage 5_2_route
+read_stage 5_3_eco
 
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
+# decap_12 abutted on the left of an and2_0 leaves an npc notch (npc.2), so the widest fill is decap_8
+filler_placement {sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose

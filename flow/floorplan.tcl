@@ -13,8 +13,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The core is sized so that the synthesized cells and the nine macros fill 45% of it. With the die
-# w x 1.6w and a fixed margin m, (w - 2m)(1.6w - 2m) = core area, and w is rounded up to 5 um.
+# The outline was fixed at RTL freeze, when the synthesized cells and the nine macros filled 45% of
+# the core: a 2,055 x 3,288 um die (1.6:1) with a 10 um margin. Later RTL changes keep it.
+set die_width 2055.0
+set die_height 3288.0
+set margin 10.0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,17 +29,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.45
-set aspect 1.6
-set margin 10.0
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set die_width [expr {5.0 * ceil($die_width / 5.0)}]
-set die_height [expr {$aspect * $die_width}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%, die %.1f x %.1f um" \
-    $cell_area $macro_area $core_area [expr {100 * $utilization}] $die_width $die_height]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "outline: die %.1f x %.1f um, cells %.0f um2 and macros %.0f um2 fill %.2f%% of the core" \
+    $die_width $die_height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
@@ -61,9 +56,10 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 # bottom, each 60 um from the core edge and from each other. About 450 nets run from the rows behind
 # the near detector row to the band, and with 60 um side channels they overflowed global routing
 # over the bank. The wider channels and the template beside the east strip carry them. Rows facing
-# the band turn port 0 and clk0 towards it (R0 above, MX below). The far rows are mirrored so that
-# both port 1 edges share the channel between the rows, and so that every SRAM clock pin lies within
-# 2.5 mm of the clock mux.
+# the band turn port 0 and clk0 towards it (R0 above, MX below). Each far macro is turned so that
+# its farther clock pin comes to the channel between the rows: the west column repeats the near
+# row's orientation and the east column mirrors it. No SRAM clock pin then lies more than 2.2 mm
+# from the clock root in the middle channel.
 # Top edges sit 0.8 um above a multiple of 6.9 um, which routes cleanly on sky130hd.
 set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
@@ -95,11 +91,11 @@ puts [format "band: %.1f to %.1f um (%.1f um tall)" $band_bottom $band_top [expr
 set placement {
     u_txbuf0   0 tx_near_top  R0
     u_txbuf1   1 tx_near_top  R0
-    u_txbuf2   0 tx_far_top   MX
+    u_txbuf2   0 tx_far_top   R0
     u_txbuf3   1 tx_far_top   MX
     u_delay    0 det_near_top MX
     u_prod0    1 det_near_top MX
-    u_prod1    0 det_far_top  R0
+    u_prod1    0 det_far_top  MX
     u_prod2    1 det_far_top  R0
     u_template $template_column template_top R0
 }
@@ -162,6 +158,16 @@ foreach box $blockages {
     lassign $box x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+
+# The east side strip beside the macro rows holds only the east column's port 1 flops, in the
+# 25 um next to the macros. A soft blockage over the rest keeps the global placer from spreading
+# band logic up and down the strip, which would put clock sinks 1.4 mm from the band.
+set side_strip 25.0
+foreach {y0 y1} [list $core_bottom $band_bottom $band_top $core_top] {
+    set blockage [odb::dbBlockage_create $block [expr {round(($east_right + $side_strip) * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($core_right * $dbu)}] [expr {round($y1 * $dbu)}]]
     $blockage setSoft
 }
 

@@ -79,14 +79,68 @@ pin_access
 # vertical track for each pin and none between them, although the row lies almost wholly outside
 # the macro. Ten rounds of rip-up and reroute still left nets cutting the macros' corners to reach
 # that row, and thirty cleared them.
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $stage_dir/reports/5_1_congestion.rpt
-macro_crossings
+proc route_all {} {
+    global_route -congestion_iterations 30 -allow_congestion -verbose \
+        -congestion_report_file $::stage_dir/reports/5_1_congestion.rpt
+    macro_crossings
+}
+route_all
+
+# repair on global route parasitics
+# Cells that repair does not touch are locked while the new and resized ones are legalized. The
+# design is then routed again from the start. Incremental routing during repair spent each of its
+# rip-up rounds on the overflow along the SRAM top edges again: repair_design had not finished after
+# 16 minutes with the first route's 30 rounds, and with 3 rounds the closing incremental route had
+# not finished after 15.
+set start [clock seconds]
+proc elapsed {} {
+    return "[expr {([clock seconds] - $::start) / 60}] min"
+}
+estimate_parasitics -global_routing
+puts "global route parasitics, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set block [ord::get_db_block]
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# Timing repair holds test mode off: the reset bypass joins the reset ports straight to every
+# reset pin in test mode only, and the shift constraints time that.
+set_case_analysis 0 [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+puts "repair_design done after [elapsed]"
+repair_timing -setup -setup_margin 0.1 -max_utilization 75
+puts "setup repair done after [elapsed]"
+repair_timing -hold -hold_margin 0.1 -max_utilization 75 -max_buffer_percent 5
+puts "hold repair done after [elapsed]"
+unset_case_analysis [get_ports test_mode]
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+        && [dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+route_all
+puts "routed again after [elapsed]"
 
 # antenna repair
 # Without -allow_congestion the reroute after a repair keeps ripping up and rerouting the nets
 # around any overflow until none is left, and the overflow along the SRAM top edges cannot be
-# removed.
+# removed. The diodes come after timing repair here, and the ECO stage's repair sees them.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement
 check_antennas -report_file $stage_dir/reports/5_1_antenna.rpt
@@ -95,12 +149,10 @@ check_antennas -report_file $stage_dir/reports/5_1_antenna.rpt
 # still find a way round. Such guides are listed and the detailed router's markers judge them.
 macro_crossings 0
 
-# timing is read here and repaired after routing
 estimate_parasitics -global_routing
-puts "global route parasitics"
+puts "global route parasitics, after repair"
 report_worst_slack -max
 report_worst_slack -min
-
 report_tns
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout

@@ -117,4 +117,35 @@ foreach macro [$block getInsts] {
 }
 puts "SRAM port flops moved beside their pins: $moved"
 
+# read data buffers
+# Read data that passes a mux or gate before its capture flop leaves the SRAM through a buffer
+# beside the pin. The macro's weak output then drives a few microns, and the long net to the logic
+# gets a standard cell driver that repair can size.
+set buffered 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2 || [flop_behind $net 1] ne ""} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set gaps [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+        switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+            0 { set x [expr {[$outline xMin] - $offset}] }
+            1 { set x [expr {[$outline xMax] + $offset}] }
+            2 { set y [expr {[$outline yMin] - $offset}] }
+            3 { set y [expr {[$outline yMax] + $offset}] }
+        }
+        set name "[string map {. _ / _ [ _ ] {}} [$macro getName]_[[$iterm getMTerm] getName]]_buffer"
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name $name \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr buffered
+    }
+}
+puts "SRAM read data buffered beside the pins: $buffered"
+
 write_db $stage_dir/3_2_port_flops.odb

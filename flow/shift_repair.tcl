@@ -15,7 +15,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 
 repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 5
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

@@ -25,11 +25,11 @@ LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 MACROS = {
     "u_txbuf0": ("tx_near", 0, "R0"),
     "u_txbuf1": ("tx_near", 1, "R0"),
-    "u_txbuf2": ("tx_far", 0, "MX"),
+    "u_txbuf2": ("tx_far", 0, "R0"),
     "u_txbuf3": ("tx_far", 1, "MX"),
     "u_delay": ("det_near", 0, "MX"),
     "u_prod0": ("det_near", 1, "MX"),
-    "u_prod1": ("det_far", 0, "R0"),
+    "u_prod1": ("det_far", 0, "MX"),
     "u_prod2": ("det_far", 1, "R0"),
     "u_template": ("template", 1, "R0"),
 }
@@ -115,7 +115,7 @@ def macro_placement(block):
         remainder = (boxes[name][3] - TOP_EDGE_OFFSET) % TOP_EDGE_PITCH
         if min(remainder, TOP_EDGE_PITCH - remainder) > 0.003:
             offset.append(f"{name} top at {boxes[name][3]:.3f}")
-    check("macro orientation", not wrong, ", ".join(wrong) or "near rows turn port 0 to the band, far rows mirrored")
+    check("macro orientation", not wrong, ", ".join(wrong) or "near rows turn port 0 to the band, far rows as the floorplan turns them")
     check("macro status", not unfixed, ", ".join(unfixed) or "every macro is fixed")
     check("macro top edges", not offset, ", ".join(offset) or f"every top edge {TOP_EDGE_OFFSET:g} um above a multiple of {TOP_EDGE_PITCH:g} um")
 
