@@ -218,3 +218,77 @@ signoff: gds
 
 clean-flow:
 	rm -rf $(BUILD) $(SCRATCH)
+
+# Hand-off views, written from the final database into handoff/. Each timing model is read back and
+# compared with flat timing. The sub-make keeps to two sessions at a time, of four threads each.
+HANDOFF := $(BUILD)/handoff
+VIEW_WORK := $(BUILD)/views_work
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODEL_MODES := av ghn
+rc_ss_100C_1v60 := slow
+rc_tt_025C_1v80 := typical
+rc_ff_n40C_1v95 := fast
+SPEFS := $(foreach rc,slow typical fast,$(HANDOFF)/$(TOP)_$(rc).spef)
+MODELS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
+MODEL_CHECKS := $(patsubst $(HANDOFF)/$(TOP)_%.lib,$(VIEW_WORK)/check_%.log,$(MODELS))
+HANDOFF_SDCS := $(foreach mode,av ghn shift,$(HANDOFF)/$(TOP)_$(mode).sdc)
+
+.PHONY: views handoff pin-table
+
+views:
+	$(MAKE) -j2 handoff
+
+handoff: $(HANDOFF)/$(TOP).gds $(VIEW_WORK)/abstract.log $(HANDOFF_SDCS) $(MODEL_CHECKS)
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pwr.v $(SPEFS) &: $(BUILD)/6_final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DIR=$(HANDOFF) RCX_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane $(OPENROAD) flow/views.tcl -log $(LOGS)/views.log
+
+$(VIEW_WORK)/abstract.log: $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(BUILD)/6_final.def scripts/check_abstract.py
+	@mkdir -p $(@D)
+	python3 scripts/check_abstract.py $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(BUILD)/6_final.def > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# write_timing_model counts an input's driving cell into every arc, so the models are written from
+# the mode's constraints without set_driving_cell
+$(VIEW_WORK)/mode_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+# one session for each mode and corner: the mean clock arrival at the port registers, and the
+# timing model in the functional modes, which is then read back and compared with flat timing
+define timing_session
+$(VIEW_WORK)/arrival_$(1)_$(2).tcl $(if $(filter $(1),$(MODEL_MODES)),$(HANDOFF)/$(TOP)_$(1)_$(2).lib) &: $(BUILD)/6_final.odb \
+    $(VIEW_WORK)/mode_$(1).sdc $(HANDOFF)/$(TOP)_$(rc_$(2)).spef $(BUILD)/views/sram_$(rc_$(2)).lib flow/views_timing.tcl
+	MODE=$(1) CORNER=$(2) CELL_LIB=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(2).lib MACRO_LIB=$(BUILD)/views/sram_$(rc_$(2)).lib \
+	    MODE_SDC=$(VIEW_WORK)/mode_$(1).sdc SPEF=$(HANDOFF)/$(TOP)_$(rc_$(2)).spef ARRIVAL=$(VIEW_WORK)/arrival_$(1)_$(2).tcl \
+	    $(if $(filter $(1),$(MODEL_MODES)),MODEL=$(HANDOFF)/$(TOP)_$(1)_$(2).lib) \
+	    $(OPENROAD) flow/views_timing.tcl -log $(LOGS)/views_$(1)_$(2).log
+endef
+
+define model_check
+$(VIEW_WORK)/check_$(1)_$(2).log: $(HANDOFF)/$(TOP)_$(1)_$(2).lib $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_$(rc_$(2)).spef \
+    $(VIEW_WORK)/mode_$(1).sdc scripts/check_timing_model.tcl
+	MODEL=$(HANDOFF)/$(TOP)_$(1)_$(2).lib NETLIST=$(HANDOFF)/$(TOP).v SPEF=$(HANDOFF)/$(TOP)_$(rc_$(2)).spef \
+	    LIBERTY="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(2).lib $(BUILD)/views/sram_$(rc_$(2)).lib" \
+	    SDC=$(VIEW_WORK)/mode_$(1).sdc REPORT=$(VIEW_WORK)/check_$(1)_$(2).txt \
+	    sta -no_splash -threads 4 -exit scripts/check_timing_model.tcl > $$@.new 2>&1 || { grep "^check_timing_model:" $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@grep "^check_timing_model:" $$@
+endef
+$(foreach mode,av ghn shift,$(foreach corner,$(CORNERS),$(eval $(call timing_session,$(mode),$(corner)))))
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(eval $(call model_check,$(mode),$(corner)))))
+
+$(HANDOFF)/$(TOP)_%.sdc: constraints/handoff/%.sdc $(foreach corner,$(CORNERS),$(VIEW_WORK)/arrival_%_$(corner).tcl)
+	@mkdir -p $(@D)
+	{ echo "# mean clock arrival at the port registers of this layout (ns), written by make views"; \
+	  echo "set port_register_arrival {}"; cat $(filter %.tcl,$^); echo; cat $<; } > $@
+
+# the pin table of the integration notes
+pin-table: $(BUILD)/6_final.odb
+	openroad -python -exit scripts/pin_table.py $(BUILD)/6_final.odb doc/pins.inc

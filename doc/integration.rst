@@ -3,6 +3,15 @@ Integration notes
 
 Lewisia-DFE is delivered as one hard block, ``lewisia_dfe``, of 2,055 x 3,288 um. That outline is derived from the synthesis at TAPS = 64 (``runs/placement.rst``, :doc:`floorplan`) and is fixed at RTL freeze. The block takes the converter clocks, the PHY engine clock, the host bus clock and a scan clock, each with its own reset where it has logic behind it. Its ports and registers are described in :doc:`interface`, and this chapter gives what the chip must provide around them.
 
+Measured figures in this chapter come from the layout of commit aa67a37, on which the last whole sign-off ran (``runs/signoff_aa67a37.rst``). That layout is not the final one, since the block is not signed off yet, and every figure names the run it comes from.
+
+Pins
+----
+
+Every signal pin lies on the die edge. Pins on the west and east edges are met3 shapes of 0.30 x 0.80 um, and pins on the north and south edges are met2 shapes of 0.14 x 0.485 um. The supply pins are the met5 straps described under Supplies, power and IR drop. The table below is generated from the routed database by ``scripts/pin_table.py`` (``make pin-table``) and gives the span of each bus along its edge, here for the aa67a37 layout. The exact shapes are in the abstract (see Views).
+
+.. include:: pins.inc
+
 Clocks
 ------
 
@@ -45,9 +54,11 @@ The sample clock ``clk_samp`` is generated inside the block by a glitch-free mux
 
 The mux closes the running branch on that branch's own clock and opens the new branch on the new clock. Both converter clocks must therefore run for a change of ``rate_sel`` to complete. If the old clock has stopped, its branch never closes and the new one never opens, and if the new clock is not running, ``clk_samp`` stays stopped until it starts. The converter clock that ``rate_sel`` selects must run whenever the block is out of reset.
 
-The 6.6 ns limit on each phase of ``clk_samp`` assumes ``clk_s75`` at 50% duty at the pin (6.667 ns phases). The block may use up to 0.067 ns of that for its own difference between rise and fall delay, and the clock phase report gives the figure. Each phase of ``clk_s75`` at the block pin must therefore be at least 6.6 ns plus that figure.
+Every clock is constrained with a 50% duty cycle. The 6.6 ns limit on each phase of ``clk_samp`` assumes ``clk_s75`` at 50% duty at the pin (6.667 ns phases), and the block may use up to 0.067 ns of that for its own difference between rise and fall delay. The clock phase report (``scripts/clock_report.tcl``) on the aa67a37 database with routed parasitics gives a high phase of 6.01 ns and a low phase of 6.61 ns at the latest ``clk_samp`` sinks in av, so the tree takes 0.66 ns from the high phase and the limit is missed inside the block (``signoff/pending``, ``clock_phase``). No duty-cycle error of the converter PLL can be absorbed until the tree is rebuilt. In ghn the phases at the sinks are 9.34 and 9.95 ns (``runs/signoff_aa67a37.rst``).
 
-Crossings between ``clk_samp``, ``clk_phy`` and ``clk_host`` are bounded in the block's constraints by a maximum delay at the faster period, with hold removed. A chip-level SDC should keep those bounds and must not replace them by clock groups.
+``clk_s75`` and ``clk_s50`` enter through a ``clkbuf_8`` and ``clk_scan`` through a ``clkbuf_16`` beside the pin. ``clk_phy`` and ``clk_host`` have no input buffer, and each pin drives its test mux over the routed wire, about 0.3 mm for ``clk_phy`` and 1.5 mm with 11 antenna diodes for ``clk_host``. Their insertion therefore depends on the chip's driver. On the aa67a37 layout at ss the mean arrival at the port registers is 1.30 ns for ``clk_phy`` and 1.17 ns for ``clk_host`` with an ideal edge at the pin (``make views``), and 1.52 and 2.41 ns behind a ``sky130_fd_sc_hd__buf_4`` (the sign-off run). The timing views assume an ideal edge at the clock pins, so the chip must drive ``clk_phy`` and ``clk_host`` with a strong clock buffer close to the pin or allow for the difference.
+
+``clk_scan`` runs at 20 MHz in shift and must be held low in functional operation. Crossings between ``clk_samp``, ``clk_phy`` and ``clk_host`` are bounded in the block's constraints by a maximum delay at the faster period, with hold removed. A chip-level SDC for flat timing should keep those bounds and must not replace them by clock groups.
 
 Resets
 ------
@@ -98,7 +109,7 @@ Static and asynchronous inputs
 Port timing
 -----------
 
-The converter ports are timed against the edge of the running converter clock at its block pin (``clk_s75`` in av, ``clk_s50`` in ghn). The stream and register ports are timed against the mean arrival of their clock at the block's port registers, so the chip adds the block's ``clk_phy`` and ``clk_host`` insertion, which the block's Liberty view carries. Every port is characterized with a ``sky130_fd_sc_hd__buf_4`` driver and a 10 fF load.
+The converter ports are timed against the edge of the running converter clock at its block pin (``clk_s75`` in av, ``clk_s50`` in ghn). The stream and register ports are timed against the mean arrival of their clock at the block's port registers, and the hand-off constraints move those budgets to the pin by that arrival (see Views). The block is closed with a ``sky130_fd_sc_hd__buf_4`` driving every input and a 10 fF load on every output.
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +150,118 @@ The converter ports are timed against the edge of the running converter clock at
 
 The converter budgets are 65% of the 75 MHz period each way because the converters retime through their own latches. All converter ports are registered at the pin. ``rst_samp_n``, ``rst_phy_n``, ``rst_host_n``, ``mains_zc`` and ``rate_sel`` are asynchronous and carry no budget.
 
+The converter ports keep the margins below on the aa67a37 layout, as the worst bit of each port in sign-off's timing reports (ns, 5% derate and the constraints' uncertainty). Input setup and hold are at the port flops, and output setup and hold are the valid and hold times at the pin against the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 12 12 12 13 13
+
+   * - Mode
+     - Corner
+     - ``adc_data`` setup
+     - ``adc_data`` hold
+     - ``dac_data`` setup
+     - ``dac_data`` hold
+     - ``agc_gain`` setup
+     - ``agc_gain`` hold
+   * - av
+     - ss_100C_1v60
+     - 4.80
+     - 0.34
+     - 1.31
+     - 1.79
+     - 0.87
+     - 2.03
+   * - av
+     - tt_025C_1v80
+     - 4.59
+     - 0.82
+     - 2.68
+     - 0.69
+     - 2.46
+     - 0.84
+   * - av
+     - ff_n40C_1v95
+     - 4.48
+     - 1.02
+     - 3.21
+     - 0.26
+     - 3.07
+     - 0.35
+   * - ghn
+     - ss_100C_1v60
+     - 6.99
+     - 0.31
+     - 1.08
+     - 1.81
+     - 0.65
+     - 2.06
+   * - ghn
+     - tt_025C_1v80
+     - 6.77
+     - 0.80
+     - 2.46
+     - 0.70
+     - 2.25
+     - 0.85
+   * - ghn
+     - ff_n40C_1v95
+     - 6.66
+     - 1.01
+     - 3.00
+     - 0.27
+     - 2.86
+     - 0.36
+
+The narrowest are the ADC hold at ss (0.31 ns in ghn), the gain code's valid time at ss (0.65 ns in ghn) and the DAC hold at ff (0.26 ns). On the same layout ``rx_data[6]`` misses its output budget by 0.05 ns at ss in av and ghn, and every other port meets its budget at every corner (``runs/signoff_aa67a37.rst``).
+
 Scan and test mode
 ------------------
 
-The block has full scan with mux-D flops in eight chains of about equal length, each within one clock domain or with a lockup latch where it changes domain. Every flop is swapped for its scan twin after the floorplan, and the chains are stitched after global placement. The placed design has 8,942 scan flops, about 1,118 a chain (``runs/placement.rst``). In the RTL, before stitching, ``scan_out`` is driven low.
+The block has full scan with mux-D flops. Every flop is swapped for its scan twin after the floorplan, and the chains are stitched after global placement by ``flow/scan_stitch.tcl``, in each clock domain in location order. The routed database of the aa67a37 layout has 7,631 scan flops in eight chains. By the stitching log of that flow, 7,279 are on ``clk_samp``, 252 on ``clk_phy``, 84 on ``clk_host`` and 8 on the falling edge of each converter clock (the mux's own flops). Chain 0 holds the small domains, with three lockup latches where it changes clock tree, and every chain ends on a ``clk_samp`` flop. In the RTL, before stitching, ``scan_out`` is driven low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Chain
+     - Scan flops
+     - Lockup latches
+     - Shift cycles
+   * - 0
+     - 955
+     - 3
+     - 954
+   * - 1
+     - 952
+     - 0
+     - 952
+   * - 2
+     - 954
+     - 0
+     - 954
+   * - 3
+     - 956
+     - 0
+     - 956
+   * - 4
+     - 952
+     - 0
+     - 952
+   * - 5
+     - 954
+     - 0
+     - 954
+   * - 6
+     - 954
+     - 0
+     - 954
+   * - 7
+     - 954
+     - 0
+     - 954
+
+Chain 0 needs one cycle fewer than it has flops, because its falling-edge flops hand their last bit to the next rising-edge flop within the same ``clk_scan`` cycle. The shift cycles are traced from the routed netlist of the aa67a37 layout by ``scripts/scan_shift.sh``, and its shift simulation through all eight chains found no wrong bit (``runs/signoff_aa67a37.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +275,7 @@ The block has full scan with mux-D flops in eight chains of about equal length, 
      - High in every test mode
    * - ``scan_en``
      - 1
-     - Shift enable, also the test enable of every clock gate. Not yet buffered inside the block at placement, see below.
+     - Shift enable, also the test enable of every clock gate
    * - ``clk_scan``
      - 1
      - Shift and capture clock, 20 MHz
@@ -167,18 +286,154 @@ The block has full scan with mux-D flops in eight chains of about equal length, 
      - 8
      - Chain outputs
 
-With ``test_mode`` high, ``clk_samp`` runs from the mux's ``clk_scan`` branch, and balanced test muxes put ``clk_scan`` on the ``clk_phy`` and ``clk_host`` roots and on the mux's own enable flops. Each synchronized reset is replaced by its port, so the tester controls the resets directly. The synchronizers and the mux's enable flops are scanned like other flops, and no chain ends on the first stage of a synchronizer.
+With ``test_mode`` high, ``clk_samp`` runs from the mux's ``clk_scan`` branch, and balanced test muxes put ``clk_scan`` on the ``clk_phy`` and ``clk_host`` roots and on the mux's own enable flops. The converter clocks should be held low. Each synchronized reset is replaced by its port, so the tester drives the resets of every flop directly. ``test_mode`` may change only while ``rst_samp_n`` is asserted (see Static and asynchronous inputs). The synchronizers and the mux's enable flops are scanned like other flops, and no chain ends on the first stage of a synchronizer. ``scan_en`` enters through a ``clkbuf_16`` and a buffer tree inside the block, whose last stages drive at most 121 scan enable pins each.
 
-The testbench checks test mode at the ports: with ``test_mode`` high, ``clk_samp``, ``clk_phy`` and ``clk_host`` follow ``clk_scan``, and the port outputs change only on rising edges of ``clk_scan``. No pattern has been shifted through the chains yet, because the scan shift simulation is planned and not written. At placement ``scan_en`` still drives every SCE pin straight from the port (a 246 ns slew, ``runs/placement.rst``). A buffer tree inside the block is planned before the clock tree, and the pin load in the block's Liberty view will follow from it.
+Shift is timed at 20 MHz (``constraints/shift.sdc``), with 10 ns of every 50 ns period for the tester on each port, counted from the mean arrival of ``clk_scan`` at the registers. Sign-off on the aa67a37 layout gives a worst shift setup slack of 7.19 ns at ss and a worst hold slack of 0.14 ns at ff. Capture runs on ``clk_scan`` with ``scan_en`` low but is not constrained as a mode of its own, so flops that capture across the functional clock domains should be masked in the patterns. The SRAMs are not scanned, and the flops that capture their read data should be masked as well.
 
-Shift is the only timed test mode. Capture runs on ``clk_scan`` with ``scan_en`` low but is not constrained as a mode of its own, so flops that capture across the functional clock domains should be masked in the patterns. The SRAMs are not scanned, and the flops that capture their read data should be masked as well.
+The testbench checks test mode at the ports: with ``test_mode`` high, ``clk_samp``, ``clk_phy`` and ``clk_host`` follow ``clk_scan``, and the port outputs change only on rising edges of ``clk_scan``.
 
-Supplies and power grid
------------------------
+Supplies, power and IR drop
+---------------------------
 
-The block has one supply net and one ground net (``VDD``, ``VSS``). The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the block. The supply pins are the block's met5 straps, which run east and west at the pitch of the chip grid (27.2 um), and the chip's met5 grid joins them where it overlaps the block. Signals stay on met1 to met4. The block's static IR drop is limited to 2% of the supply on each rail, measured from its met5 pins, and the chip's own drop down to met5 comes on top of it. The budget is derived in :doc:`floorplan`.
+The block has one supply net and one ground net (``VDD``, ``VSS``). The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the block. The supply pins are the block's met5 straps, 120 of each net, which run east and west at the pitch of the chip grid (27.2 um), and the chip's met5 grid joins them where it overlaps the block. Signals stay on met1 to met4. The budget of the block's own drop is derived in :doc:`floorplan`.
+
+Sign-off's power analysis of the aa67a37 layout gives 121.9 mW at tt_025C_1v80 in av, of which 19.0 mW is in the clock network and 0.16 mW is leakage. It takes its switching activity from the testbench's ``workload`` run at the 75 MHz sample rate. Sign-off has no power figure for ghn, because that run and the power analysis use the av clocks only.
+
+Sign-off's static IR analysis of the same layout draws 122 mW with the grid held at the supply along every met5 strap. The worst drop is 0.76 mV on VDD and 0.69 mV on VSS, 0.04% of 1.8 V. The chip's limit of 2% per rail covers the chip's grid and the block's grid together, because their drops add, so the block takes 0.04 points of it and leaves 1.96% for the chip's grid down to the block's met5 straps.
+
+Views
+-----
+
+``make views`` writes every hand-off view from the final database into ``build/lewisia_dfe/handoff/``, and none of them is committed. It runs at most two OpenROAD or OpenSTA sessions at a time, of four threads each, and took 11.5 minutes on the aa67a37 layout, from which the figures below come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 16 14
+
+   * - File
+     - View
+     - Corner
+     - Mode
+   * - ``lewisia_dfe.gds``
+     - Layout, filled, with the kit's cell and SRAM layouts merged (the flow's ``6_final.gds``)
+     - all
+     - all
+   * - ``lewisia_dfe.lef``
+     - Abstract
+     - all
+     - all
+   * - ``lewisia_dfe.v``
+     - Netlist without supply pins and without tap, fill and decap cells
+     - all
+     - all
+   * - ``lewisia_dfe_pwr.v``
+     - Netlist with ``VDD`` and ``VSS`` on every cell, for LVS
+     - all
+     - all
+   * - ``lewisia_dfe_slow.spef``
+     - Parasitics with the kit's maximum RC rules
+     - ss_100C_1v60
+     - all
+   * - ``lewisia_dfe_typical.spef``
+     - Parasitics with the kit's nominal RC rules
+     - tt_025C_1v80
+     - all
+   * - ``lewisia_dfe_fast.spef``
+     - Parasitics with the kit's minimum RC rules
+     - ff_n40C_1v95
+     - all
+   * - ``lewisia_dfe_av_CORNER.lib``
+     - Timing model, one for each corner
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - av
+   * - ``lewisia_dfe_ghn_CORNER.lib``
+     - Timing model, one for each corner
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - ghn
+   * - ``lewisia_dfe_av.sdc``, ``lewisia_dfe_ghn.sdc``, ``lewisia_dfe_shift.sdc``
+     - Constraints at the pins
+     - every corner
+     - av, ghn, shift
+
+The abstract is written by ``write_abstract_lef`` and holds each signal pin on its edge, the supply straps as pins on met5, and obstructions over the whole block on li1 and met1 to met4 (with the wells). The tool also obstructs met5, and that obstruction is removed so that the chip's grid can reach the straps. ``scripts/check_abstract.py`` holds the abstract to the routed design on every run.
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD session of its own with only its corner loaded: the corner's cell library, the SRAM view, the routed database and the parasitics of the matching RC corner. The constraints are the mode's own without ``set_driving_cell``, so every pin takes an ideal edge. ``write_timing_model`` applies no derate, so the models carry none, and the chip applies its own derates to their arcs as to any cell. ``clk_samp`` is internal, and the models time its registers from ``clk_s75`` in av and ``clk_s50`` in ghn through the mux. The clock pins carry the insertion of their trees as clock tree path arcs, and a clock pin must be timed with a propagated clock, because an ideal clock would reach the model's clock pins early by that insertion.
+
+``scripts/check_timing_model.tcl`` reads each model back into OpenSTA in a wrapper and times every port against each port clock with zero port delays, once through the model and once on the flat hand-off netlist with its parasitics. Setup and hold of the inputs, the latest clock-to-output of the outputs and any path from an input to an output must agree within 10 ps, and an arc that only one side has fails. An output arc of the model has one delay table, taken from the latest path, so the earliest clock-to-output is listed and not judged. For ``rx_data``, ``rx_sof`` and ``tx_ready``, which are driven through logic of unequal depth, the model is late by up to 2.94 ns at ss, which hides hold margin at the PHY engine. Hold at those receivers must be checked on flat timing or against the figures below.
+
+.. list-table:: Model checks on the aa67a37 layout (``make views``)
+   :header-rows: 1
+   :widths: 16 10 12 12 12 12 12 14
+
+   * - Corner
+     - Arcs judged
+     - Worst difference (ns)
+     - ``rx_data`` early (ns)
+     - ``rx_sof`` early (ns)
+     - ``tx_ready`` early (ns)
+     - ``rx_valid`` early (ns)
+     - Other outputs early (ns)
+   * - ss_100C_1v60
+     - 498
+     - 0.0006
+     - 2.94
+     - 2.56
+     - 1.17
+     - 0.79
+     - 0.02
+   * - tt_025C_1v80
+     - 498
+     - 0.0006
+     - 1.39
+     - 1.18
+     - 0.52
+     - 0.34
+     - 0.01
+   * - ff_n40C_1v95
+     - 498
+     - 0.0003
+     - 0.85
+     - 0.69
+     - 0.28
+     - 0.19
+     - 0.01
+
+The figures are the same for the av and ghn models. An early figure is how much sooner the fastest path of the flat netlist reaches the pin than the model's arc says.
+
+The constraints at the pins define the port clocks with the uncertainties of the block's own constraints, hold the test inputs by case analysis, and keep the exceptions on the asynchronous and scan ports with their reasons. The stream, register and scan budgets count from the mean clock arrival at the port registers, so each hand-off SDC opens with the table of those arrivals that ``make views`` measures at every corner, and moves the budgets to the pin by them. The corner is chosen by setting ``lewisia_dfe_corner`` before the file is read (ss_100C_1v60 by default). The model's arcs from the converter clock to ``rx_data`` and ``rx_sof`` are the stream FIFO's crossing from the sample clock, which the SDC bounds by the block's 10 ns plus the mean ``clk_samp`` arrival. The other crossings inside the block refer to ``clk_samp`` at the mux output and are only in the block's own constraints (``constraints/av.sdc`` and the others), which flat timing of the chip must use. Read once by hand in OpenSTA with the av and ghn models at ss and ff, the av and ghn hand-off SDCs gave no warning, a worst setup slack of 0.19 ns at ss (``rx_data[6]``) and a worst hold slack of 0.24 ns at ff (``tx_data[10]``), without derates. The shift SDC, read in the same way on the flat netlist at ss, gave no warning either.
+
+.. list-table:: Mean clock arrival at the registers with an ideal edge at the pin, aa67a37 layout (``make views``, ns)
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Corner
+     - ``clk_phy``
+     - ``clk_host``
+     - ``clk_samp`` av
+     - ``clk_samp`` ghn
+     - ``clk_scan`` shift
+   * - ss_100C_1v60
+     - 1.298
+     - 1.173
+     - 4.293
+     - 4.325
+     - 2.636
+   * - tt_025C_1v80
+     - 0.720
+     - 0.653
+     - 2.348
+     - 2.369
+     - 1.456
+   * - ff_n40C_1v95
+     - 0.488
+     - 0.437
+     - 1.514
+     - 1.529
+     - 0.948
 
 SRAM views
 ----------
 
 The SRAM macro (``sky130_sram_2kbyte_1rw1r_32x512_8``) has a Liberty view at the typical corner only. Timing at ss and ff uses that view with a 10% derate, so every SRAM figure is an estimate. This includes the slack of paths to and from the SRAMs, hold at the SRAM inputs at ff and the insertion at the SRAM clock pins. The IR-drop figure takes 6 mW per SRAM from the specification's limits rather than from the view, so it is an estimate as well. The macro gives read data after the falling edge of its clock (0.38 to 0.53 ns in the typical view), and the block captures it on the next rising edge beside the macro. Half a period is therefore left for the read, which keeps a margin of over 5 ns in av against the typical figure.
+
+The timing models of the hand-off are written with the same typical view at every corner, without the derate.

@@ -62,6 +62,8 @@ The project needs the machine's installed tools: Yosys (with `read_slang`), Symb
 | `make place` | Synthesis through detailed placement, with timing reports at ss in av and ghn |
 | `make gds` | The flow through the clock tree, hold repair in scan shift, global routing with antenna repair, detailed routing, fill, the final netlist, parasitics and the GDS |
 | `make eco` | Repair of timing, slew and capacitance on the detailed route with extracted parasitics, its incremental routing and one antenna round, beside the chain to the GDS |
+| `make views` | The hand-off views in `build/lewisia_dfe/handoff/` (GDS, abstract, netlists, SPEF, timing models, SDC), with a check of the abstract and of each timing model against flat timing (`doc/integration.rst`) |
+| `make pin-table` | Writes the pin table of the integration notes (`doc/pins.inc`) from the final database |
 | `make signoff` | The whole flow, `signoff run signoff/lewisia_dfe.toml` in every mode and corner, and the own checks (`scripts/own_checks.sh`) |
 
 `build/` holds every generated file and is never committed.
