@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a failing case were kept. Findings R1 to R15 come from that review, and S1 to S6 from the same review of the specification that followed. F1 was found later by the project's four-state simulation of the RTL. Every finding of those is fixed, in :doc:`specification`, :doc:`interface` and :doc:`floorplan`, R15 in the pipeline of ``det_matched`` and F1 in the reset value of ``CTRL``. C1 was found by the sign-off tool's crossings check on the placed database and is fixed in the clock mux.
+The architecture was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a failing case were kept. Findings R1 to R15 come from that review, and S1 to S6 from the same review of the specification that followed. F1 was found later by the project's four-state simulation of the RTL. Every finding of those is fixed, in :doc:`specification`, :doc:`interface` and :doc:`floorplan`, R15 in the pipeline of ``det_matched`` and F1 in the reset value of ``CTRL``. C1 was found by the sign-off tool's crossings check on the placed database and is fixed in the clock mux. P1 to P5 come from the review of the plan after the first full layout, and T1 to T7 from the review of the second pass's clock tree and floorplan before it was built.
 
 The cover names the bench run or the check of :doc:`verification` that shows the fix. All twelve bench runs pass on the RTL of commit 29ae17f (``signoff --only design,bench``). A check marked planned does not exist yet.
 
@@ -130,6 +130,66 @@ The cover names the bench run or the check of :doc:`verification` that shows the
      - Serious
      - Fixed. The branches hand over a right to open. Each converter branch synchronizes ``rate_sel`` through two flops of its own, and only the branch that holds the right may open (the ``clk_s75`` branch after reset). The holder closes its gate once its own select leaves it, keeps the gate closed for a cycle and then toggles a handover flop, which the other branch takes through a two-flop synchronizer. Only the handover flops cross between the branches, every first stage feeds only its second stage, and each branch leaves reset through a reset synchronizer of its own. Because the ``clk_s75`` branch holds the right after reset, ``clk_s75`` must run for three cycles after the release of ``rst_samp_n`` in G.hn.
      - Formal check of the clock mux (``tests/clock_mux/run.sh``): the converter branches never pass a clock together, every ``clk_samp`` phase holds a whole phase of its source, and the selected branch is open within 8 rounds of both clocks. Sign-off crossings check, where the four items of the mux (``rate_sel``, the handover, the mode bit and ``rst_samp_n``) pass on the floorplan netlist, and every item passes on the repaired clock tree database of the flow of commit f3cb522. ``rate_switch``
+   * - P1
+     - The latency table read each stage's delay at the Liberty's first input slew. A ``clkbuf_16`` into 181 fF takes 0.38 ns from a 10 ps slew and 0.475 ns from the 0.22 ns that such stages pass on, so four such stages and the leaf level gave 3.36 ns derated against the budget's 2.8 ns.
+     - Serious
+     - The budget in :doc:`floorplan` is read at each stage's own input slew and load, and the levels are ``clkinv_16`` with an even count on every path. The measured tree still misses 3.0 ns (T2).
+     - ``scripts/clock_report.tcl`` after the tree and after routing, in av and ghn (``runs/clock_tree.rst``)
+   * - P2
+     - Port flops at 2.1 to 2.3 ns against a latest sink at 2.94 ns derated gave 0.64 to 0.84 ns of skew, and the plan's two tables gave different windows.
+     - Serious
+     - One window, port flops at 2.4 to 2.5 ns within 0.6 ns of the latest sink. The port branch reaches 2.38 ns with its delay cell, but the latest sink is 4.8 ns (T2), so skew over every sink stays open.
+     - The clock report over every sink with the port flops included, and sign-off's port budgets in av and ghn
+   * - P3
+     - With R = 372 overlapped at both ends, a prefix of 417 leaves 2,745 untapered samples, fewer than *N*, and spaces symbols 3,117 apart instead of 3,489.
+     - Serious
+     - Fixed. Each prefix is its guard plus *R*, at most 3,534, so symbols of a frame are spaced *N* plus their guard.
+     - ``tx_schedule`` bench run (AV and G.hn frames bit-exact against the model), and the model test that recovers every framed symbol through the model's receive path with the same guards
+   * - P4
+     - With a leading guard of 567 and a payload guard of 417 but only two transmit entries, each leading symbol goes out 150 samples short, and a receiver on the receive schedule is 300 samples off after two symbols.
+     - Serious
+     - Fixed. The transmit schedule has the receive schedule's three entries (``TX_HEADER``, ``TX_LEAD``, ``TX_PAYLOAD``), latched at frame start.
+     - As P3, with a frame that uses all three entries and a schedule write in mid-frame
+   * - P5
+     - The requirement names no point for the 6.6 ns phase, and the first layout had a 6.01 ns high phase at the sinks while the checks at the mux output and of the cells' minimum pulse width passed.
+     - Serious
+     - The phase is held at the mux output in the rate-switch run and at every sink from the routed arrivals. Open: the NAND of the mux falls 0.09 ns slower than it rises (T3).
+     - The clock report's phases at ss in av and ghn, and the rate-switch run on the routed netlist with its delays (``scripts/rate_switch_gate.sh``)
+   * - T1
+     - The tree built from the gates up with a 250 um span at the first level gives about 250 first-level inverters, and the root then drives six to eight inverters over 4 to 5 mm of wire (1.1 to 1.4 pF), for about 4.8 ns at the latest sink.
+     - Serious
+     - Levels chosen so that the root drives four inverters (0.67 pF) and a buffer drives the trunk. Measured 5.01 ns with the root driving eight and 4.76 ns with four (``runs/clock_tree.rst``).
+     - The clock report after the tree and after routing
+   * - T2
+     - The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns. Even at 0.27 ns a stage, six stages give 2.90 ns (3.05 derated), and 200 fF stages cannot reach about 1,750 leaf gates (7 pF of clock pins) over 2.8 mm. The best top-down model gave 4.50 ns.
+     - Serious
+     - None within the frozen mux and the sink count. The insertion and skew limits stay open with the best tree's figures (``signoff/pending``, ``clock_insertion``).
+     - The clock report after routing in av and ghn
+   * - T3
+     - The ``nand3_4`` of the mux falls 0.09 ns slower than it rises at ss (0.375 ns falling slew), so the low phase is 6.575 ns at the mux output, and the even count of inverters after it keeps the error.
+     - Serious
+     - A matched gate ahead of the NAND (a ``nand3_2`` with two inputs tied high in place of the branch inverter) cures it, but it changes the mux RTL, which is frozen. Open (``clock_phase``).
+     - The clock report's phases and the rate-switch run with routed delays
+   * - T4
+     - A leaf gate of 16 sinks within 60 um carries about 48 fF, and ``sdlclkp_4`` then rises in 0.153 ns at the typical corner, over the 150 ps clock pin limit. The first layout showed exactly that at 16 pins.
+     - Serious
+     - Leaf gates cluster at most 12 sinks within 50 um, about 40 fF and at most 0.132 ns.
+     - Sign-off's clocks check at the typical corner
+   * - T5
+     - The scan clock pin lies about 3.4 mm from the mux on the south edge below the east strip, and one ``clkbuf_16`` at the pin drives 0.75 to 0.92 pF, for a 0.9 to 1.4 ns slew at the mux's scan branch.
+     - Serious in shift
+     - Not changed. Repeaters along the scan clock, with the PHY and host test muxes on a branch of their own, are the fix.
+     - Sign-off's clocks check and slew check in shift
+   * - T6
+     - Tree inverters placed at their clusters' centroids fall inside SRAM outlines, up to 213 um deep, and legalization has to move them about 200 um.
+     - Minor
+     - Fixed. A tree cell that would stand inside an SRAM's keep-out is moved to the nearest point outside it before legalization.
+     - ``flow/cts.tcl`` log and the clock report
+   * - T7
+     - The port branch's ``clkdlybuf4s50_2`` placed halfway along the branch drives 59 fF and takes 1.24 ns, which puts the port flops at 2.58 ns, outside the 2.4 to 2.5 ns window.
+     - Minor
+     - Fixed. The delay cell stands beside the port inverter and drives a few microns. The port flops see the clock at 2.38 to 2.54 ns after the tree.
+     - The clock report's earliest sink after the tree and after routing
 
 Known weaknesses
 ----------------

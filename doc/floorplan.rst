@@ -1,9 +1,9 @@
 Floorplan and clocking
 ======================
 
-The block is a rectangle of 1.6:1 with its long edges west and east. A logic band crosses the core from west to east, so that both streams run straight between the converter pins on the west edge and the PHY pins on the east edge. The four transmit buffers form a 2 x 2 bank north of the band, and the delay line and the three product histories a 2 x 2 bank south of it. The template SRAM, which is read only at coefficient loads, sits below the detector bank's east column. The banks keep to the west so that a side strip of open core runs along the east edge from the north edge to the south edge. The ``clk_samp`` root sits at the west end of the band beside the clock mux.
+The block is a rectangle of 1.6:1 with its long edges west and east. A logic band crosses the core from west to east, so that both streams run straight between the converter pins on the west edge and the PHY pins on the east edge. The four transmit buffers form a 2 x 2 bank north of the band, and the delay line and the three product histories a 2 x 2 bank south of it. The template SRAM, which is read only at coefficient loads, sits below the detector bank's east column. The banks keep to the west so that a side strip of open core runs along the east edge from the north edge to the south edge. The clock mux sits at the west end of the band, and the ``clk_samp`` root in the middle of the band over the channel between the macro columns.
 
-The floorplan script (``flow/floorplan.tcl``) derives the outline and every macro position from the synthesized netlist by the rules below. The outline and the band come from the first synthesis (``runs/synthesis.rst``). Macro positions, pin spans, tap cells and sink distances were read from the floorplan and detail-placed databases of the placement run (``runs/placement.rst``), which has the same outline. Both runs are at TAPS = 128. TAPS is now 64, and its outline is given below. The latency, port and IR-drop budgets are estimates from the specification's figures and the plan, because no clock tree or routing exists yet.
+The floorplan script (``flow/floorplan.tcl``) takes the outline fixed at RTL freeze, 2,055 x 3,288 um, which the rules below derived from the synthesized netlist of that commit, and places every macro by those rules. The outline and the band come from the first synthesis (``runs/synthesis.rst``). Macro positions, pin spans, tap cells and sink distances were read from the floorplan and detail-placed databases of the placement run (``runs/placement.rst``), which has the same outline. Both runs are at TAPS = 128. TAPS is now 64, and its outline is given below. The latency, port and IR-drop budgets are estimates from the specification's figures and the plan, because no clock tree or routing exists yet.
 
 Outline
 -------
@@ -163,9 +163,9 @@ Across the core of the TAPS = 64 outline, the west channel runs from x = 10.12 t
      - R0
      -
 
-The near rows turn port 0, the edge with the most pins, towards the band, and ``clk0`` then lies 41.7 um from the band side of the macro. The far rows are mirrored against the near rows, so that the port 1 edges of both rows share the channel between them and each far row's port 0 faces the channel at the core edge. The mirror also keeps ``clk1`` of ``u_txbuf3`` 2.54 mm from the clock root, where the other orientation would put it at 2.96 mm. Port 1 of ``u_template`` (coefficient loads) faces the detector bank and port 0 (host access) the south core edge, and its east edge faces the east strip. Port 0 of the transmit and detector SRAMs only writes, so ``dout0`` is left open on those eight macros.
+The near rows turn port 0, the edge with the most pins, towards the band, and ``clk0`` then lies 41.7 um from the band side of the macro. In the east column the far rows are mirrored against the near rows, so that the port 1 edges of both rows share the channel between them. In the west column the far rows repeat the near rows' orientation, so that ``clk0``, the clock pin farther from the root, comes to the channel between the rows: it then lies 1.68 mm from the root instead of 2.05 mm. Port 1 of ``u_template`` (coefficient loads) faces the detector bank and port 0 (host access) the south core edge, and its east edge faces the east strip. Port 0 of the transmit and detector SRAMs only writes, so ``dout0`` is left open on those eight macros. Read data that passes a mux or gate before its capture flop leaves each SRAM through a ``buf_4`` placed 10 um outside the pin, so that the macro's output drives only a short net.
 
-Soft placement blockages cover the middle of the channels between the rows and between the columns and leave 20 um along each macro edge open for the port flops. The placer therefore does not crowd the channel mouths with other logic. Rows stop 5 um from each macro, and a hard blockage covers the same keep-out.
+Soft placement blockages cover the middle of the channels between the rows and between the columns and leave 20 um along each macro edge open for the port flops. The placer therefore does not crowd the channel mouths with other logic. A soft blockage also covers the east side strip north and south of the band, except the 25 um beside the east column, where that column's port 1 flops stand. In the first layout the placer spread the autocorrelator and the decision logic down that strip to the south core edge, 3.1 mm from the clock mux. Rows stop 5 um from each macro, and a hard blockage covers the same keep-out.
 
 .. list-table:: Logic regions
    :header-rows: 1
@@ -244,82 +244,75 @@ Note that ``addr1[8:7]`` lie on the port 0 edge, 616 um from the west edge of th
 Clock distribution
 ------------------
 
-The root of ``clk_samp`` is the output of the three-input mux at the west end of the band. In the placed database its NAND stands at (41, 1,745) um. The planned tree assumes that no sink lies more than about 2.5 mm (Manhattan) from the root. The placed database breaks that assumption. The ``clk1`` pin of ``u_txbuf3`` and 1,077 flops lie farther: 757 of ``det_autocorr``, 297 of ``det_control`` and 23 others, most of them port flops of ``u_txbuf3`` and ``u_prod2``. The placer spreads the autocorrelator and the decision logic into the east side strip down to the south core edge.
+The ``clk_samp`` mux stands at the west end of the band beside the converter clock pins. A ``clkbuf_16`` abutting its NAND (``clk_samp_driver``) drives a trunk of about 1 mm to the root, a ``clkinv_16`` (``clk_samp_root``) over the channel between the macro columns in the middle of the band, at (873, 1,887) um. Five levels of ``clkinv_16`` hang below the root, built from the leaf gates up, so every path from the NAND to a leaf gate holds six inverters and keeps the clock's polarity. The trunk, the root's net and every level above the last run on a rule of twice the width and spacing on met3 and met4.
 
-.. list-table:: Farthest ``clk_samp`` sinks in the placed database
+Only SRAM port flops and the converter port flops lie outside the band, because a soft blockage holds the band logic out of the east side strip. The farthest ``clk_samp`` sink, ``clk1`` of ``u_template``, then lies 2.13 mm from the root. The far macro of the west column in each bank is turned so that its farther clock pin faces the channel between its rows, which brings ``clk0`` of ``u_txbuf2`` and ``u_prod1`` from 2.05 to 1.68 mm.
+
+Every ``clk_samp`` sink is a clock gate. Each block gate (``cg_*``) is cloned once for every cluster of at most 12 of its sinks within 50 um and placed at the cluster's middle. Registers that no block gate covers get gates of their own (``cg_free_*``) held open by a tie cell. A gate then drives at most about 40 fF, which keeps its rising slew under the 150 ps clock pin limit at the typical corner. The 30 converter port flops hang on a branch of their own: a ``clkinv_4`` at the NAND, a ``clkdlybuf4s50_2`` and a ``clkinv_16`` at the flops' middle. The tree builder builds the ``clk_phy`` and ``clk_host`` trees.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Each stage's delay below is read from the ss Liberty at that stage's own input slew and load (OpenSTA on the tree of the second-pass floorplan with placement parasitics, latest sink ``u_template.din0[23]``, rising edge at the ``clk_s75`` pin). Wire adds 0.215 fF per um on met3 and 0.148 fF per um on met4 to the pins of each net.
+
+.. list-table:: ``clk_samp`` latency to the latest sink at ss, av
    :header-rows: 1
-   :widths: 70 30
-
-   * - Sink
-     - Distance (mm)
-   * - ``det_autocorr`` and ``det_control`` flops in the east side strip near the south core edge
-     - up to 3.09
-   * - ``clk1`` of ``u_txbuf3``
-     - 2.54
-   * - ``clk1`` of ``u_txbuf1``
-     - 2.48
-   * - ``clk0`` of ``u_txbuf3``
-     - 2.26
-   * - ``clk1`` of ``u_prod2``
-     - 2.20
-   * - ``clk1`` of ``u_prod0``
-     - 2.13
-   * - ``clk1`` of ``u_template``
-     - 1.94
-
-The latency budget takes 0.5 ns per mm for a buffered trunk at ss. The planned column uses the 2.5 mm of the plan, and the placed column the 3.09 mm above.
-
-.. list-table:: ``clk_samp`` latency at ss, both rate modes (estimate)
-   :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 14 14 16 16
 
    * - Stage
-     - Planned (ns)
-     - As placed (ns)
-   * - Input buffer, branch gate, inverter and NAND combine
-     - 1.00
-     - 1.00
-   * - Trunk, 2.5 mm and 3.09 mm
-     - 1.25
-     - 1.55
-   * - Leaf buffer or clock gate
-     - 0.35
-     - 0.35
-   * - Latest sink
-     - 2.60
-     - 2.90
+     - Load (pF)
+     - Input slew (ns)
+     - Delay (ns)
+     - Arrival (ns)
+   * - Pin, input buffer ``clkbuf_8``
+     - 0.012
+     - 0.071
+     - 0.28
+     - 0.28
+   * - Branch gate ``sdlclkp_4``
+     - 0.014
+     - 0.066
+     - 0.34
+     - 0.62
+   * - Branch inverter ``clkinv_4``
+     - 0.010
+     - 0.106
+     - 0.10
+     - 0.72
+   * - NAND ``nand3_4``
+     - 0.021
+     - 0.052
+     - 0.13
+     - 0.85
+   * - Driver ``clkbuf_16``, trunk and root
+     - 0.259
+     - 0.149
+     - 0.53
+     - 1.39
+   * - Root ``clkinv_16``, four inverters
+     - 0.668
+     - 0.403
+     - 0.75
+     - 2.14
+   * - Five levels ``clkinv_16``
+     - 0.08 to 0.44
+     - 0.11 to 0.71
+     - 2.19
+     - 4.33
+   * - Leaf gate ``sdlclkp_4``, ten sinks
+     - 0.028
+     - 0.114
+     - 0.42
+     - 4.75
    * - Latest sink with the 5% late derate
-     - 2.73
-     - 3.04
-   * - Limit of the specification
-     - 3.00
-     - 3.00
-   * - Margin
-     - 0.27
-     - -0.04
-   * - Earliest sink allowed by the 0.6 ns skew limit (latest less 0.60)
-     - 2.00
-     - 2.30
-   * - Converter port flops, on a padded branch
-     - 2.10 to 2.30
-     - 2.30
+     -
+     -
+     -
+     - 4.99
 
-The ``clk_s50`` branch of the mux has the same cells as the ``clk_s75`` branch, so the table holds in both rate modes. The converter port flops hang on a short branch of their own, padded only as far as the skew window needs, because every nanosecond of their insertion comes out of the output budget below. As placed, the latest sink would exceed the limit, and the skew window would push the port flops to the top of their planned range. The far logic must therefore be held within about 2.5 mm of the root before the clock tree step.
+The mux takes 0.85 ns and the leaf gate 0.42 ns before and after any wire is driven. About 1,750 leaf gates carry 7 pF of clock pins, and a ``clkinv_16`` stage costs 0.3 to 0.4 ns per 0.25 to 0.45 pF at the slews that such stages pass on. Reaching them over the 2.2 mm from the root therefore takes the six stages above, and the 3.0 ns insertion of the specification is not met by this mux and sink count. Trials of other level counts, spans and root loads (``runs/clock_tree.rst``) gave 4.76 to 5.81 ns. The converter port flops see the clock at 2.38 ns, which meets the output budget below, so the skew over every sink is about 2.4 ns against the limit of 0.6 ns.
 
-At 75 MHz and 50% duty each phase is 6.667 ns. The 6.6 ns limit on every phase at the sinks leaves 0.067 ns for the difference between rise and fall delay along the whole path, from the ``clk_s75`` pin to the sink. The SRAM drives its read data after the falling edge, so the low phase matters as much as the high phase.
-
-Clock tree as built
-~~~~~~~~~~~~~~~~~~~
-
-The clock tree stage (``flow/cts.tcl``) builds the ``clk_samp`` tree itself:
-
-* Each block clock gate (``cg_*``) is cloned once for every cluster of at most 16 of its sinks within 60 um, and each clone sits at its cluster's middle, so the gates are at the leaves.
-* The ``clk_samp`` registers that no block gate covers get gates of their own (``cg_free_*``) with the enable tied high, so that every sink of the tree is a gate.
-* The 30 converter port flops hang on a branch of their own, off the tree: one buffer right at the mux output (``clk_samp_branch``) and one at the flops' middle (``clk_samp_port``).
-* A root buffer (``clk_samp_root``) right at the mux output drives three levels of ``clkbuf_16``, built from the gates up. Each level groups its sinks into clusters of at most 30 within 1,200 um, 6 within 2,400 um and 6 at any distance (half perimeter), with one buffer at each cluster's middle, which gives 68, 16 and 4 buffers.
-* The tree builder builds the ``clk_phy`` and ``clk_host`` trees. The converter clocks between their pins and the mux keep their few cells, behind an input buffer at each pin.
-
-A ``clkbuf_16`` at ss costs about 0.2 ns plus 1 ns per pF of load, and the farthest sinks lie about 3.6 mm from the mux, so each level costs 0.5 to 1 ns, far more than the 0.5 ns per mm of the estimate above. Before timing repair, with placement parasitics, ``clk_samp`` reaches its latest sink 5.10 ns after the ``clk_s75`` pin in av and its tree sinks from about 4.1 ns on, and the converter port flops see it at 1.23 ns. The insertion limit of 3.0 ns and the skew limit of 0.6 ns are therefore missed, and the timing repair after the tree absorbs the difference between the port branch and the tree. Heavily loaded buffers rise slower than they fall, so the high phase at the latest sinks is 5.95 ns, under the 6.6 ns limit. The trials behind this tree, and the tree builder's results on the same placement, are in ``runs/clock_tree.rst``.
+At 75 MHz and 50% duty each phase is 6.667 ns. The 6.6 ns limit on every phase at the sinks leaves 0.067 ns for the difference between rise and fall delay along the whole path, from the ``clk_s75`` pin to the sink. The ``nand3_4`` of the mux falls about 0.09 ns slower than it rises, which alone takes the low phase at its output to 6.57 ns. The SRAM drives its read data after the falling edge, so the low phase matters as much as the high phase. The ``clk_s50`` branch of the mux has the same cells as the ``clk_s75`` branch, so the figures hold in both rate modes, and at 20 ns the phases have ample room.
 
 West edge budgets
 -----------------

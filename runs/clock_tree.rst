@@ -211,3 +211,82 @@ The functional constraints give the reset ports no hold relation, so the flow's 
    shift after repair
    worst slack max 7.95
    worst slack min 0.11
+
+Root in the middle of the band
+------------------------------
+
+The second pass moves the ``clk_samp`` root from the mux to the middle of the band and keeps the band logic out of the east side strip (``flow/floorplan.tcl``), so that no sink lies more than 2.2 mm from the root. A buffer abutting the NAND drives a 1 mm trunk to a ``clkinv_16`` root over the channel between the macro columns, and ``clkinv_16`` levels built from the gates up hang below it, six inversions on every path. The converter port flops keep a branch of their own: an inverter beside the NAND, one ``clkdlybuf4s50_2`` beside a ``clkinv_16`` at the flops' middle. Leaf gates now cluster at most 12 sinks within 50 um, about 40 fF, because 16 sinks within 60 um gave 0.153 ns of rising slew at the typical corner. Tree cells that would stand inside an SRAM's keep-out are moved to its nearest edge.
+
+The structure was reviewed before it was built, by working its cases through with the Liberty at each stage's own input slew and load (the design review, T1 to T7). The review showed that the mux alone takes 0.85 ns to the NAND output and the leaf gate 0.42 ns, that 1,750 leaf gates at 4 fF each cannot be reached over 2.8 mm by six stages of 0.25 pF, and that its best top-down model still gave 4.50 ns. So the 3.0 ns of the specification is out of reach for this mux, gate and sink count, whatever the clustering.
+
+Trials on the placement of the second-pass floorplan (old RTL, flow of the ``clock-tree`` trials), read by ``scripts/clock_report.tcl`` after the tree (av, ss, placement parasitics, before timing repair). Levels are count and span in um, from the gates up. The port flops are at 2.54 ns with the inverter driver and at 2.38 ns with the buffer driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 10 10 10 10 22
+
+   * - Trial
+     - Driver, root and levels
+     - Insertion (ns)
+     - Skew (ns)
+     - High (ns)
+     - Low (ns)
+     - Cause of the latest arrival
+   * - t1
+     - inv, inv, 24/250 4/700 4/1500 4/any
+     - 5.01
+     - 2.46
+     - 6.77
+     - 6.41
+     - root drives 8 inverters, 1.32 pF, 1.06 ns with a 1.26 ns slew
+   * - t2
+     - inv, buf, 24/300 4/800 4/any
+     - 5.81
+     - 3.27
+     - 6.77
+     - 5.42
+     - three levels for 1,750 gates, each over 0.4 pF
+   * - t3
+     - inv, buf, 32/450 4/1000 8/any
+     - 5.28
+     - 2.74
+     - 6.77
+     - 5.80
+     - as t2
+   * - t4
+     - inv, inv, 24/500 4/1000 4/any 2/any
+     - 4.83
+     - 2.28
+     - 6.77
+     - 6.40
+     - root drives 8
+   * - t5
+     - buf, inv, 24/250 4/700 4/1500 3/any 3/any
+     - 4.76
+     - 2.38
+     - 6.46
+     - 6.61
+     - root 0.67 pF (0.75 ns), then 0.58, 0.47, 0.54, 0.40, 0.21 and the gate 0.42 ns
+   * - t6
+     - inv, inv, 32/600 4/1200 2/any 2/any
+     - 5.08
+     - 2.54
+     - 6.77
+     - 6.38
+     - root drives 10
+   * - t7
+     - buf, inv, 24/250 4/700 4/1500 3/any 4/any
+     - 4.88
+     - 2.50
+     - 6.54
+     - 6.61
+     - root drives 2, each driving four over 0.5 pF
+   * - t8
+     - buf, inv, 24/250 4/700 3/1000 3/any 3/any
+     - 5.39
+     - 3.02
+     - 6.39
+     - 6.61
+     - more top levels, each 0.35 ns
+
+The flow takes t5. Its latest path (``u_template.din0[23]``) adds up as 0.85 ns to the NAND output, 0.53 ns for the driver on the trunk (0.26 pF), 0.75 ns for the root (four inverters, 0.67 pF), 2.19 ns for the five levels and 0.42 ns for the gate. The high phase falls to 6.46 ns at port flops of the far transmit bank. The heavily loaded levels (the root at 0.67 pF passes a 0.71 ns slew) rise and fall unequally, and with a buffer as driver the differences no longer cancel. With the inverter driver (t1) the high phase passes at 6.77 ns and the low phase falls to 6.41 ns instead, because the NAND falls 0.09 ns slower than it rises, so the low phase is already 6.57 ns at its output. The review's cure for the NAND is a matched gate ahead of it, in the RTL of the mux, which is not changed after the freeze.

@@ -237,3 +237,22 @@ The ECO stage's incremental detailed route had stopped on DRT-1010 on the 0b3eb0
      - 513 / 59
 
 The repair resized or added 389 cells and rerouted 892 nets, and the route ended with no marker after 21 minutes. The antenna round took the antenna nets from 201 to 23, again with no router marker. The figure before repair includes the reset bypass paths, which exist in test mode only, so it is not comparable with the others. The repaired nets lose part of their gain once routed, because repair on the routed database cannot see the parasitics of the nets that it adds (EST-0027). The stage is therefore still beside the chain to the GDS, and no sign-off has run on its output.
+
+Repair at global route
+----------------------
+
+Repair of slew, capacitance and timing on global route parasitics was tried again on the aa67a37 database (its ``4_3_shift_repair.odb``), with incremental global routing started before ``repair_design`` as in the ECO stage. After 16 minutes it had still not finished its first pass. A backtrace of the running tool showed where the time went:
+
+.. code-block:: text
+
+   grt::Graph2D::updateUsageH
+   grt::FastRouteCore::mazeRouteMSMD
+   grt::FastRouteCore::run
+   grt::GlobalRouter::findRouting
+   grt::GlobalRouter::updateDirtyRoutes
+   est::EstimateParasitics::updateParasitics
+   rsz::RepairDesign::repairNet
+
+After each net it repairs, the resizer asks for the changed nets to be routed again, and the router then runs its rip-up and reroute rounds on the whole overflow, which stays in the gcell row along the SRAM top edges whatever it does. With the first route's 30 rounds each such call took seconds. Started with three rounds instead (``global_route -start_incremental -congestion_iterations 3 -allow_congestion``) on the same database after antenna repair, ``repair_design`` finished in 1.5 minutes (268 cells resized, 441 buffers, 295 nets), setup repair in 30 seconds and hold repair in 10 seconds. The closing ``global_route -end_incremental`` then spent 15 minutes looking for nets near the same overflow (``grt::FastRouteCore::getCongestionNets``) and was stopped.
+
+The stage therefore repairs on the parasitics of its first route without incremental routing, legalizes the new and resized cells with the rest locked, and routes the whole design again with the first route's settings. Antenna repair comes last, on the final guides. With test mode held off, the first route's parasitics read -0.36 ns of setup (TNS -0.79 ns) in av on the aa67a37 database; the -2.35 ns that the same database reads with test mode free is a reset bypass path that exists in shift only.
