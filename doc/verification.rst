@@ -35,14 +35,17 @@ Two comparisons are looser than bit for bit, because the specification leaves th
      - 200 flips of ``rate_sel`` at random phase under transmit traffic, then a checked single-symbol frame after each of the last five flips. The bench sees only the ports, so it takes the ``clk_samp`` edges from the times at which ``dac_data`` changes. Each change must fall on a rising edge of ``clk_s75`` or ``clk_s50``, no low phase may be shorter than 6.6 ns, and at least 150 of the clock changes must be seen.
      - R8, R12
    * - ``registers``
-     - Reset value and access type of every index, reserved bits, ``CTRL`` commands and ``IRQ_STATUS`` clearing. Template writes and read-back in both banks and during a transmit frame, a write to the bank in use, swaps while transmitting (two of them make one). Back-to-back coefficient loads from short mains half-cycles, during which ``LOADING`` must be seen in at least 20 of 40 ``STATUS`` reads, with a template write and a swap among them. Direction changes during loads: a change to transmit that cuts a load short, and a change back to transmit during the filter flush with a swap pending. ``DET_LAG`` writes of both rates.
+     - Reset value and access type of every index (the transmit schedule registers ``TX_PAYLOAD``, ``TX_HEADER`` and ``TX_LEAD`` of both rates among them), reserved bits, ``CTRL`` commands and ``IRQ_STATUS`` clearing. Template writes and read-back in both banks and during a transmit frame, a write to the bank in use, swaps while transmitting (two of them make one). Back-to-back coefficient loads from short mains half-cycles, during which ``LOADING`` must be seen in at least 20 of 40 ``STATUS`` reads, with a template write and a swap among them. Direction changes during loads: a change to transmit that cuts a load short, and a change back to transmit during the filter flush with a swap pending. ``DET_LAG`` writes of both rates.
      - R3, R10, S1, F1
    * - ``detect_eighths``
      - A G.hn mains half-cycle of 40,000 cycles with one frame detected in each eighth, each through its own channel and template. Checks ``rx_data``, ``rx_sof``, ``FRAME_TIME`` and ``SFO`` against the model. Then zero crossings during a transmit frame, and half-cycles of a few samples, with ``MAINS`` and the eighth index read afterwards.
      - R4, R6, R7, R11
    * - ``av_tx_back_to_back``
-     - AV symbols back to back at prefixes of 3,534 and 417 samples, then eight short AV frames through eight sets of filter coefficients that together give every Booth digit of every coefficient each of its values (folders ``fir_digits``), then G.hn symbols at a prefix of 3,534. The short frames also take prefix reads from sample 0, *R* = 0 and two-symbol frames. ``tx_valid`` is high whenever ``tx_ready`` allows, and ``dac_data`` is compared bit for bit.
+     - AV symbols back to back at prefixes of 3,534 and 417 samples, then eight short AV frames through eight sets of filter coefficients that together give every Booth digit of every coefficient each of its values (folders ``fir_digits``), then G.hn symbols at a prefix of 3,534. The short frames also take prefix reads from sample 0, *R* = 0 and two-symbol frames. ``tx_valid`` is high whenever ``tx_ready`` allows, and ``dac_data`` is compared bit for bit. The run ends with the folders of ``tx_schedule``.
      - R1
+   * - ``tx_schedule``
+     - Transmit frames with a prefix schedule. An AV frame with header, leading and payload prefixes of 1,374 + 372, 567 + 372 and 417 + 372 samples (one, two and two symbols), which follows a frame of random words cut by ``ABORT`` in its header symbol, and a G.hn frame with 576 + 128, 384 + 128 and 192 + 128 (two, one and one symbols). Then two AV frames of *N* = 512, with a new schedule written through the register port in the body of the second symbol of the first frame. Checks ``dac_data`` bit for bit frame by frame, so that the AV frame must start its schedule again after ``ABORT``, the first of the two frames must keep the schedule latched at its start and the second must take the new one, the read-back of the three registers while the first frame is still in progress, and that ``IRQ_STATUS`` holds only ``TX_END``. The sign-off list leaves this run out, because the tool takes at most twelve runs and ``av_tx_back_to_back`` applies the same folders. It can be run alone with ``tb/run.sh tx_schedule``.
+     -
    * - ``rx_guards``
      - Four AV frames back to back with payload guards of 417, 567, 3,534 and 417 samples, the last set by a write after the deadline, and payload samples that cover every 12-bit code. ``SYM_LEN`` is written in the header guard of the first frame, which must keep the *N* of its start. An ``rx_ready`` stall of 30 cycles in the third frame and ``ABORT`` in the last. Checks ``rx_data`` and ``rx_sof`` bit for bit, ``GUARD_LATE``, ``RX_OVERFLOW``, that both frames are cut, and that ``STATUS.RX_FRAME`` falls after each frame end.
      - R4, R5, S3, S6
@@ -125,7 +128,7 @@ Checks beside the sign-off tool
      - Runs in CI. Its record on a database with faults put in is ``runs/floorplan_check.rst``.
      - R14
    * - Model tests (``model/test_model.py``)
-     - The model against the formulas of the specification, among them the autocorrelator metric with a 6 dB step between the windows and the sign and bias of the SFO estimate at -100, 0 and +100 ppm.
+     - The model against the formulas of the specification, among them the autocorrelator metric with a 6 dB step between the windows and the sign and bias of the SFO estimate at -100, 0 and +100 ppm. Frames framed with the AV and the G.hn prefix schedules of ``tx_schedule`` pass through the guard strip model with guards equal to the prefixes less *R*, from the first guard sample on. Body samples 0 to *N* - *R* - 1 of every symbol must come back exactly, and the last *R* as the windowed sum with the next symbol's prefix (the tail after the last symbol). The leading prefix on the payload symbols must lose every payload body under the AV guards, and a schedule that changes between two frames must hold only from the second frame.
      - Runs in CI (pytest).
      - R6, R7
    * - Scan shift simulation (``scripts/scan_shift.sh``)

@@ -157,8 +157,8 @@ class Transmitter:
     def __init__(self, registers):
         self.registers = registers
 
-    def run(self, symbols):
-        framer = TxFramer()
+    def run(self, symbols, schedules=None):
+        framer = TxFramer(schedules)
         framed, frames = framer.run(symbols)
         self.framed = framed
         fir = TxFir(self.registers.fir_coefficients())

@@ -2,7 +2,7 @@
 import os
 import sys
 import time as clock
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -83,14 +83,25 @@ def receive_settings(rate, length, header, lead, payload, lag, window):
     ]
 
 
-def transmit_settings(rate, length, prefix, overlap, step, coefficients=None):
-    writes = [
-        rate_write(rate, reg.SYM_LEN, length),
-        rate_write(rate, reg.TX_PAYLOAD, prefix | overlap << 16),
-        rate_write(rate, reg.TX_HEADER, prefix),
-        rate_write(rate, reg.TX_LEAD, prefix),
-        rate_write(rate, reg.WIN_STEP, step),
+def prefix_schedule(prefix):
+    """A schedule as given, or one prefix for every symbol (both counts 0)."""
+    if isinstance(prefix, reg.PrefixSchedule):
+        return prefix
+    return reg.PrefixSchedule(prefix, 0, prefix, 0, prefix)
+
+
+def schedule_writes(rate, schedule, overlap):
+    return [
+        rate_write(rate, reg.TX_PAYLOAD, schedule.payload_prefix | overlap << 16),
+        rate_write(rate, reg.TX_HEADER, schedule.header_prefix | schedule.header_count << 16),
+        rate_write(rate, reg.TX_LEAD, schedule.lead_prefix | schedule.lead_count << 16),
     ]
+
+
+def transmit_settings(rate, length, prefix, overlap, step, coefficients=None):
+    writes = [rate_write(rate, reg.SYM_LEN, length)]
+    writes += schedule_writes(rate, prefix_schedule(prefix), overlap)
+    writes.append(rate_write(rate, reg.WIN_STEP, step))
     c = FIR[rate] if coefficients is None else coefficients
     for pair in range(4):
         value = (c[2 * pair] & 0xFFF) | (c[2 * pair + 1] & 0xFFF) << 16
@@ -224,10 +235,18 @@ def receive_folder(name, rate, bank, writes, adc, result, mains=(), timed=(), cu
 
 # transmit
 
-def transmit_folder(run, name, rate, settings, frames_symbols, coefficients=None):
+def transmit_folder(run, name, rate, settings, frames_symbols, coefficients=None, change=None):
+    """settings is (N, prefix or PrefixSchedule, R, WIN_STEP).
+
+    change, if given, is (schedule, symbol): the bench writes that schedule while the body of that
+    symbol of the first frame goes out, so the first frame keeps its own and every later frame
+    takes the new one."""
     length, prefix, overlap, step = settings
-    writes = finish(transmit_settings(rate, length, prefix, overlap, step, coefficients) + [control(1)])
+    schedule = prefix_schedule(prefix)
+    writes = finish(transmit_settings(rate, length, schedule, overlap, step, coefficients) + [control(1)])
     bank = run.setup(rate, writes)
+    assert run.registers.tx_schedule() == schedule and run.registers.tx_overlap() == overlap
+    schedules = [schedule] if change is None else [schedule, change[0]]
     symbols = []
     tx = []
     frame_words = []
@@ -235,13 +254,13 @@ def transmit_folder(run, name, rate, settings, frames_symbols, coefficients=None
         first = len(tx)
         for index, samples in enumerate(frame):
             last = index == len(frame) - 1
-            symbols.append(Symbol(samples, prefix, overlap, step, last))
+            symbols.append(Symbol(samples, schedule.prefix(index), overlap, step, last))
             for n, v in enumerate(samples):
                 tx.append((int(last and n == len(samples) - 1) << 16) | (v & 0xFFFF))
         frame_words.append((first, len(tx) - first, len(frame)))
 
     transmitter = Transmitter(run.registers)
-    stream, spans, framer = transmitter.run(symbols)
+    stream, spans, framer = transmitter.run(symbols, schedules)
     assert framer.underruns == 0, f'{name}: underrun in the ideal framer'
     assert len(spans) == len(frames_symbols)
 
@@ -253,11 +272,52 @@ def transmit_folder(run, name, rate, settings, frames_symbols, coefficients=None
         frame_nonzero = len(dac) + next(i for i, v in enumerate(output) if v)
         meta_frames.append([first, words, count, len(dac), end - start, frame_nonzero, len(output), reg.IRQ_TX_END])
         dac += output
-    folder = Folder(name, rate, 1, bank, regs=writes, tx=tx, dac=dac, frames=meta_frames,
+    for f, ((start, end), frame) in enumerate(zip(spans, frames_symbols)):
+        used = schedules[min(f, len(schedules) - 1)]
+        assert end - start == sum(used.prefix(k) + length - overlap for k in range(len(frame))) + overlap
+    timed = schedule_change(run, name, rate, length, overlap, schedules, spans, frames_symbols, change, symbols)
+    folder = Folder(name, rate, 1, bank, regs=writes, writes=timed, tx=tx, dac=dac, frames=meta_frames,
                     irq=reg.IRQ_TX_END, dac_nonzero=meta_frames[0][5])
     folder.slack = framer.slack
     folder.saturated = sum(1 for v in dac if v in (2047, -2048))
+    if change is not None:
+        folder.schedules = schedules
     return folder
+
+
+def schedule_change(run, name, rate, length, overlap, schedules, spans, frames_symbols, change, symbols):
+    """Timed writes of the new schedule, indexed by word of dac.hex, after checking that they matter."""
+    if change is None:
+        return []
+    old, new = schedules
+    _, symbol = change
+    first_frame = len(frames_symbols[0])
+    assert len(frames_symbols) == 2 and 0 < symbol < first_frame - 1
+    entries = {old.header_prefix, old.lead_prefix, old.payload_prefix, new.header_prefix, new.lead_prefix,
+               new.payload_prefix}
+    assert len(entries) == 6, f'{name}: the two schedules share a prefix'
+    assert old.header_count + old.lead_count != new.header_count + new.lead_count
+    assert old.header_count + old.lead_count < first_frame
+
+    # the write starts in the middle of the body of that symbol, far from either frame start
+    offset = sum(old.prefix(k) + length - overlap for k in range(symbol)) + old.prefix(symbol) + (length - overlap) // 2
+    frame_end = spans[0][1] - spans[0][0]
+    assert MARGIN <= offset and offset + 3 * MARGIN <= frame_end, f'{name}: write at {offset} of {frame_end}'
+    timed = [(offset, address, data) for address, data in schedule_writes(rate, new, overlap)]
+    for _, address, data in timed:
+        run.registers.write(address, data)
+    assert run.registers.tx_schedule() == new and run.registers.tx_overlap() == overlap
+
+    # the vectors must tell the latch at the frame start from a write never taken or taken at the next symbol
+    unchanged, _, _ = Transmitter(run.registers).run(symbols, [old])
+    changed, _, _ = Transmitter(run.registers).run(symbols, schedules)
+    assert changed[:frame_end] == unchanged[:frame_end] and changed != unchanged
+    per_symbol = [replace(item, prefix=(old if k <= symbol else new).prefix(k))
+                  for k, item in enumerate(symbols[:first_frame])]
+    per_symbol += [replace(item, prefix=new.prefix(k)) for k, item in enumerate(symbols[first_frame:])]
+    taken_early, _, _ = Transmitter(run.registers).run(per_symbol)
+    assert taken_early[:frame_end] != changed[:frame_end]
+    return timed
 
 
 def random_symbols(generator, count, length, rate, rms=400.0):
@@ -304,6 +364,28 @@ def av_tx_back_to_back(folders):
     fir_digits(folders, run)
     folders.append(transmit_folder(run, 'av_tx_back_to_back/ghn', reg.GHN, (2048, 3534, 372, 176),
                                    [random_symbols(generator, 3, 2048, reg.GHN)]))
+
+
+def tx_schedule(folders):
+    """Header, leading and payload prefixes, each a guard plus R, and a schedule written in mid-frame."""
+    run = Run(reg.AV)
+    generator = np.random.default_rng(1001)
+    av = reg.PrefixSchedule(1374 + 372, 1, 567 + 372, 2, 417 + 372)
+    folders.append(transmit_folder(run, 'tx_schedule/av', reg.AV, (3072, av, 372, 176),
+                                   [random_symbols(generator, 5, 3072, reg.AV)]))
+
+    # both counts differ from those of the AV copy, which holds the schedule above meanwhile
+    ghn = reg.PrefixSchedule(576 + 128, 2, 384 + 128, 1, 192 + 128)
+    folders.append(transmit_folder(run, 'tx_schedule/ghn', reg.GHN, (2048, ghn, 128, 512),
+                                   [random_symbols(generator, 4, 2048, reg.GHN)]))
+
+    # the sums of the counts differ, so that counts taken at each symbol would move the payload start,
+    # and the two counts of the new schedule differ, so that its read-back tells them apart
+    first = reg.PrefixSchedule(200 + 64, 1, 120 + 64, 2, 80 + 64)
+    second = reg.PrefixSchedule(96 + 64, 3, 240 + 64, 1, 160 + 64)
+    folders.append(transmit_folder(run, 'tx_schedule/change', reg.AV, (512, first, 64, 1024),
+                                   [random_symbols(generator, 5, 512, reg.AV),
+                                    random_symbols(generator, 5, 512, reg.AV)], change=(second, 1)))
 
 
 def booth_rows(value):
@@ -842,13 +924,15 @@ def summary(folder):
             sfo = frame[2] - (1 << 16) if frame[2] & 0x8000 else frame[2]
             lines.append(f'  frame {index}: FRAME_TIME {frame[0]}, peak {frame[1]}, SFO {sfo}, eighth {frame[3]},'
                          f' {frame[5]} words, end {frame[6]}, irq 0x{frame[7]:02x}')
-    for label in ('slack', 'saturated', 'peaks', 'sfo_terms', 'agc_summary'):
+    for label in ('slack', 'saturated', 'peaks', 'sfo_terms', 'agc_summary', 'schedules'):
         if hasattr(folder, label):
             lines.append(f'  {label}: {getattr(folder, label)}')
     if folder.mains_length:
         lines.append(f'  MAINS length {folder.mains_length}')
     if folder.cut != NO_CUT:
         lines.append(f'  cut after sample {folder.cut}')
+    if folder.direction and folder.writes:
+        lines.append(f'  {len(folder.writes)} writes from dac word {folder.writes[0][0]}')
     return '\n'.join(lines)
 
 
@@ -871,7 +955,7 @@ def main():
     start = clock.time()
     self_check()
     folders = []
-    for case in (workload, av_tx_back_to_back, rx_guards, refill, detect_eighths, agc, tx_rx_tx,
+    for case in (workload, av_tx_back_to_back, tx_schedule, rx_guards, refill, detect_eighths, agc, tx_rx_tx,
                  rate_switch, templates):
         case(folders)
     for folder in folders:

@@ -10,6 +10,7 @@ from datapath import FILTER_FLUSH, Receiver, Transmitter
 from det_autocorr import DetAutocorr, reference_sums
 from det_control import sfo_estimate
 from det_matched import TAPS, DetMatched, reference_output
+from fixed import saturate, signed
 from mains_phase import MainsPhase
 from rx_agc import HOLD_SLACK, RxAgc, detector_sample, hold_variants, hold_windows, replay
 from rx_guard_strip import RxGuardStrip
@@ -175,6 +176,122 @@ def test_transmitter_output_starts_with_filter_delay():
     assert len(output) == 256 + 15
     assert output[:17] == [0] * 17
     assert output[17] == 300
+
+
+# prefix schedule
+
+AV_SCHEDULE = reg.PrefixSchedule(1374 + 372, 1, 567 + 372, 2, 417 + 372)
+GHN_SCHEDULE = reg.PrefixSchedule(576 + 128, 2, 384 + 128, 1, 192 + 128)
+
+
+def schedule_frames(generator, schedules, counts, length, overlap, step):
+    bodies = []
+    symbols = []
+    for count in counts:
+        for index in range(count):
+            body = [int(v) for v in generator.integers(-1500, 1500, length)]
+            bodies.append(body)
+            symbols.append(Symbol(body, 0, overlap, step, last=index == count - 1))
+    output, frames = TxFramer(schedules).run(symbols)
+    return bodies, output, frames
+
+
+def guard_registers(rate, length, schedule, overlap, symbols):
+    """Receive guards of a transmit schedule: each prefix less the overlap."""
+    registers = reg.Registers(rate)
+    payload = symbols - schedule.header_count - schedule.lead_count
+    for offset, value in ((reg.SYM_LEN, length),
+                          (reg.RX_HEADER, schedule.header_prefix - overlap | schedule.header_count << 16),
+                          (reg.RX_LEAD, schedule.lead_prefix - overlap | schedule.lead_count << 16),
+                          (reg.RX_PAYLOAD, schedule.payload_prefix - overlap | payload << 16)):
+        registers.write(reg.rate_address(rate, offset), value)
+    return registers
+
+
+def strip_frame(samples, registers, length):
+    """Body samples of each symbol as the guard strip writes them, from the first guard sample on."""
+    strip = RxGuardStrip()
+    strip.start(registers)
+    words = []
+    for sample in samples:
+        word, ended = strip.step(sample, registers)
+        if word is not None:
+            words.append(word)
+        if ended:
+            break
+    assert [w >> 12 for w in words] == [1] + [0] * (len(words) - 1)
+    values = [signed(w & 0xFFF, 12) for w in words]
+    return [values[k:k + length] for k in range(0, len(values), length)]
+
+
+def overlap_sums(bodies, schedule, length, overlap, step):
+    """Last R body samples of each symbol as received: the windowed sum with the next symbol's prefix,
+    and the tail for the last symbol."""
+    sums = []
+    for k, body in enumerate(bodies):
+        tail = body[length - overlap:]
+        if k + 1 < len(bodies):
+            start = length - schedule.prefix(k + 1) % length
+            prefix = [bodies[k + 1][(start + i) % length] for i in range(overlap)]
+        else:
+            prefix = [0] * overlap
+        q = [window_index(i, step) for i in range(overlap)]
+        sums.append([saturate((prefix[i] * WINDOW[q[i]] + tail[i] * WINDOW[127 - q[i]] + 2048) >> 12, 12)
+                     for i in range(overlap)])
+    return sums
+
+
+@pytest.mark.parametrize('rate, schedule, length, overlap, step, count', [
+    (reg.AV, AV_SCHEDULE, 3072, 372, 176, 6),
+    (reg.GHN, GHN_SCHEDULE, 2048, 128, 512, 4),
+])
+def test_receive_guards_find_every_body_of_a_prefix_schedule(rate, schedule, length, overlap, step, count):
+    generator = np.random.default_rng(1100 + rate)
+    bodies, output, frames = schedule_frames(generator, [schedule], [count], length, overlap, step)
+    start, end = frames[0]
+    assert end - start == sum(schedule.prefix(k) + length - overlap for k in range(count)) + overlap
+
+    # the first guard sample follows the overlap of the first symbol
+    received = strip_frame(output[start + overlap:end], guard_registers(rate, length, schedule, overlap, count), length)
+    assert len(received) == count
+    sums = overlap_sums(bodies, schedule, length, overlap, step)
+    for k in range(count):
+        assert received[k][:length - overlap] == bodies[k][:length - overlap], k
+        assert received[k][length - overlap:] == sums[k], k
+
+
+def test_leading_prefix_on_the_payload_misses_the_payload_guard():
+    generator = np.random.default_rng(1103)
+    schedule = AV_SCHEDULE
+    wrong = reg.PrefixSchedule(schedule.header_prefix, schedule.header_count, schedule.lead_prefix,
+                               schedule.lead_count, schedule.lead_prefix)
+    length, overlap, step, count = 3072, 372, 176, 5
+    bodies, output, frames = schedule_frames(generator, [wrong], [count], length, overlap, step)
+    start, end = frames[0]
+    received = strip_frame(output[start + overlap:end], guard_registers(reg.AV, length, schedule, overlap, count),
+                           length)
+    ahead = schedule.header_count + schedule.lead_count
+    for k in range(count):
+        found = received[k][:length - overlap] == bodies[k][:length - overlap]
+        assert found == (k < ahead), k
+
+
+def test_schedule_written_in_a_frame_applies_from_the_next():
+    generator = np.random.default_rng(1104)
+    first = reg.PrefixSchedule(200 + 64, 1, 120 + 64, 2, 80 + 64)
+    second = reg.PrefixSchedule(96 + 64, 3, 240 + 64, 1, 160 + 64)
+    length, overlap, step, counts = 512, 64, 1024, [5, 5]
+    bodies, output, frames = schedule_frames(generator, [first, second], counts, length, overlap, step)
+    assert len(frames) == 2
+    for index, (schedule, other) in enumerate(((first, second), (second, first))):
+        start, end = frames[index]
+        frame_bodies = bodies[counts[0] * index:][:counts[index]]
+        samples = output[start + overlap:end]
+        received = strip_frame(samples, guard_registers(reg.AV, length, schedule, overlap, counts[index]), length)
+        assert [b[:length - overlap] for b in received] == [b[:length - overlap] for b in frame_bodies]
+        received = strip_frame(samples + [0] * 4096, guard_registers(reg.AV, length, other, overlap, counts[index]),
+                               length)
+        assert all(received[k][:length - overlap] != frame_bodies[k][:length - overlap] for k in range(counts[index]))
 
 
 # receive
