@@ -194,7 +194,7 @@ The cover names the bench run or the check of :doc:`verification` that shows the
 Known weaknesses
 ----------------
 
-The following are open at commit 29ae17f.
+The following were found after the review. Each row says what became of it.
 
 .. list-table::
    :header-rows: 1
@@ -203,15 +203,12 @@ The following are open at commit 29ae17f.
    * - Weakness
      - Effect
      - Figure
-   * - The transmit prefix is one value per rate (``TX_GUARD``). There is no schedule of header and payload prefixes like the receive guard schedule.
-     - A frame whose header and payload symbols need different prefixes cannot be sent. ``TX_GUARD`` is taken at each symbol start, but the specification gives no deadline for a write between symbols, so rewriting it is not a supported way round.
-     -
    * - ``scan_en`` was not buffered at the first placement.
      - The input port drove every SCE pin directly, and repair skipped the net. Buffering the input ports ahead of repair fixed it.
      - 8,942 SCE pins at a 246 ns slew at TAPS = 128, none at TAPS = 64 (``runs/placement.rst``)
    * - The first synthesis at TAPS = 128 counted twice the planned cells.
      - ABC's delay mapping breaks the compressor trees into two-input gates. TAPS moved to 64, the nearest count to 39,000 in the accepted range, with ABC's ``&nf`` area-delay mapping.
      - 77,718 logic cells at TAPS = 128 (``runs/synthesis.rst``), 42,210 at TAPS = 64 (``runs/placement.rst``)
-   * - ``clk_samp`` sinks lie farther from the clock mux than the 2.5 mm that the latency budget of R13 assumes.
-     - The placer spreads ``det_autocorr`` and ``det_control`` into the east side strip down to the south core edge. At 0.5 ns per mm the farthest sink gives 3.04 ns of derated insertion against the limit of 3.0 ns. Placement must be held nearer the root before the clock tree step.
+   * - ``clk_samp`` sinks lay farther from the clock mux than the 2.5 mm that the latency budget of R13 assumes.
+     - The placer spread ``det_autocorr`` and ``det_control`` into the east side strip down to the south core edge. A soft blockage now keeps the band logic out of the strip, and the root stands in the middle of the band, 2.13 mm from the farthest sink. The insertion still misses 3.0 ns (T2).
      - Up to 3.09 mm, about 1,080 flops beyond 2.5 mm, in the detail-placed database of the placement run (:doc:`floorplan`)

@@ -350,12 +350,12 @@ Registers are 32 bits wide, indexed by ``reg_addr``, and live in the sample doma
      - RW
      - 0x0020_1004
      - Bits 3:0 ``SHIFT``, bits 15:8 ``HOLDOFF``, bits 21:16 ``INIT_GAIN``, bit 24 ``FREEZE``
-   * - 0x10 to 0x1A
+   * - 0x10 to 0x1C
      - AV rate settings
      - RW
      - see below
      - Used while ``STATUS.RATE`` is 0
-   * - 0x20 to 0x2A
+   * - 0x20 to 0x2C
      - G.hn rate settings
      - RW
      - see below

@@ -256,3 +256,5 @@ Repair of slew, capacitance and timing on global route parasitics was tried agai
 After each net it repairs, the resizer asks for the changed nets to be routed again, and the router then runs its rip-up and reroute rounds on the whole overflow, which stays in the gcell row along the SRAM top edges whatever it does. With the first route's 30 rounds each such call took seconds. Started with three rounds instead (``global_route -start_incremental -congestion_iterations 3 -allow_congestion``) on the same database after antenna repair, ``repair_design`` finished in 1.5 minutes (268 cells resized, 441 buffers, 295 nets), setup repair in 30 seconds and hold repair in 10 seconds. The closing ``global_route -end_incremental`` then spent 15 minutes looking for nets near the same overflow (``grt::FastRouteCore::getCongestionNets``) and was stopped.
 
 The stage therefore repairs on the parasitics of its first route without incremental routing, legalizes the new and resized cells with the rest locked, and routes the whole design again with the first route's settings. Antenna repair comes last, on the final guides. With test mode held off, the first route's parasitics read -0.36 ns of setup (TNS -0.79 ns) in av on the aa67a37 database; the -2.35 ns that the same database reads with test mode free is a reset bypass path that exists in shift only.
+
+With the east side strip closed to the band logic and the placer's target density left at 0.5, the old RTL's placement packed the band logic into the middle 1.2 mm of the 2 mm band (``scripts/layout_picture.py`` on its ``3_5_place.odb``), and the first global route of that placement was still running after 47 minutes, against 8.5 minutes on the aa67a37 placement. It was stopped, and global placement now aims at a density of 0.35, so that the logic spreads over the whole band.

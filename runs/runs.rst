@@ -225,5 +225,32 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      -
      - 0 router markers; antenna nets 201 to 23
      - 389 cells added, moved or resized, 892 nets rerouted; 51 minutes
+   * - ``tree-middle-root``
+     - 31cca60 flow on the old RTL (trial folder, not committed)
+     - clock tree and its repair on the second-pass floorplan (east strip closed, placement density 0.5)
+     - +0.07 after repair
+     - 0
+     - +0.10
+     -
+     -
+     - clk_samp 4.76 ns insertion, 2.38 ns skew (t5 of eight trials, ``runs/clock_tree.rst``)
+   * - ``grt-repair-trial``
+     - aa67a37 database, incremental repair at global route
+     - ``repair_design`` and ``repair_timing`` under ``global_route -start_incremental``
+     - -0.36 before repair (test mode held off)
+     - -0.79
+     - +0.07
+     - 51
+     -
+     - 30 rounds: first pass unfinished after 16 min; 3 rounds: repair in 2.5 min, closing incremental route unfinished after 15 min (``runs/routing.rst``)
+   * - ``grt-dense``
+     - 31cca60 flow on the old RTL
+     - first global route of the density 0.5 placement of the second-pass floorplan
+     -
+     -
+     -
+     -
+     -
+     - stopped after 47 minutes in its first route, against 8.5 minutes on the aa67a37 placement; the band logic packed into 1.2 mm of the band (``runs/routing.rst``)
 
 Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree).
