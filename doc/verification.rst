@@ -3,7 +3,7 @@ Verification
 
 Lewisia-DFE is verified against a Python reference model of :doc:`specification`, kept in ``model/``. The model writes the vectors of every bench run into ``tests/cases/``. The top-level testbench in ``tb/`` is written from the specification and the interface chapter, drives and watches only the ports of ``lewisia_dfe``, and compares them with the vectors bit for bit. The sign-off tool runs the bench on the RTL and on the netlists, measures coverage and mutants, and judges equivalence, crossings, timing, layout, IR drop, DRC and LVS. A few scripts of the project's own cover the targets that the tool does not measure.
 
-All twelve bench runs pass on the RTL of commit 29ae17f (``signoff --only design,bench``). No netlist has been simulated yet, because the flow stops after detailed placement.
+All twelve bench runs, and ``tx_schedule`` alone, pass on the RTL of commit 3cdaf1b (the transmit prefix schedule), and CI's sign-off run on commit ddf4c3b passed the bench (19 of 19 items), coverage and mutants. The sign-off runs on the routed layouts (``runs/signoff_aa67a37.rst``) simulated the synthesized and routed netlists.
 
 Bench runs
 ----------
@@ -87,7 +87,7 @@ Mutants and coverage
      - 90%
      - ``signoff --only coverage``
 
-All four figures are from the RTL of commit f3cb522 (the clock mux of finding C1). The surviving mutants change nothing that a port can show, or only under input that the specification forbids:
+All four figures are from CI's sign-off run on commit ddf4c3b: lines 98.99%, branches 98.24%, mutants 28 of 30 (93.3%) and control mutants 18 of 20 (90%). They equal those of the RTL of commit f3cb522, and the two mutants drawn in the new schedule logic were caught. The surviving mutants change nothing that a port can show, or only under input that the specification forbids:
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +204,6 @@ Targets
 Where the checks run
 --------------------
 
-CI runs ``make ci`` on every landing: the model tests, the sign-off tool on the lock, the design description, the bench, mutants and coverage, then the flow through global placement and scan stitching, the constraint check, the floorplan check and the sign-off tool's early check on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The CI flow takes about an hour against the 20 minutes aimed at, most of it in timing-driven global placement (``runs/placement.rst``).
+CI runs ``make ci`` on every landing: the model tests, the sign-off tool on the lock, the design description, the bench, mutants and coverage, then the flow through global placement and scan stitching, the constraint check, the floorplan check and the sign-off tool's early check on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. CI's flow places without the timing-driven passes (``PLACE_TIMING=0``, part of the placement stage's digest) and runs beside the bench, mutants and coverage, so ``.ci/run`` took 15 minutes on a clean clone of commit ddf4c3b with an empty ``HOME``, against about an hour before.
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS, runs the sign-off tool on it in every mode and corner, and then runs the own checks through ``scripts/own_checks.sh``, which fails unless each check passes or stands in ``signoff/pending``. Until the block is signed off, each miss stands in ``signoff/pending`` with its figure, and a miss of an own check is listed under a key without a colon.
