@@ -290,3 +290,9 @@ Trials on the placement of the second-pass floorplan (old RTL, flow of the ``clo
      - more top levels, each 0.35 ns
 
 The flow takes t5. Its latest path (``u_template.din0[23]``) adds up as 0.85 ns to the NAND output, 0.53 ns for the driver on the trunk (0.26 pF), 0.75 ns for the root (four inverters, 0.67 pF), 2.19 ns for the five levels and 0.42 ns for the gate. The high phase falls to 6.46 ns at port flops of the far transmit bank. The heavily loaded levels (the root at 0.67 pF passes a 0.71 ns slew) rise and fall unequally, and with a buffer as driver the differences no longer cancel. With the inverter driver (t1) the high phase passes at 6.77 ns and the low phase falls to 6.41 ns instead, because the NAND falls 0.09 ns slower than it rises, so the low phase is already 6.57 ns at its output. The review's cure for the NAND is a matched gate ahead of it, in the RTL of the mux, which is not changed after the freeze.
+
+On the final RTL (flow of commit 288c5af, placement density 0.35), the same tree after its repairs reads 4.92 ns insertion and 2.56 ns skew in av with placement parasitics (port flops at 2.37 ns), high phase 6.46 ns and low 6.61 ns, and 4.95 ns in ghn with both phases passing. Repair after the tree met setup (+0.06 ns) and hold (+0.10 ns), and the shift repair hold and removal (+0.10 ns). The tree over the floorplan (``scripts/clock_tree_picture.py``, flylines from each driver to its loads, the trunk and the root's net in red, the levels from the root down in magenta, orange, yellow, green and blue):
+
+.. image:: clock_tree.png
+
+The placement of the same run (``place_layout_288c5af.png``) spreads the band logic over the whole band.
