@@ -135,14 +135,14 @@ $(BUILD)/4_3_shift_repair.odb: $(BUILD)/digest/shift_repair
 $(BUILD)/5_1_global_route.odb: $(BUILD)/digest/global_route
 	$(OPENROAD) flow/global_route.tcl -log $(LOGS)/5_1_global_route.log
 
-# The detailed router runs on eight threads, and its result repeats only at a fixed count.
+# The detailed router runs on twelve threads, and its result repeats only at a fixed count.
 $(BUILD)/5_2_route.odb: $(BUILD)/digest/detail_route
-	ROUTE_THREADS=8 $(OPENROAD) flow/detail_route.tcl -log $(LOGS)/5_2_route.log
+	ROUTE_THREADS=12 $(OPENROAD) flow/detail_route.tcl -log $(LOGS)/5_2_route.log
 
 # Timing, slew and capacitance repair on the routed database with routed parasitics, routing of
 # what it changed, and antenna repair of the rerouted nets.
 $(BUILD)/5_3_eco.odb: $(BUILD)/digest/eco
-	ROUTE_THREADS=8 $(OPENROAD) flow/eco.tcl -log $(LOGS)/5_3_eco.log
+	ROUTE_THREADS=12 $(OPENROAD) flow/eco.tcl -log $(LOGS)/5_3_eco.log
 $(BUILD)/6_final.odb: $(BUILD)/digest/fill
 	$(OPENROAD) flow/fill.tcl -log $(LOGS)/6_final.log
 

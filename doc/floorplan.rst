@@ -165,7 +165,7 @@ Across the core of the TAPS = 64 outline, the west channel runs from x = 10.12 t
 
 The near rows turn port 0, the edge with the most pins, towards the band, and ``clk0`` then lies 41.7 um from the band side of the macro. In the east column the far rows are mirrored against the near rows, so that the port 1 edges of both rows share the channel between them. In the west column the far rows repeat the near rows' orientation, so that ``clk0``, the clock pin farther from the root, comes to the channel between the rows: it then lies 1.68 mm from the root instead of 2.05 mm. Port 1 of ``u_template`` (coefficient loads) faces the detector bank and port 0 (host access) the south core edge, and its east edge faces the east strip. Port 0 of the transmit and detector SRAMs only writes, so ``dout0`` is left open on those eight macros. Read data that passes a mux or gate before its capture flop leaves each SRAM through a ``buf_4`` placed 10 um outside the pin, so that the macro's output drives only a short net.
 
-Soft placement blockages cover the middle of the channels between the rows and between the columns and leave 20 um along each macro edge open for the port flops. The placer therefore does not crowd the channel mouths with other logic. A soft blockage also covers the east side strip north and south of the band, except the 25 um beside the east column, where that column's port 1 flops stand. In the first layout the placer spread the autocorrelator and the decision logic down that strip to the south core edge, 3.1 mm from the clock mux. Rows stop 5 um from each macro, and a hard blockage covers the same keep-out.
+Soft placement blockages cover every part of the core outside the band that no macro takes: the channels between the rows and between the columns, the west channel beside both banks, the strips along the north and south core edges, the slot beside the template and the east side strip north and south of the band. The global placer therefore keeps all logic in the band. The SRAM port flops and read buffers are moved beside their pins after global placement and the clock gates of those flops are placed at their middle, so they are the only cells outside the band, together with the repair buffers on their nets. When 20 um along each macro edge stayed open, the placer filled the 40 um left of each detector bank channel and the strip under the template with matched filter logic, and 132 nets then crossed ``u_prod0``, ``u_prod2`` and ``u_template`` in the first global route (``runs/routing.rst``). In the first layout the placer had spread the autocorrelator and the decision logic down the east side strip to the south core edge, 3.1 mm from the clock mux. Rows stop 5 um from each macro, and a hard blockage covers the same keep-out.
 
 .. list-table:: Logic regions
    :header-rows: 1
@@ -180,7 +180,7 @@ Soft placement blockages cover the middle of the channels between the rows and b
    * - Band, east end
      - Stream FIFOs, guard strip, register file and the host side of the register port
    * - Channels and side strip
-     - SRAM port flops, routes from the far bank rows
+     - SRAM port flops and read buffers, the clock gates of those flops, routes from the far bank rows
 
 The regions are the plan. In the placement run only the macros and the 30 converter port flops were placed by the flow's own rules, and the run shows the rest of the logic packed into the middle and east of the band and down the channel beside the detector bank (``runs/placement.rst``).
 
@@ -246,7 +246,7 @@ Clock distribution
 
 The ``clk_samp`` mux stands at the west end of the band beside the converter clock pins. A ``clkbuf_16`` abutting its NAND (``clk_samp_driver``) drives a trunk of about 1 mm to the root, a ``clkinv_16`` (``clk_samp_root``) over the channel between the macro columns in the middle of the band, at (873, 1,887) um. Five levels of ``clkinv_16`` hang below the root, built from the leaf gates up, so every path from the NAND to a leaf gate holds six inverters and keeps the clock's polarity. The trunk, the root's net and every level above the last run on a rule of twice the width and spacing on met3 and met4.
 
-Only SRAM port flops and the converter port flops lie outside the band, because a soft blockage holds the band logic out of the east side strip. The farthest ``clk_samp`` sink, ``clk1`` of ``u_template``, then lies 2.13 mm from the root. The far macro of the west column in each bank is turned so that its farther clock pin faces the channel between its rows, which brings ``clk0`` of ``u_txbuf2`` and ``u_prod1`` from 2.05 to 1.68 mm.
+Only the SRAM port flops, their read buffers and clock gates lie outside the band, because soft blockages hold all other logic out of the channels and strips beside the banks. The farthest ``clk_samp`` sink, ``clk1`` of ``u_template``, then lies 2.13 mm from the root. The far macro of the west column in each bank is turned so that its farther clock pin faces the channel between its rows, which brings ``clk0`` of ``u_txbuf2`` and ``u_prod1`` from 2.05 to 1.68 mm.
 
 Every ``clk_samp`` sink is a clock gate. Each block gate (``cg_*``) is cloned once for every cluster of at most 12 of its sinks within 50 um and placed at the cluster's middle. Registers that no block gate covers get gates of their own (``cg_free_*``) held open by a tie cell. A gate then drives at most about 40 fF, which keeps its rising slew under the 150 ps clock pin limit at the typical corner. The 30 converter port flops hang on a branch of their own: a ``clkinv_4`` at the NAND, a ``clkdlybuf4s50_2`` and a ``clkinv_16`` at the flops' middle. The tree builder builds the ``clk_phy`` and ``clk_host`` trees.
 

@@ -138,52 +138,53 @@ foreach inst [$block getInsts] {
     }
 }
 
-# channel keep-outs
-# Soft blockages hold the global placer out of the middle of the channels between the rows and
-# between the columns, so that logic does not crowd the channel mouths. 20 um along each macro edge
-# stay open for the SRAM port flops.
-set strip 20.0
-set west_left [lindex $column_x 0]
-set west_right [expr {$west_left + $sram_width}]
-set east_left [lindex $column_x 1]
-set east_right [expr {$east_left + $sram_width}]
-set blockages [list \
-    [list [expr {$west_right + $strip}] [expr {$tx_near_top - $sram_height}] [expr {$east_left - $strip}] $tx_far_top] \
-    [list [expr {$west_right + $strip}] [expr {$det_far_top - $sram_height}] [expr {$east_left - $strip}] $det_near_top] \
-    [list $west_left [expr {$tx_near_top + $strip}] $east_right [expr {$tx_far_top - $sram_height - $strip}]] \
-    [list $west_left [expr {$det_far_top + $strip}] $east_right [expr {$det_near_top - $sram_height - $strip}]] \
-    [list [lindex $column_x $template_column] [expr {$template_top + $strip}] \
-        [expr {[lindex $column_x $template_column] + $sram_width}] [expr {$det_far_top - $sram_height - $strip}]]]
-foreach box $blockages {
-    lassign $box x0 y0 x1 y1
-    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    $blockage setSoft
+# keep-outs beside the banks
+# Soft blockages cover every part of the core outside the band that no macro takes, so that the
+# global placer keeps all logic in the band. With 40 um of each channel open, it filled the channels
+# of the detector bank and the strip under the template with matched filter logic, whose nets to the
+# band then crossed the macros and took the first global route to 6,564 of overflow. Port flops,
+# read buffers and clock gates are put beside their SRAM pins by later stages.
+set column_edges {}
+foreach x [lrange $column_x 0 1] {
+    lappend column_edges [expr {round($x * $dbu)}] [expr {round(($x + $sram_width) * $dbu)}]
 }
-
-# The east side strip beside the macro rows holds only the east column's port 1 flops, in the
-# 25 um next to the macros. A soft blockage over the rest keeps the global placer from spreading
-# band logic up and down the strip, which would put clock sinks 1.4 mm from the band.
-set side_strip 25.0
-foreach {y0 y1} [list $core_bottom $band_bottom $band_top $core_top] {
-    set blockage [odb::dbBlockage_create $block [expr {round(($east_right + $side_strip) * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($core_right * $dbu)}] [expr {round($y1 * $dbu)}]]
-    $blockage setSoft
+lassign $column_edges west0 west1 east0 east1
+set left [$core xMin]
+set right [$core xMax]
+set keepouts {}
+foreach {y0 y1} [list [$core yMin] [expr {round($band_bottom * $dbu)}] [expr {round($band_top * $dbu)}] [$core yMax]] {
+    lappend keepouts [list $left $y0 $west0 $y1] [list $west1 $y0 $east0 $y1] [list $east1 $y0 $right $y1]
+    foreach {x0 x1} $column_edges {
+        set taken {}
+        foreach other $boxes {
+            lassign $other name bx0 by0 bx1 by1
+            if {abs($bx0 - $x0) < 2 && $by1 > $y0 && $by0 < $y1} {
+                lappend taken [list $by0 $by1]
+            }
+        }
+        set free $y0
+        foreach interval [lsort -integer -index 0 $taken] {
+            lassign $interval by0 by1
+            if {$by0 > $free} {
+                lappend keepouts [list $x0 $free $x1 $by0]
+            }
+            set free $by1
+        }
+        if {$free < $y1} {
+            lappend keepouts [list $x0 $free $x1 $y1]
+        }
+    }
 }
-
-# The template row has a macro in one column only. A soft blockage over the other column's slot keeps
-# the global placer from filling it with logic whose nets to the band would have to cross the
-# detector bank.
-set slot_left [lindex $column_x [expr {1 - $template_column}]]
-set slot [odb::dbBlockage_create $block [expr {round($slot_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
-    [expr {round(($slot_left + $sram_width) * $dbu)}] [expr {round(($det_far_top - $sram_height - $strip) * $dbu)}]]
-$slot setSoft
+foreach box $keepouts {
+    [odb::dbBlockage_create $block {*}$box] setSoft
+}
+puts "keep-outs beside the banks: [llength $keepouts]"
 
 # pins
 # Converter pins face the west end of the band and PHY pins its east end. The register port sits on
 # the north edge above the east side strip, and scan on the south edge below it.
 set band_middle [expr {($band_bottom + $band_top) / 2.0}]
-set side_left [expr {$east_right + $channel}]
+set side_left [expr {$east1 / double($dbu) + $channel}]
 set west_pins [get_ports {adc_* dac_* agc_* clk_s75 clk_s50 rst_samp_n}]
 set east_pins [get_ports {tx_* rx_* clk_phy rst_phy_n}]
 set north_pins [get_ports {reg_* clk_host rst_host_n mains_zc rate_sel}]

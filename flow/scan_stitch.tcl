@@ -195,9 +195,18 @@ foreach entry $order {
 set lockups 0
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set end [expr {($chain + 1) * $total / $chains}]
-    while {$end < $total && [feeds_flop [lindex $sequence $end-1]]} {
-        incr end
+    # end next to the even share, on a flop that feeds no flop
+    set ideal [expr {($chain + 1) * $total / $chains}]
+    set end $total
+    for {set step 0} {$ideal + $step <= $total || $ideal - $step > $start} {incr step} {
+        if {$ideal + $step <= $total && ![feeds_flop [lindex $sequence [expr {$ideal + $step - 1}]]]} {
+            set end [expr {$ideal + $step}]
+            break
+        }
+        if {$ideal - $step > $start && ![feeds_flop [lindex $sequence [expr {$ideal - $step - 1}]]]} {
+            set end [expr {$ideal - $step}]
+            break
+        }
     }
     set members [lrange $sequence $start $end-1]
     set start $end

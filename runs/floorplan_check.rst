@@ -33,3 +33,16 @@ Hold repair had put delay cells on the functional fan-out of some flops whose sc
 .. code-block:: text
 
    FAIL  scan chains: chain 3 ends at net u_det_autocorr.ready_line\[1\] after 97 flops, not at scan_out
+
+Chain balance on the final RTL
+------------------------------
+
+On the first placement of the final RTL (7,727 scan flops, the flow of commit f5c5a5d) the check failed on balance:
+
+.. code-block:: text
+
+   PASS  scan chains: 8 chains of 960 to 971 flops, 0 flops on no chain
+   FAIL  chain balance: lengths 971, 960, 967, 965, 966, 966, 966, 966
+   19 passed, 1 failed
+
+The stitcher cut each chain at an even share of the order and then moved the cut forward until the last flop fed no other flop of its domain. Chain 0 grew by five flops and chain 1, which starts after it, lost six, 11 apart against the limit of 1% (9.7 flops). The cut now goes to the nearer of the two valid positions on either side of the even share. On the placement of the flow with the keep-outs beside the banks, the chains hold 965 and 966 flops, and all 20 checks pass.

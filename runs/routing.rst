@@ -258,3 +258,52 @@ After each net it repairs, the resizer asks for the changed nets to be routed ag
 The stage therefore repairs on the parasitics of its first route without incremental routing, legalizes the new and resized cells with the rest locked, and routes the whole design again with the first route's settings. Antenna repair comes last, on the final guides. With test mode held off, the first route's parasitics read -0.36 ns of setup (TNS -0.79 ns) in av on the aa67a37 database; the -2.35 ns that the same database reads with test mode free is a reset bypass path that exists in shift only.
 
 With the east side strip closed to the band logic and the placer's target density left at 0.5, the old RTL's placement packed the band logic into the middle 1.2 mm of the 2 mm band (``scripts/layout_picture.py`` on its ``3_5_place.odb``), and the first global route of that placement was still running after 47 minutes, against 8.5 minutes on the aa67a37 placement. It was stopped, and global placement now aims at a density of 0.35, so that the logic spreads over the whole band.
+
+Logic in the bank channels
+--------------------------
+
+The first global route of the final RTL on the flow of commit f5c5a5d was stopped again after more than 55 minutes. Trial routes of its ``4_3_shift_repair.odb`` (layer adjustments of the stage, own script outside the flow) showed two causes. The first is the placement. Route guides of 132 signal nets lay inside ``u_prod0``, ``u_prod2`` and ``u_template``, and after 30 rounds the overflow was still 6,564, with 7.05 m of wire:
+
+.. code-block:: text
+
+   met1            848975        253780           29.89%             4 /  1 / 1882
+   met2            860633        344408           40.02%             1 /  3 / 4127
+   met3            732608        156656           21.38%             4 /  1 / 295
+   met4            469518         66399           14.14%             0 /  1 / 260
+   Total          2911734        821243           28.20%             9 /  6 / 6564
+
+The soft blockages left 20 um along each macro edge open, so 40 um of each 60 um channel of the detector bank and the whole strip under the template were open to the global placer. At a target density of 0.35 it filled them with matched filter logic (``u_det_matched``), whose nets to the band then ran straight over the macros, for example from ``_47189_`` at (1,472, 505) um under ``u_prod2`` to ``place8987`` at (1,470, 1,032) um between ``u_prod0`` and ``u_prod2``.
+
+The second cause is the router's handling of the wide clock rule. While overflow is left after its rounds, it drops the rule from a congested ``clk_samp`` net and starts all rounds again:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_samp_root
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_samp_tree_4_1_out
+   [INFO GRT-0102] Start extra iteration 1/5
+
+A trial with five rounds restarted them nine times in 11 minutes and dropped the rule from 19 nets. With the stage's 30 rounds each restart costs the whole route again, which is what kept the first route running.
+
+The floorplan now puts soft blockages over every part of the core outside the band that no macro takes (15 of them), and the port flops, read buffers and clock gates are placed beside their pins by later stages as before. With all other logic in the band the stage of commit f5c5a5d's successor reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Global route
+     - f5c5a5d placement (trial, rule dropped)
+     - keep-outs beside the banks
+   * - First route
+     - 11 min 48 s, overflow 6,564
+     - 1 min 56 s, overflow 0
+   * - Wire
+     - 7.05 m
+     - 5.70 m, 5.76 m after repair
+   * - Second route after repair
+     -
+     - 4 min 33 s, overflow 0, rule dropped from one net (``clk_samp_tree_3_7_out``)
+   * - Macro crossings
+     - 132 nets
+     - none in 512,559 guides
+
+The overflow along the SRAM top edges, which every earlier route kept, is gone as well. Repair on the first route's parasitics found 489 slew and 51 capacitance violations, resized 370 cells and added 277 buffers in 2 minutes, and setup and hold repair each fixed 11 endpoints. Antenna repair added 1,254 jumpers on 1,019 nets and 3 diodes and left 2 nets over the ratio. The whole stage, with pin access twice, took 17 minutes.

@@ -184,7 +184,7 @@ def keep_outs(block, geometry):
         if len(between) == len(halos):
             inside.append(b)
     check("channel blockages", len(soft) >= 6 and len(inside) == len(soft),
-          f"{len(soft)} soft blockages (five channels and the open slot of the template row), {len(inside)} of them clear of every macro")
+          f"{len(soft)} soft blockages beside the banks, {len(inside)} of them clear of every macro")
 
 
 def legalized(block):
