@@ -198,21 +198,21 @@ Pins
    * - West
      - ``clk_s75``, ``clk_s50``, ``rst_samp_n``, ``adc_data``, ``dac_data``, ``agc_gain``
      - 33
-     - Within 200 um of the band's middle, y = 1,717.7 to 2,117.7 um. Placed at y = 1,717.9 to 1,761.4 um.
+     - Within 200 um of the band's middle, y = 1,686.7 to 2,086.7 um. Placed at y = 1,686.7 to 1,730.3 um.
    * - East
      - ``clk_phy``, ``rst_phy_n``, ``tx_*``, ``rx_*``
      - 40
-     - Same span. Placed at y = 1,717.9 to 1,770.9 um.
+     - Same span. Placed at y = 1,686.7 to 1,739.8 um.
    * - North
      - ``clk_host``, ``rst_host_n``, ``reg_*``, ``mains_zc``, ``rate_sel``
      - 80
-     - Above the east side strip, x = 1,556.4 to 2,064.7 um. Placed at x = 1,556.3 to 1,629.0 um.
+     - Above the east side strip, x = 1,696.7 to 2,024.7 um. Placed at x = 1,697.2 to 1,769.9 um.
    * - South
      - ``clk_scan``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 19
-     - Below the east side strip, same span. Placed at x = 1,556.3 to 1,572.9 um.
+     - Below the east side strip, same span. Placed at x = 1,697.2 to 1,713.7 um.
 
-Pins on the west and east edges are on met3 and pins on the north and south edges on met2. The north and south pins keep 60 um clear of the east column. The pin placer packs each group at the low end of its span, so the west pins and the clock mux beside them sit about 170 um below the band's middle.
+Pins on the west and east edges are on met3 and pins on the north and south edges on met2. The north and south pins keep 60 um clear of the east column. The pin placer packs each group at the low end of its span, so the west pins and the clock mux beside them sit about 180 um below the band's middle. The placed spans in the table are those of the 52be7af flow.
 
 .. list-table:: SRAM pins in R0 (MX exchanges north and south)
    :header-rows: 1

@@ -173,25 +173,44 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] cells added, moved or resized, $rerouted nets to route again"
 global_route -end_incremental
 
+# The whole design is routed again from its guides. On the 52be7af route, routing the changed nets
+# beside the kept wires stopped at a pin of an unchanged flop on an unchanged net (DRT-1231, "does
+# not have access point"), also in a fresh session and with every access point computed again,
+# while the same pin had routed from the guides alone.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
 source $::env(FLOW_DIR)/rc.tcl
 set drc_report $stage_dir/reports/5_3_eco_drc.rpt
 detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1
 puts "routed after [elapsed]: [count_markers $drc_report] router markers"
 
-# Antennas are repaired at global route, so one round here covers the rerouted nets. Each round
-# reruns the router's pin access, about six minutes.
+# Antennas are repaired at global route, so one round here covers what detailed routing left. The
+# round routes incrementally beside the kept wires, which can stop as above. Its diodes are then
+# taken out again, and the route stands as it was before the round.
 set antenna_nets [check_antennas]
-for {set round 1} {$round <= 1 && $antenna_nets > 0} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1
-    set remaining [check_antennas]
-    puts "antenna round $round after [elapsed]: $antenna_nets nets before, $remaining after,\
-        [count_markers $drc_report] router markers"
-    if {$remaining >= $antenna_nets} {
-        set antenna_nets $remaining
-        break
+if {$antenna_nets > 0} {
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] 1
     }
-    set antenna_nets $remaining
+    repair_antennas
+    if {[catch {detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1} message]} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![dict exists $cells_before [$inst getName]]} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        puts "antenna round stopped after [elapsed] ($message), $removed diodes taken out"
+    } else {
+        puts "antenna round after [elapsed]: $antenna_nets nets before, [check_antennas] after,\
+            [count_markers $drc_report] router markers"
+    }
 }
 check_antennas -report_file $stage_dir/reports/5_3_eco_antenna.rpt
 

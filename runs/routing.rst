@@ -307,3 +307,33 @@ The floorplan now puts soft blockages over every part of the core outside the ba
      - none in 512,559 guides
 
 The overflow along the SRAM top edges, which every earlier route kept, is gone as well. Repair on the first route's parasitics found 489 slew and 51 capacitance violations, resized 370 cells and added 277 buffers in 2 minutes, and setup and hold repair each fixed 11 endpoints. Antenna repair added 1,254 jumpers on 1,019 nets and 3 diodes and left 2 nets over the ratio. The whole stage, with pin access twice, took 17 minutes.
+
+Detailed routing with all logic in the band
+-------------------------------------------
+
+On that global route (flow of commit 52be7af, twelve threads) the detailed router ended clean after its tenth iteration in 18 min 15 s, with 4.64 m of wire (met1 1.41 m, met2 1.98 m, met3 0.81 m, met4 0.44 m) and 471,317 vias:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Iteration
+     - Markers
+   * - 0
+     - 43,309
+   * - 1
+     - 23,327
+   * - 2
+     - 21,429
+   * - 3
+     - 3,316
+   * - 4
+     - 379
+   * - 5
+     - 77
+   * - 6 to 8 (guides tiles)
+     - 11, 5, 5
+   * - 9 (stubborn tiles)
+     - 0
+
+``check_antennas`` after the route counted 176 nets (196 pins) over the ratio, which the ECO stage's antenna round takes next.
