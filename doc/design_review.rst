@@ -154,7 +154,7 @@ The cover names the bench run or the check of :doc:`verification` that shows the
      - The requirement names no point for the 6.6 ns phase, and the first layout had a 6.01 ns high phase at the sinks while the checks at the mux output and of the cells' minimum pulse width passed.
      - Serious
      - The phase is held at the mux output in the rate-switch run and at every sink from the routed arrivals. Open: the NAND of the mux falls 0.09 ns slower than it rises (T3).
-     - The clock report's phases at ss in av and ghn, and the rate-switch run on the routed netlist with its delays (``scripts/rate_switch_gate.sh``)
+     - The clock report's phases at ss in av and ghn, and the rate-switch run on the netlist with its SDF delays at ss and ff (``scripts/rate_switch_gate.sh``, an own check after sign-off): every ``clk_samp`` high and low phase at the mux output and at the latest sink, and the bench's checks, with the flip count that fits (a count under 200 is a shortfall). Its figure on the final layout is that of the run named in the sign-off record, none yet; on the 4_3 database of a trial placement of the final RTL (flow of commit f5c5a5d, global placement without its timing-driven passes) see :doc:`verification`.
    * - T1
      - The tree built from the gates up with a 250 um span at the first level gives about 250 first-level inverters, and the root then drives six to eight inverters over 4 to 5 mm of wire (1.1 to 1.4 pF), for about 4.8 ns at the latest sink.
      - Serious

@@ -147,12 +147,66 @@ Checks beside the sign-off tool
      - High and low phases of ``clk_samp`` at every sink at ss, from the routed rise and fall arrivals with 50% duty at the source pin, in av and ghn. Each phase is at least 6.6 ns.
      - High phase 6.01 ns in av on the routed database of the aa67a37 flow, low phase 6.61 ns; both phases pass in ghn. The 0b3eb05 layout missed the low phase instead (6.38 ns).
      - R12
+   * - Gate-level rate switch (``scripts/rate_switch_gate.sh``)
+     - The bench's ``rate_switch`` run on the netlist of a database with its SDF delays at ss and at ff, every ``clk_samp`` high and low phase at the mux output and at the latest ``clk_samp`` sink at least 6.6 ns, and the bench's own checks. See Gate-level rate switch below.
+     - No figure on the final layout yet (the run named in the sign-off record gives it). Figures of the 4_3 database of a trial placement of the final RTL (flow of commit f5c5a5d, global placement without its timing-driven passes) below. Seen to fail on a damaged SDF.
+     - P5, T3
    * - Routed utilization
      - The floorplan check run by ``scripts/own_checks.sh`` on the final database, beside the sign-off tool's placement areas.
      - Passes on the routed database of the aa67a37 flow (all 21 checks)
      -
 
 Timing across a hierarchy needs no script of its own, because the block is one flat level.
+
+Gate-level rate switch
+----------------------
+
+``scripts/rate_switch_gate.sh [DATABASE]`` (default ``build/lewisia_dfe/6_final.odb``) holds the rate switch to its target with cell delays, where a runt pulse of the mux or of the tree can show. It runs after sign-off on the final layout as one of the own checks.
+
+1. ``scripts/rate_switch_gate.tcl`` reads the database in OpenROAD with the av constraints, without the case analysis that closes the ``clk_s50`` branch of the mux (both branches run in the flips), and with ``build/lewisia_dfe/6_final.spef`` beside a ``6_final.odb`` (or ``SPEF``), else with placement parasitics. It finds the mux output (the pin on which the constraints define ``clk_samp``) and the ``clk_samp`` sink of the largest rise arrival at ss among the sinks that clock in the run, those whose leaf clock gate has its ``GATE`` tied high (a free gate) or that have none, traces the clock path between them, and writes the netlist and an SDF at ``sky130_fd_sc_hd__ss_100C_1v60`` and at ``sky130_fd_sc_hd__ff_n40C_1v95``. Every instance with a name that is no plain identifier, or that equals a net's name, is renamed first, because Icarus's SDF reader splits escaped names at their dots.
+   The latest of all sinks can sit behind a gate that the transmit-only run keeps closed and then sees no phase at all. On the 4_3 database it is a matched filter flop (``u_det_matched.history[472]``, 4.897 ns), and the first runs measured no phase there. The sink taken is the latest free-running one, ``u_reg_file.settings[20]`` at 4.744 ns, behind the same six tree stages and a leaf gate of the same type.
+2. ``scripts/rate_switch_gate.py sdf`` prepares each SDF for Icarus: every cell delay stays, with the load of its wire, while the SRAM cells (whose behavioural model ``tb/sky130_sram_2kbyte_1rw1r_32x512_8.v`` has no specify paths) and the timing checks (which Icarus does not apply) are left out. Of the wire delays only those into and inside the mux and along the traced path to the latest sink are kept: Icarus finds each pin of an interconnect by a linear search of the flat top scope, and the 137,000 wires of the netlist would take hours to annotate. The other wires lose their own delay, at most a few tens of picoseconds with nearly equal edges.
+3. Icarus Verilog 13 simulates the bench's ``rate_switch`` run with the kit's timing models (``-gspecify -ginterconnect -Tmax``), one corner per process side by side. ``tests/rate_switch_gate/gate_monitor.v`` annotates the SDF and measures every high and low phase at the mux output and at the latest sink while the flips run (from 600 cycles of transmit traffic to the last checked symbol, the bench's ``phase_on``), counts the changes of clock from the change of period, and reports how far the latest sink follows the mux output, which must be at least half of STA's figure, so that an SDF that did not take effect fails. The bench takes ``+flips=N`` (the last five still checked), ``+sample_ns=8`` (the converter samples ``dac_data`` and drives ``adc_data`` 8 ns after its clock edge, past the tree's insertion and within the av input budget) and ``+port_phases=0`` (the port phase check assumes zero delay and is replaced by the monitor's). The RTL runs keep 200 flips, 3 ns and the port check. Icarus applies no timing check, so a setup or hold violation shows only as wrong data, and a synchronizer's metastability not at all. Icarus lacks unpacked structs, so the Icarus build leaves out the register table (``__ICARUS__``) and can run only ``rate_switch``.
+4. Each corner prints one summary line; the script prints ``PASS`` and exits 0 only if both corners pass with 200 flips. A phase under 6.6 ns, an unknown clock, fewer clock changes than three quarters of the flips, a bench failure, an SDF error or an SDF without effect fails (exit 1). Icarus is slow on this netlist: on the 4_3 database the SDF took about 9 minutes to annotate and the simulation ran at about 0.3 us a second with four simulations side by side (40 flips, 512 us simulated at ss, in 1,757 s), so 200 flips (1.6 ms simulated) would take about 100 minutes a corner. The script therefore runs 30 flips by default (``RATE_SWITCH_GATE_FLIPS``), the last five of them checked: the gate-level run uses 30 flips against the specification's 200, a shortfall listed in ``signoff/pending`` (``rate_switch_gate``) and not a pass of the 200, which stand on the RTL run alone. A run that passes with fewer than 200 flips prints ``PASS with a SHORTFALL`` and exits 2, which ``scripts/own_checks.sh`` counts as a failure unless ``signoff/pending`` lists ``rate_switch_gate``.
+
+The script's figures on the final layout are those of the run named in the sign-off record, and none exists yet. The figures below are those of the 4_3 database of a trial placement of the final RTL (flow of commit f5c5a5d, global placement without its timing-driven passes) (``4_3_shift_repair.odb``, after the clock tree and its repairs, with placement parasitics) and hold for that database only. Each corner took about 9 minutes of SDF annotation before the simulation time given.
+
+.. list-table:: Gate-level rate switch on the 4_3 database (ns)
+   :header-rows: 1
+   :widths: 9 8 17 27 11 14
+
+   * - Corner
+     - Flips
+     - Mux output, shortest high / low
+     - Latest free-running sink (``u_reg_file.settings[20]``), shortest high / low
+     - Bench
+     - Simulation
+   * - ss
+     - 10
+     - 6.676 / 6.658
+     - 6.543 / 6.791, 10,766 high phases under 6.6
+     - Pass
+     - 1,283 s
+   * - ff
+     - 10
+     - 6.678 / 6.656
+     - 6.631 / 6.703
+     - Pass
+     - 1,165 s
+   * - ss
+     - 40
+     - 6.676 / 6.658
+     - Not measured
+     - Pass
+     - 1,757 s
+   * - ff
+     - 40
+     - 6.678 / 6.656
+     - Not measured
+     - Pass
+     - 1,692 s
+
+The 40-flip runs still measured at the latest of all sinks, whose gate stays closed, and saw no phase there. In the 10-flip runs the sink followed the mux output by 3.710 ns at ss and 1.565 ns at ff (STA 3.895 ns at ss with its 5% late derate). The ss high phase of 6.543 ns at the sink is the tree's miss of ``clock_phase`` (``scripts/clock_report.tcl`` gives 6.46 ns with the derates), so the script fails at ss on this database, while the mux output keeps every phase above 6.6 ns and every checked symbol is bit-exact at both corners.
 
 Targets
 -------

@@ -45,7 +45,7 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 - Clock tree. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.8 to 4.9 ns against 3.0 ns and skew about 2.4 ns against 0.6 ns, with the port flops at the early edge for the converter output budget. Three structures were tried (the tree builder, a buffered tree from the mux, an inverting tree from a middle root with eight trials of its levels, `runs/clock_tree.rst`). The `nand3_4` of the mux falls 0.09 ns slower than it rises, which takes a phase to 6.46 to 6.57 ns against 6.6 ns. The cure is a matched gate in the mux RTL, which is frozen (T2 and T3 in `doc/design_review.rst`).
 - The scan clock pin lies about 3.4 mm from the mux with one `clkbuf_16` (T5).
 - On the aa67a37 layout: antennas (165 nets), one npc.2 marker, setup -1.26 ns, 1,790 slew pins and 16 clock pins at 153 ps. The second-pass flow addresses each (repair at global route and in the ECO stage, SRAM read buffers, and2_0 and conb_1 padding, leaf gates of at most 12 sinks), unproven until its sign-off.
-- The gate-level rate switch with routed delays has no result on the final layout.
+- The gate-level rate switch with routed delays has no result on the final layout. `scripts/rate_switch_gate.sh` runs it after sign-off (an own check); Icarus would take about 100 minutes a corner for 200 flips, so it runs 30, a listed shortfall (`signoff/pending`, `rate_switch_gate`).
 - The clock mux needs `clk_s75` to run for three cycles after the release of `rst_samp_n` in G.hn, and `rate_sel` must be stable around the reset (`doc/integration.rst`).
 - The hand-off timing models keep one delay table per output arc, from the latest path, so hold at the PHY engine must be checked on flat timing (`doc/integration.rst`).
 - The SRAM has only a typical timing view, so every SRAM figure is an estimate with a 10% derate.
