@@ -244,7 +244,7 @@ Note that ``addr1[8:7]`` lie on the port 0 edge, 616 um from the west edge of th
 Clock distribution
 ------------------
 
-The ``clk_samp`` mux stands at the west end of the band beside the converter clock pins. A ``clkbuf_16`` abutting its NAND (``clk_samp_driver``) drives a trunk of about 1 mm to the root, a ``clkinv_16`` (``clk_samp_root``) over the channel between the macro columns in the middle of the band, at (873, 1,887) um. Five levels of ``clkinv_16`` hang below the root, built from the leaf gates up, so every path from the NAND to a leaf gate holds six inverters and keeps the clock's polarity. The trunk, the root's net and every level above the last run on a rule of twice the width and spacing on met3 and met4.
+The ``clk_samp`` mux stands at the west end of the band beside the converter clock pins. A ``clkbuf_16`` abutting its NAND (``clk_samp_driver``) drives a trunk of about 1 mm to the root, a ``clkinv_16`` (``clk_samp_root``) over the channel between the macro columns in the middle of the band, at (873, 1,887) um. Five levels of ``clkinv_16`` hang below the root, built from the leaf gates up, so every path from the NAND to a leaf gate holds six inverters and keeps the clock's polarity. The trunk, the root's net and every level above the last run on a rule of twice the width and spacing on met3 and met4. The ECO stage of commit 86c1a30 takes that rule off and routes the whole design again, so the final layout of that flow has these nets at the default width (``runs/routing.rst``).
 
 Only the SRAM port flops, their read buffers and clock gates lie outside the band, because soft blockages hold all other logic out of the channels and strips beside the banks. The farthest ``clk_samp`` sink, ``clk1`` of ``u_template``, then lies 2.13 mm from the root. The far macro of the west column in each bank is turned so that its farther clock pin faces the channel between its rows, which brings ``clk0`` of ``u_txbuf2`` and ``u_prod1`` from 2.05 to 1.68 mm.
 

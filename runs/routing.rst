@@ -337,3 +337,45 @@ On that global route (flow of commit 52be7af, twelve threads) the detailed route
      - 0
 
 ``check_antennas`` after the route counted 176 nets (196 pins) over the ratio, which the ECO stage's antenna round takes next.
+
+ECO stage on the routed parasitics
+----------------------------------
+
+The ECO stage of commit 52be7af stopped in its incremental detailed route, in the first iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_tx_framer.tail_index\[0\]$_DFFE_PN0P_/RESET_B does not have access point
+
+Neither the flop, its neighbours in the row nor the cells of its net (``net10064``) had been changed by the repair, and the net's guides were those of the global route. Four trials with the router stopped after one iteration, each on a copy, gave the same error at the same pin: with ``pin_access`` run again before the route, with every stored access point and each cell's access pattern cleared first, in a fresh session on the database written just before the route, and in a fresh session on the detailed route's own ``5_2_route.odb`` with no edit at all. The same pin had routed from the guides alone. The router therefore fails on this pin whenever it starts from the routed database, whatever the repair did. The stage now removes every signal wire after the repair and routes the whole design again from the guides, and the antenna round that follows runs in the same session. If that round's route stops, its diodes are taken out again and the route stands as before the round.
+
+On the 52be7af route, run with the flow of commit 86c1a30 (twelve threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - ECO stage (av, slow corner, kit's max rules)
+     - Setup (TNS), hold
+     - Pins over slew, capacitance
+   * - Before repair (test mode free)
+     - -0.603 ns (-48.93 ns), +0.335 ns
+     - 494, 23
+   * - After repair, before routing (test mode held off)
+     - +0.105 ns, +0.335 ns
+     - 132, 5
+   * - After the whole route and the antenna round
+     - -1.271 ns (-1.92 ns), +0.366 ns
+     - 375, 35
+
+The fast corner keeps +0.088 ns of hold. The repair changed 162 cells, the new route ended with no marker after 21 minutes, and the antenna round took the nets over the ratio from 189 to 13, again with no marker. The stage took 28 minutes.
+
+The setup figure after routing is worse than before repair, and its cause is the repair itself. The read data of ``u_template`` port 0 leave the south edge of the core, and ``u_template.dout0[26]`` ran 2.8 mm from its pin buffer to a ``mux2_1`` in the band. ``repair_design`` put a ``clkbuf_1`` (``wire13255``) beside the pin buffer, because the new net that it drives has no parasitics in the SPEF that the repair reads (EST-0027) and looked short. Routed, that net is 1.9 mm long with 0.388 pF, and the ``clkbuf_1`` drives it with a 7.1 ns slew:
+
+.. code-block:: text
+
+        1    0.388    7.131    4.847   16.306 ^ wire13255/X (sky130_fd_sc_hd__clkbuf_1)
+                      7.251    0.781   17.087 ^ _61491_/A1 (sky130_fd_sc_hd__mux2_1)
+                                        -1.271   slack (VIOLATED)
+
+The stage also takes the clock tree's wide rule off before its incremental global route (GRT-0183), so the whole route now lays the ``clk_samp`` trunk and levels at the default width. Both are open for the next run of the stage: a second repair in the same session on the parasitics of the new route, and the wide rule given back to the clock nets before the route.

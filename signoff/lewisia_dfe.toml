@@ -62,8 +62,8 @@ reason = "the zero-crossing comparator output is asynchronous and passes a two-f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.read_count[4]"]
-reason = "stream FIFO pointers cross between clk_samp and clk_phy in Gray code, each bit through its own two-flop synchronizer; the top bit of a Gray count equals that of its binary count, and synthesis keeps the transmit FIFO's read pointer bit under the binary name"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
+reason = "stream FIFO pointers cross between clk_samp and clk_phy in Gray code, each bit through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
