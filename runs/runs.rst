@@ -253,4 +253,41 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      -
      - stopped after 47 minutes in its first route, against 8.5 minutes on the aa67a37 placement; the band logic packed into 1.2 mm of the band (``runs/routing.rst``)
 
-Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree).
+   * - ``grt-f5c5a5d``
+     - 3cdaf1b RTL, f5c5a5d flow
+     - trial global routes of the placement with 40 um of each bank channel open
+     -
+     -
+     -
+     - 6,564 after 30 rounds (wide rule dropped)
+     -
+     - 132 nets over the macros, 7.05 m of wire; the stage itself restarted its rounds each time it dropped the wide rule from a clock net (``runs/routing.rst``)
+   * - ``route-52be7af``
+     - 3cdaf1b RTL, 52be7af flow
+     - placement with the keep-outs beside the banks, global route with repair, detailed route
+     - +0.08 after the tree's repair (placement parasitics)
+     - 0
+     - +0.10
+     - 0 (first route 1 min 56 s)
+     - 0 router markers (18 min, twelve threads)
+     - 4.64 m of wire; 176 antenna nets after routing
+   * - ``eco-86c1a30``
+     - 52be7af route, 86c1a30 ECO stage
+     - repair on extracted parasitics, whole route again, antenna round
+     - +0.105 after repair, -1.271 after routing (av, ss)
+     - -1.92
+     - +0.088 (ff)
+     -
+     - 0 router markers
+     - 162 cells changed; antenna nets 189 to 13; 28 minutes (``runs/routing.rst``)
+   * - ``signoff-062af3c``
+     - 062af3c
+     - whole sign-off, every mode and corner
+     - -1.26 (av, ss, template read path)
+     - see ``runs/signoff_062af3c.rst``
+     - -0.09 (shift); av and ghn pass
+     - 0
+     - 0 router markers, no KLayout marker, LVS clean
+     - ``SIGNOFF FAIL``, 23 checks pass; antenna 13 nets, 375 slew pins
+
+Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree), ``runs/signoff_062af3c.rst`` (the whole sign-off on the layout of the final RTL).

@@ -19,6 +19,7 @@ declare -A commands=(
   [floorplan]="openroad -python -exit scripts/check_floorplan.py $build/2_1_floorplan.odb $build/6_final.odb"
   [clock_av]="env MODE=av DATABASE=$build/6_final.odb SPEF=$build/6_final.spef REPORT=$logs/clock_av.rpt $openroad_run scripts/clock_report.tcl"
   [clock_ghn]="env MODE=ghn DATABASE=$build/6_final.odb SPEF=$build/6_final.spef REPORT=$logs/clock_ghn.rpt $openroad_run scripts/clock_report.tcl"
+  [rate_switch_gate]="scripts/rate_switch_gate.sh $build/6_final.odb"
 )
 # the pending list's key for each check
 declare -A keys=(
@@ -28,10 +29,11 @@ declare -A keys=(
   [floorplan]=floorplan
   [clock_av]="clock_insertion clock_phase"
   [clock_ghn]="clock_insertion clock_phase"
+  [rate_switch_gate]=rate_switch_gate
 )
 
 status=0
-for name in four_state agc_latency scan_shift floorplan clock_av clock_ghn; do
+for name in four_state agc_latency scan_shift floorplan clock_av clock_ghn rate_switch_gate; do
   if bash -c "${commands[$name]}" > "$logs/$name.log" 2>&1; then
     echo "PASS     $name"
     continue
