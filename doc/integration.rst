@@ -3,7 +3,7 @@ Integration notes
 
 Lewisia-DFE is delivered as one hard block, ``lewisia_dfe``, of 2,055 x 3,288 um. That outline is derived from the synthesis at TAPS = 64 (``runs/placement.rst``, :doc:`floorplan`) and is fixed at RTL freeze. The block takes the converter clocks, the PHY engine clock, the host bus clock and a scan clock, each with its own reset where it has logic behind it. Its ports and registers are described in :doc:`interface`, and this chapter gives what the chip must provide around them.
 
-Measured figures in this chapter come from the layout of commit aa67a37, on which the last whole sign-off ran (``runs/signoff_aa67a37.rst``). That layout is not the final one, since the block is not signed off yet, and every figure names the run it comes from.
+Measured figures in this chapter come from the layout of commit 062af3c, the final RTL, on which the last whole sign-off ran (``runs/signoff_062af3c.rst``), where the paragraph names it, and otherwise from the layout of commit aa67a37 (``runs/signoff_aa67a37.rst``). Neither layout is signed off, and every figure names the run it comes from.
 
 Pins
 ----
@@ -213,7 +213,7 @@ The converter ports keep the margins below on the aa67a37 layout, as the worst b
      - 2.86
      - 0.36
 
-The narrowest are the ADC hold at ss (0.31 ns in ghn), the gain code's valid time at ss (0.65 ns in ghn) and the DAC hold at ff (0.26 ns). On the same layout ``rx_data[6]`` misses its output budget by 0.05 ns at ss in av and ghn, and every other port meets its budget at every corner (``runs/signoff_aa67a37.rst``).
+The narrowest are the ADC hold at ss (0.31 ns in ghn), the gain code's valid time at ss (0.65 ns in ghn) and the DAC hold at ff (0.26 ns). On the 062af3c layout the gain code misses its valid time in ghn at ss by 0.11 ns (12 of 79 output endpoints of the mode), the other converter ports meet their budgets at every corner, and ``rx_data`` meets its budget with 0.08 ns at ss in av (sign-off ``slack``). On the same layout ``rx_data[6]`` misses its output budget by 0.05 ns at ss in av and ghn, and every other port meets its budget at every corner (``runs/signoff_aa67a37.rst``).
 
 Scan and test mode
 ------------------
@@ -297,9 +297,9 @@ Supplies, power and IR drop
 
 The block has one supply net and one ground net (``VDD``, ``VSS``). The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the block. The supply pins are the block's met5 straps, 120 of each net, which run east and west at the pitch of the chip grid (27.2 um), and the chip's met5 grid joins them where it overlaps the block. Signals stay on met1 to met4. The budget of the block's own drop is derived in :doc:`floorplan`.
 
-Sign-off's power analysis of the aa67a37 layout gives 121.9 mW at tt_025C_1v80 in av, of which 19.0 mW is in the clock network and 0.16 mW is leakage. It takes its switching activity from the testbench's ``workload`` run at the 75 MHz sample rate. Sign-off has no power figure for ghn, because that run and the power analysis use the av clocks only.
+Sign-off's power analysis of the 062af3c layout gives 133.1 mW at tt_025C_1v80 in av, of which 28.2 mW is in the clock network, 72.0 mW in the SRAMs and 0.16 mW is leakage (121.9 mW on the aa67a37 layout). It takes its switching activity from the testbench's ``workload`` run at the 75 MHz sample rate. Sign-off has no power figure for ghn, because that run and the power analysis use the av clocks only.
 
-Sign-off's static IR analysis of the same layout draws 122 mW with the grid held at the supply along every met5 strap. The worst drop is 0.76 mV on VDD and 0.69 mV on VSS, 0.04% of 1.8 V. The chip's limit of 2% per rail covers the chip's grid and the block's grid together, because their drops add, so the block takes 0.04 points of it and leaves 1.96% for the chip's grid down to the block's met5 straps.
+Sign-off's static IR analysis of the 062af3c layout, with the grid held at the supply along every met5 strap, gives a worst drop of 0.76 mV, 0.04% of 1.8 V, as on the aa67a37 layout. The chip's limit of 2% per rail covers the chip's grid and the block's grid together, because their drops add, so the block takes 0.04 points of it and leaves 1.96% for the chip's grid down to the block's met5 straps.
 
 Views
 -----
@@ -359,7 +359,7 @@ The abstract is written by ``write_abstract_lef`` and holds each signal pin on i
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD session of its own with only its corner loaded: the corner's cell library, the SRAM view, the routed database and the parasitics of the matching RC corner. The constraints are the mode's own without ``set_driving_cell``, so every pin takes an ideal edge. ``write_timing_model`` applies no derate, so the models carry none, and the chip applies its own derates to their arcs as to any cell. ``clk_samp`` is internal, and the models time its registers from ``clk_s75`` in av and ``clk_s50`` in ghn through the mux. The clock pins carry the insertion of their trees as clock tree path arcs, and a clock pin must be timed with a propagated clock, because an ideal clock would reach the model's clock pins early by that insertion.
 
-``scripts/check_timing_model.tcl`` reads each model back into OpenSTA in a wrapper and times every port against each port clock with zero port delays, once through the model and once on the flat hand-off netlist with its parasitics. Setup and hold of the inputs, the latest clock-to-output of the outputs and any path from an input to an output must agree within 10 ps, and an arc that only one side has fails. An output arc of the model has one delay table, taken from the latest path, so the earliest clock-to-output is listed and not judged. For ``rx_data``, ``rx_sof`` and ``tx_ready``, which are driven through logic of unequal depth, the model is late by up to 2.94 ns at ss, which hides hold margin at the PHY engine. Hold at those receivers must be checked on flat timing or against the figures below.
+``scripts/check_timing_model.tcl`` reads each model back into OpenSTA in a wrapper and times every port against each port clock with zero port delays, once through the model and once on the flat hand-off netlist with its parasitics. Setup and hold of the inputs, the latest clock-to-output of the outputs and any path from an input to an output must agree within 10 ps, and an arc that only one side has fails. An output arc of the model has one delay table, taken from the latest path, so the earliest clock-to-output is listed and not judged. For ``rx_data``, ``rx_sof`` and ``tx_ready``, which are driven through logic of unequal depth, the model is late by up to 2.94 ns at ss, which hides hold margin at the PHY engine. Hold at those receivers must be checked on flat timing or against the figures below. On the 062af3c layout ``make views`` wrote every view, the abstract check passed (172 signal pins, 120 supply straps of each net on met5), and all six models passed with 498 arcs each, worst difference +0.5 ps, and outputs up to 2.71 ns early at ss (``rx_data[11]``), 1.30 ns at tt and 0.79 ns at ff. The tables below are from the aa67a37 layout.
 
 .. list-table:: Model checks on the aa67a37 layout (``make views``)
    :header-rows: 1

@@ -296,3 +296,29 @@ On the final RTL (flow of commit 288c5af, placement density 0.35), the same tree
 .. image:: clock_tree.png
 
 The placement of the same run (``place_layout_288c5af.png``) spreads the band logic over the whole band.
+
+Routed, on the layout of commit 062af3c (all logic in the band, the ECO stage's whole route without the wide rule), ``scripts/clock_report.tcl`` with the routed SPEF reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 25 25
+
+   * - Mode
+     - Insertion (ns)
+     - Skew (ns)
+     - High phase (ns)
+     - Low phase (ns)
+   * - av
+     - 5.030
+     - 2.667
+     - 6.462 (``u_tx_fir.taps[87]``)
+     - 6.619
+   * - ghn
+     - 5.057
+     - 2.667
+     - 9.794
+     - 9.953
+
+The latest sink is a port flop of ``u_template`` (``din0[16]``), the earliest a converter port flop at 2.36 ns. The tree's placement figures grew by about 0.1 ns once routed. The gate-level rate switch on the same layout (``scripts/rate_switch_gate.sh``, 30 flips) measures 6.671 and 6.663 ns at the mux output and a 6.492 ns high phase at the latest free-running sink at ss.
+
+.. image:: clock_tree_062af3c.png
