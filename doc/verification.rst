@@ -258,6 +258,6 @@ Targets
 Where the checks run
 --------------------
 
-CI runs ``make ci`` on every landing: the model tests, the sign-off tool on the lock, the design description, the bench, mutants and coverage, then the flow through global placement and scan stitching, the constraint check, the floorplan check and the sign-off tool's early check on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. CI's flow places without the timing-driven passes (``PLACE_TIMING=0``, part of the placement stage's digest) and runs beside the bench, mutants and coverage, so ``.ci/run`` took 15 minutes on a clean clone of commit ddf4c3b with an empty ``HOME``, against about an hour before.
+CI runs ``make ci`` on every landing: the model tests, the sign-off tool on the lock, the design description, the bench, mutants and coverage, then the flow through global placement and scan stitching, the constraint check, the floorplan check and the sign-off tool's early check on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. CI's flow places without the timing-driven passes (``PLACE_TIMING=0``, part of the placement stage's digest) and runs beside the bench, mutants and coverage, so ``.ci/run`` took 9 min 12 s on a clean clone of commit 3ad600d with an empty ``HOME`` (15 minutes on commit ddf4c3b), against about an hour before.
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS, runs the sign-off tool on it in every mode and corner, and then runs the own checks through ``scripts/own_checks.sh``, which fails unless each check passes or stands in ``signoff/pending``. Until the block is signed off, each miss stands in ``signoff/pending`` with its figure, and a miss of an own check is listed under a key without a colon.

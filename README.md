@@ -8,7 +8,7 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-The design is **not signed off**. The whole sign-off last ran on the layout of commit `062af3c`, the final RTL (`runs/signoff_062af3c.rst`): `SIGNOFF FAIL` with 23 checks passed. Routing, DRC and LVS are clean. DRC, clocks and crossings failed only on the pending list and a stale crossing name, which commit `3ad600d` removes, and crossings then passes 16 of 16 (`signoff run --only crossings`). Antennas, slack and slew stay open, and so do the clock tree targets. The build of that run began empty and ran every stage on the committed files, but in steps, not as one `make signoff` from a clean checkout, so no release run exists. Every figure below comes from that layout unless its row says otherwise.
+The design is **not signed off**. The whole sign-off last ran on the layout of commit `062af3c`, the final RTL (`runs/signoff_062af3c.rst`): `SIGNOFF FAIL` with 23 checks passed. Routing, DRC and LVS are clean. DRC, clocks and crossings failed only on the pending list and a stale crossing name, which commit `3ad600d` removes, and crossings then passes 16 of 16 and clocks 27 of 27 (`signoff run --only crossings,clocks,drc` on the same layout). Antennas, slack and slew stay open, and so do the clock tree targets. The build of that run began empty and ran every stage on the committed files, but in steps, not as one `make signoff` from a clean checkout, so no release run exists. Every figure below comes from that layout unless its row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ The design is **not signed off**. The whole sign-off last ran on the layout of c
 | Clock pin slew at typical | at most 150 ps | within the limit | sign-off `clocks` of `062af3c` |
 | Slew and capacitance at ss | none over | 375 pins over slew, 34 over capacitance | sign-off `electrical` of `062af3c` |
 | Static IR drop | 2% per rail | 0.04% at 133.1 mW | sign-off `ir`, `power` of `062af3c` |
-| CI time | about 20 minutes | 15 minutes (`.ci/run`, clean clone, empty `HOME`) | CI on `ddf4c3b` |
+| CI time | about 20 minutes | 9 min 12 s (`.ci/run`, clean clone, empty `HOME`) | CI on `3ad600d` |
 
 The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 counted 77,718 logic cells, twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. With TAPS = 64, the low end of the accepted range, and ABC's `&nf` area-delay mapping the count is the nearest to 39,000 that the range allows.
 
