@@ -379,3 +379,24 @@ The setup figure after routing is worse than before repair, and its cause is the
                                         -1.271   slack (VIOLATED)
 
 The stage also takes the clock tree's wide rule off before its incremental global route (GRT-0183), so the whole route now lays the ``clk_samp`` trunk and levels at the default width. Both are open for the next run of the stage: a second repair in the same session on the parasitics of the new route, and the wide rule given back to the clock nets before the route.
+
+A second repair in the same session was tried on a copy of the 52be7af route, with the router on eight threads (outside the flow, not committed). After the whole route it extracted again, repaired on those parasitics and routed the changed nets incrementally in the same session, where the router did not stop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Trial (av, slow corner)
+     - Setup (TNS)
+     - Pins over slew, capacitance
+   * - After the whole route
+     - -0.808 ns (-0.85 ns)
+     - 300, 34
+   * - After the second repair, before routing
+     - +0.103 ns
+     - 98, 0
+   * - After the incremental route and the antenna round
+     - -2.549 ns (-3.67 ns)
+     - 196, 20
+
+The second repair changed 78 cells and 113 nets, its route ended with no marker, and the antenna round left 15 nets. Setup came out worse, for the same reason as the first repair: the nets that a repair adds have no parasitics in the SPEF that it reads, so it sizes their drivers for no wire. The second pass is therefore not in the stage. The repair on a routed database needs parasitics for its new nets, for example from the incremental global route.

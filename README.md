@@ -8,7 +8,7 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-The design is **not signed off**. The whole sign-off last ran on the layout of commit `062af3c`, the final RTL (`runs/signoff_062af3c.rst`): `SIGNOFF FAIL` with 23 checks passed. Routing, DRC and LVS are clean. DRC, clocks and crossings failed only on the pending list and a stale crossing name, which commit `3ad600d` removes, and crossings then passes 16 of 16 and clocks 27 of 27 (`signoff run --only crossings,clocks,drc` on the same layout). Antennas, slack and slew stay open, and so do the clock tree targets. The build of that run began empty and ran every stage on the committed files, but in steps, not as one `make signoff` from a clean checkout, so no release run exists. Every figure below comes from that layout unless its row says otherwise.
+The design is **not signed off**. The whole sign-off last ran on the layout of commit `062af3c`, the final RTL (`runs/signoff_062af3c.rst`): `SIGNOFF FAIL` with 23 checks passed. Routing, DRC and LVS are clean. DRC, clocks and crossings failed only on the pending list and a stale crossing name, which commit `3ad600d` removes. With that configuration crossings passes 16 of 16, clocks 27 of 27 and DRC 3 of 3 (`signoff run --only crossings,clocks,drc` on the same layout). Antennas, slack and slew stay open, and so do the clock tree targets. The build of that run began empty and ran every stage on the committed files, but in steps, not as one `make signoff` from a clean checkout, so no release run exists. Every figure below comes from that layout unless its row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,7 +49,7 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 
 ## Open
 
-- Setup in av at ss, -1.26 ns on two `u_template` port 0 read nets. The ECO stage's repair put a `clkbuf_1` beside the pin buffer because the new net has no parasitics in its SPEF, and the whole route then made the net 1.9 mm long. The stage needs a second repair on the parasitics of its own route (`runs/routing.rst`).
+- Setup in av at ss, -1.26 ns on two `u_template` port 0 read nets. The ECO stage's repair put a `clkbuf_1` beside the pin buffer because the new net has no parasitics in its SPEF, and the whole route then made the net 1.9 mm long. A second repair on the parasitics of the stage's own route made it worse in a trial (-2.55 ns), for the same reason, so the repair on a routed database needs parasitics for the nets that it adds (`runs/routing.rst`).
 - Shift-mode removal and hold at the register port and host reset (-0.51 ns and -0.09 ns at ss). Their pins on the north edge now lie about 1.2 mm from the flops in the band, and the ECO stage repairs av only.
 - ghn output setup at `agc_gain`, -0.11 ns on 12 of 79 endpoints.
 - Slew and capacitance, 375 and 34 pins at ss, led by the same `clkbuf_1` nets and by antenna diodes.
