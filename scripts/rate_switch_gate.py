@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Helpers of scripts/rate_switch_gate.sh.
+"""SDF preparation and phase summary for scripts/rate_switch_gate.sh.
 
 sdf RAW OUT POINTS [--fault skew --instance NAME]
     Writes the SDF that Icarus reads: the SRAM cells, whose behavioural model has no specify paths,
