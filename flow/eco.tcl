@@ -6,6 +6,10 @@ read_constraints av
 # The scan clock is held low in the functional modes, and repair would skip its net as a constant.
 unset_case_analysis [get_ports {scan_en test_mode clk_scan}]
 set_propagated_clock [all_clocks]
+# Repair runs in av only. The converter outputs' setup budget in ghn (20 ns less 0.6 ns of
+# uncertainty and 15.4 ns) is 0.2 ns tighter than in av (13.333 ns less 0.4 and 8.733), and on the
+# 062af3c layout agc_gain and dac_data[8] missed it by up to 0.11 ns, so repair gets ghn's budget.
+set_output_delay -clock clk_s75 -max 8.933 [get_ports {dac_data* agc_gain*}]
 set start [clock seconds]
 
 # The clock tree's root and port buffers drive nets of their own names, which a SPEF cannot tell
@@ -100,12 +104,17 @@ foreach inst [$block getInsts] {
 }
 
 # The clock tree's non-default rules are taken off, because incremental global routing can stop
-# on them with a heap underflow (GRT-0183). Wires already routed under them stay as they are.
+# on them with a heap underflow (GRT-0183). They are put back before detailed routing, which routes
+# the whole design again: on the 062af3c layout, without them, the clk_samp trunk came out at
+# the default width and spacing.
+set rules [dict create]
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set rules [$net getName] [[$net getNonDefaultRule] getName]
         $net setNonDefaultRule NULL
     }
 }
+puts "eco: non-default rules taken off [dict size $rules] nets"
 
 # repair
 global_route -start_incremental
@@ -121,25 +130,27 @@ report_state "after repair, before routing"
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that no wire
 # moves that the repair did not ask for.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
-        && [dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize {places} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+            && [dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    # The antenna diodes of global routing sit against some tie cells inside their padding, so the
+    # check here is for legality only.
+    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
+    check_placement -verbose
 }
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# The antenna diodes of global routing sit against some tie cells inside their padding, so the
-# check here is for legality only.
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
-check_placement -verbose
+legalize $places
 
 # A net keeps its wires only if its pins and their cells are unchanged.
 set moved [dict create]
@@ -173,26 +184,75 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] cells added, moved or resized, $rerouted nets to route again"
 global_route -end_incremental
 
-# The whole design is routed again from its guides. On the 52be7af route, routing the changed nets
-# beside the kept wires stopped at a pin of an unchanged flop on an unchanged net (DRT-1231, "does
-# not have access point"), also in a fresh session and with every access point computed again,
-# while the same pin had routed from the guides alone.
+# Second round, on global-route parasitics. The first round sees the new nets that it makes
+# without any wire (EST-0027), and sized their drivers for none: on the 062af3c layout a
+# clkbuf_1 that it added drove 388 fF with a 7.1 ns slew (av setup -1.27 ns after routing), and
+# two repeaters that it put on the scan clock's net (a clkbuf_2 at 381 fF, 3.1 ns slew) broke
+# shift removal and hold by 0.51 ns. A second repair on the same routed parasitics did no better
+# (-2.55 ns after routing, runs/routing.rst). Every net has a global route now, new ones included,
+# and the second round repairs on those. Under incremental global routing, repair_design stopped
+# on a net whose route from the stored guides reached one of its three pins (RSZ-0074), so this
+# round runs as the global route stage's repair does: without incremental routing, and with the
+# whole design routed globally again after it.
+estimate_parasitics -global_routing
+report_state "after the first repair, global-route parasitics"
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set cells_before [dict size $places]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -max_utilization 75
+repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
+legalize $places
+puts "second repair done after [elapsed]: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+
+# The whole design is routed again, globally and then in detail, with the clock tree's rules back
+# on and the global route stage's layer adjustments. On the 52be7af route, routing the changed
+# nets beside the kept wires stopped at a pin of an unchanged flop on an unchanged net (DRT-1231,
+# "does not have access point"), also in a fresh session and with every access point computed
+# again, while the same pin had routed from the guides alone.
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
+set restored 0
+foreach {name rule} $rules {
+    set net [$block findNet $name]
+    set ndr [$block findNonDefaultRule $rule]
+    if {$net ne "NULL" && $ndr ne "NULL"} {
+        $net setNonDefaultRule $ndr
+        incr restored
+    }
+}
+puts "eco: non-default rules back on $restored of [dict size $rules] nets"
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $stage_dir/reports/5_3_eco_congestion.rpt
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement
+estimate_parasitics -global_routing
+puts "routed globally after [elapsed]"
+report_state "after the second repair, global-route parasitics"
 
 source $::env(FLOW_DIR)/rc.tcl
 set drc_report $stage_dir/reports/5_3_eco_drc.rpt
 detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1
 puts "routed after [elapsed]: [count_markers $drc_report] router markers"
 
-# Antennas are repaired at global route, so one round here covers what detailed routing left. The
-# round routes incrementally beside the kept wires, which can stop as above. Its diodes are then
-# taken out again, and the route stands as it was before the round.
-set antenna_nets [check_antennas]
-if {$antenna_nets > 0} {
+# Antennas are repaired at global route, and up to three rounds here cover what detailed routing
+# left (one round left 13 of 189 nets on the 062af3c layout). A round routes incrementally beside
+# the kept wires, which can stop as above. Its diodes are then taken out again, and the route
+# stands as it was before the round.
+for {set round 1} {$round <= 3} {incr round} {
+    set antenna_nets [check_antennas]
+    if {$antenna_nets == 0} {
+        break
+    }
     set cells_before [dict create]
     foreach inst [$block getInsts] {
         dict set cells_before [$inst getName] 1
@@ -206,11 +266,11 @@ if {$antenna_nets > 0} {
                 incr removed
             }
         }
-        puts "antenna round stopped after [elapsed] ($message), $removed diodes taken out"
-    } else {
-        puts "antenna round after [elapsed]: $antenna_nets nets before, [check_antennas] after,\
-            [count_markers $drc_report] router markers"
+        puts "antenna round $round stopped after [elapsed] ($message), $removed diodes taken out"
+        break
     }
+    puts "antenna round $round after [elapsed]: $antenna_nets nets before, [check_antennas] after,\
+        [count_markers $drc_report] router markers"
 }
 check_antennas -report_file $stage_dir/reports/5_3_eco_antenna.rpt
 
