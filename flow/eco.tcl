@@ -184,29 +184,6 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] cells added, moved or resized, $rerouted nets to route again"
 global_route -end_incremental
 
-# Second round, on global-route parasitics. The first round sees the new nets that it makes
-# without any wire (EST-0027), and sized their drivers for none: on the 062af3c layout a
-# clkbuf_1 that it added drove 388 fF with a 7.1 ns slew (av setup -1.27 ns after routing), and
-# two repeaters that it put on the scan clock's net (a clkbuf_2 at 381 fF, 3.1 ns slew) broke
-# shift removal and hold by 0.51 ns. A second repair on the same routed parasitics did no better
-# (-2.55 ns after routing, runs/routing.rst). Every net has a global route now, new ones included,
-# and the second round repairs on those. Under incremental global routing, repair_design stopped
-# on a net whose route from the stored guides reached one of its three pins (RSZ-0074), so this
-# round runs as the global route stage's repair does: without incremental routing, and with the
-# whole design routed globally again after it.
-estimate_parasitics -global_routing
-report_state "after the first repair, global-route parasitics"
-set places [dict create]
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-set cells_before [dict size $places]
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -max_utilization 75
-repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
-legalize $places
-puts "second repair done after [elapsed]: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
-
 # The whole design is routed again, globally and then in detail, with the clock tree's rules back
 # on and the global route stage's layer adjustments. On the 52be7af route, routing the changed
 # nets beside the kept wires stopped at a pin of an unchanged flop on an unchanged net (DRT-1231,
@@ -231,12 +208,38 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $stage_dir/reports/5_3_eco_congestion.rpt
+proc route_globally {} {
+    global_route -congestion_iterations 30 -allow_congestion -verbose \
+        -congestion_report_file $::stage_dir/reports/5_3_eco_congestion.rpt
+    estimate_parasitics -global_routing
+    puts "routed globally after [elapsed]"
+}
+route_globally
+report_state "after the first repair, global-route parasitics"
+
+# Second round, on global-route parasitics. The first round sees the new nets that it makes
+# without any wire (EST-0027), and sized their drivers for none: on the 062af3c layout a
+# clkbuf_1 that it added drove 388 fF with a 7.1 ns slew (av setup -1.27 ns after routing), and
+# two repeaters that it put on the scan clock's net (a clkbuf_2 at 381 fF, 3.1 ns slew) broke
+# shift removal and hold by 0.51 ns. A second repair on the same routed parasitics did no better
+# (-2.55 ns after routing, runs/routing.rst). Every net has a global route now, new ones included,
+# and the second round repairs on those, as the global route stage does: a fresh global route
+# first (on the routes that incremental routing rebuilt from the stored guides, repair_design
+# stopped at a net whose route reached one of its three pins, RSZ-0074), and again after it.
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set cells_before [dict size $places]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -max_utilization 75
+repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
+legalize $places
+puts "second repair done after [elapsed]: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+route_globally
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement
 estimate_parasitics -global_routing
-puts "routed globally after [elapsed]"
 report_state "after the second repair, global-route parasitics"
 
 source $::env(FLOW_DIR)/rc.tcl
