@@ -25,6 +25,51 @@ proc elapsed {} {
     return "[expr {([clock seconds] - $::start) / 60}] min"
 }
 
+# Buffers in a chain between a converter output's port flop and its port buffer. Each of them
+# drives one load only, the next buffer or the port buffer.
+proc output_chain_buffers {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+            set port_buffer ""
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set port_buffer [$iterm getInst]
+                }
+            }
+            if {$port_buffer eq ""} {
+                continue
+            }
+            set inst $port_buffer
+            while 1 {
+                set input ""
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        set input [$iterm getNet]
+                    }
+                }
+                if {$input eq "" || $input eq "NULL"} {
+                    break
+                }
+                set driver ""
+                foreach iterm [$input getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "" || ![string match "sky130_fd_sc_hd__buf_*" [[$driver getMaster] getName]]
+                    || [llength [$input getITerms]] != 2 || [$driver isDoNotTouch]} {
+                    break
+                }
+                lappend names [$driver getName]
+                set inst $driver
+            }
+        }
+    }
+    return $names
+}
+
 proc report_state {label} {
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
@@ -204,6 +249,15 @@ foreach {name rule} $rules {
     }
 }
 puts "eco: non-default rules back on $restored of [dict size $rules] nets"
+
+# The converter outputs' port flops sit beside their pins, but on the 062af3c layout each still
+# drove its port buffer through two buffers (a synthesis buffer and one that placement added),
+# 0.55 ns in all, and agc_gain missed ghn's budget by 0.11 ns. Repair did not take them out.
+set chain [output_chain_buffers {agc_gain* dac_data*}]
+puts "eco: [llength $chain] buffers between the converter output flops and their port buffers"
+if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+}
 set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
