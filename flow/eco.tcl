@@ -118,16 +118,25 @@ extract_corners 5_3_eco_before
 # Extraction rewrites every net's wire in its own order, with junctions and shorts, and the
 # detailed router misreads some of those paths as diagonal wires (DRT-1010). The wires are put
 # back as the router wrote them, from the stage's database.
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $stage_dir/5_2_route.odb
-set routed_block [[$routed getChip] getBlock]
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        [odb::dbWire_create $net] append [[$routed_block findNet [$net getName]] getWire]
+proc restore_wires {file} {
+    set saved [odb::dbDatabase_create]
+    odb::read_db $saved $file
+    set saved_block [[$saved getChip] getBlock]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set saved_net [$saved_block findNet [$net getName]]
+        if {$saved_net ne "NULL" && [$saved_net getWire] ne "NULL"} {
+            [odb::dbWire_create $net] append [$saved_net getWire]
+        }
     }
+    odb::dbDatabase_destroy $saved
 }
-odb::dbDatabase_destroy $routed
+restore_wires $stage_dir/5_2_route.odb
 
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/5_3_eco_before_$corner.spef
@@ -303,8 +312,34 @@ puts "routed after [elapsed]: [count_markers $drc_report] router markers"
 
 # Antennas are repaired at global route, and up to three rounds here cover what detailed routing
 # left (one round left 13 of 189 nets on the 062af3c layout). A round routes incrementally beside
-# the kept wires, which can stop as above. Its diodes are then taken out again, and the route
-# stands as it was before the round.
+# the kept wires. The detailed router refuses an incremental route while any guide is marked
+# congested (DRT-0352), and the second global route marks about 4,000 guides so for a few gcells
+# of overflow along the SRAM top edges, which the full detailed route above crossed without a
+# marker. Those guides are written again unmarked. Should a round's route stop all the same, its
+# diodes are taken out and every wire is put back from the database written before the round.
+proc unmark_congested_guides {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} {
+                continue
+            }
+            set box [$guide getBox]
+            set rect [odb::Rect]
+            $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            set layer [$guide getLayer]
+            set via_layer [$guide getViaLayer]
+            set jumper [$guide isJumper]
+            set term [$guide isConnectedToTerm]
+            odb::dbGuide_destroy $guide
+            set copy [odb::dbGuide_create $net $layer $via_layer $rect 0]
+            $copy setIsJumper $jumper
+            $copy setIsConnectedToTerm $term
+            incr count
+        }
+    }
+    return $count
+}
 for {set round 1} {$round <= 3} {incr round} {
     set antenna_nets [check_antennas]
     if {$antenna_nets == 0} {
@@ -314,7 +349,9 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach inst [$block getInsts] {
         dict set cells_before [$inst getName] 1
     }
+    write_db $stage_dir/5_3_eco_before_antenna_round.odb
     repair_antennas
+    puts "antenna round $round: [unmark_congested_guides] congested guides written again unmarked"
     if {[catch {detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1} message]} {
         set removed 0
         foreach inst [$block getInsts] {
@@ -323,12 +360,15 @@ for {set round 1} {$round <= 3} {incr round} {
                 incr removed
             }
         }
-        puts "antenna round $round stopped after [elapsed] ($message), $removed diodes taken out"
+        restore_wires $stage_dir/5_3_eco_before_antenna_round.odb
+        puts "antenna round $round stopped after [elapsed] ($message), $removed diodes taken out and\
+            the wires put back: [check_antennas] antenna nets"
         break
     }
     puts "antenna round $round after [elapsed]: $antenna_nets nets before, [check_antennas] after,\
         [count_markers $drc_report] router markers"
 }
+file delete $stage_dir/5_3_eco_before_antenna_round.odb
 check_antennas -report_file $stage_dir/reports/5_3_eco_antenna.rpt
 
 global_connect
