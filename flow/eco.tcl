@@ -3,8 +3,12 @@ read_stage 5_2_route
 set_thread_count $::env(ROUTE_THREADS)
 set ::clock_tree_built 1
 read_constraints av
-# The scan clock is held low in the functional modes, and repair would skip its net as a constant.
-unset_case_analysis [get_ports {scan_en test_mode clk_scan}]
+# Scan enable and test mode are left free, so that repair sees their nets. The scan clock stays held
+# low and repair leaves its net alone: on the 062af3c layout, and in a trial of commit 2c522fa,
+# repeaters that av repair put on it delayed the reference of the register port's input budget
+# and the host clock by different amounts, and shift removal at u_reset_host failed by 0.51 and
+# 0.75 ns. Without them its routed slew is within the limit in shift.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 # Repair runs in av only. The converter outputs' setup budget in ghn (20 ns less 0.6 ns of
 # uncertainty and 15.4 ns) is 0.2 ns tighter than in av (13.333 ns less 0.4 and 8.733), and on the
@@ -294,8 +298,12 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 set cells_before [dict size $places]
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -max_utilization 75
+# In the trial of commit 809822b, nets of 1.4 to 1.6 mm between a buf_16 and one gate (the
+# u_template data paths) met the slew limit on global-route parasitics and reached 2.1 to 2.3 ns
+# once routed and extracted, and routed setup came out 0.14 ns below its global-route figure.
+# Wires are therefore cut at 1 mm, and setup is repaired with a 0.25 ns margin.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
+repair_timing -setup -setup_margin 0.25 -max_utilization 75
 repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
 legalize $places
 puts "second repair done after [elapsed]: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
