@@ -400,3 +400,108 @@ A second repair in the same session was tried on a copy of the 52be7af route, wi
      - 196, 20
 
 The second repair changed 78 cells and 113 nets, its route ended with no marker, and the antenna round left 15 nets. Setup came out worse, for the same reason as the first repair: the nets that a repair adds have no parasitics in the SPEF that it reads, so it sizes their drivers for no wire. The second pass is therefore not in the stage. The repair on a routed database needs parasitics for its new nets, for example from the incremental global route.
+
+Repair on global-route parasitics in the ECO stage
+--------------------------------------------------
+
+The ECO stage now repairs twice. The first repair reads the extracted parasitics of the detailed route, as before. The stage then takes every wire off, gives the clock nets their wide rule back, routes the whole design globally with the global route stage's settings and repairs again on those parasitics, where the nets that the first repair added have wires. A second global route follows, with antenna repair at a 30% ratio margin, then the whole detailed route and up to three antenna rounds. Each version was tried on a copy of the 062af3c route, outside the flow and with the same twelve router threads.
+
+Under incremental global routing, and without it on routes that incremental routing had rebuilt from the stored guides, the second ``repair_design`` stopped at once:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place7884/X' and net 'net7884'
+   at grid (1342050, 2183850): found route to 1 pins, expected 3
+
+A fresh global route before the second repair cured it (commit 2c522fa). That trial's detailed route ended without a marker, but its first antenna round stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+The second global route had ended with 4 units of overflow in gcells along the SRAM top edges, and about 4,000 guides were marked congested. The whole detailed route accepts such guides, and routed them clean, but an incremental route refuses them. Worse, the stage's fallback for a stopped round took the diodes out and carried on, while ``repair_antennas`` had already taken the wires off the nets that it repaired, so the database that it wrote had those nets unrouted. ``check_antennas`` then counted no violation, since an unrouted net has no antenna. The stage now writes the marked guides again unmarked before each round's route, and a round that stops takes its diodes out and puts every wire back from a database written before the round. In a separate session ``repair_antennas -allow_congestion`` did not avoid DRT-0352, and with the guides unmarked that session stopped on DRT-1231 (a pin without an access point), as every incremental route in a fresh session on this route has done, so the rounds stay in the stage's own session.
+
+The same trials showed why ``agc_gain`` missed its ghn budget: each converter output flop drove its port buffer through a synthesis buffer and a buffer that placement had added, 0.55 ns in all, 60 um from the pin. Repair did not take them out, and the stage now removes the 35 such buffers before the second repair, which repairs with ghn's output budget, 0.2 ns tighter than av's.
+
+.. list-table:: ECO stage trials on the 062af3c route, av at the slow corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step (flow of commit 809822b)
+     - Setup (TNS)
+     - Pins over slew, capacitance
+   * - Before repair, test mode free
+     - -0.603 ns (-49.71 ns)
+     - 494, 23
+   * - After the first repair, its own parasitics
+     - -0.011 ns (-0.01 ns)
+     - 132, 5
+   * - After the first global route (overflow 3)
+     - -1.433 ns (-1.68 ns)
+     - 255, 44
+   * - After the second repair and global route (overflow 0)
+     - +0.110 ns
+     - 0, 1
+   * - After detailed routing and antenna rounds, extracted
+     - -0.031 ns (-0.03 ns)
+     - 274, 3
+
+The first global route reads worse than the first repair because the chain buffers were just removed. The second repair added 99 cells, the detailed route ended without a marker after 22 minutes, and the three antenna rounds took the antenna nets from 165 to 9, 4 and 0, without a marker. The stage took 35 minutes. A timing session on its output (the stage's own extraction, outside the flow) then read ghn setup +0.188 ns at the slow corner, but shift removal -0.75 ns at ``u_reset_host`` and shift hold -0.22 ns at the register port's capture flops. Both repairs had put repeaters on the scan clock's net, whose case analysis the stage took off: they delay the reference of the register port's budgets (the clock mux's test input) and the host clock's test mux by different amounts. On the 062af3c detailed route, before the ECO stage and without such repeaters, the scan clock's net is within the slew limit in shift and shift hold passes (+0.11 ns at ff). The 274 slew pins lie on nets of 1.4 to 1.6 mm from a ``buf_16`` to one gate, most of them the ``u_template`` data paths, for example:
+
+.. code-block:: text
+
+   wire12116/X (sky130_fd_sc_hd__buf_16) (1221, 534)  net12105  0.504 pF, 11 antenna diodes
+           2.09    1.10   13.29 v _61511_/A1 (sky130_fd_sc_hd__mux2_1) (1262, 2131)
+
+They met the limit on global-route parasitics. The stage of commit 3070e08 therefore leaves the scan clock held, cuts wires at 1 mm (``repair_design -max_wire_length 1000``) and repairs setup with a 0.25 ns margin, since the routed setup came out 0.14 ns below its global-route figure.
+
+On the same copy the stage of commit 3070e08 read:
+
+.. list-table:: ECO stage of commit 3070e08 on the 062af3c route, av at the slow corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Setup (TNS)
+     - Pins over slew, capacitance
+   * - After the first repair, its own parasitics
+     - -0.011 ns (-0.01 ns)
+     - 132, 5
+   * - After the first global route (overflow 4)
+     - -0.846 ns (-1.03 ns)
+     - 276, 45
+   * - After the second repair and global route (overflow 8)
+     - +0.084 ns
+     - 0, 5
+   * - After detailed routing and antenna rounds, extracted
+     - +0.172 ns
+     - 67, 5
+
+The second repair inserted 1,012 buffers on 859 nets, nearly all for the 1 mm wire limit, and took 11 minutes. The second global route marked 4,268 guides congested, and the detailed route and all three antenna rounds routed over them without a marker once they were written again unmarked. The antenna rounds took the antenna nets from 173 to 15, 2 and 0, and the stage took 47 minutes. The timing session on its output read, at the slow and fast corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Setup ss
+     - Hold ss
+     - Setup ff
+     - Hold ff
+   * - av
+     - +0.172 ns
+     - +0.384 ns
+     - +2.393 ns
+     - +0.077 ns
+   * - ghn
+     - +0.219 ns
+     - +0.371 ns
+     - +2.173 ns
+     - +0.077 ns
+   * - shift
+     - +8.863 ns
+     - +0.461 ns
+     - +11.975 ns
+     - +0.106 ns
+
+About 70 pins stay over the slew limit at the slow corner. The largest are on ``test_mode`` (1.83 ns at the test muxes), which the first repair's timing step holds at 0 and the second repair therefore skips as a constant, on the scan clock's net (1.70 ns at the clock mux's test inputs, routed about 3.4 mm from its ``clkbuf_16`` at the pin), and on nets with antenna diodes from the rounds after the last repair (up to 1.64 ns). These are open. The flow up to the detailed route gave the same logs as the 062af3c build, so this copy stands for the release run's own stage.

@@ -289,5 +289,32 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - 0
      - 0 router markers, no KLayout marker, LVS clean
      - ``SIGNOFF FAIL``, 23 checks pass; antenna 13 nets, 375 slew pins
+   * - ``eco-2c522fa``
+     - 062af3c route (copy), 2c522fa ECO stage
+     - two repairs, global route before the second, whole route; first antenna round stopped (DRT-0352)
+     - -0.046 after the second repair (global-route parasitics, ghn output budget)
+     - -0.05
+     - +0.095 (ff)
+     - 4 (second global route)
+     - 0 router markers
+     - 60 cells added by the second repair; unrouted nets after the stopped round (``runs/routing.rst``)
+   * - ``eco-809822b``
+     - 062af3c route (copy), 809822b ECO stage
+     - chain buffers removed, guides unmarked for the antenna rounds
+     - -0.031 after routing (av, ss); ghn +0.188; shift hold -0.748
+     - -0.03
+     - -0.181 (shift, ff)
+     - 0 (second global route)
+     - 0 router markers
+     - antenna nets 165 to 0 in three rounds; 274 slew pins; 35 minutes
+   * - ``eco-3070e08``
+     - 062af3c route (copy), 3070e08 ECO stage
+     - scan clock held, 1 mm wire limit, 0.25 ns setup margin
+     - +0.172 after routing (av, ss); ghn +0.219; shift +8.863
+     - 0
+     - +0.077 (av and ghn, ff); shift +0.106 (ff)
+     - 8 (second global route)
+     - 0 router markers
+     - 1,012 buffers for the wire limit; antenna nets 173 to 0; 67 slew pins; 47 minutes
 
 Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree), ``runs/signoff_062af3c.rst`` (the whole sign-off on the layout of the final RTL).
