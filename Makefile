@@ -51,7 +51,8 @@ VIEWS := $(BUILD)/views/$(SRAM).lef $(BUILD)/views/sram_slow.lib $(BUILD)/views/
 SETUP := flow/setup.tcl flow/rc.tcl $(VIEWS)
 
 # A stage reruns when the content of its inputs changes: each stage depends on a digest of its
-# inputs that is rewritten only when it differs.
+# inputs that is rewritten only when it differs. Paths enter the digest relative to the checkout, so
+# that the same files in another checkout (with its own absolute RTL paths) do not rerun synthesis.
 inputs_synth := $(RTL_FILES) flow/synth.tcl flow/abc.script
 inputs_floorplan := $(BUILD)/1_synth.v flow/floorplan.tcl $(SETUP)
 inputs_scan := $(BUILD)/2_1_floorplan.odb flow/scan_replace.tcl $(SETUP)
@@ -77,7 +78,7 @@ settings_global_place := PLACE_TIMING=$(PLACE_TIMING)
 
 $(BUILD)/digest/%: FORCE
 	@mkdir -p $(@D) $(LOGS)
-	@{ sha256sum $(inputs_$*); echo "$(settings_$*)"; } > $@.new
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(inputs_$*)); echo "$(settings_$*)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/digest/floorplan: $(BUILD)/1_synth.v $(VIEWS)
