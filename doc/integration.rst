@@ -3,12 +3,12 @@ Integration notes
 
 Lewisia-DFE is delivered as one hard block, ``lewisia_dfe``, of 2,055 x 3,288 um. That outline is derived from the synthesis at TAPS = 64 (``runs/placement.rst``, :doc:`floorplan`) and is fixed at RTL freeze. The block takes the converter clocks, the PHY engine clock, the host bus clock and a scan clock, each with its own reset where it has logic behind it. Its ports and registers are described in :doc:`interface`, and this chapter gives what the chip must provide around them.
 
-Measured figures in this chapter come from the layout of commit 062af3c, the final RTL, on which the last whole sign-off ran (``runs/signoff_062af3c.rst``), where the paragraph names it, and otherwise from the layout of commit aa67a37 (``runs/signoff_aa67a37.rst``). Neither layout is signed off, and every figure names the run it comes from.
+Measured figures in this chapter come from the layout of release 1.0, commit 3070e08, as the release run gives them (``runs/release_1_0.rst``). That run ended with ``SIGNOFF FAIL``, so the block is not signed off. The few figures that were not measured on the release layout keep the run they come from, the layout of commit 062af3c (``runs/signoff_062af3c.rst``) or of commit aa67a37 (``runs/signoff_aa67a37.rst``), and name it.
 
 Pins
 ----
 
-Every signal pin lies on the die edge. Pins on the west and east edges are met3 shapes of 0.30 x 0.80 um, and pins on the north and south edges are met2 shapes of 0.14 x 0.485 um. The supply pins are the met5 straps described under Supplies, power and IR drop. The table below is generated from the routed database by ``scripts/pin_table.py`` (``make pin-table``) and gives the span of each bus along its edge, here for the aa67a37 layout. The exact shapes are in the abstract (see Views).
+Every signal pin lies on the die edge. Pins on the west and east edges are met3 shapes of 0.30 x 0.80 um, and pins on the north and south edges are met2 shapes of 0.14 x 0.485 um. The supply pins are the met5 straps described under Supplies, power and IR drop. The table below is generated from the routed database by ``scripts/pin_table.py`` (``make pin-table``) and gives the span of each bus along its edge. It holds for the release layout. The exact shapes are in the abstract (see Views).
 
 .. include:: pins.inc
 
@@ -54,9 +54,9 @@ The sample clock ``clk_samp`` is generated inside the block by a glitch-free mux
 
 The mux closes the running branch on that branch's own clock and opens the new branch on the new clock. Both converter clocks must therefore run for a change of ``rate_sel`` to complete. If the old clock has stopped, its branch never closes and the new one never opens, and if the new clock is not running, ``clk_samp`` stays stopped until it starts. The converter clock that ``rate_sel`` selects must run whenever the block is out of reset.
 
-Every clock is constrained with a 50% duty cycle. The 6.6 ns limit on each phase of ``clk_samp`` assumes ``clk_s75`` at 50% duty at the pin (6.667 ns phases), and the block may use up to 0.067 ns of that for its own difference between rise and fall delay. The clock phase report (``scripts/clock_report.tcl``) on the aa67a37 database with routed parasitics gives a high phase of 6.01 ns and a low phase of 6.61 ns at the latest ``clk_samp`` sinks in av, so the tree takes 0.66 ns from the high phase and the limit is missed inside the block (``signoff/pending``, ``clock_phase``). No duty-cycle error of the converter PLL can be absorbed until the tree is rebuilt. In ghn the phases at the sinks are 9.34 and 9.95 ns (``runs/signoff_aa67a37.rst``).
+Every clock is constrained with a 50% duty cycle. The 6.6 ns limit on each phase of ``clk_samp`` assumes ``clk_s75`` at 50% duty at the pin (6.667 ns phases), and the block may use up to 0.067 ns of that for its own difference between rise and fall delay. On the routed database of the release layout, with routed parasitics at ss, the clock phase report (``scripts/clock_report.tcl``) gives a shortest high phase of 6.476 ns and a shortest low phase of 6.625 ns over the ``clk_samp`` sinks in av. The high phase therefore misses the limit inside the block (``signoff/pending``, ``clock_phase``), and no duty-cycle error of the converter PLL can be absorbed until the tree is rebuilt. In ghn the phases at the sinks are 9.812 and 9.955 ns (``runs/release_1_0.rst``).
 
-``clk_s75`` and ``clk_s50`` enter through a ``clkbuf_8`` and ``clk_scan`` through a ``clkbuf_16`` beside the pin. ``clk_phy`` and ``clk_host`` have no input buffer, and each pin drives its test mux over the routed wire, about 0.3 mm for ``clk_phy`` and 1.5 mm with 11 antenna diodes for ``clk_host``. Their insertion therefore depends on the chip's driver. On the aa67a37 layout at ss the mean arrival at the port registers is 1.30 ns for ``clk_phy`` and 1.17 ns for ``clk_host`` with an ideal edge at the pin (``make views``), and 1.52 and 2.41 ns behind a ``sky130_fd_sc_hd__buf_4`` (the sign-off run). The timing views assume an ideal edge at the clock pins, so the chip must drive ``clk_phy`` and ``clk_host`` with a strong clock buffer close to the pin or allow for the difference.
+``clk_s75`` and ``clk_s50`` enter through a ``clkbuf_8`` and ``clk_scan`` through a ``clkbuf_16`` beside the pin. ``clk_phy`` and ``clk_host`` have no input buffer, and each pin drives its test mux over the routed wire, about 0.3 mm for ``clk_phy`` and 1.5 mm with 11 antenna diodes for ``clk_host``. Their insertion therefore depends on the chip's driver. On the release layout at ss the mean arrival at the port registers is 1.35 ns for ``clk_phy`` and 1.27 ns for ``clk_host`` with an ideal edge at the pin (``make views``), and 1.52 and 2.59 ns behind a ``sky130_fd_sc_hd__buf_4`` (the release run's sign-off). The timing views assume an ideal edge at the clock pins, so the chip must drive ``clk_phy`` and ``clk_host`` with a strong clock buffer close to the pin or allow for the difference.
 
 ``clk_scan`` runs at 20 MHz in shift and must be held low in functional operation. Crossings between ``clk_samp``, ``clk_phy`` and ``clk_host`` are bounded in the block's constraints by a maximum delay at the faster period, with hold removed. A chip-level SDC for flat timing should keep those bounds and must not replace them by clock groups.
 
@@ -150,75 +150,16 @@ The converter ports are timed against the edge of the running converter clock at
 
 The converter budgets are 65% of the 75 MHz period each way because the converters retime through their own latches. All converter ports are registered at the pin. ``rst_samp_n``, ``rst_phy_n``, ``rst_host_n``, ``mains_zc`` and ``rate_sel`` are asynchronous and carry no budget.
 
-The converter ports keep the margins below on the aa67a37 layout, as the worst bit of each port in sign-off's timing reports (ns, 5% derate and the constraints' uncertainty). Input setup and hold are at the port flops, and output setup and hold are the valid and hold times at the pin against the budget.
+The converter ports keep the margins below on the layout of the release run (``runs/release_1_0.rst``), as the worst bit of each port in that sign-off run's timing (ns, 5% derate and the constraints' uncertainty). Input setup and hold are at the port flops, and output setup and hold are the valid and hold times at the pin against the budget. The table is written by ``scripts/port_margins.py`` from the run's timing facts, and the script fails on a missing mode or corner and on a port with a bit missing (tried on a copy of the 062af3c run's facts with the ghn folder left out, and with one ``agc_gain`` bit deleted).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 16 12 12 12 12 13 13
+.. include:: port_margins.inc
 
-   * - Mode
-     - Corner
-     - ``adc_data`` setup
-     - ``adc_data`` hold
-     - ``dac_data`` setup
-     - ``dac_data`` hold
-     - ``agc_gain`` setup
-     - ``agc_gain`` hold
-   * - av
-     - ss_100C_1v60
-     - 4.80
-     - 0.34
-     - 1.31
-     - 1.79
-     - 0.87
-     - 2.03
-   * - av
-     - tt_025C_1v80
-     - 4.59
-     - 0.82
-     - 2.68
-     - 0.69
-     - 2.46
-     - 0.84
-   * - av
-     - ff_n40C_1v95
-     - 4.48
-     - 1.02
-     - 3.21
-     - 0.26
-     - 3.07
-     - 0.35
-   * - ghn
-     - ss_100C_1v60
-     - 6.99
-     - 0.31
-     - 1.08
-     - 1.81
-     - 0.65
-     - 2.06
-   * - ghn
-     - tt_025C_1v80
-     - 6.77
-     - 0.80
-     - 2.46
-     - 0.70
-     - 2.25
-     - 0.85
-   * - ghn
-     - ff_n40C_1v95
-     - 6.66
-     - 1.01
-     - 3.00
-     - 0.27
-     - 2.86
-     - 0.36
-
-The narrowest are the ADC hold at ss (0.31 ns in ghn), the gain code's valid time at ss (0.65 ns in ghn) and the DAC hold at ff (0.26 ns). On the 062af3c layout the gain code misses its valid time in ghn at ss by 0.11 ns (12 of 79 output endpoints of the mode), the other converter ports meet their budgets at every corner, and ``rx_data`` meets its budget with 0.08 ns at ss in av (sign-off ``slack``). On the same layout ``rx_data[6]`` misses its output budget by 0.05 ns at ss in av and ghn, and every other port meets its budget at every corner (``runs/signoff_aa67a37.rst``).
+The narrowest are the ADC hold at ss (0.37 ns in ghn and 0.39 ns in av), the valid times of ``dac_data`` and ``agc_gain`` at ss in ghn (0.41 and 0.44 ns) and the output holds at ff (0.50 to 0.52 ns). The gain code, which missed its valid time in ghn at ss by 0.11 ns on the 062af3c layout, now meets it. Every port of the block meets its budget in every mode and corner, and of the ports outside the converter edge ``rx_data`` has the least margin, 0.23 ns at ``rx_data[1]`` at ss in av and ghn (sign-off ``slack``).
 
 Scan and test mode
 ------------------
 
-The block has full scan with mux-D flops. Every flop is swapped for its scan twin after the floorplan, and the chains are stitched after global placement by ``flow/scan_stitch.tcl``, in each clock domain in location order. The routed database of the aa67a37 layout has 7,631 scan flops in eight chains. By the stitching log of that flow, 7,279 are on ``clk_samp``, 252 on ``clk_phy``, 84 on ``clk_host`` and 8 on the falling edge of each converter clock (the mux's own flops). Chain 0 holds the small domains, with three lockup latches where it changes clock tree, and every chain ends on a ``clk_samp`` flop. In the RTL, before stitching, ``scan_out`` is driven low.
+The block has full scan with mux-D flops. Every flop is swapped for its scan twin after the floorplan, and the chains are stitched after global placement by ``flow/scan_stitch.tcl``, in each clock domain in location order. The routed database of the release layout has 7,727 scan flops in eight chains. By the stitching log of the release run, 7,375 are on ``clk_samp``, 252 on ``clk_phy``, 84 on ``clk_host`` and 8 on the falling edge of each converter clock (the mux's own flops). Chain 0 holds the small domains, with three lockup latches where it changes clock tree, and every chain ends on a ``clk_samp`` flop. In the RTL, before stitching, ``scan_out`` is driven low.
 
 .. list-table::
    :header-rows: 1
@@ -229,39 +170,39 @@ The block has full scan with mux-D flops. Every flop is swapped for its scan twi
      - Lockup latches
      - Shift cycles
    * - 0
-     - 955
+     - 965
      - 3
-     - 954
+     - 964
    * - 1
-     - 952
+     - 966
      - 0
-     - 952
+     - 966
    * - 2
-     - 954
+     - 966
      - 0
-     - 954
+     - 966
    * - 3
-     - 956
+     - 966
      - 0
-     - 956
+     - 966
    * - 4
-     - 952
+     - 966
      - 0
-     - 952
+     - 966
    * - 5
-     - 954
+     - 966
      - 0
-     - 954
+     - 966
    * - 6
-     - 954
+     - 966
      - 0
-     - 954
+     - 966
    * - 7
-     - 954
+     - 966
      - 0
-     - 954
+     - 966
 
-Chain 0 needs one cycle fewer than it has flops, because its falling-edge flops hand their last bit to the next rising-edge flop within the same ``clk_scan`` cycle. The shift cycles are traced from the routed netlist of the aa67a37 layout by ``scripts/scan_shift.sh``, and its shift simulation through all eight chains found no wrong bit (``runs/signoff_aa67a37.rst``).
+Chain 0 needs one cycle fewer than it has flops, because its falling-edge flops hand their last bit to the next rising-edge flop within the same ``clk_scan`` cycle. The shift cycles are traced from the routed database of the release layout by ``scripts/scan_shift.sh``, and its shift simulation through all eight chains found no wrong bit (``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +229,7 @@ Chain 0 needs one cycle fewer than it has flops, because its falling-edge flops 
 
 With ``test_mode`` high, ``clk_samp`` runs from the mux's ``clk_scan`` branch, and balanced test muxes put ``clk_scan`` on the ``clk_phy`` and ``clk_host`` roots and on the mux's own enable flops. The converter clocks should be held low. Each synchronized reset is replaced by its port, so the tester drives the resets of every flop directly. ``test_mode`` may change only while ``rst_samp_n`` is asserted (see Static and asynchronous inputs). The synchronizers and the mux's enable flops are scanned like other flops, and no chain ends on the first stage of a synchronizer. ``scan_en`` enters through a ``clkbuf_16`` and a buffer tree inside the block, whose last stages drive at most 121 scan enable pins each.
 
-Shift is timed at 20 MHz (``constraints/shift.sdc``), with 10 ns of every 50 ns period for the tester on each port, counted from the mean arrival of ``clk_scan`` at the registers. Sign-off on the aa67a37 layout gives a worst shift setup slack of 7.19 ns at ss and a worst hold slack of 0.14 ns at ff. Capture runs on ``clk_scan`` with ``scan_en`` low but is not constrained as a mode of its own, so flops that capture across the functional clock domains should be masked in the patterns. The SRAMs are not scanned, and the flops that capture their read data should be masked as well.
+Shift is timed at 20 MHz (``constraints/shift.sdc``), with 10 ns of every 50 ns period for the tester on each port, counted from the mean arrival of ``clk_scan`` at the registers. The release run's sign-off gives a worst shift setup slack of 8.99 ns at ss and a worst shift hold slack of 0.10 ns at ff. Capture runs on ``clk_scan`` with ``scan_en`` low but is not constrained as a mode of its own, so flops that capture across the functional clock domains should be masked in the patterns. The SRAMs are not scanned, and the flops that capture their read data should be masked as well.
 
 The testbench checks test mode at the ports: with ``test_mode`` high, ``clk_samp``, ``clk_phy`` and ``clk_host`` follow ``clk_scan``, and the port outputs change only on rising edges of ``clk_scan``.
 
@@ -297,14 +238,14 @@ Supplies, power and IR drop
 
 The block has one supply net and one ground net (``VDD``, ``VSS``). The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the block. The supply pins are the block's met5 straps, 120 of each net, which run east and west at the pitch of the chip grid (27.2 um), and the chip's met5 grid joins them where it overlaps the block. Signals stay on met1 to met4. The budget of the block's own drop is derived in :doc:`floorplan`.
 
-Sign-off's power analysis of the 062af3c layout gives 133.1 mW at tt_025C_1v80 in av, of which 28.2 mW is in the clock network, 72.0 mW in the SRAMs and 0.16 mW is leakage (121.9 mW on the aa67a37 layout). It takes its switching activity from the testbench's ``workload`` run at the 75 MHz sample rate. Sign-off has no power figure for ghn, because that run and the power analysis use the av clocks only.
+Sign-off's power analysis of the release layout gives 133.7 mW at tt_025C_1v80 in av, of which 28.0 mW is in the clock network, 72.0 mW in the SRAMs and 0.16 mW is leakage (133.1 mW on the 062af3c layout). It takes its switching activity from the testbench's ``workload`` run at the 75 MHz sample rate. Sign-off has no power figure for ghn, because that run and the power analysis use the av clocks only.
 
-Sign-off's static IR analysis of the 062af3c layout, with the grid held at the supply along every met5 strap, gives a worst drop of 0.76 mV, 0.04% of 1.8 V, as on the aa67a37 layout. The chip's limit of 2% per rail covers the chip's grid and the block's grid together, because their drops add, so the block takes 0.04 points of it and leaves 1.96% for the chip's grid down to the block's met5 straps.
+Sign-off's static IR analysis of the release layout, with the grid held at the supply along every met5 strap, gives a worst drop of 0.755 mV on ``VDD`` (0.042% of 1.8 V) and 0.689 mV on ``VSS``. The chip's limit of 2% per rail covers the chip's grid and the block's grid together, because their drops add, so the block takes 0.04 points of it and leaves 1.96% for the chip's grid down to the block's met5 straps.
 
 Views
 -----
 
-``make views`` writes every hand-off view from the final database into ``build/lewisia_dfe/handoff/``, and none of them is committed. It runs at most two OpenROAD or OpenSTA sessions at a time, of four threads each, and took 11.5 minutes on the aa67a37 layout, from which the figures below come.
+``make views`` writes every hand-off view from the final database into ``build/lewisia_dfe/handoff/``, and none of them is committed. It runs at most two OpenROAD or OpenSTA sessions at a time, of four threads each (11.5 minutes on the aa67a37 layout). The figures below come from ``make views`` on the build of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -359,9 +300,9 @@ The abstract is written by ``write_abstract_lef`` and holds each signal pin on i
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD session of its own with only its corner loaded: the corner's cell library, the SRAM view, the routed database and the parasitics of the matching RC corner. The constraints are the mode's own without ``set_driving_cell``, so every pin takes an ideal edge. ``write_timing_model`` applies no derate, so the models carry none, and the chip applies its own derates to their arcs as to any cell. ``clk_samp`` is internal, and the models time its registers from ``clk_s75`` in av and ``clk_s50`` in ghn through the mux. The clock pins carry the insertion of their trees as clock tree path arcs, and a clock pin must be timed with a propagated clock, because an ideal clock would reach the model's clock pins early by that insertion.
 
-``scripts/check_timing_model.tcl`` reads each model back into OpenSTA in a wrapper and times every port against each port clock with zero port delays, once through the model and once on the flat hand-off netlist with its parasitics. Setup and hold of the inputs, the latest clock-to-output of the outputs and any path from an input to an output must agree within 10 ps, and an arc that only one side has fails. An output arc of the model has one delay table, taken from the latest path, so the earliest clock-to-output is listed and not judged. For ``rx_data``, ``rx_sof`` and ``tx_ready``, which are driven through logic of unequal depth, the model is late by up to 2.94 ns at ss, which hides hold margin at the PHY engine. Hold at those receivers must be checked on flat timing or against the figures below. On the 062af3c layout ``make views`` wrote every view, the abstract check passed (172 signal pins, 120 supply straps of each net on met5), and all six models passed with 498 arcs each, worst difference +0.5 ps, and outputs up to 2.71 ns early at ss (``rx_data[11]``), 1.30 ns at tt and 0.79 ns at ff. The tables below are from the aa67a37 layout.
+``scripts/check_timing_model.tcl`` reads each model back into OpenSTA in a wrapper and times every port against each port clock with zero port delays, once through the model and once on the flat hand-off netlist with its parasitics. Setup and hold of the inputs, the latest clock-to-output of the outputs and any path from an input to an output must agree within 10 ps, and an arc that only one side has fails. An output arc of the model has one delay table, taken from the latest path, so the earliest clock-to-output is listed and not judged. For ``rx_data``, ``rx_sof`` and ``tx_ready``, which are driven through logic of unequal depth, the model is late by up to 2.68 ns at ss, which hides hold margin at the PHY engine. Hold at those receivers must be checked on flat timing or against the figures below. On the release layout ``make views`` wrote every view, the abstract check passed (172 signal pins, 120 supply straps of each net on met5), and all six models passed. The largest early figure of ``rx_data`` is at ``rx_data[1]`` at every corner.
 
-.. list-table:: Model checks on the aa67a37 layout (``make views``)
+.. list-table:: Model checks on the release layout (``make views``)
    :header-rows: 1
    :widths: 16 10 12 12 12 12 12 14
 
@@ -376,33 +317,33 @@ Each timing model is written by ``write_timing_model`` in an OpenROAD session of
    * - ss_100C_1v60
      - 498
      - 0.0006
-     - 2.94
-     - 2.56
-     - 1.17
-     - 0.79
-     - 0.02
+     - 2.68
+     - 2.43
+     - 1.18
+     - 1.05
+     - 0.016
    * - tt_025C_1v80
      - 498
      - 0.0006
-     - 1.39
-     - 1.18
-     - 0.52
-     - 0.34
-     - 0.01
+     - 1.24
+     - 1.20
+     - 0.57
+     - 0.51
+     - 0.008
    * - ff_n40C_1v95
      - 498
      - 0.0003
-     - 0.85
-     - 0.69
-     - 0.28
-     - 0.19
-     - 0.01
+     - 0.75
+     - 0.72
+     - 0.33
+     - 0.30
+     - 0.004
 
 The figures are the same for the av and ghn models. An early figure is how much sooner the fastest path of the flat netlist reaches the pin than the model's arc says.
 
-The constraints at the pins define the port clocks with the uncertainties of the block's own constraints, hold the test inputs by case analysis, and keep the exceptions on the asynchronous and scan ports with their reasons. The stream, register and scan budgets count from the mean clock arrival at the port registers, so each hand-off SDC opens with the table of those arrivals that ``make views`` measures at every corner, and moves the budgets to the pin by them. The corner is chosen by setting ``lewisia_dfe_corner`` before the file is read (ss_100C_1v60 by default). The model's arcs from the converter clock to ``rx_data`` and ``rx_sof`` are the stream FIFO's crossing from the sample clock, which the SDC bounds by the block's 10 ns plus the mean ``clk_samp`` arrival. The other crossings inside the block refer to ``clk_samp`` at the mux output and are only in the block's own constraints (``constraints/av.sdc`` and the others), which flat timing of the chip must use. Read once by hand in OpenSTA with the av and ghn models at ss and ff, the av and ghn hand-off SDCs gave no warning, a worst setup slack of 0.19 ns at ss (``rx_data[6]``) and a worst hold slack of 0.24 ns at ff (``tx_data[10]``), without derates. The shift SDC, read in the same way on the flat netlist at ss, gave no warning either.
+The constraints at the pins define the port clocks with the uncertainties of the block's own constraints, hold the test inputs by case analysis, and keep the exceptions on the asynchronous and scan ports with their reasons. The stream, register and scan budgets count from the mean clock arrival at the port registers, so each hand-off SDC opens with the table of those arrivals that ``make views`` measures at every corner, and moves the budgets to the pin by them. The corner is chosen by setting ``lewisia_dfe_corner`` before the file is read (ss_100C_1v60 by default). The model's arcs from the converter clock to ``rx_data`` and ``rx_sof`` are the stream FIFO's crossing from the sample clock, which the SDC bounds by the block's 10 ns plus the mean ``clk_samp`` arrival. The other crossings inside the block refer to ``clk_samp`` at the mux output and are only in the block's own constraints (``constraints/av.sdc`` and the others), which flat timing of the chip must use. The hand-off SDCs were read once outside ``make views`` on the aa67a37 layout. In OpenSTA with the av and ghn models at ss and ff, the av and ghn SDCs gave no warning, a worst setup slack of 0.19 ns at ss (``rx_data[6]``) and a worst hold slack of 0.24 ns at ff (``tx_data[10]``), without derates. The shift SDC, read in the same way on the flat netlist at ss, gave no warning either. This reading was not repeated on the release layout.
 
-.. list-table:: Mean clock arrival at the registers with an ideal edge at the pin, aa67a37 layout (``make views``, ns)
+.. list-table:: Mean clock arrival at the registers with an ideal edge at the pin, release layout (``make views``, ns)
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -413,23 +354,23 @@ The constraints at the pins define the port clocks with the uncertainties of the
      - ``clk_samp`` ghn
      - ``clk_scan`` shift
    * - ss_100C_1v60
-     - 1.298
-     - 1.173
-     - 4.293
-     - 4.325
-     - 2.636
+     - 1.351
+     - 1.271
+     - 4.080
+     - 4.086
+     - 3.023
    * - tt_025C_1v80
-     - 0.720
-     - 0.653
-     - 2.348
-     - 2.369
-     - 1.456
+     - 0.749
+     - 0.708
+     - 2.267
+     - 2.275
+     - 1.671
    * - ff_n40C_1v95
-     - 0.488
-     - 0.437
-     - 1.514
-     - 1.529
-     - 0.948
+     - 0.506
+     - 0.469
+     - 1.532
+     - 1.539
+     - 1.072
 
 SRAM views
 ----------

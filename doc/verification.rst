@@ -3,7 +3,7 @@ Verification
 
 Lewisia-DFE is verified against a Python reference model of :doc:`specification`, kept in ``model/``. The model writes the vectors of every bench run into ``tests/cases/``. The top-level testbench in ``tb/`` is written from the specification and the interface chapter, drives and watches only the ports of ``lewisia_dfe``, and compares them with the vectors bit for bit. The sign-off tool runs the bench on the RTL and on the netlists, measures coverage and mutants, and judges equivalence, crossings, timing, layout, IR drop, DRC and LVS. A few scripts of the project's own cover the targets that the tool does not measure.
 
-All twelve bench runs, and ``tx_schedule`` alone, pass on the RTL of commit 3cdaf1b (the transmit prefix schedule), and CI's sign-off run on commit ddf4c3b passed the bench (19 of 19 items), coverage and mutants. The sign-off runs on the routed layouts (``runs/signoff_aa67a37.rst``) simulated the synthesized and routed netlists.
+All twelve bench runs, and ``tx_schedule`` alone, pass on the RTL of commit 3cdaf1b (the transmit prefix schedule), and CI's sign-off run on commit ddf4c3b passed the bench (19 of 19 items), coverage and mutants. The sign-off runs on the routed layouts (``runs/signoff_aa67a37.rst``) simulated the synthesized and routed netlists, and in the release run the gate-level bench passed 24 of 24 items (``runs/release_1_0.rst``).
 
 Bench runs
 ----------
@@ -133,7 +133,7 @@ Checks beside the sign-off tool
      - R6, R7
    * - Scan shift simulation (``scripts/scan_shift.sh``)
      - The netlist is written from a database and each chain is traced from ``scan_in`` to ``scan_out`` (``scripts/scan_chains.py``), which gives its length and fails on a broken, forked or crossed chain or a scan flop in no chain. Icarus then shifts a pseudo-random sequence of twice the longest chain plus 64 bits through all eight chains in shift mode and compares each ``scan_out`` with its input delayed by the chain's length.
-     - Passes on the routed database of the 062af3c layout: 8 chains of 964 to 966 cycles, 0 wrong bits (952 to 956 on the aa67a37 layout). Seen to fail with two scan connections swapped and with a wrong length.
+     - Passes on the routed database of the release layout: 8 chains of 964 to 966 cycles, 0 wrong bits (the same lengths on the 062af3c layout, 952 to 956 on the aa67a37 layout). Seen to fail with two scan connections swapped and with a wrong length.
      -
    * - Formal check of the sample clock mux (``tests/clock_mux/run.sh``)
      - SymbiYosys on the mux RTL with models of the kit's gate, inverter and NAND cells, the three clocks and ``rate_sel`` free and mutually asynchronous. The two converter gated clocks are never high together, every ``clk_samp`` high phase is one whole high phase of its source, every low phase holds a whole low phase of the new source (and of the old one after a handover), and the selected branch is open within 8 rounds of both clocks after ``rate_sel`` settles. Proved by PDR with ``test_mode`` at 0 and at 1, and a cover to depth 60 reaches both handovers. The model has zero delay, so metastability rests on the crossings check.
@@ -141,19 +141,19 @@ Checks beside the sign-off tool
      - C1
    * - Clock insertion and skew report (``scripts/clock_report.tcl``)
      - Insertion of ``clk_samp`` at every sink, SRAM clock pins included, at most 3.0 ns, and skew at most 0.6 ns, in av and ghn at ss, after the clock tree and after routing (with the routed SPEF). Sign-off's own clock figures count registers only.
-     - Fails on the routed database of the 062af3c layout: 5.03 ns and 2.67 ns in av, 5.06 ns and 2.67 ns in ghn (``runs/clock_tree.rst``). On the aa67a37 layout 5.16 ns and 3.73 ns in av, 5.19 ns and 3.73 ns in ghn, against 6.56 ns and 5.17 ns on the 0b3eb05 layout. Seen to fail on a database without a tree and on a missing input.
+     - Fails on the routed database of the release layout: 4.553 ns and 2.175 ns in av, 4.568 ns and 2.175 ns in ghn (``runs/clock_tree.rst``). In av the 062af3c layout had 5.03 ns and 2.67 ns, the aa67a37 layout 5.16 ns and 3.73 ns and the 0b3eb05 layout 6.56 ns and 5.17 ns. Seen to fail on a database without a tree and on a missing input.
      - R13
    * - Clock phase report (in ``scripts/clock_report.tcl``)
      - High and low phases of ``clk_samp`` at every sink at ss, from the routed rise and fall arrivals with 50% duty at the source pin, in av and ghn. Each phase is at least 6.6 ns.
-     - High phase 6.46 ns in av on the routed database of the 062af3c layout, low phase 6.62 ns; both phases pass in ghn. The aa67a37 layout had 6.01 ns and 6.61 ns. The 0b3eb05 layout missed the low phase instead (6.38 ns).
+     - High phase 6.476 ns in av on the routed database of the release layout, low phase 6.625 ns. Both phases pass in ghn (9.812 and 9.955 ns). The 062af3c layout had 6.46 ns and 6.62 ns in av, and the aa67a37 layout 6.01 ns and 6.61 ns. The 0b3eb05 layout missed the low phase instead (6.38 ns).
      - R12
    * - Gate-level rate switch (``scripts/rate_switch_gate.sh``)
      - The bench's ``rate_switch`` run on the netlist of a database with its SDF delays at ss and at ff, every ``clk_samp`` high and low phase at the mux output and at the latest ``clk_samp`` sink at least 6.6 ns, and the bench's own checks. See Gate-level rate switch below.
-     - Fails on the 062af3c layout at ss: 6.492 ns high phase at the latest free-running sink, 6.671 and 6.663 ns at the mux output, symbols bit-exact; ff passes (30 flips). Figures of the 4_3 database of a trial placement of the final RTL (flow of commit f5c5a5d, global placement without its timing-driven passes) below. Seen to fail on a damaged SDF.
+     - Fails on the release layout at ss: 6.517 ns high phase at the latest free-running sink, 6.665 and 6.669 ns at the mux output, the bench's checks pass; ff passes (6.629 and 6.705 ns at the sink, 30 flips). The 062af3c layout gave 6.492 ns at the sink at ss. Figures of the 4_3 database of a trial placement of the final RTL (flow of commit f5c5a5d, global placement without its timing-driven passes) below. Seen to fail on a damaged SDF.
      - P5, T3
    * - Routed utilization
      - The floorplan check run by ``scripts/own_checks.sh`` on the final database, beside the sign-off tool's placement areas.
-     - Passes on the routed database of the 062af3c layout (all 20 checks)
+     - Passes on the routed database of the release layout (21 of 21 checks)
      -
 
 Timing across a hierarchy needs no script of its own, because the block is one flat level.
@@ -169,7 +169,7 @@ Gate-level rate switch
 3. Icarus Verilog 13 simulates the bench's ``rate_switch`` run with the kit's timing models (``-gspecify -ginterconnect -Tmax``), one corner per process side by side. ``tests/rate_switch_gate/gate_monitor.v`` annotates the SDF and measures every high and low phase at the mux output and at the latest sink while the flips run (from 600 cycles of transmit traffic to the last checked symbol, the bench's ``phase_on``), counts the changes of clock from the change of period, and reports how far the latest sink follows the mux output, which must be at least half of STA's figure, so that an SDF that did not take effect fails. The bench takes ``+flips=N`` (the last five still checked), ``+sample_ns=8`` (the converter samples ``dac_data`` and drives ``adc_data`` 8 ns after its clock edge, past the tree's insertion and within the av input budget) and ``+port_phases=0`` (the port phase check assumes zero delay and is replaced by the monitor's). The RTL runs keep 200 flips, 3 ns and the port check. Icarus applies no timing check, so a setup or hold violation shows only as wrong data, and a synchronizer's metastability not at all. Icarus lacks unpacked structs, so the Icarus build leaves out the register table (``__ICARUS__``) and can run only ``rate_switch``.
 4. Each corner prints one summary line; the script prints ``PASS`` and exits 0 only if both corners pass with 200 flips. A phase under 6.6 ns, an unknown clock, fewer clock changes than three quarters of the flips, a bench failure, an SDF error or an SDF without effect fails (exit 1). Icarus is slow on this netlist: on the 4_3 database the SDF took about 9 minutes to annotate and the simulation ran at about 0.3 us a second with four simulations side by side (40 flips, 512 us simulated at ss, in 1,757 s), so 200 flips (1.6 ms simulated) would take about 100 minutes a corner. The script therefore runs 30 flips by default (``RATE_SWITCH_GATE_FLIPS``), the last five of them checked: the gate-level run uses 30 flips against the specification's 200, a shortfall listed in ``signoff/pending`` (``rate_switch_gate``) and not a pass of the 200, which stand on the RTL run alone. A run that passes with fewer than 200 flips prints ``PASS with a SHORTFALL`` and exits 2, which ``scripts/own_checks.sh`` counts as a failure unless ``signoff/pending`` lists ``rate_switch_gate``.
 
-On the 062af3c layout (``runs/signoff_062af3c.rst``), run after the sign-off with 30 flips, the script failed at ss: the latest free-running sink (``u_mains_phase.count[22]``, 4.724 ns) had a 6.492 ns high phase and 15,144 phases under 6.6 ns, while the mux output kept 6.671 and 6.663 ns. At ff the sink kept 6.613 and 6.721 ns and the run passed. The checked symbols were bit-exact at both corners, and each corner simulated for about 33 minutes after 9 minutes of annotation. The figures below are those of the 4_3 database of a trial placement of the final RTL (flow of commit f5c5a5d, global placement without its timing-driven passes) (``4_3_shift_repair.odb``, after the clock tree and its repairs, with placement parasitics) and hold for that database only. Each corner took about 9 minutes of SDF annotation before the simulation time given.
+On the release layout (``runs/release_1_0.rst``), run after the sign-off with 30 flips, the script failed at ss: the latest free-running sink (``u_mains_phase.count[22]``, 4.496 ns) had a 6.517 ns high phase and 15,145 phases under 6.6 ns, while the mux output kept 6.665 and 6.669 ns. At ff the sink kept 6.629 and 6.705 ns and the run passed. The bench's checks passed at both corners, with about 29 minutes of simulation a corner. On the 062af3c layout (``runs/signoff_062af3c.rst``), run after the sign-off with 30 flips, the script failed at ss: the latest free-running sink (``u_mains_phase.count[22]``, 4.724 ns) had a 6.492 ns high phase and 15,144 phases under 6.6 ns, while the mux output kept 6.671 and 6.663 ns. At ff the sink kept 6.613 and 6.721 ns and the run passed. The checked symbols were bit-exact at both corners, and each corner simulated for about 33 minutes after 9 minutes of annotation. The figures below are those of the 4_3 database of a trial placement of the final RTL (flow of commit f5c5a5d, global placement without its timing-driven passes) (``4_3_shift_repair.odb``, after the clock tree and its repairs, with placement parasitics) and hold for that database only. Each corner took about 9 minutes of SDF annotation before the simulation time given.
 
 .. list-table:: Gate-level rate switch on the 4_3 database (ns)
    :header-rows: 1
@@ -217,19 +217,19 @@ Targets
 
    * - Target
      - Checked by
-     - Status on the layout of commit 062af3c
+     - Status on the release layout (commit 3070e08)
    * - Setup and hold in av, ghn and shift at ss and ff, uncertainty, port budgets
      - Sign-off timing
-     - Misses: av setup -1.26 ns at ss, ghn output setup -0.11 ns at ``agc_gain``, shift removal -0.51 ns and hold -0.09 to -0.12 ns at the north pins; av and ghn hold pass (``runs/signoff_062af3c.rst``)
+     - Every setup, hold and port check passes in av, ghn and shift at ss, tt and ff. The worst setup slack is +0.17 ns (av at ss) and the worst hold slack +0.08 ns (av and ghn at ff). In the release run the check failed only because ``signoff/pending`` kept its row from the 062af3c layout, which missed av setup by 1.26 ns, and with that row taken out it passes 69 of 69 items on the same build (``runs/release_1_0.rst``).
    * - ``clk_samp`` minimum pulse width in both rate modes
      - Sign-off timing
      - Passes (no pulse width item fails in av or ghn)
    * - ``clk_samp`` insertion at most 3.0 ns and skew at most 0.6 ns in both rate modes
      - Clock insertion and skew report
-     - Misses: 5.03 ns and 2.67 ns in av
+     - Misses: 4.553 ns and 2.175 ns in av, 4.568 ns and 2.175 ns in ghn
    * - No ``clk_samp`` phase under 6.6 ns
      - Clock phase report, ``rate_switch``
-     - ``rate_switch`` passes at the ports. The clock phase report misses in av (high phase 6.46 ns), and the gate-level rate switch misses at ss at the latest free-running sink (6.492 ns).
+     - ``rate_switch`` passes at the ports. The clock phase report misses in av (high phase 6.476 ns). The gate-level rate switch misses at ss at the latest free-running sink (6.517 ns on the release layout).
    * - 200 rate flips, a bit-exact symbol after each of the last five
      - ``rate_switch``
      - Passes
@@ -241,13 +241,13 @@ Targets
      - ``samples_per_clock`` 1.0
    * - Outline 1.6:1, 45% starting utilization
      - Floorplan check, sign-off placement figures
-     - 2,055 x 3,288 um, 44.8% (floorplan check)
+     - 2,055 x 3,288 um, 44.9% (floorplan check)
    * - Signals on met1 to met4
      - Floorplan check, sign-off routing
      - Passes: no signal wire above met4 (floorplan check on the routed database)
    * - Static IR drop at most 2% per rail at 6 mW per SRAM
      - Sign-off IR drop
-     - Passes: 0.04%
+     - Passes: 0.042% (0.755 mV)
    * - Control outputs known after reset
      - Four-state simulation
      - Passes
@@ -258,6 +258,6 @@ Targets
 Where the checks run
 --------------------
 
-CI runs ``make ci`` on every landing: the model tests, the sign-off tool on the lock, the design description, the bench, mutants and coverage, then the flow through global placement and scan stitching, the constraint check, the floorplan check and the sign-off tool's early check on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. CI's flow places without the timing-driven passes (``PLACE_TIMING=0``, part of the placement stage's digest) and runs beside the bench, mutants and coverage, so ``.ci/run`` took 9 min 12 s on a clean clone of commit 3ad600d with an empty ``HOME`` (15 minutes on commit ddf4c3b), against about an hour before.
+CI runs ``make ci`` on every landing: the model tests, the sign-off tool on the lock, the design description, the bench, mutants and coverage, then the flow through global placement and scan stitching, the constraint check, the floorplan check and the sign-off tool's early check on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. CI's flow places without the timing-driven passes (``PLACE_TIMING=0``, part of the placement stage's digest) and runs beside the bench, mutants and coverage, so ``.ci/run`` took 6 min 43 s on a clean clone of commit e80fb75 with an empty ``HOME`` (9 min 12 s on commit 3ad600d, 15 minutes on commit ddf4c3b), against about an hour before.
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS, runs the sign-off tool on it in every mode and corner, and then runs the own checks through ``scripts/own_checks.sh``, which fails unless each check passes or stands in ``signoff/pending``. Until the block is signed off, each miss stands in ``signoff/pending`` with its figure, and a miss of an own check is listed under a key without a colon.

@@ -322,3 +322,35 @@ Routed, on the layout of commit 062af3c (all logic in the band, the ECO stage's 
 The latest sink is a port flop of ``u_template`` (``din0[16]``), the earliest a converter port flop at 2.36 ns. The tree's placement figures grew by about 0.1 ns once routed. The gate-level rate switch on the same layout (``scripts/rate_switch_gate.sh``, 30 flips) measures 6.671 and 6.663 ns at the mux output and a 6.492 ns high phase at the latest free-running sink at ss.
 
 .. image:: clock_tree_062af3c.png
+
+Release layout
+--------------
+
+The ECO stage of commit 3070e08 takes the clock tree's non-default rules off for its incremental repair and puts them back on all 116 nets before the whole design is routed again in detail. The ``clk_samp`` trunk, root and levels of the release layout are therefore routed with their wide rule, whereas on the 062af3c layout the trunk had been routed at the default width. ``scripts/clock_report.tcl`` on the final database of the release run (``runs/release_1_0.rst``), with the routed SPEF at ss, over 7,375 register clock pins and 18 SRAM clock pins, reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 20 24 20
+
+   * - Mode
+     - Insertion (ns)
+     - Skew (ns)
+     - Earliest sink (ns)
+     - High phase (ns)
+     - Low phase (ns)
+   * - av
+     - 4.553
+     - 2.175
+     - 2.378 (``adc_q[11]``)
+     - 6.476 (``u_tx_fir.taps[87]``)
+     - 6.625
+   * - ghn
+     - 4.568
+     - 2.175
+     - 2.394 (``adc_q[11]``)
+     - 9.812
+     - 9.955
+
+The latest sink is a port flop of ``u_template`` (``address1[7]``) in both modes. Insertion and skew still miss their limits of 3.0 ns and 0.6 ns, and the high phase in av still misses 6.6 ns, while the low phase and both phases in ghn pass. The gate-level rate switch on the release layout (``scripts/rate_switch_gate.sh``, 30 flips) measures 6.665 and 6.669 ns at the mux output and a 6.517 ns high phase at the latest free-running sink at ss. The routed tree of the release layout, drawn by ``scripts/clock_tree_picture.py`` from its ``6_final.odb`` in the colours described above:
+
+.. image:: clock_tree_3070e08.png

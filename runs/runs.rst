@@ -316,5 +316,23 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - 8 (second global route)
      - 0 router markers
      - 1,012 buffers for the wire limit; antenna nets 173 to 0; 67 slew pins; 47 minutes
+   * - ``eco-slew-trial``
+     - 062af3c route (copy), 3070e08 ECO stage with ``test_mode`` and the scan clock free in the second repair, 30% margins
+     - trial outside the flow, four router threads
+     - -0.283 after routing (av, ss)
+     - -0.55
+     - +0.072 (ff)
+     -
+     - 0 router markers
+     - 160 slew pins, 8 capacitance pins; not adopted
+   * - ``release-1.0``
+     - 3070e08
+     - ``make signoff`` in a fresh clone, empty build
+     - +0.172 (av, ss); ghn +0.235; shift +8.994
+     - 0
+     - +0.077 (av and ghn, ff); shift +0.104
+     - 8 (ECO stage's second global route)
+     - 0 router markers, no KLayout marker, LVS clean, no antenna
+     - ``SIGNOFF FAIL``, 25 checks pass; antenna and slack fail on stale pending rows; 67 slew and 5 capacitance pins (``runs/release_1_0.rst``)
 
-Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree), ``runs/signoff_062af3c.rst`` (the whole sign-off on the layout of the final RTL).
+Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree), ``runs/signoff_062af3c.rst`` (the whole sign-off on the layout of the final RTL), ``runs/release_1_0.rst`` (the release run).
