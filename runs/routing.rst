@@ -507,3 +507,5 @@ The second repair inserted 1,012 buffers on 859 nets, nearly all for the 1 mm wi
 About 70 pins stay over the slew limit at the slow corner. The largest are on ``test_mode`` (1.83 ns at the test muxes), which the first repair's timing step holds at 0 and the second repair therefore skips as a constant, on the scan clock's net (1.70 ns at the clock mux's test inputs, routed about 3.4 mm from its ``clkbuf_16`` at the pin), and on nets with antenna diodes from the rounds after the last repair (up to 1.64 ns). These are open. The flow up to the detailed route gave the same logs as the 062af3c build, so this copy stands for the release run's own stage.
 
 A further trial on the same copy (outside the flow, not committed, with the router on four threads) let the second repair see ``test_mode`` and the scan clock's net, by taking their case analysis off around its ``repair_design``, and raised its slew and capacitance margins to 30%. It did worse: 127 pins over the slew limit and 7 over capacitance on the second global route's parasitics, and after routing av setup -0.283 ns (TNS -0.55 ns) with 160 pins over the slew limit and 8 over capacitance. The stage of commit 3070e08 stays as it is, and the slew left on ``test_mode``, the scan clock and the diode nets is open.
+
+A last trial let the second repair see ``test_mode`` alone, with the stage's 20% margins. On the second global route's parasitics it left 20 pins over the slew limit and 6 over capacitance (against 0 and 5 for the stage of commit 3070e08) at +0.200 ns of setup, so freeing that net moves the slew misses rather than removing them. The trial was stopped in its detailed route, and the slew left stays open.
