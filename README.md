@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 Release 1.0 is commit `3070e08`, and it is **not signed off**. Its release run, `make signoff` in a fresh clone of that commit with an empty build (`runs/release_1_0.rst`), ended `SIGNOFF FAIL` with 25 checks passed. Routing, DRC, LVS and antennas are clean, and every setup and hold check passes in av, ghn and shift at ss, tt and ff. The two failed checks, `antenna` and `slack`, failed only because the pending list still held their rows from the earlier layout. Slew and capacitance stay open (67 and 5 pins at ss), and so does the clk_samp tree against its insertion, skew and high-phase targets. With the pending list brought up to date (commit `e1bcddb`), `signoff run` on the same build gives `SIGNOFF OPEN`: 28 checks pass, and electrical and record are open. Every figure below comes from the release run, or from the own scripts and views run on its build afterwards, unless its row says otherwise.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run (commit `3070e08` unless the row names another) |
 |---|---|---|---|
 | Bench runs on the RTL | 12 of 12 pass | 12 of 12 pass (19 of 19 items) | sign-off `bench`, release run |
 | Throughput | 1.0 sample per clock | 1.0 | bench run `workload`, release run |
@@ -19,7 +19,7 @@ Release 1.0 is commit `3070e08`, and it is **not signed off**. Its release run, 
 | Bench on the synthesized and routed netlists | pass | pass (24 of 24 items) | sign-off `gatesim`, release run |
 | Routed netlist equal to synthesis and RTL | proved | proved | sign-off `equiv`, `rtl`, release run |
 | Crossings | every crossing listed and of its scheme's structure | 16 of 16 | sign-off `crossings`, release run |
-| Clock mux exclusion and whole phases | proved | proved (PDR) | `tests/clock_mux/run.sh`, CI |
+| Clock mux exclusion and whole phases | proved | proved (PDR) | `tests/clock_mux/run.sh` in `.ci/run` on a clean clone of commit `e80fb75` (same RTL as `3070e08`) |
 | AGC loop, `adc_data` to `agc_gain` | at most 7 cycles | 6 in av and ghn | `scripts/agc_latency.sh`, release build |
 | No unknown control output after reset | none | none | `scripts/four_state.sh`, release build |
 | Scan shift through every chain | 8 chains shift | 8 chains of 964 to 966 cycles, 0 wrong bits | `scripts/scan_shift.sh`, release layout |
@@ -35,7 +35,7 @@ Release 1.0 is commit `3070e08`, and it is **not signed off**. Its release run, 
 | Clock pin slew at typical | at most 150 ps | 138.95 ps | sign-off `clocks`, release run |
 | Slew and capacitance at ss | none over | 67 pins over slew, 5 over capacitance in each mode | sign-off `electrical`, release run |
 | Static IR drop | 2% per rail | 0.042% at 133.7 mW | sign-off `ir`, `power`, release run |
-| Hand-off views | every view built and checked | abstract check passes, six timing models pass (498 arcs each, within 0.6 ps of flat timing) | `make views`, release build |
+| Hand-off views | every view built and checked | abstract check passes, six timing models pass (498 arcs each, within 0.6 ps of flat timing) | `make views` on the release build of `3070e08` |
 | CI time | about 20 minutes | 6 min 43 s | `.ci/run` on a clean clone of commit `e80fb75`, empty `HOME` |
 
 The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 counted 77,718 logic cells, twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. With TAPS = 64, the low end of the accepted range, and ABC's `&nf` area-delay mapping the count is the nearest to 39,000 that the range allows.
