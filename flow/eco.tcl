@@ -7,7 +7,7 @@ read_constraints av
 # low and repair leaves its net alone: on the 062af3c layout, and in a trial of commit 2c522fa,
 # repeaters that av repair put on it delayed the reference of the register port's input budget
 # and the host clock by different amounts, and shift removal at u_reset_host failed by 0.51 and
-# 0.75 ns. Without them its routed slew is within the limit in shift.
+# 0.75 ns. The net gets one repeater of its own instead, where it branches (scan_clock_repeater).
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 # Repair runs in av only. The converter outputs' setup budget in ghn (20 ns less 0.6 ns of
@@ -96,6 +96,7 @@ proc report_state {label} {
     }
     puts "$label, slow corner: [dict get $counts slew] pins over the slew limit,\
         [dict get $counts capacitance] over capacitance, [dict get $counts fanout] over fanout"
+    return $counts
 }
 
 # Each corner gets the kit's own rules for it, max RC at the slow corner and min RC at the fast
@@ -271,6 +272,53 @@ puts "eco: [llength $chain] buffers between the converter output flops and their
 if {[llength $chain] > 0} {
     remove_buffers {*}$chain
 }
+
+# The scan clock's port buffer (a clkbuf_16 beside its pin on the south edge) drove one net of
+# about 3.9 mm up to the test muxes at the PHY and host roots and west to the sample clock mux, and
+# on the layout of commit 3070e08 that net reached 1.70 ns of slew at the sample clock mux. Repair
+# leaves the net alone (see the top of this script), and a repeater is put here instead, at the
+# point where the net branches: straight above the port buffer, level with the middle one of its
+# five loads. All five loads hang from it, so that the scan clock reaches the PHY and host roots and
+# the sample clock mux through the same two stages, and the difference between their arrivals is
+# still that of the three branch wires alone.
+proc scan_clock_repeater {} {
+    set block [ord::get_db_block]
+    set port_buffer ""
+    foreach iterm [[[$block findBTerm clk_scan] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set port_buffer [$iterm getInst]
+        }
+    }
+    set net ""
+    foreach iterm [$port_buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    set loads {}
+    set rows {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match "*diode*" [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            lappend rows [lindex [[$iterm getInst] getLocation] 1]
+        }
+    }
+    if {[llength $loads] != 5} {
+        error "eco: the scan clock's port buffer [$port_buffer getName] drives [llength $loads] loads, not the five test mux and clock gate inputs: $loads"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [lindex [$port_buffer getLocation] 0]
+    set y [lindex [lsort -integer $rows] 2]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$net getName] -load_pins [get_pins $loads] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_scan_repeater
+    puts "eco: scan clock repeater at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um for $loads"
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+scan_clock_repeater
+legalize $places
 set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
@@ -348,35 +396,156 @@ proc unmark_congested_guides {} {
     }
     return $count
 }
-for {set round 1} {$round <= 3} {incr round} {
-    set antenna_nets [check_antennas]
-    if {$antenna_nets == 0} {
-        break
-    }
-    set cells_before [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells_before [$inst getName] 1
-    }
-    write_db $stage_dir/5_3_eco_before_antenna_round.odb
-    repair_antennas
-    puts "antenna round $round: [unmark_congested_guides] congested guides written again unmarked"
-    if {[catch {detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1} message]} {
-        set removed 0
+proc antenna_rounds {limit} {
+    global stage_dir drc_report
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $limit} {incr round} {
+        set antenna_nets [check_antennas]
+        if {$antenna_nets == 0} {
+            break
+        }
+        set cells_before [dict create]
         foreach inst [$block getInsts] {
-            if {![dict exists $cells_before [$inst getName]]} {
-                odb::dbInst_destroy $inst
-                incr removed
+            dict set cells_before [$inst getName] 1
+        }
+        write_db $stage_dir/5_3_eco_before_antenna_round.odb
+        # A net that a round leaves gets its diodes with a 30% ratio margin in the later rounds: in
+        # a trial of this stage, one net of 16 pins kept its violation through two rounds of one
+        # diode each.
+        if {$round == 1} {
+            repair_antennas
+        } else {
+            repair_antennas -ratio_margin 30
+        }
+        puts "antenna round $round: [unmark_congested_guides] congested guides written again unmarked"
+        if {[catch {detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1} message]} {
+            set removed 0
+            foreach inst [$block getInsts] {
+                if {![dict exists $cells_before [$inst getName]]} {
+                    odb::dbInst_destroy $inst
+                    incr removed
+                }
+            }
+            restore_wires $stage_dir/5_3_eco_before_antenna_round.odb
+            puts "antenna round $round stopped after [elapsed] ($message), $removed diodes taken out and\
+                the wires put back: [check_antennas] antenna nets"
+            break
+        }
+        puts "antenna round $round after [elapsed]: $antenna_nets nets before, [check_antennas] after,\
+            [count_markers $drc_report] router markers"
+    }
+    file delete $stage_dir/5_3_eco_before_antenna_round.odb
+}
+antenna_rounds 3
+
+# Electrical rounds, on extracted parasitics. The second repair meets the slew and capacitance
+# limits on global-route parasitics, but on the layout of commit 3070e08 67 pins were over the slew
+# limit and 5 over capacitance once routed and extracted: on test_mode, which the first round's
+# timing repair holds at 0 and the second repair_design therefore skipped as a constant, and on
+# nets whose routed wire, with the diodes of the antenna rounds, came out longer than their global
+# route (up to 1.64 ns, and a buf_2 at 219 fF against its 198.7 fF). A round extracts the routed
+# layout, repairs slew and capacitance on those parasitics with test_mode free, repairs hold on
+# them, routes the changed nets in detail beside the kept wires and repairs the antennas that this
+# leaves. Its route must run in this session: on the layout of commit 3070e08, a fresh session's
+# incremental route stopped at a pin of an unchanged flop (DRT-1231) and, with the pin access step
+# skipped, crashed.
+proc electrical_round {round} {
+    global stage_dir drc_report
+    set block [ord::get_db_block]
+    write_db $stage_dir/5_3_eco_before_electrical.odb
+    extract_corners 5_3_eco_electrical
+    restore_wires $stage_dir/5_3_eco_before_electrical.odb
+    file delete $stage_dir/5_3_eco_before_electrical.odb
+    foreach corner {slow fast} {
+        read_spef -corner $corner $stage_dir/5_3_eco_electrical_$corner.spef
+    }
+    set counts [report_state "electrical round $round, extracted parasitics"]
+    if {[dict get $counts slew] + [dict get $counts capacitance] == 0} {
+        return 0
+    }
+    set before [dict create]
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set before [$net getName] [lsort $pins]
+    }
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    set cells_before [dict size $places]
+    set rules [dict create]
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            dict set rules [$net getName] [[$net getNonDefaultRule] getName]
+            $net setNonDefaultRule NULL
+        }
+    }
+    # The parasitics read from the SPEF stay in place for every net that repair leaves alone, and
+    # the nets that it changes or adds get placement estimates. With the estimator left on its
+    # global-route source from the second repair, repair stopped on that source's state (EST-0104
+    # in the stage, RSZ-0074 in a trial session, on a net that repair had not touched).
+    est::set_parasitics_src placement
+    global_route -start_incremental
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports test_mode]
+    repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
+    legalize $places
+    set moved [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+        if {![dict exists $places $name] || [dict get $places $name] ne $now} {
+            dict set moved $name 1
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set pins {}
+        set touched 0
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getName]
+            lappend pins $cell/[[$iterm getMTerm] getName]
+            if {[dict exists $moved $cell]} {
+                set touched 1
             }
         }
-        restore_wires $stage_dir/5_3_eco_before_antenna_round.odb
-        puts "antenna round $round stopped after [elapsed] ($message), $removed diodes taken out and\
-            the wires put back: [check_antennas] antenna nets"
+        set name [$net getName]
+        if {$touched || ![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "electrical round $round: [expr {[llength [$block getInsts]] - $cells_before}] cells added,\
+        [dict size $moved] added, moved or resized, $rerouted nets to route again"
+    global_route -end_incremental
+    foreach {name rule} $rules {
+        set net [$block findNet $name]
+        set ndr [$block findNonDefaultRule $rule]
+        if {$net ne "NULL" && $ndr ne "NULL"} {
+            $net setNonDefaultRule $ndr
+        }
+    }
+    puts "electrical round $round: [unmark_congested_guides] congested guides written again unmarked"
+    detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1
+    puts "electrical round $round routed after [elapsed]: [count_markers $drc_report] router markers"
+    antenna_rounds 2
+    return 1
+}
+for {set round 1} {$round <= 2} {incr round} {
+    if {![electrical_round $round]} {
         break
     }
-    puts "antenna round $round after [elapsed]: $antenna_nets nets before, [check_antennas] after,\
-        [count_markers $drc_report] router markers"
 }
-file delete $stage_dir/5_3_eco_before_antenna_round.odb
+foreach corner {slow fast} {
+    file delete $stage_dir/5_3_eco_electrical_$corner.spef
+}
 check_antennas -report_file $stage_dir/reports/5_3_eco_antenna.rpt
 
 global_connect
