@@ -409,14 +409,7 @@ proc antenna_rounds {limit} {
             dict set cells_before [$inst getName] 1
         }
         write_db $stage_dir/5_3_eco_before_antenna_round.odb
-        # A net that a round leaves gets its diodes with a 30% ratio margin in the later rounds: in
-        # a trial of this stage, one net of 16 pins kept its violation through two rounds of one
-        # diode each.
-        if {$round == 1} {
-            repair_antennas
-        } else {
-            repair_antennas -ratio_margin 30
-        }
+        repair_antennas
         puts "antenna round $round: [unmark_congested_guides] congested guides written again unmarked"
         if {[catch {detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1} message]} {
             set removed 0
@@ -435,6 +428,9 @@ proc antenna_rounds {limit} {
             [count_markers $drc_report] router markers"
     }
     file delete $stage_dir/5_3_eco_before_antenna_round.odb
+    if {[check_antennas] > 0} {
+        check_antennas -report_violating_nets
+    }
 }
 antenna_rounds 3
 
@@ -456,6 +452,14 @@ proc electrical_round {round} {
     extract_corners 5_3_eco_electrical
     restore_wires $stage_dir/5_3_eco_before_electrical.odb
     file delete $stage_dir/5_3_eco_before_electrical.odb
+    # Placement estimates first, and the SPEF over them: the parasitics read from the SPEF stay in
+    # place for every net that repair leaves alone, and the nets that it changes or adds get
+    # placement estimates. Repair after the antenna rounds' incremental routes stopped at its
+    # start (EST-0104, inconsistent parasitics state), with the estimator left on the second
+    # repair's global-route source and again with only its source set to placement. A trial
+    # session, a global route and an antenna round on the detailed route of commit 3070e08, stopped
+    # the same way with the source set alone and passed with this order.
+    estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $stage_dir/5_3_eco_electrical_$corner.spef
     }
@@ -483,11 +487,6 @@ proc electrical_round {round} {
             $net setNonDefaultRule NULL
         }
     }
-    # The parasitics read from the SPEF stay in place for every net that repair leaves alone, and
-    # the nets that it changes or adds get placement estimates. With the estimator left on its
-    # global-route source from the second repair, repair stopped on that source's state (EST-0104
-    # in the stage, RSZ-0074 in a trial session, on a net that repair had not touched).
-    est::set_parasitics_src placement
     global_route -start_incremental
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 20 -cap_margin 20
@@ -535,6 +534,8 @@ proc electrical_round {round} {
     puts "electrical round $round: [unmark_congested_guides] congested guides written again unmarked"
     detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1
     puts "electrical round $round routed after [elapsed]: [count_markers $drc_report] router markers"
+    # the antenna rounds run with the estimator on global-route parasitics, as after the full route
+    estimate_parasitics -global_routing
     antenna_rounds 2
     return 1
 }
