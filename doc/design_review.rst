@@ -178,8 +178,8 @@ The cover names the bench run or the check of :doc:`verification` that shows the
    * - T5
      - The scan clock pin lies about 3.4 mm from the mux on the south edge below the east strip, and one ``clkbuf_16`` at the pin drives 0.75 to 0.92 pF, for a 0.9 to 1.4 ns slew at the mux's scan branch.
      - Serious in shift
-     - Not changed. Repeaters along the scan clock, with the PHY and host test muxes on a branch of their own, are the fix.
-     - Sign-off's clocks check and slew check in shift
+     - Fixed in the ECO stage of commit f3a5ed6: a ``clkbuf_16`` repeater where the net branches, straight above the port buffer and level with the middle one of its five loads, drives the PHY and host test muxes on a short branch and the sample clock mux on a branch of its own. All five loads hang from it, so no branch gets a stage that the others lack, and the net keeps its case analysis in functional repair. On the release layout of commit 3070e08, without it, the net reached 1.70 ns at the mux's scan branch.
+     - Sign-off's slew check in shift and shift hold and removal at ff (``runs/signoff_6ebb5d0.rst``)
    * - T6
      - Tree inverters placed at their clusters' centroids fall inside SRAM outlines, up to 213 um deep, and legalization has to move them about 200 um.
      - Minor

@@ -509,3 +509,61 @@ About 70 pins stay over the slew limit at the slow corner. The largest are on ``
 A further trial on the same copy (outside the flow, not committed, with the router on four threads) let the second repair see ``test_mode`` and the scan clock's net, by taking their case analysis off around its ``repair_design``, and raised its slew and capacitance margins to 30%. It did worse: 127 pins over the slew limit and 7 over capacitance on the second global route's parasitics, and after routing av setup -0.283 ns (TNS -0.55 ns) with 160 pins over the slew limit and 8 over capacitance. The stage of commit 3070e08 stays as it is, and the slew left on ``test_mode``, the scan clock and the diode nets is open.
 
 A last trial let the second repair see ``test_mode`` alone, with the stage's 20% margins. On the second global route's parasitics it left 20 pins over the slew limit and 6 over capacitance (against 0 and 5 for the stage of commit 3070e08) at +0.200 ns of setup, so freeing that net moves the slew misses rather than removing them. The trial was stopped in its detailed route, and the slew left stays open.
+
+Electrical rounds after the antenna rounds
+------------------------------------------
+
+The release layout of commit 3070e08 kept 67 pins over the slew limit and 5 over capacitance at ss in every mode (``runs/release_1_0.rst``). A script that lists each such pin's net, driver, loads, diodes and extent on the release database (outside the flow) sorted them into four groups:
+
+- ``test_mode``: a ``buf_6`` at y = 585 um drives the test muxes of the PHY and host roots about 1.4 mm away (1.83 ns). The first repair's timing step holds ``test_mode`` at 0, and ``repair_design`` skips a constant net, so the second repair never saw it.
+- The scan clock: its port buffer, a ``clkbuf_16`` beside the pin at (1712, 14) um on the south edge, drives one net to the test muxes at (1593, 1996) and (1960, 1809) um and west to the sample clock mux at x = 24 um, about 3.9 mm of wire with 13 antenna diodes (1.70 ns).
+- Nets whose routed wire, with the diodes of the antenna rounds, came out longer than their global route: a ``buf_2`` (``place10263``) driving 960 um with 11 diodes (1.64 ns, 219 fF against 198.7 fF) and a ``sdfxtp_2`` port flop of ``u_txbuf3`` driving 685 um with 12 diodes (1.55 ns, 200 fF against 194 fF).
+- A few nets 0.01 to 0.04 ns over, in the detector bank.
+
+The ECO stage now puts a ``clkbuf_16`` repeater on the scan clock's net where it branches, straight above the port buffer and level with the middle one of its five loads, with all five loads on it, so that the PHY and host roots and the sample clock mux are still reached through the same two stages. Its case analysis stays, so no repair puts repeaters on single branches (the cause of the shift removal misses recorded above). After the antenna rounds, up to two electrical rounds extract the routed layout, repair slew and capacitance on the extracted parasitics with 20% margins and ``test_mode`` free, repair hold, legalize the changed cells with the rest locked, route the changed nets in detail beside the kept wires and run up to two antenna rounds on them.
+
+Trials on the way there:
+
+- A fresh session on the release database (outside the flow, twelve router threads) read the release SPEF, repaired with 20% margins (178 slew and 14 capacitance violations found, 157 cells resized, 28 buffers added, 607 nets to route again) and routed the changed nets incrementally. The detailed router stopped at a pin of an unchanged flop, as it had on the 52be7af route, and with its pin access step skipped (``-no_pin_access``) it crashed in its guide processing:
+
+  .. code-block:: text
+
+     [ERROR DRT-1231] Pin u_tx_framer.left\[4\]$_DFFE_PN0P_/RESET_B does not have access point
+     ... GuideProcessor::coverPins ... Assertion '__n < this->size()' failed.
+
+  The rounds therefore run inside the ECO stage, after its own detailed route, where the antenna rounds already route incrementally.
+- The stage as first written (not committed), run on a copy of the release build and so from the release route of commit 3070e08, routed as before up to its antenna rounds, which took the antenna nets from 173 to 12, 1 and 1. The first electrical round read 39 pins over the slew limit and 5 over capacitance on the extracted parasitics (av setup +0.271 ns at ss, hold +0.064 ns at ff) and stopped at the start of its repair:
+
+  .. code-block:: text
+
+     [ERROR EST-0104] inconsistent parasitics state
+
+- The stage of commit 8ed6d97 set the estimator's source to placement before that repair and gave the later antenna rounds a 30% ratio margin. It stopped the same way after reading 42 and 5 pins, and its antenna rounds went from 173 to 12, 10 and 3 nets, worse than without the margin, which was taken out again.
+- A trial session on the release build's detailed route, before its ECO stage (a global route, an estimate on its parasitics, one antenna round with 176 nets, then the SPEF) reproduced EST-0104 with the source set alone, and passed with ``estimate_parasitics -placement`` followed by the SPEF. The stage of commit f3a5ed6 uses that order, so that the nets that repair leaves keep the extracted parasitics and the nets that it changes or adds get placement estimates.
+
+The stage of commit f3a5ed6 then ran in the closure run (``make signoff`` in a clone, ``runs/signoff_6ebb5d0.rst``), from a detailed route whose global and detailed routing logs match the release run's apart from run times. It read, in av at the slow corner:
+
+.. list-table:: ECO stage of commit f3a5ed6, av at the slow corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Setup (TNS)
+     - Pins over slew, capacitance
+   * - After the first repair, its own parasitics
+     - -0.011 ns (-0.01 ns)
+     - 132, 5
+   * - After the first global route
+     - -0.166 ns (-0.24 ns)
+     - 176, 33
+   * - After the second repair and global route
+     - +0.244 ns
+     - 3, 1
+   * - After detailed routing and three antenna rounds (173, 12, 1 and 1 nets), extracted
+     - +0.271 ns
+     - 39, 5
+   * - After the first electrical round and two antenna rounds (10, 3 and 0 nets), extracted
+     - +0.271 ns
+     - 0, 0
+
+The repeater stood 9.6 um from its computed point after legalization. The first electrical round found 164 slew and 10 capacitance violations within its 20% margins, resized 147 cells and added 20 buffers on 32 nets. Its hold repair then found ``u_rx_agc.sample[3]`` at -0.077 ns at the fast corner, on the placement estimates of the changed nets, and added one buffer. It legalized 168 cells (at most 118 um of displacement) and routed 561 nets again with no router marker, 8 minutes for the round from extraction to route. The second round found nothing to repair, so the stage ended with no pin over the slew, capacitance or fanout limit, no antenna net and no router marker, at av setup +0.271 ns at ss and hold +0.063 ns at ff, after 69 minutes. The net that the first three antenna rounds left was not named in the log, because ``check_antennas -report_violating_nets`` is deprecated in this OpenROAD and printed only the count; it was repaired in the electrical round's antenna rounds.
