@@ -5,6 +5,8 @@ Lewisia-DFE is delivered as one hard block, ``lewisia_dfe``, of 2,055 x 3,288 um
 
 Measured figures in this chapter come from the layout of release 1.0, commit 3070e08, as the release run gives them (``runs/release_1_0.rst``). That run ended with ``SIGNOFF FAIL``, so the block is not signed off. The few figures that were not measured on the release layout keep the run they come from, the layout of commit 062af3c (``runs/signoff_062af3c.rst``) or of commit aa67a37 (``runs/signoff_aa67a37.rst``), and name it.
 
+The layout of commit 6ebb5d0 (``runs/signoff_6ebb5d0.rst``) differs from the release layout by its ECO stage: a ``clkbuf_16`` repeater where the scan clock's net branches, and electrical rounds that leave no pin over the slew, capacitance or fanout limits. This chapter has not been brought to that layout, and its views have not been rebuilt on it. Pins, ports and constraints are the same. On that layout the sign-off gives setup +0.278 ns at ss in av and ghn, hold +0.063 ns in av and ghn and +0.060 ns in shift at ff, and 133.7 mW.
+
 Pins
 ----
 

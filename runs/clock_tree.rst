@@ -354,3 +354,7 @@ The ECO stage of commit 3070e08 takes the clock tree's non-default rules off for
 The latest sink is a port flop of ``u_template`` (``address1[7]``) in both modes. Insertion and skew still miss their limits of 3.0 ns and 0.6 ns, and the high phase in av still misses 6.6 ns, while the low phase and both phases in ghn pass. The gate-level rate switch on the release layout (``scripts/rate_switch_gate.sh``, 30 flips) measures 6.665 and 6.669 ns at the mux output and a 6.517 ns high phase at the latest free-running sink at ss. The routed tree of the release layout, drawn by ``scripts/clock_tree_picture.py`` from its ``6_final.odb`` in the colours described above:
 
 .. image:: clock_tree_3070e08.png
+
+On the layout of commit 6ebb5d0, whose ECO stage adds the scan clock repeater and the electrical rounds (``runs/signoff_6ebb5d0.rst``), the same tree reads 4.623 ns insertion and 2.237 ns skew in av (latest sink ``u_prod2.din0[9]``, earliest a converter port flop at 2.386 ns), 4.636 and 2.237 ns in ghn, and a 6.479 ns high phase and 6.625 ns low phase in av (both phases pass in ghn), by ``scripts/clock_report.tcl`` on its routed SPEF. The routed tree of that layout:
+
+.. image:: clock_tree_6ebb5d0.png

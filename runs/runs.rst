@@ -334,5 +334,32 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - 8 (ECO stage's second global route)
      - 0 router markers, no KLayout marker, LVS clean, no antenna
      - ``SIGNOFF FAIL``, 25 checks pass; antenna and slack fail on stale pending rows; 67 slew and 5 capacitance pins (``runs/release_1_0.rst``)
+   * - ``eco-electrical-trial``
+     - 3070e08 route (copy), ECO stage as first written with electrical rounds (not committed)
+     - first electrical round, stopped at its repair (EST-0104)
+     - +0.271 before the round (av, ss)
+     - 0
+     - +0.064 (ff)
+     - 0 (second global route)
+     - 0 router markers
+     - antenna nets 173 to 12, 1 and 1; 39 slew and 5 capacitance pins on extracted parasitics
+   * - ``eco-8ed6d97``
+     - 3070e08 route (copy), 8ed6d97 ECO stage
+     - first electrical round, stopped at its repair (EST-0104)
+     - +0.270 before the round (av, ss)
+     - 0
+     - +0.063 (ff)
+     - 0 (second global route)
+     - 0 router markers
+     - antenna nets 173 to 12, 10 and 3 with a 30% ratio margin in the later rounds; 42 slew and 5 capacitance pins
+   * - ``signoff-6ebb5d0``
+     - 6ebb5d0 (clone brought from 8ed6d97 through f3a5ed6, ``runs/signoff_6ebb5d0.rst``)
+     - ``make signoff``, ECO stage with the scan clock repeater and one electrical round
+     - +0.278 (av and ghn, ss); shift +8.802
+     - 0
+     - +0.063 (av and ghn, ff); shift +0.060
+     - 0 (ECO stage's second global route)
+     - 0 router markers, no KLayout marker, LVS clean, no antenna
+     - ``SIGNOFF OPEN``, 28 checks pass, only ``record`` open; no pin over slew, capacitance or fanout; 60,126 cells placed; a second run with ``--record`` on the same build: ``SIGNOFF PASS``, 28 checks pass
 
-Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree), ``runs/signoff_062af3c.rst`` (the whole sign-off on the layout of the final RTL), ``runs/release_1_0.rst`` (the release run).
+Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree), ``runs/signoff_062af3c.rst`` (the whole sign-off on the layout of the final RTL), ``runs/release_1_0.rst`` (the release run), ``runs/signoff_6ebb5d0.rst`` (the whole sign-off with the electrical rounds).
