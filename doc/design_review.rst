@@ -212,3 +212,9 @@ The following were found after the review. Each row says what became of it.
    * - ``clk_samp`` sinks lay farther from the clock mux than the 2.5 mm that the latency budget of R13 assumes.
      - The placer spread ``det_autocorr`` and ``det_control`` into the east side strip down to the south core edge. A soft blockage now keeps the band logic out of the strip, and the root stands in the middle of the band, 2.13 mm from the farthest sink. The insertion still misses 3.0 ns (T2).
      - Up to 3.09 mm, about 1,080 flops beyond 2.5 mm, in the detail-placed database of the placement run (:doc:`floorplan`)
+   * - The ECO stage's electrical round writes a congestion report under a garbled file name.
+     - Its incremental global route wrote a GRT congestion report of 1,193 bytes to a file with a garbled name in the checkout's root, apparently a file name that the stage's earlier ``-congestion_report_file`` left behind. Nothing reads the file. The stage should name the report again before the round's incremental route.
+     - One file in the clone of the run on commit 6ebb5d0 (``runs/signoff_6ebb5d0.rst``)
+   * - The ECO stage names no net that its antenna rounds leave.
+     - ``check_antennas -report_violating_nets`` is deprecated in this OpenROAD and printed only the count. The net that the first three rounds left on the layout of commit 6ebb5d0 was repaired in the electrical round's antenna rounds.
+     - 1 net after three rounds, 0 at the end of the stage (``runs/routing.rst``)
