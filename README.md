@@ -19,7 +19,7 @@ The layout of commit `6ebb5d0` is signed off by the sign-off command. Its run, `
 | Bench on the synthesized and routed netlists | pass | pass (24 of 24 items) | sign-off `gatesim` |
 | Routed netlist equal to synthesis and RTL | proved | proved | sign-off `equiv`, `rtl` |
 | Crossings | every crossing listed and of its scheme's structure | 16 of 16 | sign-off `crossings` |
-| Clock mux exclusion and whole phases | proved | proved (PDR) | `tests/clock_mux/run.sh` in `.ci/run` |
+| Clock mux exclusion and whole phases | proved | proved (PDR) | `tests/clock_mux/run.sh` in `.ci/run` on a clean clone of commit `4859f7f` (same RTL as `6ebb5d0`) |
 | AGC loop, `adc_data` to `agc_gain` | at most 7 cycles | 6 in av and ghn | `scripts/agc_latency.sh` |
 | No unknown control output after reset | none | none | `scripts/four_state.sh` |
 | Scan shift through every chain | 8 chains shift | 8 chains of 964 to 966 cycles, 0 wrong bits | `scripts/scan_shift.sh` on the routed database |
@@ -33,7 +33,7 @@ The layout of commit `6ebb5d0` is signed off by the sign-off command. Its run, `
 | Setup at ss | no violation | av +0.278 ns, ghn +0.278 ns, shift +8.802 ns | sign-off `slack` |
 | Hold at ff | no violation | av and ghn +0.063 ns, shift +0.060 ns | sign-off `slack` |
 | Clock pin slew at typical | at most 150 ps | 140.41 ps | sign-off `clocks` |
-| Slew, capacitance and fanout at every corner | none over | none (worst slew at ss 1.261 ns of 1.5 ns); 67 and 5 pins at ss on release 1.0 | sign-off `electrical` |
+| Slew, capacitance and fanout at every corner | none over | none (worst slew at ss 1.261 ns of 1.5 ns); 67 and 5 pins at ss in the release run of `3070e08` | sign-off `electrical` |
 | Static IR drop | 2% per rail | 0.042% at 133.7 mW | sign-off `ir`, `power` |
 | Hand-off views | every view built and checked | abstract check passes, six timing models pass (498 arcs each, within 0.6 ps of flat timing) | `make views` on the release build of `3070e08`, not yet rebuilt on this layout |
 | CI time | about 20 minutes | 7 min 50 s | `.ci/run` on a clean clone of commit `4859f7f`, empty `HOME`, the distribution's Python (8 min 1 s on commit `f3a5ed6` with this CI install step, where it installed pytest from the distribution's packages) |
