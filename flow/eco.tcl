@@ -323,9 +323,15 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+# The global router appears to keep the congestion report's file name as a pointer into the Tcl
+# string that gave it: after the stage on commit 6ebb5d0, the electrical round's incremental route
+# had written a copy of the report to a file with a garbled name in the checkout. The names are
+# therefore held in globals for the whole stage, and the incremental route names its own report.
+set ::congestion_report $::stage_dir/reports/5_3_eco_congestion.rpt
+set ::electrical_congestion_report $::stage_dir/reports/5_3_eco_electrical_congestion.rpt
 proc route_globally {} {
     global_route -congestion_iterations 30 -allow_congestion -verbose \
-        -congestion_report_file $::stage_dir/reports/5_3_eco_congestion.rpt
+        -congestion_report_file $::congestion_report
     estimate_parasitics -global_routing
     puts "routed globally after [elapsed]"
 }
@@ -428,8 +434,18 @@ proc antenna_rounds {limit} {
             [count_markers $drc_report] router markers"
     }
     file delete $stage_dir/5_3_eco_before_antenna_round.odb
-    if {[check_antennas] > 0} {
-        check_antennas -report_violating_nets
+    # check_antennas -report_violating_nets is deprecated here and prints only the count; the
+    # report file lists each violating net.
+    if {[check_antennas -report_file $stage_dir/reports/5_3_eco_antenna_left.rpt] > 0} {
+        set names {}
+        set report [open $stage_dir/reports/5_3_eco_antenna_left.rpt]
+        foreach line [split [read $report] "\n"] {
+            if {[regexp {^Net: (\S+)} $line -> name]} {
+                lappend names $name
+            }
+        }
+        close $report
+        puts "antenna nets left after the rounds: [llength $names]: [join $names { }]"
     }
 }
 antenna_rounds 3
@@ -487,7 +503,7 @@ proc electrical_round {round} {
             $net setNonDefaultRule NULL
         }
     }
-    global_route -start_incremental
+    global_route -start_incremental -congestion_report_file $::electrical_congestion_report
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 20 -cap_margin 20
     set_case_analysis 0 [get_ports test_mode]
@@ -523,7 +539,7 @@ proc electrical_round {round} {
     }
     puts "electrical round $round: [expr {[llength [$block getInsts]] - $cells_before}] cells added,\
         [dict size $moved] added, moved or resized, $rerouted nets to route again"
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $::electrical_congestion_report
     foreach {name rule} $rules {
         set net [$block findNet $name]
         set ndr [$block findNonDefaultRule $rule]
