@@ -214,7 +214,7 @@ The following were found after the review. Each row says what became of it.
      - Up to 3.09 mm, about 1,080 flops beyond 2.5 mm, in the detail-placed database of the placement run (:doc:`floorplan`)
    * - The ECO stage's electrical round writes a congestion report under a garbled file name.
      - Its incremental global route wrote a GRT congestion report of 1,193 bytes to a file with a garbled name in the checkout's root, apparently a file name that the stage's earlier ``-congestion_report_file`` left behind. Nothing reads the file. The stage should name the report again before the round's incremental route.
-     - One file in the clone of the run on commit 6ebb5d0 (``runs/signoff_6ebb5d0.rst``)
+     - One file in the clone of the run on commit 6ebb5d0 (``runs/signoff_6ebb5d0.rst``); since commit 08e1b20 the stage keeps the report names and the round names its own, and the release 1.1 run left no such file (``runs/release_1_1.rst``)
    * - The ECO stage names no net that its antenna rounds leave.
      - ``check_antennas -report_violating_nets`` is deprecated in this OpenROAD and printed only the count. The net that the first three rounds left on the layout of commit 6ebb5d0 was repaired in the electrical round's antenna rounds.
-     - 1 net after three rounds, 0 at the end of the stage (``runs/routing.rst``)
+     - 1 net after three rounds, 0 at the end of the stage (``runs/routing.rst``); since commit 08e1b20 the stage prints each net left, ``net13723`` in the release 1.1 run (``runs/release_1_1.rst``)

@@ -68,7 +68,7 @@ Own checks
    * - ``rate_switch_gate.sh``
      - 30 flips of the specification's 200 at each corner (simulation 1,186 s at ss, 1,305 s at ff). At ss the mux output keeps 6.666 and 6.668 ns, the latest free-running sink (``u_mains_phase.count[16]``, 3.470 ns after the mux output) has a 6.524 ns high phase (15,145 phases under 6.6 ns): fails, pending. At ff 6.673 and 6.661 ns at the mux output and 6.627 and 6.707 ns at the sink: passes
 
-These are the figures of the run on commit 6ebb5d0 to the picosecond, so the layout is the same. The run with the specification's 200 flips was started by hand on this build at 14:19 UTC and had not ended when this record was written; its figures on the layout of commit 6ebb5d0 are in ``runs/signoff_6ebb5d0.rst`` (6.524 ns at ss, fail; 6.627 ns at ff, pass).
+These are the figures of the run on commit 6ebb5d0 to the picosecond, so the layout is the same. The run with the specification's 200 flips was started by hand on this build at 14:19 UTC, once at each corner, without ``RATE_SWITCH_GATE_SECONDS``, so each simulation was stopped by the script's default limit of 3,000 s and the script failed with no phase figures ("the simulation did not finish within 3000 s"). That run gives no result; with 200 flips the simulation needs about 4,250 s at ss and 3,860 s at ff (``runs/signoff_6ebb5d0.rst``, on the same layout, where it failed at ss with 6.524 ns and passed at ff with 6.627 ns). It has not been run again on this build.
 
 Views
 -----

@@ -8,7 +8,7 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-The layout of commit `6ebb5d0` is signed off by the sign-off command. Its run, `make signoff` from an empty build in a clone that was brought from commit 8ed6d97 through f3a5ed6 to 6ebb5d0 while it ran, each step before the stages that the step changed (`runs/signoff_6ebb5d0.rst`), ended `SIGNOFF OPEN` with 28 checks passed, and only `record` open, because `runs/signoff.csv` had no row yet. A second `signoff run` on the same build with `--record` (06:41 to 07:14 UTC) wrote the run's 18 main figures to `runs/signoff.csv` and ended **`SIGNOFF PASS`** with 28 checks passed, every figure equal to the first run's; `record` is not applicable in the run that writes the file, and later runs compare against it. `lock` is not applicable in a clone outside the project's folder and passes in the project (`signoff run --only lock`). Release 1.0 (commit `3070e08`, `runs/release_1_0.rst`) is not signed off and stays as it was; no release has been cut since. The project's own checks still miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase, which stand in the pending list. Every figure below comes from the run on commit `6ebb5d0`, or from the own scripts run on its build, unless its row says otherwise.
+Release 1.1 is commit `08e1b20`. One `make signoff` from an empty build in a clean clone of that commit, with nothing changed while it ran, gave **`SIGNOFF PASS`** with 29 checks passed, `record` included: its 20 recorded figures match `runs/signoff.csv` from the run on commit `6ebb5d0` (`runs/release_1_1.rst`). The layout is the same as that of commit `6ebb5d0` (same detailed route, same clock and own-check figures to the picosecond), so the table's figures, from the run on commit `6ebb5d0` and the own scripts on its build, hold for release 1.1. `make views` on the release build wrote every view and passed its abstract check and six timing model checks. The project's own checks still miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase, which stand in the pending list.
 
 | Target | Limit | Measured | Run (commit `6ebb5d0` unless the row names another) |
 |---|---|---|---|
@@ -35,7 +35,7 @@ The layout of commit `6ebb5d0` is signed off by the sign-off command. Its run, `
 | Clock pin slew at typical | at most 150 ps | 140.41 ps | sign-off `clocks` |
 | Slew, capacitance and fanout at every corner | none over | none (worst slew at ss 1.261 ns of 1.5 ns); 67 and 5 pins at ss in the release run of `3070e08` | sign-off `electrical` |
 | Static IR drop | 2% per rail | 0.042% at 133.7 mW | sign-off `ir`, `power` |
-| Hand-off views | every view built and checked | abstract check passes, six timing models pass (498 arcs each, within 0.6 ps of flat timing) | `make views` on the release build of `3070e08`, not yet rebuilt on this layout |
+| Hand-off views | every view built and checked | abstract check passes, six timing models pass (498 arcs each, within 0.6 ps of flat timing) | `make views` on the release 1.1 build (commit `08e1b20`) |
 | CI time | about 20 minutes | 7 min 50 s | `.ci/run` on a clean clone of commit `4859f7f`, empty `HOME`, the distribution's Python (8 min 1 s on commit `f3a5ed6` with this CI install step, where it installed pytest from the distribution's packages) |
 
 The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 counted 77,718 logic cells, twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. With TAPS = 64, the low end of the accepted range, and ABC's `&nf` area-delay mapping the count is the nearest to 39,000 that the range allows.
@@ -56,8 +56,8 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 
 - Clock tree. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns, with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.48 ns against 6.6 ns. The cure is a matched gate in the mux RTL, which is frozen (T2 and T3 in `doc/design_review.rst`).
 - The gate-level rate switch fails at ss at the latest free-running sink (6.524 ns high phase against 6.6 ns), for the same cause as the clock phase, while the mux output keeps 6.666 ns and ff passes. It ran with the specification's 200 flips by hand (71 minutes at ss); inside `make signoff` the own check runs 30 flips to save time, which is a shortfall that it reports.
-- The whole sign-off has not yet run as one `make signoff` from a clean checkout of a single commit on this layout; the run of commit `6ebb5d0` was brought forward twice while it ran (`runs/signoff_6ebb5d0.rst`). No run has yet compared its figures against `runs/signoff.csv`.
-- The hand-off views and the integration notes describe release 1.0 (commit `3070e08`) and have not been rebuilt on the layout of commit `6ebb5d0`.
+- The integration notes (`doc/integration.rst`) still quote release 1.0 (commit `3070e08`) for most figures; the views were rebuilt and checked on the release 1.1 build, but the notes' tables (pins, port margins, model checks, clock arrivals) have not been regenerated from it.
+- A by-hand 200-flip gate-level rate switch on the release 1.1 build stopped at the script's default 3,000 s limit at both corners and gave no figures; the 200-flip figures are those of the same layout on commit `6ebb5d0`.
 - The clock mux needs `clk_s75` to run for three cycles after the release of `rst_samp_n` in G.hn, and `rate_sel` must be stable around the reset (`doc/integration.rst`).
 - The hand-off timing models keep one delay table per output arc, from the latest path, so hold at the PHY engine must be checked on flat timing (`doc/integration.rst`).
 - The SRAM has only a typical timing view, so every SRAM figure is an estimate with a 10% derate.
