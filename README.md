@@ -49,8 +49,8 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 - Antennas. Global-route repair with a 30% ratio margin, up to three rounds after the ECO stage's detailed route and two after each electrical round.
 - Clock pin slew at typical. The leaf gates of at most 12 sinks keep every clock pin within 150 ps.
 - Scan chains are balanced to within two flops and shift on the routed netlist.
-- Hand-off views, integration notes and the release run of release 1.0.
-- The sign-off record, `runs/signoff.csv`, from the passing run on commit `6ebb5d0`.
+- Hand-off views, rebuilt and checked on the release 1.1 build, and the release run of release 1.1 (commit `08e1b20`, SIGNOFF PASS, `runs/release_1_1.rst`).
+- The sign-off record, `runs/signoff.csv`, from the passing run on commit `6ebb5d0`; the release 1.1 run compared its 20 figures with it and passed.
 
 ## Open
 
