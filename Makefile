@@ -233,13 +233,14 @@ SPEFS := $(foreach rc,slow typical fast,$(HANDOFF)/$(TOP)_$(rc).spef)
 MODELS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
 MODEL_CHECKS := $(patsubst $(HANDOFF)/$(TOP)_%.lib,$(VIEW_WORK)/check_%.log,$(MODELS))
 HANDOFF_SDCS := $(foreach mode,av ghn shift,$(HANDOFF)/$(TOP)_$(mode).sdc)
+SDC_CHECKS := $(foreach mode,av ghn shift,$(foreach corner,$(CORNERS),$(VIEW_WORK)/sdc_$(mode)_$(corner).log))
 
 .PHONY: views handoff pin-table
 
 views:
-	$(MAKE) -j2 handoff
+	$(MAKE) -k -j2 handoff
 
-handoff: $(HANDOFF)/$(TOP).gds $(VIEW_WORK)/abstract.log $(HANDOFF_SDCS) $(MODEL_CHECKS)
+handoff: $(HANDOFF)/$(TOP).gds $(VIEW_WORK)/abstract.log $(HANDOFF_SDCS) $(MODEL_CHECKS) $(SDC_CHECKS)
 
 $(HANDOFF)/$(TOP).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
@@ -257,9 +258,15 @@ $(VIEW_WORK)/abstract.log: $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(BUILD)/6_
 
 # write_timing_model counts an input's driving cell into every arc, so the models are written from
 # the mode's constraints without set_driving_cell
+# In scan shift, OpenSTA takes the mux's scan-branch clock gate (sdlclkp_4 with GATE tied low and SCE
+# from test_mode) for a constant 0 at GCLK, which leaves every clk_samp register without clk_scan.
+# The views' shift session holds GATE at 1, which stands for SCE = 1 (doc/integration.rst, Scan and
+# test mode); the block's own constraints/shift.sdc does not yet, which is listed open.
+SCAN_BRANCH_OPEN := set_case_analysis 1 [get_pins u_clock_mux.u_gate_scan/GATE]
 $(VIEW_WORK)/mode_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
+	$(if $(filter shift,$*),echo '$(SCAN_BRANCH_OPEN)' >> $@)
 
 # one session for each mode and corner: the mean clock arrival at the port registers, and the
 # timing model in the functional modes, which is then read back and compared with flat timing
@@ -284,6 +291,21 @@ $(VIEW_WORK)/check_$(1)_$(2).log: $(HANDOFF)/$(TOP)_$(1)_$(2).lib $(HANDOFF)/$(T
 endef
 $(foreach mode,av ghn shift,$(foreach corner,$(CORNERS),$(eval $(call timing_session,$(mode),$(corner)))))
 $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(eval $(call model_check,$(mode),$(corner)))))
+
+# each hand-off SDC read as the chip's top reads it, around the mode's timing model, or around the
+# flat netlist with its parasitics in scan shift, which has no model (scripts/check_handoff_sdc.tcl)
+define sdc_check
+$(VIEW_WORK)/sdc_$(1)_$(2).log: $(HANDOFF)/$(TOP)_$(1).sdc $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_$(rc_$(2)).spef \
+    $(if $(filter $(1),$(MODEL_MODES)),$(HANDOFF)/$(TOP)_$(1)_$(2).lib) scripts/check_handoff_sdc.tcl
+	SDC=$(HANDOFF)/$(TOP)_$(1).sdc CORNER=$(2) NETLIST=$(HANDOFF)/$(TOP).v \
+	    LIBERTY="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(2).lib $(BUILD)/views/sram_$(rc_$(2)).lib" \
+	    $(if $(filter $(1),$(MODEL_MODES)),MODEL=$(HANDOFF)/$(TOP)_$(1)_$(2).lib,SPEF=$(HANDOFF)/$(TOP)_$(rc_$(2)).spef) \
+	    REPORT=$(VIEW_WORK)/sdc_$(1)_$(2).txt \
+	    sta -no_splash -threads 4 -exit scripts/check_handoff_sdc.tcl > $$@.new 2>&1 || { grep "^check_handoff_sdc:" $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@grep "^check_handoff_sdc:" $$@
+endef
+$(foreach mode,av ghn shift,$(foreach corner,$(CORNERS),$(eval $(call sdc_check,$(mode),$(corner)))))
 
 $(HANDOFF)/$(TOP)_%.sdc: constraints/handoff/%.sdc $(foreach corner,$(CORNERS),$(VIEW_WORK)/arrival_%_$(corner).tcl)
 	@mkdir -p $(@D)
