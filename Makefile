@@ -260,7 +260,7 @@ $(VIEW_WORK)/abstract.log: $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(BUILD)/6_
 # the mode's constraints without set_driving_cell
 # In scan shift, OpenSTA takes the mux's scan-branch clock gate (sdlclkp_4 with GATE tied low and SCE
 # from test_mode) for a constant 0 at GCLK, which leaves every clk_samp register without clk_scan.
-# The views' shift session holds GATE at 1, which stands for SCE = 1 (doc/integration.rst, Scan and
+# The views' shift session holds GATE at 1, which stands for SCE = 1 (integration notes, Scan and
 # test mode); the block's own constraints/shift.sdc does not yet, which is listed open.
 SCAN_BRANCH_OPEN := set_case_analysis 1 [get_pins u_clock_mux.u_gate_scan/GATE]
 $(VIEW_WORK)/mode_%.sdc: constraints/%.sdc

@@ -3,9 +3,7 @@ Integration notes
 
 Lewisia-DFE is delivered as one hard block, ``lewisia_dfe``, of 2,055 x 3,288 um. That outline is derived from the synthesis at TAPS = 64 (``runs/placement.rst``, :doc:`floorplan`) and is fixed at RTL freeze. The block takes the converter clocks, the PHY engine clock, the host bus clock and a scan clock, each with its own reset where it has logic behind it. Its ports and registers are described in :doc:`interface`, and this chapter gives what the chip must provide around them.
 
-Measured figures in this chapter come from the layout of release 1.0, commit 3070e08, as the release run gives them (``runs/release_1_0.rst``). That run ended with ``SIGNOFF FAIL``, so the block is not signed off. The few figures that were not measured on the release layout keep the run they come from, the layout of commit 062af3c (``runs/signoff_062af3c.rst``) or of commit aa67a37 (``runs/signoff_aa67a37.rst``), and name it.
-
-The layout of commit 6ebb5d0 (``runs/signoff_6ebb5d0.rst``) differs from the release layout by its ECO stage: a ``clkbuf_16`` repeater where the scan clock's net branches, and electrical rounds that leave no pin over the slew, capacitance or fanout limits. This chapter has not been brought to that layout, and its views have not been rebuilt on it. Pins, ports and constraints are the same. On that layout the sign-off gives setup +0.278 ns at ss in av and ghn, hold +0.063 ns in av and ghn and +0.060 ns in shift at ff, and 133.7 mW.
+Measured figures in this chapter come from the layout of release 1.1 (commit 08e1b20, ``runs/release_1_1.rst``), which signed off with ``SIGNOFF PASS``. The run that gives them is ``make signoff`` from an empty build in a fresh clone of commit 3e5bf24, whose flow and constraints are those of release 1.1 and which rebuilt the same layout: its record check passed on all 20 recorded figures, and its slack, power and clock tree figures equal those of the release run; ``make views`` ran on its build. That run is called the release build below, and is recorded in ``runs/release_1_1.rst`` under Rebuild. Figures that were not measured on it keep the run they come from and name it.
 
 Pins
 ----
@@ -56,9 +54,9 @@ The sample clock ``clk_samp`` is generated inside the block by a glitch-free mux
 
 The mux closes the running branch on that branch's own clock and opens the new branch on the new clock. Both converter clocks must therefore run for a change of ``rate_sel`` to complete. If the old clock has stopped, its branch never closes and the new one never opens, and if the new clock is not running, ``clk_samp`` stays stopped until it starts. The converter clock that ``rate_sel`` selects must run whenever the block is out of reset.
 
-Every clock is constrained with a 50% duty cycle. The 6.6 ns limit on each phase of ``clk_samp`` assumes ``clk_s75`` at 50% duty at the pin (6.667 ns phases), and the block may use up to 0.067 ns of that for its own difference between rise and fall delay. On the routed database of the release layout, with routed parasitics at ss, the clock phase report (``scripts/clock_report.tcl``) gives a shortest high phase of 6.476 ns and a shortest low phase of 6.625 ns over the ``clk_samp`` sinks in av. The high phase therefore misses the limit inside the block (``signoff/pending``, ``clock_phase``), and no duty-cycle error of the converter PLL can be absorbed until the tree is rebuilt. In ghn the phases at the sinks are 9.812 and 9.955 ns (``runs/release_1_0.rst``).
+Every clock is constrained with a 50% duty cycle. The 6.6 ns limit on each phase of ``clk_samp`` assumes ``clk_s75`` at 50% duty at the pin (6.667 ns phases), and the block may use up to 0.067 ns of that for its own difference between rise and fall delay. On the routed database of the release layout, with routed parasitics at ss, the clock phase report (``scripts/clock_report.tcl``) gives a shortest high phase of 6.479 ns and a shortest low phase of 6.625 ns over the ``clk_samp`` sinks in av. The high phase therefore misses the limit inside the block (``signoff/pending``, ``clock_phase``), and no duty-cycle error of the converter PLL can be absorbed until the tree is rebuilt. In ghn the phases at the sinks are 9.816 and 9.954 ns (own checks of the release build, ``runs/release_1_1.rst``).
 
-``clk_s75`` and ``clk_s50`` enter through a ``clkbuf_8`` and ``clk_scan`` through a ``clkbuf_16`` beside the pin. ``clk_phy`` and ``clk_host`` have no input buffer, and each pin drives its test mux over the routed wire, about 0.3 mm for ``clk_phy`` and 1.5 mm with 11 antenna diodes for ``clk_host``. Their insertion therefore depends on the chip's driver. On the release layout at ss the mean arrival at the port registers is 1.35 ns for ``clk_phy`` and 1.27 ns for ``clk_host`` with an ideal edge at the pin (``make views``), and 1.52 and 2.59 ns behind a ``sky130_fd_sc_hd__buf_4`` (the release run's sign-off). The timing views assume an ideal edge at the clock pins, so the chip must drive ``clk_phy`` and ``clk_host`` with a strong clock buffer close to the pin or allow for the difference.
+``clk_s75`` and ``clk_s50`` enter through a ``clkbuf_8`` and ``clk_scan`` through a ``clkbuf_16`` beside the pin. ``clk_phy`` and ``clk_host`` have no input buffer, and each pin drives its test mux over the routed wire, about 0.3 mm for ``clk_phy`` and 1.5 mm with 11 antenna diodes for ``clk_host``. Their insertion therefore depends on the chip's driver. On the release layout at ss the mean arrival at the port registers is 1.34 ns for ``clk_phy`` and 1.27 ns for ``clk_host`` with an ideal edge at the pin (``make views``), and 1.53 and 2.61 ns behind a ``sky130_fd_sc_hd__buf_4`` (sign-off on the release build). The timing views assume an ideal edge at the clock pins, so the chip must drive ``clk_phy`` and ``clk_host`` with a strong clock buffer close to the pin or allow for the difference.
 
 ``clk_scan`` runs at 20 MHz in shift and must be held low in functional operation. Crossings between ``clk_samp``, ``clk_phy`` and ``clk_host`` are bounded in the block's constraints by a maximum delay at the faster period, with hold removed. A chip-level SDC for flat timing should keep those bounds and must not replace them by clock groups.
 
@@ -152,11 +150,11 @@ The converter ports are timed against the edge of the running converter clock at
 
 The converter budgets are 65% of the 75 MHz period each way because the converters retime through their own latches. All converter ports are registered at the pin. ``rst_samp_n``, ``rst_phy_n``, ``rst_host_n``, ``mains_zc`` and ``rate_sel`` are asynchronous and carry no budget.
 
-The converter ports keep the margins below on the layout of the release run (``runs/release_1_0.rst``), as the worst bit of each port in that sign-off run's timing (ns, 5% derate and the constraints' uncertainty). Input setup and hold are at the port flops, and output setup and hold are the valid and hold times at the pin against the budget. The table is written by ``scripts/port_margins.py`` from the run's timing facts, and the script fails on a missing mode or corner and on a port with a bit missing (tried on a copy of the 062af3c run's facts with the ghn folder left out, and with one ``agc_gain`` bit deleted).
+The converter ports keep the margins below on the release build (``runs/release_1_1.rst``), as the worst bit of each port in that sign-off run's timing (ns, 5% derate and the constraints' uncertainty). Input setup and hold are at the port flops, and output setup and hold are the valid and hold times at the pin against the budget. The table is written by ``scripts/port_margins.py`` from the run's timing facts, and the script fails on a missing mode or corner and on a port with a bit missing (tried on a copy of the 062af3c run's facts with the ghn folder left out, and with one ``agc_gain`` bit deleted).
 
 .. include:: port_margins.inc
 
-The narrowest are the ADC hold at ss (0.37 ns in ghn and 0.39 ns in av), the valid times of ``dac_data`` and ``agc_gain`` at ss in ghn (0.41 and 0.44 ns) and the output holds at ff (0.50 to 0.52 ns). The gain code, which missed its valid time in ghn at ss by 0.11 ns on the 062af3c layout, now meets it. Every port of the block meets its budget in every mode and corner, and of the ports outside the converter edge ``rx_data`` has the least margin, 0.23 ns at ``rx_data[1]`` at ss in av and ghn (sign-off ``slack``).
+The narrowest are the ADC hold at ss (0.36 ns in ghn and 0.38 ns in av), the valid times of ``dac_data`` and ``agc_gain`` at ss in ghn (0.41 ns each) and the output holds at ff (0.50 to 0.52 ns). The gain code, which missed its valid time in ghn at ss by 0.11 ns on the 062af3c layout, meets it. Every port of the block meets its budget in every mode and corner, and of the ports outside the converter edge ``rx_data`` has the least margin, 0.278 ns at ``rx_data[11]`` at ss in av and ghn, which is also the block's worst setup slack (sign-off ``slack``).
 
 Scan and test mode
 ------------------
@@ -204,7 +202,7 @@ The block has full scan with mux-D flops. Every flop is swapped for its scan twi
      - 0
      - 966
 
-Chain 0 needs one cycle fewer than it has flops, because its falling-edge flops hand their last bit to the next rising-edge flop within the same ``clk_scan`` cycle. The shift cycles are traced from the routed database of the release layout by ``scripts/scan_shift.sh``, and its shift simulation through all eight chains found no wrong bit (``runs/release_1_0.rst``).
+Chain 0 needs one cycle fewer than it has flops, because its falling-edge flops hand their last bit to the next rising-edge flop within the same ``clk_scan`` cycle. The shift cycles are traced from the routed database of the release layout by ``scripts/scan_shift.sh``, and its shift simulation through all eight chains found no wrong bit (own checks of the release build, ``runs/release_1_1.rst``). That simulation has no delays, so it shows the order of the chains and not their timing.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +229,7 @@ Chain 0 needs one cycle fewer than it has flops, because its falling-edge flops 
 
 With ``test_mode`` high, ``clk_samp`` runs from the mux's ``clk_scan`` branch, and balanced test muxes put ``clk_scan`` on the ``clk_phy`` and ``clk_host`` roots and on the mux's own enable flops. The converter clocks should be held low. Each synchronized reset is replaced by its port, so the tester drives the resets of every flop directly. ``test_mode`` may change only while ``rst_samp_n`` is asserted (see Static and asynchronous inputs). The synchronizers and the mux's enable flops are scanned like other flops, and no chain ends on the first stage of a synchronizer. ``scan_en`` enters through a ``clkbuf_16`` and a buffer tree inside the block, whose last stages drive at most 121 scan enable pins each.
 
-Shift is timed at 20 MHz (``constraints/shift.sdc``), with 10 ns of every 50 ns period for the tester on each port, counted from the mean arrival of ``clk_scan`` at the registers. The release run's sign-off gives a worst shift setup slack of 8.99 ns at ss and a worst shift hold slack of 0.10 ns at ff. Capture runs on ``clk_scan`` with ``scan_en`` low but is not constrained as a mode of its own, so flops that capture across the functional clock domains should be masked in the patterns. The SRAMs are not scanned, and the flops that capture their read data should be masked as well.
+Shift is timed at 20 MHz (``constraints/shift.sdc``), with 10 ns of every 50 ns period for the tester on each port, counted from the mean arrival of ``clk_scan`` at the registers. On the release build the sign-off gives a worst shift setup slack of 8.802 ns at ss and a worst shift hold slack of 0.060 ns at ff, but those figures cover only the registers outside ``clk_samp`` (about 690 timed endpoints, the ``clk_phy`` and ``clk_host`` domains and the mux's own flops). OpenSTA, which the sign-off and the flow use, takes the mux's scan branch, a ``sky130_fd_sc_hd__sdlclkp_4`` whose GATE is tied low and whose SCE is ``test_mode``, for a constant 0 at GCLK: it reads GATE and ignores SCE. In shift every ``clk_samp`` register is therefore left without ``clk_scan``, 14,073 endpoints are unconstrained on the hand-off netlist with the block's shift constraints, and neither the flow's shift repair nor the sign-off times the ``clk_samp`` chains. The block's own shift constraints have not been changed, since that changes the flow and needs a new layout run; this is listed open. The hand-off shift SDC holds that gate's GATE at 1, which stands for SCE = 1 (OpenSTA warns that the value differs from the tie), and ``make views`` measures the mean ``clk_scan`` arrival with the branch open: 6.518 ns at ss and 2.375 ns at ff, against 3.945 ns at ss over the registers that the sign-off times. Read that way on the flat hand-off netlist with its parasitics (``scripts/check_handoff_sdc.tcl``, no derate), every scan hop holds, the closest by 0.164 ns at ff and 0.740 ns at ss, and setup passes with 6.91 ns at ss. The check fails on hold at every corner (worst -1.939 ns at ss, -1.194 ns at tt and -0.866 ns at ff, at ``u_reg_file.u_sync_req.meta`` D): at ff, 616 functional D inputs of scan flops, which are not selected while ``scan_en`` is high but which OpenSTA still checks, and 71 output ports (67 at ss), whose port registers are clocked earlier than the mean arrival from which the one output budget counts its hold: the ``clk_phy`` and ``clk_host`` trees are short, and the converter port flops sit at the early edge of the ``clk_samp`` tree, while the mean is set by the rest of the ``clk_samp`` registers. So the shift budgets need a reference for each group of strobed ports by the arrival at its own registers, or the tester must strobe those outputs earlier; this is open. Capture runs on ``clk_scan`` with ``scan_en`` low but is not constrained as a mode of its own, so flops that capture across the functional clock domains should be masked in the patterns. The SRAMs are not scanned, and the flops that capture their read data should be masked as well.
 
 The testbench checks test mode at the ports: with ``test_mode`` high, ``clk_samp``, ``clk_phy`` and ``clk_host`` follow ``clk_scan``, and the port outputs change only on rising edges of ``clk_scan``.
 
@@ -240,14 +238,14 @@ Supplies, power and IR drop
 
 The block has one supply net and one ground net (``VDD``, ``VSS``). The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the block. The supply pins are the block's met5 straps, 120 of each net, which run east and west at the pitch of the chip grid (27.2 um), and the chip's met5 grid joins them where it overlaps the block. Signals stay on met1 to met4. The budget of the block's own drop is derived in :doc:`floorplan`.
 
-Sign-off's power analysis of the release layout gives 133.7 mW at tt_025C_1v80 in av, of which 28.0 mW is in the clock network, 72.0 mW in the SRAMs and 0.16 mW is leakage (133.1 mW on the 062af3c layout). It takes its switching activity from the testbench's ``workload`` run at the 75 MHz sample rate. Sign-off has no power figure for ghn, because that run and the power analysis use the av clocks only.
+Sign-off's power analysis of the release layout gives 133.7 mW at tt_025C_1v80 in av, of which 28.1 mW is in the clock network, 72.0 mW in the SRAMs and 0.16 mW is leakage (133.1 mW on the 062af3c layout). It takes its switching activity from the testbench's ``workload`` run at the 75 MHz sample rate. Sign-off has no power figure for ghn, because that run and the power analysis use the av clocks only.
 
 Sign-off's static IR analysis of the release layout, with the grid held at the supply along every met5 strap, gives a worst drop of 0.755 mV on ``VDD`` (0.042% of 1.8 V) and 0.689 mV on ``VSS``. The chip's limit of 2% per rail covers the chip's grid and the block's grid together, because their drops add, so the block takes 0.04 points of it and leaves 1.96% for the chip's grid down to the block's met5 straps.
 
 Views
 -----
 
-``make views`` writes every hand-off view from the final database into ``build/lewisia_dfe/handoff/``, and none of them is committed. It runs at most two OpenROAD or OpenSTA sessions at a time, of four threads each (11.5 minutes on the aa67a37 layout). The figures below come from ``make views`` on the build of the release run.
+``make views`` writes every hand-off view from the final database into ``build/lewisia_dfe/handoff/``, and none of them is committed. It runs at most two OpenROAD or OpenSTA sessions at a time, of four threads each (about 5 minutes on the release build, 11.5 minutes on the aa67a37 layout), and keeps going past a failed check, so that every view is written. The figures below come from ``make views`` on the release build.
 
 .. list-table::
    :header-rows: 1
@@ -302,9 +300,9 @@ The abstract is written by ``write_abstract_lef`` and holds each signal pin on i
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD session of its own with only its corner loaded: the corner's cell library, the SRAM view, the routed database and the parasitics of the matching RC corner. The constraints are the mode's own without ``set_driving_cell``, so every pin takes an ideal edge. ``write_timing_model`` applies no derate, so the models carry none, and the chip applies its own derates to their arcs as to any cell. ``clk_samp`` is internal, and the models time its registers from ``clk_s75`` in av and ``clk_s50`` in ghn through the mux. The clock pins carry the insertion of their trees as clock tree path arcs, and a clock pin must be timed with a propagated clock, because an ideal clock would reach the model's clock pins early by that insertion.
 
-``scripts/check_timing_model.tcl`` reads each model back into OpenSTA in a wrapper and times every port against each port clock with zero port delays, once through the model and once on the flat hand-off netlist with its parasitics. Setup and hold of the inputs, the latest clock-to-output of the outputs and any path from an input to an output must agree within 10 ps, and an arc that only one side has fails. An output arc of the model has one delay table, taken from the latest path, so the earliest clock-to-output is listed and not judged. For ``rx_data``, ``rx_sof`` and ``tx_ready``, which are driven through logic of unequal depth, the model is late by up to 2.68 ns at ss, which hides hold margin at the PHY engine. Hold at those receivers must be checked on flat timing or against the figures below. On the release layout ``make views`` wrote every view, the abstract check passed (172 signal pins, 120 supply straps of each net on met5), and all six models passed. The largest early figure of ``rx_data`` is at ``rx_data[1]`` at every corner.
+``scripts/check_timing_model.tcl`` reads each model back into OpenSTA in a wrapper and times every port against each port clock with zero port delays, once through the model and once on the flat hand-off netlist with its parasitics. Setup and hold of the inputs, the latest clock-to-output of the outputs and any path from an input to an output must agree within 10 ps, and an arc that only one side has fails. An output arc of the model has one delay table, taken from the latest path, so the earliest clock-to-output is listed and not judged. For ``rx_data``, ``rx_sof`` and ``tx_ready``, which are driven through logic of unequal depth, the model is late by up to 2.59 ns at ss, which hides hold margin at the PHY engine. Hold at those receivers must be checked on flat timing or against the figures below. On the release build ``make views`` wrote every view, the abstract check passed (172 signal pins, 120 supply straps of each net on met5), and all six models passed with 498 arcs each. The largest early figure of ``rx_data`` is at ``rx_data[11]`` at ss, ``rx_data[14]`` at tt and ``rx_data[12]`` at ff.
 
-.. list-table:: Model checks on the release layout (``make views``)
+.. list-table:: Model checks on the release build (``make views``)
    :header-rows: 1
    :widths: 16 10 12 12 12 12 12 14
 
@@ -319,33 +317,33 @@ Each timing model is written by ``write_timing_model`` in an OpenROAD session of
    * - ss_100C_1v60
      - 498
      - 0.0006
-     - 2.68
-     - 2.43
-     - 1.18
-     - 1.05
+     - 2.59
+     - 2.41
+     - 1.30
+     - 1.12
      - 0.016
    * - tt_025C_1v80
      - 498
      - 0.0006
      - 1.24
-     - 1.20
-     - 0.57
-     - 0.51
+     - 1.15
+     - 0.63
+     - 0.54
      - 0.008
    * - ff_n40C_1v95
      - 498
      - 0.0003
-     - 0.75
-     - 0.72
-     - 0.33
-     - 0.30
-     - 0.004
+     - 0.74
+     - 0.68
+     - 0.37
+     - 0.31
+     - 0.003
 
 The figures are the same for the av and ghn models. An early figure is how much sooner the fastest path of the flat netlist reaches the pin than the model's arc says.
 
-The constraints at the pins define the port clocks with the uncertainties of the block's own constraints, hold the test inputs by case analysis, and keep the exceptions on the asynchronous and scan ports with their reasons. The stream, register and scan budgets count from the mean clock arrival at the port registers, so each hand-off SDC opens with the table of those arrivals that ``make views`` measures at every corner, and moves the budgets to the pin by them. The corner is chosen by setting ``lewisia_dfe_corner`` before the file is read (ss_100C_1v60 by default). The model's arcs from the converter clock to ``rx_data`` and ``rx_sof`` are the stream FIFO's crossing from the sample clock, which the SDC bounds by the block's 10 ns plus the mean ``clk_samp`` arrival. The other crossings inside the block refer to ``clk_samp`` at the mux output and are only in the block's own constraints (``constraints/av.sdc`` and the others), which flat timing of the chip must use. The hand-off SDCs were read once outside ``make views`` on the aa67a37 layout. In OpenSTA with the av and ghn models at ss and ff, the av and ghn SDCs gave no warning, a worst setup slack of 0.19 ns at ss (``rx_data[6]``) and a worst hold slack of 0.24 ns at ff (``tx_data[10]``), without derates. The shift SDC, read in the same way on the flat netlist at ss, gave no warning either. This reading was not repeated on the release layout.
+The constraints at the pins define the port clocks with the uncertainties of the block's own constraints, hold the test inputs by case analysis, and keep the exceptions on the asynchronous and scan ports with their reasons. The stream, register and scan budgets count from the mean clock arrival at the port registers, so each hand-off SDC opens with the table of those arrivals that ``make views`` measures at every corner, and moves the budgets to the pin by them. The corner is chosen by setting ``lewisia_dfe_corner`` before the file is read (ss_100C_1v60 by default). The model's arcs from the converter clock to ``rx_data`` and ``rx_sof`` are the stream FIFO's crossing from the sample clock, which the SDC bounds by the block's 10 ns plus the mean ``clk_samp`` arrival. The other crossings inside the block refer to ``clk_samp`` at the mux output and are only in the block's own constraints (``constraints/av.sdc`` and the others), which flat timing of the chip must use. ``make views`` reads each hand-off SDC as the chip's top would, at every corner (``scripts/check_handoff_sdc.tcl``): around the mode's model in av and ghn, and around the flat netlist with its parasitics in shift, which has no model. It fails on any warning while the SDC is read, on any entry of OpenSTA's ``check_setup`` that no maximum delay from a pin in the SDC explains, and on a negative setup or hold slack, without derates. It was seen to fail on a copy of the av SDC with one port pattern misspelled (two warnings while reading), and on the shift SDC as it stood before the scan branch was held open (14,073 unconstrained endpoints). On the release build the av and ghn SDCs pass at every corner. The 13 inputs that the SDC bounds only by a maximum delay from the pin (the resets, ``mains_zc``, ``rate_sel`` and ``scan_in``) have no input delay, and around the model, whose arcs at those pins are setup checks against a clock, OpenSTA lists them as unconstrained: the model does not carry those bounds, which only flat timing checks. The worst setup slack is 0.517 ns at ``rx_data[11]`` at ss in av and ghn, and the worst hold slack 0.236 ns at ``tx_data[9]`` at ff. The shift SDC fails on hold at every corner, as described under Scan and test mode.
 
-.. list-table:: Mean clock arrival at the registers with an ideal edge at the pin, release layout (``make views``, ns)
+.. list-table:: Mean clock arrival at the registers with an ideal edge at the pin, release build (``make views``, ns)
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -356,23 +354,25 @@ The constraints at the pins define the port clocks with the uncertainties of the
      - ``clk_samp`` ghn
      - ``clk_scan`` shift
    * - ss_100C_1v60
-     - 1.351
-     - 1.271
-     - 4.080
-     - 4.086
-     - 3.023
+     - 1.338
+     - 1.266
+     - 4.075
+     - 4.077
+     - 6.518
    * - tt_025C_1v80
-     - 0.749
-     - 0.708
-     - 2.267
+     - 0.742
+     - 0.707
+     - 2.270
      - 2.275
-     - 1.671
+     - 3.622
    * - ff_n40C_1v95
-     - 0.506
-     - 0.469
-     - 1.532
-     - 1.539
-     - 1.072
+     - 0.502
+     - 0.468
+     - 1.534
+     - 1.540
+     - 2.375
+
+The ``clk_scan`` column is measured with the mux's scan branch held open (see Scan and test mode); with the branch as OpenSTA reads it, the arrival was 3.023 ns at ss on the release 1.0 layout, taken over the registers outside ``clk_samp`` only.
 
 SRAM views
 ----------
