@@ -74,3 +74,44 @@ Views
 -----
 
 ``make views`` ran in the same clone on the release build from 14:19:30 to 14:23:59 UTC. It wrote every view. The abstract check passed (172 signal pins, west 33, east 40, north 80, south 19, and 120 supply straps of each net on met5), and each of the six timing models (av and ghn at ss, tt and ff) passed its check against flat timing with 498 arcs, the worst difference 0.6 ps.
+
+Rebuild
+-------
+
+The build of the release run did not survive the machine, so the release was built again on a new machine of the same kind: one ``make signoff`` in a fresh clone of commit 3e5bf24, whose flow, constraints and sign-off configuration are those of commit 08e1b20 (the commits between change only the README and records), with ``build/`` a link to an empty folder and the same pinned thread counts. Nothing in the clone was changed while it ran. It began at 16:51:00 UTC on 2026-12-22; synthesis ended at 16:51:29, global placement at 17:04:46, global route at 17:23:20, detailed route at 17:37:20, the ECO stage at 18:31:17 and the final SPEF at 18:33:01; the verdict was written at 19:03:26 (2 h 12 min) and the own checks ended at 19:29:50 (2 h 39 min in all).
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lewisia_dfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every figure quoted above for the release run came out the same: setup +0.278 ns at ss in av and ghn (``rx_data[11]``), hold +0.063 ns in av and ghn and +0.060 ns in shift at ff, shift setup +8.802 ns, 133.71 mW (28.07 mW clock, 71.97 mW SRAMs), IR drop 0.755 mV, and from the own checks insertion 4.623 ns and skew 2.237 ns in av (4.636 and 2.237 ns in ghn), phases 6.479 and 6.625 ns in av and 9.816 and 9.954 ns in ghn, the 30-flip rate switch with 6.666 and 6.668 ns at the mux output and a 6.524 ns high phase at the latest free-running sink at ss (fail, simulation 1,262 s) and 6.627 ns at ff (pass, 1,329 s). Four-state, AGC latency, scan shift (chains of 964 to 966 cycles, 0 wrong bits) and the floorplan check passed.
+
+Rate switch with 200 flips
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started by hand on this build once the final SPEF was written, at each corner side by side, with ``RATE_SWITCH_GATE_FLIPS=200`` and ``RATE_SWITCH_GATE_SECONDS=6000``:
+
+.. code-block:: text
+
+   rate_switch_gate ss: 200 flips (specification 200), mux output high 6.666 low 6.668 ns, latest sink u_mains_phase.count[16]$_DFF_PN0_/CLK high 6.524 low 6.810 ns, 195410 and 195411 phases, 200 clock changes, sink 3.470 ns after the mux output: FAIL (57633 phases under 6.6 ns at the latest_sink)
+   rate_switch_gate ss: simulation 3541 s
+   rate_switch_gate ff: 200 flips (specification 200), mux output high 6.673 low 6.661 ns, latest sink u_mains_phase.count[16]$_DFF_PN0_/CLK high 6.627 low 6.707 ns, 202160 and 202161 phases, 200 clock changes, sink 1.449 ns after the mux output: PASS
+   rate_switch_gate ff: simulation 3574 s
+
+The bench's own checks (``BENCH PASS``, a bit-exact symbol after each of the last five flips) passed at both corners. With the specification's 200 flips the mux output keeps every phase at 6.6 ns or more at both corners, and the latest free-running sink misses at ss by 0.076 ns, which is the ``clock_phase`` miss.
+
+Views and the hand-off SDC check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` ran on this build from 19:40:17 to 19:45:12 UTC with the hand-off SDC check of commit a2b97a7 in a first form: the abstract check passed (172 signal pins, west 33, east 40, north 80, south 19, 120 supply straps of each net on met5), the six timing models passed with 498 arcs each (worst difference 0.6 ps), and the SDC check passed in av and ghn and failed in shift at every corner with 14,073 unconstrained endpoints. The cause is OpenSTA's reading of the mux's scan branch, a ``sdlclkp_4`` with GATE tied low and SCE from ``test_mode``: it takes GCLK for a constant 0, so no ``clk_samp`` register has ``clk_scan`` in shift. The same holds for the block's own shift constraints (14,073 unconstrained endpoints on the hand-off netlist), so the flow's shift repair and the sign-off's shift figures cover only the registers outside ``clk_samp``. After the hand-off shift SDC and the views' shift session were given a case analysis that holds GATE at 1 (commit a2b97a7), the shift parts were built again (20:33 to 20:38 UTC):
+
+.. code-block:: text
+
+   check_handoff_sdc: PASS (lewisia_dfe_av.sdc at ss_100C_1v60 around the model ...: worst setup +0.517 ns at rx_data[11], worst hold +0.578 ns at u_block/adc_data[6])
+   check_handoff_sdc: PASS (lewisia_dfe_av.sdc at ff_n40C_1v95 around the model ...: worst setup +3.060 ns at agc_gain[5], worst hold +0.236 ns at u_block/tx_data[9])
+   check_handoff_sdc: FAIL (hold -1.939 ns at u_reg_file.u_sync_req.meta$_DFF_PN0_/D with lewisia_dfe_shift.sdc at ss_100C_1v60)
+   check_handoff_sdc: FAIL (hold -1.194 ns at u_reg_file.u_sync_req.meta$_DFF_PN0_/D with lewisia_dfe_shift.sdc at tt_025C_1v80)
+   check_handoff_sdc: FAIL (hold -0.866 ns at u_reg_file.u_sync_req.meta$_DFF_PN0_/D with lewisia_dfe_shift.sdc at ff_n40C_1v95)
+
+The av and ghn SDCs pass at every corner. In shift, with the branch open, the mean ``clk_scan`` arrival is 6.518 ns at ss and 2.375 ns at ff. A by-hand OpenSTA reading of the same shift SDC on the flat netlist listed every failing endpoint: at ff 616 functional D inputs of scan flops (not selected while ``scan_en`` is high) and 71 output ports (67 at ss), whose registers are clocked before the mean arrival from which the output hold budget counts; no scan hop and no lockup latch fails, the closest scan hop holding by 0.164 ns at ff and 0.740 ns at ss, and setup passes with 6.91 ns at ss. The check was also seen to fail on a copy of the av SDC with one port pattern misspelled (``Warning 366 ... port 'adc_dta*' not found``, twice). The shift failure is a listed miss.
