@@ -361,5 +361,23 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - 0 (ECO stage's second global route)
      - 0 router markers, no KLayout marker, LVS clean, no antenna
      - ``SIGNOFF OPEN``, 28 checks pass, only ``record`` open; no pin over slew, capacitance or fanout; 60,126 cells placed; a second run with ``--record`` on the same build: ``SIGNOFF PASS``, 28 checks pass
+   * - ``release-1.1``
+     - 08e1b20 (fresh clone, empty build)
+     - ``make signoff``
+     - +0.278 (av and ghn, ss); shift +8.802 (registers outside ``clk_samp`` only)
+     - 0
+     - +0.063 (av and ghn, ff); shift +0.060 (registers outside ``clk_samp`` only)
+     - 0 (ECO stage's second global route)
+     - 0 router markers, no KLayout marker, LVS clean, no antenna
+     - ``SIGNOFF PASS``, 29 checks pass, record included; the same layout as ``signoff-6ebb5d0`` (``runs/release_1_1.rst``)
+   * - ``release-1.1-rebuild``
+     - 3e5bf24 (fresh clone, empty build, new machine; flow of 08e1b20)
+     - ``make signoff``, then ``make views`` and the 200-flip rate switch by hand
+     - +0.278 (av and ghn, ss); shift +8.802 (registers outside ``clk_samp`` only)
+     - 0
+     - +0.063 (av and ghn, ff); shift +0.060 (registers outside ``clk_samp`` only)
+     - 0 (ECO stage's second global route)
+     - 0 router markers, no KLayout marker, LVS clean, no antenna
+     - ``SIGNOFF PASS``, 29 checks pass, record included, every figure as in ``release-1.1``; the hand-off shift SDC check fails on hold (``runs/release_1_1.rst``, Rebuild)
 
 Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree), ``runs/signoff_062af3c.rst`` (the whole sign-off on the layout of the final RTL), ``runs/release_1_0.rst`` (the release run), ``runs/signoff_6ebb5d0.rst`` (the whole sign-off with the electrical rounds), ``runs/release_1_1.rst`` (the release 1.1 run, SIGNOFF PASS).
