@@ -36,7 +36,7 @@ Release 1.1 is commit `08e1b20`. One `make signoff` from an empty build in a cle
 | Slew, capacitance and fanout at every corner | none over | none (worst slew at ss 1.261 ns of 1.5 ns); 67 and 5 pins at ss in the release run of `3070e08` | sign-off `electrical` |
 | Static IR drop | 2% per rail | 0.042% at 133.7 mW | sign-off `ir`, `power` |
 | Hand-off views | every view built and checked | abstract check passes, six timing models pass (498 arcs each, within 0.6 ps of flat timing), hand-off SDCs pass in av and ghn at every corner and fail in shift (hold -0.866 ns at ff, -1.939 ns at ss) | `make views` on the release 1.1 rebuild (commit `3e5bf24`, hand-off SDC check of commit `a2b97a7`) |
-| CI time | about 20 minutes | 6 min 30 s | `.ci/run` on a clean clone of commit `08e1b20` with an empty `HOME` (7 min 50 s on commit `4859f7f`), the distribution's Python (8 min 1 s on commit `f3a5ed6` with this CI install step, where it installed pytest from the distribution's packages) |
+| CI time | about 20 minutes | 6 min 53 s | `.ci/run` on a clean clone of commit `53ffe6e` with an empty `HOME` (6 min 30 s on commit `08e1b20`, 7 min 50 s on commit `4859f7f`) |
 
 The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 counted 77,718 logic cells, twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. With TAPS = 64, the low end of the accepted range, and ABC's `&nf` area-delay mapping the count is the nearest to 39,000 that the range allows.
 
