@@ -115,3 +115,17 @@ Views and the hand-off SDC check
    check_handoff_sdc: FAIL (hold -0.866 ns at u_reg_file.u_sync_req.meta$_DFF_PN0_/D with lewisia_dfe_shift.sdc at ff_n40C_1v95)
 
 The av and ghn SDCs pass at every corner. In shift, with the branch open, the mean ``clk_scan`` arrival is 6.518 ns at ss and 2.375 ns at ff. A by-hand OpenSTA reading of the same shift SDC on the flat netlist listed every failing endpoint: at ff 616 functional D inputs of scan flops (not selected while ``scan_en`` is high) and 71 output ports (67 at ss), whose registers are clocked before the mean arrival from which the output hold budget counts; no scan hop and no lockup latch fails, the closest scan hop holding by 0.164 ns at ff and 0.740 ns at ss, and setup passes with 6.91 ns at ss. The check was also seen to fail on a copy of the av SDC with one port pattern misspelled (``Warning 366 ... port 'adc_dta*' not found``, twice). The shift failure is a listed miss.
+
+Shift with the scan branch open, in sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see what the block's own shift constraints would give with the same change, ``signoff run signoff/lewisia_dfe.toml --only slack -j 8`` ran on the rebuild's database with one line added to a scratch copy of ``constraints/shift.sdc`` (``set_case_analysis 1 [get_pins u_clock_mux.u_gate_scan/GATE]``); the committed constraints are unchanged. Its shift lines:
+
+.. code-block:: text
+
+   fail removal/shift/ss_100C_1v60: -2.4366 ns (at least 0), rst_samp_n to u_reset_samp.meta$_DFF_PN0_/RESET_B; 150 of 3413 endpoints miss, by 43.77 ns in all
+   fail hold/shift/ss_100C_1v60: -2.6789 ns (at least 0), mains_zc to u_sync_mains.meta$_DFF_PN0_/D; 584 of 17564 endpoints miss, by 370.7 ns in all
+   fail removal/shift/ff_n40C_1v95: -0.97143 ns (at least 0), rst_samp_n to u_reset_samp.meta$_DFF_PN0_/RESET_B; 208 of 3413 endpoints miss, by 37.24 ns in all
+   fail hold/shift/ff_n40C_1v95: -1.1046 ns (at least 0), mains_zc to u_sync_mains.meta$_DFF_PN0_/D; 781 of 17564 endpoints miss, by 298.1 ns in all
+
+The timed shift endpoints rise from about 690 to 17,564. At ff the misses are 701 hold checks at functional D inputs launched by registers (not selected while ``scan_en`` is high), 205 removal and 60 clock-gate checks from ``rst_samp_n`` and a few from ``rst_phy_n``, 12 D inputs from ``adc_data``, ``rst_phy_n`` and ``mains_zc``, and 7 chain heads from ``scan_in``, all against budgets that count from a mean arrival of ``clk_scan``. So the change alone would turn sign-off's shift slack from a pass over part of the block into a failure over all of it. It needs, with it, shift budgets referred to each port group's own registers and a proved treatment of the unselected D inputs, and then a layout run whose shift repair sees the ``clk_samp`` chains. None of that was done here.
