@@ -219,7 +219,7 @@ The following were found after the review. Each row says what became of it.
      - ``check_antennas -report_violating_nets`` is deprecated in this OpenROAD and printed only the count. The net that the first three rounds left on the layout of commit 6ebb5d0 was repaired in the electrical round's antenna rounds.
      - 1 net after three rounds, 0 at the end of the stage (``runs/routing.rst``); since commit 08e1b20 the stage prints each net left, ``net13723`` in the release 1.1 run (``runs/release_1_1.rst``)
    * - Shift is timed only outside ``clk_samp``.
-     - OpenSTA, which the flow's shift repair and the sign-off use, takes the mux's scan branch (a ``sdlclkp_4`` with GATE tied low, opened by SCE from ``test_mode``) for a constant 0 at GCLK, so that no ``clk_samp`` register gets ``clk_scan`` in shift and their scan hops are neither repaired nor signed off. The scan shift simulation has no delays. With the branch held open by case analysis in the hand-off shift SDC, every scan hop holds on the routed layout. The block's own shift constraints are unchanged until a layout run can take the change, and the shift figures in the README cover the other registers only.
+     - OpenSTA, which the flow's shift repair and the sign-off use, takes the mux's scan branch (a ``sdlclkp_4`` with GATE tied low, opened by SCE from ``test_mode``) for a constant 0 at GCLK, so that no ``clk_samp`` register gets ``clk_scan`` in shift and their scan hops are neither repaired nor signed off. The scan shift simulation has no delays. With the branch held open by case analysis in the hand-off shift SDC, every scan hop holds on the routed layout. The block's own shift constraints are unchanged: with the same case analysis alone, sign-off's shift slack fails on unselected D inputs and reset removal against the single mean-arrival budget, so the change waits for per-group budgets, a proved treatment of those D inputs and a layout run. The shift figures in the README cover the other registers only.
      - About 690 timed shift endpoints in sign-off against 14,073 left unconstrained; with the branch open, worst scan-hop hold +0.164 ns at ff and +0.740 ns at ss, no derate (integration notes, Scan and test mode; ``runs/release_1_1.rst``, Rebuild)
    * - The hand-off shift SDC counts every strobed port from one mean ``clk_scan`` arrival.
      - Once the ``clk_samp`` registers are timed, that mean (6.518 ns at ss, 2.375 ns at ff) lies well after the clocks of the ``clk_phy`` and ``clk_host`` port registers and of the converter port flops, so the output hold budgets fail. OpenSTA also checks hold at the scan flops' functional D inputs, which are not selected while ``scan_en`` is high. The hand-off SDC check fails in shift at every corner and is kept as a listed miss.
