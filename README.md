@@ -44,7 +44,7 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 
 - Floorplan and routability. Soft blockages keep all logic in the band, and the global routes and the detailed route end clean.
 - DRC and LVS. No KLayout marker and a matching layout, with the npc.2 padding of `and2_0` and `conb_1` in every legalization.
-- Setup and hold in every mode and corner. The ECO stage repairs twice, first on the detailed route's extracted parasitics and then on a fresh global route's, where the nets that the first repair adds have wires, with ghn's tighter converter output budget and a 1 mm wire limit (`runs/routing.rst`).
+- Setup and hold in every mode and corner as the sign-off times them; in shift that is only the registers outside `clk_samp` (see Open). The ECO stage repairs twice, first on the detailed route's extracted parasitics and then on a fresh global route's, where the nets that the first repair adds have wires, with ghn's tighter converter output budget and a 1 mm wire limit (`runs/routing.rst`).
 - Slew, capacitance and fanout at every corner. After its antenna rounds, the ECO stage extracts the routed layout and repairs slew and capacitance on those parasitics with `test_mode` free, repairs hold, routes the changed nets in the same session and repairs their antennas, up to two rounds; a `clkbuf_16` repeater where the scan clock's net branches takes that net from 1.70 ns to within the limit (`runs/routing.rst`).
 - Antennas. Global-route repair with a 30% ratio margin, up to three rounds after the ECO stage's detailed route and two after each electrical round.
 - Clock pin slew at typical. The leaf gates of at most 12 sinks keep every clock pin within 150 ps.
