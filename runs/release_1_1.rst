@@ -129,3 +129,5 @@ To see what the block's own shift constraints would give with the same change, `
    fail hold/shift/ff_n40C_1v95: -1.1046 ns (at least 0), mains_zc to u_sync_mains.meta$_DFF_PN0_/D; 781 of 17564 endpoints miss, by 298.1 ns in all
 
 The timed shift endpoints rise from about 690 to 17,564. At ff the misses are 701 hold checks at functional D inputs launched by registers (not selected while ``scan_en`` is high), 205 removal and 60 clock-gate checks from ``rst_samp_n`` and a few from ``rst_phy_n``, 12 D inputs from ``adc_data``, ``rst_phy_n`` and ``mains_zc``, and 7 chain heads from ``scan_in``, all against budgets that count from a mean arrival of ``clk_scan``. So the change alone would turn sign-off's shift slack from a pass over part of the block into a failure over all of it. It needs, with it, shift budgets referred to each port group's own registers and a proved treatment of the unselected D inputs, and then a layout run whose shift repair sees the ``clk_samp`` chains. None of that was done here.
+
+In the same run every scan hop between registers holds: all 7,719 hold checks at scan inputs (SCD) launched by a register pass, the closest by 0.063 ns at ff (``u_det_matched.coefficients[253]`` from ``u_template.rdata1[6]``) and 0.492 ns at ss, with the sign-off's derates. Only the seven chain heads from ``scan_in`` fail, against the mean-arrival budget.
