@@ -31,7 +31,7 @@ Release 1.1 is commit `08e1b20`. One `make signoff` from an empty build in a cle
 | Routing, DRC, LVS | clean | clean: no router marker, no KLayout marker, LVS matches | sign-off `routing`, `drc`, `lvs` |
 | Antennas | no violation | none | sign-off `antenna` |
 | Setup at ss | no violation | av +0.278 ns, ghn +0.278 ns, shift +8.802 ns over the registers outside `clk_samp` only | sign-off `slack` |
-| Hold at ff | no violation | av and ghn +0.063 ns, shift +0.060 ns over the registers outside `clk_samp` only; with the scan branch held open, every scan hop between registers +0.063 ns or more (7,719 hops) | sign-off `slack`; `signoff run --only slack` with the branch held open in a scratch copy of the shift constraints, on the release 1.1 rebuild |
+| Hold at ff | no violation | av and ghn +0.063 ns, shift +0.060 ns over the registers outside `clk_samp` only; with the scan branch held open, every scan hop between registers +0.063 ns or more (7,719 hops) | sign-off `slack`; `signoff run --only slack` with the branch held open in a scratch copy of the shift constraints, on the release 1.1 rebuild (commit `3e5bf24`, `runs/release_1_1.rst`) |
 | Clock pin slew at typical | at most 150 ps | 140.41 ps | sign-off `clocks` |
 | Slew, capacitance and fanout at every corner | none over | none (worst slew at ss 1.261 ns of 1.5 ns); 67 and 5 pins at ss in the release run of `3070e08` | sign-off `electrical` |
 | Static IR drop | 2% per rail | 0.042% at 133.7 mW | sign-off `ir`, `power` |
@@ -55,10 +55,10 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 
 ## Open
 
-- Clock tree. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns, with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.48 ns against 6.6 ns. The cure is a matched gate in the mux RTL, which is frozen (T2 and T3 in `doc/design_review.rst`).
+- Clock tree. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns (4.623 and 2.237 ns in av by `scripts/clock_report.tcl` in the release 1.1 run and its rebuild, `runs/release_1_1.rst`), with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.479 ns against 6.6 ns (same runs). The cure is a matched gate in the mux RTL, which is frozen (T2 and T3 in `doc/design_review.rst`).
 - The gate-level rate switch fails at ss at the latest free-running sink (6.524 ns high phase against 6.6 ns), for the same cause as the clock phase, while the mux output keeps 6.666 ns and ff passes. It ran with the specification's 200 flips by hand on the release 1.1 rebuild (59 minutes a corner); inside `make signoff` the own check runs 30 flips to save time, which is a shortfall that it reports.
-- Shift is timed only outside `clk_samp`. OpenSTA takes the mux's scan branch (a `sdlclkp_4` with GATE tied low, opened by SCE from `test_mode`) for a constant 0, so in shift no `clk_samp` register has `clk_scan`: the flow's shift repair and the sign-off's shift figures cover about 690 endpoints, and 14,073 are unconstrained. The scan shift simulation has no delays. The hand-off shift SDC holds the gate open; read so, every scan hop between registers holds on the release layout (+0.063 ns at ff with the sign-off's derates, `runs/release_1_1.rst`). The block's own shift constraints need the same change, and with it alone sign-off's shift slack fails on 781 hold and 208 removal endpoints at ff, mostly unselected functional D inputs and reset removal against the single mean-arrival budget (`runs/release_1_1.rst`), so the change waits for shift budgets per port group, a proved treatment of the unselected D inputs and a new layout run.
-- The hand-off shift SDC counts every strobed port from one mean `clk_scan` arrival, which the `clk_samp` registers set at 6.5 ns at ss; output holds then fail at 67 to 71 ports, and OpenSTA also fails hold at functional D inputs of scan flops, which shift does not select (`doc/integration.rst`, Scan and test mode).
+- Shift is timed only outside `clk_samp`. OpenSTA takes the mux's scan branch (a `sdlclkp_4` with GATE tied low, opened by SCE from `test_mode`) for a constant 0, so in shift no `clk_samp` register has `clk_scan`: the flow's shift repair and the sign-off's shift figures cover about 690 endpoints, and 14,073 are unconstrained (OpenSTA on the hand-off netlist of the release 1.1 rebuild, commit `3e5bf24`). The scan shift simulation has no delays. The hand-off shift SDC holds the gate open; read so, every scan hop between registers holds on the release layout (+0.063 ns at ff with the sign-off's derates, `runs/release_1_1.rst`). The block's own shift constraints need the same change, and with it alone sign-off's shift slack fails on 781 hold and 208 removal endpoints at ff, mostly unselected functional D inputs and reset removal against the single mean-arrival budget (`runs/release_1_1.rst`), so the change waits for shift budgets per port group, a proved treatment of the unselected D inputs and a new layout run.
+- The hand-off shift SDC counts every strobed port from one mean `clk_scan` arrival, which the `clk_samp` registers set at 6.5 ns at ss; output holds then fail at 67 to 71 ports, and OpenSTA also fails hold at functional D inputs of scan flops, which shift does not select: worst -0.866 ns at ff and -1.939 ns at ss (hand-off SDC check in `make views` on the release 1.1 rebuild, commit `3e5bf24`; `doc/integration.rst`, Scan and test mode).
 - The clock mux needs `clk_s75` to run for three cycles after the release of `rst_samp_n` in G.hn, and `rate_sel` must be stable around the reset (`doc/integration.rst`).
 - The hand-off timing models keep one delay table per output arc, from the latest path, so hold at the PHY engine must be checked on flat timing, and they carry no arc for the maximum delays that bound the resets, `mains_zc`, `rate_sel` and `scan_in` (`doc/integration.rst`).
 - The SRAM has only a typical timing view, so every SRAM figure is an estimate with a 10% derate.
