@@ -181,8 +181,23 @@ inspect: $(BUILD)/3_5_place.odb flow/inspect.tcl
 $(BUILD)/checks/%.txt: $(BUILD)/3_3_scan_stitch.odb constraints/%.sdc flow/check_constraints.tcl
 	MODE=$* CHECK_STAGE=3_3_scan_stitch $(OPENROAD) flow/check_constraints.tcl -log $(LOGS)/check_$*.log
 
-check-constraints: $(BUILD)/checks/av.txt $(BUILD)/checks/ghn.txt $(BUILD)/checks/shift.txt
-	@sort $^ | uniq -c | awk '$$1 == 3 || $$2 ~ /loop/' > $(BUILD)/checks/failing.txt
+# The shift constraints take the hold relation off the functional D inputs of the scan flops, which
+# rests on scan_en holding every SCE at 1 (scripts/check_scan_enable.tcl). The check also runs on a
+# copy of those constraints without the scan_en case analysis, and must fail there.
+$(BUILD)/checks/scan_enable.txt: $(BUILD)/3_3_scan_stitch.odb constraints/shift.sdc scripts/check_scan_enable.tcl
+	@mkdir -p $(@D)
+	MODE=shift CHECK_STAGE=3_3_scan_stitch $(OPENROAD) scripts/check_scan_enable.tcl > $@.new 2>&1 || { tail -25 $@.new; exit 1; }
+	grep -v '^set_case_analysis 1 \[get_ports scan_en\]' constraints/shift.sdc > $(@D)/shift_without_scan_en.sdc
+	! grep -q 'get_ports scan_en' $(@D)/shift_without_scan_en.sdc
+	if MODE=shift CHECK_STAGE=3_3_scan_stitch SDC=$(@D)/shift_without_scan_en.sdc $(OPENROAD) scripts/check_scan_enable.tcl > $(@D)/scan_enable_bad.log 2>&1; then \
+	    echo "check_scan_enable passed without the scan_en case analysis"; exit 1; fi
+	grep -q '^check_scan_enable: FAIL' $(@D)/scan_enable_bad.log
+	@grep '^check_scan_enable:' $@.new
+	@echo "without scan_en: $$(grep '^check_scan_enable:' $(@D)/scan_enable_bad.log)"
+	mv $@.new $@
+
+check-constraints: $(BUILD)/checks/av.txt $(BUILD)/checks/ghn.txt $(BUILD)/checks/shift.txt $(BUILD)/checks/scan_enable.txt
+	@sort $(filter-out %scan_enable.txt,$^) | uniq -c | awk '$$1 == 3 || $$2 ~ /loop/' > $(BUILD)/checks/failing.txt
 	@if [ -s $(BUILD)/checks/failing.txt ]; then head -20 $(BUILD)/checks/failing.txt; echo "check-constraints: $$(wc -l < $(BUILD)/checks/failing.txt) findings in every mode"; exit 1; fi
 	@echo "check-constraints: every endpoint and register is timed in some mode"
 
@@ -258,15 +273,9 @@ $(VIEW_WORK)/abstract.log: $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(BUILD)/6_
 
 # write_timing_model counts an input's driving cell into every arc, so the models are written from
 # the mode's constraints without set_driving_cell
-# In scan shift, OpenSTA takes the mux's scan-branch clock gate (sdlclkp_4 with GATE tied low and SCE
-# from test_mode) for a constant 0 at GCLK, which leaves every clk_samp register without clk_scan.
-# The views' shift session holds GATE at 1, which stands for SCE = 1 (integration notes, Scan and
-# test mode); the block's own constraints/shift.sdc does not yet, which is listed open.
-SCAN_BRANCH_OPEN := set_case_analysis 1 [get_pins u_clock_mux.u_gate_scan/GATE]
 $(VIEW_WORK)/mode_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
-	$(if $(filter shift,$*),echo '$(SCAN_BRANCH_OPEN)' >> $@)
 
 # one session for each mode and corner: the mean clock arrival at the port registers, and the
 # timing model in the functional modes, which is then read back and compared with flat timing

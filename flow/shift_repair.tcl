@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_stage 4_2_cts_repair
 
-# Scan shift has hold and removal checks of its own, which the functional constraints do not
-# time: the test-mode reset bypass, for one, joins the reset ports to every reset pin.
+# Scan shift has hold checks of its own, which the functional constraints do not time: every scan
+# hop between registers, across the clock roots too, and the ports against clk_scan at each root.
 set ::clock_tree_built 1
 read_constraints shift
 set_propagated_clock [all_clocks]

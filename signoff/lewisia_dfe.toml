@@ -28,6 +28,14 @@ sdc = ["constraints/ghn.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# In shift, clk_scan is named again where it leaves each clock root (constraints/shift.sdc), so that
+# each group of ports counts from its own registers; each copy is held to clk_scan's bars.
+[[timing.clock]]
+name = ["clk_scan_samp", "clk_scan_conv", "clk_scan_phy", "clk_scan_host"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.50]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
