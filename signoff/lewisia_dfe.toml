@@ -31,10 +31,18 @@ sdc = ["constraints/shift.sdc"]
 # In shift, clk_scan is named again where it leaves each clock root (constraints/shift.sdc), so that
 # each group of ports counts from its own registers; each copy is held to clk_scan's bars.
 [[timing.clock]]
-name = ["clk_scan_samp", "clk_scan_conv", "clk_scan_phy", "clk_scan_host"]
+name = ["clk_scan_samp", "clk_scan_phy", "clk_scan_host"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.50]
+
+# the converter port branch, which exists from the clock tree stage on, so not in an early run
+[[timing.clock]]
+name = ["clk_scan_conv"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.50]
+optional = true
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
