@@ -218,12 +218,12 @@ The following were found after the review. Each row says what became of it.
    * - The ECO stage names no net that its antenna rounds leave.
      - ``check_antennas -report_violating_nets`` is deprecated in this OpenROAD and printed only the count. The net that the first three rounds left on the layout of commit 6ebb5d0 was repaired in the electrical round's antenna rounds.
      - 1 net after three rounds, 0 at the end of the stage (``runs/routing.rst``); since commit 08e1b20 the stage prints each net left, ``net13723`` in the release 1.1 run (``runs/release_1_1.rst``)
-   * - Shift is timed only outside ``clk_samp``.
-     - OpenSTA, which the flow's shift repair and the sign-off use, takes the mux's scan branch (a ``sdlclkp_4`` with GATE tied low, opened by SCE from ``test_mode``) for a constant 0 at GCLK, so that no ``clk_samp`` register gets ``clk_scan`` in shift and their scan hops are neither repaired nor signed off. The scan shift simulation has no delays. With the branch held open by case analysis in the hand-off shift SDC, every scan hop holds on the routed layout. The block's own shift constraints are unchanged: with the same case analysis alone, sign-off's shift slack fails on unselected D inputs and reset removal against the single mean-arrival budget, so the change waits for per-group budgets, a proved treatment of those D inputs and a layout run. The shift figures in the README cover the other registers only.
-     - About 690 timed shift endpoints in sign-off against 14,073 left unconstrained; with the branch open, worst scan-hop hold +0.164 ns at ff and +0.740 ns at ss, no derate (integration notes, Scan and test mode; ``runs/release_1_1.rst``, Rebuild)
-   * - The hand-off shift SDC counts every strobed port from one mean ``clk_scan`` arrival.
-     - Once the ``clk_samp`` registers are timed, that mean (6.518 ns at ss, 2.375 ns at ff) lies well after the clocks of the ``clk_phy`` and ``clk_host`` port registers and of the converter port flops, so the output hold budgets fail. OpenSTA also checks hold at the scan flops' functional D inputs, which are not selected while ``scan_en`` is high. The hand-off SDC check fails in shift at every corner and is kept as a listed miss.
-     - Worst hold -1.939 ns at ss, -1.194 ns at tt, -0.866 ns at ff (``u_reg_file.u_sync_req.meta`` D); at ff 616 D inputs and 71 output ports (``make views`` on the release build, ``runs/release_1_1.rst``)
+   * - Shift was timed only outside ``clk_samp``.
+     - OpenSTA, which the flow's shift repair and the sign-off use, takes the mux's scan branch (a ``sdlclkp_4`` with GATE tied low, opened by SCE from ``test_mode``) for a constant 0 at GCLK, so that no ``clk_samp`` register got ``clk_scan`` in shift and their scan hops were neither repaired nor signed off. Since commit 6aca366 the shift constraints hold GATE at 1, which stands for SCE at 1, hold the resets inactive, name ``clk_scan`` again at each clock root so that each port group counts from its own registers, and take the hold relation off the unselected functional D inputs for paths from registers and SRAMs, with ``scripts/check_scan_enable.tcl`` as the proof that every SCE is 1 (``runs/shift_constraints.rst``). The scan shift simulation still has no delays.
+     - Before: about 690 timed shift endpoints in sign-off against 14,073 left unconstrained (``runs/release_1_1.rst``, Rebuild). After, on the release 1.1 layout: 60,032 endpoints timed in all modes (43,275 before), sign-off's timing group passes, worst shift hold +0.044 ns at ff (``runs/shift_constraints.rst``)
+   * - The hand-off shift SDC counted every strobed port from one mean ``clk_scan`` arrival.
+     - Once the ``clk_samp`` registers are timed, that mean (6.518 ns at ss, 2.375 ns at ff) lies well after the clocks of the ``clk_phy`` and ``clk_host`` port registers and of the converter port flops, so the output hold budgets failed, and OpenSTA also checked hold at the scan flops' functional D inputs, which are not selected while ``scan_en`` is high. Since commit 6aca366 the hand-off SDC moves each port group's budgets to the pin by the mean arrival at its own registers, holds the resets inactive and takes the hold relation off those D inputs as the block's constraints do.
+     - Before: worst hold -1.939 ns at ss, -0.866 ns at ff (``runs/release_1_1.rst``). After, on the release 1.1 layout: the check passes, worst hold +0.494 ns at ss and +0.148 ns at ff (``runs/shift_constraints.rst``)
    * - The timing models do not carry the bounds on the asynchronous inputs.
      - The resets, ``mains_zc``, ``rate_sel`` and ``scan_in`` are bounded only by a maximum delay from the pin, with no input delay. Around the model, whose arcs at those pins are setup checks against a clock, OpenSTA lists them as unconstrained, so only flat timing checks those bounds.
      - 13 inputs in av and ghn at every corner (hand-off SDC check, ``make views`` on the release build)

@@ -96,6 +96,7 @@ proc report_state {label} {
     }
     puts "$label, slow corner: [dict get $counts slew] pins over the slew limit,\
         [dict get $counts capacitance] over capacitance, [dict get $counts fanout] over fanout"
+    dict set counts setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
     return $counts
 }
 
@@ -456,9 +457,13 @@ antenna_rounds 3
 # timing repair holds at 0 and the second repair_design therefore skipped as a constant, and on
 # nets whose routed wire, with the diodes of the antenna rounds, came out longer than their global
 # route (up to 1.64 ns, and a buf_2 at 219 fF against its 198.7 fF). A round extracts the routed
-# layout, repairs slew and capacitance on those parasitics with test_mode free, repairs hold on
-# them, routes the changed nets in detail beside the kept wires and repairs the antennas that this
-# leaves. Its route must run in this session: on the layout of commit 3070e08, a fresh session's
+# layout, repairs slew and capacitance on those parasitics with test_mode free, repairs setup and
+# hold on them, routes the changed nets in detail beside the kept wires and repairs the antennas
+# that this leaves. A round also runs when only setup misses: on the layout of commit 540884d,
+# which moved with the 83 hold buffers of its shift repair, the rounds met every slew and
+# capacitance limit and left av setup at -0.057 ns on extracted parasitics
+# (u_mains_phase.threshold[11]), which no repair in the chain saw after global routing. Its route
+# must run in this session: on the layout of commit 3070e08, a fresh session's
 # incremental route stopped at a pin of an unchanged flop (DRT-1231) and, with the pin access step
 # skipped, crashed.
 proc electrical_round {round} {
@@ -480,7 +485,7 @@ proc electrical_round {round} {
         read_spef -corner $corner $stage_dir/5_3_eco_electrical_$corner.spef
     }
     set counts [report_state "electrical round $round, extracted parasitics"]
-    if {[dict get $counts slew] + [dict get $counts capacitance] == 0} {
+    if {[dict get $counts slew] + [dict get $counts capacitance] == 0 && [dict get $counts setup] >= 0} {
         return 0
     }
     set before [dict create]
@@ -507,6 +512,7 @@ proc electrical_round {round} {
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 20 -cap_margin 20
     set_case_analysis 0 [get_ports test_mode]
+    repair_timing -setup -setup_margin 0.1 -max_utilization 75
     repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
     legalize $places
     set moved [dict create]
