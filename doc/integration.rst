@@ -3,7 +3,7 @@ Integration notes
 
 Lewisia-DFE is delivered as one hard block, ``lewisia_dfe``, of 2,055 x 3,288 um. That outline is derived from the synthesis at TAPS = 64 (``runs/placement.rst``, :doc:`floorplan`) and is fixed at RTL freeze. The block takes the converter clocks, the PHY engine clock, the host bus clock and a scan clock, each with its own reset where it has logic behind it. Its ports and registers are described in :doc:`interface`, and this chapter gives what the chip must provide around them.
 
-Measured figures in this chapter come from the layout of release 1.1 (commit 08e1b20, ``runs/release_1_1.rst``), which signed off with ``SIGNOFF PASS``. The run that gives them is ``make signoff`` from an empty build in a fresh clone of commit 3e5bf24, whose flow and constraints are those of release 1.1 and which rebuilt the same layout: its record check passed on all 20 recorded figures, and its slack, power and clock tree figures equal those of the release run; ``make views`` ran on its build. That run is called the release build below, and is recorded in ``runs/release_1_1.rst`` under Rebuild. Figures that were not measured on it keep the run they come from and name it.
+Measured figures in this chapter come from the layout of release 1.1 (commit 08e1b20, ``runs/release_1_1.rst``), which signed off with ``SIGNOFF PASS``. The run that gives them is ``make signoff`` from an empty build in a fresh clone of commit 3e5bf24, whose flow and constraints are those of release 1.1 and which rebuilt the same layout: its record check passed on all 20 recorded figures, and its slack, power and clock tree figures equal those of the release run; ``make views`` ran on its build. That run is called the release build below, and is recorded in ``runs/release_1_1.rst`` under Rebuild. Figures that were not measured on it keep the run they come from and name it. The shift constraints changed after release 1.1 (commit 6aca366), which gave a new layout, the build of commit 4a3b122 (``runs/shift_constraints.rst``, ``SIGNOFF PASS``). The port margins, the clock arrival table, the shift timing and the hand-off SDC checks below come from that build, and say so; the rest is from the release build, whose figures the new layout may move by a few picoseconds.
 
 Pins
 ----
@@ -143,18 +143,18 @@ The converter ports are timed against the edge of the running converter clock at
      - av, ghn
      - 0.0, 8.0
      - 0.0, 8.0
-   * - Every strobed port
+   * - Every strobed port, against its own group's registers
      - shift
      - 0.0, 10.0
      - 0.0, 10.0
 
-The converter budgets are 65% of the 75 MHz period each way because the converters retime through their own latches. All converter ports are registered at the pin. ``rst_samp_n``, ``rst_phy_n``, ``rst_host_n``, ``mains_zc`` and ``rate_sel`` are asynchronous and carry no budget.
+The converter budgets are 65% of the 75 MHz period each way because the converters retime through their own latches. All converter ports are registered at the pin. ``rst_samp_n``, ``rst_phy_n``, ``rst_host_n``, ``mains_zc`` and ``rate_sel`` are asynchronous and carry no budget in av and ghn. In shift the resets are held inactive, and ``mains_zc`` and ``rate_sel`` carry the shift budget like the other ports (Scan and test mode).
 
-The converter ports keep the margins below on the release build (``runs/release_1_1.rst``), as the worst bit of each port in that sign-off run's timing (ns, 5% derate and the constraints' uncertainty). Input setup and hold are at the port flops, and output setup and hold are the valid and hold times at the pin against the budget. The table is written by ``scripts/port_margins.py`` from the run's timing facts, and the script fails on a missing mode or corner and on a port with a bit missing (tried on a copy of the 062af3c run's facts with the ghn folder left out, and with one ``agc_gain`` bit deleted).
+The converter ports keep the margins below on the build of commit 4a3b122 (``runs/shift_constraints.rst``), as the worst bit of each port in that sign-off run's timing (ns, 5% derate and the constraints' uncertainty). Input setup and hold are at the port flops, and output setup and hold are the valid and hold times at the pin against the budget. The table is written by ``scripts/port_margins.py`` from the run's timing facts, and the script fails on a missing mode or corner and on a port with a bit missing (tried on a copy of the 062af3c run's facts with the ghn folder left out, and with one ``agc_gain`` bit deleted).
 
 .. include:: port_margins.inc
 
-The narrowest are the ADC hold at ss (0.36 ns in ghn and 0.38 ns in av), the valid times of ``dac_data`` and ``agc_gain`` at ss in ghn (0.41 ns each) and the output holds at ff (0.50 to 0.52 ns). The gain code, which missed its valid time in ghn at ss by 0.11 ns on the 062af3c layout, meets it. Every port of the block meets its budget in every mode and corner, and of the ports outside the converter edge ``rx_data`` has the least margin, 0.278 ns at ``rx_data[11]`` at ss in av and ghn, which is also the block's worst setup slack (sign-off ``slack``).
+The narrowest are the ADC hold at ss (0.37 ns in ghn and 0.41 ns in av), the valid times of ``dac_data`` and ``agc_gain`` at ss in ghn (0.43 and 0.42 ns) and the output holds at ff (0.50 to 0.52 ns). Every port of the block meets its budget in every mode and corner, and of the ports outside the converter edge ``rx_data`` has the least margin, 0.238 ns at ``rx_data[5]`` at ss in av and ghn; the block's worst setup slack is 0.179 ns, inside the block in av at ss (sign-off ``slack``).
 
 Scan and test mode
 ------------------
@@ -229,7 +229,7 @@ Chain 0 needs one cycle fewer than it has flops, because its falling-edge flops 
 
 With ``test_mode`` high, ``clk_samp`` runs from the mux's ``clk_scan`` branch, and balanced test muxes put ``clk_scan`` on the ``clk_phy`` and ``clk_host`` roots and on the mux's own enable flops. The converter clocks should be held low. Each synchronized reset is replaced by its port, so the tester drives the resets of every flop directly. ``test_mode`` may change only while ``rst_samp_n`` is asserted (see Static and asynchronous inputs). The synchronizers and the mux's enable flops are scanned like other flops, and no chain ends on the first stage of a synchronizer. ``scan_en`` enters through a ``clkbuf_16`` and a buffer tree inside the block, whose last stages drive at most 121 scan enable pins each.
 
-Shift is timed at 20 MHz (``constraints/shift.sdc``), with 10 ns of every 50 ns period for the tester on each port, counted from the mean arrival of ``clk_scan`` at the registers. On the release build the sign-off gives a worst shift setup slack of 8.802 ns at ss and a worst shift hold slack of 0.060 ns at ff, but those figures cover only the registers outside ``clk_samp`` (about 690 timed endpoints, the ``clk_phy`` and ``clk_host`` domains and the mux's own flops). OpenSTA, which the sign-off and the flow use, takes the mux's scan branch, a ``sky130_fd_sc_hd__sdlclkp_4`` whose GATE is tied low and whose SCE is ``test_mode``, for a constant 0 at GCLK: it reads GATE and ignores SCE. In shift every ``clk_samp`` register is therefore left without ``clk_scan``, 14,073 endpoints are unconstrained on the hand-off netlist with the block's shift constraints, and neither the flow's shift repair nor the sign-off times the ``clk_samp`` chains. The block's own shift constraints have not been changed, since that changes the flow and needs a new layout run; this is listed open. The hand-off shift SDC holds that gate's GATE at 1, which stands for SCE = 1 (OpenSTA warns that the value differs from the tie), and ``make views`` measures the mean ``clk_scan`` arrival with the branch open: 6.518 ns at ss and 2.375 ns at ff, against 3.945 ns at ss over the registers that the sign-off times. Read that way on the flat hand-off netlist with its parasitics (``scripts/check_handoff_sdc.tcl``, no derate), every scan hop holds, the closest by 0.164 ns at ff and 0.740 ns at ss, and setup passes with 6.91 ns at ss. The check fails on hold at every corner (worst -1.939 ns at ss, -1.194 ns at tt and -0.866 ns at ff, at ``u_reg_file.u_sync_req.meta`` D): at ff, 616 functional D inputs of scan flops, which are not selected while ``scan_en`` is high but which OpenSTA still checks, and 71 output ports (67 at ss), whose port registers are clocked earlier than the mean arrival from which the one output budget counts its hold: the ``clk_phy`` and ``clk_host`` trees are short, and the converter port flops sit at the early edge of the ``clk_samp`` tree, while the mean is set by the rest of the ``clk_samp`` registers. So the shift budgets need a reference for each group of strobed ports by the arrival at its own registers, or the tester must strobe those outputs earlier; this is open. Capture runs on ``clk_scan`` with ``scan_en`` low but is not constrained as a mode of its own, so flops that capture across the functional clock domains should be masked in the patterns. The SRAMs are not scanned, and the flops that capture their read data should be masked as well.
+Shift is timed at 20 MHz (``constraints/shift.sdc``), with 10 ns of every 50 ns period for the tester on each port. The constraints hold ``test_mode`` and ``scan_en`` at 1 and the three resets inactive: with ``test_mode`` high each reset port drives its flops' reset pins directly, so a reset while the tester shifts clears the chains. The mux's scan branch is a ``sky130_fd_sc_hd__sdlclkp_4`` whose GATE is tied low and whose SCE is ``test_mode``; OpenSTA, which the sign-off and the flow use, reads its GCLK as a constant 0 from GATE and leaves SCE out, so the constraints hold GATE at 1, which stands for SCE = 1 (OpenSTA warns that the value differs from the tie). ``clk_scan`` reaches the registers through four roots at different times, so the constraints name it again where it leaves each root (``clk_scan_samp`` at the mux, ``clk_scan_conv`` at the converter port branch, ``clk_scan_phy`` and ``clk_scan_host`` at the root test muxes, and ``clk_scan`` itself at the mux enable flops), and each port group counts its budgets from the mean arrival at its own registers: the converter ports from the port branch, the stream ports from the PHY root, the register port from the host root, ``scan_in[0]`` from the mux enable flops where the first chain starts, ``rate_sel`` from both of its groups, and the other scan ports and ``mains_zc`` from the sample clock tree. The scan flops' functional D inputs are not selected while ``scan_en`` is high, so the hold relation is taken off paths from registers and SRAMs into them; ``scripts/check_scan_enable.tcl`` holds every SCE at 1 under those constraints. On the build of commit 4a3b122 the sign-off gives a worst shift setup slack of 6.605 ns at ss and a worst shift hold slack of 0.080 ns at ff, at a scan hop inside ``clk_samp``, over every register (``runs/shift_constraints.rst``). Until commit 6aca366 the constraints left the scan branch closed, and the shift figures covered only the registers outside ``clk_samp``. Capture runs on ``clk_scan`` with ``scan_en`` low but is not constrained as a mode of its own, so flops that capture across the functional clock domains should be masked in the patterns. The SRAMs are not scanned, and the flops that capture their read data should be masked as well.
 
 The testbench checks test mode at the ports: with ``test_mode`` high, ``clk_samp``, ``clk_phy`` and ``clk_host`` follow ``clk_scan``, and the port outputs change only on rising edges of ``clk_scan``.
 
@@ -341,38 +341,54 @@ Each timing model is written by ``write_timing_model`` in an OpenROAD session of
 
 The figures are the same for the av and ghn models. An early figure is how much sooner the fastest path of the flat netlist reaches the pin than the model's arc says.
 
-The constraints at the pins define the port clocks with the uncertainties of the block's own constraints, hold the test inputs by case analysis, and keep the exceptions on the asynchronous and scan ports with their reasons. The stream, register and scan budgets count from the mean clock arrival at the port registers, so each hand-off SDC opens with the table of those arrivals that ``make views`` measures at every corner, and moves the budgets to the pin by them. The corner is chosen by setting ``lewisia_dfe_corner`` before the file is read (ss_100C_1v60 by default). The model's arcs from the converter clock to ``rx_data`` and ``rx_sof`` are the stream FIFO's crossing from the sample clock, which the SDC bounds by the block's 10 ns plus the mean ``clk_samp`` arrival. The other crossings inside the block refer to ``clk_samp`` at the mux output and are only in the block's own constraints (``constraints/av.sdc`` and the others), which flat timing of the chip must use. ``make views`` reads each hand-off SDC as the chip's top would, at every corner (``scripts/check_handoff_sdc.tcl``): around the mode's model in av and ghn, and around the flat netlist with its parasitics in shift, which has no model. It fails on any warning while the SDC is read, on any entry of OpenSTA's ``check_setup`` that no maximum delay from a pin in the SDC explains, and on a negative setup or hold slack, without derates. It was seen to fail on a copy of the av SDC with one port pattern misspelled (two warnings while reading), and on the shift SDC as it stood before the scan branch was held open (14,073 unconstrained endpoints). On the release build the av and ghn SDCs pass at every corner. The 13 inputs that the SDC bounds only by a maximum delay from the pin (the resets, ``mains_zc``, ``rate_sel`` and ``scan_in``) have no input delay, and around the model, whose arcs at those pins are setup checks against a clock, OpenSTA lists them as unconstrained: the model does not carry those bounds, which only flat timing checks. The worst setup slack is 0.517 ns at ``rx_data[11]`` at ss in av and ghn, and the worst hold slack 0.236 ns at ``tx_data[9]`` at ff. The shift SDC fails on hold at every corner, as described under Scan and test mode.
+The constraints at the pins define the port clocks with the uncertainties of the block's own constraints, hold the test inputs by case analysis, and keep the exceptions on the asynchronous and scan ports with their reasons. The stream, register and shift budgets count from the mean clock arrival at the port registers, so each hand-off SDC opens with the table of those arrivals that ``make views`` measures at every corner, and moves the budgets to the pin by them. The corner is chosen by setting ``lewisia_dfe_corner`` before the file is read (ss_100C_1v60 by default). The model's arcs from the converter clock to ``rx_data`` and ``rx_sof`` are the stream FIFO's crossing from the sample clock, which the SDC bounds by the block's 10 ns plus the mean ``clk_samp`` arrival. The other crossings inside the block refer to ``clk_samp`` at the mux output and are only in the block's own constraints (``constraints/av.sdc`` and the others), which flat timing of the chip must use. ``make views`` reads each hand-off SDC as the chip's top would, at every corner (``scripts/check_handoff_sdc.tcl``): around the mode's model in av and ghn, and around the flat netlist with its parasitics in shift, which has no model. It fails on any warning while the SDC is read, on any entry of OpenSTA's ``check_setup`` that no maximum delay from a pin in the SDC explains, and on a negative setup or hold slack, without derates. It was seen to fail on a copy of the av SDC with one port pattern misspelled (two warnings while reading), on the shift SDC as it stood before the scan branch was held open (14,073 unconstrained endpoints), and on the shift SDC that counted every port from one mean arrival (hold -1.939 ns at ss). On the build of commit 4a3b122 every hand-off SDC passes at every corner. The 13 inputs that the SDC bounds only by a maximum delay from the pin (the resets, ``mains_zc``, ``rate_sel`` and ``scan_in``) have no input delay, and around the model, whose arcs at those pins are setup checks against a clock, OpenSTA lists them as unconstrained: the model does not carry those bounds, which only flat timing checks. The worst setup slack is 0.463 ns at ``rx_data[5]`` at ss in av and ghn, and the worst hold slack 0.180 ns at ``tx_data[8]`` at ff. The shift SDC, read around the flat netlist, has its worst setup slack at ss (7.075 ns) and its worst hold slack at ff (0.141 ns at an SRAM address pin, 0.480 ns at ss).
 
-.. list-table:: Mean clock arrival at the registers with an ideal edge at the pin, release build (``make views``, ns)
+.. list-table:: Mean clock arrival at the registers with an ideal edge at the pin, build of commit 4a3b122 (``make views``, ns)
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 16 10 10 10 10 11 11 11 11 10
 
    * - Corner
      - ``clk_phy``
      - ``clk_host``
      - ``clk_samp`` av
      - ``clk_samp`` ghn
-     - ``clk_scan`` shift
+     - ``clk_scan`` mux flops
+     - ``clk_scan_conv``
+     - ``clk_scan_phy``
+     - ``clk_scan_host``
+     - ``clk_scan_samp``
    * - ss_100C_1v60
-     - 1.338
-     - 1.266
-     - 4.075
-     - 4.077
-     - 6.518
+     - 1.334
+     - 1.255
+     - 4.063
+     - 4.096
+     - 2.741
+     - 4.610
+     - 3.863
+     - 3.745
+     - 6.509
    * - tt_025C_1v80
-     - 0.742
-     - 0.707
-     - 2.270
-     - 2.275
-     - 3.622
+     - 0.739
+     - 0.697
+     - 2.267
+     - 2.289
+     - 1.554
+     - 2.503
+     - 2.100
+     - 2.038
+     - 3.601
    * - ff_n40C_1v95
-     - 0.502
-     - 0.468
-     - 1.534
-     - 1.540
-     - 2.375
+     - 0.500
+     - 0.462
+     - 1.533
+     - 1.549
+     - 1.002
+     - 1.608
+     - 1.350
+     - 1.304
+     - 2.367
 
-The ``clk_scan`` column is measured with the mux's scan branch held open (see Scan and test mode); with the branch as OpenSTA reads it, the arrival was 3.023 ns at ss on the release 1.0 layout, taken over the registers outside ``clk_samp`` only.
+The last five columns are shift: ``clk_scan`` as it reaches each group of port registers, with the mux's scan branch held open (see Scan and test mode). The hand-off shift SDC moves each group's budgets to the pin by its own column, and ``rate_sel``, whose registers lie in two groups, takes the earlier arrival for hold and the later one for setup. No derate is applied, so these arrivals differ slightly from the sign-off's.
 
 SRAM views
 ----------
