@@ -379,5 +379,32 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - 0 (ECO stage's second global route)
      - 0 router markers, no KLayout marker, LVS clean, no antenna
      - ``SIGNOFF PASS``, 29 checks pass, record included, every figure as in ``release-1.1``; the hand-off shift SDC check fails on hold (``runs/release_1_1.rst``, Rebuild)
+   * - ``shift-constraints-probe``
+     - 6aca366 constraints on the layout of 3e5bf24
+     - ``signoff run --only timing`` on the routed release 1.1 rebuild
+     - +0.278 (av and ghn, ss)
+     - 0
+     - +0.044 (shift, ff, ``mains_zc``)
+     -
+     -
+     - timing group passes with every ``clk_samp`` register timed in shift: 60,032 endpoints (43,275 before); the first version failed ``constrained`` (71 ports with hold cut) and ``sdc`` (no clock entry for the generated clocks) (``runs/shift_constraints.rst``)
+   * - ``shift-layout-7581d1e``
+     - 7581d1e (fresh clone, empty build), and a copy of the release 1.1 rebuild's build from the shift repair on
+     - ``make gds``; ``signoff run --only timing`` on the copy
+     - -0.057 (av, ss, ``u_mains_phase.threshold[11]``); shift +6.606
+     - -0.06
+     - +0.080 (av, ghn and shift, ff)
+     - 0 (ECO stage's second global route)
+     - 0 router markers
+     - shift repair adds 83 hold buffers (worst -1.47 ns before, at the converter port flops' scan hops); the ECO stage's electrical rounds met slew and capacitance but not setup on the extracted parasitics; both runs ended the same; the clean run's sign-off was stopped (``runs/shift_constraints.rst``)
+   * - ``signoff-4a3b122``
+     - 4a3b122 (the clean run's build through detailed routing, ECO stage onward again)
+     - ``make gds``, ``signoff run -j 8 --record``, own checks, ``make views``
+     - +0.179 (av, ss), +0.238 (ghn, ss); shift +6.605
+     - 0
+     - +0.080 (av, ghn and shift, ff)
+     - 0 (ECO stage's second global route)
+     - 0 router markers, no KLayout marker, LVS clean, no antenna
+     - ``SIGNOFF PASS``, 28 checks pass (lock not applicable outside the project's home, record written); 60,479 cells placed; every hand-off SDC passes, shift included (``runs/shift_constraints.rst``)
 
-Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree), ``runs/signoff_062af3c.rst`` (the whole sign-off on the layout of the final RTL), ``runs/release_1_0.rst`` (the release run), ``runs/signoff_6ebb5d0.rst`` (the whole sign-off with the electrical rounds), ``runs/release_1_1.rst`` (the release 1.1 run, SIGNOFF PASS).
+Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree), ``runs/signoff_062af3c.rst`` (the whole sign-off on the layout of the final RTL), ``runs/release_1_0.rst`` (the release run), ``runs/signoff_6ebb5d0.rst`` (the whole sign-off with the electrical rounds), ``runs/release_1_1.rst`` (the release 1.1 run, SIGNOFF PASS), ``runs/shift_constraints.rst`` (the shift constraints that time the sample clock, and the layout run on them).

@@ -135,3 +135,72 @@ Shift itself passes on that layout: worst setup 6.606 ns at ss (``rate_sel`` to 
 The miss is a functional path in av, 12 ns of logic from the rate synchronizer into the mains phase tracker, on a layout that moved with the shift repair's 83 hold buffers. The ECO stage's second repair had met it on global-route parasitics (setup +0.166 ns), and on the routed layout's extracted parasitics it read -0.060 ns; the electrical rounds that follow repaired slew, capacitance and hold there, but not setup, and a round that found no slew or capacitance to repair did not run at all. The clean run's sign-off was stopped once the ECO stage's figures showed the same miss.
 
 Fix (commit 4a3b122): an electrical round also repairs setup on the extracted parasitics (``repair_timing -setup -setup_margin 0.1``), and runs when setup alone misses. The ECO stage then ran again on the clean run's detailed route.
+
+The run on commit 4a3b122
+-------------------------
+
+A copy of the clean run's build, in a clean clone of commit 4a3b122, reran only the ECO stage and what follows it (the stages before it have the same inputs), then ``signoff run signoff/lewisia_dfe.toml -j 8 --record`` and ``scripts/own_checks.sh``, the commands of ``make signoff``. The ECO stage took 68 minutes:
+
+.. code-block:: text
+
+   electrical round 1, extracted parasitics, slow corner: setup -0.060 ns (TNS -0.07 ns), hold 0.342 ns (TNS 0.00 ns)
+   electrical round 1, extracted parasitics, slow corner: 43 pins over the slew limit, 3 over capacitance, 0 over fanout
+   electrical round 1: 24 cells added, 174 added, moved or resized, 572 nets to route again
+   electrical round 1 routed after 59 min: 0 router markers
+   electrical round 2, extracted parasitics, slow corner: setup 0.179 ns (TNS 0.00 ns), hold 0.339 ns (TNS 0.00 ns)
+   electrical round 2, extracted parasitics, fast corner: setup 2.217 ns (TNS 0.00 ns), hold 0.080 ns (TNS 0.00 ns)
+   electrical round 2, extracted parasitics, slow corner: 0 pins over the slew limit, 0 over capacitance, 0 over fanout
+
+The sign-off, from 00:46 to 01:18 UTC:
+
+.. code-block:: text
+
+   PASS  slack        66 of 66 items passed, 773 s
+   PASS  clocks       36 of 36 items passed, 948 s
+   PASS  sdc          33 of 33 items passed, 948 s
+   PASS  exceptions   3 of 3 items passed, 948 s
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/shift.sdc:76
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lewisia_dfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The clone lies outside the project's home, so ``lock`` had no locked limits beside it to compare. The worst setup slack is +0.179 ns in av at ss (the same ``u_mains_phase.threshold[11]`` path) and +0.238 ns in ghn; the worst hold slack is +0.080 ns at ff in av, ghn and shift alike, at the scan hop from ``u_template.rdata1[6]`` to ``u_det_matched.coefficients[253]`` SCD, a path that the functional modes time as well. In shift the worst setup slack is +6.605 ns at ss and the worst output hold +0.232 ns at ff (``dac_data[7]``). 60,010 endpoints are timed, 12,022 of them under an exception; power is 133.8 mW and the static IR drop 0.755 mV (0.042%), with 60,479 cells placed and 4.71 m of wire. The ECO stage's second global route ended without overflow.
+
+The own checks on that build: ``four_state``, ``agc_latency``, ``scan_shift`` (chains of 964 to 966 flops, no wrong bit) and ``floorplan`` (21 of 21) pass; the clock report gives 4.566 ns insertion and 2.213 ns skew in av (4.606 and 2.213 ns in ghn), a 6.485 ns high phase and 6.616 ns low phase in av, and 9.814 and 9.955 ns in ghn, which stand in ``signoff/pending`` (``clock_insertion``, ``clock_phase``).
+
+``make views`` on the same build wrote every view; the abstract check and all six model checks passed (498 arcs each, within 0.6 ps), and every hand-off SDC check passed, shift included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off SDC
+     - Corner
+     - Worst setup (ns)
+     - Worst hold (ns)
+   * - av
+     - ss_100C_1v60
+     - +0.463 (``rx_data[5]``)
+     - +0.613 (``adc_data[6]``)
+   * - av
+     - ff_n40C_1v95
+     - +3.071 (``agc_gain[5]``)
+     - +0.180 (``tx_data[8]``)
+   * - shift
+     - ss_100C_1v60
+     - +7.075 (``select_meta_s50`` D)
+     - +0.480 (``u_txbuf3`` ``addr1[0]``)
+   * - shift
+     - tt_025C_1v80
+     - +10.013
+     - +0.226
+   * - shift
+     - ff_n40C_1v95
+     - +11.212
+     - +0.141 (``u_txbuf3`` ``addr1[0]``)
+
+The layout and its clock tree (``scripts/gds_picture.py`` and ``scripts/clock_tree_picture.py`` on that build):
+
+.. image:: route_layout_4a3b122.png
+
+.. image:: clock_tree_4a3b122.png
+
+Left open: the scan shift simulation still runs without delays, capture is not constrained as a mode of its own, and the hand-off timing models, being for av and ghn only, carry nothing of shift.
