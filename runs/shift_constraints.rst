@@ -165,7 +165,7 @@ The sign-off, from 00:46 to 01:18 UTC:
 
 The clone lies outside the project's home, so ``lock`` had no locked limits beside it to compare. The worst setup slack is +0.179 ns in av at ss (the same ``u_mains_phase.threshold[11]`` path) and +0.238 ns in ghn; the worst hold slack is +0.080 ns at ff in av, ghn and shift alike, at the scan hop from ``u_template.rdata1[6]`` to ``u_det_matched.coefficients[253]`` SCD, a path that the functional modes time as well. In shift the worst setup slack is +6.605 ns at ss and the worst output hold +0.232 ns at ff (``dac_data[7]``). 60,010 endpoints are timed, 12,022 of them under an exception; power is 133.8 mW and the static IR drop 0.755 mV (0.042%), with 60,479 cells placed and 4.71 m of wire. The ECO stage's second global route ended without overflow.
 
-The own checks on that build: ``four_state``, ``agc_latency``, ``scan_shift`` (chains of 964 to 966 flops, no wrong bit) and ``floorplan`` (21 of 21) pass; the clock report gives 4.566 ns insertion and 2.213 ns skew in av (4.606 and 2.213 ns in ghn), a 6.485 ns high phase and 6.616 ns low phase in av, and 9.814 and 9.955 ns in ghn, which stand in ``signoff/pending`` (``clock_insertion``, ``clock_phase``).
+The own checks on that build: ``four_state``, ``agc_latency``, ``scan_shift`` (chains of 964 to 966 flops, no wrong bit) and ``floorplan`` (21 of 21) pass; the clock report gives 4.566 ns insertion and 2.213 ns skew in av (4.606 and 2.213 ns in ghn), a 6.485 ns high phase and 6.616 ns low phase in av, and 9.814 and 9.955 ns in ghn, which stand in ``signoff/pending`` (``clock_insertion``, ``clock_phase``). The gate-level rate switch with 30 flips (the specification asks 200) fails at ss with a 6.524 ns high phase at the latest free-running sink (``u_mains_phase.count[16]``) while the mux output keeps 6.672 and 6.662 ns, and passes at ff (6.627 ns at the sink); it stands in ``signoff/pending`` (``rate_switch_gate``). ``scripts/own_checks.sh`` ended with status 0 at 01:44 UTC.
 
 ``make views`` on the same build wrote every view; the abstract check and all six model checks passed (498 arcs each, within 0.6 ps), and every hand-off SDC check passed, shift included:
 
