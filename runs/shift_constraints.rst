@@ -203,4 +203,12 @@ The layout and its clock tree (``scripts/gds_picture.py`` and ``scripts/clock_tr
 
 .. image:: clock_tree_4a3b122.png
 
+The same build was signed off again by ``signoff run signoff/lewisia_dfe.toml -j 8`` in the project's checkout at commit f433ef4, with the record of the run above committed, from 01:37 to 02:26 UTC:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lewisia_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Left open: the scan shift simulation still runs without delays, capture is not constrained as a mode of its own, and the hand-off timing models, being for av and ghn only, carry nothing of shift.

@@ -8,7 +8,7 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-The table's figures come from the build of commit `4a3b122`: the flow from an empty build in a clean clone of commit `7581d1e` through detailed routing, and the ECO stage onward after commit `4a3b122` (which changes only the ECO stage; the stages before it have the same inputs at both commits), then `signoff run signoff/lewisia_dfe.toml -j 8 --record` and `scripts/own_checks.sh`, the commands of `make signoff` (`runs/shift_constraints.rst`). It gave **`SIGNOFF PASS`** with 28 checks passed, and wrote `runs/signoff.csv`. In that clone, outside the project's home, `lock` had nothing to compare and `record` was being written, so neither was judged in that run. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed (43,275 before, when no `clk_samp` register had a clock in shift). The project's own checks still miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase, which stand in the pending list. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
+The table's figures come from the build of commit `4a3b122`: the flow from an empty build in a clean clone of commit `7581d1e` through detailed routing, and the ECO stage onward after commit `4a3b122` (which changes only the ECO stage; the stages before it have the same inputs at both commits), then `signoff run signoff/lewisia_dfe.toml -j 8 --record` and `scripts/own_checks.sh`, the commands of `make signoff` (`runs/shift_constraints.rst`). It gave **`SIGNOFF PASS`** with 28 checks passed, and wrote `runs/signoff.csv`. In that clone, outside the project's home, `lock` had nothing to compare and `record` was being written, so neither was judged in that run; `signoff run signoff/lewisia_dfe.toml -j 8` in the project's checkout at commit `f433ef4`, on the same build with the committed record, then gave **`SIGNOFF PASS`** with 30 checks passed, `lock` and `record` (20 of 20 figures) included. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed (43,275 before, when no `clk_samp` register had a clock in shift). The project's own checks still miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase, which stand in the pending list. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
 
 | Target | Limit | Measured | Run (build of commit `4a3b122` unless the row names another) |
 |---|---|---|---|
