@@ -203,7 +203,7 @@ The layout and its clock tree (``scripts/gds_picture.py`` and ``scripts/clock_tr
 
 .. image:: clock_tree_4a3b122.png
 
-The same build was signed off again by ``signoff run signoff/lewisia_dfe.toml -j 8`` in the project's checkout at commit f433ef4, with the record of the run above committed, from 01:37 to 02:26 UTC:
+The same build was signed off again by ``signoff run signoff/lewisia_dfe.toml -j 8`` in the project's checkout at commit f433ef4, with the record of the run above committed, from 01:37 to 02:05 UTC:
 
 .. code-block:: text
 
