@@ -220,10 +220,10 @@ The following were found after the review. Each row says what became of it.
      - 1 net after three rounds, 0 at the end of the stage (``runs/routing.rst``); since commit 08e1b20 the stage prints each net left, ``net13723`` in the release 1.1 run (``runs/release_1_1.rst``)
    * - Shift was timed only outside ``clk_samp``.
      - OpenSTA, which the flow's shift repair and the sign-off use, takes the mux's scan branch (a ``sdlclkp_4`` with GATE tied low, opened by SCE from ``test_mode``) for a constant 0 at GCLK, so that no ``clk_samp`` register got ``clk_scan`` in shift and their scan hops were neither repaired nor signed off. Since commit 6aca366 the shift constraints hold GATE at 1, which stands for SCE at 1, hold the resets inactive, name ``clk_scan`` again at each clock root so that each port group counts from its own registers, and take the hold relation off the unselected functional D inputs for paths from registers and SRAMs, with ``scripts/check_scan_enable.tcl`` as the proof that every SCE is 1 (``runs/shift_constraints.rst``). The scan shift simulation still has no delays.
-     - Before: about 690 timed shift endpoints in sign-off against 14,073 left unconstrained (``runs/release_1_1.rst``, Rebuild). After, on the release 1.1 layout: 60,032 endpoints timed in all modes (43,275 before), sign-off's timing group passes, worst shift hold +0.044 ns at ff (``runs/shift_constraints.rst``)
+     - Before: about 690 timed shift endpoints in sign-off against 14,073 left unconstrained (``runs/release_1_1.rst``, Rebuild). After, on the release 1.1 layout: 60,032 endpoints timed in all modes (43,275 before), sign-off's timing group passes, worst shift hold +0.044 ns at ff; on the new layout of commit 4a3b122, whose shift repair saw these paths, shift setup +6.605 ns at ss and hold +0.080 ns at ff with ``SIGNOFF PASS`` (``runs/shift_constraints.rst``)
    * - The hand-off shift SDC counted every strobed port from one mean ``clk_scan`` arrival.
      - Once the ``clk_samp`` registers are timed, that mean (6.518 ns at ss, 2.375 ns at ff) lies well after the clocks of the ``clk_phy`` and ``clk_host`` port registers and of the converter port flops, so the output hold budgets failed, and OpenSTA also checked hold at the scan flops' functional D inputs, which are not selected while ``scan_en`` is high. Since commit 6aca366 the hand-off SDC moves each port group's budgets to the pin by the mean arrival at its own registers, holds the resets inactive and takes the hold relation off those D inputs as the block's constraints do.
-     - Before: worst hold -1.939 ns at ss, -0.866 ns at ff (``runs/release_1_1.rst``). After, on the release 1.1 layout: the check passes, worst hold +0.494 ns at ss and +0.148 ns at ff (``runs/shift_constraints.rst``)
+     - Before: worst hold -1.939 ns at ss, -0.866 ns at ff (``runs/release_1_1.rst``). After, on the release 1.1 layout: the check passes, worst hold +0.494 ns at ss and +0.148 ns at ff; on the build of commit 4a3b122, +0.480 ns at ss and +0.141 ns at ff (``runs/shift_constraints.rst``)
    * - The timing models do not carry the bounds on the asynchronous inputs.
      - The resets, ``mains_zc``, ``rate_sel`` and ``scan_in`` are bounded only by a maximum delay from the pin, with no input delay. Around the model, whose arcs at those pins are setup checks against a clock, OpenSTA lists them as unconstrained, so only flat timing checks those bounds.
      - 13 inputs in av and ghn at every corner (hand-off SDC check, ``make views`` on the release build)
