@@ -56,6 +56,7 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 
 - Clock tree. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns (4.566 and 2.213 ns in av by `scripts/clock_report.tcl` on the build of commit `4a3b122`), with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.485 ns against 6.6 ns (same run). The cure is a matched gate in the mux RTL, which is frozen (T2 and T3 in `doc/design_review.rst`).
 - The gate-level rate switch fails at ss at the latest free-running sink, for the same cause as the clock phase, while the mux output keeps 6.666 ns and ff passes. It ran with the specification's 200 flips by hand on the release 1.1 rebuild (6.524 ns at the sink, 59 minutes a corner); inside `make signoff` the own check runs 30 flips to save time, which is a shortfall that it reports; with 30 flips on the build of commit `4a3b122` the sink's high phase is 6.524 ns at ss (fail) and 6.627 ns at ff, and the mux output keeps 6.672 / 6.662 ns at ss.
+- No single `make signoff` has yet run from an empty build on commit `4a3b122` or later: the signed-off build joins the clean run of commit `7581d1e` through detailed routing with the ECO stage of commit `4a3b122` (Status). The stages before the ECO stage have the same inputs at both commits, and two runs of them from different starts gave the same shift repair database byte for byte, but the whole run from one checkout is still to be done.
 - The scan shift simulation has no delays, so it shows the order of the chains and not their timing; the timing of shift rests on the sign-off's static timing.
 - Capture is not constrained as a mode of its own, so flops that capture across the functional clock domains, and those that capture SRAM read data, should be masked in the patterns (`doc/integration.rst`, Scan and test mode).
 - The clock mux needs `clk_s75` to run for three cycles after the release of `rst_samp_n` in G.hn, and `rate_sel` must be stable around the reset (`doc/integration.rst`).
