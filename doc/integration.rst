@@ -202,7 +202,7 @@ The block has full scan with mux-D flops. Every flop is swapped for its scan twi
      - 0
      - 966
 
-Chain 0 needs one cycle fewer than it has flops, because its falling-edge flops hand their last bit to the next rising-edge flop within the same ``clk_scan`` cycle. The shift cycles are traced from the routed database of the release layout by ``scripts/scan_shift.sh``, and its shift simulation through all eight chains found no wrong bit (own checks of the release build, ``runs/release_1_1.rst``). That simulation has no delays, so it shows the order of the chains and not their timing.
+Chain 0 needs one cycle fewer than it has flops, because its falling-edge flops hand their last bit to the next rising-edge flop within the same ``clk_scan`` cycle. The shift cycles are traced from the routed database of the release layout by ``scripts/scan_shift.sh``, and its shift simulation through all eight chains found no wrong bit (own checks of the release build, ``runs/release_1_1.rst``). That simulation has no delays, so it shows the order of the chains and not their timing. ``scripts/scan_shift_timed.sh`` runs the same shift with the routed layout's delays at ss and at ff, with ``scan_in`` changing at the falling edge of ``clk_scan``; on the build of commit 4a3b122 it found no wrong bit at either corner, and ``scan_out`` changed 8.073 to 9.917 ns after the clock edge at ss and 3.134 to 4.021 ns at ff (``runs/scan_shift_timed.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -135,6 +135,10 @@ Checks beside the sign-off tool
      - The netlist is written from a database and each chain is traced from ``scan_in`` to ``scan_out`` (``scripts/scan_chains.py``), which gives its length and fails on a broken, forked or crossed chain or a scan flop in no chain. Icarus then shifts a pseudo-random sequence of twice the longest chain plus 64 bits through all eight chains in shift mode and compares each ``scan_out`` with its input delayed by the chain's length.
      - Passes on the routed database of the release layout: 8 chains of 964 to 966 cycles, 0 wrong bits (the same lengths on the 062af3c layout, 952 to 956 on the aa67a37 layout). Seen to fail with two scan connections swapped and with a wrong length.
      -
+   * - Scan shift simulation with delays (``scripts/scan_shift_timed.sh``)
+     - The same shift through all eight chains on the routed netlist with its delays at ss and at ff. OpenSTA writes the SDF under the shift constraints from the routed SPEF (``scripts/scan_shift_sdf.tcl``), with every cell delay. The scan clock's network is walked from the ``clk_scan`` port through the mux, the test muxes, the tree and the leaf gates to the clock pin of every flop, lockup latch and SRAM, and fails on a clock pin that it does not reach; each of its wires keeps its own delay (``scripts/scan_shift_sdf.py``). Icarus looks up each interconnect by a linear search, so the data wires are left out: their loads stay in the driving cell's delay, and data arrive earlier than on the layout, which makes the run stricter for hold, the one relation that a 50 ns cycle can miss. ``scan_in`` changes at the falling edge of ``clk_scan``; ``scan_out`` is sampled 5 ns before the next rising edge. The run fails unless ``scan_out`` changes more than 1 ns after the clock edge, which shows that the SDF took effect.
+     - Passes on the routed database of the build of commit 4a3b122: 8 chains of 964 to 966 cycles, 0 wrong bits at ss and at ff, ``scan_out`` changing 8.073 to 9.917 ns after the clock edge at ss and 3.134 to 4.021 ns at ff (``runs/scan_shift_timed.rst``). Seen to fail with the clock of a flop in the middle of chain 0 5 ns late (527 wrong bits at ff) and with an SDF that keeps no cell (``scan_out`` at 0.000 ns).
+     -
    * - Formal check of the sample clock mux (``tests/clock_mux/run.sh``)
      - SymbiYosys on the mux RTL with models of the kit's gate, inverter and NAND cells, the three clocks and ``rate_sel`` free and mutually asynchronous. The two converter gated clocks are never high together, every ``clk_samp`` high phase is one whole high phase of its source, every low phase holds a whole low phase of the new source (and of the old one after a handover), and the selected branch is open within 8 rounds of both clocks after ``rate_sel`` settles. Proved by PDR with ``test_mode`` at 0 and at 1, and a cover to depth 60 reaches both handovers. The model has zero delay, so metastability rests on the crossings check.
      - Passes. Fails on the interlock that counted a branch busy from its second stage only (both gated clocks high after 9 steps), on the interlock before C1 (a short low phase after 10 steps), and without the wait before the handover.

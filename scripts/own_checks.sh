@@ -16,6 +16,7 @@ declare -A commands=(
   [four_state]="scripts/four_state.sh"
   [agc_latency]="scripts/agc_latency.sh"
   [scan_shift]="scripts/scan_shift.sh $build/6_final.odb"
+  [scan_shift_timed]="scripts/scan_shift_timed.sh $build/6_final.odb"
   [floorplan]="openroad -python -exit scripts/check_floorplan.py $build/2_1_floorplan.odb $build/6_final.odb"
   [clock_av]="env MODE=av DATABASE=$build/6_final.odb SPEF=$build/6_final.spef REPORT=$logs/clock_av.rpt $openroad_run scripts/clock_report.tcl"
   [clock_ghn]="env MODE=ghn DATABASE=$build/6_final.odb SPEF=$build/6_final.spef REPORT=$logs/clock_ghn.rpt $openroad_run scripts/clock_report.tcl"
@@ -26,6 +27,7 @@ declare -A keys=(
   [four_state]=four_state
   [agc_latency]=agc_latency
   [scan_shift]=scan_shift
+  [scan_shift_timed]=scan_shift_timed
   [floorplan]=floorplan
   [clock_av]="clock_insertion clock_phase"
   [clock_ghn]="clock_insertion clock_phase"
@@ -33,7 +35,7 @@ declare -A keys=(
 )
 
 status=0
-for name in four_state agc_latency scan_shift floorplan clock_av clock_ghn rate_switch_gate; do
+for name in four_state agc_latency scan_shift scan_shift_timed floorplan clock_av clock_ghn rate_switch_gate; do
   if bash -c "${commands[$name]}" > "$logs/$name.log" 2>&1; then
     echo "PASS     $name"
     continue

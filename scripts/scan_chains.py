@@ -350,6 +350,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--arguments", help="plusargs for the testbench")
     parser.add_argument("--swap", help="sed script that swaps the scan inputs of chains 0 and 1")
+    parser.add_argument("--members", help="file of the flops of each chain in shift order: CHAIN POSITION INSTANCE")
     options = parser.parse_args()
 
     try:
@@ -386,6 +387,11 @@ def main():
         words.append("+invert=%d" % sum(chain["inverted"] << index for index, chain in enumerate(chains)))
         with open(options.arguments, "w") as handle:
             handle.write("\n".join(words) + "\n")
+    if options.members:
+        with open(options.members, "w") as handle:
+            for index, chain in enumerate(chains):
+                for position, name in enumerate(chain["members"]):
+                    handle.write(f"{index} {position} {name}\n")
     if options.swap:
         texts = [connection_text(netlist, *chains[index]["first"]) for index in (0, 1)]
         pins = [chains[index]["first"][1] for index in (0, 1)]

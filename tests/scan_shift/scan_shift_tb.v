@@ -4,6 +4,10 @@ module scan_shift_tb;
 
   localparam real SCAN_HALF = 25.0;
   localparam real SETTLE = 5.0;
+  // Without delays scan_in changes 5 ns after the rising edge. With the routed layout's delays
+  // (+drive_ns=25, scripts/scan_shift_timed.sh) it changes at the falling edge, as a tester drives it,
+  // so that no input hold is asked of the layout beyond its constraints.
+  real drive_ns = SETTLE;
   localparam integer CHAINS = 8;
   localparam integer RESET_CYCLES = 4;
   localparam integer MOST_CYCLES = 16384;
@@ -85,15 +89,39 @@ module scan_shift_tb;
   task shift_cycle(input [7:0] value, output [7:0] sample);
     begin
       clk_scan = 1'b1;
-      #SETTLE;
+      #(drive_ns);
       scan_in = value;
-      #(SCAN_HALF - SETTLE);
-      clk_scan = 1'b0;
-      #(SCAN_HALF - SETTLE);
+      #(2.0 * SCAN_HALF - SETTLE - drive_ns);
       sample = scan_out;
       #SETTLE;
     end
   endtask
+
+  // the falling edge of clk_scan, apart from the input changes
+  always @(posedge clk_scan) begin
+    #SCAN_HALF;
+    clk_scan = 1'b0;
+  end
+
+`ifdef GATE_SDF
+  initial
+    $sdf_annotate(`GATE_SDF, dut);
+
+  // the delay from a rising edge of clk_scan at its port to each change of scan_out, which shows that
+  // the SDF took effect
+  real edge_time = 0.0;
+  real earliest_out = 1.0e9;
+  real latest_out = 0.0;
+  always @(posedge clk_scan)
+    edge_time = $realtime;
+  always @(scan_out)
+    if (rst_samp_n && $realtime - edge_time < SCAN_HALF) begin
+      if ($realtime - edge_time > latest_out)
+        latest_out = $realtime - edge_time;
+      if ($realtime - edge_time < earliest_out)
+        earliest_out = $realtime - edge_time;
+    end
+`endif
 
   initial begin
     failed = 0;
@@ -105,6 +133,11 @@ module scan_shift_tb;
       end
       length[chain] = number;
     end
+    if ($value$plusargs("drive_ns=%f", drive_ns) && (drive_ns < SETTLE || drive_ns > 2.0 * SCAN_HALF - 2.0 * SETTLE)) begin
+      $display("SCAN_SHIFT FAIL: +drive_ns is from %0.1f to %0.1f", SETTLE, 2.0 * SCAN_HALF - 2.0 * SETTLE);
+      $finish;
+    end
+    $display("scan_shift: scan_in changes %0.1f ns after each rising edge of clk_scan", drive_ns);
     if (!$value$plusargs("invert=%d", invert) || !$value$plusargs("cycles=%d", cycles) || cycles > MOST_CYCLES) begin
       $display("SCAN_SHIFT FAIL: +invert and +cycles (at most %0d) are needed", MOST_CYCLES);
       $finish;
@@ -143,6 +176,9 @@ module scan_shift_tb;
       if (wrong != 0 || compared < length[chain])
         failed = 1;
     end
+`ifdef GATE_SDF
+    $display("scan_shift: scan_out changes from %0.3f to %0.3f ns after a rising edge of clk_scan", earliest_out, latest_out);
+`endif
     if (failed)
       $display("SCAN_SHIFT FAIL");
     else

@@ -22,7 +22,7 @@ The table's figures come from the build of commit `4a3b122`: the flow from an em
 | Clock mux exclusion and whole phases | proved | proved (PDR) | `tests/clock_mux/run.sh` in `.ci/run` on a clean clone of commit `4859f7f` (same RTL as `4a3b122`) |
 | AGC loop, `adc_data` to `agc_gain` | at most 7 cycles | 6 in av and ghn | `scripts/agc_latency.sh` |
 | No unknown control output after reset | none | none | `scripts/four_state.sh` |
-| Scan shift through every chain | 8 chains shift | 8 chains of 964 to 966 cycles, 0 wrong bits (a simulation without delays) | `scripts/scan_shift.sh` on the routed database |
+| Scan shift through every chain | 8 chains shift | 8 chains of 964 to 966 cycles, 0 wrong bits without delays, and 0 wrong bits with the routed layout's delays at ss and at ff (`scan_out` 8.073 to 9.917 ns after the clock edge at ss) | `scripts/scan_shift.sh` and `scripts/scan_shift_timed.sh` on the routed database (`runs/scan_shift_timed.rst`) |
 | Synthesized cells | about 39,000 planned, at most 117,000 | 45,108 | sign-off `size` |
 | Outline | rectangle 1.6:1, long edges west and east, die at most 6,757,000 um² | 2,055 x 3,288 um (6,756,840 um², 1.6000:1) | sign-off figures and floorplan check (21 of 21) |
 | clk_samp insertion and skew | 3.0 ns, 0.6 ns | 4.566 ns and 2.213 ns in av, 4.606 and 2.213 ns in ghn, port flops from 2.353 ns | `scripts/clock_report.tcl` |
@@ -57,7 +57,7 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 - Clock tree. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns (4.566 and 2.213 ns in av by `scripts/clock_report.tcl` on the build of commit `4a3b122`), with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.485 ns against 6.6 ns (same run). The cure is a matched gate in the mux RTL, which is frozen (T2 and T3 in `doc/design_review.rst`).
 - The gate-level rate switch fails at ss at the latest free-running sink, for the same cause as the clock phase, while the mux output keeps 6.666 ns and ff passes. It ran with the specification's 200 flips by hand on the release 1.1 rebuild (6.524 ns at the sink, 59 minutes a corner); inside `make signoff` the own check runs 30 flips to save time, which is a shortfall that it reports; with 30 flips on the build of commit `4a3b122` the sink's high phase is 6.524 ns at ss (fail) and 6.627 ns at ff, and the mux output keeps 6.672 / 6.662 ns at ss.
 - No single `make signoff` has yet run from an empty build on commit `4a3b122` or later: the signed-off build joins the clean run of commit `7581d1e` through detailed routing with the ECO stage of commit `4a3b122` (Status). The stages before the ECO stage have the same inputs at both commits, and two runs of them from different starts gave the same shift repair database byte for byte, but the whole run from one checkout is still to be done.
-- The scan shift simulation has no delays, so it shows the order of the chains and not their timing; the timing of shift rests on the sign-off's static timing.
+- The scan shift simulation with delays gives the data wires no delay of their own (Icarus cannot annotate all 137,000 in reasonable time), which makes it stricter for hold but says nothing of setup in shift; that rests on the sign-off's static timing (`runs/scan_shift_timed.rst`).
 - Capture is not constrained as a mode of its own, so flops that capture across the functional clock domains, and those that capture SRAM read data, should be masked in the patterns (`doc/integration.rst`, Scan and test mode).
 - The clock mux needs `clk_s75` to run for three cycles after the release of `rst_samp_n` in G.hn, and `rate_sel` must be stable around the reset (`doc/integration.rst`).
 - The hand-off timing models keep one delay table per output arc, from the latest path, so hold at the PHY engine must be checked on flat timing, and they carry no arc for the maximum delays that bound the resets, `mains_zc`, `rate_sel` and `scan_in` (`doc/integration.rst`).
@@ -77,6 +77,6 @@ The project needs the machine's installed tools: Yosys (with `read_slang`), Symb
 | `make eco` | The ECO stage alone: repair on the detailed route's extracted parasitics, a fresh global route, a second repair on its parasitics, the whole route again, up to three antenna rounds, and up to two electrical rounds on the extracted parasitics of the route |
 | `make views` | The hand-off views in `build/lewisia_dfe/handoff/` (GDS, abstract, netlists, SPEF, timing models, SDC), with a check of the abstract, of each timing model against flat timing and of each hand-off SDC as the chip's top reads it (`doc/integration.rst`); it goes on past a failed check |
 | `make pin-table` | Writes the pin table of the integration notes (`doc/pins.inc`) from the final database |
-| `make signoff` | The whole flow, `signoff run signoff/lewisia_dfe.toml` in every mode and corner, and the own checks (`scripts/own_checks.sh`, with the gate-level rate switch of `scripts/rate_switch_gate.sh`) |
+| `make signoff` | The whole flow, `signoff run signoff/lewisia_dfe.toml` in every mode and corner, and the own checks (`scripts/own_checks.sh`, with the scan shift with delays of `scripts/scan_shift_timed.sh` and the gate-level rate switch of `scripts/rate_switch_gate.sh`) |
 
 `build/` holds every generated file and is never committed.
