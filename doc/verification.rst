@@ -133,11 +133,11 @@ Checks beside the sign-off tool
      - R6, R7
    * - Scan shift simulation (``scripts/scan_shift.sh``)
      - The netlist is written from a database and each chain is traced from ``scan_in`` to ``scan_out`` (``scripts/scan_chains.py``), which gives its length and fails on a broken, forked or crossed chain or a scan flop in no chain. Icarus then shifts a pseudo-random sequence of twice the longest chain plus 64 bits through all eight chains in shift mode and compares each ``scan_out`` with its input delayed by the chain's length.
-     - Passes on the routed database of the release layout: 8 chains of 964 to 966 cycles, 0 wrong bits (the same lengths on the 062af3c layout, 952 to 956 on the aa67a37 layout). Seen to fail with two scan connections swapped and with a wrong length.
+     - Passes on the release build of commit 505efe8: 8 chains of 964 to 966 cycles, 0 wrong bits (the same lengths on the 062af3c layout, 952 to 956 on the aa67a37 layout). Seen to fail with two scan connections swapped and with a wrong length.
      -
    * - Scan shift simulation with delays (``scripts/scan_shift_timed.sh``)
      - The same shift through all eight chains on the routed netlist with its delays at ss and at ff. OpenSTA writes the SDF under the shift constraints from the routed SPEF (``scripts/scan_shift_sdf.tcl``), with every cell delay. The scan clock's network is walked from the ``clk_scan`` port through the mux, the test muxes, the tree and the leaf gates to the clock pin of every flop, lockup latch and SRAM, and fails on a clock pin that it does not reach; each of its wires keeps its own delay (``scripts/scan_shift_sdf.py``). Icarus looks up each interconnect by a linear search, so the data wires are left out: their loads stay in the driving cell's delay, and data arrive earlier than on the layout, which makes the run stricter for hold, the one relation that a 50 ns cycle can miss. ``scan_in`` changes at the falling edge of ``clk_scan``; ``scan_out`` is sampled 5 ns before the next rising edge. The run fails unless ``scan_out`` changes more than 1 ns after the clock edge, which shows that the SDF took effect.
-     - Passes on the routed database of the build of commit 4a3b122: 8 chains of 964 to 966 cycles, 0 wrong bits at ss and at ff, ``scan_out`` changing 8.073 to 9.917 ns after the clock edge at ss and 3.134 to 4.021 ns at ff (``runs/scan_shift_timed.rst``). Seen to fail with the clock of a flop in the middle of chain 0 5 ns late (527 wrong bits at ff) and with an SDF that keeps no cell (``scan_out`` at 0.000 ns).
+     - Passes on the release build of commit 505efe8 and on the build of commit 4a3b122 (the same final DEF): 8 chains of 964 to 966 cycles, 0 wrong bits at ss and at ff, ``scan_out`` changing 8.073 to 9.917 ns after the clock edge at ss and 3.134 to 4.021 ns at ff (``runs/scan_shift_timed.rst``). Seen to fail with the clock of a flop in the middle of chain 0 5 ns late (527 wrong bits at ff) and with an SDF that keeps no cell (``scan_out`` at 0.000 ns).
      -
    * - Formal check of the sample clock mux (``tests/clock_mux/run.sh``)
      - SymbiYosys on the mux RTL with models of the kit's gate, inverter and NAND cells, the three clocks and ``rate_sel`` free and mutually asynchronous. The two converter gated clocks are never high together, every ``clk_samp`` high phase is one whole high phase of its source, every low phase holds a whole low phase of the new source (and of the old one after a handover), and the selected branch is open within 8 rounds of both clocks after ``rate_sel`` settles. Proved by PDR with ``test_mode`` at 0 and at 1, and a cover to depth 60 reaches both handovers. The model has zero delay, so metastability rests on the crossings check.
@@ -145,19 +145,19 @@ Checks beside the sign-off tool
      - C1
    * - Clock insertion and skew report (``scripts/clock_report.tcl``)
      - Insertion of ``clk_samp`` at every sink, SRAM clock pins included, at most 3.0 ns, and skew at most 0.6 ns, in av and ghn at ss, after the clock tree and after routing (with the routed SPEF). Sign-off's own clock figures count registers only.
-     - Fails on the routed database of the release layout: 4.553 ns and 2.175 ns in av, 4.568 ns and 2.175 ns in ghn (``runs/clock_tree.rst``). In av the 062af3c layout had 5.03 ns and 2.67 ns, the aa67a37 layout 5.16 ns and 3.73 ns and the 0b3eb05 layout 6.56 ns and 5.17 ns. Seen to fail on a database without a tree and on a missing input.
+     - Fails on the release build of commit 505efe8: 4.566 ns and 2.213 ns in av, 4.606 ns and 2.213 ns in ghn (``runs/release_1_2.rst``). The release 1.1 layout had 4.553 ns and 2.175 ns in av, 4.568 ns and 2.175 ns in ghn (``runs/clock_tree.rst``). In av the 062af3c layout had 5.03 ns and 2.67 ns, the aa67a37 layout 5.16 ns and 3.73 ns and the 0b3eb05 layout 6.56 ns and 5.17 ns. Seen to fail on a database without a tree and on a missing input.
      - R13
    * - Clock phase report (in ``scripts/clock_report.tcl``)
      - High and low phases of ``clk_samp`` at every sink at ss, from the routed rise and fall arrivals with 50% duty at the source pin, in av and ghn. Each phase is at least 6.6 ns.
-     - High phase 6.476 ns in av on the routed database of the release layout, low phase 6.625 ns. Both phases pass in ghn (9.812 and 9.955 ns). The 062af3c layout had 6.46 ns and 6.62 ns in av, and the aa67a37 layout 6.01 ns and 6.61 ns. The 0b3eb05 layout missed the low phase instead (6.38 ns).
+     - High phase 6.485 ns in av on the release build of commit 505efe8, low phase 6.616 ns; both phases pass in ghn (9.814 and 9.955 ns). The release 1.1 layout had 6.476 and 6.625 ns in av. The 062af3c layout had 6.46 ns and 6.62 ns in av, and the aa67a37 layout 6.01 ns and 6.61 ns. The 0b3eb05 layout missed the low phase instead (6.38 ns).
      - R12
    * - Gate-level rate switch (``scripts/rate_switch_gate.sh``)
      - The bench's ``rate_switch`` run on the netlist of a database with its SDF delays at ss and at ff, every ``clk_samp`` high and low phase at the mux output and at the latest ``clk_samp`` sink at least 6.6 ns, and the bench's own checks. See Gate-level rate switch below.
-     - Fails on the release layout at ss: 6.517 ns high phase at the latest free-running sink, 6.665 and 6.669 ns at the mux output, the bench's checks pass; ff passes (6.629 and 6.705 ns at the sink, 30 flips). The 062af3c layout gave 6.492 ns at the sink at ss. Figures of the 4_3 database of a trial placement of the final RTL (flow of commit f5c5a5d, global placement without its timing-driven passes) below. Seen to fail on a damaged SDF.
+     - Fails on the release build of commit 505efe8 at ss with the specification's 200 flips: 6.524 ns high phase at the latest free-running sink, 6.672 and 6.662 ns at the mux output, the bench's checks pass; ff passes (6.627 and 6.707 ns at the sink); 30 flips give the same figures (``runs/release_1_2.rst``). An earlier layout gave 6.517 ns at the sink. The 062af3c layout gave 6.492 ns at the sink at ss. Figures of the 4_3 database of a trial placement of the final RTL (flow of commit f5c5a5d, global placement without its timing-driven passes) below. Seen to fail on a damaged SDF.
      - P5, T3
    * - Routed utilization
      - The floorplan check run by ``scripts/own_checks.sh`` on the final database, beside the sign-off tool's placement areas.
-     - Passes on the routed database of the release layout (21 of 21 checks)
+     - Passes on the release build of commit 505efe8 (21 of 21 checks)
      -
 
 Timing across a hierarchy needs no script of its own, because the block is one flat level.

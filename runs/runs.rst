@@ -406,5 +406,14 @@ One row for each run of the flow that decided something. Slack is at ss_100C_1v6
      - 0 (ECO stage's second global route)
      - 0 router markers, no KLayout marker, LVS clean, no antenna
      - ``SIGNOFF PASS``, 28 checks pass (lock not applicable outside the project's home, record written); 60,479 cells placed; every hand-off SDC passes, shift included (``runs/shift_constraints.rst``)
+   * - ``release-1.2``
+     - 505efe8 (fresh clone, empty build)
+     - ``make signoff`` (flow, ``signoff run -j 8``, own checks), ``make views``; own checks of e16a885 and the rate switch with 200 flips on the same build
+     - +0.179 (av, ss), +0.238 (ghn, ss); shift +6.605
+     - 0
+     - +0.080 (av, ghn and shift, ff)
+     - 0 (ECO stage's second global route)
+     - 0 router markers, no KLayout marker, LVS clean, no antenna
+     - ``SIGNOFF PASS``, 30 checks pass, lock and record (20 of 20) included; 60,479 cells placed; the final DEF and netlist equal those of ``signoff-4a3b122``; scan shift with delays passes at ss and ff (``runs/release_1_2.rst``)
 
-Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree), ``runs/signoff_062af3c.rst`` (the whole sign-off on the layout of the final RTL), ``runs/release_1_0.rst`` (the release run), ``runs/signoff_6ebb5d0.rst`` (the whole sign-off with the electrical rounds), ``runs/release_1_1.rst`` (the release 1.1 run, SIGNOFF PASS), ``runs/shift_constraints.rst`` (the shift constraints that time the sample clock, and the layout run on them).
+Records: ``runs/synthesis.rst`` (first synthesis and outline), ``runs/global_placement.rst`` (timing-driven against plain global placement), ``runs/placement.rst`` (placement at TAPS = 128 and the TAPS = 64 trial), ``runs/congestion.rst`` (trial global routes, the template-row slot and the detector bank), ``runs/clock_tree.rst`` (the tree attempts), ``runs/routing.rst`` (global and detailed routing), ``runs/rtl_freeze.rst`` (freeze and outline), ``runs/floorplan_check.rst`` (the floorplan check on a faulty database and the chain trace), ``runs/signoff_16c2c12.rst`` (the whole sign-off on the first routed layout), ``runs/signoff_0b3eb05.rst`` (the whole sign-off on the layout with the wider channels), ``runs/signoff_aa67a37.rst`` (the whole sign-off on the layout with the flow's own clock tree), ``runs/signoff_062af3c.rst`` (the whole sign-off on the layout of the final RTL), ``runs/release_1_0.rst`` (the release run), ``runs/signoff_6ebb5d0.rst`` (the whole sign-off with the electrical rounds), ``runs/release_1_1.rst`` (the release 1.1 run, SIGNOFF PASS), ``runs/shift_constraints.rst`` (the shift constraints that time the sample clock, and the layout run on them), ``runs/scan_shift_timed.rst`` (the scan shift simulation with the layout's delays), ``runs/release_1_2.rst`` (the release 1.2 run, one ``make signoff`` from an empty build, SIGNOFF PASS).

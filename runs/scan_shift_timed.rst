@@ -31,6 +31,11 @@ On the routed database of the build of commit 4a3b122 (``runs/shift_constraints.
 
 Each chain compared 1,030 or 1,032 bits with no wrong bit at either corner. The 7,748 clock pins are the 7,727 scan flops, the three lockup latches of chain 0 and the 18 SRAM clock pins. The shift simulation without delays, run with the changed bench on the same database, still passes (964 to 966 cycles, 0 wrong bits).
 
+Run on the release build
+------------------------
+
+``scripts/own_checks.sh`` of commit e16a885 ran the check on the release build of commit 505efe8 (``runs/release_1_2.rst``) and it passed with the same figures: 10,456 clock wires through 2,654 cells to 7,748 clock pins, no wrong bit at ss (simulation 1,094 s) or at ff (1,016 s), ``scan_out`` 8.073 to 9.917 ns after the clock edge at ss and 3.134 to 4.021 ns at ff.
+
 The check on bad inputs
 -----------------------
 

@@ -2,15 +2,15 @@
 
 Lewisia-DFE is the digital front end of a dual-standard powerline OFDM modem. It sits between the converters and the frequency-domain PHY engine and carries one real 12-bit sample per clock each way, half duplex, at 75 Msps for HomePlug AV and at 50 Msps for the G.hn 25 MHz bandplan. The transmit side frames symbols with a cyclic prefix of up to 3,534 samples, windows and overlaps them, and filters them with a 16-tap symmetric FIR. The receive side controls the converter gain, detects the preamble with a sliding-window autocorrelator and a matched filter whose template follows the mains half-cycle, and strips the guard intervals. The block is `lewisia_dfe`, one flat layout on sky130hd at 75 MHz (ss, 1.60 V, 100 C) with nine 512x32 SRAMs, in the modes av, ghn and scan shift.
 
-![Routed layout of commit 4a3b122](runs/route_layout_4a3b122.png)
+![Routed layout of the release build of commit 505efe8, the same picture as that of the build of commit 4a3b122](runs/route_layout_4a3b122.png)
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc/interface.rst`, `doc/floorplan.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
 
 ## Status
 
-The table's figures come from the build of commit `4a3b122`: the flow from an empty build in a clean clone of commit `7581d1e` through detailed routing, and the ECO stage onward after commit `4a3b122` (which changes only the ECO stage; the stages before it have the same inputs at both commits), then `signoff run signoff/lewisia_dfe.toml -j 8 --record` and `scripts/own_checks.sh`, the commands of `make signoff` (`runs/shift_constraints.rst`). It gave **`SIGNOFF PASS`** with 28 checks passed, and wrote `runs/signoff.csv`. In that clone, outside the project's home, `lock` had nothing to compare and `record` was being written, so neither was judged in that run; `signoff run signoff/lewisia_dfe.toml -j 8` in the project's checkout at commit `f433ef4`, on the same build with the committed record, then gave **`SIGNOFF PASS`** with 30 checks passed, `lock` and `record` (20 of 20 figures) included. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed (43,275 before, when no `clk_samp` register had a clock in shift). The project's own checks still miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase, which stand in the pending list. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
+The table's figures come from the release build of commit `505efe8` (release 1.2, `runs/release_1_2.rst`): one `make signoff` from an empty build in a clean clone of that commit, whose flow, constraints and sign-off configuration are those of commit `4a3b122`. It gave **`SIGNOFF PASS`** with 30 checks passed, `lock` and `record` (20 of 20 figures against `runs/signoff.csv`) included, and its own checks passed or stood in the pending list. Every sign-off figure, the final DEF and the final netlist equal those of the earlier build of commit `4a3b122` (`runs/shift_constraints.rst`). Commit `e16a885` adds the scan shift simulation with the routed layout's delays to the own checks; `scripts/own_checks.sh` of that commit ran on the release build and passed with the same pending items. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed. The project's own checks still miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase, which stand in the pending list. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
 
-| Target | Limit | Measured | Run (build of commit `4a3b122` unless the row names another) |
+| Target | Limit | Measured | Run (release build of commit `505efe8` unless the row names another) |
 |---|---|---|---|
 | Bench runs on the RTL | 12 of 12 pass | 12 of 12 pass (19 of 19 items) | sign-off `bench` |
 | Throughput | 1.0 sample per clock | 1.0 | bench run `workload` in sign-off `bench` |
@@ -27,7 +27,7 @@ The table's figures come from the build of commit `4a3b122`: the flow from an em
 | Outline | rectangle 1.6:1, long edges west and east, die at most 6,757,000 um² | 2,055 x 3,288 um (6,756,840 um², 1.6000:1) | sign-off figures and floorplan check (21 of 21) |
 | clk_samp insertion and skew | 3.0 ns, 0.6 ns | 4.566 ns and 2.213 ns in av, 4.606 and 2.213 ns in ghn, port flops from 2.353 ns | `scripts/clock_report.tcl` |
 | clk_samp phases at the sinks | at least 6.6 ns | av high 6.485 ns, low 6.616 ns; ghn 9.814 and 9.955 ns | `scripts/clock_report.tcl` |
-| Rate switch with cell delays | no phase under 6.6 ns, symbols bit-exact | 30 flips on this build: mux output 6.672 / 6.662 ns at ss, 6.675 / 6.659 ns at ff; latest sink high phase 6.524 ns at ss (fail), 6.627 ns at ff; bench checks pass at both. 200 flips on the release 1.1 rebuild (commit `3e5bf24`): the same sink figures, mux output 6.666 / 6.668 ns at ss | `scripts/rate_switch_gate.sh` in the own checks (30 flips, a shortfall against 200), and with `RATE_SWITCH_GATE_FLIPS=200` by hand on the release 1.1 rebuild |
+| Rate switch with cell delays | no phase under 6.6 ns, symbols bit-exact | 200 flips: mux output 6.672 / 6.662 ns at ss, 6.675 / 6.659 ns at ff; latest sink high phase 6.524 ns at ss (fail), 6.627 ns at ff; bench checks pass at both (30 flips in the own checks give the same figures) | `RATE_SWITCH_GATE_FLIPS=200 scripts/rate_switch_gate.sh` by hand on the release build, and `scripts/rate_switch_gate.sh` with 30 flips in the own checks (a shortfall against 200) |
 | Routing, DRC, LVS | clean | clean: no router marker, no KLayout marker, LVS matches | sign-off `routing`, `drc`, `lvs` |
 | Antennas | no violation | none | sign-off `antenna` |
 | Setup at ss | no violation | av +0.179 ns, ghn +0.238 ns, shift +6.605 ns | sign-off `slack` |
@@ -35,10 +35,10 @@ The table's figures come from the build of commit `4a3b122`: the flow from an em
 | Clock pin slew at typical | at most 150 ps | 140.30 ps | sign-off `clocks` |
 | Slew, capacitance and fanout at every corner | none over | none (worst slew 1.411 ns of 1.5 ns, at an SRAM address pin held to the SDC's limit) | sign-off `electrical` |
 | Static IR drop | 2% per rail | 0.042% (0.755 mV) at 133.8 mW | sign-off `ir`, `power` |
-| Hand-off views | every view built and checked | abstract check passes, six timing models pass (498 arcs each, within 0.6 ps of flat timing), hand-off SDCs pass in av, ghn and shift at every corner (shift: hold +0.141 ns at ff, +0.480 ns at ss) | `make views` on the build of commit `4a3b122` |
+| Hand-off views | every view built and checked | abstract check passes, six timing models pass (498 arcs each, within 0.6 ps of flat timing), hand-off SDCs pass in av, ghn and shift at every corner (shift: hold +0.141 ns at ff, +0.480 ns at ss) | `make views` on the release build |
 | CI time | about 20 minutes | 6 min 3 s | `.ci/run` on a clean clone of commit `e858749` with an empty `HOME` (6 min 53 s on commit `53ffe6e`, 7 min 50 s on commit `4859f7f`) |
 
-The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 counted 77,718 logic cells (synthesis run `synth-taps128`, commit `2114395`, `runs/synthesis.rst`), twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. With TAPS = 64, the low end of the accepted range, and ABC's `&nf` area-delay mapping the count is the nearest to 39,000 that the range allows (45,108 cells in sign-off `size` on the build of commit `4a3b122`).
+The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 counted 77,718 logic cells (synthesis run `synth-taps128`, commit `2114395`, `runs/synthesis.rst`), twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. With TAPS = 64, the low end of the accepted range, and ABC's `&nf` area-delay mapping the count is the nearest to 39,000 that the range allows (45,108 cells in sign-off `size` on the release build).
 
 ## Closed
 
@@ -50,13 +50,14 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 - Clock pin slew at typical. The leaf gates of at most 12 sinks keep every clock pin within 150 ps.
 - Scan chains are balanced to within two flops and shift on the routed netlist.
 - Shift timing over every register. The shift constraints hold the scan branch of the sample clock mux open (OpenSTA reads its `sdlclkp_4`, whose GATE is tied low and whose SCE is `test_mode`, as a constant otherwise), hold the resets inactive, name `clk_scan` again at each clock root so that each port group counts its budgets from its own registers, and take the hold relation off the unselected functional D inputs of the scan flops for paths from registers and SRAMs; `scripts/check_scan_enable.tcl` checks by the timer's own constant propagation that every SCE is 1 in shift and is seen to fail in every `make check-constraints` on a copy without the `scan_en` case analysis (`runs/shift_constraints.rst`).
-- The sign-off record, `runs/signoff.csv`, written by the passing run on the build of commit `4a3b122`.
+- The sign-off record, `runs/signoff.csv`, written by the passing run on the build of commit `4a3b122`, and matched by the release run (20 of 20 figures).
+- One `make signoff` from an empty build: the release run of commit `505efe8` gave `SIGNOFF PASS` with `lock` and `record` judged (`runs/release_1_2.rst`).
+- Scan shift with delays: every chain shifts with the routed layout's delays at ss and at ff, and the check fails with one flop's clock 5 ns late (`runs/scan_shift_timed.rst`).
 
 ## Open
 
-- Clock tree. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns (4.566 and 2.213 ns in av by `scripts/clock_report.tcl` on the build of commit `4a3b122`), with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.485 ns against 6.6 ns (same run). The cure is a matched gate in the mux RTL, which is frozen (T2 and T3 in `doc/design_review.rst`).
-- The gate-level rate switch fails at ss at the latest free-running sink, for the same cause as the clock phase, while the mux output keeps 6.666 ns and ff passes. It ran with the specification's 200 flips by hand on the release 1.1 rebuild (6.524 ns at the sink, 59 minutes a corner); inside `make signoff` the own check runs 30 flips to save time, which is a shortfall that it reports; with 30 flips on the build of commit `4a3b122` the sink's high phase is 6.524 ns at ss (fail) and 6.627 ns at ff, and the mux output keeps 6.672 / 6.662 ns at ss.
-- No single `make signoff` has yet run from an empty build on commit `4a3b122` or later: the signed-off build joins the clean run of commit `7581d1e` through detailed routing with the ECO stage of commit `4a3b122` (Status). The stages before the ECO stage have the same inputs at both commits, and two runs of them from different starts gave the same shift repair database byte for byte, but the whole run from one checkout is still to be done.
+- Clock tree. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns (4.566 and 2.213 ns in av by `scripts/clock_report.tcl` on the release build of commit `505efe8`), with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.485 ns against 6.6 ns (same run). The cure is a matched gate in the mux RTL, which is frozen (T2 and T3 in `doc/design_review.rst`).
+- The gate-level rate switch fails at ss at the latest free-running sink, for the same cause as the clock phase, while the mux output keeps 6.672 ns and ff passes. With the specification's 200 flips by hand on the release build the sink's high phase is 6.524 ns at ss (fail) and 6.627 ns at ff, 61 minutes a corner (`runs/release_1_2.rst`); inside `make signoff` the own check runs 30 flips to save time, which is a shortfall that it reports, and gives the same figures.
 - The scan shift simulation with delays gives the data wires no delay of their own (Icarus cannot annotate all 137,000 in reasonable time), which makes it stricter for hold but says nothing of setup in shift; that rests on the sign-off's static timing (`runs/scan_shift_timed.rst`).
 - Capture is not constrained as a mode of its own, so flops that capture across the functional clock domains, and those that capture SRAM read data, should be masked in the patterns (`doc/integration.rst`, Scan and test mode).
 - The clock mux needs `clk_s75` to run for three cycles after the release of `rst_samp_n` in G.hn, and `rate_sel` must be stable around the reset (`doc/integration.rst`).
