@@ -22,7 +22,7 @@ The table's figures come from the release build of commit `505efe8` (release 1.2
 | Clock mux exclusion and whole phases | proved | proved (PDR) | `tests/clock_mux/run.sh` in `.ci/run` on a clean clone of commit `4859f7f` (same RTL as `4a3b122`) |
 | AGC loop, `adc_data` to `agc_gain` | at most 7 cycles | 6 in av and ghn | `scripts/agc_latency.sh` |
 | No unknown control output after reset | none | none | `scripts/four_state.sh` |
-| Scan shift through every chain | 8 chains shift | 8 chains of 964 to 966 cycles, 0 wrong bits without delays, and 0 wrong bits with the routed layout's delays at ss and at ff (`scan_out` 8.073 to 9.917 ns after the clock edge at ss) | `scripts/scan_shift.sh` and `scripts/scan_shift_timed.sh` on the routed database (`runs/scan_shift_timed.rst`) |
+| Scan shift through every chain | 8 chains shift | 8 chains of 964 to 966 cycles, 0 wrong bits without delays, and 0 wrong bits with the routed layout's delays at ss and at ff (`scan_out` 8.073 to 9.917 ns after the clock edge at ss) | `scripts/scan_shift.sh` in the release run's own checks, and `scripts/scan_shift_timed.sh` in the own checks of commit `e16a885` on the release build (`runs/scan_shift_timed.rst`) |
 | Synthesized cells | about 39,000 planned, at most 117,000 | 45,108 | sign-off `size` |
 | Outline | rectangle 1.6:1, long edges west and east, die at most 6,757,000 um² | 2,055 x 3,288 um (6,756,840 um², 1.6000:1) | sign-off figures and floorplan check (21 of 21) |
 | clk_samp insertion and skew | 3.0 ns, 0.6 ns | 4.566 ns and 2.213 ns in av, 4.606 and 2.213 ns in ghn, port flops from 2.353 ns | `scripts/clock_report.tcl` |
