@@ -218,6 +218,8 @@ bench:
 ci:
 	python3 -m pytest -q model
 	tests/clock_mux/run.sh
+	tests/clock_mux/fault.sh
+	scripts/mutant_tests.sh
 	$(MAKE) -j 2 ci-signoff ci-flow PLACE_TIMING=0
 
 ci-signoff:

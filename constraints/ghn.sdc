@@ -11,8 +11,9 @@ set_clock_uncertainty -setup 0.60 [get_clocks clk_s50]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_s50]
 
 # clk_samp
-# the sample clock is the mux output, which runs clk_s50 in this mode
-create_generated_clock -name clk_samp -source [get_ports clk_s50] -divide_by 1 [get_pins u_clock_mux.u_combine/Y]
+# The sample clock leaves the mux on three outputs, one for each clock group, and runs clk_s50 in
+# this mode. Its latency is traced through the branch and combining NANDs only.
+create_generated_clock -name clk_samp -source [get_ports clk_s50] -combinational [get_pins {u_clock_mux.u_combine_tx/Y u_clock_mux.u_combine_rx/Y u_clock_mux.u_combine_common/Y}]
 set_clock_uncertainty -setup 0.60 [get_clocks clk_samp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_samp]
 
@@ -33,16 +34,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # the scan clock is held low in functional operation
 set_case_analysis 0 [get_ports clk_scan]
-# rate_sel high keeps the clk_s50 branch of the sample clock mux open
-set_case_analysis 1 [get_pins u_clock_mux.u_gate_s50/GATE]
-# the clk_s75 branch is closed while the mux runs clk_s50
-set_case_analysis 0 [get_pins u_clock_mux.u_gate_s75/GATE]
-# the scan branch is closed outside test mode
-set_case_analysis 0 [get_pins u_clock_mux.u_gate_scan/GATE]
-# a closed branch gate holds its output low, which its state function does not show
-set_case_analysis 0 [get_pins u_clock_mux.u_gate_s75/GCLK]
-# a closed branch gate holds its output low, which its state function does not show
-set_case_analysis 0 [get_pins u_clock_mux.u_gate_scan/GCLK]
+# the clk_s75 branches are closed while the mux runs clk_s50
+set_case_analysis 0 [get_pins {u_clock_mux.u_tx_s75.u_enable/A u_clock_mux.u_rx_s75.u_enable/A u_clock_mux.u_common_s75.u_enable/A}]
+# a closed branch latch holds its output low, which the timer does not carry through a latch
+set_case_analysis 0 [get_pins {u_clock_mux.u_tx_s75.u_latch/Q u_clock_mux.u_rx_s75.u_latch/Q u_clock_mux.u_common_s75.u_latch/Q}]
 
 # variation
 set_timing_derate -early 0.95

@@ -16,13 +16,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports clk_s75]
 # the converter clocks are held low while the tester shifts
 set_case_analysis 0 [get_ports clk_s50]
-# test mode closes the clk_s75 branch, which its state function does not show
-set_case_analysis 0 [get_pins u_clock_mux.u_gate_s75/GCLK]
-# test mode closes the clk_s50 branch, which its state function does not show
-set_case_analysis 0 [get_pins u_clock_mux.u_gate_s50/GCLK]
-# Test mode opens the scan branch through the gate's test enable SCE, which the timer leaves out of
-# the gate's function: it reads the tied-low GATE and stops clk_scan there. GATE at 1 stands for SCE at 1.
-set_case_analysis 1 [get_pins u_clock_mux.u_gate_scan/GATE]
 # With test mode the reset ports drive the flops' reset pins directly, so a reset during shift
 # would clear the chains: the tester holds the sample reset inactive while it shifts.
 set_case_analysis 1 [get_ports rst_samp_n]
@@ -32,8 +25,9 @@ set_case_analysis 1 [get_ports rst_phy_n]
 set_case_analysis 1 [get_ports rst_host_n]
 
 # scan clock at each root
-# clk_scan as it leaves the sample clock mux, so that the sample clock's ports count from its own registers
-create_generated_clock -name clk_scan_samp -source [get_ports clk_scan] -divide_by 1 [get_pins u_clock_mux.u_combine/Y]
+# clk_scan as it leaves the sample clock mux's three outputs, so that the sample clock's ports count
+# from its own registers
+create_generated_clock -name clk_scan_samp -source [get_ports clk_scan] -combinational [get_pins {u_clock_mux.u_combine_tx/Y u_clock_mux.u_combine_rx/Y u_clock_mux.u_combine_common/Y}]
 set_clock_uncertainty -setup 1.50 [get_clocks clk_scan_samp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_scan_samp]
 # clk_scan as it leaves the PHY root's test mux, so that the PHY ports count from their own registers

@@ -87,22 +87,30 @@ Mutants and coverage
      - 90%
      - ``signoff --only coverage``
 
-All four figures are from CI's sign-off run on commit ddf4c3b: lines 98.99%, branches 98.24%, mutants 28 of 30 (93.3%) and control mutants 18 of 20 (90%). They equal those of the RTL of commit f3cb522, and the two mutants drawn in the new schedule logic were caught. The surviving mutants change nothing that a port can show, or only under input that the specification forbids:
+The four figures are from a sign-off run of lock, design, bench, mutants and coverage on the RTL with the three-output clock mux: lines 98.99%, branches 98.23%, mutants 28 of 30 (93.3%) and control mutants 18 of 20 (90%), the same as on the RTL of release 1.2. The surviving mutants change nothing at the ports of ``lewisia_dfe`` under the inputs that the specification allows, or only in test mode, which the bench never enters. Four of them are caught by tests of their own, two at the ports of the unit that holds them, one by a check inside the top and one by the clock mux proof, and one is shown to be equivalent by a proof. The draw on the RTL of release 1.2 left the first four in the table below, and the draw on the three-output mux left the guard strip, scan branch and both framer mutants. ``scripts/mutant_tests.sh`` runs each bench on the RTL, where it must pass, and on a copy of the RTL with the mutant applied, where it must fail, and it meets all ten of its expectations on the RTL with the three-output mux. The sign-off tool runs only the top-level testbench, so it still counts all four as survivors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 62
+   :widths: 30 22 48
 
    * - Mutant
-     - Why it survives
+     - Test
+     - Why the top-level testbench misses it, and what the test sees
    * - Guard strip tests bit 12 of the start distance in place of its bit 13
-     - The two bits are always equal where they are tested.
+     - ``tests/mutants/guard_strip_tb.sv``, unit level
+     - The two bits are equal for every start that the detector can give. A start 4,096 to 8,191 samples late, driven at the unit's ``start_index``, makes the mutant wait a further count period.
    * - ``tx_enable`` never reset
-     - ``clk_samp`` runs through the reset, and everything that the enable feeds is itself in reset.
-   * - The ``!setup_active`` term of the framer's decision
-     - The term is redundant with the other conditions of the decision.
+     - ``tests/mutants/sample_reset_tb.sv``, white box
+     - Everything that the enable feeds is held by the reset, and the first ``clk_samp`` edge while the domain is still in reset clears it. The check reads ``tx_enable`` before that edge and sees it stay 1.
    * - The framer's ``read_valid`` at an abort
-     - The flag is overwritten before it is used.
+     - ``tests/mutants/framer_abort_tb.sv``, unit level
+     - The extra read returns a word that the next symbol start discards. The test sees the read at the transmit SRAM port in the cycle after the abort.
+   * - The TX output's scan branch enable stuck at 0 (``tx_enable || scan_en`` in the clock mux)
+     - ``tests/clock_mux/run.sh``, its test-mode task on the mutated mux
+     - The bench never sets ``test_mode``. The proof requires shift to clock the TX output and fails on the copy.
+   * - The ``!setup_active`` term of the framer's decision
+     - ``tests/mutants/framer_setup.sby``, proof
+     - Equivalent. The division never runs while the sequencer is idle, proved for every input sequence of the framer, so the mutant stays listed.
 
 Checks beside the sign-off tool
 -------------------------------
@@ -140,8 +148,8 @@ Checks beside the sign-off tool
      - Passes on the release build of commit 505efe8 and on the build of commit 4a3b122 (the same final DEF): 8 chains of 964 to 966 cycles, 0 wrong bits at ss and at ff, ``scan_out`` changing 8.073 to 9.917 ns after the clock edge at ss and 3.134 to 4.021 ns at ff (``runs/scan_shift_timed.rst``). Seen to fail with the clock of a flop in the middle of chain 0 5 ns late (527 wrong bits at ff) and with an SDF that keeps no cell (``scan_out`` at 0.000 ns).
      -
    * - Formal check of the sample clock mux (``tests/clock_mux/run.sh``)
-     - SymbiYosys on the mux RTL with models of the kit's gate, inverter and NAND cells, the three clocks and ``rate_sel`` free and mutually asynchronous. The two converter gated clocks are never high together, every ``clk_samp`` high phase is one whole high phase of its source, every low phase holds a whole low phase of the new source (and of the old one after a handover), and the selected branch is open within 8 rounds of both clocks after ``rate_sel`` settles. Proved by PDR with ``test_mode`` at 0 and at 1, and a cover to depth 60 reaches both handovers. The model has zero delay, so metastability rests on the crossings check.
-     - Passes. Fails on the interlock that counted a branch busy from its second stage only (both gated clocks high after 9 steps), on the interlock before C1 (a short low phase after 10 steps), and without the wait before the handover.
+     - SymbiYosys on the mux RTL with models of the kit's latch, and2, NAND and mux cells. The three clocks, ``rate_sel`` and ``scan_en`` are free and mutually asynchronous at every step, ``rst_n`` is asserted at any step and released once both converter clocks have been low in the reset, and the group enables change only while ``clk_common`` is high or ``rst_n`` is asserted. For each of ``clk_tx``, ``clk_rx`` and ``clk_common``, at most one branch NAND passes a clock, every high phase is one whole high phase of its source, every low phase holds a whole low phase of the new source (and of the old one after a handover), and no output rises while ``rst_n`` is asserted. The gated outputs pass only whole ``clk_common`` pulses. The selected branch is open within 8 rounds of both clocks after the release or after ``rate_sel`` settles. In test mode only the scan branch passes, and shift clocks TX and RX. Proved by PDR with ``test_mode`` at 0 and at 1, and a cover to depth 60 reaches both handovers and a gated output that stops and restarts. The model has zero delay, so metastability rests on the crossings check.
+     - Passes, each task in a few seconds. Fails on a branch gate without its latch (``tests/clock_mux/fault.sh``, a ``clk_tx`` pulse that starts inside a ``clk_common`` high phase after 8 steps), without the wait before the handover (a short low phase after 18 steps) and with the reset hold of release 1.2 put back on the ``clk_s75`` branch (a pulse while ``rst_n`` is asserted, after 1 step). The earlier form of the check also failed on the two interlocks before C1.
      - C1
    * - Clock insertion and skew report (``scripts/clock_report.tcl``)
      - Insertion of ``clk_samp`` at every sink, SRAM clock pins included, at most 3.0 ns, and skew at most 0.6 ns, in av and ghn at ss, after the clock tree and after routing (with the routed SPEF). Sign-off's own clock figures count registers only.

@@ -37,7 +37,7 @@ proc clock_domain {inst} {
         }
         set cell [$driver getInst]
         set master [[$cell getMaster] getName]
-        if {[$cell getName] eq "u_clock_mux.u_combine"} {
+        if {[regexp {^u_clock_mux\.u_combine_(tx|rx|common)$} [$cell getName]]} {
             set root clk_samp
             break
         }

@@ -16,17 +16,13 @@ proc read_stage {name} {
 }
 
 # Any warning while the SDC is read fails the stage, so that a constraint that matches nothing
-# cannot pass unseen. The one warning expected is in shift, where the scan branch gate's GATE is held
-# at 1 against its tie, which stands for SCE at 1 (constraints/shift.sdc).
+# cannot pass unseen.
 proc read_constraints {mode} {
     utl::teeStringBegin
     read_sdc $::env(CONSTRAINT_DIR)/$mode.sdc
     set text [utl::teeStringEnd]
     foreach line [split $text \n] {
         if {![regexp {^\[WARNING [A-Z]+-\d+\]} $line]} {
-            continue
-        }
-        if {$mode eq "shift" && [regexp {^\[WARNING STA-1521\] propagated logic value 0 differs from constraint value of 1 on pin u_clock_mux\.u_gate_scan/GATE\.$} $line]} {
             continue
         }
         error "$mode.sdc: $line"

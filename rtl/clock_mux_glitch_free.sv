@@ -5,7 +5,12 @@ module clock_mux_glitch_free (
   input  logic rst_n,
   input  logic rate_sel,
   input  logic test_mode,
-  output logic clk_samp,
+  input  logic scan_en,
+  input  logic tx_enable,
+  input  logic rx_enable,
+  output logic clk_tx,
+  output logic clk_rx,
+  output logic clk_common,
   output logic rate_enable
 );
 
@@ -33,16 +38,19 @@ module clock_mux_glitch_free (
   logic want_s50;
   logic enable_s75;
   logic enable_s50;
-  logic hold_s75;
-  logic hold_s50;
   logic gate_s75;
   logic gate_s50;
-  logic gated_s75;
-  logic gated_s50;
-  logic gated_scan;
-  logic inverted_s75;
-  logic inverted_s50;
-  logic inverted_scan;
+  logic tx_scan;
+  logic rx_scan;
+  logic tx_s75_n;
+  logic tx_s50_n;
+  logic tx_scan_n;
+  logic rx_s75_n;
+  logic rx_s50_n;
+  logic rx_scan_n;
+  logic common_s75_n;
+  logic common_s50_n;
+  logic common_scan_n;
 
   // enable flop clocks
   clock_mux_test u_test_mux_s75 (
@@ -159,65 +167,101 @@ module clock_mux_glitch_free (
     end
   end
 
-  // The selected branch is held open while rst_n is asserted, so that clk_samp clocks the reset into
-  // every flop of the sample domain. After the release it stays closed until its branch reset and
-  // its enable have passed their synchronizers. The hold follows rate_sel directly, so rate_sel must
-  // not change around the reset.
-  assign hold_s75 = !rst_n && !rate_sel && !test_mode;
-  assign hold_s50 = !rst_n && rate_sel && !test_mode;
-
-  // Scan shift also loads the mux flops, so test_mode closes the converter branches and holds the
-  // scan branch open through SCE, whatever they hold.
-  assign gate_s75 = (enable_s75 || hold_s75) && !test_mode;
-  assign gate_s50 = (enable_s50 || hold_s50) && !test_mode;
+  // Every branch stays closed while rst_n is asserted, since the enables reset to 0. Scan shift
+  // also loads the mux flops, so test_mode closes the converter branches whatever they hold.
+  assign gate_s75 = enable_s75 && !test_mode;
+  assign gate_s50 = enable_s50 && !test_mode;
+  assign tx_scan = test_mode && (tx_enable || scan_en);
+  assign rx_scan = test_mode && (rx_enable || scan_en);
 
   // branch gates
-  sky130_fd_sc_hd__sdlclkp_4 u_gate_s75 (
-    .CLK (clk_s75),
-    .GATE(gate_s75),
-    .SCE (1'b0),
-    .GCLK(gated_s75)
+  clock_gate #(.PIN(0)) u_tx_s75 (
+    .clk         (clk_s75),
+    .enable      (gate_s75),
+    .group_enable(tx_enable),
+    .gated_clk_n (tx_s75_n)
   );
 
-  sky130_fd_sc_hd__sdlclkp_4 u_gate_s50 (
-    .CLK (clk_s50),
-    .GATE(gate_s50),
-    .SCE (1'b0),
-    .GCLK(gated_s50)
+  clock_gate #(.PIN(1)) u_tx_s50 (
+    .clk         (clk_s50),
+    .enable      (gate_s50),
+    .group_enable(tx_enable),
+    .gated_clk_n (tx_s50_n)
   );
 
-  sky130_fd_sc_hd__sdlclkp_4 u_gate_scan (
-    .CLK (clk_scan),
-    .GATE(1'b0),
-    .SCE (test_mode),
-    .GCLK(gated_scan)
+  clock_gate #(.PIN(2)) u_tx_scan (
+    .clk         (clk_scan),
+    .enable      (tx_scan),
+    .group_enable(1'b1),
+    .gated_clk_n (tx_scan_n)
   );
 
-  // or of the gated clocks with matched edges
-  sky130_fd_sc_hd__clkinv_4 u_invert_s75 (
-    .A(gated_s75),
-    .Y(inverted_s75)
+  clock_gate #(.PIN(0)) u_rx_s75 (
+    .clk         (clk_s75),
+    .enable      (gate_s75),
+    .group_enable(rx_enable),
+    .gated_clk_n (rx_s75_n)
   );
 
-  sky130_fd_sc_hd__clkinv_4 u_invert_s50 (
-    .A(gated_s50),
-    .Y(inverted_s50)
+  clock_gate #(.PIN(1)) u_rx_s50 (
+    .clk         (clk_s50),
+    .enable      (gate_s50),
+    .group_enable(rx_enable),
+    .gated_clk_n (rx_s50_n)
   );
 
-  sky130_fd_sc_hd__clkinv_4 u_invert_scan (
-    .A(gated_scan),
-    .Y(inverted_scan)
+  clock_gate #(.PIN(2)) u_rx_scan (
+    .clk         (clk_scan),
+    .enable      (rx_scan),
+    .group_enable(1'b1),
+    .gated_clk_n (rx_scan_n)
   );
 
-  sky130_fd_sc_hd__nand3_4 u_combine (
-    .A(inverted_s75),
-    .B(inverted_s50),
-    .C(inverted_scan),
-    .Y(clk_samp)
+  clock_gate #(.PIN(0)) u_common_s75 (
+    .clk         (clk_s75),
+    .enable      (gate_s75),
+    .group_enable(1'b1),
+    .gated_clk_n (common_s75_n)
   );
 
-  // The mode bit is taken ahead of the test_mode term, so that the case analysis on the GATE pin
-  // in the functional constraints does not hide its crossing into clk_samp.
-  assign rate_enable = enable_s50 || hold_s50;
+  clock_gate #(.PIN(1)) u_common_s50 (
+    .clk         (clk_s50),
+    .enable      (gate_s50),
+    .group_enable(1'b1),
+    .gated_clk_n (common_s50_n)
+  );
+
+  clock_gate #(.PIN(2)) u_common_scan (
+    .clk         (clk_scan),
+    .enable      (test_mode),
+    .group_enable(1'b1),
+    .gated_clk_n (common_scan_n)
+  );
+
+  // combining gates
+  sky130_fd_sc_hd__nand3_4 u_combine_tx (
+    .A(tx_s75_n),
+    .B(tx_s50_n),
+    .C(tx_scan_n),
+    .Y(clk_tx)
+  );
+
+  sky130_fd_sc_hd__nand3_4 u_combine_rx (
+    .A(rx_s75_n),
+    .B(rx_s50_n),
+    .C(rx_scan_n),
+    .Y(clk_rx)
+  );
+
+  sky130_fd_sc_hd__nand3_4 u_combine_common (
+    .A(common_s75_n),
+    .B(common_s50_n),
+    .C(common_scan_n),
+    .Y(clk_common)
+  );
+
+  // The mode bit is taken ahead of the test_mode term and the gates, so that the case analysis
+  // on the branch gates in the functional constraints does not hide its crossing into clk_samp.
+  assign rate_enable = enable_s50;
 
 endmodule

@@ -37,6 +37,10 @@ module lewisia_dfe (
 
   // clocks
   logic clk_samp;
+  logic clk_tx;
+  logic clk_rx;
+  logic tx_gate_enable;
+  logic rx_gate_enable;
   logic clk_phy_root;
   logic clk_host_root;
   logic rate_enable;
@@ -48,7 +52,12 @@ module lewisia_dfe (
     .rst_n      (rst_samp_n),
     .rate_sel   (rate_sel),
     .test_mode  (test_mode),
-    .clk_samp   (clk_samp),
+    .scan_en    (scan_en),
+    .tx_enable  (tx_gate_enable),
+    .rx_enable  (rx_gate_enable),
+    .clk_tx     (clk_tx),
+    .clk_rx     (clk_rx),
+    .clk_common (clk_samp),
     .rate_enable(rate_enable)
   );
 
@@ -121,9 +130,10 @@ module lewisia_dfe (
   logic reset_release;
   logic rate_change;
 
-  // The mux keeps clk_samp running through rst_samp_n, so this synchronizer
-  // needs no reset and shows the running branch in the first cycle after the
-  // release. Its reset input is tied off.
+  // The mux opens its branch after rst_samp_n and the reset synchronizer holds
+  // the domain for two more edges, so this synchronizer needs no reset and shows
+  // the running branch in the first cycle after the release. Its reset input is
+  // tied off.
   sync_bit u_sync_rate (
     .clk  (clk_samp),
     .rst_n(1'b1),
@@ -247,7 +257,6 @@ module lewisia_dfe (
   logic [8:0]  tpl_addr0;
   logic [31:0] tpl_wdata0;
   logic [31:0] tpl_rdata0;
-  logic        template0_enable;
 
   // status and events
   logic        dir;
@@ -347,8 +356,7 @@ module lewisia_dfe (
     .tpl_we0           (tpl_we0),
     .tpl_addr0         (tpl_addr0),
     .tpl_wdata0        (tpl_wdata0),
-    .tpl_rdata0        (tpl_rdata0),
-    .tpl_port0_clock_en(template0_enable)
+    .tpl_rdata0        (tpl_rdata0)
   );
 
   // direction and clock enables
@@ -420,129 +428,11 @@ module lewisia_dfe (
 
   assign framer_abort = abort || framer_abort_pending;
 
-  // Every gate is open while the sample domain is in reset, so that each gated
-  // flop and SRAM port register sees its reset on a clock edge as well.
-  logic tx_gate_enable;
-  logic rx_gate_enable;
-  logic template0_gate_enable;
-
+  // The TX and RX outputs of the mux stay open for the first edges after the
+  // branch opens, while the sample domain is still in reset, so that each of
+  // their flops and SRAM port registers sees its reset on a clock edge as well.
   assign tx_gate_enable = tx_enable || !samp_rst_n;
   assign rx_gate_enable = rx_enable || !samp_rst_n;
-  assign template0_gate_enable = template0_enable || !samp_rst_n;
-
-  // clock gates
-  logic gclk_framer;
-  logic gclk_fir;
-  logic gclk_txbuf0;
-  logic gclk_txbuf1;
-  logic gclk_txbuf2;
-  logic gclk_txbuf3;
-  logic gclk_autocorr;
-  logic gclk_matched;
-  logic gclk_delay;
-  logic gclk_prod0;
-  logic gclk_prod1;
-  logic gclk_prod2;
-  logic gclk_template1;
-  logic gclk_template0;
-
-  clock_gate cg_framer (
-    .clk        (clk_samp),
-    .enable     (tx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_framer)
-  );
-
-  clock_gate cg_txbuf0 (
-    .clk        (clk_samp),
-    .enable     (tx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_txbuf0)
-  );
-
-  clock_gate cg_txbuf1 (
-    .clk        (clk_samp),
-    .enable     (tx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_txbuf1)
-  );
-
-  clock_gate cg_txbuf2 (
-    .clk        (clk_samp),
-    .enable     (tx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_txbuf2)
-  );
-
-  clock_gate cg_txbuf3 (
-    .clk        (clk_samp),
-    .enable     (tx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_txbuf3)
-  );
-
-  clock_gate cg_fir (
-    .clk        (clk_samp),
-    .enable     (tx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_fir)
-  );
-
-  clock_gate cg_autocorr (
-    .clk        (clk_samp),
-    .enable     (rx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_autocorr)
-  );
-
-  clock_gate cg_matched (
-    .clk        (clk_samp),
-    .enable     (rx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_matched)
-  );
-
-  clock_gate cg_delay (
-    .clk        (clk_samp),
-    .enable     (rx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_delay)
-  );
-
-  clock_gate cg_prod0 (
-    .clk        (clk_samp),
-    .enable     (rx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_prod0)
-  );
-
-  clock_gate cg_prod1 (
-    .clk        (clk_samp),
-    .enable     (rx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_prod1)
-  );
-
-  clock_gate cg_prod2 (
-    .clk        (clk_samp),
-    .enable     (rx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_prod2)
-  );
-
-  clock_gate cg_template1 (
-    .clk        (clk_samp),
-    .enable     (rx_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_template1)
-  );
-
-  clock_gate cg_template0 (
-    .clk        (clk_samp),
-    .enable     (template0_gate_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gclk_template0)
-  );
 
   // converter port flops
   logic [11:0] adc_q;
@@ -638,7 +528,7 @@ module lewisia_dfe (
   logic               ac_restart;
 
   det_autocorr u_det_autocorr (
-    .clk         (gclk_autocorr),
+    .clk         (clk_rx),
     .rst_n       (samp_rst_n),
     .restart     (ac_restart),
     .sample      (det_sample),
@@ -688,8 +578,8 @@ module lewisia_dfe (
   );
 
   sram_512x32 u_delay (
-    .clk0  (gclk_delay),
-    .clk1  (gclk_delay),
+    .clk0  (clk_rx),
+    .clk1  (clk_rx),
     .rst_n (samp_rst_n),
     .en0   (delay_en0),
     .we0   (delay_we0),
@@ -702,8 +592,8 @@ module lewisia_dfe (
   );
 
   sram_512x32 u_prod0 (
-    .clk0  (gclk_prod0),
-    .clk1  (gclk_prod0),
+    .clk0  (clk_rx),
+    .clk1  (clk_rx),
     .rst_n (samp_rst_n),
     .en0   (prod0_en0),
     .we0   (prod0_we0),
@@ -716,8 +606,8 @@ module lewisia_dfe (
   );
 
   sram_512x32 u_prod1 (
-    .clk0  (gclk_prod1),
-    .clk1  (gclk_prod1),
+    .clk0  (clk_rx),
+    .clk1  (clk_rx),
     .rst_n (samp_rst_n),
     .en0   (prod1_en0),
     .we0   (prod1_we0),
@@ -730,8 +620,8 @@ module lewisia_dfe (
   );
 
   sram_512x32 u_prod2 (
-    .clk0  (gclk_prod2),
-    .clk1  (gclk_prod2),
+    .clk0  (clk_rx),
+    .clk1  (clk_rx),
     .rst_n (samp_rst_n),
     .en0   (prod2_en0),
     .we0   (prod2_we0),
@@ -753,7 +643,7 @@ module lewisia_dfe (
   det_matched #(
     .TAPS(TAPS)
   ) u_det_matched (
-    .clk      (gclk_matched),
+    .clk      (clk_rx),
     .rst_n    (samp_rst_n),
     .sample   (det_sample),
     .index    (sample_index),
@@ -770,8 +660,8 @@ module lewisia_dfe (
   logic [31:0] tpl_rdata1_gated;
 
   sram_512x32 u_template (
-    .clk0  (gclk_template0),
-    .clk1  (gclk_template1),
+    .clk0  (clk_samp),
+    .clk1  (clk_rx),
     .rst_n (samp_rst_n),
     .en0   (tpl_en0),
     .we0   (tpl_we0),
@@ -968,7 +858,7 @@ module lewisia_dfe (
   logic        framer_underrun;
 
   tx_framer u_tx_framer (
-    .clk            (gclk_framer),
+    .clk            (clk_tx),
     .rst_n          (samp_rst_n),
     .fifo_empty     (tx_fifo_empty),
     .fifo_rdata     ({tx_fifo_rdata[12], 4'd0, tx_fifo_rdata[11:0]}),
@@ -1021,8 +911,8 @@ module lewisia_dfe (
   );
 
   sram_512x32 u_txbuf0 (
-    .clk0  (gclk_txbuf0),
-    .clk1  (gclk_txbuf0),
+    .clk0  (clk_tx),
+    .clk1  (clk_tx),
     .rst_n (samp_rst_n),
     .en0   (txbuf0_en0),
     .we0   (txbuf0_we0),
@@ -1035,8 +925,8 @@ module lewisia_dfe (
   );
 
   sram_512x32 u_txbuf1 (
-    .clk0  (gclk_txbuf1),
-    .clk1  (gclk_txbuf1),
+    .clk0  (clk_tx),
+    .clk1  (clk_tx),
     .rst_n (samp_rst_n),
     .en0   (txbuf1_en0),
     .we0   (txbuf1_we0),
@@ -1049,8 +939,8 @@ module lewisia_dfe (
   );
 
   sram_512x32 u_txbuf2 (
-    .clk0  (gclk_txbuf2),
-    .clk1  (gclk_txbuf2),
+    .clk0  (clk_tx),
+    .clk1  (clk_tx),
     .rst_n (samp_rst_n),
     .en0   (txbuf2_en0),
     .we0   (txbuf2_we0),
@@ -1063,8 +953,8 @@ module lewisia_dfe (
   );
 
   sram_512x32 u_txbuf3 (
-    .clk0  (gclk_txbuf3),
-    .clk1  (gclk_txbuf3),
+    .clk0  (clk_tx),
+    .clk1  (clk_tx),
     .rst_n (samp_rst_n),
     .en0   (txbuf3_en0),
     .we0   (txbuf3_we0),
@@ -1088,7 +978,7 @@ module lewisia_dfe (
   assign fir_in = framer_sample & {12{!tx_flush}};
 
   tx_fir u_tx_fir (
-    .clk  (gclk_fir),
+    .clk  (clk_tx),
     .rst_n(samp_rst_n),
     .sample(fir_in),
     .coef0(fir_coef[0]),

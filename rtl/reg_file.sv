@@ -65,8 +65,7 @@ module reg_file (
   output logic             tpl_we0,
   output logic [8:0]       tpl_addr0,
   output logic [31:0]      tpl_wdata0,
-  input  logic [31:0]      tpl_rdata0,
-  output logic             tpl_port0_clock_en
+  input  logic [31:0]      tpl_rdata0
 );
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -193,7 +192,6 @@ module reg_file (
       samp_rdata <= '0;
       template_wait <= 2'd0;
       tpl_en0 <= 1'b0;
-      tpl_port0_clock_en <= 1'b0;
     end else begin
       tpl_en0 <= 1'b0;
       case (state)
@@ -202,7 +200,6 @@ module reg_file (
             state <= TEMPLATE;
             template_wait <= 2'd0;
             tpl_en0 <= 1'b1;
-            tpl_port0_clock_en <= 1'b1;
           end else if (plain_access) begin
             state <= DONE;
             done_level <= 1'b1;
@@ -210,12 +207,9 @@ module reg_file (
           end
         end
         TEMPLATE: begin
-          // The gate passes the three edges that carry the request through the
-          // wrapper, then read data is taken from the wrapper's register.
+          // Read data is taken from the wrapper's register three edges after
+          // the request, and the wrapper holds it until its next read.
           template_wait <= template_wait + 2'd1;
-          if (template_wait == 2'd2) begin
-            tpl_port0_clock_en <= 1'b0;
-          end
           if (template_wait == 2'd3) begin
             if (!cap_we) begin
               samp_rdata <= tpl_rdata0;

@@ -310,7 +310,7 @@ def clock_domain(inst, cache={}):
             break
         cell = drivers[0].getInst()
         master = cell.getMaster().getName()
-        if cell.getName() == "u_clock_mux.u_combine":
+        if re.fullmatch(r"u_clock_mux\.u_combine_(tx|rx|common)", cell.getName()):
             root = "clk_samp"
             break
         if re.search(r"__s?dlclkp_", master):

@@ -56,6 +56,11 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
 [[allow]]
+what = "latch"
+names = ["u_clock_mux.u_*.u_latch"]
+reason = "each branch gate of the sample clock mux holds its enable in a latch that is open while the branch clock is low, so that the enable changes only while the gate's NAND is shut"
+
+[[allow]]
 what = "unread_input"
 names = ["tx_data[12]", "tx_data[13]", "tx_data[14]", "tx_data[15]"]
 reason = "transmit samples are 12 bits wide and bits 15:12 of tx_data are not stored, as the interface chapter states"
@@ -100,10 +105,9 @@ reason = "a branch of the sample clock mux passes the right to open by toggling 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_mux.enable_s50", "rate_sel"]
+from = ["u_clock_mux.enable_s50"]
 to = ["u_sync_rate.meta"]
-gated_by = ["rate_sel"]
-reason = "the clk_s50 branch enable of the sample clock mux is synchronized into clk_samp as the mode bit, and rate_sel joins it only while rst_samp_n holds the selected branch open"
+reason = "the clk_s50 branch enable of the sample clock mux is synchronized into clk_samp as the mode bit"
 
 [[crossing]]
 scheme = "reset"

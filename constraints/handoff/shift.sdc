@@ -25,11 +25,6 @@ set_case_analysis 0 [get_ports clk_s50]
 # the PHY and host clock pins drive only the test muxes' deselected inputs while test_mode is high, so
 # they start no path; either level gives the same timing
 set_case_analysis 0 [get_ports {clk_phy clk_host}]
-# The mux's scan branch is a sky130_fd_sc_hd__sdlclkp_4 with GATE tied low, opened by SCE from
-# test_mode. OpenSTA takes its GCLK for a constant 0 from GATE and ignores SCE, which would leave
-# every clk_samp register without clk_scan; holding GATE at 1 stands for SCE = 1. OpenSTA warns that
-# the value differs from the tie. In a chip, name the pin through the block's instance.
-set_case_analysis 1 [get_pins u_clock_mux.u_gate_scan/GATE]
 # With test mode the reset ports drive the flops' reset pins directly, so a reset during shift would
 # clear the chains: the tester holds the three resets inactive while it shifts.
 set_case_analysis 1 [get_ports {rst_samp_n rst_phy_n rst_host_n}]

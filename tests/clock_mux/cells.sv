@@ -1,28 +1,24 @@
-module sky130_fd_sc_hd__sdlclkp_4 (
-  input  logic SCE,
-  input  logic GATE,
-  input  logic CLK,
-  output logic GCLK
+module sky130_fd_sc_hd__and2_1 (
+  input  logic A,
+  input  logic B,
+  output logic X
 );
 
-  logic enabled;
-
-  // latch open while CLK is low, as in the kit model
-  always_latch begin
-    if (!CLK)
-      enabled = GATE || SCE;
-  end
-
-  assign GCLK = enabled && CLK;
+  assign X = A && B;
 
 endmodule
 
-module sky130_fd_sc_hd__clkinv_4 (
-  input  logic A,
-  output logic Y
+module sky130_fd_sc_hd__dlxtn_1 (
+  input  logic D,
+  input  logic GATE_N,
+  output logic Q
 );
 
-  assign Y = !A;
+  // transparent while GATE_N is low, as in the kit model
+  always_latch begin
+    if (!GATE_N)
+      Q = D;
+  end
 
 endmodule
 

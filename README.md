@@ -70,7 +70,7 @@ The project needs the machine's installed tools: Yosys (with `read_slang`), Symb
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's pytest, the clock mux proof, then side by side `signoff run --only lock,design,bench,mutants,coverage` and the flow through global placement (without its timing-driven passes), the constraint and floorplan checks and `signoff run --early` on the placed database |
+| `make ci` | The test command: the model's pytest, the clock mux proof and its run on a branch gate without its latch (`tests/clock_mux/fault.sh`), then side by side `signoff run --only lock,design,bench,mutants,coverage` and the flow through global placement (without its timing-driven passes), the constraint and floorplan checks and `signoff run --early` on the placed database |
 | `make vectors` | Writes the bench's vectors in `tests/cases/` from the model |
 | `make bench` | Builds the bench with Verilator and runs its twelve runs |
 | `make place` | Synthesis through detailed placement, with timing reports at ss in av and ghn |
