@@ -2,50 +2,179 @@ source $::env(FLOW_DIR)/setup.tcl
 read_stage 3_5_place
 read_constraints av
 
-# Sign-off holds scan_en and test_mode by case analysis in each mode. The tree is built with them
-# free, so that the clock gates' test enables do not hide a branch from the tree builder.
+# Sign-off holds scan_en and test_mode by case analysis in each mode. The trees are built with them
+# free, so that no branch of the mux hides a sink from the tracing below.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 repair_clock_inverters
 
-# clock gates to the leaves
-# Each block's clock gate is cloned once for every cluster of at most 12 of its sinks within 50 um
-# (half perimeter), and the clone goes to the cluster's middle. The tree then reaches gated and free
-# registers alike, and the gates' own outputs need no tree. Such a cluster loads a gate with at most
-# about 40 fF, which keeps its rising slew under 0.14 ns at the typical corner. With 16 sinks within
-# 60 um it reached 0.153 ns, over the limit of 0.15 ns.
-set cluster_size 12
-set cluster_span [expr {round(50.0 * $dbu)}]
-proc split_sinks {sinks size {span ""}} {
-    if {$span eq ""} {
-        set span $::cluster_span
+# tree settings
+# Every stage of the clk_samp trees is a clkinv_16 that drives at most 0.2 pF. Loads are estimated
+# from pin capacitance and a Steiner estimate of the wire, at met3's 0.215 fF/um above the leaves,
+# which is what the placement estimate takes for clock nets, and at 0.19 fF/um for leaf nets, most
+# of which are routed on met1 and met2. Leaves and stages are filled to 0.175 and 0.18 pF, which
+# leaves room for the estimate's error.
+set stage_cell clkinv_16
+set leaf_load 0.175
+set stage_load 0.180
+set leaf_cap_per_um 0.190e-3
+set upper_cap_per_um 0.215e-3
+set max_fanout 3
+set strip_width 100.0
+
+proc master {name} {
+    return [$::db findMaster sky130_fd_sc_hd__$name]
+}
+
+proc location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+
+# input capacitance in pF of a sink pin at the slow corner
+set pin_caps {}
+proc pin_cap {iterm} {
+    set inst [$iterm getInst]
+    set key "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $::pin_caps $key]} {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        dict set ::pin_caps $key [get_property [$pin liberty_port] capacitance]
     }
-    set xs {}
-    set ys {}
-    foreach sink $sinks {
-        lassign [$sink getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
+    return [dict get $::pin_caps $key]
+}
+
+# wire estimate in um over a driver and its loads
+proc steiner_length {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+    return [expr {($width + $height) * max(1.0, 0.35 * sqrt([llength $points]))}]
+}
+
+# load in pF of a driver at (x, y) on a cluster of {iterm x y cap} entries
+proc net_load {x y cluster cap_per_um} {
+    set load 0.0
+    set points [list [list $x $y]]
+    foreach entry $cluster {
+        set load [expr {$load + [lindex $entry 3]}]
+        lappend points [lrange $entry 1 2]
     }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $size && $width + $height <= $span || [llength $sinks] == 1} {
-        return [list $sinks]
+    return [expr {$load + [steiner_length $points] * $cap_per_um}]
+}
+
+# The driver of a cluster starts at the cluster's middle and moves towards the goal (the middle of
+# the band, or the mux for the last level) as far as its load allows. Every stage is then loaded
+# near the limit, near or far, which balances the paths by stage length rather than by delay cells.
+proc driver_point {cluster goal limit cap_per_um} {
+    set x 0.0
+    set y 0.0
+    foreach entry $cluster {
+        set x [expr {$x + [lindex $entry 1]}]
+        set y [expr {$y + [lindex $entry 2]}]
     }
-    set axis [expr {$width >= $height ? 1 : 2}]
+    set x [expr {$x / [llength $cluster]}]
+    set y [expr {$y / [llength $cluster]}]
+    if {[net_load $x $y $cluster $cap_per_um] > $limit} {
+        return ""
+    }
+    lassign $goal goal_x goal_y
+    set low 0.0
+    set high 1.0
+    if {[net_load $goal_x $goal_y $cluster $cap_per_um] <= $limit} {
+        set low 1.0
+    }
+    for {set step 0} {$step < 12 && $low < 1.0} {incr step} {
+        set middle [expr {($low + $high) / 2}]
+        if {[net_load [expr {$x + $middle * ($goal_x - $x)}] [expr {$y + $middle * ($goal_y - $y)}] $cluster $cap_per_um] <= $limit} {
+            set low $middle
+        } else {
+            set high $middle
+        }
+    }
+    return [list [expr {$x + $low * ($goal_x - $x)}] [expr {$y + $low * ($goal_y - $y)}]]
+}
+
+# leaves
+# Sinks are taken in a serpentine through vertical strips and cut into clusters as each one
+# reaches the leaf load, so that leaves are filled rather than halved.
+proc leaf_clusters {entries} {
+    set strip [expr {round($::strip_width * $::dbu)}]
     set keyed {}
-    foreach sink $sinks {
-        lassign [$sink getAvgXY] found x y
-        lappend keyed [list $sink $x $y]
+    foreach entry $entries {
+        set column [expr {[lindex $entry 1] / $strip}]
+        set y [lindex $entry 2]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $entry]
     }
-    set sorted {}
-    foreach entry [lsort -integer -index $axis $keyed] {
-        lappend sorted [lindex $entry 0]
+    set clusters {}
+    set cluster {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        set entry [lindex $item 2]
+        set trial [concat $cluster [list $entry]]
+        set x 0.0
+        set y 0.0
+        foreach member $trial {
+            set x [expr {$x + [lindex $member 1]}]
+            set y [expr {$y + [lindex $member 2]}]
+        }
+        set count [llength $trial]
+        if {[llength $cluster] && [net_load [expr {$x / $count}] [expr {$y / $count}] $trial $::leaf_cap_per_um] > $::leaf_load} {
+            lappend clusters $cluster
+            set cluster [list $entry]
+        } else {
+            set cluster $trial
+        }
     }
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 $half-1] $size $span] [split_sinks [lrange $sorted $half end] $size $span]]
+    if {[llength $cluster]} {
+        lappend clusters $cluster
+    }
+    return $clusters
+}
+
+# levels above the leaves
+# Nodes are taken from the farthest from the goal, and each joins its nearest free neighbours, up
+# to the fanout, while a driver for them stays within the stage load.
+proc level_clusters {nodes goal} {
+    lassign $goal goal_x goal_y
+    set order {}
+    foreach node $nodes {
+        lappend order [list [expr {abs([lindex $node 1] - $goal_x) + abs([lindex $node 2] - $goal_y)}] $node]
+    }
+    set free {}
+    set index 0
+    foreach item [lsort -real -decreasing -index 0 $order] {
+        dict set free $index [lindex $item 1]
+        incr index
+    }
+    set clusters {}
+    foreach seed [lsort -integer [dict keys $free]] {
+        if {![dict exists $free $seed]} {
+            continue
+        }
+        set node [dict get $free $seed]
+        dict unset free $seed
+        set cluster [list $node]
+        set near {}
+        dict for {key other} $free {
+            lappend near [list [expr {abs([lindex $other 1] - [lindex $node 1]) + abs([lindex $other 2] - [lindex $node 2])}] $key]
+        }
+        foreach item [lsort -real -index 0 $near] {
+            if {[llength $cluster] >= $::max_fanout} {
+                break
+            }
+            set key [lindex $item 1]
+            set trial [concat $cluster [list [dict get $free $key]]]
+            if {[driver_point $trial $goal $::stage_load $::upper_cap_per_um] ne ""} {
+                set cluster $trial
+                dict unset free $key
+            }
+        }
+        lappend clusters $cluster
+    }
+    return $clusters
 }
 
 # A cell placed at a cluster's middle can fall inside an SRAM. It is moved to the nearest point
@@ -63,6 +192,8 @@ proc place_outside_macros {inst x y} {
     set master [$inst getMaster]
     set width [$master getWidth]
     set height [$master getHeight]
+    set x [expr {round($x - $width / 2)}]
+    set y [expr {round($y - $height / 2)}]
     foreach box $::keep_outs {
         lassign $box x0 y0 x1 y1
         if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
@@ -81,260 +212,173 @@ proc place_outside_macros {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-set clones 0
-foreach gate [$block getInsts] {
-    if {![regexp {^cg_\w+\.u_cell$} [$gate getName]]} {
-        continue
-    }
-    set output [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
-        }
-    }
-    set clusters [split_sinks $sinks $cluster_size]
-    set master [$gate getMaster]
-    set index 0
-    foreach cluster $clusters {
-        if {$index == 0} {
-            set cell $gate
-        } else {
-            set cell [odb::dbInst_create $block $master "[$gate getName]_$index"]
-            foreach pin {CLK GATE SCE} {
-                [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block "[$output getName]_$index"]
-            [$cell findITerm GCLK] connect $net
-            foreach sink $cluster {
-                $sink disconnect
-                $sink connect $net
-            }
-            incr clones
-        }
-        set x 0
-        set y 0
-        foreach sink $cluster {
-            lassign [$sink getAvgXY] found sx sy
-            incr x $sx
-            incr y $sy
-        }
-        set count [llength $cluster]
-        $cell setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
-        $cell setPlacementStatus PLACED
-        incr index
-    }
-}
-puts "clock gate clones: $clones"
-
-# converter port branch
-# The converter port flops hang on a branch of their own from the NAND, two inverters with delay
-# cells between them, so that their clock arrives at the early edge of the skew window. An inverter
-# beside the NAND keeps the NAND's load short, and the second one drives the flops from their middle.
-set combine [$block findInst u_clock_mux.u_combine]
-set sample_net [[$combine findITerm Y] getNet]
-lassign [[$combine findITerm Y] getAvgXY] found combine_x combine_y
-set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4] clk_samp_branch]
-set branch_net [odb::dbNet_create $block clk_samp_branch_out]
-$branch_net setSigType CLOCK
-[$branch_buffer findITerm A] connect $sample_net
-[$branch_buffer findITerm Y] connect $branch_net
-$branch_buffer setLocation [expr {$combine_x + round(4.0 * $dbu)}] [expr {$combine_y - [[$branch_buffer getMaster] getHeight]}]
-$branch_buffer setPlacementStatus PLACED
-
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16] clk_samp_port]
-set port_net [odb::dbNet_create $block clk_samp_port]
-$port_net setSigType CLOCK
-[$port_buffer findITerm Y] connect $port_net
-set port_flops 0
-set port_x 0
-set port_y 0
-foreach iterm [$sample_net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(adc_q|dac_q|gain_q)\\?\[\d+\\?\]} [[$iterm getInst] getName]]} {
-        $iterm disconnect
-        $iterm connect $port_net
-        lassign [$iterm getAvgXY] found x y
-        incr port_x $x
-        incr port_y $y
-        incr port_flops
-    }
-}
-if {$port_flops != 30} {
-    error "expected 30 converter port flops on the sample clock, found $port_flops"
-}
-set port_x [expr {$port_x / $port_flops}]
-set port_y [expr {$port_y / $port_flops}]
-$port_buffer setLocation $port_x $port_y
-$port_buffer setPlacementStatus PLACED
-
-# Delay cells between the two inverters stand beside the second one, so that the long net is driven
-# by the branch inverter and each delay cell drives only a few microns.
-set port_delay_cells 1
-set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_2]
-set driver_net $branch_net
-for {set index 0} {$index < $port_delay_cells} {incr index} {
-    set delay [odb::dbInst_create $block $delay_master clk_samp_port_delay_$index]
-    set net [odb::dbNet_create $block clk_samp_port_delay_$index]
+proc add_stage {cell name x y} {
+    set inst [odb::dbInst_create $::block [master $cell] $name]
+    set net [odb::dbNet_create $::block $name]
     $net setSigType CLOCK
-    [$delay findITerm A] connect $driver_net
-    [$delay findITerm X] connect $net
-    $delay setLocation [expr {$port_x + round((8.0 + 6.0 * $index) * $dbu)}] $port_y
-    $delay setPlacementStatus PLACED
-    set driver_net $net
-}
-[$port_buffer findITerm A] connect $driver_net
-puts "converter port flops on their own branch: $port_flops, $port_delay_cells delay cells"
-
-# The free registers of the sample clock get gates too, held open by a tie cell beside each, so
-# that every sink of the tree is a gate and the tree balances one kind of sink.
-set free {}
-foreach iterm [$sample_net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^cg_\w+\.u_cell} [[$iterm getInst] getName]] && [$iterm getInst] ne $branch_buffer} {
-        lappend free $iterm
-    }
-}
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
-set index 0
-foreach cluster [split_sinks $free $cluster_size] {
-    set cell [odb::dbInst_create $block $gate_master "cg_free_$index"]
-    set tie [odb::dbInst_create $block $tie_master "cg_free_${index}_tie"]
-    set high [odb::dbNet_create $block "cg_free_${index}_high"]
-    set low [odb::dbNet_create $block "cg_free_${index}_low"]
-    [$tie findITerm HI] connect $high
-    [$tie findITerm LO] connect $low
-    [$cell findITerm GATE] connect $high
-    [$cell findITerm SCE] connect $low
-    [$cell findITerm CLK] connect $sample_net
-    set net [odb::dbNet_create $block "cg_free_${index}_clk"]
-    [$cell findITerm GCLK] connect $net
-    set x 0
-    set y 0
-    foreach sink $cluster {
-        lassign [$sink getAvgXY] found sx sy
-        incr x $sx
-        incr y $sy
-        $sink disconnect
-        $sink connect $net
-    }
-    set count [llength $cluster]
-    set x [expr {$x / $count - [$gate_master getWidth] / 2}]
-    set y [expr {$y / $count - [$gate_master getHeight] / 2}]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    $tie setLocation [expr {$x - [$tie_master getWidth]}] $y
-    $tie setPlacementStatus PLACED
-    incr index
-}
-puts "gates held open for free registers: $index"
-global_connect
-
-# trunk and root
-# A driver abutting the NAND drives the trunk to the root, which stands over the channel between the
-# macro columns in the middle of the band. The levels below are listed from the gates up: cell,
-# largest cluster and largest span (half perimeter, um). Five inverting levels and the root make
-# six inversions on every path, so the driver is a buffer. The trials behind these figures are in
-# the clock tree record.
-set driver_cell clkbuf_16
-set root_cell clkinv_16
-set levels {
-    clkinv_16 24 250
-    clkinv_16 4 700
-    clkinv_16 4 1500
-    clkinv_16 3 100000
-    clkinv_16 3 100000
-}
-set inverters 0
-foreach cell [concat $driver_cell $root_cell [lmap {cell size span} $levels {set cell}]] {
-    if {[string match *inv* $cell]} {
-        incr inverters
-    }
-}
-if {$inverters % 2} {
-    error "the clk_samp tree has $inverters inverters on each path, an odd count"
+    [$inst findITerm Y] connect $net
+    place_outside_macros $inst $x $y
+    return $inst
 }
 
-proc output_pin {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
+proc drive {inst iterms} {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc input_entry {inst} {
+    set input [$inst findITerm A]
+    lassign [location $input] x y
+    return [list $input $x $y [pin_cap $input]]
+}
+
+# sinks of each mux output
+set groups {tx rx common}
+foreach group $groups {
+    set combine [$block findInst u_clock_mux.u_combine_$group]
+    if {$combine eq "NULL"} {
+        error "no combining gate u_clock_mux.u_combine_$group"
+    }
+    set net [[$combine findITerm Y] getNet]
+    set entries {}
+    set port_entries {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [location $iterm] x y
+        set entry [list $iterm $x $y [pin_cap $iterm]]
+        if {$group eq "common" && [regexp {^(adc_q|dac_q|gain_q)\\?\[\d+\\?\]} [[$iterm getInst] getName]]} {
+            lappend port_entries $entry
+        } else {
+            lappend entries $entry
         }
     }
+    dict set sinks $group $entries
+    dict set combines $group $combine
+    puts "clk_samp $group: [llength $entries] sinks"
+}
+if {[llength $port_entries] != 30} {
+    error "expected 30 converter port flops on the common output, found [llength $port_entries]"
 }
 
-set driver [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$driver_cell] clk_samp_driver]
-set trunk_net [odb::dbNet_create $block clk_samp_trunk]
-$trunk_net setSigType CLOCK
-[$driver findITerm A] connect $sample_net
-[output_pin $driver] connect $trunk_net
-$driver setLocation [expr {$combine_x + round(4.0 * $dbu)}] $combine_y
-$driver setPlacementStatus PLACED
-
+# goals: the middle of the band over the channel between the macro columns, and the mux
 set west_macro [[$block findInst u_txbuf0.u_macro] getBBox]
 set east_macro [[$block findInst u_txbuf1.u_macro] getBBox]
 set south_macro [[$block findInst u_delay.u_macro] getBBox]
-set root_x [expr {([$west_macro xMax] + [$east_macro xMin]) / 2}]
-set root_y [expr {([$south_macro yMax] + [$west_macro yMin]) / 2}]
-set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__$root_cell]
-set root_buffer [odb::dbInst_create $block $root_master clk_samp_root]
-set root_net [odb::dbNet_create $block clk_samp_root]
-$root_net setSigType CLOCK
-[$root_buffer findITerm A] connect $trunk_net
-[output_pin $root_buffer] connect $root_net
-$root_buffer setLocation [expr {$root_x - [$root_master getWidth] / 2}] [expr {$root_y - [$root_master getHeight] / 2}]
-$root_buffer setPlacementStatus PLACED
-puts [format "clk_samp root at (%.1f, %.1f) um" [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+set band_goal [list [expr {([$west_macro xMax] + [$east_macro xMin]) / 2.0}] [expr {([$south_macro yMax] + [$west_macro yMin]) / 2.0}]]
+lassign [location [[$block findInst u_clock_mux.u_combine_common] findITerm Y]] mux_x mux_y
+set mux_goal [list $mux_x $mux_y]
 
-# levels below the root
-# Built from the gates up: each level groups its sinks into clusters, with one cell in the middle of
-# each. The last level's cells hang on the root.
-set sinks {}
-foreach iterm [$sample_net getITerms] {
-    set cell [$iterm getInst]
-    if {[$iterm isInputSignal] && $cell ne $branch_buffer && $cell ne $driver} {
-        lappend sinks $iterm
-    }
-}
-set level 0
-foreach {cell size span} $levels {
-    incr level
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
-    set inputs {}
-    set index 0
-    foreach cluster [split_sinks $sinks $size [expr {round($span * $dbu)}]] {
-        set name "clk_samp_tree_${level}_$index"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block "${name}_out"]
-        $net setSigType CLOCK
-        [output_pin $buffer] connect $net
-        [$buffer findITerm A] connect $root_net
-        set x 0
-        set y 0
-        foreach sink $cluster {
-            lassign [$sink getAvgXY] found sx sy
-            incr x $sx
-            incr y $sy
-            $sink disconnect
-            $sink connect $net
+# Six levels of clkinv_16 hang below each trunk stage: the leaves, four levels drawn to the middle
+# of the band, and a last one drawn to the mux. With the small inverter and the trunk stage, every
+# path has eight inversions after its combining NAND. Each SRAM clock pin has a leaf of its own,
+# since the two pins of a macro lie over 1 mm apart.
+set levels 6
+foreach group $groups {
+    set clusters {}
+    set entries {}
+    foreach entry [dict get $sinks $group] {
+        if {[[[[lindex $entry 0] getInst] getMaster] isBlock]} {
+            lappend clusters [list $entry]
+        } else {
+            lappend entries $entry
         }
-        set count [llength $cluster]
-        place_outside_macros $buffer [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
-        lappend inputs [$buffer findITerm A]
-        incr index
     }
-    puts "sample clock tree level $level: $index of $cell"
-    set sinks $inputs
+    set clusters [concat $clusters [leaf_clusters $entries]]
+    set limit $leaf_load
+    set cap_per_um $leaf_cap_per_um
+    for {set level 1} {$level <= $levels} {incr level} {
+        set goal [expr {$level == $levels ? $mux_goal : $band_goal}]
+        if {$level > 1} {
+            set clusters [level_clusters $nodes $goal]
+        }
+        set nodes {}
+        set index 0
+        set largest 0.0
+        foreach cluster $clusters {
+            set point [driver_point $cluster $goal $limit $cap_per_um]
+            if {$point eq ""} {
+                lassign [lindex $cluster 0] iterm
+                error "clk_samp $group level $level: no driver point within $limit pF for [llength $cluster] loads near [[$iterm getInst] getName]"
+            }
+            set load [net_load {*}$point $cluster $cap_per_um]
+            set largest [expr {max($largest, $load)}]
+            set inst [add_stage $stage_cell clk_samp_${group}_${level}_$index {*}$point]
+            drive $inst [lmap entry $cluster {lindex $entry 0}]
+            lappend nodes [input_entry $inst]
+            incr index
+        }
+        puts [format "clk_samp %s level %d: %d of %s, largest estimated load %.3f pF" $group $level $index $stage_cell $largest]
+        set limit $stage_load
+        set cap_per_um $upper_cap_per_um
+    }
+    dict set tops $group $nodes
 }
+
+# trunk stages
+# A small inverter beside each combining NAND keeps the NAND's load near that of the branch NANDs,
+# and a trunk stage beside it drives the last level. The inverter is a clkinv_8: with a clkinv_4 the
+# high phase at ss came to 6.595 ns, because its fall and the NAND pair's are slower than their rises. The converter port flops hang on a branch of
+# the common trunk stage: five clkinv_16 stages that zigzag beside the flops, each driving one
+# step of wire, and a leaf over the flops, so that their clock has the same eight inversions and
+# arrives a little ahead of the latest sink.
+set port_step 450.0
+set port_x 0.0
+set port_y 0.0
+foreach entry $port_entries {
+    set port_x [expr {$port_x + [lindex $entry 1]}]
+    set port_y [expr {$port_y + [lindex $entry 2]}]
+}
+set port_x [expr {$port_x / 30}]
+set port_y [expr {$port_y / 30}]
+foreach group $groups {
+    set combine [dict get $combines $group]
+    lassign [location [$combine findITerm Y]] combine_x combine_y
+    set small [add_stage clkinv_8 clk_samp_${group}_drive [expr {$combine_x + 4.0 * $dbu}] $combine_y]
+    [$small findITerm A] connect [[$combine findITerm Y] getNet]
+    set trunk [add_stage $stage_cell clk_samp_${group}_trunk [expr {$combine_x + 10.0 * $dbu}] $combine_y]
+    drive $small [list [$trunk findITerm A]]
+    set loads [dict get $tops $group]
+    if {$group eq "common"} {
+        set driver $trunk
+        for {set stage 1} {$stage <= 5} {incr stage} {
+            set x [expr {$port_x + ($stage % 2) * $port_step * $dbu}]
+            set inst [add_stage $stage_cell clk_samp_port_$stage $x [expr {$port_y + 10.0 * $dbu}]]
+            if {$driver eq $trunk} {
+                lappend loads [input_entry $inst]
+            } else {
+                drive $driver [list [$inst findITerm A]]
+            }
+            set driver $inst
+        }
+        set leaf [add_stage $stage_cell clk_samp_port $port_x $port_y]
+        drive $driver [list [$leaf findITerm A]]
+        drive $leaf [lmap entry $port_entries {lindex $entry 0}]
+        drive $trunk [list [[$block findInst clk_samp_port_1] findITerm A]]
+    }
+    drive $trunk [lmap entry [dict get $tops $group] {lindex $entry 0}]
+    lassign [location [$trunk findITerm Y]] trunk_x trunk_y
+    set load [net_load $trunk_x $trunk_y $loads $upper_cap_per_um]
+    puts [format "clk_samp %s trunk stage: %d loads, estimated %.3f pF" $group [llength $loads] $load]
+    if {$load > 0.2} {
+        error "clk_samp $group: the trunk stage's estimated load $load pF is over 0.2 pF"
+    }
+}
+puts "converter port flops on their own branch: 30, five stages and a leaf"
 global_connect
 
-# The trunk, the root's net and every level above the gates' own run at twice the width and
+# The trunk stages, the port branch and the levels above the leaves run at twice the width and
 # spacing on met3 and met4, which halves their resistance and keeps neighbours off these long nets.
 create_ndr -name clk_trunk \
     -width {li1 *1 met1 *1 met2 *1 met3 *2 met4 *2 met5 *1} \
     -spacing {li1 *1 met1 *1 met2 *1 met3 *2 met4 *2 met5 *1}
 set wide 0
 foreach net [$block getNets] {
-    if {[regexp {^clk_samp_(trunk|root|tree_([2-9]|\d\d)_\d+_out)$} [$net getName]]} {
+    if {[regexp {^clk_samp_(\w+_(trunk|[2-9]_\d+)|port_\d)$} [$net getName]]} {
         assign_ndr -ndr clk_trunk -net [$net getName]
         incr wide
     }
@@ -349,10 +393,10 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets {clk_p
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
-# legalize the tree cells, then hold the trunk, root and port branch where they stand
+# legalize the tree cells, then hold them where they stand
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[regexp {^clk_samp_(driver|root|branch|port)} [$inst getName]]} {
+    if {[regexp {^clk_samp_} [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }

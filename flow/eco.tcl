@@ -279,7 +279,8 @@ if {[llength $chain] > 0} {
 # on the layout of commit 3070e08 that net reached 1.70 ns of slew at the sample clock mux. Repair
 # leaves the net alone (see the top of this script), and a repeater is put here instead, at the
 # point where the net branches: straight above the port buffer, level with the middle one of its
-# five loads. All five loads hang from it, so that the scan clock reaches the PHY and host roots and
+# ten loads (four test muxes, and the latch and NAND of each output's scan branch). All of them hang
+# from it, so that the scan clock reaches the PHY and host roots and
 # the sample clock mux through the same two stages, and the difference between their arrivals is
 # still that of the three branch wires alone.
 proc scan_clock_repeater {} {
@@ -304,12 +305,12 @@ proc scan_clock_repeater {} {
             lappend rows [lindex [[$iterm getInst] getLocation] 1]
         }
     }
-    if {[llength $loads] != 5} {
-        error "eco: the scan clock's port buffer [$port_buffer getName] drives [llength $loads] loads, not the five test mux and clock gate inputs: $loads"
+    if {[llength $loads] != 10} {
+        error "eco: the scan clock's port buffer [$port_buffer getName] drives [llength $loads] loads, not the four test muxes and the three scan branch latches and NANDs: $loads"
     }
     set dbu [$block getDbUnitsPerMicron]
     set x [lindex [$port_buffer getLocation] 0]
-    set y [lindex [lsort -integer $rows] 2]
+    set y [lindex [lsort -integer $rows] 5]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$net getName] -load_pins [get_pins $loads] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_scan_repeater
     puts "eco: scan clock repeater at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um for $loads"

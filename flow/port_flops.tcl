@@ -50,11 +50,33 @@ set mux_y [expr {([lindex $pin_y 0] + [lindex $pin_y 1]) / 2}]
 set moved 0
 foreach inst [$block getInsts] {
     if {[string match u_clock_mux.* [$inst getName]]} {
-        $inst setLocation $mux_x $mux_y
+        $inst setLocation $mux_x [expr {$mux_y - round(12.0 * $dbu)}]
         incr moved
     }
 }
 puts "clock mux cells moved to the west end of the band: $moved"
+
+# Each output's gates stand in a row of their own, each latch beside its NAND and the branch NANDs
+# beside the combining NAND, so that the NAND pair sees short, equal wires.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+set mux_row_y [expr {$row_origin + ($mux_y - $row_origin) / $row_height * $row_height}]
+set row 0
+foreach group {tx rx common} {
+    set x $mux_x
+    set y [expr {$mux_row_y + 2 * $row * $row_height}]
+    foreach name [list u_${group}_s75.u_enable u_${group}_s75.u_latch u_${group}_s75.u_nand \
+                      u_${group}_s50.u_enable u_${group}_s50.u_latch u_${group}_s50.u_nand \
+                      u_${group}_scan.u_enable u_${group}_scan.u_latch u_${group}_scan.u_nand u_combine_$group] {
+        set inst [$block findInst u_clock_mux.$name]
+        if {$inst eq "NULL"} {
+            error "no mux cell u_clock_mux.$name"
+        }
+        $inst setLocation $x $y
+        set x [expr {$x + [[$inst getMaster] getWidth] + round(0.46 * $dbu)}]
+    }
+    incr row
+}
 
 # SRAM port flops beside their pins
 # Every flop that drives an SRAM input or samples an SRAM output goes 10 um outside the macro edge

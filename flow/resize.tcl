@@ -22,6 +22,9 @@ foreach {port cell} {clk_s75 clkbuf_8 clk_s50 clkbuf_8 clk_scan clkbuf_16} {
         -location [list [expr {($x + round(8.0 * $dbu)) / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# The mux's latches and NANDs are matched in kind, size and load, so repair leaves them as they are.
+set_dont_touch [get_cells {u_clock_mux.u_tx_s75.u_latch u_clock_mux.u_tx_s75.u_nand u_clock_mux.u_tx_s50.u_latch u_clock_mux.u_tx_s50.u_nand u_clock_mux.u_tx_scan.u_latch u_clock_mux.u_tx_scan.u_nand u_clock_mux.u_rx_s75.u_latch u_clock_mux.u_rx_s75.u_nand u_clock_mux.u_rx_s50.u_latch u_clock_mux.u_rx_s50.u_nand u_clock_mux.u_rx_scan.u_latch u_clock_mux.u_rx_scan.u_nand u_clock_mux.u_common_s75.u_latch u_clock_mux.u_common_s75.u_nand u_clock_mux.u_common_s50.u_latch u_clock_mux.u_common_s50.u_nand u_clock_mux.u_common_scan.u_latch u_clock_mux.u_common_scan.u_nand u_clock_mux.u_combine_*}]
+
 # The branch test muxes of the sample clock mux clock its own select and handover flops directly.
 replace_cell u_clock_mux.u_test_mux_s75.u_cell sky130_fd_sc_hd__mux2_4
 replace_cell u_clock_mux.u_test_mux_s50.u_cell sky130_fd_sc_hd__mux2_4

@@ -59,14 +59,14 @@ set period [expr {[$clock period] * 1e9}]
 set edge_time [dict create rise [expr {[$clock time rise] * 1e9}] fall [expr {[$clock time fall] * 1e9}]]
 
 # latest arrival of each transition at the pin, from the clk_samp edge that causes it
-proc latency {pin transition} {
+proc latency {pin transition {corner slow}} {
     global edge_time
     set latest ""
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator $transition max]
     while {[$paths has_next]} {
         set path [$paths next]
-        if {![regexp {^\S+ slow \S+ clk_samp ([v^]) \(clock prop\)} [$path tag] -> mark]} {
+        if {![regexp "^\\S+ $corner \\S+ clk_samp (\[v^\]) \\(clock prop\\)" [$path tag] -> mark]} {
             continue
         }
         set time [expr {[$path arrival] * 1e9 - [dict get $edge_time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
@@ -78,12 +78,44 @@ proc latency {pin transition} {
     return $latest
 }
 
+# mux output of each sink, by its clock net's drivers up to a combining NAND
+set block [ord::get_db_block]
+set group_of_net {}
+proc group_of {net} {
+    global group_of_net
+    set walked {}
+    set group "none"
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[dict exists $group_of_net [$net getName]]} {
+            set group [dict get $group_of_net [$net getName]]
+            break
+        }
+        lappend walked [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[regexp {^u_clock_mux\.u_combine_(\w+)$} [$inst getName] -> group]} {
+            break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || $input eq "" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    foreach name $walked {
+        dict set group_of_net $name $group
+    }
+    return $group
+}
+
 # sinks
 set sinks [all_registers -clock_pins -clock clk_samp]
 set macro_pins 0
 set flop_pins 0
-set rise_times {}
-set fall_times {}
+set times {}
 set unclocked {}
 foreach pin $sinks {
     set name [get_full_name $pin]
@@ -92,20 +124,26 @@ foreach pin $sinks {
     } else {
         incr flop_pins
     }
-    set rise [latency $pin rise]
-    set fall [latency $pin fall]
-    if {$rise eq "" || $fall eq ""} {
+    set entry [list $name]
+    foreach corner {slow fast} {
+        foreach transition {rise fall} {
+            lappend entry [latency $pin $transition $corner]
+        }
+    }
+    if {"" in $entry} {
         lappend unclocked $name
         continue
     }
-    lappend rise_times [list $rise $name]
-    lappend fall_times [list $fall $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    lappend entry [group_of [$iterm getNet]] $iterm
+    lappend times $entry
 }
 
 # A sink count far below the design's own means the clock was cut or not found, so the minimum is
 # tied to the macros and to half of all register clock pins.
 set macros 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         incr macros
     }
@@ -119,15 +157,50 @@ if {$macros < 9 || $macro_pins != 2 * $macros || $flop_pins < $registers / 2} {
     set failed 1
 }
 if {[llength $unclocked]} {
-    lappend lines "sinks: FAIL ([llength $unclocked] sinks without a clk_samp arrival at the slow corner, first [lindex $unclocked 0])"
+    lappend lines "sinks: FAIL ([llength $unclocked] sinks without a clk_samp arrival at both corners, first [lindex $unclocked 0])"
     set failed 1
 }
 
-# insertion and skew, late arrivals with the mode's derates
-if {[llength $rise_times]} {
-    set ordered [lsort -real -index 0 $rise_times]
-    lassign [lindex $ordered end] latest latest_pin
-    lassign [lindex $ordered 0] earliest earliest_pin
+# each mux output's tree
+foreach group {tx rx common none} {
+    set rises {}
+    foreach entry $times {
+        if {[lindex $entry 5] eq $group} {
+            lappend rises [list [lindex $entry 1] [lindex $entry 0]]
+        }
+    }
+    if {![llength $rises]} {
+        continue
+    }
+    set ordered [lsort -real -index 0 $rises]
+    lappend lines [format "tree %s: %d sinks, rise at ss %.3f to %.3f ns (latest %s)" $group [llength $rises] \
+        [lindex $ordered 0 0] [lindex $ordered end 0] [lindex $ordered end 1]]
+    if {$group eq "none"} {
+        lappend lines "tree: FAIL ([llength $rises] sinks behind no combining NAND)"
+        set failed 1
+    }
+}
+
+# converter port flops, which hang on a branch of the common tree
+set port_rises {}
+foreach entry $times {
+    if {[regexp {^(adc_q|dac_q|gain_q)} [lindex $entry 0]]} {
+        lappend port_rises [lindex $entry 1]
+    }
+}
+if {[llength $port_rises]} {
+    set port_rises [lsort -real $port_rises]
+    lappend lines [format "converter port flops: %d, rise at ss %.3f to %.3f ns" [llength $port_rises] [lindex $port_rises 0] [lindex $port_rises end]]
+}
+
+# insertion and skew over every sink, late arrivals at ss with the mode's derates
+if {[llength $times]} {
+    set ordered [lsort -real -index 1 $times]
+    set latest [lindex $ordered end 1]
+    set latest_pin [lindex $ordered end 0]
+    set latest_iterm [lindex $ordered end 6]
+    set earliest [lindex $ordered 0 1]
+    set earliest_pin [lindex $ordered 0 0]
     set skew [expr {$latest - $earliest}]
     set verdict [expr {$latest <= 3.0 ? "PASS" : "FAIL"}]
     lappend lines [format "insertion: %.3f ns at %s, limit 3.000 ns: %s" $latest $latest_pin $verdict]
@@ -137,31 +210,74 @@ if {[llength $rise_times]} {
     set failed [expr {$failed || $verdict eq "FAIL"}]
 }
 
-# Phases at each sink with a 50% duty at the source. Both edges take their late arrival, because
-# they cross the same cells and an early and late mix would count variation that no single path has.
-set high_worst ""
-set low_worst ""
-foreach rise_entry $rise_times fall_entry $fall_times {
-    set name [lindex $rise_entry 1]
-    set high [expr {$period / 2 + [lindex $fall_entry 0] - [lindex $rise_entry 0]}]
-    set low [expr {$period - $high}]
-    if {$high_worst eq "" || $high < [lindex $high_worst 0]} {
-        set high_worst [list $high $name]
+# Phases at each sink with a 50% duty at the source, at ss and at ff. Both edges take their late
+# arrival, because they cross the same cells and an early and late mix would count variation that
+# no single path has.
+foreach corner {slow fast} offset {1 3} label {ss ff} {
+    set high_worst ""
+    set low_worst ""
+    foreach entry $times {
+        set name [lindex $entry 0]
+        set high [expr {$period / 2 + [lindex $entry $offset+1] - [lindex $entry $offset]}]
+        set low [expr {$period - $high}]
+        if {$high_worst eq "" || $high < [lindex $high_worst 0]} {
+            set high_worst [list $high $name]
+        }
+        if {$low_worst eq "" || $low < [lindex $low_worst 0]} {
+            set low_worst [list $low $name]
+        }
     }
-    if {$low_worst eq "" || $low < [lindex $low_worst 0]} {
-        set low_worst [list $low $name]
+    if {$high_worst eq ""} {
+        lappend lines "clock_report: FAIL (no sink has a clk_samp arrival)"
+        set failed 1
+        break
     }
-}
-if {$high_worst ne ""} {
     foreach phase {high low} worst [list $high_worst $low_worst] {
         lassign $worst width name
         set verdict [expr {$width >= 6.6 ? "PASS" : "FAIL"}]
-        lappend lines [format "%s phase: %.3f ns at %s of a %.3f ns period, limit 6.600 ns: %s" $phase $width $name $period $verdict]
+        lappend lines [format "%s phase at %s: %.3f ns at %s of a %.3f ns period, limit 6.600 ns: %s" $phase $label $width $name $period $verdict]
         set failed [expr {$failed || $verdict eq "FAIL"}]
     }
-} else {
-    lappend lines "clock_report: FAIL (no sink has a clk_samp arrival)"
-    set failed 1
+}
+
+# stages of the latest path at ss, from the combining NAND to the sink, with the rising sink edge
+if {[llength $times]} {
+    array set scene_keys {-scene slow}
+    set corner [sta::parse_scene_required scene_keys]
+    set load $latest_iterm
+    set stages {}
+    set transition rise
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$load getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            break
+        }
+        set cell [$driver getInst]
+        set cell_name [$cell getName]
+        set out_pin [get_pins "$cell_name/[[$driver getMTerm] getName]"]
+        set arrival [latency $out_pin $transition]
+        set capacitance [expr {[[get_nets [$net getName]] capacitance $corner max] * 1e12}]
+        set master [regsub {^sky130_fd_sc_hd__} [[$cell getMaster] getName] {}]
+        set input [expr {[regexp {^u_clock_mux\.u_combine_} $cell_name] ? "" : [$cell findITerm A]}]
+        set delay ""
+        if {$input ne "" && $input ne "NULL"} {
+            set in_transition [expr {$transition eq "rise" ? "fall" : "rise"}]
+            set delay [expr {$arrival - [latency [get_pins "$cell_name/A"] $in_transition]}]
+        }
+        set stages [linsert $stages 0 [list $cell_name $master $capacitance $arrival $delay $transition]]
+        if {$input eq "" || $input eq "NULL"} {
+            break
+        }
+        set load $input
+        set transition [expr {$transition eq "rise" ? "fall" : "rise"}]
+    }
+    lappend lines "latest path at ss (stage, cell, load, output edge, arrival, delay from its input):"
+    foreach stage $stages {
+        lassign $stage cell_name master capacitance arrival delay transition
+        lappend lines [format "  %-28s %-10s %6.3f pF %s %6.3f ns %s" $cell_name $master $capacitance $transition $arrival \
+            [expr {$delay eq "" ? "" : [format "%6.3f ns" $delay]}]]
+    }
 }
 
 lappend lines [expr {$failed ? "clock_report: FAIL ($mode)" : "clock_report: PASS ($mode)"}]
