@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a failing case were kept. Findings R1 to R15 come from that review, and S1 to S6 from the same review of the specification that followed. F1 was found later by the project's four-state simulation of the RTL. Every finding of those is fixed, in :doc:`specification`, :doc:`interface` and :doc:`floorplan`, R15 in the pipeline of ``det_matched`` and F1 in the reset value of ``CTRL``. C1 was found by the sign-off tool's crossings check on the placed database and is fixed in the clock mux. P1 to P5 come from the review of the plan after the first full layout, and T1 to T7 from the review of the second pass's clock tree and floorplan before it was built.
+The architecture was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown by a failing case were kept. Findings R1 to R15 come from that review, and S1 to S6 from the same review of the specification that followed. F1 was found later by the project's four-state simulation of the RTL. Every finding of those is fixed, in :doc:`specification`, :doc:`interface` and :doc:`floorplan`, R15 in the pipeline of ``det_matched`` and F1 in the reset value of ``CTRL``. C1 was found by the sign-off tool's crossings check on the placed database and is fixed in the clock mux. P1 to P5 come from the review of the plan after the first full layout, and T1 to T7 from the review of the second pass's clock tree and floorplan before it was built. D1 to D5 come from the review of the plan's release 2.0 clocking (latch and NAND branch gates, gating in the mux, one tree for each mux output), and E1 to E12 from the review of its concrete mux cells, trees and floorplan, worked through with the Liberty tables at each stage's own input slew and load, before the trees were built.
 
 The cover names the bench run or the check of :doc:`verification` that shows the fix. All twelve bench runs pass on the RTL of commit 29ae17f (``signoff --only design,bench``). A check marked planned does not exist yet.
 
@@ -27,7 +27,7 @@ The cover names the bench run or the check of :doc:`verification` that shows the
    * - R3
      - A template write during a 2 ms AV transmit frame waits for the end of the frame, because port 0 of ``u_template`` sits behind the receive clock gate, and the host cannot even write ``DIR_REQ`` back.
      - Serious
-     - Port 0 of ``u_template`` has its own clock gate, opened while a template access is pending.
+     - Port 0 of ``u_template`` has its own clock gate, opened while a template access is pending. From release 2.0 it is on the mux's common output, which runs in both directions.
      - ``registers``
    * - R4
      - With the guard strip after the 8-bit scaling, ADC codes 32 to 47 reach the PHY as one value.
@@ -190,6 +190,91 @@ The cover names the bench run or the check of :doc:`verification` that shows the
      - Minor
      - Fixed. The delay cell stands beside the port inverter and drives a few microns. The port flops see the clock at 2.38 to 2.54 ns after the tree.
      - The clock report's earliest sink after the tree and after routing
+   * - D1
+     - A separate gate's NAND into a ``clkinv_16`` cut the high phase to 6.544 ns at every sink at ss, with the opposite sign at ff.
+     - Serious
+     - Gating moved into the mux: each output has its own branch gates and combining NAND, and no other gate is kept.
+     - Both phases at every sink at ss and ff (``scripts/clock_report.tcl``), and the gate-level rate switch at both corners
+   * - D2
+     - At 0.25 pF stages the latest sink came to 3.00 to 3.04 ns derated.
+     - Serious
+     - Stages and leaves of at most 0.2 pF, no gate stage.
+     - The clock report after the tree and after routing, with each stage's load and delay on the latest path
+   * - D3
+     - One leaf for both clock pins of an SRAM, over 1 mm apart, carried 0.33 pF.
+     - Minor
+     - A leaf for each SRAM clock pin.
+     - Sign-off's clocks check at the typical corner
+   * - D4
+     - The mux's share of the duty-cycle allowance held only near a 0.15 ns pin slew.
+     - Minor
+     - One 67 ps allowance for each whole path, at the slew that the built clock input net gives.
+     - Both phases at every sink at ss and ff
+   * - D5
+     - A ``rate_sel`` change while ``rst_samp_n`` was asserted gave a 0.1 ns low phase through the reset hold.
+     - Minor
+     - Every branch is closed while ``rst_samp_n`` is asserted, and the selected branch opens through the normal handshake after the release.
+     - The clock mux proof with ``rate_sel`` free during reset (``tests/clock_mux/run.sh``), and the bench's reset runs
+   * - E1
+     - The first tree script built levels from the sinks up until at most four nodes fitted in 0.18 pF. Four ``clkinv_16`` inputs are 0.153 pF, so they would have to lie within 180 um, and every group spans 1.6 to 2.2 mm. A replay on the placed sinks stalled at 5 to 7 nodes and went on adding stages, and halving left leaves of 0.002 to 0.18 pF.
+     - Serious
+     - Leaves are filled to the load in a serpentine through strips, and each level joins each node with its nearest neighbours while a driver stays within the stage load. The level count is fixed at six below the trunk stage.
+     - ``flow/cts.tcl`` log (level counts and largest loads) and the clock report after the tree
+   * - E2
+     - With trunks chosen by reach and fanout three, RX needs ten inversions, and the latest sink then comes to 3.29 ns in av and 3.34 to 3.37 ns in ghn derated. Equal level counts alone leave a lightly loaded stage 0.17 ns faster than a full one.
+     - Serious
+     - Eight inversions on every path: the small inverter, one trunk stage and six levels. Each driver moves from its loads' middle towards the middle of the band (the mux for the last level) until its load reaches the limit, so far and near stages carry about the same load, and far sinks are balanced by stage length. The template host port stays on the common output, since it must run in both directions, and its leaf reaches it by length.
+     - The clock report after the tree and after routing in av and ghn
+   * - E3
+     - The port branch of ``clkinv_2`` stages from the small inverter put the port flops at 1.80 ns against a latest sink at 2.77 ns (0.97 ns of skew), with a 6.591 ns high phase at ss.
+     - Serious
+     - The branch taps the common trunk stage and is built of ``clkinv_16`` stages, each driving one step of wire, and a leaf over the flops.
+     - The clock report's port flop line, sign-off's port budgets
+   * - E4
+     - The ECO stage required exactly five loads on the scan clock's port buffer, and the new mux gives it ten.
+     - Serious
+     - The stage takes the four test muxes and the latch and NAND of each scan branch, and puts the repeater level with the middle one.
+     - The ECO stage's log and sign-off's slew check in shift
+   * - E5
+     - The latency budget left out the ``clkbuf_8`` behind each converter clock pin (0.30 ns at ss), and the NAND pair does not cancel: 36 to 55 ps of edge mismatch at ss, about half the allowance.
+     - Minor
+     - The buffer is in the budget of :doc:`floorplan`. The small inverter is a ``clkinv_8``, whose fall and rise offset the pair's mismatch at ss.
+     - Both phases at every sink at ss and ff
+   * - E6
+     - OpenSTA merges the slew of a NAND's tied-high input into its output slew, computed at input slew 0, which moves a phase by about 15 ps against the cells' own behaviour.
+     - Minor
+     - Kept, since it errs towards a shorter phase at the mux and is within the allowance.
+     - The clock report's phases
+   * - E7
+     - The resize stage resized the clk_s75 latches, so the branches were no longer alike, and all 48 mux cells were put at one point among the port flops.
+     - Minor
+     - The latches and NANDs are kept from repair, and each output's gates stand in a row of their own at the west end of the band.
+     - Netlist of ``u_clock_mux`` after every stage, gated-clock hold at ff in sign-off
+   * - E8
+     - Trunk stages of 800 um on met3 carried 0.21 pF in the placement estimate.
+     - Minor
+     - Every stage's load is estimated at met3's 0.215 fF/um and filled to 0.18 pF at most.
+     - Each stage's load in the clock report
+   * - E9
+     - The gate-level rate switch still named the old gate pins.
+     - Minor
+     - The run takes back the new case analysis and measures each mux output and the latest sink of each tree.
+     - ``scripts/rate_switch_gate.sh`` at ss and ff
+   * - E10
+     - The specification and the floorplan chapter described the old mux, a clock running through reset, and the old tree.
+     - Minor
+     - Both chapters describe the new mux and trees.
+     - This chapter's cover, by reading
+   * - E11
+     - A reset asserted as a branch latch closes can leave one short pulse on the three outputs.
+     - Minor
+     - Not changed. Every register of the domain is being reset asynchronously at that moment and every SRAM port is deselected by the reset itself, so no state outlives the pulse. Listed below as a known weakness.
+     - None
+   * - E12
+     - In shift, chain hops from the port flops into the tree see the port branch's offset; capture's enable path into the scan branch latches is timed in no mode.
+     - Minor
+     - The port branch now arrives within 0.6 ns of the tree, and shift repair mends the hops. Capture stays unconstrained as a mode, as before.
+     - Shift hold at ff in sign-off
 
 Known weaknesses
 ----------------
@@ -224,6 +309,9 @@ The following were found after the review. Each row says what became of it.
    * - The hand-off shift SDC counted every strobed port from one mean ``clk_scan`` arrival.
      - Once the ``clk_samp`` registers are timed, that mean (6.518 ns at ss, 2.375 ns at ff) lies well after the clocks of the ``clk_phy`` and ``clk_host`` port registers and of the converter port flops, so the output hold budgets failed, and OpenSTA also checked hold at the scan flops' functional D inputs, which are not selected while ``scan_en`` is high. Since commit 6aca366 the hand-off SDC moves each port group's budgets to the pin by the mean arrival at its own registers, holds the resets inactive and takes the hold relation off those D inputs as the block's constraints do.
      - Before: worst hold -1.939 ns at ss, -0.866 ns at ff (``runs/release_1_1.rst``). After, on the release 1.1 layout: the check passes, worst hold +0.494 ns at ss and +0.148 ns at ff; on the build of commit 4a3b122, +0.480 ns at ss and +0.141 ns at ff (``runs/shift_constraints.rst``)
+   * - A reset asserted while a branch latch of the clock mux closes can leave one short pulse on the three outputs (E11).
+     - The pulse reaches registers that are being reset at the same moment and SRAM ports that the reset deselects, so no state outlives it. The proof assumes no such timing.
+     - None measured
    * - The timing models do not carry the bounds on the asynchronous inputs.
      - The resets, ``mains_zc``, ``rate_sel`` and ``scan_in`` are bounded only by a maximum delay from the pin, with no input delay. Around the model, whose arcs at those pins are setup checks against a clock, OpenSTA lists them as unconstrained, so only flat timing checks those bounds.
      - 13 inputs in av and ghn at every corner (hand-off SDC check, ``make views`` on the release build)

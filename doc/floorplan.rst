@@ -244,75 +244,63 @@ Note that ``addr1[8:7]`` lie on the port 0 edge, 616 um from the west edge of th
 Clock distribution
 ------------------
 
-The ``clk_samp`` mux stands at the west end of the band beside the converter clock pins. A ``clkbuf_16`` abutting its NAND (``clk_samp_driver``) drives a trunk of about 1 mm to the root, a ``clkinv_16`` (``clk_samp_root``) over the channel between the macro columns in the middle of the band, at (873, 1,887) um. Five levels of ``clkinv_16`` hang below the root, built from the leaf gates up, so every path from the NAND to a leaf gate holds six inverters and keeps the clock's polarity. The trunk, the root's net and every level above the last run on a rule of twice the width and spacing on met3 and met4. The ECO stage of commit 86c1a30 takes that rule off and routes the whole design again, so the final layout of that flow has these nets at the default width (``runs/routing.rst``).
+The ``clk_samp`` mux stands at the west end of the band beside the converter clock pins. It has an output for each clock group (TX, RX and common), and each output's four gates, three branch gates of a latch and a NAND and the combining NAND, stand in a row of their own, so that the NAND pair sees short and equal wires. Each output has a tree of its own, built by ``flow/cts.tcl``. A ``clkinv_8`` beside the combining NAND drives a trunk stage, a ``clkinv_16`` beside it, and six levels of ``clkinv_16`` hang below that. Every path therefore holds eight inverters after its combining NAND and keeps the clock's polarity.
 
-Only the SRAM port flops, their read buffers and clock gates lie outside the band, because soft blockages hold all other logic out of the channels and strips beside the banks. The farthest ``clk_samp`` sink, ``clk1`` of ``u_template``, then lies 2.13 mm from the root. The far macro of the west column in each bank is turned so that its farther clock pin faces the channel between its rows, which brings ``clk0`` of ``u_txbuf2`` and ``u_prod1`` from 2.05 to 1.68 mm.
+The leaves are filled to an estimated 0.175 pF, taking the sinks in a serpentine through 100 um strips, and each SRAM clock pin has a leaf of its own, since the two pins of a macro lie over 1 mm apart. Each level above joins every node with its nearest neighbours, three at most, while a driver for them stays within 0.18 pF. Every driver then moves from the middle of its loads towards the middle of the band over the channel between the macro columns (towards the mux for the sixth level) as far as its load allows. Far and near stages thus carry about the same load, and far sinks are balanced against near ones by stage length rather than by delay cells. Loads are estimated from the pins and a Steiner estimate of the wire at met3's 0.215 fF per um above the leaves and 0.19 fF per um on leaf nets. The trunk stages, the port branch and the levels above the leaves run on a rule of twice the width and spacing on met3 and met4.
 
-Every ``clk_samp`` sink is a clock gate. Each block gate (``cg_*``) is cloned once for every cluster of at most 12 of its sinks within 50 um and placed at the cluster's middle. Registers that no block gate covers get gates of their own (``cg_free_*``) held open by a tie cell. A gate then drives at most about 40 fF, which keeps its rising slew under the 150 ps clock pin limit at the typical corner. The 30 converter port flops hang on a branch of their own: a ``clkinv_4`` at the NAND, a ``clkdlybuf4s50_2`` and a ``clkinv_16`` at the flops' middle. The tree builder builds the ``clk_phy`` and ``clk_host`` trees.
+The 30 converter port flops hang on a branch of the common trunk stage: five ``clkinv_16`` stages that zigzag beside the flops, each driving 450 um of wire, and a ``clkinv_16`` leaf over the flops. The branch has the same eight inverters and puts the flops a little ahead of the latest sink, within the 0.6 ns skew and under the 2.5 ns that the output budget allows. The tree builder builds the ``clk_phy`` and ``clk_host`` trees.
+
+Only the SRAM port flops and their read buffers lie outside the band, because soft blockages hold all other logic out of the channels and strips beside the banks. The far macro of the west column in each bank is turned so that its farther clock pin faces the channel between its rows.
 
 Latency budget
 ~~~~~~~~~~~~~~
 
-Each stage's delay below is read from the ss Liberty at that stage's own input slew and load (OpenSTA on the tree of the second-pass floorplan with placement parasitics, latest sink ``u_template.din0[23]``, rising edge at the ``clk_s75`` pin). Wire adds 0.215 fF per um on met3 and 0.148 fF per um on met4 to the pins of each net.
+The mux stages below are computed from the ss Liberty at each stage's own input slew and load, with the clock pin driven by the ``buf_4`` of the constraints and modelled wires, and carry the 5% late derate. The tree stages are those of the latest path of the tree of commit 0d00664 after the clock tree stage, from ``scripts/clock_report.tcl`` with placement parasitics in av.
 
 .. list-table:: ``clk_samp`` latency to the latest sink at ss, av
    :header-rows: 1
-   :widths: 40 14 14 16 16
+   :widths: 46 14 20 20
 
    * - Stage
      - Load (pF)
-     - Input slew (ns)
-     - Delay (ns)
+     - Delay, rise / fall (ns)
      - Arrival (ns)
-   * - Pin, input buffer ``clkbuf_8``
+   * - Pin, ``buf_4`` driver
+     - 0.006
+     - 0.030 / 0.024
+     - 0.03
+   * - Input buffer ``clkbuf_8``
+     - 0.047
+     - 0.299 / 0.302
+     - 0.33
+   * - Branch NAND ``nand3_4``
      - 0.012
-     - 0.071
-     - 0.28
-     - 0.28
-   * - Branch gate ``sdlclkp_4``
-     - 0.014
-     - 0.066
-     - 0.34
-     - 0.62
-   * - Branch inverter ``clkinv_4``
-     - 0.010
-     - 0.106
-     - 0.10
-     - 0.72
-   * - NAND ``nand3_4``
-     - 0.021
-     - 0.052
-     - 0.13
-     - 0.85
-   * - Driver ``clkbuf_16``, trunk and root
-     - 0.259
-     - 0.149
-     - 0.53
-     - 1.39
-   * - Root ``clkinv_16``, four inverters
-     - 0.668
-     - 0.403
-     - 0.75
-     - 2.14
-   * - Five levels ``clkinv_16``
-     - 0.08 to 0.44
-     - 0.11 to 0.71
-     - 2.19
-     - 4.33
-   * - Leaf gate ``sdlclkp_4``, ten sinks
-     - 0.028
-     - 0.114
-     - 0.42
-     - 4.75
-   * - Latest sink with the 5% late derate
+     - 0.178 / 0.132
+     - 0.51
+   * - Combining NAND ``nand3_4``
+     - 0.012
+     - 0.144 / 0.159
+     - 0.65
+   * - Small inverter ``clkinv_8`` (measured from here on)
+     - 0.042
+     - 0.159
+     - 0.90
+   * - Trunk stage ``clkinv_16``
+     - 0.190
+     - 0.199
+     - 1.10
+   * - Six levels ``clkinv_16``
+     - 0.153 to 0.226
+     - 0.236 to 0.284
+     - 2.68
+   * - Latest sink (``u_template`` ``clk1``)
      -
      -
-     -
-     - 4.99
+     - 2.74
 
-The mux takes 0.85 ns and the leaf gate 0.42 ns before and after any wire is driven. About 1,750 leaf gates carry 7 pF of clock pins, and a ``clkinv_16`` stage costs 0.3 to 0.4 ns per 0.25 to 0.45 pF at the slews that such stages pass on. Reaching them over the 2.2 mm from the root therefore takes the six stages above, and the 3.0 ns insertion of the specification is not met by this mux and sink count. Trials of other level counts, spans and root loads (``runs/clock_tree.rst``) gave 4.76 to 5.81 ns. The converter port flops see the clock at 2.38 ns, which meets the output budget below, so the skew over every sink is about 2.4 ns against the limit of 0.6 ns.
+The mux takes about 0.65 ns from the pin to each combining NAND's output, 0.3 ns of it in the input buffer that sign-off asks for at a switching port. The measured combining NAND output was 0.74 ns with placed wires. Six ``clkinv_16`` stages at 0.18 to 0.2 pF take 0.24 to 0.28 ns each, so eight inversions reach the latest sink at about 2.7 ns against the limit of 3.0 ns, in both rate modes (2.77 ns in ghn, where the ``clk_s50`` branch enters both NANDs on pin B).
 
-At 75 MHz and 50% duty each phase is 6.667 ns. The 6.6 ns limit on every phase at the sinks leaves 0.067 ns for the difference between rise and fall delay along the whole path, from the ``clk_s75`` pin to the sink. The ``nand3_4`` of the mux falls about 0.09 ns slower than it rises, which alone takes the low phase at its output to 6.57 ns. The SRAM drives its read data after the falling edge, so the low phase matters as much as the high phase. The ``clk_s50`` branch of the mux has the same cells as the ``clk_s75`` branch, so the figures hold in both rate modes, and at 20 ns the phases have ample room.
+At 75 MHz and 50% duty each phase is 6.667 ns. The 6.6 ns limit on every phase at the sinks leaves 0.067 ns for the difference between rise and fall delay along the whole path, from the ``clk_s75`` pin to the sink, at the slew that the input buffer gives on the built clock input net (0.15 ns rising and 0.11 ns falling at the branch NANDs at ss). Every edge passes a branch NAND and the combining NAND once rising and once falling, but the pair does not cancel: it shortens the high phase by 36 to 55 ps at ss, depending on the branch NAND's load, and by 8 to 13 ps at ff. A ``clkinv_4`` after the NAND added 19 ps more at ss and left the high phase at 6.595 ns at the tree. A ``clkinv_8``, whose fall and the trunk stage's rise are closer, takes about 21 ps off that, and the tree then gives 6.649 ns high and 6.643 ns low at ss and 6.632 and 6.682 ns at ff. The SRAM drives its read data after the falling edge, so the low phase matters as much as the high phase. The ``clk_s50`` branch has the same cells, and at 20 ns the phases have ample room.
 
 West edge budgets
 -----------------

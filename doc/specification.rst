@@ -132,7 +132,7 @@ Register port (``host_port``, ``reg_file``)
 
 ``host_port`` in ``clk_host`` registers the request and its fields, and passes a request level to the sample domain through a two-flop synchronizer. ``reg_file`` performs the access and returns a done level the same way. The address, data and read-data words cross as held data, qualified by these levels. ``host_port`` raises ``reg_ack`` when done arrives, lowers its request level, and lowers ``reg_ack`` once ``reg_req`` is low. It takes a new request only when its synchronized done is low. ``reg_irq`` is the synchronized OR of the enabled status bits.
 
-Template accesses go to ``u_template`` port 0, which has its own clock gate, opened while a template access is pending.
+Template accesses go to ``u_template`` port 0, which is clocked by the common output of the clock mux and so runs in either direction.
 
 Clocks
 ------
@@ -163,7 +163,7 @@ Clocks
      - 50 ns
      - Every flop in scan shift
 
-``clk_samp`` is the output of a glitch-free mux of ``clk_s75``, ``clk_s50`` and ``clk_scan``. Each converter branch passes a ``sky130_fd_sc_hd__sdlclkp`` gate whose enable is a flop on the falling edge of its own clock, and each branch synchronizes ``rate_sel`` on that edge through two flops of its own. Exactly one converter branch holds the right to open, and after reset it is the ``clk_s75`` branch. The holder opens while its synchronized ``rate_sel`` selects it. Once it no longer does, the holder closes its gate, keeps it closed for one more cycle and then toggles its handover flop. The other branch takes the toggle through a two-flop synchronizer and holds the right from that edge on. The handover flops are the only signals that pass between the two branches, so one branch has closed before the other opens, whatever the timing of ``rate_sel``. The gated clocks are combined by inverters and a NAND, whose rise and fall delays are matched, so that neither phase is shortened. ``test_mode`` closes the converter branches and opens the ``clk_scan`` branch through its test enable. Balanced test muxes select ``clk_scan`` for ``clk_phy``, ``clk_host`` and the mux's own flops while ``test_mode`` is high.
+``clk_samp`` is the output of a glitch-free mux of ``clk_s75``, ``clk_s50`` and ``clk_scan``. Each converter branch is enabled by a flop on the falling edge of its own clock, and each branch synchronizes ``rate_sel`` on that edge through two flops of its own. Exactly one converter branch holds the right to open, and after reset it is the ``clk_s75`` branch. The holder opens while its synchronized ``rate_sel`` selects it. Once it no longer does, the holder closes its gate, keeps it closed for one more cycle and then toggles its handover flop. The other branch takes the toggle through a two-flop synchronizer and holds the right from that edge on. The handover flops are the only signals that pass between the two branches, so one branch has closed before the other opens, whatever the timing of ``rate_sel``. The mux has three outputs, one for each clock group, and each output has a gate for each branch and a combining NAND of its own, all sharing the synchronizers, the handover and the enables. A branch gate is a latch (``sky130_fd_sc_hd__dlxtn``), open while its own clock is low, on the enable, and a NAND of the clock and the latched enable. The branch NANDs are of the combining NAND's kind with their third input tied high, so that each edge passes two alike NANDs once rising and once falling. ``test_mode`` closes the converter branches and opens the ``clk_scan`` branch of every output. Balanced test muxes select ``clk_scan`` for ``clk_phy``, ``clk_host`` and the mux's own flops while ``test_mode`` is high.
 
 A change of ``rate_sel`` takes the following falling edges, counted on the clock of the branch that acts.
 
@@ -192,7 +192,26 @@ A change of ``rate_sel`` takes the following falling edges, counted on the clock
 
 The new branch therefore opens about 0.11 us after a change from AV to G.hn and 0.12 us after one from G.hn to AV, and ``clk_samp`` stops for the last 0.06 to 0.07 us of that. A change that is reversed before the handover arrives sends the right back, which the new branch does without opening. For any timing of ``rate_sel`` and of both clocks, the branch that ``rate_sel`` selects is open within 8 rounds after its last change or after the release of ``rst_samp_n``, where a round ends once each converter clock has fallen since the previous round ended.
 
-Clock gating is at the leaves. Each gated group has its own ``sky130_fd_sc_hd__sdlclkp`` with its test enable on ``scan_en``.
+Clock gating is part of the mux, and no other clock gate is kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Output
+     - Group
+     - Branch latch input
+   * - TX
+     - ``tx_framer``, ``tx_fir``, the four transmit SRAMs
+     - branch enable and the transmit enable
+   * - RX
+     - ``det_autocorr``, ``det_matched``, the delay line and product SRAMs, ``u_template`` port 1
+     - branch enable and the receive enable
+   * - common
+     - every other register, the converter port flops and ``u_template`` port 0
+     - branch enable
+
+The transmit and receive enables are also 1 while the sample domain is in reset. In test mode the scan branch of the TX and RX outputs opens with the group's enable or ``scan_en``, so shift clocks every flop and capture follows the functional enables.
 
 Resets
 ------
@@ -209,13 +228,13 @@ Units and interfaces
    * - Module
      - Function
    * - ``lewisia_dfe``
-     - Top: ports, port flops, clock gates, SRAM wrappers and units
+     - Top: ports, port flops, SRAM wrappers and units
    * - ``clock_mux_glitch_free``
-     - Three-input ``clk_samp`` mux
+     - Three-input ``clk_samp`` mux with an output for each clock group
    * - ``clock_mux_test``
      - Balanced scan clock mux
    * - ``clock_gate``
-     - Wrapper of ``sky130_fd_sc_hd__sdlclkp``
+     - Branch gate of the mux: a latch and a NAND
    * - ``sync_bit``
      - Two-flop synchronizer
    * - ``reset_sync``
@@ -248,7 +267,7 @@ The formulas above fix every output value. The following rules fix the cycles on
 
 **Receive and transmit units.** The AGC loop has six registers from pin to pin, so a sample captured at edge k changes ``agc_gain`` at edge k + 5. The gain decision for sample t uses ``STATUS.DIR``, ``FREEZE`` and the receive-frame state as they are when sample t + 2 leaves ``rx_agc``, and the port flop content from before the first edge after reset is not averaged. The guard strip accepts a frame start until the cycle in which the first body sample, t_p + 1 plus the first guard, is at its input. With header symbols and no leading symbols, ``RX_PAYLOAD`` is taken at the last body sample of the last header symbol. A write to ``RX_PAYLOAD`` in the cycle of the deadline is taken and is not late. The framer decides on the next symbol 24 cycles before its first output sample. A symbol that is not complete by then ends the frame as an underrun. The same happens when P + N − 2R is below 24, because the tail read of the previous symbol has not finished. The tail overlapped with a new symbol is the last R samples of the previous one for the new symbol's R, and the framer keeps the last 372 samples of every symbol in the ring until that symbol is finished. The tail that ends a frame uses the R and ``WIN_STEP`` of the last symbol. A new frame starts at least 28 cycles after the previous one ends. Every unit registers its settings, which take effect one cycle after they change.
 
-**Clocks, resets and registers.** The clock mux holds the selected converter branch open while ``rst_samp_n`` is asserted, so ``clk_samp`` runs through the reset and every clock gate is open then too. Each converter branch of the mux leaves reset through a two-flop synchronizer of its own. After the release ``clk_samp`` pauses until the branch enable has passed its synchronizer, which takes three falling edges of ``clk_s75`` in AV. In G.hn the ``clk_s75`` branch first hands the right to open over, so ``clk_s75`` must run for three cycles after the release, and ``clk_samp`` pauses for about 0.1 us. ``rate_sel`` may change at any time while ``rst_samp_n`` is high. While the reset is asserted, the hold follows ``rate_sel`` directly and without a handover, so ``rate_sel`` must be stable from one handover before the assertion until the release. ``test_mode`` must change only while ``rst_samp_n`` is asserted. The mode bit is synchronized without reset and ``STATUS.RATE`` is valid in the first cycle after the release. ``host_port`` takes no request for eight ``clk_host`` cycles after its reset, and ``reg_file`` raises done only while the request is still present. A request cut short by a host reset may therefore have been performed without an acknowledge, and an access performed just before ``rst_samp_n`` may still be acknowledged during that reset. A template write is discarded with ``TPL_WRITE_ERR``, and ``TPL_ADDR`` still advances, when its bank is in use or while ``SWAP_PENDING`` is set, because the pending swap can put either bank in use at the next load. An abort that arrives while the transmit clocks are stopped is held and given to the framer at its next clock edge. A transmit frame that starts during the filter flush returns the direction to transmit. The ``RX_PAYLOAD`` and ``DET_LAG`` write pulses are high in the cycle in which the new value is first seen. Bits 15:12 of ``tx_data`` are not stored, and ``rx_data`` and ``rx_sof`` read zero while ``rx_valid`` is low.
+**Clocks, resets and registers.** Every branch of the clock mux is closed while ``rst_samp_n`` is asserted, so ``clk_samp`` stops during the reset. Each converter branch of the mux leaves reset through a two-flop synchronizer of its own. After the release ``clk_samp`` stays stopped until the branch enable has passed its synchronizer, which takes three falling edges of ``clk_s75`` in AV. In G.hn the ``clk_s75`` branch first hands the right to open over, so ``clk_s75`` must run for three cycles after the release, and ``clk_samp`` starts about 0.1 us later. ``rate_sel`` may change at any time, during the reset too. The sample domain's reset synchronizer holds the domain for the first two ``clk_samp`` edges after the branch opens, so registers that reset synchronously see their reset on an edge. ``test_mode`` must change only while ``rst_samp_n`` is asserted. The mode bit is synchronized without reset and ``STATUS.RATE`` is valid in the first cycle after the release. ``host_port`` takes no request for eight ``clk_host`` cycles after its reset, and ``reg_file`` raises done only while the request is still present. A request cut short by a host reset may therefore have been performed without an acknowledge, and an access performed just before ``rst_samp_n`` may still be acknowledged during that reset. A template write is discarded with ``TPL_WRITE_ERR``, and ``TPL_ADDR`` still advances, when its bank is in use or while ``SWAP_PENDING`` is set, because the pending swap can put either bank in use at the next load. An abort that arrives while the transmit clocks are stopped is held and given to the framer at its next clock edge. A transmit frame that starts during the filter flush returns the direction to transmit. The ``RX_PAYLOAD`` and ``DET_LAG`` write pulses are high in the cycle in which the new value is first seen. Bits 15:12 of ``tx_data`` are not stored, and ``rx_data`` and ``rx_sof`` read zero while ``rx_valid`` is low.
 
 Verification
 ------------

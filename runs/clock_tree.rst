@@ -358,3 +358,53 @@ The latest sink is a port flop of ``u_template`` (``address1[7]``) in both modes
 On the layout of commit 6ebb5d0, whose ECO stage adds the scan clock repeater and the electrical rounds (``runs/signoff_6ebb5d0.rst``), the same tree reads 4.623 ns insertion and 2.237 ns skew in av (latest sink ``u_prod2.din0[9]``, earliest a converter port flop at 2.386 ns), 4.636 and 2.237 ns in ghn, and a 6.479 ns high phase and 6.625 ns low phase in av (both phases pass in ghn), by ``scripts/clock_report.tcl`` on its routed SPEF. The routed tree of that layout:
 
 .. image:: clock_tree_6ebb5d0.png
+
+Release 2.0: three trees behind the mux
+---------------------------------------
+
+From release 2.0 the mux gates each clock group itself, with an output for TX, RX and common, and no other clock gate remains (Floorplan and clocking, section Clock distribution). The sinks are the registers and SRAM clock pins themselves: 1,922 on TX, 3,074 on RX and 2,191 on common, 30 converter port flops among them. ``flow/cts.tcl`` builds one tree for each output: a small inverter and a trunk stage beside the combining NAND, and six ``clkinv_16`` levels filled to 0.18 pF, each driver moved towards the middle of the band until its load reaches the limit. Every path holds eight inversions after its combining NAND.
+
+A first script built the levels from the sinks up until four nodes fitted the root's load. Replayed on the placed sinks, it never finished (design review, E1): the top nodes lie 1.6 to 2.2 mm apart, and no four ``clkinv_16`` inputs fit in 0.18 pF over that span. The two attempts below are of the script as it now stands, on the placement of commit 0d00664, read by ``scripts/clock_report.tcl`` after the clock tree stage with placement parasitics at ss in av (phases at ss and ff).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 12 12 12 14
+
+   * - Attempt
+     - Insertion (ns)
+     - Skew (ns)
+     - High ss (ns)
+     - Low ss (ns)
+     - High ff (ns)
+     - Port flops (ns)
+   * - Leaves 0.18 pF, stages 0.19 pF, ``clkinv_4`` after the NAND
+     - 2.727
+     - 0.602
+     - 6.595
+     - 6.701
+     - 6.612
+     - 2.395
+   * - Leaves 0.175 pF, stages 0.18 pF, ``clkinv_8`` after the NAND
+     - 2.743
+     - 0.583
+     - 6.649
+     - 6.643
+     - 6.632
+     - 2.380
+
+In the first attempt one level-2 stage carried 0.217 pF in the placement estimate, and the high phase lost 72 ps at a ``tx_framer`` register. The ``clkinv_4`` after each combining NAND falls 23 ps slower than it rises into the trunk stage's input at ss, which adds to the NAND pair's loss. A ``clkinv_8`` there, computed from the Liberty at the same slews and loads, takes about 21 ps of it back and is 0.08 ns faster, and the lower fill targets keep more stages under 0.2 pF. The second attempt is the flow's tree. In ghn it reads 2.770 ns of insertion and 0.583 ns of skew, and both phases have ample room at 20 ns. Its latest path in av:
+
+.. code-block:: text
+
+   u_clock_mux.u_combine_rx     nand3_4     0.023 pF rise  0.742 ns
+   clk_samp_rx_drive            clkinv_8    0.042 pF fall  0.902 ns  0.159 ns
+   clk_samp_rx_trunk            clkinv_16   0.190 pF rise  1.102 ns  0.199 ns
+   clk_samp_rx_6_0              clkinv_16   0.187 pF fall  1.374 ns  0.256 ns
+   clk_samp_rx_5_1              clkinv_16   0.169 pF rise  1.628 ns  0.245 ns
+   clk_samp_rx_4_2              clkinv_16   0.180 pF fall  1.880 ns  0.247 ns
+   clk_samp_rx_3_5              clkinv_16   0.178 pF rise  2.134 ns  0.247 ns
+   clk_samp_rx_2_1              clkinv_16   0.226 pF fall  2.429 ns  0.284 ns
+   clk_samp_rx_1_0              clkinv_16   0.153 pF rise  2.683 ns  0.236 ns
+
+The latest sink is ``clk1`` of ``u_template`` at 2.743 ns and the earliest a ``tx_fir`` register at 2.160 ns. One stage (``clk_samp_rx_2_1``) still reads 0.226 pF in the placement estimate, which takes every clock wire at met3's capacitance. The skew margin is 17 ps, so the routed figures decide.
+
