@@ -131,7 +131,8 @@ $(BUILD)/4_2_cts_repair.odb: $(BUILD)/digest/cts_repair
 	$(OPENROAD) flow/cts_repair.tcl -log $(LOGS)/4_2_cts_repair.log
 
 $(BUILD)/4_3_shift_repair.odb: $(BUILD)/digest/shift_repair
-	$(OPENROAD) flow/shift_repair.tcl -log $(LOGS)/4_3_shift_repair.log
+	SHIFT_CORNER=fast $(OPENROAD) flow/shift_repair.tcl -log $(LOGS)/4_3_shift_repair_fast.log
+	SHIFT_CORNER=slow $(OPENROAD) flow/shift_repair.tcl -log $(LOGS)/4_3_shift_repair.log
 
 $(BUILD)/5_1_global_route.odb: $(BUILD)/digest/global_route
 	$(OPENROAD) flow/global_route.tcl -log $(LOGS)/5_1_global_route.log

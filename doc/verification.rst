@@ -160,7 +160,7 @@ Checks beside the sign-off tool
      - High phase 6.485 ns in av on the release build of commit 505efe8, low phase 6.616 ns; both phases pass in ghn (9.814 and 9.955 ns). The release 1.1 layout had 6.476 and 6.625 ns in av. The 062af3c layout had 6.46 ns and 6.62 ns in av, and the aa67a37 layout 6.01 ns and 6.61 ns. The 0b3eb05 layout missed the low phase instead (6.38 ns).
      - R12
    * - Gate-level rate switch (``scripts/rate_switch_gate.sh``)
-     - The bench's ``rate_switch`` run on the netlist of a database with its SDF delays at ss and at ff, every ``clk_samp`` high and low phase at the mux output and at the latest ``clk_samp`` sink at least 6.6 ns, and the bench's own checks. See Gate-level rate switch below.
+     - The bench's ``rate_switch`` run on the netlist of a database with its SDF delays at ss and at ff, every ``clk_samp`` high and low phase at each of the three mux outputs and at the latest sink of each tree at least 6.6 ns, and the bench's own checks. See Gate-level rate switch below.
      - Fails on the release build of commit 505efe8 at ss with the specification's 200 flips: 6.524 ns high phase at the latest free-running sink, 6.672 and 6.662 ns at the mux output, the bench's checks pass; ff passes (6.627 and 6.707 ns at the sink); 30 flips give the same figures (``runs/release_1_2.rst``). An earlier layout gave 6.517 ns at the sink. The 062af3c layout gave 6.492 ns at the sink at ss. Figures of the 4_3 database of a trial placement of the final RTL (flow of commit f5c5a5d, global placement without its timing-driven passes) below. Seen to fail on a damaged SDF.
      - P5, T3
    * - Routed utilization
@@ -175,11 +175,11 @@ Gate-level rate switch
 
 ``scripts/rate_switch_gate.sh [DATABASE]`` (default ``build/lewisia_dfe/6_final.odb``) holds the rate switch to its target with cell delays, where a runt pulse of the mux or of the tree can show. It runs after sign-off on the final layout as one of the own checks.
 
-1. ``scripts/rate_switch_gate.tcl`` reads the database in OpenROAD with the av constraints, without the case analysis that closes the ``clk_s50`` branch of the mux (both branches run in the flips), and with ``build/lewisia_dfe/6_final.spef`` beside a ``6_final.odb`` (or ``SPEF``), else with placement parasitics. It finds the mux output (the pin on which the constraints define ``clk_samp``) and the ``clk_samp`` sink of the largest rise arrival at ss among the sinks that clock in the run, those whose leaf clock gate has its ``GATE`` tied high (a free gate) or that have none, traces the clock path between them, and writes the netlist and an SDF at ``sky130_fd_sc_hd__ss_100C_1v60`` and at ``sky130_fd_sc_hd__ff_n40C_1v95``. Every instance with a name that is no plain identifier, or that equals a net's name, is renamed first, because Icarus's SDF reader splits escaped names at their dots.
-   The latest of all sinks can sit behind a gate that the transmit-only run keeps closed and then sees no phase at all. On the 4_3 database it is a matched filter flop (``u_det_matched.history[472]``, 4.897 ns), and the first runs measured no phase there. The sink taken is the latest free-running one, ``u_reg_file.settings[20]`` at 4.744 ns, behind the same six tree stages and a leaf gate of the same type.
-2. ``scripts/rate_switch_gate.py sdf`` prepares each SDF for Icarus: every cell delay stays, with the load of its wire, while the SRAM cells (whose behavioural model ``tb/sky130_sram_2kbyte_1rw1r_32x512_8.v`` has no specify paths) and the timing checks (which Icarus does not apply) are left out. Of the wire delays only those into and inside the mux and along the traced path to the latest sink are kept: Icarus finds each pin of an interconnect by a linear search of the flat top scope, and the 137,000 wires of the netlist would take hours to annotate. The other wires lose their own delay, at most a few tens of picoseconds with nearly equal edges.
-3. Icarus Verilog 13 simulates the bench's ``rate_switch`` run with the kit's timing models (``-gspecify -ginterconnect -Tmax``), one corner per process side by side. ``tests/rate_switch_gate/gate_monitor.v`` annotates the SDF and measures every high and low phase at the mux output and at the latest sink while the flips run (from 600 cycles of transmit traffic to the last checked symbol, the bench's ``phase_on``), counts the changes of clock from the change of period, and reports how far the latest sink follows the mux output, which must be at least half of STA's figure, so that an SDF that did not take effect fails. The bench takes ``+flips=N`` (the last five still checked), ``+sample_ns=8`` (the converter samples ``dac_data`` and drives ``adc_data`` 8 ns after its clock edge, past the tree's insertion and within the av input budget) and ``+port_phases=0`` (the port phase check assumes zero delay and is replaced by the monitor's). The RTL runs keep 200 flips, 3 ns and the port check. Icarus applies no timing check, so a setup or hold violation shows only as wrong data, and a synchronizer's metastability not at all. Icarus lacks unpacked structs, so the Icarus build leaves out the register table (``__ICARUS__``) and can run only ``rate_switch``.
-4. Each corner prints one summary line; the script prints ``PASS`` and exits 0 only if both corners pass with 200 flips. A phase under 6.6 ns, an unknown clock, fewer clock changes than three quarters of the flips, a bench failure, an SDF error or an SDF without effect fails (exit 1). Icarus is slow on this netlist: on the 4_3 database the SDF took about 9 minutes to annotate and the simulation ran at about 0.3 us a second with four simulations side by side (40 flips, 512 us simulated at ss, in 1,757 s), so 200 flips (1.6 ms simulated) would take about 100 minutes a corner. The script therefore runs 30 flips by default (``RATE_SWITCH_GATE_FLIPS``), the last five of them checked: the gate-level run uses 30 flips against the specification's 200, a shortfall listed in ``signoff/pending`` (``rate_switch_gate``) and not a pass of the 200, which stand on the RTL run alone. A run that passes with fewer than 200 flips prints ``PASS with a SHORTFALL`` and exits 2, which ``scripts/own_checks.sh`` counts as a failure unless ``signoff/pending`` lists ``rate_switch_gate``.
+1. ``scripts/rate_switch_gate.tcl`` reads the database in OpenROAD with the av constraints, without the case analysis that holds the ``clk_s50`` branches of the mux closed (on the enable input and the latch output of each ``u_clock_mux.u_*_s50`` gate, because both branches run in the flips), and with ``build/lewisia_dfe/6_final.spef`` beside a ``6_final.odb`` (or ``SPEF``), else with placement parasitics. It finds the three mux outputs (the combining NANDs on which the constraints define ``clk_samp``), assigns every ``clk_samp`` sink to the output that its clock path leads back to, and takes the sink of the largest rise arrival at ss in each tree, by the arrival method of ``scripts/clock_report.tcl``. It traces the clock path from each of these sinks to its output and writes the netlist and an SDF at ``sky130_fd_sc_hd__ss_100C_1v60`` and at ``sky130_fd_sc_hd__ff_n40C_1v95``. Every instance with a name that is no plain identifier, or that equals a net's name, is renamed first, because Icarus's SDF reader splits escaped names at their dots.
+   The ``rate_switch`` run transmits from before the first flip to its end, so ``rx_clock_en`` stays low and the RX output of the mux never clocks during the flips. Every sink of the RX tree hangs on that output, so no sink of it can stand in. The script reports the RX output and tree as not measured and fails until a run clocks them through the flips.
+2. ``scripts/rate_switch_gate.py sdf`` prepares each SDF for Icarus: every cell delay stays, with the load of its wire, while the SRAM cells (whose behavioural model ``tb/sky130_sram_2kbyte_1rw1r_32x512_8.v`` has no specify paths) and the timing checks (which Icarus does not apply) are left out. Of the wire delays only those into and inside the mux and along the three traced paths are kept: Icarus finds each pin of an interconnect by a linear search of the flat top scope, and the 130,000 wires of the netlist would take hours to annotate. The other wires lose their own delay, at most a few tens of picoseconds with nearly equal edges.
+3. Icarus Verilog 13 simulates the bench's ``rate_switch`` run with the kit's timing models (``-gspecify -ginterconnect -Tmax``), one corner per process side by side. ``tests/rate_switch_gate/gate_monitor.v`` annotates the SDF and measures every high and low phase at the three mux outputs and the three latest sinks while the flips run (from 600 cycles of transmit traffic to the last checked symbol, the bench's ``phase_on``). At each of these points it counts the phases and the changes of clock (from the change of period), and it reports how far each latest sink follows its mux output, which must be at least half of STA's figure, so that an SDF that did not take effect fails. The bench takes ``+flips=N`` (the last five still checked), ``+sample_ns=8`` (the converter samples ``dac_data`` and drives ``adc_data`` 8 ns after its clock edge, past the tree's insertion and within the av input budget) and ``+port_phases=0`` (the port phase check assumes zero delay and is replaced by the monitor's). The RTL runs keep 200 flips, 3 ns and the port check. Icarus applies no timing check, so a setup or hold violation shows only as wrong data, and a synchronizer's metastability not at all. Icarus lacks unpacked structs, so the Icarus build leaves out the register table (``__ICARUS__``) and can run only ``rate_switch``.
+4. Each corner prints a line for each point and one summary line. The script prints ``PASS`` and exits 0 only if both corners pass with 200 flips. A phase under 6.6 ns, an unknown clock, fewer than 50 high or 50 low phases a flip, fewer clock changes than three quarters of the flips, an output that saw no phase, a bench failure, an SDF error or an SDF without effect fails (exit 1). Each flip keeps the new clock for at least 4 us, about 400 phases of ``clk_s50``, so a running point sees far more than 50. The script runs the specification's 200 flips by default and cuts each corner's simulation off after 90 minutes (``RATE_SWITCH_GATE_SECONDS``). A corner of 200 flips, SDF annotation included, took about 61 minutes on the release 1.2 build and about 33 minutes (1,964 s at ss, 1,996 s at ff, side by side) on a trial clock tree database of the three-output mux with placement parasitics. ``RATE_SWITCH_GATE_FLIPS`` sets fewer flips for a trial. A run that passes with fewer than 200 prints ``PASS with a SHORTFALL`` and exits 2, which ``scripts/own_checks.sh`` counts as a failure unless ``signoff/pending`` lists ``rate_switch_gate``. The own check sets 200 flips, both corners and the 90 minutes itself.
 
 On the release layout (``runs/release_1_0.rst``), run after the sign-off with 30 flips, the script failed at ss: the latest free-running sink (``u_mains_phase.count[22]``, 4.496 ns) had a 6.517 ns high phase and 15,145 phases under 6.6 ns, while the mux output kept 6.665 and 6.669 ns. At ff the sink kept 6.629 and 6.705 ns and the run passed. The bench's checks passed at both corners, with about 29 minutes of simulation a corner. On the 062af3c layout (``runs/signoff_062af3c.rst``), run after the sign-off with 30 flips, the script failed at ss: the latest free-running sink (``u_mains_phase.count[22]``, 4.724 ns) had a 6.492 ns high phase and 15,144 phases under 6.6 ns, while the mux output kept 6.671 and 6.663 ns. At ff the sink kept 6.613 and 6.721 ns and the run passed. The checked symbols were bit-exact at both corners, and each corner simulated for about 33 minutes after 9 minutes of annotation. The figures below are those of the 4_3 database of a trial placement of the final RTL (flow of commit f5c5a5d, global placement without its timing-driven passes) (``4_3_shift_repair.odb``, after the clock tree and its repairs, with placement parasitics) and hold for that database only. Each corner took about 9 minutes of SDF annotation before the simulation time given.
 

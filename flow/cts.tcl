@@ -385,6 +385,54 @@ foreach net [$block getNets] {
 }
 puts "clk_samp nets on the wide rule: $wide"
 
+# The scan clock's port buffer (a clkbuf_16 beside its pin on the south edge) drove one net of about
+# 3.9 mm up to the test muxes at the PHY and host roots and west to the sample clock mux, and on the
+# layout of commit 3070e08 that net reached 1.70 ns of slew at the sample clock mux. With the
+# repeater left to the ECO stage, the three scan branch NANDs of the mux differed by up to 0.9 ns
+# between early and late arrival at ff, and shift repair put 4,044 hold buffers on the scan hops.
+# The repeater is put here instead, at the point where the net branches: straight above the port
+# buffer, level with the middle one of its ten loads (four test muxes, and the latch and NAND of
+# each output's scan branch). All of them hang from it, so that the scan clock reaches the PHY and
+# host roots and the sample clock mux through the same two stages, and the difference between their
+# arrivals is still that of the three branch wires alone.
+proc scan_clock_repeater {} {
+    set block [ord::get_db_block]
+    set port_buffer ""
+    foreach iterm [[[$block findBTerm clk_scan] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set port_buffer [$iterm getInst]
+        }
+    }
+    set net ""
+    foreach iterm [$port_buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    set loads {}
+    set rows {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match "*diode*" [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            lappend rows [lindex [[$iterm getInst] getLocation] 1]
+        }
+    }
+    if {[llength $loads] != 10} {
+        error "cts: the scan clock's port buffer [$port_buffer getName] drives [llength $loads] loads, not the four test muxes and the three scan branch latches and NANDs: $loads"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [lindex [$port_buffer getLocation] 0]
+    set y [lindex [lsort -integer $rows] 5]
+    # the mux's latches and NANDs are kept from repair, which also bars a buffer ahead of them
+    set kept [get_cells {u_clock_mux.u_*_scan.u_latch u_clock_mux.u_*_scan.u_nand}]
+    unset_dont_touch $kept
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$net getName] -load_pins [get_pins $loads] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_scan_repeater
+    set_dont_touch $kept
+    puts "cts: scan clock repeater at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um for $loads"
+}
+scan_clock_repeater
+
 # PHY and host clocks
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement

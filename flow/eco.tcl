@@ -7,7 +7,7 @@ read_constraints av
 # low and repair leaves its net alone: on the 062af3c layout, and in a trial of commit 2c522fa,
 # repeaters that av repair put on it delayed the reference of the register port's input budget
 # and the host clock by different amounts, and shift removal at u_reset_host failed by 0.51 and
-# 0.75 ns. The net gets one repeater of its own instead, where it branches (scan_clock_repeater).
+# 0.75 ns. The net gets one repeater of its own instead, where it branches, from the clock tree stage.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 # Repair runs in av only. The converter outputs' setup budget in ghn (20 ns less 0.6 ns of
@@ -274,52 +274,10 @@ if {[llength $chain] > 0} {
     remove_buffers {*}$chain
 }
 
-# The scan clock's port buffer (a clkbuf_16 beside its pin on the south edge) drove one net of
-# about 3.9 mm up to the test muxes at the PHY and host roots and west to the sample clock mux, and
-# on the layout of commit 3070e08 that net reached 1.70 ns of slew at the sample clock mux. Repair
-# leaves the net alone (see the top of this script), and a repeater is put here instead, at the
-# point where the net branches: straight above the port buffer, level with the middle one of its
-# ten loads (four test muxes, and the latch and NAND of each output's scan branch). All of them hang
-# from it, so that the scan clock reaches the PHY and host roots and
-# the sample clock mux through the same two stages, and the difference between their arrivals is
-# still that of the three branch wires alone.
-proc scan_clock_repeater {} {
-    set block [ord::get_db_block]
-    set port_buffer ""
-    foreach iterm [[[$block findBTerm clk_scan] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set port_buffer [$iterm getInst]
-        }
-    }
-    set net ""
-    foreach iterm [$port_buffer getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set net [$iterm getNet]
-        }
-    }
-    set loads {}
-    set rows {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match "*diode*" [[[$iterm getInst] getMaster] getName]]} {
-            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            lappend rows [lindex [[$iterm getInst] getLocation] 1]
-        }
-    }
-    if {[llength $loads] != 10} {
-        error "eco: the scan clock's port buffer [$port_buffer getName] drives [llength $loads] loads, not the four test muxes and the three scan branch latches and NANDs: $loads"
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set x [lindex [$port_buffer getLocation] 0]
-    set y [lindex [lsort -integer $rows] 5]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$net getName] -load_pins [get_pins $loads] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_scan_repeater
-    puts "eco: scan clock repeater at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um for $loads"
-}
 set places [dict create]
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
-scan_clock_repeater
 legalize $places
 set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2

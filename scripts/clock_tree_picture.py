@@ -1,6 +1,4 @@
 # usage: openroad -python -exit scripts/clock_tree_picture.py DATABASE.odb PICTURE.png
-# Draws the clk_samp tree over the floorplan: each tree net as straight lines from its driver to its
-# loads, coloured by level, with the macros in grey, one pixel per 4 um.
 import re
 import struct
 import sys
@@ -46,35 +44,58 @@ for inst in block.getInsts():
     for y in range(y0, y1 + 1):
         for x in range(x0, x1 + 1):
             edge = y in (y0, y1) or x in (x0, x1)
-            pixels[y][x] = (90, 90, 90) if edge else (200, 200, 200)
+            pixels[y][x] = (90, 90, 90) if edge else (215, 215, 215)
 
-# tree nets, leaf level first so that the upper levels stay on top
-colours = {
-    "gate": (150, 200, 255),
-    "1": (0, 110, 220),
-    "2": (0, 170, 90),
-    "3": (200, 170, 0),
-    "4": (240, 120, 0),
-    "5": (220, 0, 120),
-    "top": (200, 0, 0),
-    "port": (140, 0, 200),
-}
-order = ["gate", "1", "2", "3", "4", "5", "port", "top"]
-nets = {key: [] for key in order}
+# Each tree has its own hue. Its levels run from a pale leaf level to the full colour at the top,
+# the mux output and trunk stages are darker and widest, and the converter port branch is purple.
+groups = ("tx", "rx", "common")
+hues = {"tx": (0, 80, 230), "rx": (0, 150, 50), "common": (230, 60, 0)}
+port_colour = (150, 0, 190)
+
+
+def shade(colour, level):
+    if level == "trunk":
+        return tuple(int(value * 0.45) for value in colour)
+    paleness = 0.75 * (levels - level) / max(levels - 1, 1)
+    return tuple(int(value + (255 - value) * paleness) for value in colour)
+
+
+def thickness(level):
+    if level == "trunk":
+        return 2
+    return 0 if level <= 2 else 1
+
+
+# tree nets by their drivers
+nets = {}
 for net in block.getNets():
-    name = net.getName()
-    match = re.match(r"clk_samp_tree_(\d+)_\d+_out$", name)
+    driver = None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            driver = iterm.getInst().getName()
+    if driver is None:
+        continue
+    match = re.match(r"clk_samp_(tx|rx|common)_(\d+)_\d+$", driver)
     if match:
-        nets[match.group(1) if match.group(1) in nets else "5"].append(net)
-    elif re.match(r"clk_samp_(trunk|root)$", name):
-        nets["top"].append(net)
-    elif re.match(r"clk_samp_(branch_out|port|port_delay_\d+)$", name):
-        nets["port"].append(net)
-    elif re.match(r"(cg_[\w.]*gated_clk\w*|cg_free_\d+_clk)$", name):
-        nets["gate"].append(net)
+        nets.setdefault((match.group(1), int(match.group(2))), []).append(net)
+        continue
+    match = re.match(r"(?:clk_samp_(tx|rx|common)_(?:drive|trunk)|u_clock_mux\.u_combine_(tx|rx|common))$", driver)
+    if match:
+        nets.setdefault((match.group(1) or match.group(2), "trunk"), []).append(net)
+        continue
+    if re.match(r"clk_samp_port(_\d+)?$", driver):
+        nets.setdefault(("port", "branch"), []).append(net)
+
+# leaves first, so that the upper levels and the trunks stay on top
+levels = max([level for _, level in nets if isinstance(level, int)] + [1])
+order = [(group, level) for level in range(1, levels + 1) for group in groups]
+order += [("port", "branch")] + [(group, "trunk") for group in groups]
 drawn = 0
 for key in order:
-    for net in nets[key]:
+    group, level = key
+    colour = port_colour if group == "port" else shade(hues[group], level)
+    thick = 1 if group == "port" else thickness(level)
+    for net in nets.get(key, []):
         driver = None
         loads = []
         for iterm in net.getITerms():
@@ -88,7 +109,7 @@ for key in order:
         if driver is None:
             continue
         for load in loads:
-            line(driver, load, colours[key], 0 if key == "gate" else 1)
+            line(driver, load, colour, thick)
         drawn += 1
 
 for x in range(width):
@@ -110,7 +131,15 @@ with open(sys.argv[2], "wb") as picture:
     picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     picture.write(chunk(b"IDAT", zlib.compress(rows, 9)))
     picture.write(chunk(b"IEND", b""))
-counts = ", ".join(f"{key} {len(nets[key])}" for key in order)
-print(f"clock_tree_picture: {width} x {height} pixels, {macros} macros, {drawn} nets drawn ({counts})")
-if drawn == 0:
-    sys.exit("clock_tree_picture: no clk_samp tree net found")
+
+print(f"clock_tree_picture: {width} x {height} pixels at {step:g} um, {macros} macros, {drawn} nets drawn")
+for group in groups:
+    counts = " ".join(f"{len(nets.get((group, level), []))}" for level in range(1, levels + 1))
+    print(f"clock_tree_picture: {group} in #{bytes(hues[group]).hex()}, levels 1 to {levels}: {counts} nets, "
+          f"mux output and trunk stages: {len(nets.get((group, 'trunk'), []))} nets in #{bytes(shade(hues[group], 'trunk')).hex()}")
+print(f"clock_tree_picture: converter port branch: {len(nets.get(('port', 'branch'), []))} nets in #{bytes(port_colour).hex()}")
+missing = [group for group in groups if not nets.get((group, 1)) or not nets.get((group, "trunk"))]
+if missing:
+    sys.exit(f"clock_tree_picture: FAIL (no leaf level or no trunk of the {', '.join(missing)} tree)")
+if not nets.get(("port", "branch")):
+    sys.exit("clock_tree_picture: FAIL (no converter port branch)")

@@ -20,7 +20,9 @@ declare -A commands=(
   [floorplan]="openroad -python -exit scripts/check_floorplan.py $build/2_1_floorplan.odb $build/6_final.odb"
   [clock_av]="env MODE=av DATABASE=$build/6_final.odb SPEF=$build/6_final.spef REPORT=$logs/clock_av.rpt $openroad_run scripts/clock_report.tcl"
   [clock_ghn]="env MODE=ghn DATABASE=$build/6_final.odb SPEF=$build/6_final.spef REPORT=$logs/clock_ghn.rpt $openroad_run scripts/clock_report.tcl"
-  [rate_switch_gate]="scripts/rate_switch_gate.sh $build/6_final.odb"
+  # The rate switch runs the specification's 200 flips at ss and ff side by side, at most about an
+  # hour a corner so far, so each corner's simulation is cut off after 90 minutes.
+  [rate_switch_gate]="env -u RATE_SWITCH_GATE_FAULT RATE_SWITCH_GATE_FLIPS=200 RATE_SWITCH_GATE_CORNERS='ss ff' RATE_SWITCH_GATE_SECONDS=5400 scripts/rate_switch_gate.sh $build/6_final.odb"
 )
 # the pending list's key for each check
 declare -A keys=(

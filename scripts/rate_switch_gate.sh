@@ -1,12 +1,6 @@
 #!/usr/bin/env bash
 # usage: scripts/rate_switch_gate.sh [DATABASE.odb]
-# The bench's rate_switch run on the netlist of a database with its SDF delays, at ss and at ff.
-# Every clk_samp high and low phase is measured at the mux output and at the latest clk_samp sink,
-# and each must be at least 6.6 ns; the bench's own checks (a bit-exact symbol after each of the last
-# five flips) must pass. Environment: SPEF (default 6_final.spef beside a 6_final.odb), and
-# RATE_SWITCH_GATE_FLIPS, _CORNERS ("ss ff"), _SECONDS (per corner), _WORK, _FAULT (skew: the run
-# must fail, see tests/cases/README.rst). Exit 0 on a pass with 200 flips, 2 on a pass with fewer
-# (a shortfall), 1 on a failure.
+# Exit 0 on a pass with 200 flips, 2 on a pass with fewer (a shortfall), 1 on a failure.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,13 +8,12 @@ database=$(realpath -m "${1:-${DATABASE:-$root/build/lewisia_dfe/6_final.odb}}")
 cd "$root"
 
 work=${RATE_SWITCH_GATE_WORK:-build/checks/rate_switch_gate}
-# On a trial placement of the final RTL (4_3 database), Icarus annotated the SDF in about 9 minutes and simulated
-# 40 flips (512 us at ss) in 1,757 s with four simulations side by side, about 0.3 us a second. 200
-# flips (1.6 ms simulated) would take about 100 minutes a corner, and 30 flips fit in about 35: a
-# shortfall against the specification's 200 (exit 2).
-flips=${RATE_SWITCH_GATE_FLIPS:-30}
+flips=${RATE_SWITCH_GATE_FLIPS:-200}
 corners=${RATE_SWITCH_GATE_CORNERS:-ss ff}
-limit=${RATE_SWITCH_GATE_SECONDS:-3000}
+# A corner's simulation of 200 flips, SDF annotation included, took about 61 minutes on the release
+# 1.2 build (run record Release 1.2) and 33 minutes on a trial tree of the three-output mux, so each
+# corner gets 90 minutes.
+limit=${RATE_SWITCH_GATE_SECONDS:-5400}
 fault=${RATE_SWITCH_GATE_FAULT:-}
 specification=200
 # the converter takes dac_data and drives adc_data this long after its clock edge: past the tree's
@@ -67,8 +60,7 @@ grep "^rate_switch_gate:" "$work/write.log"
 for file in lewisia_dfe.v raw_ss.sdf raw_ff.sdf points.vh points.txt; do
   [ -s "$work/$file" ] || fail "openroad wrote no $file, see $work/write.log"
 done
-mux_instance=$(awk '$1 == "mux" { print $3 }' "$work/points.txt")
-echo "rate_switch_gate: netlist and SDF written in $(( $(date +%s) - start )) s; $(grep '^parasitics' "$work/points.txt")"
+echo "rate_switch_gate: netlist and SDF written in $(( $(date +%s) - start )) s"
 if [ "$flips" -lt "$specification" ]; then
   echo "rate_switch_gate: the gate-level run uses $flips flips against the specification's $specification (a shortfall, not a pass of the $specification)"
 fi
@@ -78,7 +70,7 @@ declare -A pids
 for corner in $corners; do
   (
     faulty=()
-    [ "$fault" = skew ] && faulty=(--fault skew --instance "$mux_instance")
+    [ "$fault" = skew ] && faulty=(--fault skew)
     python3 scripts/rate_switch_gate.py sdf "$work/raw_$corner.sdf" "$work/$corner.sdf" "$work/points.txt" "${faulty[@]}" > "$work/sdf_$corner.log" 2>&1 || exit 1
     timeout -k 30 900 iverilog -g2012 -gspecify -ginterconnect -Tmax -DUNIT_DELAY= -I "$work" -DGATE_SDF="\"$work/$corner.sdf\"" \
       -s lewisia_dfe_tb -s rate_switch_gate_monitor -o "$work/$corner.vvp" \
@@ -106,7 +98,7 @@ for corner in $corners; do
   cat "$work/sdf_$corner.log"
   read -r _ seconds _ code < "$work/time_$corner.log"
   [ "$code" = 124 ] && echo "rate_switch_gate $corner: the simulation did not finish within $limit s"
-  grep -E "^GATE (PHASES|DELAYS)|^GATE FAIL" "$work/sim_$corner.log" | head -12
+  grep -E "^GATE FAIL" "$work/sim_$corner.log" | head -6
   if ! python3 scripts/rate_switch_gate.py summary "$work/sim_$corner.log" "$work/points.txt" "$corner" "$flips"; then
     status=1
   fi

@@ -1,7 +1,7 @@
 # usage: DATABASE=X.odb WORK=DIR [SPEF=X.spef] openroad -no_splash -no_init -exit scripts/rate_switch_gate.tcl
 # Writes, for scripts/rate_switch_gate.sh, the netlist of the database and an SDF at ss and at ff, with
 # every instance renamed to a plain identifier (Icarus's SDF reader splits escaped names at the dot),
-# and finds the clk_samp mux output and the sink of largest insertion at ss.
+# and finds the three clk_samp mux outputs and the sink of largest insertion at ss in each tree.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set kit [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/sky130A/libs.ref
@@ -30,11 +30,13 @@ source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(DATABASE)
 read_constraints $mode
 set_propagated_clock [all_clocks]
-# Both converter branches of the mux toggle in the run, so the case analysis that closes the clk_s50
-# branch in av is taken back; test_mode, scan_en and clk_scan stay at 0 as in the run.
-foreach pin {u_clock_mux.u_gate_s75/GATE u_clock_mux.u_gate_s50/GATE u_clock_mux.u_gate_scan/GATE
-             u_clock_mux.u_gate_s50/GCLK u_clock_mux.u_gate_scan/GCLK} {
-    unset_case_analysis [get_pins $pin]
+# Both converter branches of every mux output toggle in the run, so the case analysis that closes
+# the clk_s50 branches in av is taken back. test_mode, scan_en and clk_scan stay at 0 as in the run.
+set groups {tx rx common}
+foreach group $groups {
+    foreach pin [list u_clock_mux.u_${group}_s50.u_enable/A u_clock_mux.u_${group}_s50.u_latch/Q] {
+        unset_case_analysis [get_pins $pin]
+    }
 }
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne "" && [file exists $::env(SPEF)]} {
     read_spef -corner slow $::env(SPEF)
@@ -46,7 +48,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne "" && [file exists $::env(SPEF)
 }
 sta::worst_slack_cmd max
 
-# clk_samp with av on the mux: the rise arrival at each sink at ss, as scripts/clock_report.tcl takes it
+# latest clk_samp rise at a pin, as scripts/clock_report.tcl takes it
 set clock [sta::find_clock clk_samp]
 set edge_rise [expr {[$clock time rise] * 1e9}]
 proc latest_rise {pin {corner slow}} {
@@ -67,79 +69,123 @@ proc latest_rise {pin {corner slow}} {
     $paths finish
     return $latest
 }
-set arrivals {}
+
+proc split_pin {pin} {
+    set name [get_full_name $pin]
+    set cut [string last / $name]
+    return [list [string range $name 0 [expr {$cut - 1}]] [string range $name [expr {$cut + 1}] end]]
+}
+
+# mux outputs: the pins on which the constraints define clk_samp
+set block [ord::get_db_block]
+set mux_pin {}
+foreach pin [get_property [get_clocks clk_samp] sources] {
+    lassign [split_pin $pin] inst_name port
+    if {![regexp {^u_clock_mux\.u_combine_(\w+)$} $inst_name -> group] || $group ni $groups} {
+        puts "rate_switch_gate: FAIL (clk_samp is defined on $inst_name/$port, no combining NAND of the mux)"
+        exit 1
+    }
+    dict set mux_pin $group $pin
+}
+foreach group $groups {
+    if {![dict exists $mux_pin $group]} {
+        puts "rate_switch_gate: FAIL (clk_samp is not defined on the $group output of the mux)"
+        exit 1
+    }
+}
+
+# Tree of a sink: its clock net's drivers, through input A, up to a combining NAND. The stages are
+# kept as (driver pin, load pin) wires for the SDF (see scripts/rate_switch_gate.py).
+proc trace {load} {
+    set wires {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$load getNet]
+        if {$net eq "NULL" || $net eq ""} {
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend wires [list $driver $load]
+        if {[regexp {^u_clock_mux\.u_combine_(\w+)$} [$inst getName] -> group]} {
+            return [list $group $wires]
+        }
+        set load [$inst findITerm A]
+        if {$load eq "NULL" || $load eq ""} {
+            break
+        }
+    }
+    return [list none $wires]
+}
+
+set group_of_net {}
+set latest {}
 set sinks 0
+dict set count none 0
+foreach group $groups {
+    dict set count $group 0
+}
 foreach pin [all_registers -clock_pins -clock clk_samp] {
     set time [latest_rise $pin]
     if {$time eq ""} {
         continue
     }
     incr sinks
-    lappend arrivals [list $time $pin]
+    lassign [split_pin $pin] inst_name port
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm $port]
+    set net [[$iterm getNet] getName]
+    if {![dict exists $group_of_net $net]} {
+        dict set group_of_net $net [lindex [trace $iterm] 0]
+    }
+    set group [dict get $group_of_net $net]
+    dict incr count $group
+    if {![dict exists $latest $group] || $time > [lindex [dict get $latest $group] 0]} {
+        dict set latest $group [list $time $pin $iterm]
+    }
 }
 if {$sinks < 1000} {
     puts "rate_switch_gate: FAIL (only $sinks clk_samp sinks with an arrival at ss)"
     exit 1
 }
-# A sink behind a clock gate that the run keeps closed never sees a phase (the latest sink of the 4_3
-# database is a matched filter flop, whose gate is closed while transmitting), so the phases are
-# measured at the latest sink whose leaf gate has its GATE tied high (a free gate) or that has none.
-proc runs_free {pin} {
+if {[dict get $count none]} {
+    puts "rate_switch_gate: FAIL ([dict get $count none] clk_samp sinks lead back to no combining NAND of the mux)"
+    exit 1
+}
+foreach group $groups {
+    if {![dict exists $latest $group]} {
+        puts "rate_switch_gate: FAIL (no clk_samp sink on the $group output of the mux)"
+        exit 1
+    }
+}
+
+# mux outputs and sinks with their arrivals at both corners, before the renaming
+set points {}
+set path_wires {}
+foreach group $groups {
+    set pin [dict get $mux_pin $group]
+    lassign [split_pin $pin] inst_name port
     set inst [sta::sta_to_db_inst [$pin instance]]
-    set name [get_full_name $pin]
-    set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} {
-        return 1
+    set mux_ss [latest_rise $pin]
+    set mux_ff [latest_rise $pin fast]
+    lappend points [list mux $group $inst_name $inst $port $mux_ss]
+    lassign [dict get $latest $group] time pin iterm
+    lassign [split_pin $pin] inst_name port
+    lassign [trace $iterm] traced wires
+    if {$traced ne $group} {
+        puts "rate_switch_gate: FAIL (the clock path from $inst_name/$port does not lead back to the $group output)"
+        exit 1
     }
-    set gate [$driver getInst]
-    if {![string match *dlclkp* [[$gate getMaster] getName]]} {
-        return 1
-    }
-    set enable [[$gate findITerm GATE] getNet]
-    set tie [$enable getFirstOutput]
-    return [expr {$tie ne "NULL" && $tie ne "" && [string match *conb* [[[$tie getInst] getMaster] getName]]
-                  && [[$tie getMTerm] getName] eq "HI"}]
+    # the timer gives the mux output one arrival at both corners, so the sink is taken after it
+    set lags [format "%.4f %.4f" [expr {$time - $mux_ss}] [expr {[latest_rise $pin fast] - $mux_ff}]]
+    lappend points [list sink $group $inst_name [$iterm getInst] $port $time $lags]
+    dict set path_wires $group $wires
 }
-set ordered [lsort -real -decreasing -index 0 $arrivals]
-lassign [lindex $ordered 0] latest_all latest_all_pin
-set latest_all_name [get_full_name $latest_all_pin]
-set best ""
-foreach entry $ordered {
-    if {[runs_free [lindex $entry 1]]} {
-        set best $entry
-        break
-    }
-}
-if {$best eq ""} {
-    puts "rate_switch_gate: FAIL (no clk_samp sink behind a free clock gate)"
-    exit 1
-}
-lassign $best insertion sink_pin
-proc split_pin {pin} {
-    set name [get_full_name $pin]
-    set cut [string last / $name]
-    return [list [string range $name 0 [expr {$cut - 1}]] [string range $name [expr {$cut + 1}] end]]
-}
-lassign [split_pin $sink_pin] sink_inst sink_port
-# the mux output: the pin on which the mode's constraints define clk_samp
-set source_pins [get_property [get_clocks clk_samp] sources]
-if {[llength $source_pins] != 1} {
-    puts "rate_switch_gate: FAIL (clk_samp has [llength $source_pins] source pins)"
-    exit 1
-}
-set mux_pin [lindex $source_pins 0]
-lassign [split_pin $mux_pin] mux_inst mux_port
-set sink_db [sta::sta_to_db_inst [$sink_pin instance]]
-set mux_db [sta::sta_to_db_inst [$mux_pin instance]]
-set mux_arrival [latest_rise $mux_pin]
-set mux_fast [latest_rise $mux_pin fast]
-set sink_fast [latest_rise $sink_pin fast]
 
 # plain instance names, kept apart from every existing instance and net name
-set block [ord::get_db_block]
 # (a Verilog module shares one name space among nets and instances, and the tree has both named
-# clk_samp_root, for one)
+# clk_samp_tx_trunk, for one)
 set taken {}
 set nets {}
 foreach net [$block getNets] {
@@ -149,8 +195,7 @@ foreach net [$block getNets] {
 foreach inst [$block getInsts] {
     dict set taken [$inst getName] 1
 }
-set renamed {}
-set count 0
+set renamed 0
 foreach inst [$block getInsts] {
     set old [$inst getName]
     if {[regexp {^[A-Za-z_][A-Za-z0-9_]*$} $old] && ![dict exists $nets $old]} {
@@ -168,8 +213,7 @@ foreach inst [$block getInsts] {
     }
     dict set taken $new 1
     $inst rename $new
-    dict set renamed $old $new
-    incr count
+    incr renamed
 }
 
 # netlist without the cells that have no signal pins (fill, tap, decap)
@@ -191,57 +235,39 @@ write_verilog -remove_cells $physical $work/lewisia_dfe.v
 write_sdf -corner slow -divider / -digits 4 $work/raw_ss.sdf
 write_sdf -corner fast -divider / -digits 4 $work/raw_ff.sdf
 
-# The clock path from the mux output to the latest sink, wire by wire (driver pin, load pin), so that
-# the SDF can keep those wires' own delays (see scripts/rate_switch_gate.py).
-set wires {}
-set load [$sink_db findITerm $sink_port]
-for {set level 0} {$level < 64} {incr level} {
-    set net [$load getNet]
-    if {$net eq "NULL" || $net eq ""} {
-        break
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} {
-        break
-    }
-    set inst [$driver getInst]
-    lappend wires "[$inst getName]/[[$driver getMTerm] getName] [[$load getInst] getName]/[[$load getMTerm] getName]"
-    if {[$inst getName] eq [$mux_db getName]} {
-        break
-    }
-    set load ""
-    foreach name {A CLK} {
-        set found [$inst findITerm $name]
-        if {$found ne "NULL" && $found ne ""} {
-            set load $found
-            break
-        }
-    }
-    if {$load eq ""} {
-        break
-    }
+proc pin_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
-if {![llength $wires] || [lindex [split [lindex [lindex $wires end] 0] /] 0] ne [$mux_db getName]} {
-    puts "rate_switch_gate: FAIL (the clock path from [$sink_db getName] does not lead back to the mux output)"
-    exit 1
-}
-
 set channel [open $work/points.txt w]
 puts $channel "database $::env(DATABASE)"
 puts $channel "parasitics $parasitics"
 puts $channel "sinks $sinks"
-puts $channel [format "latest_of_all %s %.4f" $latest_all_name $latest_all]
-puts $channel "renamed $count"
-puts $channel [format "mux %s %s %s %.4f %.4f" $mux_inst [$mux_db getName] $mux_port $mux_arrival $mux_fast]
-puts $channel [format "sink %s %s %s %.4f %.4f" $sink_inst [$sink_db getName] $sink_port $insertion $sink_fast]
-foreach wire $wires {
-    puts $channel "wire $wire"
+puts $channel "renamed $renamed"
+foreach group $groups {
+    puts $channel "tree $group [dict get $count $group]"
+}
+foreach point $points {
+    lassign $point kind group inst_name inst port ss lags
+    puts $channel [string trim [format "%s %s %s %s %s %.4f %s" $kind $group $inst_name [$inst getName] $port $ss $lags]]
+}
+foreach group $groups {
+    foreach wire [dict get $path_wires $group] {
+        lassign $wire driver load
+        puts $channel "wire $group [pin_name $driver] [pin_name $load]"
+    }
 }
 close $channel
 set channel [open $work/points.vh w]
-puts $channel "`define GATE_MUX_OUT lewisia_dfe_tb.dut.[$mux_db getName].$mux_port"
-puts $channel "`define GATE_SINK lewisia_dfe_tb.dut.[$sink_db getName].$sink_port"
+foreach point $points {
+    lassign $point kind group inst_name inst port
+    puts $channel "`define GATE_[string toupper ${kind}_$group] lewisia_dfe_tb.dut.[$inst getName].$port"
+}
 close $channel
-puts [format "rate_switch_gate: mux output %s/%s, latest free-running clk_samp sink %s/%s at %.3f ns (latest of all %s at %.3f ns; ss, %s, %d sinks)" \
-    $mux_inst $mux_port $sink_inst $sink_port $insertion $latest_all_name $latest_all $parasitics $sinks]
+foreach point $points {
+    lassign $point kind group inst_name inst port ss
+    set label [expr {$kind eq "mux" ? "mux output" : "latest sink"}]
+    puts [format "rate_switch_gate: %s %s %s/%s at %.3f ns (ss)" $group $label $inst_name $port $ss]
+}
+puts [format "rate_switch_gate: %d clk_samp sinks (tx %d, rx %d, common %d), %s" $sinks \
+    [dict get $count tx] [dict get $count rx] [dict get $count common] $parasitics]
 exit 0

@@ -1,7 +1,3 @@
-// Second top module of scripts/rate_switch_gate.sh beside lewisia_dfe_tb: annotates the netlist with
-// the SDF of one corner and measures every clk_samp high and low phase at the mux output and at the
-// latest clk_samp sink while the bench's rate_switch run flips rate_sel (lewisia_dfe_tb.phase_on).
-// points.vh, written by scripts/rate_switch_gate.tcl, names the two pins; the SDF file is GATE_SDF.
 `timescale 1ns / 1ps
 `include "points.vh"
 
@@ -82,7 +78,9 @@ module rate_switch_gate_probe #(parameter NAME = "", parameter real LIMIT = 6.6)
   endtask
 endmodule
 
-module rate_switch_gate_monitor;
+// delays seen in the simulation: the mux output after the latest converter clock rise, and the
+// latest sink after the mux output, which show that the SDF took effect
+module rate_switch_gate_delays #(parameter GROUP = "") (input wire mux, input wire sink);
   realtime mux_rise = -1.0;
   realtime sink_lag_min = 1.0e9;
   realtime sink_lag_max = -1.0;
@@ -90,16 +88,7 @@ module rate_switch_gate_monitor;
   realtime mux_lag_max = -1.0;
   realtime latest_source;
 
-  rate_switch_gate_probe #(.NAME("mux_output")) u_mux (.clk(`GATE_MUX_OUT));
-  rate_switch_gate_probe #(.NAME("latest_sink")) u_sink (.clk(`GATE_SINK));
-
-  initial begin
-    $sdf_annotate(`GATE_SDF, lewisia_dfe_tb.dut);
-  end
-
-  // delays seen in the simulation: the mux output after the latest converter clock rise, and the
-  // latest sink after the mux output, which show that the SDF took effect
-  always @(posedge `GATE_MUX_OUT) begin
+  always @(posedge mux) begin
     if (lewisia_dfe_tb.phase_on) begin
       latest_source = lewisia_dfe_tb.rise_s75 > lewisia_dfe_tb.rise_s50 ? lewisia_dfe_tb.rise_s75 : lewisia_dfe_tb.rise_s50;
       if ($realtime - latest_source < mux_lag_min)
@@ -110,7 +99,7 @@ module rate_switch_gate_monitor;
     mux_rise = $realtime;
   end
 
-  always @(posedge `GATE_SINK) begin
+  always @(posedge sink) begin
     if (lewisia_dfe_tb.phase_on && mux_rise >= 0.0) begin
       if ($realtime - mux_rise < sink_lag_min)
         sink_lag_min = $realtime - mux_rise;
@@ -119,14 +108,42 @@ module rate_switch_gate_monitor;
     end
   end
 
-  // the bench ends with $finish after its verdict; the figures are printed when the flips end
+  task report();
+    $display("GATE DELAYS %s mux_after_source %0.4f %0.4f sink_after_mux %0.4f %0.4f", GROUP, mux_lag_min, mux_lag_max, sink_lag_min, sink_lag_max);
+  endtask
+endmodule
+
+// second top module beside lewisia_dfe_tb, with the pins of points.vh
+module rate_switch_gate_monitor;
+  rate_switch_gate_probe #(.NAME("mux_tx")) u_mux_tx (.clk(`GATE_MUX_TX));
+  rate_switch_gate_probe #(.NAME("sink_tx")) u_sink_tx (.clk(`GATE_SINK_TX));
+  rate_switch_gate_probe #(.NAME("mux_rx")) u_mux_rx (.clk(`GATE_MUX_RX));
+  rate_switch_gate_probe #(.NAME("sink_rx")) u_sink_rx (.clk(`GATE_SINK_RX));
+  rate_switch_gate_probe #(.NAME("mux_common")) u_mux_common (.clk(`GATE_MUX_COMMON));
+  rate_switch_gate_probe #(.NAME("sink_common")) u_sink_common (.clk(`GATE_SINK_COMMON));
+
+  rate_switch_gate_delays #(.GROUP("tx")) u_delays_tx (.mux(`GATE_MUX_TX), .sink(`GATE_SINK_TX));
+  rate_switch_gate_delays #(.GROUP("rx")) u_delays_rx (.mux(`GATE_MUX_RX), .sink(`GATE_SINK_RX));
+  rate_switch_gate_delays #(.GROUP("common")) u_delays_common (.mux(`GATE_MUX_COMMON), .sink(`GATE_SINK_COMMON));
+
+  initial begin
+    $sdf_annotate(`GATE_SDF, lewisia_dfe_tb.dut);
+  end
+
+  // the bench ends with $finish after its verdict, so the figures are printed when the flips end
   bit reported = 1'b0;
   always @(negedge lewisia_dfe_tb.phase_on) begin
     if (!reported) begin
       reported = 1'b1;
-      u_mux.report();
-      u_sink.report();
-      $display("GATE DELAYS mux_after_source %0.4f %0.4f sink_after_mux %0.4f %0.4f", mux_lag_min, mux_lag_max, sink_lag_min, sink_lag_max);
+      u_mux_tx.report();
+      u_sink_tx.report();
+      u_mux_rx.report();
+      u_sink_rx.report();
+      u_mux_common.report();
+      u_sink_common.report();
+      u_delays_tx.report();
+      u_delays_rx.report();
+      u_delays_common.report();
     end
   end
 endmodule
