@@ -55,8 +55,7 @@ set_load 0.010 [all_outputs]
 # ports their own reference. Before the tree they are sinks of the sample clock like the rest.
 set converter_net [get_nets -quiet clk_samp_port]
 if {[llength $converter_net]} {
-    # clk_scan as it leaves the converter port branch, its latency traced through gates only: traced
-    # through the scan branch latch of the mux as well, it came out 2.5 ns late at ff
+    # clk_scan as it leaves the converter port branch
     create_generated_clock -name clk_scan_conv -source [get_ports clk_scan] -combinational [get_pins -of_objects $converter_net -filter "direction == output"]
     set_clock_uncertainty -setup 1.50 [get_clocks clk_scan_conv]
     set_clock_uncertainty -hold 0.05 [get_clocks clk_scan_conv]
