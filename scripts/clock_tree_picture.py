@@ -75,15 +75,15 @@ for net in block.getNets():
             driver = iterm.getInst().getName()
     if driver is None:
         continue
-    match = re.match(r"clk_samp_(tx|rx|common)_(\d+)_\d+$", driver)
+    match = re.match(r"clk_samp_(tx|rx|common)_(\d+)_\d+(?:_cell)?$", driver)
     if match:
         nets.setdefault((match.group(1), int(match.group(2))), []).append(net)
         continue
-    match = re.match(r"(?:clk_samp_(tx|rx|common)_(?:drive|trunk)|u_clock_mux\.u_combine_(tx|rx|common))$", driver)
+    match = re.match(r"(?:clk_samp_(tx|rx|common)_(?:drive|trunk)(?:_cell)?|u_clock_mux\.u_combine_(tx|rx|common))$", driver)
     if match:
         nets.setdefault((match.group(1) or match.group(2), "trunk"), []).append(net)
         continue
-    if re.match(r"clk_samp_port(_\d+)?$", driver):
+    if re.match(r"clk_samp_port(_\d+)?(?:_cell)?$", driver):
         nets.setdefault(("port", "branch"), []).append(net)
 
 # leaves first, so that the upper levels and the trunks stay on top
