@@ -102,7 +102,7 @@ Static and asynchronous inputs
    * - ``clk_scan``
      - Not used in functional operation and should be held low then.
    * - ``rate_sel``
-     - Asynchronous. It may change at any time out of reset, with both converter clocks running. While ``rst_samp_n`` is asserted the mux holds the selected branch open directly from ``rate_sel``, so ``rate_sel`` must be stable from a handover (about four cycles of the slower clock) before the reset is asserted until the release.
+     - Asynchronous. It may change at any time out of reset, with both converter clocks running. While ``rst_samp_n`` is asserted every branch of the mux is closed, so ``rate_sel`` may change during the reset too, and the branch that it selects opens through the normal handover after the release.
    * - ``mains_zc``
      - Asynchronous. Each level must last at least 4 ``clk_samp`` cycles.
 
@@ -216,7 +216,7 @@ Chain 0 needs one cycle fewer than it has flops, because its falling-edge flops 
      - High in every test mode
    * - ``scan_en``
      - 1
-     - Shift enable, also the test enable of every clock gate
+     - Shift enable, which also opens the mux's TX and RX outputs in test mode
    * - ``clk_scan``
      - 1
      - Shift and capture clock, 20 MHz
@@ -229,7 +229,7 @@ Chain 0 needs one cycle fewer than it has flops, because its falling-edge flops 
 
 With ``test_mode`` high, ``clk_samp`` runs from the mux's ``clk_scan`` branch, and balanced test muxes put ``clk_scan`` on the ``clk_phy`` and ``clk_host`` roots and on the mux's own enable flops. The converter clocks should be held low. Each synchronized reset is replaced by its port, so the tester drives the resets of every flop directly. ``test_mode`` may change only while ``rst_samp_n`` is asserted (see Static and asynchronous inputs). The synchronizers and the mux's enable flops are scanned like other flops, and no chain ends on the first stage of a synchronizer. ``scan_en`` enters through a ``clkbuf_16`` and a buffer tree inside the block, whose last stages drive at most 121 scan enable pins each.
 
-Shift is timed at 20 MHz (``constraints/shift.sdc``), with 10 ns of every 50 ns period for the tester on each port. The constraints hold ``test_mode`` and ``scan_en`` at 1 and the three resets inactive: with ``test_mode`` high each reset port drives its flops' reset pins directly, so a reset while the tester shifts clears the chains. The mux's scan branch is a ``sky130_fd_sc_hd__sdlclkp_4`` whose GATE is tied low and whose SCE is ``test_mode``; OpenSTA, which the sign-off and the flow use, reads its GCLK as a constant 0 from GATE and leaves SCE out, so the constraints hold GATE at 1, which stands for SCE = 1 (OpenSTA warns that the value differs from the tie). ``clk_scan`` reaches the registers through four roots at different times, so the constraints name it again where it leaves each root (``clk_scan_samp`` at the mux, ``clk_scan_conv`` at the converter port branch, ``clk_scan_phy`` and ``clk_scan_host`` at the root test muxes, and ``clk_scan`` itself at the mux enable flops), and each port group counts its budgets from the mean arrival at its own registers: the converter ports from the port branch, the stream ports from the PHY root, the register port from the host root, ``scan_in[0]`` from the mux enable flops where the first chain starts, ``rate_sel`` from both of its groups, and the other scan ports and ``mains_zc`` from the sample clock tree. The scan flops' functional D inputs are not selected while ``scan_en`` is high, so the hold relation is taken off paths from registers and SRAMs into them; ``scripts/check_scan_enable.tcl`` holds every SCE at 1 under those constraints. On the build of commit 4a3b122 the sign-off gives a worst shift setup slack of 6.605 ns at ss and a worst shift hold slack of 0.080 ns at ff, at a scan hop inside ``clk_samp``, over every register (``runs/shift_constraints.rst``). Until commit 6aca366 the constraints left the scan branch closed, and the shift figures covered only the registers outside ``clk_samp``. Capture runs on ``clk_scan`` with ``scan_en`` low but is not constrained as a mode of its own, so flops that capture across the functional clock domains should be masked in the patterns. The SRAMs are not scanned, and the flops that capture their read data should be masked as well.
+Shift is timed at 20 MHz (``constraints/shift.sdc``), with 10 ns of every 50 ns period for the tester on each port. The constraints hold ``test_mode`` and ``scan_en`` at 1 and the three resets inactive: with ``test_mode`` high each reset port drives its flops' reset pins directly, so a reset while the tester shifts clears the chains. Each scan branch of the mux is a latch and a NAND whose enable is ``test_mode``, with ``scan_en`` or the group enable for the TX and RX outputs, so the constants reach the gates without further case analysis. ``clk_scan`` reaches the registers through four roots at different times, so the constraints name it again where it leaves each root (``clk_scan_samp`` at the mux's three outputs, ``clk_scan_conv`` at the converter port branch, ``clk_scan_phy`` and ``clk_scan_host`` at the root test muxes, and ``clk_scan`` itself at the mux enable flops), and each port group counts its budgets from the mean arrival at its own registers: the converter ports from the port branch, the stream ports from the PHY root, the register port from the host root, ``scan_in[0]`` from the mux enable flops where the first chain starts, ``rate_sel`` from both of its groups, and the other scan ports and ``mains_zc`` from the sample clock tree. The scan flops' functional D inputs are not selected while ``scan_en`` is high, so the hold relation is taken off paths from registers and SRAMs into them; ``scripts/check_scan_enable.tcl`` holds every SCE at 1 under those constraints. On the build of commit 4a3b122 the sign-off gives a worst shift setup slack of 6.605 ns at ss and a worst shift hold slack of 0.080 ns at ff, at a scan hop inside ``clk_samp``, over every register (``runs/shift_constraints.rst``). Until commit 6aca366 the constraints left the scan branch closed, and the shift figures covered only the registers outside ``clk_samp``. Capture runs on ``clk_scan`` with ``scan_en`` low but is not constrained as a mode of its own, so flops that capture across the functional clock domains should be masked in the patterns. The SRAMs are not scanned, and the flops that capture their read data should be masked as well.
 
 The testbench checks test mode at the ports: with ``test_mode`` high, ``clk_samp``, ``clk_phy`` and ``clk_host`` follow ``clk_scan``, and the port outputs change only on rising edges of ``clk_scan``.
 

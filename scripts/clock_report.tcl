@@ -1,4 +1,4 @@
-# usage: MODE=av|ghn DATABASE=X.odb [SPEF=X.spef] REPORT=X.txt openroad -no_splash -exit scripts/clock_report.tcl
+# usage: MODE=av|ghn DATABASE=X.odb [SPEF=X.spef | ESTIMATE=global_routing] REPORT=X.txt openroad -no_splash -exit scripts/clock_report.tcl
 
 # environment as the Makefile exports it
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -48,6 +48,9 @@ set lines [list "clock_report: clk_samp in $mode from $source, $::env(DATABASE)"
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef -corner slow $::env(SPEF)
     lappend lines "parasitics: $::env(SPEF)"
+} elseif {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "global_routing"} {
+    estimate_parasitics -global_routing
+    lappend lines "parasitics: global route estimate, because no SPEF was given"
 } else {
     estimate_parasitics -placement
     lappend lines "parasitics: placement estimate, because no SPEF was given"

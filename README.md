@@ -8,7 +8,21 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-The table's figures come from the release build of commit `505efe8` (release 1.2, `runs/release_1_2.rst`): one `make signoff` from an empty build in a clean clone of that commit, whose flow, constraints and sign-off configuration are those of commit `4a3b122`. It gave **`SIGNOFF PASS`** with 30 checks passed, `lock` and `record` (20 of 20 figures against `runs/signoff.csv`) included, and its own checks passed or stood in the pending list. Every sign-off figure, the final DEF and the final netlist equal those of the earlier build of commit `4a3b122` (`runs/shift_constraints.rst`). Commit `e16a885` adds the scan shift simulation with the routed layout's delays to the own checks; `scripts/own_checks.sh` of that commit ran on the release build and passed with the same pending items. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed. The project's own checks still miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase, which stand in the pending list. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
+Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). The RTL of commit `1637666` carries it, and the flow of commit `9d753f3` builds it. Release 2.0 is not yet routed or signed off: its layout ends at the clock tree stage in the figures below, which are not sign-off figures. The table after them is that of release 1.2, commit `505efe8`, which stays the signed-off layout until a release 2.0 build measures better at sign-off.
+
+| Target | Limit | Release 2.0 work, commit `9d753f3` unless the row names another | Run |
+|---|---|---|---|
+| Bench runs on the RTL | 12 of 12 pass | 12 of 12 pass (19 of 19 items) | `signoff run --only lock,design,bench,mutants,coverage` on the RTL of commit `1637666` |
+| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93%) / 18 of 20 (90%); four survivors caught by tests of their own, one shown equivalent | the same run, and `scripts/mutant_tests.sh` |
+| Coverage of lines and branches | 90% | 99.0% / 98.2% | the same run |
+| Clock mux exclusion and whole phases, three outputs | proved | proved (PDR), and fails on a branch gate without its latch | `tests/clock_mux/run.sh`, `tests/clock_mux/fault.sh` |
+| AGC loop and four-state simulation | at most 7 cycles; no unknown output | 6 cycles; none | `scripts/agc_latency.sh`, `scripts/four_state.sh` |
+| clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.743 ns and 0.583 ns in av, 2.770 and 0.583 ns in ghn, port flops at 2.380 ns | `scripts/clock_report.tcl` after the clock tree stage of commit `0d00664`, placement parasitics |
+| clk_samp phases at the sinks | at least 6.6 ns | av 6.649 / 6.643 ns at ss, 6.632 / 6.682 ns at ff; ghn 9.942 ns or more | the same |
+| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips: TX and common outputs and latest sinks at least 6.606 ns at ss and 6.633 ns at ff, bench checks pass; RX not measured (fail) | `scripts/rate_switch_gate.sh` on the clock tree stage database of commit `0d00664` with placement parasitics |
+| Scan shift hold before repair | no violation | +0.12 ns at ff, +0.53 ns at ss, no hold buffer needed | shift repair stage of commit `c1a6c0f`, one corner a session |
+
+The release 1.2 table's figures come from the release build of commit `505efe8` (release 1.2, `runs/release_1_2.rst`): one `make signoff` from an empty build in a clean clone of that commit, whose flow, constraints and sign-off configuration are those of commit `4a3b122`. It gave **`SIGNOFF PASS`** with 30 checks passed, `lock` and `record` (20 of 20 figures against `runs/signoff.csv`) included, and its own checks passed or stood in the pending list. Every sign-off figure, the final DEF and the final netlist equal those of the earlier build of commit `4a3b122` (`runs/shift_constraints.rst`). Commit `e16a885` adds the scan shift simulation with the routed layout's delays to the own checks; `scripts/own_checks.sh` of that commit ran on the release build and passed with the same pending items. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed. The project's own checks still miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase, which stand in the pending list. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
 
 | Target | Limit | Measured | Run (release build of commit `505efe8` unless the row names another) |
 |---|---|---|---|
@@ -52,15 +66,20 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 - Shift timing over every register. The shift constraints hold the scan branch of the sample clock mux open (OpenSTA reads its `sdlclkp_4`, whose GATE is tied low and whose SCE is `test_mode`, as a constant otherwise), hold the resets inactive, name `clk_scan` again at each clock root so that each port group counts its budgets from its own registers, and take the hold relation off the unselected functional D inputs of the scan flops for paths from registers and SRAMs; `scripts/check_scan_enable.tcl` checks by the timer's own constant propagation that every SCE is 1 in shift and is seen to fail in every `make check-constraints` on a copy without the `scan_en` case analysis (`runs/shift_constraints.rst`).
 - The sign-off record, `runs/signoff.csv`, written by the passing run on the build of commit `4a3b122`, and matched by the release run (20 of 20 figures).
 - One `make signoff` from an empty build: the release run of commit `505efe8` gave `SIGNOFF PASS` with `lock` and `record` judged (`runs/release_1_2.rst`).
+- Release 2.0 RTL: the three-output mux passes the bench, the mux proof (which fails on a gate without its latch), coverage and mutant runs above; the surviving mutants have tests of their own (`scripts/mutant_tests.sh`, in `make ci`).
 - Scan shift with delays: every chain shifts with the routed layout's delays at ss and at ff, and the check fails with one flop's clock 5 ns late (`runs/scan_shift_timed.rst`).
 
 ## Open
 
-- Clock tree. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns (4.566 and 2.213 ns in av by `scripts/clock_report.tcl` on the release build of commit `505efe8`), with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.485 ns against 6.6 ns (same run). The cure is a matched gate in the mux RTL, which is frozen (T2 and T3 in `doc/design_review.rst`).
+- Release 2.0 layout. The flow of commit `9d753f3` had finished its global route with no overflow (5.75 m of wire) and was repairing timing on global-route parasitics when these figures were written; detailed routing, the ECO stage, `make signoff`, the own checks on the routed layout, the hand-off views and the release run from an empty build are still to come. The global router took 29 minutes a pass against 11 on release 1.2, which points at the trees' stages drawn together in the middle of the band with their wide rule.
+- The gate-level rate switch cannot measure the RX output of the mux: the bench's `rate_switch` run keeps the transmit direction, so `clk_rx` never runs in it, and the check fails on that output. The bench is locked, so the run needs a stimulus of its own.
+- The shift repair of release 2.0 runs one corner a session, because with both corners loaded OpenSTA mixed the corners in the scan clock's latency at the three mux outputs and asked for 3,984 hold buffers. The ECO stage and the functional repairs still load both corners.
+- Clock tree of release 1.2. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns (4.566 and 2.213 ns in av by `scripts/clock_report.tcl` on the release build of commit `505efe8`), with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.485 ns against 6.6 ns (same run). Release 2.0 changes the mux and the trees for it (above).
 - The gate-level rate switch fails at ss at the latest free-running sink, for the same cause as the clock phase, while the mux output keeps 6.672 ns and ff passes. With the specification's 200 flips by hand on the release build the sink's high phase is 6.524 ns at ss (fail) and 6.627 ns at ff, 61 minutes a corner (`runs/release_1_2.rst`); inside `make signoff` the own check runs 30 flips to save time, which is a shortfall that it reports, and gives the same figures.
 - The scan shift simulation with delays gives the data wires no delay of their own (Icarus cannot annotate all 137,000 in reasonable time), which makes it stricter for hold but says nothing of setup in shift; that rests on the sign-off's static timing (`runs/scan_shift_timed.rst`).
 - Capture is not constrained as a mode of its own, so flops that capture across the functional clock domains, and those that capture SRAM read data, should be masked in the patterns (`doc/integration.rst`, Scan and test mode).
-- The clock mux needs `clk_s75` to run for three cycles after the release of `rst_samp_n` in G.hn, and `rate_sel` must be stable around the reset (`doc/integration.rst`).
+- The clock mux needs `clk_s75` to run for three cycles after the release of `rst_samp_n` in G.hn (`doc/integration.rst`). On release 1.2 `rate_sel` must also be stable around the reset; the release 2.0 mux closes every branch in reset instead.
+- A reset asserted while a branch latch of the release 2.0 mux closes can leave one short pulse on its outputs, while every register is being reset (E11 in `doc/design_review.rst`).
 - The hand-off timing models keep one delay table per output arc, from the latest path, so hold at the PHY engine must be checked on flat timing, and they carry no arc for the maximum delays that bound the resets, `mains_zc`, `rate_sel` and `scan_in` (`doc/integration.rst`).
 - The SRAM has only a typical timing view, so every SRAM figure is an estimate with a 10% derate.
 
