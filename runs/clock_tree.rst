@@ -408,3 +408,30 @@ In the first attempt one level-2 stage carried 0.217 pF in the placement estimat
 
 The latest sink is ``clk1`` of ``u_template`` at 2.743 ns and the earliest a ``tx_fir`` register at 2.160 ns. One stage (``clk_samp_rx_2_1``) still reads 0.226 pF in the placement estimate, which takes every clock wire at met3's capacitance. The skew margin is 17 ps, so the routed figures decide.
 
+After the global route of the same flow (commit 9d753f3, ``5_1_global_route.odb``), ``scripts/clock_report.tcl`` with global-route parasitics (``ESTIMATE=global_routing``) reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 20 22 22
+
+   * - Mode
+     - Insertion (ns)
+     - Skew (ns)
+     - Port flops (ns)
+     - Phases at ss (ns)
+     - Phases at ff (ns)
+   * - av
+     - 2.858
+     - 0.623
+     - 2.443 to 2.448
+     - 6.625 high, 6.654 low
+     - 6.615 high, 6.694 low
+   * - ghn
+     - 2.868
+     - 0.628
+     - 2.473 to 2.479
+     - 9.978 high, 9.969 low
+     - 9.968 high, 10.010 low
+
+The skew misses 0.6 ns by 23 ps. The latest path is the same as at the tree stage, to ``clk1`` of ``u_template`` in the far south, and one stage on it, ``clk_samp_rx_2_1``, now carries 0.304 pF and takes 0.336 ns: its route to the template row detours round the detector bank, which the script's Steiner estimate does not see. Every other stage on the path stays between 0.16 and 0.18 pF. A stage that reaches a far SRAM row needs its load estimated along the channel it must take, or a lower fill, which is the next change to the script. The global router took two passes of 29 and 21 minutes, against 11 minutes a pass on release 1.2, and ended with no overflow and 5.75 m of wire. Setup at global route read -0.35 ns (TNS -6.04 ns) after the stage's repair, against -0.78 ns on release 1.2, and hold +0.09 ns.
+
