@@ -56,6 +56,49 @@ foreach inst [$block getInsts] {
 }
 puts "clock mux cells moved to the west end of the band: $moved"
 
+# Synthesis gives the mux's enable logic cells of its own names, which global placement left where
+# it had put the mux. Every combinational cell whose outputs reach only mux cells, or cells already
+# moved, follows the mux, so that the branch enables reach their latches without long wires.
+set mux_cells {}
+foreach inst [$block getInsts] {
+    if {[string match u_clock_mux.* [$inst getName]]} {
+        dict set mux_cells [$inst getName] 1
+    }
+}
+set glue 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[dict exists $mux_cells [$inst getName]] || [$master isBlock] || [$master isSequential]} {
+            continue
+        }
+        set loads 0
+        set outside 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            if {[llength [[$iterm getNet] getBTerms]]} {
+                incr outside
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                    if {![dict exists $mux_cells [[$load getInst] getName]]} {
+                        incr outside
+                    }
+                }
+            }
+        }
+        if {$loads > 0 && $outside == 0} {
+            $inst setLocation $mux_x [expr {$mux_y - round(12.0 * $dbu)}]
+            dict set mux_cells [$inst getName] 1
+            incr glue
+        }
+    }
+}
+puts "enable logic cells moved beside the clock mux: $glue"
+
 # Each output's gates stand in a row of their own, each latch beside its NAND and the branch NANDs
 # beside the combining NAND, so that the NAND pair sees short, equal wires.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
