@@ -45,7 +45,7 @@ Sign-off timing on the detailed route
 The three findings, with their causes:
 
 - The trees' nets on the wide rule were not all routed to the end at this stage, so the clock figures of this run are not used. The ECO stage takes the rule off, repairs and routes every net again with the rule back on, as on release 1.2.
-- Gating setup at the three clk_s75 branch latches. The branch enable leaves ``u_clock_mux.enable_s75`` at 8.48 ns and reaches the latches at 12.86 ns, through five long-wire buffers, an inverter and a NOR and three more buffers: synthesis gave the enable logic cells names of their own, and they stayed where global placement had put the mux, while the mux cells were moved to the clock pins. The latch then borrows 6.26 ns and its output reaches the NAND 0.42 ns after the clock rises. Since commit 5fa0b2e the port flop stage moves every combinational cell whose outputs reach only mux cells beside the mux as well (24 cells on this placement).
+- Gating setup at the three clk_s75 branch latches. The branch enable leaves ``u_clock_mux.enable_s75`` at 8.48 ns and reaches the latches at 12.86 ns, through five long-wire buffers, an inverter and a NOR and three more buffers: synthesis gave the enable logic cells names of their own, and they stayed where global placement had put the mux, while the mux cells were moved to the clock pins. The latch then borrows 6.26 ns and its output reaches the NAND 0.42 ns after the clock rises. Since commit 571de95 the port flop stage moves every combinational cell whose outputs reach only mux cells beside the mux as well (24 cells on this placement).
 - The scan clock's slew at the three scan branch latches' clock pins is 580 ps at the typical corner: the repeater drives about 1.8 mm to the mux. The next build needs a stage beside the mux for the scan branches, with a matching stage for the root test muxes.
 
 Electrical misses at this stage (206 pins over the slew limit at ss, 25 over capacitance) are of the kind that the ECO stage's electrical rounds repaired on release 1.2.
