@@ -20,6 +20,7 @@ Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clo
 | clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.743 ns and 0.583 ns in av, 2.770 and 0.583 ns in ghn, port flops at 2.380 ns | `scripts/clock_report.tcl` after the clock tree stage of commit `0d00664`, placement parasitics |
 | clk_samp phases at the sinks | at least 6.6 ns | av 6.649 / 6.643 ns at ss, 6.632 / 6.682 ns at ff; ghn 9.942 ns or more | the same |
 | Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips: TX and common outputs and latest sinks at least 6.606 ns at ss and 6.633 ns at ff, bench checks pass; RX not measured (fail) | `scripts/rate_switch_gate.sh` on the clock tree stage database of commit `0d00664` with placement parasitics |
+| clk_samp at global route | 3.0 ns, 0.6 ns, phases 6.6 ns | insertion 2.858 ns, skew 0.623 ns (fail) in av; 2.868 and 0.628 ns in ghn; phases 6.625 / 6.654 ns at ss and 6.615 / 6.694 ns at ff in av | `scripts/clock_report.tcl` with `ESTIMATE=global_routing` on the global route of the trial build (`runs/clock_tree.rst`) |
 | Scan shift hold before repair | no violation | +0.12 ns at ff, +0.53 ns at ss, no hold buffer needed | shift repair stage of commit `c1a6c0f`, one corner a session |
 
 The release 1.2 table's figures come from the release build of commit `505efe8` (release 1.2, `runs/release_1_2.rst`): one `make signoff` from an empty build in a clean clone of that commit, whose flow, constraints and sign-off configuration are those of commit `4a3b122`. It gave **`SIGNOFF PASS`** with 30 checks passed, `lock` and `record` (20 of 20 figures against `runs/signoff.csv`) included, and its own checks passed or stood in the pending list. Every sign-off figure, the final DEF and the final netlist equal those of the earlier build of commit `4a3b122` (`runs/shift_constraints.rst`). Commit `e16a885` adds the scan shift simulation with the routed layout's delays to the own checks; `scripts/own_checks.sh` of that commit ran on the release build and passed with the same pending items. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed. The project's own checks still miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase, which stand in the pending list. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
@@ -71,7 +72,8 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 
 ## Open
 
-- Release 2.0 layout. The flow of commit `9d753f3` had finished its global route with no overflow (5.75 m of wire) and was repairing timing on global-route parasitics when these figures were written; detailed routing, the ECO stage, `make signoff`, the own checks on the routed layout, the hand-off views and the release run from an empty build are still to come. The global router took 29 minutes a pass against 11 on release 1.2, which points at the trees' stages drawn together in the middle of the band with their wide rule.
+- Release 2.0 layout. The trial build of the flow of commit `9d753f3` is routed in detail, and its ECO stage was still running when this was written (`runs/release_2_0_trial.rst`); `make signoff`, the own checks on the routed layout, the hand-off views and the release run from an empty build are still to come. Sign-off timing on its detailed route missed gating setup at the clk_s75 branch latches by 0.42 ns, because the mux's enable logic stayed where global placement had put it; the port flop stage of commit `571de95` moves it beside the mux for the next build. The same run found the scan clock's slew at the scan branch latches 580 ps at the typical corner (limit 150 ps), which needs a stage beside the mux.
+- Release 2.0 trees at global route: insertion 2.858 ns but skew 0.623 ns against 0.6 ns, because one stage to the template row detours round the detector bank to 0.304 pF (`runs/clock_tree.rst`). The global router took 29 and 21 minutes a pass against 11 on release 1.2.
 - The gate-level rate switch cannot measure the RX output of the mux: the bench's `rate_switch` run keeps the transmit direction, so `clk_rx` never runs in it, and the check fails on that output. The bench is locked, so the run needs a stimulus of its own.
 - The shift repair of release 2.0 runs one corner a session, because with both corners loaded OpenSTA mixed the corners in the scan clock's latency at the three mux outputs and asked for 3,984 hold buffers. The ECO stage and the functional repairs still load both corners.
 - Clock tree of release 1.2. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns (4.566 and 2.213 ns in av by `scripts/clock_report.tcl` on the release build of commit `505efe8`), with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.485 ns against 6.6 ns (same run). Release 2.0 changes the mux and the trees for it (above).
