@@ -51,7 +51,7 @@ The release 1.2 table's figures come from the release build of commit `505efe8` 
 | Slew, capacitance and fanout at every corner | none over | none (worst slew 1.411 ns of 1.5 ns, at an SRAM address pin held to the SDC's limit) | sign-off `electrical` |
 | Static IR drop | 2% per rail | 0.042% (0.755 mV) at 133.8 mW | sign-off `ir`, `power` |
 | Hand-off views | every view built and checked | abstract check passes, six timing models pass (498 arcs each, within 0.6 ps of flat timing), hand-off SDCs pass in av, ghn and shift at every corner (shift: hold +0.141 ns at ff, +0.480 ns at ss) | `make views` on the release build |
-| CI time | about 20 minutes | 7 min 28 s | `.ci/run` on a clean clone of commit `b84a762` with an empty `HOME` (6 min 3 s on commit `e858749`) |
+| CI time | about 20 minutes | 6 min 46 s | `.ci/run` on a clean clone of commit `ced83e7` with an empty `HOME` (7 min 28 s on commit `b84a762`) |
 
 The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 counted 77,718 logic cells (synthesis run `synth-taps128`, commit `2114395`, `runs/synthesis.rst`), twice the plan, because ABC's delay mapping breaks the compressor trees into two-input gates. With TAPS = 64, the low end of the accepted range, and ABC's `&nf` area-delay mapping the count is the nearest to 39,000 that the range allows (45,108 cells in sign-off `size` on the release build).
 
