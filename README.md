@@ -13,7 +13,7 @@ Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clo
 | Target | Limit | Release 2.0 work, commit `9d753f3` unless the row names another | Run |
 |---|---|---|---|
 | Bench runs on the RTL | 12 of 12 pass | 12 of 12 pass (19 of 19 items) | `signoff run --only lock,design,bench,mutants,coverage` on the RTL of commit `1637666` |
-| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93%) / 18 of 20 (90%); four survivors caught by tests of their own, one shown equivalent | the same run, and `scripts/mutant_tests.sh` |
+| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93%) / 18 of 20 (90%); of the four survivors three are caught by tests of their own and one is shown equivalent, and release 1.2's fourth survivor has a test too | the same run, and `scripts/mutant_tests.sh` |
 | Coverage of lines and branches | 90% | 99.0% / 98.2% | the same run |
 | Clock mux exclusion and whole phases, three outputs | proved | proved (PDR), and fails on a branch gate without its latch | `tests/clock_mux/run.sh`, `tests/clock_mux/fault.sh` |
 | AGC loop and four-state simulation | at most 7 cycles; no unknown output | 6 cycles; none | `scripts/agc_latency.sh`, `scripts/four_state.sh` |
@@ -91,7 +91,7 @@ The project needs the machine's installed tools: Yosys (with `read_slang`), Symb
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's pytest, the clock mux proof and its run on a branch gate without its latch (`tests/clock_mux/fault.sh`), then side by side `signoff run --only lock,design,bench,mutants,coverage` and the flow through global placement (without its timing-driven passes), the constraint and floorplan checks and `signoff run --early` on the placed database |
+| `make ci` | The test command: the model's pytest, the clock mux proof and its run on a branch gate without its latch (`tests/clock_mux/fault.sh`), the tests of the surviving mutants (`scripts/mutant_tests.sh`), then side by side `signoff run --only lock,design,bench,mutants,coverage` and the flow through global placement (without its timing-driven passes), the constraint and floorplan checks and `signoff run --early` on the placed database |
 | `make vectors` | Writes the bench's vectors in `tests/cases/` from the model |
 | `make bench` | Builds the bench with Verilator and runs its twelve runs |
 | `make place` | Synthesis through detailed placement, with timing reports at ss in av and ghn |
