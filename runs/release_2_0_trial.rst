@@ -25,7 +25,7 @@ Stages
    * - Detailed route
      - done in about 4 minutes
    * - ECO stage
-     - still running when this record was written
+     - after its first repair on the detailed route's parasitics, setup -0.368 ns (TNS -1.04 ns) and hold +0.051 ns at ff; after its second repair on a fresh global route (22 minutes), setup -0.329 ns (TNS -1.25 ns) at ss, with 88 pins over the slew limit and 26 over capacitance, and 864 cells added in 35 minutes; its detailed route was still running when this record was written
 
 Sign-off timing on the detailed route
 -------------------------------------
