@@ -127,7 +127,7 @@ for case_name in guard_distance_bit transmit_enable_reset decide_setup_term read
   python3 "$here/mutate.py" "$case_name" "$rtl/$file" "$work/copies/$case_name.sv" > "$work/copies/$case_name.log" 2>&1 ||
     fail "$case_name does not apply to $rtl/$file: $(cat "$work/copies/$case_name.log")"
 done
-# the proof must fail where the division can outlast the lead time
+# the proof must fail where the division outlasts the framer's LEAD cycles
 sed 's/^localparam int LEAD = 24;$/localparam int LEAD = 4;/' "$rtl/tx_framer.sv" > "$work/copies/short_lead.sv"
 grep -q "^localparam int LEAD = 4;$" "$work/copies/short_lead.sv" || fail "cannot shorten LEAD in a copy of $rtl/tx_framer.sv"
 
