@@ -55,21 +55,78 @@ proc steiner_length {points} {
     return [expr {($width + $height) * max(1.0, 0.35 * sqrt([llength $points]))}]
 }
 
-# load in pF of a driver at (x, y) on a cluster of {iterm x y cap} entries
+# Clock nets are routed on met3 and met4, and the SRAMs' obstructions reach met4, so a wire from a
+# driver to a load beyond a macro goes round it. On the trial build's global route, stage
+# clk_samp_rx_2_1 above the detector bank reached a leaf at the template row round two macros and
+# carried 0.304 pF against its estimate of 0.18 pF. The detour of one wire is twice the distance
+# from its horizontal extent to the nearer side of a keep-out that spans that extent and lies
+# across its vertical run (and the same turned through a right angle): every L or Z shaped route
+# between the two points then crosses the macro. Macros stacked in a column share one detour.
+proc detour {x0 y0 x1 y1} {
+    set x_low [expr {min($x0, $x1)}]
+    set x_high [expr {max($x0, $x1)}]
+    set y_low [expr {min($y0, $y1)}]
+    set y_high [expr {max($y0, $y1)}]
+    set vertical 0
+    set horizontal 0
+    foreach box $::keep_outs {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 < $x_low && $bx1 > $x_high && $by0 < $y_high && $by1 > $y_low} {
+            set vertical [expr {max($vertical, 2 * min($x_low - $bx0, $bx1 - $x_high))}]
+        }
+        if {$by0 < $y_low && $by1 > $y_high && $bx0 < $x_high && $bx1 > $x_low} {
+            set horizontal [expr {max($horizontal, 2 * min($y_low - $by0, $by1 - $y_high))}]
+        }
+    }
+    return [expr {($vertical + $horizontal) / double($::dbu)}]
+}
+
+# the point where a cell meant for (x, y) is placed: the nearest one outside the macros' keep-outs
+proc outside_macros {x y} {
+    foreach box $::keep_outs {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set best ""
+            foreach move [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+                set distance [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance {*}$move]
+                }
+            }
+            lassign $best distance x y
+        }
+    }
+    return [list $x $y]
+}
+
+# load in pF of a driver at (x, y) on a cluster of {iterm x y cap} entries: pins, the Steiner
+# estimate, and the longest detour round a macro from the driver to one of the loads
 proc net_load {x y cluster cap_per_um} {
+    lassign [outside_macros $x $y] x y
     set load 0.0
+    set longest 0.0
     set points [list [list $x $y]]
     foreach entry $cluster {
-        set load [expr {$load + [lindex $entry 3]}]
-        lappend points [lrange $entry 1 2]
+        lassign $entry iterm load_x load_y cap
+        # an SRAM clock pin lies on its macro's edge, inside the keep-out
+        lassign [outside_macros $load_x $load_y] load_x load_y
+        set load [expr {$load + $cap}]
+        set longest [expr {max($longest, [detour $x $y $load_x $load_y])}]
+        lappend points [list $load_x $load_y]
     }
-    return [expr {$load + [steiner_length $points] * $cap_per_um}]
+    return [expr {$load + ([steiner_length $points] + $longest) * $cap_per_um}]
 }
 
 # The driver of a cluster starts at the cluster's middle and moves towards the goal (the middle of
 # the band, or the mux for the last level) as far as its load allows. Every stage is then loaded
 # near the limit, near or far, which balances the paths by stage length rather than by delay cells.
-proc driver_point {cluster goal limit cap_per_um} {
+# Below level 5, a cluster that reaches the middle of the band with load to spare goes on towards
+# the mux: on the tree stage of the detour estimate, stages piled at the middle of the band carried
+# 0.04 to 0.15 pF, and the TX sinks below them came 0.39 ns ahead of the latest TX sink. Level 5
+# stays at the middle of the band, so that its stages can meet in one or two stages of the last
+# level: with level 5 drawn on as well, the common tree's last level had a stage beside the mux
+# and one 400 um away, and its trunk came to 0.23 pF with the port branch.
+proc driver_point {cluster goal limit cap_per_um {beyond ""}} {
     set x 0.0
     set y 0.0
     foreach entry $cluster {
@@ -95,7 +152,25 @@ proc driver_point {cluster goal limit cap_per_um} {
             set high $middle
         }
     }
-    return [list [expr {$x + $low * ($goal_x - $x)}] [expr {$y + $low * ($goal_y - $y)}]]
+    if {$low < 1.0 || $beyond eq ""} {
+        return [list [expr {$x + $low * ($goal_x - $x)}] [expr {$y + $low * ($goal_y - $y)}]]
+    }
+    # a cluster that reaches the goal with load to spare goes on towards the next goal
+    lassign $beyond next_x next_y
+    set low 0.0
+    set high 1.0
+    if {[net_load $next_x $next_y $cluster $cap_per_um] <= $limit} {
+        set low 1.0
+    }
+    for {set step 0} {$step < 12 && $low < 1.0} {incr step} {
+        set middle [expr {($low + $high) / 2}]
+        if {[net_load [expr {$goal_x + $middle * ($next_x - $goal_x)}] [expr {$goal_y + $middle * ($next_y - $goal_y)}] $cluster $cap_per_um] <= $limit} {
+            set low $middle
+        } else {
+            set high $middle
+        }
+    }
+    return [list [expr {$goal_x + $low * ($next_x - $goal_x)}] [expr {$goal_y + $low * ($next_y - $goal_y)}]]
 }
 
 # leaves
@@ -300,7 +375,7 @@ foreach group $groups {
         set index 0
         set largest 0.0
         foreach cluster $clusters {
-            set point [driver_point $cluster $goal $limit $cap_per_um]
+            set point [driver_point $cluster $goal $limit $cap_per_um [expr {$level < $levels - 1 ? $mux_goal : ""}]]
             if {$point eq ""} {
                 lassign [lindex $cluster 0] iterm
                 error "clk_samp $group level $level: no driver point within $limit pF for [llength $cluster] loads near [[$iterm getInst] getName]"
@@ -308,6 +383,11 @@ foreach group $groups {
             set load [net_load {*}$point $cluster $cap_per_um]
             set largest [expr {max($largest, $load)}]
             set inst [add_stage $stage_cell clk_samp_${group}_${level}_$index {*}$point]
+            if {$level >= 4} {
+                lassign [$inst getLocation] stage_x stage_y
+                puts [format "  clk_samp_%s_%d_%d at (%.0f, %.0f) um, %d loads, estimated %.3f pF" $group $level $index \
+                    [expr {$stage_x / double($dbu)}] [expr {$stage_y / double($dbu)}] [llength $cluster] $load]
+            }
             drive $inst [lmap entry $cluster {lindex $entry 0}]
             lappend nodes [input_entry $inst]
             incr index
@@ -321,12 +401,19 @@ foreach group $groups {
 
 # trunk stages
 # A small inverter beside each combining NAND keeps the NAND's load near that of the branch NANDs,
-# and a trunk stage beside it drives the last level. The inverter is a clkinv_8: with a clkinv_4 the
-# high phase at ss came to 6.595 ns, because its fall and the NAND pair's are slower than their rises. The converter port flops hang on a branch of
-# the common trunk stage: five clkinv_16 stages that zigzag beside the flops, each driving one
-# step of wire, and a leaf over the flops, so that their clock has the same eight inversions and
-# arrives a little ahead of the latest sink.
-set port_step 450.0
+# and a trunk stage drives the last level. The inverter is a clkinv_8: with a clkinv_4 the high
+# phase at ss came to 6.595 ns, because its fall and the NAND pair's are slower than their rises.
+# The trunk stage stands beside the small inverter unless its loads are too far for 0.18 pF from
+# there; it is then drawn from its loads towards the mux as far as its load allows, and the small
+# inverter drives the rest of the way. With the detours round the macros in the estimate, the RX
+# tree's last level has two stages, which a trunk beside the mux would drive with 0.23 pF.
+# The converter port flops hang on a branch of the common trunk stage: five clkinv_16 stages that
+# zigzag beside the flops, each driving one step of wire, and a leaf over the flops, so that their
+# clock has the same eight inversions and arrives a little ahead of the latest sink.
+# With 450 um steps the port flops came last of the common tree at the tree stage of the detour
+# estimate (2.487 ns at ss against their 2.5 ns), with 300 um first of all sinks (2.274 ns, skew
+# 0.551 ns); 400 um puts them near the earliest tree sinks.
+set port_step 400.0
 set port_x 0.0
 set port_y 0.0
 foreach entry $port_entries {
@@ -340,15 +427,13 @@ foreach group $groups {
     lassign [location [$combine findITerm Y]] combine_x combine_y
     set small [add_stage clkinv_8 clk_samp_${group}_drive [expr {$combine_x + 4.0 * $dbu}] $combine_y]
     [$small findITerm A] connect [[$combine findITerm Y] getNet]
-    set trunk [add_stage $stage_cell clk_samp_${group}_trunk [expr {$combine_x + 10.0 * $dbu}] $combine_y]
-    drive $small [list [$trunk findITerm A]]
     set loads [dict get $tops $group]
     if {$group eq "common"} {
-        set driver $trunk
+        set driver ""
         for {set stage 1} {$stage <= 5} {incr stage} {
             set x [expr {$port_x + ($stage % 2) * $port_step * $dbu}]
             set inst [add_stage $stage_cell clk_samp_port_$stage $x [expr {$port_y + 10.0 * $dbu}]]
-            if {$driver eq $trunk} {
+            if {$driver eq ""} {
                 lappend loads [input_entry $inst]
             } else {
                 drive $driver [list [$inst findITerm A]]
@@ -358,12 +443,41 @@ foreach group $groups {
         set leaf [add_stage $stage_cell clk_samp_port $port_x $port_y]
         drive $driver [list [$leaf findITerm A]]
         drive $leaf [lmap entry $port_entries {lindex $entry 0}]
-        drive $trunk [list [[$block findInst clk_samp_port_1] findITerm A]]
     }
-    drive $trunk [lmap entry [dict get $tops $group] {lindex $entry 0}]
+    # the first point from beside the small inverter towards the middle of the loads where the
+    # trunk's load is within the fill, or else the point of least load on that line
+    set beside_x [expr {$combine_x + 10.0 * $dbu}]
+    set middle_x 0.0
+    set middle_y 0.0
+    foreach entry $loads {
+        set middle_x [expr {$middle_x + [lindex $entry 1] / double([llength $loads])}]
+        set middle_y [expr {$middle_y + [lindex $entry 2] / double([llength $loads])}]
+    }
+    set point ""
+    set least ""
+    for {set step 0} {$step <= 50} {incr step} {
+        set fraction [expr {$step / 50.0}]
+        set trial [list [expr {$beside_x + $fraction * ($middle_x - $beside_x)}] [expr {$combine_y + $fraction * ($middle_y - $combine_y)}]]
+        set load [net_load {*}$trial $loads $upper_cap_per_um]
+        if {$load <= $stage_load} {
+            set point $trial
+            break
+        }
+        if {$least eq "" || $load < [lindex $least 0]} {
+            set least [list $load {*}$trial]
+        }
+    }
+    if {$point eq ""} {
+        set point [lrange $least 1 2]
+    }
+    set trunk [add_stage $stage_cell clk_samp_${group}_trunk {*}$point]
+    drive $small [list [$trunk findITerm A]]
+    drive $trunk [lmap entry $loads {lindex $entry 0}]
     lassign [location [$trunk findITerm Y]] trunk_x trunk_y
     set load [net_load $trunk_x $trunk_y $loads $upper_cap_per_um]
-    puts [format "clk_samp %s trunk stage: %d loads, estimated %.3f pF" $group [llength $loads] $load]
+    set small_load [net_load {*}[location [$small findITerm Y]] [list [input_entry $trunk]] $upper_cap_per_um]
+    puts [format "clk_samp %s trunk stage at (%.0f, %.0f) um: %d loads, estimated %.3f pF; its clkinv_8 drives %.3f pF" \
+        $group [expr {$trunk_x / double($dbu)}] [expr {$trunk_y / double($dbu)}] [llength $loads] $load $small_load]
     if {$load > 0.2} {
         error "clk_samp $group: the trunk stage's estimated load $load pF is over 0.2 pF"
     }
@@ -378,7 +492,7 @@ create_ndr -name clk_trunk \
     -spacing {li1 *1 met1 *1 met2 *1 met3 *2 met4 *2 met5 *1}
 set wide 0
 foreach net [$block getNets] {
-    if {[regexp {^clk_samp_(\w+_(trunk|[2-9]_\d+)|port_\d)$} [$net getName]]} {
+    if {[regexp {^clk_samp_(\w+_(drive|trunk|[2-9]_\d+)|port_\d)$} [$net getName]]} {
         assign_ndr -ndr clk_trunk -net [$net getName]
         incr wide
     }
@@ -392,9 +506,15 @@ puts "clk_samp nets on the wide rule: $wide"
 # between early and late arrival at ff, and shift repair put 4,044 hold buffers on the scan hops.
 # The repeater is put here instead, at the point where the net branches: straight above the port
 # buffer, level with the middle one of its ten loads (four test muxes, and the latch and NAND of
-# each output's scan branch). All of them hang from it, so that the scan clock reaches the PHY and
-# host roots and the sample clock mux through the same two stages, and the difference between their
-# arrivals is still that of the three branch wires alone.
+# each output's scan branch).
+#
+# On the release 2.0 trial build's detailed route the repeater's net still carried 0.93 ns of slew
+# at ss to the mux, 1.6 mm away (580 ps at tt at the scan branch latches): the scan clock's nets
+# were signal nets, so the router was free to take met1 and met2. They are clock nets now, on the
+# clock layers and the wide rule, and the repeater drives two stages: a clkbuf_8 beside the mux for
+# its eight pins and a clkbuf_8 between the PHY and host roots' test muxes. Both branches have the
+# same three buffers, so the difference between their arrivals is still that of the two branch
+# wires alone.
 proc scan_clock_repeater {} {
     set block [ord::get_db_block]
     set port_buffer ""
@@ -410,14 +530,22 @@ proc scan_clock_repeater {} {
         }
     }
     set loads {}
+    set mux_loads {}
+    set root_loads {}
     set rows {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && ![string match "*diode*" [[[$iterm getInst] getMaster] getName]]} {
-            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            lappend loads $pin
+            if {[string match u_clock_mux.* $pin]} {
+                lappend mux_loads $iterm
+            } else {
+                lappend root_loads $iterm
+            }
             lappend rows [lindex [[$iterm getInst] getLocation] 1]
         }
     }
-    if {[llength $loads] != 10} {
+    if {[llength $loads] != 10 || [llength $mux_loads] != 8} {
         error "cts: the scan clock's port buffer [$port_buffer getName] drives [llength $loads] loads, not the four test muxes and the three scan branch latches and NANDs: $loads"
     }
     set dbu [$block getDbUnitsPerMicron]
@@ -428,8 +556,52 @@ proc scan_clock_repeater {} {
     unset_dont_touch $kept
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$net getName] -load_pins [get_pins $loads] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_scan_repeater
-    set_dont_touch $kept
     puts "cts: scan clock repeater at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um for $loads"
+    foreach {name branch} [list clk_scan_mux $mux_loads clk_scan_roots $root_loads] {
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $branch {
+            lassign [location $iterm] pin_x pin_y
+            set sum_x [expr {$sum_x + $pin_x}]
+            set sum_y [expr {$sum_y + $pin_y}]
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        set branch_net [[lindex $branch 0] getNet]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [$branch_net getName] -load_pins [get_pins $pins] \
+            -location [list [expr {$sum_x / [llength $branch] / $dbu + 6.0}] [expr {$sum_y / [llength $branch] / $dbu}]] \
+            -buffer_name $name
+        puts "cts: scan clock stage $name for $pins"
+    }
+    set_dont_touch $kept
+    # every net from the pin to the loads is a clock net; the long ones take the wide rule
+    set port_net [[$block findBTerm clk_scan] getNet]
+    set scan_nets [list $port_net $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    set repeater_net [$output getNet]
+                }
+            }
+        }
+    }
+    lappend scan_nets $repeater_net
+    foreach iterm [$repeater_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend scan_nets [$output getNet]
+                }
+            }
+        }
+    }
+    foreach scan_net $scan_nets {
+        $scan_net setSigType CLOCK
+    }
+    assign_ndr -ndr clk_trunk -net [$net getName]
+    assign_ndr -ndr clk_trunk -net [$repeater_net getName]
+    puts "cts: scan clock nets [lmap scan_net $scan_nets {$scan_net getName}] on the clock layers, the middle two on the wide rule"
 }
 scan_clock_repeater
 
