@@ -435,3 +435,57 @@ After the global route of the same flow (commit 9d753f3, ``5_1_global_route.odb`
 
 The skew misses 0.6 ns by 23 ps. The latest path is the same as at the tree stage, to ``clk1`` of ``u_template`` in the far south, and one stage on it, ``clk_samp_rx_2_1``, now carries 0.304 pF and takes 0.336 ns: its route to the template row detours round the detector bank, which the script's Steiner estimate does not see. Every other stage on the path stays between 0.16 and 0.18 pF. A stage that reaches a far SRAM row needs its load estimated along the channel it must take, or a lower fill, which is the next change to the script. The global router took two passes of 29 and 21 minutes, against 11 minutes a pass on release 1.2, and ended with no overflow and 5.75 m of wire. Setup at global route read -0.35 ns (TNS -6.04 ns) after the stage's repair, against -0.78 ns on release 1.2, and hold +0.09 ns.
 
+
+Release 2.0: detours round the macros and filled stages
+-------------------------------------------------------
+
+The SRAMs' obstructions reach met4, and clock nets are routed on met3 and met4, so a wire from a stage to a load beyond a macro must go round it. Since commit 97fafbd the script adds that detour to every load estimate: a wire whose horizontal extent lies within a macro's and whose vertical run crosses it (or the same turned through a right angle) is charged twice the distance to the macro's nearer side, and an SRAM clock pin counts from the edge of its keep-out. Three further changes came from reading the first tree built with it:
+
+- With the detours in, the RX tree's last level has two stages, which a trunk stage beside the mux would drive with 0.23 pF. A trunk stage now stands beside the small inverter only if its loads fit in 0.18 pF from there, and is otherwise drawn from the mux towards its loads until they do. The small inverter then drives about 0.1 pF (RX and common) instead of 0.04 pF.
+- Stages piled at the middle of the band carried 0.04 to 0.15 pF, and the TX sinks below them came 0.39 ns ahead of the latest TX sink (2.207 against 2.600 ns). Below level 5 a cluster that reaches the middle of the band with load to spare goes on towards the mux until it is filled. Level 5 is left at the middle of the band: drawn on as well, the common tree's last level split into a stage beside the mux and one 400 um away, and its trunk came to 0.23 pF.
+- The port branch's steps were cut from 450 to 400 um. With 450 um the port flops came to 2.487 ns against their 2.5 ns, with 300 um they were the earliest sinks of all (2.274 ns) and the skew grew to 0.551 ns.
+
+The flow of commit 97fafbd on the placement of commit 571de95 (``4_1_cts.odb``), read by ``scripts/clock_report.tcl`` with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 20 22 22
+
+   * - Mode
+     - Insertion (ns)
+     - Skew (ns)
+     - Port flops (ns)
+     - Phases at ss (ns)
+     - Phases at ff (ns)
+   * - av
+     - 2.825
+     - 0.418
+     - 2.416 to 2.418
+     - 6.622 high, 6.652 low
+     - 6.628 high, 6.682 low
+   * - ghn
+     - 2.853
+     - 0.418
+     - 2.446 to 2.448
+     - 9.970 high, 9.971 low
+     - 9.976 high, 10.001 low
+
+The skew fell from 0.583 to 0.418 ns for 0.08 ns more insertion, most of it in the small inverters that now drive a wire to the trunk stage. The trees' ranges at ss in av are 2.408 to 2.710 ns (TX), 2.612 to 2.825 ns (RX) and 2.416 to 2.777 ns (common). Every stage on the latest path carries 0.16 to 0.19 pF:
+
+.. code-block:: text
+
+   u_clock_mux.u_combine_rx     nand3_4     0.023 pF rise  0.742 ns
+   clk_samp_rx_drive            clkinv_8    0.103 pF fall  0.976 ns  0.233 ns
+   clk_samp_rx_trunk            clkinv_16   0.179 pF rise  1.228 ns  0.246 ns
+   clk_samp_rx_6_0              clkinv_16   0.182 pF fall  1.486 ns  0.249 ns
+   clk_samp_rx_5_0              clkinv_16   0.180 pF rise  1.737 ns  0.245 ns
+   clk_samp_rx_4_7              clkinv_16   0.181 pF fall  2.008 ns  0.255 ns
+   clk_samp_rx_3_13             clkinv_16   0.180 pF rise  2.276 ns  0.254 ns
+   clk_samp_rx_2_24             clkinv_16   0.185 pF fall  2.537 ns  0.253 ns
+   clk_samp_rx_1_2              clkinv_16   0.161 pF rise  2.760 ns  0.216 ns
+
+The high phase at ss is 22 ps over its limit at ``u_template``, 27 ps less than before. Its loss is made in the tree, not in the small inverter: along that path the high phase is 6.636 ns at the combining NAND's output and loses 12 ps in the stage that reaches the template row round the detector bank (``clk_samp_rx_2_0``), and a few picoseconds in each of three other stages. The routed figures decide whether this margin holds.
+
+.. image:: clock_tree_97fafbd.png
+
+The picture draws each net as straight lines from its driver, the TX tree in blue, RX in green and common in red, the converter port branch in purple.
