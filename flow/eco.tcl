@@ -200,8 +200,23 @@ proc legalize {places} {
             lappend locked $inst
         }
     }
+    # The clock mux is held FIRM from detailed placement on. On the build of commit 97fafbd the
+    # global route stage's repair widened two of its enable gates in place, and legalization failed
+    # on their overlaps, so a mux cell that repair resized is legalized with the new cells.
+    set released {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $places $name]
+            && [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus PLACED
+            lappend released $inst
+        }
+    }
     set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
     detailed_placement
+    foreach inst $released {
+        $inst setPlacementStatus FIRM
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

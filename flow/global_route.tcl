@@ -128,8 +128,23 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The clock mux is held FIRM from detailed placement on. On the build of commit 97fafbd this
+# stage's repair widened two of its enable gates in place, and legalization failed on their
+# overlaps, so a mux cell that repair resized is legalized with the new cells.
+set released {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $places $name]
+        && [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus PLACED
+        lappend released $inst
+    }
+}
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
+foreach inst $released {
+    $inst setPlacementStatus FIRM
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
