@@ -400,9 +400,13 @@ foreach group $groups {
 }
 
 # trunk stages
-# A small inverter beside each combining NAND keeps the NAND's load near that of the branch NANDs,
-# and a trunk stage drives the last level. The inverter is a clkinv_8: with a clkinv_4 the high
-# phase at ss came to 6.595 ns, because its fall and the NAND pair's are slower than their rises.
+# An inverter beside each combining NAND drives the trunk stage, which drives the last level. A
+# clkinv_4 there gave a high phase of 6.595 ns at ss, and a clkinv_8 6.594 ns at global route on the
+# build of commit 5a7095a: every pair of clkinv_16 stages loses a few picoseconds of the high phase
+# at ss, because their falling outputs are the slower ones. The inverter is a clkinv_16. Its 0.04 pF
+# of input slows the combining NAND's fall, which ends the high phase, by about 25 ps more than its
+# rise, and at the tree stage the high phase came to 6.670 ns and the low phase to 6.613 ns at ss.
+set drive_cell clkinv_16
 # The trunk stage stands beside the small inverter unless its loads are too far for 0.18 pF from
 # there; it is then drawn from its loads towards the mux as far as its load allows, and the small
 # inverter drives the rest of the way. With the detours round the macros in the estimate, the RX
@@ -425,7 +429,7 @@ set port_y [expr {$port_y / 30}]
 foreach group $groups {
     set combine [dict get $combines $group]
     lassign [location [$combine findITerm Y]] combine_x combine_y
-    set small [add_stage clkinv_8 clk_samp_${group}_drive [expr {$combine_x + 4.0 * $dbu}] $combine_y]
+    set small [add_stage $drive_cell clk_samp_${group}_drive [expr {$combine_x + 4.0 * $dbu}] $combine_y]
     [$small findITerm A] connect [[$combine findITerm Y] getNet]
     set loads [dict get $tops $group]
     if {$group eq "common"} {
@@ -476,8 +480,8 @@ foreach group $groups {
     lassign [location [$trunk findITerm Y]] trunk_x trunk_y
     set load [net_load $trunk_x $trunk_y $loads $upper_cap_per_um]
     set small_load [net_load {*}[location [$small findITerm Y]] [list [input_entry $trunk]] $upper_cap_per_um]
-    puts [format "clk_samp %s trunk stage at (%.0f, %.0f) um: %d loads, estimated %.3f pF; its clkinv_8 drives %.3f pF" \
-        $group [expr {$trunk_x / double($dbu)}] [expr {$trunk_y / double($dbu)}] [llength $loads] $load $small_load]
+    puts [format "clk_samp %s trunk stage at (%.0f, %.0f) um: %d loads, estimated %.3f pF; its %s drives %.3f pF" \
+        $group [expr {$trunk_x / double($dbu)}] [expr {$trunk_y / double($dbu)}] [llength $loads] $load $drive_cell $small_load]
     if {$load > 0.2} {
         error "clk_samp $group: the trunk stage's estimated load $load pF is over 0.2 pF"
     }
