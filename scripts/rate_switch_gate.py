@@ -20,10 +20,6 @@ GROUPS = ("tx", "rx", "common")
 # Every flip keeps the new clock for at least 4 us, 400 phases of clk_s50, so a point that runs
 # through the flips sees far more than this.
 PHASES_PER_FLIP = 50
-# rate_switch is a transmit run: it sets DIR_REQ before the flips and keeps it to the end.
-STOPPED_BY_BENCH = {
-    "rx": "the bench's rate_switch run transmits from before the first flip to its end, so rx_clock_en stays low and the mux keeps clk_rx stopped",
-}
 
 
 def read_points(points):
@@ -146,11 +142,10 @@ def summary(log, points, corner, flips):
         for key, label, _ in points:
             if phases[key]["unknown"]:
                 failures.append("%d unknown levels at the %s %s" % (phases[key]["unknown"], group, label))
+        # the monitor holds the RX group enable asserted through the flips, so every output must toggle
         if not phases["mux_" + group]["highs"] and not phases["mux_" + group]["lows"]:
-            reason = STOPPED_BY_BENCH.get(group, "which the bench's rate_switch run does not intend")
-            print("rate_switch_gate %s: the %s output saw no phase through the flips: %s. Every sink of its tree hangs on that output, "
-                  "so the %s output and tree are NOT MEASURED, and the check fails until a run clocks them through the flips" % (
-                      corner, group, reason, group))
+            print("rate_switch_gate %s: the %s output saw no phase through the flips, so the %s output and tree are NOT MEASURED" % (
+                corner, group, group))
             failures.append("%s output not measured, stopped through the flips" % group)
             continue
         for key, label, _ in points:

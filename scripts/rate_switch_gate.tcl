@@ -94,6 +94,22 @@ foreach group $groups {
     }
 }
 
+# group enable inputs of the RX branch gates, which the monitor holds asserted through the flips
+set holds {}
+foreach branch {s75 s50} {
+    set inst [$block findInst u_clock_mux.u_rx_${branch}.u_enable]
+    if {$inst eq "NULL"} {
+        puts "rate_switch_gate: FAIL (no instance u_clock_mux.u_rx_${branch}.u_enable)"
+        exit 1
+    }
+    set iterm [$inst findITerm B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "rate_switch_gate: FAIL (u_clock_mux.u_rx_${branch}.u_enable has no net on B)"
+        exit 1
+    }
+    lappend holds [list $branch [$inst getName] $inst]
+}
+
 # Tree of a sink: its clock net's drivers, through input A, up to a combining NAND. The stages are
 # kept as (driver pin, load pin) wires for the SDF (see scripts/rate_switch_gate.py).
 proc trace {load} {
@@ -250,6 +266,10 @@ foreach point $points {
     lassign $point kind group inst_name inst port ss lags
     puts $channel [string trim [format "%s %s %s %s %s %.4f %s" $kind $group $inst_name [$inst getName] $port $ss $lags]]
 }
+foreach hold $holds {
+    lassign $hold branch inst_name inst
+    puts $channel "enable rx $branch $inst_name [$inst getName] B"
+}
 foreach group $groups {
     foreach wire [dict get $path_wires $group] {
         lassign $wire driver load
@@ -262,11 +282,19 @@ foreach point $points {
     lassign $point kind group inst_name inst port
     puts $channel "`define GATE_[string toupper ${kind}_$group] lewisia_dfe_tb.dut.[$inst getName].$port"
 }
+foreach hold $holds {
+    lassign $hold branch inst_name inst
+    puts $channel "`define GATE_ENABLE_RX_[string toupper $branch] lewisia_dfe_tb.dut.[$inst getName].B"
+}
 close $channel
 foreach point $points {
     lassign $point kind group inst_name inst port ss
     set label [expr {$kind eq "mux" ? "mux output" : "latest sink"}]
     puts [format "rate_switch_gate: %s %s %s/%s at %.3f ns (ss)" $group $label $inst_name $port $ss]
+}
+foreach hold $holds {
+    lassign $hold branch inst_name
+    puts "rate_switch_gate: rx group enable held at $inst_name/B through the flips"
 }
 puts [format "rate_switch_gate: %d clk_samp sinks (tx %d, rx %d, common %d), %s" $sinks \
     [dict get $count tx] [dict get $count rx] [dict get $count common] $parasitics]

@@ -130,6 +130,25 @@ module rate_switch_gate_monitor;
     $sdf_annotate(`GATE_SDF, lewisia_dfe_tb.dut);
   end
 
+  // The rate_switch run transmits through every flip, so rx_gate_enable is low and the mux would keep
+  // clk_rx stopped with its tree unmeasured. The group enable of both RX branch gates is therefore
+  // held asserted while phase_on is set, and clk_rx runs and follows the flips as it does in receive.
+  // The force and its release are applied 1 ns after a rise of the common output, while the latch of
+  // the open branch is shut, because a change at an open latch near a rising edge cuts a phase short.
+  always @(posedge lewisia_dfe_tb.phase_on) begin
+    @(posedge `GATE_MUX_COMMON);
+    #1.0;
+    force `GATE_ENABLE_RX_S75 = 1'b1;
+    force `GATE_ENABLE_RX_S50 = 1'b1;
+  end
+
+  always @(negedge lewisia_dfe_tb.phase_on) begin
+    @(posedge `GATE_MUX_COMMON);
+    #1.0;
+    release `GATE_ENABLE_RX_S75;
+    release `GATE_ENABLE_RX_S50;
+  end
+
   // the bench ends with $finish after its verdict, so the figures are printed when the flips end
   bit reported = 1'b0;
   always @(negedge lewisia_dfe_tb.phase_on) begin
