@@ -238,7 +238,7 @@ The cover names the bench run or the check of :doc:`verification` that shows the
    * - E5
      - The latency budget left out the ``clkbuf_8`` behind each converter clock pin (0.30 ns at ss), and the NAND pair does not cancel: 36 to 55 ps of edge mismatch at ss, about half the allowance.
      - Minor
-     - The buffer is in the budget of :doc:`floorplan`. The small inverter is a ``clkinv_8``, whose fall and rise offset the pair's mismatch at ss.
+     - The buffer is in the budget of :doc:`floorplan`. The small inverter was a ``clkinv_8``, whose fall and rise offset the pair's mismatch at ss. Since commit d681b5f it is a ``clkinv_16``, because the trees' own stages lose a few picoseconds of the high phase at ss in each pair (see the known weaknesses below).
      - Both phases at every sink at ss and ff
    * - E6
      - OpenSTA merges the slew of a NAND's tied-high input into its output slew, computed at input slew 0, which moves a phase by about 15 ps against the cells' own behaviour.
@@ -315,3 +315,21 @@ The following were found after the review. Each row says what became of it.
    * - The timing models do not carry the bounds on the asynchronous inputs.
      - The resets, ``mains_zc``, ``rate_sel`` and ``scan_in`` are bounded only by a maximum delay from the pin, with no input delay. Around the model, whose arcs at those pins are setup checks against a clock, OpenSTA lists them as unconstrained, so only flat timing checks those bounds.
      - 13 inputs in av and ghn at every corner (hand-off SDC check, ``make views`` on the release build)
+   * - The tree script estimated each stage's wire by a Steiner length that crossed the SRAMs.
+     - The SRAMs' obstructions reach met4, so the stage from the detector bank to the template row went round two macros. Since commit 97fafbd each load estimate adds the detour round a macro that lies across the wire.
+     - ``clk_samp_rx_2_1`` at 0.304 pF against 0.18 pF estimated and 0.623 ns of skew at global route on the trial build. With the detours, 0.418 ns of skew at the tree stage and 0.374 ns at global route (``runs/clock_tree.rst``)
+   * - Stages that met at the middle of the band were lightly loaded.
+     - A cluster that reached the middle of the band with load to spare stopped there, so its stage carried 0.04 to 0.15 pF and the sinks below came early. Since commit 97fafbd such a stage goes on towards the mux until it is filled, below level 5.
+     - TX sinks 0.39 ns apart within the tree before, skew 0.591 ns before and 0.418 ns after at the tree stage (``runs/clock_tree.rst``)
+   * - Pairs of ``clkinv_16`` stages lose high phase at ss.
+     - A falling output of a loaded ``clkinv_16`` is slower than a rising one, and the next stage's rise then starts from the slower edge, so each pair of stages shortens the high phase by 5 to 12 ps at ss on the long wires to the far rows. With the ``clkinv_8`` after the combining NAND the high phase reached 6.594 ns at global route. Since commit d681b5f a ``clkinv_16`` stands there: its input slows the combining NAND's fall, which ends the high phase, by about 25 ps more than the NAND's rise. The combining NAND then carries about 0.04 pF against 0.023 pF on the branch NANDs, so the two are no longer matched in load, and the difference is what recentres the phases.
+     - High and low phase at ss 6.622 and 6.652 ns with the ``clkinv_8``, 6.670 and 6.613 ns with the ``clkinv_16``, at the tree stage (``runs/clock_tree.rst``)
+   * - The scan clock's nets were signal nets.
+     - The router took met1 and met2 for the 1.7 mm nets from the scan clock pin to the repeater and from the repeater to the sample clock mux. Since commit 97fafbd they are clock nets on the clock layers and the wide rule, and a ``clkbuf_8`` beside the mux and one beside the root test muxes end the two branches.
+     - 0.93 ns of slew at ss and 580 ps at tt at the scan branch latches on the trial build's detailed route
+   * - Repair at global route resized mux cells that were held in place.
+     - The clock mux is held FIRM from detailed placement on, so the two ``and2`` enable gates that repair widened in place overlapped their neighbours and legalization failed. Since commit 5a7095a a mux cell that repair resized is legalized with the new cells.
+     - Global route stage of the build of commit 97fafbd stopped with DPL-0033
+   * - The gate-level rate switch holds the RX group enable asserted.
+     - The bench's rate switch run transmits, so the RX output would stay stopped. The monitor forces the group enable of the two RX branch gates through the flips, so TX and RX run together, which the chip never does in operation. Only the clocks are checked during that time, and the bench's checked symbols are transmitted ones.
+     - Five flips at ss on the tree-stage database: RX output 6.636 ns high and 6.698 ns low, RX latest sink 6.653 and 6.681 ns, and a failure with the skew fault
