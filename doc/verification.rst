@@ -176,7 +176,7 @@ Gate-level rate switch
 ``scripts/rate_switch_gate.sh [DATABASE]`` (default ``build/lewisia_dfe/6_final.odb``) holds the rate switch to its target with cell delays, where a runt pulse of the mux or of the tree can show. It runs after sign-off on the final layout as one of the own checks.
 
 1. ``scripts/rate_switch_gate.tcl`` reads the database in OpenROAD with the av constraints, without the case analysis that holds the ``clk_s50`` branches of the mux closed (on the enable input and the latch output of each ``u_clock_mux.u_*_s50`` gate, because both branches run in the flips), and with ``build/lewisia_dfe/6_final.spef`` beside a ``6_final.odb`` (or ``SPEF``), else with placement parasitics. It finds the three mux outputs (the combining NANDs on which the constraints define ``clk_samp``), assigns every ``clk_samp`` sink to the output that its clock path leads back to, and takes the sink of the largest rise arrival at ss in each tree, by the arrival method of ``scripts/clock_report.tcl``. It traces the clock path from each of these sinks to its output and writes the netlist and an SDF at ``sky130_fd_sc_hd__ss_100C_1v60`` and at ``sky130_fd_sc_hd__ff_n40C_1v95``. Every instance with a name that is no plain identifier, or that equals a net's name, is renamed first, because Icarus's SDF reader splits escaped names at their dots.
-   The ``rate_switch`` run transmits from before the first flip to its end, so ``rx_clock_en`` stays low and the RX output of the mux never clocks during the flips. Every sink of the RX tree hangs on that output, so no sink of it can stand in. The script reports the RX output and tree as not measured and fails until a run clocks them through the flips.
+   The ``rate_switch`` run transmits from before the first flip to its end, so the RX group enable of the mux stays low. The monitor therefore forces the group enable input (B) of ``u_clock_mux.u_rx_s75.u_enable`` and ``u_clock_mux.u_rx_s50.u_enable`` to 1 while the flips run, applied and released 1 ns after a rise of the common output, while the open branch's latch is shut. The RX output and tree then follow every flip as in receive. TX and RX run together during that time, which the chip never does in operation, so only the clocks are checked there. The script names both gates in its log and fails if either is missing, and an output that saw no phase still fails.
 2. ``scripts/rate_switch_gate.py sdf`` prepares each SDF for Icarus: every cell delay stays, with the load of its wire, while the SRAM cells (whose behavioural model ``tb/sky130_sram_2kbyte_1rw1r_32x512_8.v`` has no specify paths) and the timing checks (which Icarus does not apply) are left out. Of the wire delays only those into and inside the mux and along the three traced paths are kept: Icarus finds each pin of an interconnect by a linear search of the flat top scope, and the 130,000 wires of the netlist would take hours to annotate. The other wires lose their own delay, at most a few tens of picoseconds with nearly equal edges.
 3. Icarus Verilog 13 simulates the bench's ``rate_switch`` run with the kit's timing models (``-gspecify -ginterconnect -Tmax``), one corner per process side by side. ``tests/rate_switch_gate/gate_monitor.v`` annotates the SDF and measures every high and low phase at the three mux outputs and the three latest sinks while the flips run (from 600 cycles of transmit traffic to the last checked symbol, the bench's ``phase_on``). At each of these points it counts the phases and the changes of clock (from the change of period), and it reports how far each latest sink follows its mux output, which must be at least half of STA's figure, so that an SDF that did not take effect fails. The bench takes ``+flips=N`` (the last five still checked), ``+sample_ns=8`` (the converter samples ``dac_data`` and drives ``adc_data`` 8 ns after its clock edge, past the tree's insertion and within the av input budget) and ``+port_phases=0`` (the port phase check assumes zero delay and is replaced by the monitor's). The RTL runs keep 200 flips, 3 ns and the port check. Icarus applies no timing check, so a setup or hold violation shows only as wrong data, and a synchronizer's metastability not at all. Icarus lacks unpacked structs, so the Icarus build leaves out the register table (``__ICARUS__``) and can run only ``rate_switch``.
 4. Each corner prints a line for each point and one summary line. The script prints ``PASS`` and exits 0 only if both corners pass with 200 flips. A phase under 6.6 ns, an unknown clock, fewer than 50 high or 50 low phases a flip, fewer clock changes than three quarters of the flips, an output that saw no phase, a bench failure, an SDF error or an SDF without effect fails (exit 1). Each flip keeps the new clock for at least 4 us, about 400 phases of ``clk_s50``, so a running point sees far more than 50. The script runs the specification's 200 flips by default and cuts each corner's simulation off after 90 minutes (``RATE_SWITCH_GATE_SECONDS``). A corner of 200 flips, SDF annotation included, took about 61 minutes on the release 1.2 build and about 33 minutes (1,964 s at ss, 1,996 s at ff, side by side) on a trial clock tree database of the three-output mux with placement parasitics. ``RATE_SWITCH_GATE_FLIPS`` sets fewer flips for a trial. A run that passes with fewer than 200 prints ``PASS with a SHORTFALL`` and exits 2, which ``scripts/own_checks.sh`` counts as a failure unless ``signoff/pending`` lists ``rate_switch_gate``. The own check sets 200 flips, both corners and the 90 minutes itself.
