@@ -489,3 +489,32 @@ The high phase at ss is 22 ps over its limit at ``u_template``, 27 ps less than 
 .. image:: clock_tree_97fafbd.png
 
 The picture draws each net as straight lines from its driver, the TX tree in blue, RX in green and common in red, the converter port branch in purple.
+
+The ``clkinv_8`` after each combining NAND held the high phase at ss to 6.622 ns at the tree stage, and at global route (flow of commit 5a7095a on the same placement) the trees read 2.864 ns of insertion and 0.374 ns of skew, but a high phase of 6.594 ns at ``u_template``, 6 ps short. Along that path the high phase fell by 8 to 12 ps at each stage whose output falls on the rising edge (levels 6, 4 and 2): the loaded ``clkinv_16``'s falling output is its slower edge, and the next stage rises from it. From commit d681b5f the inverter after the combining NAND is a ``clkinv_16`` (design review, known weaknesses). On the same placement at the tree stage it gave 2.839 ns of insertion, 0.406 ns of skew, and phases of 6.670 / 6.613 ns at ss and 6.652 / 6.657 ns at ff.
+
+The release build of commit d721cd4 (one ``make signoff`` from an empty build) reads at global route, with global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 20 22 22
+
+   * - Mode
+     - Insertion (ns)
+     - Skew (ns)
+     - Port flops (ns)
+     - Phases at ss (ns)
+     - Phases at ff (ns)
+   * - av
+     - 2.902
+     - 0.398
+     - 2.503 to 2.506
+     - 6.636 high, 6.627 low
+     - 6.630 high, 6.674 low
+   * - ghn
+     - 2.912
+     - 0.378
+     - 2.534 to 2.537
+     - 9.981 high, 9.947 low
+     - 9.976 high, 9.993 low
+
+The global router took about a minute a pass on this build (5.43 m of wire), against 29 and 21 minutes on the trial build. The trial build's trees and scan clock nets differ from these, and which of the changes made the difference was not isolated.
