@@ -73,7 +73,7 @@ reason = "the SRAM's Liberty limits these inputs to a 40 ps slew, which no cell 
 # 4.6 ns for insertion, clock-to-output and wire, less than the sample clock tree's insertion.
 [[timing.offset]]
 name = ["adc_q*", "dac_q*", "gain_q*"]
-reason = "the converter port flops hang on a short branch of their own beside the sample clock mux so that the 4.6 ns converter output budget at the pin holds; the rest of the sample clock tree arrives later"
+reason = "the converter port flops hang on a branch of the common tree's trunk stage beside their pins (five clkinv_16 stages and a leaf), so that the converter budgets at the pins hold; their clock arrives about 0.4 ns before the latest sink of the sample clock trees"
 
 [[crossing]]
 scheme = "synchroniser"
