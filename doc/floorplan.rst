@@ -244,11 +244,11 @@ Note that ``addr1[8:7]`` lie on the port 0 edge, 616 um from the west edge of th
 Clock distribution
 ------------------
 
-The ``clk_samp`` mux stands at the west end of the band beside the converter clock pins. It has an output for each clock group (TX, RX and common), and each output's four gates, three branch gates of a latch and a NAND and the combining NAND, stand in a row of their own, so that the NAND pair sees short and equal wires. Each output has a tree of its own, built by ``flow/cts.tcl``. A ``clkinv_8`` beside the combining NAND drives a trunk stage, a ``clkinv_16`` beside it, and six levels of ``clkinv_16`` hang below that. Every path therefore holds eight inverters after its combining NAND and keeps the clock's polarity.
+The ``clk_samp`` mux stands at the west end of the band beside the converter clock pins. It has an output for each clock group (TX, RX and common), and each output's four gates, three branch gates of a latch and a NAND and the combining NAND, stand in a row of their own, so that the NAND pair sees short and equal wires. Each output has a tree of its own, built by ``flow/cts.tcl``. A ``clkinv_16`` beside the combining NAND drives a trunk stage, a ``clkinv_16`` that stands beside it unless its loads are too far for 0.18 pF from there, and six levels of ``clkinv_16`` hang below that. Every path therefore holds eight inverters after its combining NAND and keeps the clock's polarity.
 
-The leaves are filled to an estimated 0.175 pF, taking the sinks in a serpentine through 100 um strips, and each SRAM clock pin has a leaf of its own, since the two pins of a macro lie over 1 mm apart. Each level above joins every node with its nearest neighbours, three at most, while a driver for them stays within 0.18 pF. Every driver then moves from the middle of its loads towards the middle of the band over the channel between the macro columns (towards the mux for the sixth level) as far as its load allows. Far and near stages thus carry about the same load, and far sinks are balanced against near ones by stage length rather than by delay cells. Loads are estimated from the pins and a Steiner estimate of the wire at met3's 0.215 fF per um above the leaves and 0.19 fF per um on leaf nets. The trunk stages, the port branch and the levels above the leaves run on a rule of twice the width and spacing on met3 and met4.
+The leaves are filled to an estimated 0.175 pF, taking the sinks in a serpentine through 100 um strips, and each SRAM clock pin has a leaf of its own, since the two pins of a macro lie over 1 mm apart. Each level above joins every node with its nearest neighbours, three at most, while a driver for them stays within 0.18 pF. Every driver then moves from the middle of its loads towards the middle of the band over the channel between the macro columns (towards the mux for the sixth level) as far as its load allows, and below the fifth level a driver that reaches the middle of the band with load to spare goes on towards the mux. Far and near stages thus carry about the same load, and far sinks are balanced against near ones by stage length rather than by delay cells. Loads are estimated from the pins and a Steiner estimate of the wire at met3's 0.215 fF per um above the leaves and 0.19 fF per um on leaf nets, with the detour round any SRAM that lies across a wire, because the SRAMs' obstructions reach met4. The trunk stages, the port branch and the levels above the leaves run on a rule of twice the width and spacing on met3 and met4.
 
-The 30 converter port flops hang on a branch of the common trunk stage: five ``clkinv_16`` stages that zigzag beside the flops, each driving 450 um of wire, and a ``clkinv_16`` leaf over the flops. The branch has the same eight inverters and puts the flops a little ahead of the latest sink, within the 0.6 ns skew and under the 2.5 ns that the output budget allows. The tree builder builds the ``clk_phy`` and ``clk_host`` trees.
+The 30 converter port flops hang on a branch of the common trunk stage: five ``clkinv_16`` stages that zigzag beside the flops, each driving 400 um of wire, and a ``clkinv_16`` leaf over the flops. The branch has the same eight inverters and puts the flops a little ahead of the latest sink, within the 0.6 ns skew and under the 2.5 ns that the output budget allows. The tree builder builds the ``clk_phy`` and ``clk_host`` trees.
 
 Only the SRAM port flops and their read buffers lie outside the band, because soft blockages hold all other logic out of the channels and strips beside the banks. The far macro of the west column in each bank is turned so that its farther clock pin faces the channel between its rows.
 
@@ -300,7 +300,7 @@ The mux stages below are computed from the ss Liberty at each stage's own input 
 
 The mux takes about 0.65 ns from the pin to each combining NAND's output, 0.3 ns of it in the input buffer that sign-off asks for at a switching port. The measured combining NAND output was 0.74 ns with placed wires. Six ``clkinv_16`` stages at 0.18 to 0.2 pF take 0.24 to 0.28 ns each, so eight inversions reach the latest sink at about 2.7 ns against the limit of 3.0 ns, in both rate modes (2.77 ns in ghn, where the ``clk_s50`` branch enters both NANDs on pin B).
 
-At 75 MHz and 50% duty each phase is 6.667 ns. The 6.6 ns limit on every phase at the sinks leaves 0.067 ns for the difference between rise and fall delay along the whole path, from the ``clk_s75`` pin to the sink, at the slew that the input buffer gives on the built clock input net (0.15 ns rising and 0.11 ns falling at the branch NANDs at ss). Every edge passes a branch NAND and the combining NAND once rising and once falling, but the pair does not cancel: it shortens the high phase by 36 to 55 ps at ss, depending on the branch NAND's load, and by 8 to 13 ps at ff. A ``clkinv_4`` after the NAND added 19 ps more at ss and left the high phase at 6.595 ns at the tree. A ``clkinv_8``, whose fall and the trunk stage's rise are closer, takes about 21 ps off that, and the tree then gives 6.649 ns high and 6.643 ns low at ss and 6.632 and 6.682 ns at ff. The SRAM drives its read data after the falling edge, so the low phase matters as much as the high phase. The ``clk_s50`` branch has the same cells, and at 20 ns the phases have ample room.
+At 75 MHz and 50% duty each phase is 6.667 ns. The 6.6 ns limit on every phase at the sinks leaves 0.067 ns for the difference between rise and fall delay along the whole path, from the ``clk_s75`` pin to the sink, at the slew that the input buffer gives on the built clock input net (0.15 ns rising and 0.11 ns falling at the branch NANDs at ss). Every edge passes a branch NAND and the combining NAND once rising and once falling, but the pair does not cancel: it shortens the high phase by 36 to 55 ps at ss, depending on the branch NAND's load, and by 8 to 13 ps at ff. A ``clkinv_4`` after the NAND added 19 ps more at ss and left the high phase at 6.595 ns at the tree. A ``clkinv_8``, whose fall and the trunk stage's rise are closer, takes about 21 ps off that. The tree's own stages lose more on the routed wires, because a loaded ``clkinv_16`` falls more slowly than it rises, and with the ``clkinv_8`` the high phase came to 6.594 ns at global route. The inverter after the combining NAND is therefore a ``clkinv_16``. Its 0.04 pF slows the combining NAND's fall, which ends the high phase, by about 25 ps more than its rise, so the NAND pair no longer matches in load and lengthens the high phase instead. With the routed parasitics of the build of commit d721cd4 the sinks see 6.657 ns high and 6.618 ns low at ss and 6.657 and 6.661 ns at ff. The SRAM drives its read data after the falling edge, so the low phase matters as much as the high phase. The ``clk_s50`` branch has the same cells, and at 20 ns the phases have ample room.
 
 West edge budgets
 -----------------

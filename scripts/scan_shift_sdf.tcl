@@ -156,9 +156,19 @@ while {[llength $queue]} {
     }
 }
 # every sequential cell's clock pin must be on the network
+# The latches of the clk_s75 and clk_s50 branches of the sample clock mux are clocked by the
+# converter clocks, not by clk_scan. Their D input is gate_s75 or gate_s50 and the group enable,
+# which test_mode holds at 0 through a gate ahead of them, so in shift they hold their branch shut
+# whatever their clock does (the bench holds both converter clocks low).
+set converter_latches {^u_clock_mux[._]u_(tx|rx|common)_(s75|s50)[._]u_latch$}
+set skipped 0
 set missed 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[regexp $converter_latches [$inst getName]] && [string match *dlxtn* $master]} {
+        incr skipped
+        continue
+    }
     foreach name {CLK GATE GATE_N clk0 clk1} {
         set iterm [$inst findITerm $name]
         if {$iterm eq "NULL" || $iterm eq "" || ![is_sink $master $name]} {
@@ -173,6 +183,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
+if {$skipped != 6} {
+    puts "scan_shift_timed: FAIL (expected the six converter branch latches of the sample clock mux, found $skipped)"
+    exit 1
+}
+puts "scan_shift_timed: the six converter branch latches of the sample clock mux are held shut by test_mode and not on the scan clock's network"
 if {$missed} {
     puts "scan_shift_timed: FAIL ($missed clock pins of sequential cells are not on the scan clock's network)"
     exit 1
