@@ -255,7 +255,7 @@ Only the SRAM port flops and their read buffers lie outside the band, because so
 Latency budget
 ~~~~~~~~~~~~~~
 
-The mux stages below are computed from the ss Liberty at each stage's own input slew and load, with the clock pin driven by the ``buf_4`` of the constraints and modelled wires, and carry the 5% late derate. The tree stages are those of the latest path of the tree of commit 0d00664 after the clock tree stage, from ``scripts/clock_report.tcl`` with placement parasitics in av.
+The mux stages below are computed from the ss Liberty at each stage's own input slew and load, with the clock pin driven by the ``buf_4`` of the constraints and modelled wires, and carry the 5% late derate. The tree stages are those of the latest path of the routed build of commit d721cd4, from ``scripts/clock_report.tcl`` with its extracted parasitics in av.
 
 .. list-table:: ``clk_samp`` latency to the latest sink at ss, av
    :header-rows: 1
@@ -281,24 +281,24 @@ The mux stages below are computed from the ss Liberty at each stage's own input 
      - 0.012
      - 0.144 / 0.159
      - 0.65
-   * - Small inverter ``clkinv_8`` (measured from here on)
-     - 0.042
-     - 0.159
-     - 0.90
+   * - Inverter ``clkinv_16`` after the NAND (measured from here on)
+     - 0.079
+     - 0.196
+     - 1.01
    * - Trunk stage ``clkinv_16``
-     - 0.190
-     - 0.199
-     - 1.10
+     - 0.149
+     - 0.185
+     - 1.20
    * - Six levels ``clkinv_16``
-     - 0.153 to 0.226
-     - 0.236 to 0.284
-     - 2.68
-   * - Latest sink (``u_template`` ``clk1``)
+     - 0.156 to 0.197
+     - 0.219 to 0.232
+     - 2.62
+   * - Latest sink (``u_prod0`` ``clk1``)
      -
      -
-     - 2.74
+     - 2.69
 
-The mux takes about 0.65 ns from the pin to each combining NAND's output, 0.3 ns of it in the input buffer that sign-off asks for at a switching port. The measured combining NAND output was 0.74 ns with placed wires. Six ``clkinv_16`` stages at 0.18 to 0.2 pF take 0.24 to 0.28 ns each, so eight inversions reach the latest sink at about 2.7 ns against the limit of 3.0 ns, in both rate modes (2.77 ns in ghn, where the ``clk_s50`` branch enters both NANDs on pin B).
+The mux takes about 0.65 ns from the pin to each combining NAND's output, 0.3 ns of it in the input buffer that sign-off asks for at a switching port. The measured combining NAND output was 0.82 ns on the routed build, with the 0.04 pF of the ``clkinv_16`` after it. Six ``clkinv_16`` stages at 0.16 to 0.2 pF take 0.22 to 0.23 ns each on the routed wires, so eight inversions reach the latest sink at 2.69 ns against the limit of 3.0 ns, and at 2.72 ns in ghn, where the ``clk_s50`` branch enters both NANDs on pin B.
 
 At 75 MHz and 50% duty each phase is 6.667 ns. The 6.6 ns limit on every phase at the sinks leaves 0.067 ns for the difference between rise and fall delay along the whole path, from the ``clk_s75`` pin to the sink, at the slew that the input buffer gives on the built clock input net (0.15 ns rising and 0.11 ns falling at the branch NANDs at ss). Every edge passes a branch NAND and the combining NAND once rising and once falling, but the pair does not cancel: it shortens the high phase by 36 to 55 ps at ss, depending on the branch NAND's load, and by 8 to 13 ps at ff. A ``clkinv_4`` after the NAND added 19 ps more at ss and left the high phase at 6.595 ns at the tree. A ``clkinv_8``, whose fall and the trunk stage's rise are closer, takes about 21 ps off that. The tree's own stages lose more on the routed wires, because a loaded ``clkinv_16`` falls more slowly than it rises, and with the ``clkinv_8`` the high phase came to 6.594 ns at global route. The inverter after the combining NAND is therefore a ``clkinv_16``. Its 0.04 pF slows the combining NAND's fall, which ends the high phase, by about 25 ps more than its rise, so the NAND pair no longer matches in load and lengthens the high phase instead. With the routed parasitics of the build of commit d721cd4 the sinks see 6.657 ns high and 6.618 ns low at ss and 6.657 and 6.661 ns at ff. The SRAM drives its read data after the falling edge, so the low phase matters as much as the high phase. The ``clk_s50`` branch has the same cells, and at 20 ns the phases have ample room.
 
