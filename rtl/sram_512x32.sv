@@ -42,9 +42,13 @@ module sram_512x32 (
     end
   end
 
+  // write data loads only with a request, because the template's data is held
+  // host data that may be taken only after its synchronized request
   always_ff @(posedge clk0) begin
     address0 <= addr0;
-    din0 <= wdata0;
+    if (en0) begin
+      din0 <= wdata0;
+    end
   end
 
   // port 0 read data
