@@ -8,22 +8,29 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). The RTL of commit `1637666` carries it, and the flow of commit `9d753f3` builds it. Release 2.0 is not yet routed or signed off: its layout ends at the clock tree stage in the figures below, which are not sign-off figures. The table after them is that of release 1.2, commit `505efe8`, which stays the signed-off layout until a release 2.0 build measures better at sign-off.
+Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). One `make signoff` from an empty build of commit `d721cd4` meets every clock target of the specification with the routed layout's parasitics, but its verdict is **`SIGNOFF FAIL`** on three checks: `crossings` (the template SRAM's write data register took held host data on every edge once its port clock gate was gone, changed in the RTL of commit `338e418` and not yet rebuilt), `clocks` (112 clock pins over 150 ps at tt, because the leaf nets route on met2) and `record` (the figures moved from release 1.2's). Release 2.0 is therefore not released, and release 1.2, commit `505efe8`, stays the signed-off layout (second table). The record is `runs/release_2_0_build.rst`.
 
-| Target | Limit | Release 2.0 work, commit `9d753f3` unless the row names another | Run |
+| Target | Limit | Release 2.0 build of commit `d721cd4` | Run |
 |---|---|---|---|
-| Bench runs on the RTL | 12 of 12 pass | 12 of 12 pass (19 of 19 items) | `signoff run --only lock,design,bench,mutants,coverage` on the RTL of commit `1637666` |
-| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93%) / 18 of 20 (90%); of the four survivors three are caught by tests of their own and one is shown equivalent, and release 1.2's fourth survivor has a test too | the same run, and `scripts/mutant_tests.sh` |
-| Coverage of lines and branches | 90% | 99.0% / 98.2% | the same run |
+| Bench, gate-level simulation, equivalence, structure | pass | pass (19 of 19, 24 of 24) | sign-off of that build |
+| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93%) / 18 of 20 (90%); survivors covered by `scripts/mutant_tests.sh` or shown equivalent | the same, and `signoff run --only design,bench,mutants,coverage` on the RTL of commit `338e418` |
+| Coverage of lines and branches | 90% | 99.0% / 98.2% | the same |
 | Clock mux exclusion and whole phases, three outputs | proved | proved (PDR), and fails on a branch gate without its latch | `tests/clock_mux/run.sh`, `tests/clock_mux/fault.sh` |
-| AGC loop and four-state simulation | at most 7 cycles; no unknown output | 6 cycles; none | `scripts/agc_latency.sh`, `scripts/four_state.sh` |
-| clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.743 ns and 0.583 ns in av, 2.770 and 0.583 ns in ghn, port flops at 2.380 ns | `scripts/clock_report.tcl` after the clock tree stage of commit `0d00664`, placement parasitics |
-| clk_samp phases at the sinks | at least 6.6 ns | av 6.649 / 6.643 ns at ss, 6.632 / 6.682 ns at ff; ghn 9.942 ns or more | the same |
-| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips: TX and common outputs and latest sinks at least 6.606 ns at ss and 6.633 ns at ff, bench checks pass; RX not measured (fail) | `scripts/rate_switch_gate.sh` on the clock tree stage database of commit `0d00664` with placement parasitics |
-| clk_samp at global route | 3.0 ns, 0.6 ns, phases 6.6 ns | insertion 2.858 ns, skew 0.623 ns (fail) in av; 2.868 and 0.628 ns in ghn; phases 6.625 / 6.654 ns at ss and 6.615 / 6.694 ns at ff in av | `scripts/clock_report.tcl` with `ESTIMATE=global_routing` on the global route of the trial build (`runs/clock_tree.rst`) |
-| Scan shift hold before repair | no violation | +0.12 ns at ff, +0.53 ns at ss, no hold buffer needed | shift repair stage of commit `c1a6c0f`, one corner a session |
+| Crossings | every crossing listed and of its scheme's structure | 15 of 16: `u_template.din0` (64 crossings) without a qualifier (**fail**, pending; RTL changed in `338e418`) | sign-off `crossings` |
+| clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.687 ns and 0.497 ns in av, 2.720 and 0.485 ns in ghn; port flops at 2.189 to 2.196 ns | `scripts/clock_report.tcl` with the build's SPEF |
+| clk_samp phases at the sinks | at least 6.6 ns | av 6.657 / 6.618 ns at ss, 6.657 / 6.661 ns at ff; ghn 9.936 ns or more | the same |
+| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips at ss and ff still simulating when this was written; 5 flips at ss on the tree-stage database: TX, RX and common outputs and latest sinks at least 6.636 ns, bench checks pass | `scripts/rate_switch_gate.sh` in the own checks of the build, and with 5 flips on the tree-stage database of the flow of commit `97fafbd` |
+| Clock pin slew at typical | at most 150 ps | 248.18 ps, 112 of 7,530 pins over (**fail**, pending) | sign-off `clocks` |
+| Setup at ss | no violation | 0 ns in av and ghn at a branch latch of the mux (time borrowed), shift +8.738 ns | sign-off `slack` |
+| Hold at ff | no violation | +0.109 ns in av and ghn, +0.116 ns in shift | sign-off `slack` |
+| Routing, DRC, LVS, antennas | clean | clean | sign-off `routing`, `drc`, `lvs`, `antenna` |
+| Slew, capacitance and fanout at every corner | none over | none | sign-off `electrical` |
+| Power and static IR drop | 2% per rail | 120.1 mW (133.8 mW on release 1.2), 0.042% / 0.046% | sign-off `power`, `ir` |
+| Scan shift with delays | 0 wrong bits | 0 wrong bits at ss and ff | `scripts/scan_shift_timed.sh` of commit `0fd2468` on that build |
+| Converter port flops within 50 um of their pins | 30 of 30 | 29 of 30: `gain_q[5]` at 59.9 um (**fail**, pending) | `scripts/check_floorplan.py` in the own checks |
+| CI time | about 20 minutes | 7 min 44 s | `.ci/run` on a clean clone of commit `40c6762` with an empty `HOME` |
 
-The release 1.2 table's figures come from the release build of commit `505efe8` (release 1.2, `runs/release_1_2.rst`): one `make signoff` from an empty build in a clean clone of that commit, whose flow, constraints and sign-off configuration are those of commit `4a3b122`. It gave **`SIGNOFF PASS`** with 30 checks passed, `lock` and `record` (20 of 20 figures against `runs/signoff.csv`) included, and its own checks passed or stood in the pending list. Every sign-off figure, the final DEF and the final netlist equal those of the earlier build of commit `4a3b122` (`runs/shift_constraints.rst`). Commit `e16a885` adds the scan shift simulation with the routed layout's delays to the own checks; `scripts/own_checks.sh` of that commit ran on the release build and passed with the same pending items. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed. The project's own checks still miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase, which stand in the pending list. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
+The release 1.2 table's figures come from the release build of commit `505efe8` (release 1.2, `runs/release_1_2.rst`): one `make signoff` from an empty build in a clean clone of that commit, whose flow, constraints and sign-off configuration are those of commit `4a3b122`. It gave **`SIGNOFF PASS`** with 30 checks passed, `lock` and `record` (20 of 20 figures against `runs/signoff.csv`) included, and its own checks passed or stood in the pending list. Every sign-off figure, the final DEF and the final netlist equal those of the earlier build of commit `4a3b122` (`runs/shift_constraints.rst`). Commit `e16a885` adds the scan shift simulation with the routed layout's delays to the own checks; `scripts/own_checks.sh` of that commit ran on the release build and passed with the same pending items. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed. Release 1.2's own checks miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase (its record); the release 2.0 build meets those targets. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
 
 | Target | Limit | Measured | Run (release build of commit `505efe8` unless the row names another) |
 |---|---|---|---|
@@ -62,22 +69,25 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 - Setup and hold in every mode and corner, shift included. The ECO stage repairs twice, first on the detailed route's extracted parasitics and then on a fresh global route's, where the nets that the first repair adds have wires, with ghn's tighter converter output budget and a 1 mm wire limit (`runs/routing.rst`); its electrical rounds repair setup again on the routed layout's extracted parasitics (`runs/shift_constraints.rst`).
 - Slew, capacitance and fanout at every corner. After its antenna rounds, the ECO stage extracts the routed layout and repairs slew and capacitance on those parasitics with `test_mode` free, repairs setup and hold, routes the changed nets in the same session and repairs their antennas, up to two rounds; a `clkbuf_16` repeater where the scan clock's net branches takes that net from 1.70 ns to within the limit (`runs/routing.rst`).
 - Antennas. Global-route repair with a 30% ratio margin, up to three rounds after the ECO stage's detailed route and two after each electrical round.
-- Clock pin slew at typical. The leaf gates of at most 12 sinks keep every clock pin within 150 ps.
+- Clock pin slew at typical on release 1.2. The leaf gates of at most 12 sinks keep every clock pin within 150 ps (open again on release 2.0, below).
 - Scan chains are balanced to within two flops and shift on the routed netlist.
 - Shift timing over every register. The shift constraints hold the scan branch of the sample clock mux open (OpenSTA reads its `sdlclkp_4`, whose GATE is tied low and whose SCE is `test_mode`, as a constant otherwise), hold the resets inactive, name `clk_scan` again at each clock root so that each port group counts its budgets from its own registers, and take the hold relation off the unselected functional D inputs of the scan flops for paths from registers and SRAMs; `scripts/check_scan_enable.tcl` checks by the timer's own constant propagation that every SCE is 1 in shift and is seen to fail in every `make check-constraints` on a copy without the `scan_en` case analysis (`runs/shift_constraints.rst`).
 - The sign-off record, `runs/signoff.csv`, written by the passing run on the build of commit `4a3b122`, and matched by the release run (20 of 20 figures).
 - One `make signoff` from an empty build: the release run of commit `505efe8` gave `SIGNOFF PASS` with `lock` and `record` judged (`runs/release_1_2.rst`).
 - Release 2.0 RTL: the three-output mux passes the bench, the mux proof (which fails on a gate without its latch), coverage and mutant runs above; the surviving mutants have tests of their own (`scripts/mutant_tests.sh`, in `make ci`).
+- Release 2.0 clock targets: insertion, skew, both phases at every sink at ss and ff, and the port flop branch, with the routed parasitics of the build of commit `d721cd4` (`runs/release_2_0_build.rst`, `runs/clock_tree.rst`). The tree script estimates each stage's load with the detour round the SRAMs, fills stages that meet at the middle of the band, and puts a `clkinv_16` after each combining NAND to recentre the phases (`doc/design_review.rst`, known weaknesses).
+- The scan clock's nets are clock nets with a stage beside the mux and one beside the root test muxes; shift timing and hold pass on the release 2.0 build.
 - Scan shift with delays: every chain shifts with the routed layout's delays at ss and at ff, and the check fails with one flop's clock 5 ns late (`runs/scan_shift_timed.rst`).
 
 ## Open
 
-- Release 2.0 layout. The trial build of the flow of commit `9d753f3` is routed in detail, and its ECO stage was still running when this was written (`runs/release_2_0_trial.rst`); `make signoff`, the own checks on the routed layout, the hand-off views and the release run from an empty build are still to come. Sign-off timing on its detailed route missed gating setup at the clk_s75 branch latches by 0.42 ns, because the mux's enable logic stayed where global placement had put it; the port flop stage of commit `571de95` moves it beside the mux for the next build. The same run found the scan clock's slew at the scan branch latches 580 ps at the typical corner (limit 150 ps), which needs a stage beside the mux.
-- Release 2.0 trees at global route: insertion 2.858 ns but skew 0.623 ns against 0.6 ns, because one stage to the template row detours round the detector bank to 0.304 pF (`runs/clock_tree.rst`). The global router took 29 and 21 minutes a pass against 11 on release 1.2.
-- The gate-level rate switch cannot measure the RX output of the mux: the bench's `rate_switch` run keeps the transmit direction, so `clk_rx` never runs in it, and the check fails on that output. The bench is locked, so the run needs a stimulus of its own.
+- Release 2.0 sign-off. The build of commit `d721cd4` fails `crossings`, `clocks` and `record` (`runs/release_2_0_build.rst`). The template SRAM wrapper's write data register now loads only under its request (commit `338e418`, bench, mutants and coverage pass), which a new build must confirm in `crossings`. The leaf nets route as signals, mostly on met2, and the SRAM clock pin leaves run about 850 um of it, so 112 clock pins see more than 150 ps at tt; the leaves need a shorter reach or a wider rule on met2. `runs/signoff.csv` stays release 1.2's until a release 2.0 build signs off. Then `make views`, the release run from an empty build and `runs/release_2_0.rst` follow.
+- On that build the ECO stage resized the port flop `gain_q[5]` and moved it to 59.9 um from its pin (limit 50 um). The port flops are FIRM up to the shift repair but PLACED after the global route stage, for a cause not yet isolated.
+- The gate-level rate switch holds the RX group enable of the mux asserted through the flips, because the bench's `rate_switch` run transmits; TX and RX then run together, which the chip never does, and only the clocks are checked in that time (`doc/verification.rst`).
+- The worst setup paths of release 2.0 in av and ghn end at the D input of a branch latch of the mux, where sign-off reads 0 ns because the latch borrows time.
 - The shift repair of release 2.0 runs one corner a session, because with both corners loaded OpenSTA mixed the corners in the scan clock's latency at the three mux outputs and asked for 3,984 hold buffers. The ECO stage and the functional repairs still load both corners.
-- Clock tree of release 1.2. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns (4.566 and 2.213 ns in av by `scripts/clock_report.tcl` on the release build of commit `505efe8`), with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.485 ns against 6.6 ns (same run). Release 2.0 changes the mux and the trees for it (above).
-- The gate-level rate switch fails at ss at the latest free-running sink, for the same cause as the clock phase, while the mux output keeps 6.672 ns and ff passes. With the specification's 200 flips by hand on the release build the sink's high phase is 6.524 ns at ss (fail) and 6.627 ns at ff, 61 minutes a corner (`runs/release_1_2.rst`); inside `make signoff` the own check runs 30 flips to save time, which is a shortfall that it reports, and gives the same figures.
+- Clock tree of release 1.2, the signed-off layout. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns (4.566 and 2.213 ns in av by `scripts/clock_report.tcl` on the release build of commit `505efe8`), with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.485 ns against 6.6 ns (same run). Release 2.0 changes the mux and the trees for it (above).
+- On release 1.2 the gate-level rate switch fails at ss at the latest free-running sink, for the same cause as the clock phase, while the mux output keeps 6.672 ns and ff passes. With the specification's 200 flips by hand on the release build the sink's high phase is 6.524 ns at ss (fail) and 6.627 ns at ff, 61 minutes a corner (`runs/release_1_2.rst`); inside `make signoff` the own check runs 30 flips to save time, which is a shortfall that it reports, and gives the same figures.
 - The scan shift simulation with delays gives the data wires no delay of their own (Icarus cannot annotate all 137,000 in reasonable time), which makes it stricter for hold but says nothing of setup in shift; that rests on the sign-off's static timing (`runs/scan_shift_timed.rst`).
 - Capture is not constrained as a mode of its own, so flops that capture across the functional clock domains, and those that capture SRAM read data, should be masked in the patterns (`doc/integration.rst`, Scan and test mode).
 - The clock mux needs `clk_s75` to run for three cycles after the release of `rst_samp_n` in G.hn (`doc/integration.rst`). On release 1.2 `rate_sel` must also be stable around the reset; the release 2.0 mux closes every branch in reset instead.
