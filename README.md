@@ -19,7 +19,7 @@ Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clo
 | Crossings | every crossing listed and of its scheme's structure | 15 of 16: `u_template.din0` (64 crossings) without a qualifier (**fail**, pending; RTL changed in `338e418`) | sign-off `crossings` |
 | clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.687 ns and 0.497 ns in av, 2.720 and 0.485 ns in ghn; port flops at 2.189 to 2.196 ns | `scripts/clock_report.tcl` with the build's SPEF |
 | clk_samp phases at the sinks | at least 6.6 ns | av 6.657 / 6.618 ns at ss, 6.657 / 6.661 ns at ff; ghn 9.936 ns or more | the same |
-| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips at ss and ff still simulating when this was written; 5 flips at ss on the tree-stage database: TX, RX and common outputs and latest sinks at least 6.636 ns, bench checks pass | `scripts/rate_switch_gate.sh` in the own checks of the build, and with 5 flips on the tree-stage database of the flow of commit `97fafbd` |
+| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips at ss and ff still simulating when this was written; 5 flips at ss on the tree-stage database: the three outputs at least 6.636 ns high and 6.697 ns low, the RX latest sink 6.653 and 6.681 ns, bench checks pass | `scripts/rate_switch_gate.sh` in the own checks of the build, and with 5 flips on the tree-stage database of the flow of commit `97fafbd` |
 | Clock pin slew at typical | at most 150 ps | 248.18 ps, 112 of 7,530 pins over (**fail**, pending) | sign-off `clocks` |
 | Setup at ss | no violation | 0 ns in av and ghn at a branch latch of the mux (time borrowed), shift +8.738 ns | sign-off `slack` |
 | Hold at ff | no violation | +0.109 ns in av and ghn, +0.116 ns in shift | sign-off `slack` |
