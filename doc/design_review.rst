@@ -333,3 +333,12 @@ The following were found after the review. Each row says what became of it.
    * - The gate-level rate switch holds the RX group enable asserted.
      - The bench's rate switch run transmits, so the RX output would stay stopped. The monitor forces the group enable of the two RX branch gates through the flips, so TX and RX run together, which the chip never does in operation. Only the clocks are checked during that time, and the bench's checked symbols are transmitted ones.
      - Five flips at ss on the tree-stage database: RX output 6.636 ns high and 6.698 ns low, RX latest sink 6.653 and 6.681 ns, and a failure with the skew fault
+   * - Removing the template's port 0 clock gate left its write data register unqualified.
+     - With port 0 on the ungated common clock, ``u_template.din0`` loaded the held host data on every edge, and sign-off's crossings check found no enable, select or clock gate that follows from the request's synchronizer. Since commit 338e418 the register loads only under ``en0``, which the register file raises after the synchronized request.
+     - 64 crossings in av and ghn on the build of commit d721cd4 (``runs/release_2_0_build.rst``); the RTL change awaits a build
+   * - The leaf nets of the release 2.0 trees route on met2.
+     - The global router keeps the clock layer range for the upper stages only, and a leaf drawn towards the middle of the band until it carries 0.175 pF runs most of its wire on met2. The SRAM clock pin leaves carry about 850 um of it.
+     - 248.18 ps at tt, 112 of 7,530 clock pins over 150 ps, on the build of commit d721cd4
+   * - A converter port flop left its pin in the ECO stage.
+     - The port flops are FIRM up to the shift repair and PLACED after the global route stage, so the ECO stage's legalization moved ``gain_q[5]`` when it resized it.
+     - 59.9 um from ``agc_gain[5]`` against 50 um on the build of commit d721cd4
