@@ -77,9 +77,9 @@ Figures against release 1.2
    * - High / low phase at ff, av (ns)
      - not recorded
      - 6.657 / 6.661
-   * - Rate switch, 200 flips, shortest phase at ss
-     - 6.524 ns at the latest sink (fail)
-     - see Own checks
+   * - Rate switch, 200 flips, shortest phase at ss / ff (ns)
+     - 6.524 at the latest sink (fail) / 6.627
+     - 6.637 / 6.635
    * - Setup at ss, av / ghn (ns)
      - +0.179 / +0.238
      - 0 / 0 (latch D of the mux's branch gates, time borrowed)
@@ -124,6 +124,18 @@ Own checks
    FAIL     floorplan
    PASS     clock_av
    PASS     clock_ghn
+   PASS     rate_switch_gate
+
+The gate-level rate switch ran the specification's 200 flips at ss and ff side by side (4,153 s and 4,018 s of simulation), with the RX group enable held asserted by the monitor. Every point saw 200 clock changes and the bench's checks passed:
+
+.. code-block:: text
+
+   rate_switch_gate ss: rx mux output u_clock_mux.u_combine_rx/Y: high 6.661 low 6.673 ns, 95529 high and 95529 low phases, 200 clock changes
+   rate_switch_gate ss: rx latest sink u_prod0.u_macro/clk1 (2.687 ns at ss): high 6.697 low 6.637 ns, ...
+   rate_switch_gate ss: tx latest sink u_tx_framer.setup_remainder[0]$_DFFE_PN0P_/CLK (2.640 ns at ss): high 6.696 low 6.638 ns, ...
+   rate_switch_gate ss: common latest sink u_template.din0[30]$_DFF_P_/CLK (2.672 ns at ss): high 6.689 low 6.645 ns, ...
+   rate_switch_gate ff: tx mux output u_clock_mux.u_combine_tx/Y: high 6.635 low 6.699 ns, ...
+   rate_switch_gate: PASS (ss ff, 200 flips, .../6_final.odb)
 
 - **scan_shift_timed.** The script required every sequential clock pin on the scan clock's network, and the six latches of the mux's ``clk_s75`` and ``clk_s50`` branches hang on the converter clocks. Their D input is held at 0 by ``test_mode`` ahead of them, so in shift they keep their branches shut whatever their clock does. Since commit 0fd2468 the script exempts exactly those six and fails if it finds another number. Run again on this build from the project's checkout, it passed: 8 chains of 939 to 942 flops, 0 wrong bits at ss and ff, ``scan_out`` 5.803 to 6.869 ns after the clock edge at ss and 2.356 to 2.805 ns at ff (1,207 s and 1,104 s of simulation).
 - **floorplan.** 20 of 21 checks pass. The ECO stage resized the port flop ``gain_q[5]`` (``sdfstp_1`` to ``sdfstp_2``) and legalization moved it 40 um east, to 59.9 um from ``agc_gain[5]`` against the limit of 50 um. The port flops are FIRM up to the shift repair and PLACED after the global route stage, where the cause was not isolated, so the ECO stage legalizes a resized one like any other cell.

@@ -19,7 +19,7 @@ Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clo
 | Crossings | every crossing listed and of its scheme's structure | 15 of 16: `u_template.din0` (64 crossings) without a qualifier (**fail**, pending; RTL changed in `338e418`) | sign-off `crossings` |
 | clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.687 ns and 0.497 ns in av, 2.720 and 0.485 ns in ghn; port flops at 2.189 to 2.196 ns | `scripts/clock_report.tcl` with the build's SPEF |
 | clk_samp phases at the sinks | at least 6.6 ns | av 6.657 / 6.618 ns at ss, 6.657 / 6.661 ns at ff; ghn 9.936 ns or more | the same |
-| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips at ss and ff still simulating when this was written; 5 flips at ss on the tree-stage database: the three outputs at least 6.636 ns high and 6.697 ns low, the RX latest sink 6.653 and 6.681 ns, bench checks pass | `scripts/rate_switch_gate.sh` in the own checks of the build, and with 5 flips on the tree-stage database of the flow of commit `97fafbd` |
+| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips: every phase at the three outputs and the latest sink of each tree at least 6.637 ns at ss and 6.635 ns at ff, 200 clock changes at each point, bench checks pass (the RX group enable held asserted) | `scripts/rate_switch_gate.sh` in the own checks of the build (4,153 s at ss, 4,018 s at ff, side by side) |
 | Clock pin slew at typical | at most 150 ps | 248.18 ps, 112 of 7,530 pins over (**fail**, pending) | sign-off `clocks` |
 | Setup at ss | no violation | 0 ns in av and ghn at a branch latch of the mux (time borrowed), shift +8.738 ns | sign-off `slack` |
 | Hold at ff | no violation | +0.109 ns in av and ghn, +0.116 ns in shift | sign-off `slack` |
@@ -83,7 +83,7 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 
 - Release 2.0 sign-off. The build of commit `d721cd4` fails `crossings`, `clocks` and `record` (`runs/release_2_0_build.rst`). The template SRAM wrapper's write data register now loads only under its request (commit `338e418`, bench, mutants and coverage pass), which a new build must confirm in `crossings`. The leaf nets route as signals, mostly on met2, and the SRAM clock pin leaves run about 850 um of it, so 112 clock pins see more than 150 ps at tt; the leaves need a shorter reach or a wider rule on met2. `runs/signoff.csv` stays release 1.2's until a release 2.0 build signs off. Then `make views`, the release run from an empty build and `runs/release_2_0.rst` follow.
 - On that build the ECO stage resized the port flop `gain_q[5]` and moved it to 59.9 um from its pin (limit 50 um). The port flops are FIRM up to the shift repair but PLACED after the global route stage, for a cause not yet isolated.
-- The gate-level rate switch holds the RX group enable of the mux asserted through the flips, because the bench's `rate_switch` run transmits; TX and RX then run together, which the chip never does, and only the clocks are checked in that time (`doc/verification.rst`).
+- The gate-level rate switch, which passes on the release 2.0 build, holds the RX group enable of the mux asserted through the flips, because the bench's `rate_switch` run transmits; TX and RX then run together, which the chip never does, and only the clocks are checked in that time (`doc/verification.rst`).
 - The worst setup paths of release 2.0 in av and ghn end at the D input of a branch latch of the mux, where sign-off reads 0 ns because the latch borrows time.
 - The shift repair of release 2.0 runs one corner a session, because with both corners loaded OpenSTA mixed the corners in the scan clock's latency at the three mux outputs and asked for 3,984 hold buffers. The ECO stage and the functional repairs still load both corners.
 - Clock tree of release 1.2, the signed-off layout. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns (4.566 and 2.213 ns in av by `scripts/clock_report.tcl` on the release build of commit `505efe8`), with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.485 ns against 6.6 ns (same run). Release 2.0 changes the mux and the trees for it (above).
