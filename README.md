@@ -28,7 +28,7 @@ Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clo
 | Power and static IR drop | 2% per rail | 120.1 mW (133.8 mW on release 1.2), 0.042% / 0.046% | sign-off `power`, `ir` |
 | Scan shift with delays | 0 wrong bits | 0 wrong bits at ss and ff | `scripts/scan_shift_timed.sh` of commit `0fd2468` on that build |
 | Converter port flops within 50 um of their pins | 30 of 30 | 29 of 30: `gain_q[5]` at 59.9 um (**fail**, pending) | `scripts/check_floorplan.py` in the own checks |
-| CI time | about 20 minutes | 7 min 44 s | `.ci/run` on a clean clone of commit `40c6762` with an empty `HOME` |
+| CI time | about 20 minutes | 7 min 18 s | `.ci/run` on a clean clone of commit `68fcac8` with an empty `HOME` (later commits change only records, documents and the pending list) |
 
 The release 1.2 table's figures come from the release build of commit `505efe8` (release 1.2, `runs/release_1_2.rst`): one `make signoff` from an empty build in a clean clone of that commit, whose flow, constraints and sign-off configuration are those of commit `4a3b122`. It gave **`SIGNOFF PASS`** with 30 checks passed, `lock` and `record` (20 of 20 figures against `runs/signoff.csv`) included, and its own checks passed or stood in the pending list. Every sign-off figure, the final DEF and the final netlist equal those of the earlier build of commit `4a3b122` (`runs/shift_constraints.rst`). Commit `e16a885` adds the scan shift simulation with the routed layout's delays to the own checks; `scripts/own_checks.sh` of that commit ran on the release build and passed with the same pending items. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed. Release 1.2's own checks miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase (its record); the release 2.0 build meets those targets. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
 
