@@ -122,7 +122,7 @@ The cover names the bench run or the check of :doc:`verification` that shows the
    * - F1
      - With ``DET_ENABLE`` reset to 1, a constant ADC level after reset arms the autocorrelator, and the matched filter then reads template words that were never written. Unknown values reach ``rx_valid``, ``rx_sof``, ``rx_data`` and ``reg_irq``.
      - Serious
-     - ``DET_ENABLE`` resets to 0. The host loads the templates of the bank in use and then sets it.
+     - ``DET_ENABLE`` resets to 0. The host writes the templates into the bank not in use, sets ``CTRL.TPL_SWAP``, and sets ``DET_ENABLE`` once ``STATUS.SWAP_PENDING`` and ``STATUS.LOADING`` read 0.
      - Four-state simulation, ``registers`` and ``reset_samp`` (``CTRL`` reset value)
 
    * - C1

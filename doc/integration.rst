@@ -84,7 +84,7 @@ Each reset is active low, asserted asynchronously and released through a two-flo
 
 A FIFO side comes out of the other side's reset only on its own clock. All three resets should therefore be asserted together at power-up and released once all clocks run. ``tx_ready``, ``rx_valid`` and ``reg_ack`` stay low while the logic behind them is in reset.
 
-``CTRL.DET_ENABLE`` is 0 after every ``rst_samp_n``, because the template SRAM is not reset and holds unknown words at power-up. No frame is detected until the host has loaded the templates of the bank in use (``STATUS.TPL_BANK``) and set ``DET_ENABLE``. The templates survive a later ``rst_samp_n``, but ``DET_ENABLE`` must then be set again.
+``CTRL.DET_ENABLE`` is 0 after every ``rst_samp_n``, because the template SRAM is not reset and holds unknown words at power-up. No frame is detected until the host has written the templates into the bank not in use (the bank that ``STATUS.TPL_BANK`` does not show), set ``CTRL.TPL_SWAP``, and set ``DET_ENABLE`` once ``STATUS.SWAP_PENDING`` and ``STATUS.LOADING`` read 0. The templates survive a later ``rst_samp_n``, but that reset returns ``STATUS.TPL_BANK`` to 0, so the host sets ``CTRL.TPL_SWAP`` again and sets ``DET_ENABLE`` once the swap has completed in the same way.
 
 Static and asynchronous inputs
 ------------------------------

@@ -260,7 +260,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
    * - Reset
      - Effect of this reset alone
    * - ``rst_samp_n``
-     - Resets the clock mux, every register and state in ``clk_samp``, the sample side of both FIFOs and, through synchronizers, their PHY sides. A frame being sent or received is lost, ``dac_data`` and ``agc_gain`` return to 0 and ``INIT_GAIN``. The detector refills before its first decision. A pending host request waits and is performed after the release. Templates and the other SRAM contents are kept, but the transmit ring is emptied.
+     - Resets the clock mux, every register and state in ``clk_samp``, the sample side of both FIFOs and, through synchronizers, their PHY sides. A frame being sent or received is lost, ``dac_data`` and ``agc_gain`` return to 0 and ``INIT_GAIN`` as soon as the reset is asserted. The detector refills before its first decision. A pending host request waits and is performed after the release. Templates and the other SRAM contents are kept, but the transmit ring is emptied.
    * - ``rst_phy_n``
      - Clears both FIFOs (each side through a synchronizer). In the sample domain it is an abort: a transmit frame ends at once with its partial symbol discarded, the transmit filter is flushed with zeros, and a receive frame ends. Receive output resumes at the next detected frame with ``rx_sof``. Registers keep their values.
    * - ``rst_host_n``
@@ -304,7 +304,7 @@ Registers are 32 bits wide, indexed by ``reg_addr``, and live in the sample doma
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - ``reg_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``
+     - Bits 6:0, one for each ``IRQ_STATUS`` bit. ``reg_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``.
    * - 0x05
      - ``FRAME_TIME``
      - RO
@@ -319,7 +319,7 @@ Registers are 32 bits wide, indexed by ``reg_addr``, and live in the sample doma
      - ``MAINS``
      - RO
      - 0
-     - Bits 23:0, last half-cycle length in units of 1/150 us. Bits 26:24, eighth index now.
+     - Bits 23:0, last half-cycle length less one sample period, in units of 1/150 us. After the first crossing since reset it is the count since the release of ``rst_samp_n``. Bits 26:24, eighth index now.
    * - 0x08
      - ``DET_CFG``
      - RW
@@ -334,7 +334,7 @@ Registers are 32 bits wide, indexed by ``reg_addr``, and live in the sample doma
      - ``TPL_ADDR``
      - RW
      - 0
-     - Bits 8:0, template word address. Bit 8 selects the bank.
+     - Bits 8:0, template word address. Bit 8 selects the bank. An advance from 511 wraps to 0.
    * - 0x0B
      - ``TPL_DATA``
      - RW
@@ -349,7 +349,7 @@ Registers are 32 bits wide, indexed by ``reg_addr``, and live in the sample doma
      - ``AGC_CTRL``
      - RW
      - 0x0020_1004
-     - Bits 3:0 ``SHIFT``, bits 15:8 ``HOLDOFF``, bits 21:16 ``INIT_GAIN``, bit 24 ``FREEZE``
+     - Bits 3:0 ``SHIFT``, bits 15:8 ``HOLDOFF``, bits 21:16 ``INIT_GAIN``, bit 24 ``FREEZE``. ``INIT_GAIN`` is used only at reset, when it has itself returned to 32, so a written value is only read back.
    * - 0x10 to 0x1C
      - AV rate settings
      - RW
@@ -387,7 +387,7 @@ CTRL
    * - 3
      - ``DET_ENABLE``
      - RW
-     - 1 lets the detector make decisions. It is 0 after reset, because the template SRAM is not reset: the host loads the templates of the bank in use first, then sets it.
+     - 1 lets the detector make decisions. It is 0 after reset, because the template SRAM is not reset. The host writes the templates into the bank not in use, sets ``CTRL.TPL_SWAP``, and sets ``DET_ENABLE`` once ``STATUS.SWAP_PENDING`` and ``STATUS.LOADING`` read 0.
 
 STATUS
 ~~~~~~

@@ -6,7 +6,7 @@ Lewisia-DFE is the digital front end between the modem's converters and its freq
 Notation
 --------
 
-*t* is the sample index. The ADC sample captured by the converter port flop at the *k*-th rising edge of ``clk_samp`` after the sample-domain reset is released has index *k* (the first captured sample is 0). ``x >> n`` is an arithmetic shift right (floor). ``sat_b(x)`` clips *x* to the signed *b*-bit range. Every rate setting (*N*, *P*, *R*, *L*, *K*, guards, FIR coefficients) is the copy of the rate in effect.
+*t* is the sample index. The ADC sample captured by the converter port flop at the first rising edge of ``clk_samp`` after the reset synchronizer releases the sample domain, which is the third edge after the mux branch opens, has index 0, and each later edge adds 1. ``x >> n`` is an arithmetic shift right (floor). ``sat_b(x)`` clips *x* to the signed *b*-bit range. Every rate setting (*N*, *P*, *R*, *L*, *K*, guards, FIR coefficients) is the copy of the rate in effect.
 
 Data path
 ---------
@@ -30,7 +30,7 @@ Per sample:
 1. *a(t)* = min(\|r(t)\|, 2047).
 2. *E(t)* = *E(t-1)* + *a(t)* - (*E(t-1)* >> ``SHIFT``), a 22-bit unsigned average scaled by 2\ :sup:`SHIFT`, with *E* = 0 at reset. ``SHIFT`` is 0 to 10. The level compared below is *e(t)* = *E(t)* >> ``SHIFT``.
 3. Adaptation runs while ``STATUS.DIR`` is receive, no receive frame is in progress, and ``FREEZE`` is 0. While a frame is in progress the gain is held. The hold begins within 32 samples after the matched-filter peak *t_p* and ends within 32 samples of the frame's last body sample. The sample on which it begins or ends is not specified, so gain changes that close to either point are not bit-exact.
-4. A hold-off counter *h* counts down to 0 once per sample. When *h* = 0 and adaptation runs: if *e* > ``HIGH`` and gain > 0, gain decreases by 1 and *h* = ``HOLDOFF``; else if *e* < ``LOW`` and gain < 63, gain increases by 1 and *h* = ``HOLDOFF``.
+4. A hold-off counter *h* counts down to 0 once per sample. When *h* = 0 and adaptation runs: if *e* > ``HIGH`` and gain > 0, gain decreases by 1 and *h* = ``HOLDOFF``; else if *e* < ``LOW`` and gain < 63, gain increases by 1 and *h* = ``HOLDOFF``. *h* is tested before it counts down, so steps are at least ``HOLDOFF`` + 1 samples apart.
 5. gain = ``INIT_GAIN`` and *h* = 0 at reset.
 
 ``agc_gain`` shows the gain register through the output port flop. The loop from ``adc_data`` to ``agc_gain`` has six register stages (port flop, magnitude, average, compare, gain, port flop), so it spans 6 cycles from pin to pin against the limit of 7. With ``SHIFT`` = 0 and ``HOLDOFF`` = 0, a single ADC sample above ``HIGH`` changes ``agc_gain`` at the fifth rising edge after the edge that captured it.
@@ -79,7 +79,7 @@ With ``DET_ENABLE`` = 1, ``DET_READY``, no load in progress, the direction recei
 Receive guard strip (``rx_guard_strip``)
 ----------------------------------------
 
-A frame starts with the header guard at sample *t_p* + 1. It then has ``RX_HEADER`` symbols of guard *G_h*, ``RX_LEAD`` symbols of guard *G_l*, and ``RX_PAYLOAD`` symbols of guard *G_p* (0 symbols: until an abort), each symbol being a guard followed by *N* body samples. *G_h* + 1 must be at least 24, the detector's latency. The guard strip drops the guards and writes the body samples, 12 bits, to the RX FIFO, with ``rx_sof`` on the first body sample of the first symbol. Header and leading settings, and *N*, are taken at the frame start. ``RX_PAYLOAD`` is taken at its deadline: the last body sample of the last leading symbol (the frame start, if there are no header or leading symbols). A write to ``RX_PAYLOAD`` of the rate in effect after that within the frame sets ``GUARD_LATE`` and waits for the next frame.
+A frame starts with the header guard at sample *t_p* + 1. It then has ``RX_HEADER`` symbols of guard *G_h*, ``RX_LEAD`` symbols of guard *G_l*, and ``RX_PAYLOAD`` symbols of guard *G_p* (0 symbols: until an abort), each symbol being a guard followed by *N* body samples. The first guard of a frame plus 1 must be at least 24, the detector's latency. The guard strip drops the guards and writes the body samples, 12 bits, to the RX FIFO, with ``rx_sof`` on the first body sample of the first symbol. Header and leading settings, and *N*, are taken at the frame start. ``RX_PAYLOAD`` is taken at its deadline: the last body sample of the last leading symbol (the frame start, if there are no header or leading symbols). A write to ``RX_PAYLOAD`` of the rate in effect after that within the frame sets ``GUARD_LATE`` and waits for the next frame.
 
 A frame ends after its last payload symbol, at ``ABORT``, at an overflow, at a PHY reset (synchronized into ``clk_samp``) and at a change of the mode bit. ``RX_END`` is then set, the AGC adapts again and the detector searches again.
 
@@ -125,7 +125,7 @@ The running branch of the clock mux is synchronized into ``clk_samp`` as the mod
 Mains phase (``mains_phase``)
 -----------------------------
 
-``mains_zc`` is synchronized into ``clk_samp``. Each edge of the synchronized signal is a zero crossing. A counter adds 2 each cycle at the AV rate and 3 at the G.hn rate, so it counts in units of 1/150 us at either rate. At each zero crossing its value becomes the half-cycle length (``MAINS`` bits 23:0, saturating at 2\ :sup:`24` - 1), the counter restarts at 0 and the eighth index at 0. During a half-cycle the eighth index is the largest *e* ≤ 7 with counter ≥ *e* · (length >> 3), using the last measured length. Before the first full half-cycle the eighth index stays 0. ``mains_phase`` is on the ungated clock.
+``mains_zc`` is synchronized into ``clk_samp``. Each edge of the synchronized signal is a zero crossing. A counter adds 2 each cycle at the AV rate and 3 at the G.hn rate, so it counts in units of 1/150 us at either rate. At each zero crossing its value becomes the half-cycle length (``MAINS`` bits 23:0, saturating at 2\ :sup:`24` - 1), the counter restarts at 0 and the eighth index at 0. The crossing cycle itself is not counted, so the length is one sample period (2 or 3 units) short. During a half-cycle the eighth index is the largest *e* ≤ 7 with counter ≥ *e* · (length >> 3), using the last measured length. Before the first full half-cycle the eighth index stays 0. ``mains_phase`` is on the ungated clock.
 
 Register port (``host_port``, ``reg_file``)
 -------------------------------------------
@@ -263,9 +263,9 @@ Cycle-level behaviour
 
 The formulas above fix every output value. The following rules fix the cycles on which the units act, where the bench or the host can see them.
 
-**Detector.** det_matched gives y(t) six cycles after s(t) enters it, for every TAPS, and det_autocorr gives the metrics of s(t) twelve cycles after it. det_control holds y to meet them and raises the frame start 14 cycles after sample t_p + 1 entered the detector. FRAME_TIME changes with the frame start and SFO 12 cycles later, and ``FRAME_DET`` is set one cycle after SFO, so that a host that answers the interrupt reads the new SFO. The sample beside the restart pulse at det_autocorr has u = 0, and after rst_samp_n it is the sample in the first cycle after the release. L and K are taken at the restart, and DET_READY falls in the cycle after it. Each product history word is written at u mod 512, and in the same cycle the word at u - K + 3 is read, so that with the read latency of three cycles each leaving term arrives when its sample is K old and no read meets the write address. The arming sample counts as the first armed sample, so the peak is updated and the matched-filter test is made on it too. The detector searches again from the sample after ARM_TIME · 256 armed samples, which is one sample when ARM_TIME is 0, and it also returns to search on any sample where a decision condition fails. No decision is made on the sample after a decision, nor until 14 cycles after the last coefficient word of a load, so that y(t - 2) to y(t) all come from one template. Loads run only while the direction is receive. A load cut short by the change to transmit runs again on the return, and its template reads start two cycles after the load starts, after any bank flip. The matched-filter delay line is cleared by rst_samp_n and keeps its samples while the receive clocks are stopped. Every metric lies between -2^24 and 2^23, and the SFO division relies on this range.
+**Detector.** det_matched gives y(t) six cycles after s(t) enters it, for every TAPS, and det_autocorr gives the metrics of s(t) twelve cycles after it. det_control holds y to meet them and raises the frame start 14 cycles after sample t_p + 1 entered the detector. FRAME_TIME changes with the frame start and SFO 12 cycles later, and ``FRAME_DET`` is set one cycle after SFO, so that a host that answers the interrupt reads the new SFO. The sample beside the restart pulse at det_autocorr has u = 0, and after rst_samp_n it is the sample in the first cycle after the release. L and K are taken at the restart, and DET_READY falls in the cycle after it. Each product history word is written at u mod 512, and in the same cycle the word at u - K + 3 is read, so that with the read latency of three cycles each leaving term arrives when its sample is K old and no read meets the write address. The arming sample counts as the first armed sample, so the peak is updated and the matched-filter test is made on it too. The detector searches again from the sample after ARM_TIME · 256 armed samples, which is one sample when ARM_TIME is 0, and it also returns to search on any sample where a decision condition fails. No decision is made on the sample after a decision, nor until 14 cycles after the last coefficient word of a load, so that y(t - 2) to y(t) all come from one template. Decisions resume in the cycle after a frame ends, so the next frame's t_p can lie up to 13 samples before the previous frame's last body sample. Loads run only while the direction is receive. A load cut short by the change to transmit runs again on the return, and its template reads start two cycles after the load starts, after any bank flip. The matched-filter delay line is cleared by rst_samp_n and keeps its samples while the receive clocks are stopped. Every metric lies between -2^24 and 2^23, and the SFO division relies on this range.
 
-**Receive and transmit units.** The AGC loop has six registers from pin to pin, so a sample captured at edge k changes ``agc_gain`` at edge k + 5. The gain decision for sample t uses ``STATUS.DIR``, ``FREEZE`` and the receive-frame state as they are when sample t + 2 leaves ``rx_agc``, and the port flop content from before the first edge after reset is not averaged. The guard strip accepts a frame start until the cycle in which the first body sample, t_p + 1 plus the first guard, is at its input. With header symbols and no leading symbols, ``RX_PAYLOAD`` is taken at the last body sample of the last header symbol. A write to ``RX_PAYLOAD`` in the cycle of the deadline is taken and is not late. The framer decides on the next symbol 24 cycles before its first output sample. A symbol that is not complete by then ends the frame as an underrun. The same happens when P + N − 2R is below 24, because the tail read of the previous symbol has not finished. The tail overlapped with a new symbol is the last R samples of the previous one for the new symbol's R, and the framer keeps the last 372 samples of every symbol in the ring until that symbol is finished. The tail that ends a frame uses the R and ``WIN_STEP`` of the last symbol. A new frame starts at least 28 cycles after the previous one ends. Every unit registers its settings, which take effect one cycle after they change.
+**Receive and transmit units.** The AGC loop has six registers from pin to pin, so a sample captured at edge k changes ``agc_gain`` at edge k + 5. The gain decision for sample t uses ``STATUS.DIR``, ``FREEZE`` and the receive-frame state as they are when sample t + 2 leaves ``rx_agc``, and the port flop content from before the first edge after reset is not averaged. The guard strip accepts a frame start until the cycle in which the first body sample, t_p + 1 plus the first guard, is at its input. With header symbols and no leading symbols, ``RX_PAYLOAD`` is taken at the last body sample of the last header symbol. A write to ``RX_PAYLOAD`` in the cycle of the deadline is taken and is not late. The framer decides on the next symbol 24 cycles before its first output sample. A symbol that is not complete by then ends the frame as an underrun. The same happens, from the second symbol of a frame on, when P + N − 2R is below 24, because the tail read of the previous symbol has not finished. The tail overlapped with a new symbol is the last R samples of the previous one for the new symbol's R, and the framer keeps the last 372 samples of every symbol in the ring until that symbol is finished. The tail that ends a frame uses the R and ``WIN_STEP`` of the last symbol. A new frame starts at least 28 cycles after the previous one ends. Every unit registers its settings, which take effect one cycle after they change.
 
 **Clocks, resets and registers.** Every branch of the clock mux is closed while ``rst_samp_n`` is asserted, so ``clk_samp`` stops during the reset. Each converter branch of the mux leaves reset through a two-flop synchronizer of its own. After the release ``clk_samp`` stays stopped until the branch enable has passed its synchronizer, which takes three falling edges of ``clk_s75`` in AV. In G.hn the ``clk_s75`` branch first hands the right to open over, so ``clk_s75`` must run for three cycles after the release, and ``clk_samp`` starts about 0.1 us later. ``rate_sel`` may change at any time, during the reset too. The sample domain's reset synchronizer holds the domain for the first two ``clk_samp`` edges after the branch opens, so registers that reset synchronously see their reset on an edge. ``test_mode`` must change only while ``rst_samp_n`` is asserted. The mode bit is synchronized without reset and ``STATUS.RATE`` is valid in the first cycle after the release. ``host_port`` takes no request for eight ``clk_host`` cycles after its reset, and ``reg_file`` raises done only while the request is still present. A request cut short by a host reset may therefore have been performed without an acknowledge, and an access performed just before ``rst_samp_n`` may still be acknowledged during that reset. A template write is discarded with ``TPL_WRITE_ERR``, and ``TPL_ADDR`` still advances, when its bank is in use or while ``SWAP_PENDING`` is set, because the pending swap can put either bank in use at the next load. An abort that arrives while the transmit clocks are stopped is held and given to the framer at its next clock edge. A transmit frame that starts during the filter flush returns the direction to transmit. The ``RX_PAYLOAD`` and ``DET_LAG`` write pulses are high in the cycle in which the new value is first seen. Bits 15:12 of ``tx_data`` are not stored, and ``rx_data`` and ``rx_sof`` read zero while ``rx_valid`` is low.
 
