@@ -221,6 +221,7 @@ ci:
 	tests/clock_mux/run.sh
 	tests/clock_mux/fault.sh
 	scripts/mutant_tests.sh
+	tests/own_checks/items.sh
 	$(MAKE) -j 2 ci-signoff ci-flow PLACE_TIMING=0
 
 ci-signoff:

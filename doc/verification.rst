@@ -272,4 +272,40 @@ Where the checks run
 
 CI runs ``make ci`` on every landing: the model tests, the sign-off tool on the lock, the design description, the bench, mutants and coverage, then the flow through global placement and scan stitching, the constraint check, the floorplan check and the sign-off tool's early check on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. CI's flow places without the timing-driven passes (``PLACE_TIMING=0``, part of the placement stage's digest) and runs beside the bench, mutants and coverage, so ``.ci/run`` took 6 min 43 s on a clean clone of commit e80fb75 with an empty ``HOME`` (9 min 12 s on commit 3ad600d, 15 minutes on commit ddf4c3b), against about an hour before.
 
-``make signoff`` rebuilds the block from a clean checkout to GDS, runs the sign-off tool on it in every mode and corner, and then runs the own checks through ``scripts/own_checks.sh``, which fails unless each check passes or stands in ``signoff/pending``. Until the block is signed off, each miss stands in ``signoff/pending`` with its figure, and a miss of an own check is listed under a key without a colon.
+``make signoff`` rebuilds the block from a clean checkout to GDS, runs the sign-off tool on it in every mode and corner, and then runs the own checks through ``scripts/own_checks.sh``. Until the block is signed off, each miss stands in ``signoff/pending`` with its figure, and a miss of an own check is listed under the key of its item, which has no colon.
+
+Own check items
+---------------
+
+Every own check prints one line for each of its items, ``ITEM``, the key, ``PASS`` or ``FAIL`` and the figure (``ITEM floorplan_port_flops FAIL gain_q[5] 59.9 um from agc_gain[5]``). ``scripts/own_checks.sh`` judges these lines with ``scripts/own_check_items.py``. A failing item is pending only when ``signoff/pending`` has a row whose key is exactly that item's key, and any other failing item fails the run. A check fails whatever the rows say when it crashes, is stopped after its time, leaves an item below without a result, prints an item line that cannot be read, or exits with a status that does not agree with its items. ``tests/own_checks/items.sh`` holds these rules to stub logs, and ``tests/own_checks/pin_side.sh`` holds the floorplan check to a placed database with one pin moved to the opposite edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Check
+     - Script
+     - Item keys
+   * - ``four_state``
+     - ``scripts/four_state.sh``
+     - ``four_state``
+   * - ``agc_latency``
+     - ``scripts/agc_latency.sh``
+     - ``agc_latency``
+   * - ``scan_shift``
+     - ``scripts/scan_shift.sh``
+     - ``scan_shift``
+   * - ``scan_shift_timed``
+     - ``scripts/scan_shift_timed.sh``
+     - ``scan_shift_timed`` (ss and ff)
+   * - ``floorplan``
+     - ``scripts/check_floorplan.py``
+     - ``floorplan_outline``, ``floorplan_core_margin``, ``floorplan_utilization``, ``floorplan_macro_instances``, ``floorplan_macro_orientation``, ``floorplan_macro_status``, ``floorplan_macro_top_edges``, ``floorplan_channels``, ``floorplan_banks``, ``floorplan_columns``, ``floorplan_rows_around_macros``, ``floorplan_macro_blockages``, ``floorplan_cells_around_macros``, ``floorplan_channel_blockages``, ``floorplan_pin_sides``, ``floorplan_pin_layers``, ``floorplan_port_flops``, ``floorplan_routing_layers``, ``floorplan_signal_wires``, ``floorplan_scan_flops``, ``floorplan_scan_chains``, ``floorplan_chain_balance``
+   * - ``clock_av``, ``clock_ghn``
+     - ``scripts/clock_report.tcl``
+     - ``clock_av_sinks``, ``clock_av_insertion``, ``clock_av_skew``, ``clock_av_high_phase_ss``, ``clock_av_low_phase_ss``, ``clock_av_high_phase_ff``, ``clock_av_low_phase_ff``, and the same seven with ``ghn``
+   * - ``rate_switch_gate``
+     - ``scripts/rate_switch_gate.sh``
+     - ``rate_switch_gate`` (ss and ff, every mux output and latest sink, and the bench's checks)
+
+The floorplan check judges ``floorplan_cells_around_macros`` only on a legalized database. On CI's stitched global placement it prints a note in its place, while the own checks, which run on the final database, fail without that item. The items ``scan_shift_timed`` and ``rate_switch_gate`` each cover both corners, and ``rate_switch_gate`` also covers every mux output and latest sink and the bench's checks, so a pending row under either key stands for all of that. A single-item check prints no item line when it could not measure: a tool that stopped, chains that cannot be traced, an SDF that did not take effect, no verdict, or errors of the bench itself in ``four_state`` and ``agc_latency``. Such a run always fails.

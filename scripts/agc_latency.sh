@@ -55,10 +55,17 @@ status=$?
 [ $status -eq 124 ] && fail "the simulation did not finish within $limit s"
 grep -E "^(agc_latency:|agc_loop_cycles )" "$work/sim.log"
 verdict=$(grep -E "^AGC_LATENCY (PASS|FAIL)" "$work/sim.log" | tail -1)
+cycles=$(sed -n 's/^agc_loop_cycles //p' "$work/sim.log" | tail -1)
 case "$verdict" in
   "AGC_LATENCY PASS")
     [ $status -eq 0 ] || fail "vvp exited with $status"
+    [ -n "$cycles" ] || fail "no cycle count in $work/sim.log"
     echo "agc_latency: PASS ($rtl)"
+    echo "ITEM agc_latency PASS $cycles cycles at most in av and ghn, limit 7"
+    ;;
+  "AGC_LATENCY FAIL: "*" cycles, limit "*)
+    echo "ITEM agc_latency FAIL ${verdict#AGC_LATENCY FAIL: }"
+    fail "${verdict#AGC_LATENCY FAIL: }, see $work/sim.log"
     ;;
   "AGC_LATENCY FAIL"*)
     fail "${verdict#AGC_LATENCY FAIL: }, see $work/sim.log"

@@ -1,6 +1,7 @@
 """Holds a floorplan and a placed database to the floorplan, pin and scan targets.
 
 Run inside OpenROAD: openroad -python -exit scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb
+Each item prints one line, ITEM KEY PASS|FAIL FIGURE, and its key is the one that signoff/pending uses.
 """
 
 import re
@@ -44,9 +45,10 @@ BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 results = []
 
 
-def check(name, ok, detail):
+def check(key, ok, detail):
+    ok = bool(ok)
     results.append(ok)
-    print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
+    print(f"ITEM {key} {'PASS' if ok else 'FAIL'} {detail}")
 
 
 def load(path):
@@ -78,10 +80,10 @@ def outline(block):
     die = box(block, block.getDieArea())
     core = box(block, block.getCoreArea())
     width, height = die[2] - die[0], die[3] - die[1]
-    check("outline", abs(height / width - ASPECT) < 1e-4 and height > width,
+    check("floorplan_outline", abs(height / width - ASPECT) < 1e-4 and height > width,
           f"die {width:.1f} x {height:.1f} um, {height / width:.4f}:1, long edges {'west and east' if height > width else 'north and south'}")
     margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
-    check("core margin", all(MARGIN - 0.01 <= m <= MARGIN + 2.72 for m in margins),
+    check("floorplan_core_margin", all(MARGIN - 0.01 <= m <= MARGIN + 2.72 for m in margins),
           "left, bottom, right, top " + ", ".join(f"{m:.2f}" for m in margins) + f" um (fixed {MARGIN:g} um, rows end within a row height)")
 
 
@@ -96,7 +98,7 @@ def utilization(block):
         area["macros" if master.isBlock() else "cells"] += size
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     percent = 100 * (area["cells"] + area["macros"]) / core_area
-    check("starting utilization", UTILIZATION[0] <= percent <= UTILIZATION[1],
+    check("floorplan_utilization", UTILIZATION[0] <= percent <= UTILIZATION[1],
           f"{percent:.2f}% of {core_area / 1e6:.3f} mm2 (synthesized cells {area['cells'] / 1e6:.3f} mm2, macros {area['macros'] / 1e6:.3f} mm2), "
           f"target {UTILIZATION[1]:g}%")
 
@@ -104,7 +106,7 @@ def utilization(block):
 def macro_placement(block):
     core = box(block, block.getCoreArea())
     found = macros_of(block)
-    check("macro instances", sorted(found) == sorted(MACROS), f"{len(found)} macros: {', '.join(sorted(found))}")
+    check("floorplan_macro_instances", sorted(found) == sorted(MACROS), f"{len(found)} macros: {', '.join(sorted(found))}")
     boxes, wrong, unfixed, offset = {}, [], [], []
     for name, inst in found.items():
         boxes[name] = box(block, inst.getBBox())
@@ -115,9 +117,9 @@ def macro_placement(block):
         remainder = (boxes[name][3] - TOP_EDGE_OFFSET) % TOP_EDGE_PITCH
         if min(remainder, TOP_EDGE_PITCH - remainder) > 0.003:
             offset.append(f"{name} top at {boxes[name][3]:.3f}")
-    check("macro orientation", not wrong, ", ".join(wrong) or "near rows turn port 0 to the band, far rows as the floorplan turns them")
-    check("macro status", not unfixed, ", ".join(unfixed) or "every macro is fixed")
-    check("macro top edges", not offset, ", ".join(offset) or f"every top edge {TOP_EDGE_OFFSET:g} um above a multiple of {TOP_EDGE_PITCH:g} um")
+    check("floorplan_macro_orientation", not wrong, ", ".join(wrong) or "near rows turn port 0 to the band, far rows as the floorplan turns them")
+    check("floorplan_macro_status", not unfixed, ", ".join(unfixed) or "every macro is fixed")
+    check("floorplan_macro_top_edges", not offset, ", ".join(offset) or f"every top edge {TOP_EDGE_OFFSET:g} um above a multiple of {TOP_EDGE_PITCH:g} um")
 
     # channels: 60 um between any two macros that face each other, and from the core edges
     close = []
@@ -133,7 +135,7 @@ def macro_placement(block):
             dy = max(b[1] - a[3], a[1] - b[3])
             if max(dx, dy) < CHANNEL - 0.01:
                 close.append(f"{one} and {other} {max(dx, dy):.2f} um apart")
-    check("channels", not close, ", ".join(close) or f"every macro at least {CHANNEL:g} um from the others and from the core edges it faces")
+    check("floorplan_channels", not close, ", ".join(close) or f"every macro at least {CHANNEL:g} um from the others and from the core edges it faces")
 
     if sorted(found) != sorted(MACROS):
         return None
@@ -145,13 +147,13 @@ def macro_placement(block):
     stacked = top["template"] < bottom["det_far"] and top["det_far"] < bottom["det_near"] and top["det_near"] < bottom["tx_near"] \
         and top["tx_near"] < bottom["tx_far"]
     band = (top["det_near"], bottom["tx_near"])
-    check("banks", stacked and BAND_HEIGHT[0] <= band[1] - band[0] <= BAND_HEIGHT[1],
+    check("floorplan_banks", stacked and BAND_HEIGHT[0] <= band[1] - band[0] <= BAND_HEIGHT[1],
           f"template, detector bank, band {band[0]:.1f} to {band[1]:.1f} um ({band[1] - band[0]:.1f} um tall), transmit bank, from south to north")
     columns = {}
     for name, (row, column, _) in MACROS.items():
         columns.setdefault(column, []).append(boxes[name][0])
     aligned = all(max(xs) - min(xs) < 0.01 for xs in columns.values())
-    check("columns", aligned, ", ".join(f"column {c} at x = {min(xs):.2f}" for c, xs in sorted(columns.items())))
+    check("floorplan_columns", aligned, ", ".join(f"column {c} at x = {min(xs):.2f}" for c, xs in sorted(columns.items())))
     return {"band": band, "east_right": max(b[2] for b in boxes.values())}
 
 
@@ -166,24 +168,24 @@ def keep_outs(block, geometry):
         return None
 
     rows = [near_macro(box(block, row.getBBox())) for row in block.getRows()]
-    check("rows around macros", not any(rows), f"{sum(map(bool, rows))} rows within {KEEP_OUT:g} um of a macro")
+    check("floorplan_rows_around_macros", not any(rows), f"{sum(map(bool, rows))} rows within {KEEP_OUT:g} um of a macro")
     hard = [box(block, b.getBBox()) for b in block.getBlockages() if not b.isSoft()]
     bare = [name for name, m in halos if not any(h[0] <= m[0] - KEEP_OUT + 0.01 and h[1] <= m[1] - KEEP_OUT + 0.01
                                                   and h[2] >= m[2] + KEEP_OUT - 0.01 and h[3] >= m[3] + KEEP_OUT - 0.01 for h in hard)]
-    check("macro blockages", not bare, ", ".join(bare) or f"a hard placement blockage covers every macro and {KEEP_OUT:g} um around it")
+    check("floorplan_macro_blockages", not bare, ", ".join(bare) or f"a hard placement blockage covers every macro and {KEEP_OUT:g} um around it")
     if legalized(block):
         cells = [inst.getName() for inst in block.getInsts()
                  if not inst.getMaster().isBlock() and inst.isPlaced() and near_macro(box(block, inst.getBBox()))]
-        check("cells around macros", not cells, f"{len(cells)} cells within {KEEP_OUT:g} um of a macro" + (f", for example {cells[0]}" if cells else ""))
+        check("floorplan_cells_around_macros", not cells, f"{len(cells)} cells within {KEEP_OUT:g} um of a macro" + (f", for example {cells[0]}" if cells else ""))
     else:
-        print(f"note  cells around macros: not judged, since the cells are not legalized yet")
+        print("note floorplan_cells_around_macros not judged, since the cells are not legalized yet")
     soft = [box(block, b.getBBox()) for b in block.getBlockages() if b.isSoft()]
     inside = []
     for b in soft:
         between = [name for name, m in halos if (b[0] >= m[2] - 0.01 or b[2] <= m[0] + 0.01 or b[1] >= m[3] - 0.01 or b[3] <= m[1] + 0.01)]
         if len(between) == len(halos):
             inside.append(b)
-    check("channel blockages", len(soft) >= 6 and len(inside) == len(soft),
+    check("floorplan_channel_blockages", len(soft) >= 6 and len(inside) == len(soft),
           f"{len(soft)} soft blockages beside the banks, {len(inside)} of them clear of every macro")
 
 
@@ -226,10 +228,10 @@ def pins(block, geometry):
             where = x >= geometry["east_right"] + CHANNEL - 0.01
         if not where:
             wrong.append(f"{name} at ({x:.1f}, {y:.1f}) wants the {edge or 'no'} edge")
-    check("pin sides", not wrong and not unplaced,
+    check("floorplan_pin_sides", not wrong and not unplaced,
           ", ".join(wrong[:5] + unplaced[:5]) or "converter and PHY pins in the band's span on the west and east edges, register port and scan beside the east strip on the north and south edges")
     high = [layer for layer in layers if LAYERS.index(layer) > LAYERS.index(TOP_SIGNAL_LAYER)]
-    check("pin layers", not high, f"signal pins on {', '.join(sorted(layers))}")
+    check("floorplan_pin_layers", not high, f"signal pins on {', '.join(sorted(layers))}")
 
 
 def port_flops(block):
@@ -249,7 +251,7 @@ def port_flops(block):
         distance = abs((px0 + px1) / 2 - (fx0 + fx1) / 2) + abs((py0 + py1) / 2 - (fy0 + fy1) / 2)
         if distance > PORT_FLOP_DISTANCE:
             far.append(f"{flop.getName()} {distance:.1f} um from {bterm.getName()}")
-    check("converter port flops", not far and count == 30,
+    check("floorplan_port_flops", not far and count == 30,
           ", ".join(far[:5]) or f"{count} flops within {PORT_FLOP_DISTANCE:g} um of their pins (Manhattan)")
 
 
@@ -275,7 +277,7 @@ def routing_layers(block):
     stated = {kind: found[1] for kind in ("signal", "clock")
               if (found := re.search(rf"set_routing_layers\b.*-{kind}\s+\w+-(\w+)", settings))}
     high = {kind: layer for kind, layer in stated.items() if LAYERS.index(layer) > LAYERS.index(TOP_SIGNAL_LAYER)}
-    check("flow routing layers", set(stated) == {"signal", "clock"} and not high,
+    check("floorplan_routing_layers", set(stated) == {"signal", "clock"} and not high,
           ", ".join(f"{kind} up to {layer}" for kind, layer in sorted(stated.items())) or "no set_routing_layers in flow/rc.tcl")
     wired, above = 0, []
     for net in block.getNets():
@@ -290,7 +292,7 @@ def routing_layers(block):
             if layer is not None and layer.getName() in LAYERS and LAYERS.index(layer.getName()) > LAYERS.index(TOP_SIGNAL_LAYER):
                 above.append(net.getName())
                 break
-    check("signal wires", not above, f"{wired} routed signal nets, {len(above)} with wires above {TOP_SIGNAL_LAYER}")
+    check("floorplan_signal_wires", not above, f"{wired} routed signal nets, {len(above)} with wires above {TOP_SIGNAL_LAYER}")
 
 
 def clock_domain(inst, cache={}):
@@ -338,7 +340,7 @@ def feeds_flop(inst):
 def scan_chains(block):
     flops = {inst.getName(): inst for inst in block.getInsts() if "__sdf" in inst.getMaster().getName()}
     plain = [inst.getName() for inst in block.getInsts() if re.search(r"__df[a-z]+_\d+$", inst.getMaster().getName())]
-    check("scan flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops")
+    check("floorplan_scan_flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops")
     seen, lengths, faults = set(), [], []
     for chain in range(CHAINS):
         start = block.findBTerm(f"scan_in[{chain}]")
@@ -391,10 +393,10 @@ def scan_chains(block):
         if last is not None and clock_domain(last)[0] != "clk_samp":
             faults.append(f"chain {chain} ends on {last.getName()} in {clock_domain(last)[0]}, which no functional mode times to scan_out")
     missing = len(flops) - len(seen)
-    check("scan chains", not faults and not missing and len(lengths) == CHAINS,
+    check("floorplan_scan_chains", not faults and not missing and len(lengths) == CHAINS,
           "; ".join(faults[:5]) or f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {missing} flops on no chain")
     if lengths:
-        check("chain balance", max(lengths) - min(lengths) <= max(2, 0.01 * max(lengths)), f"lengths {', '.join(map(str, lengths))}")
+        check("floorplan_chain_balance", max(lengths) - min(lengths) <= max(2, 0.01 * max(lengths)), f"lengths {', '.join(map(str, lengths))}")
 
 
 def scan_steps(net, end):

@@ -1,4 +1,5 @@
 # usage: MODE=av|ghn DATABASE=X.odb [SPEF=X.spef | ESTIMATE=global_routing] REPORT=X.txt openroad -no_splash -exit scripts/clock_report.tcl
+# Each item prints one line, ITEM KEY PASS|FAIL FIGURE, with the mode in its key (clock_av_skew).
 
 # environment as the Makefile exports it
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -152,17 +153,16 @@ foreach inst [$block getInsts] {
     }
 }
 set registers [llength [all_registers -clock_pins]]
-lappend lines [format "sinks: %d register clock pins and %d SRAM clock pins of %d macros, %d register clock pins in the design" \
+set sink_figure [format "%d register clock pins and %d SRAM clock pins of %d macros, %d register clock pins in the design" \
     $flop_pins $macro_pins $macros $registers]
-set failed 0
+set sink_faults {}
 if {$macros < 9 || $macro_pins != 2 * $macros || $flop_pins < $registers / 2} {
-    lappend lines "sinks: FAIL (implausibly few clk_samp sinks)"
-    set failed 1
+    lappend sink_faults "implausibly few clk_samp sinks"
 }
 if {[llength $unclocked]} {
-    lappend lines "sinks: FAIL ([llength $unclocked] sinks without a clk_samp arrival at both corners, first [lindex $unclocked 0])"
-    set failed 1
+    lappend sink_faults "[llength $unclocked] sinks without a clk_samp arrival at both corners, first [lindex $unclocked 0]"
 }
+set failed 0
 
 # each mux output's tree
 foreach group {tx rx common none} {
@@ -179,9 +179,14 @@ foreach group {tx rx common none} {
     lappend lines [format "tree %s: %d sinks, rise at ss %.3f to %.3f ns (latest %s)" $group [llength $rises] \
         [lindex $ordered 0 0] [lindex $ordered end 0] [lindex $ordered end 1]]
     if {$group eq "none"} {
-        lappend lines "tree: FAIL ([llength $rises] sinks behind no combining NAND)"
-        set failed 1
+        lappend sink_faults "[llength $rises] sinks behind no combining NAND"
     }
+}
+if {[llength $sink_faults]} {
+    lappend lines "ITEM clock_${mode}_sinks FAIL $sink_figure, [join $sink_faults {, }]"
+    set failed 1
+} else {
+    lappend lines "ITEM clock_${mode}_sinks PASS $sink_figure, every one behind a combining NAND"
 }
 
 # converter port flops, which hang on a branch of the common tree
@@ -206,10 +211,10 @@ if {[llength $times]} {
     set earliest_pin [lindex $ordered 0 0]
     set skew [expr {$latest - $earliest}]
     set verdict [expr {$latest <= 3.0 ? "PASS" : "FAIL"}]
-    lappend lines [format "insertion: %.3f ns at %s, limit 3.000 ns: %s" $latest $latest_pin $verdict]
+    lappend lines [format "ITEM clock_%s_insertion %s %.3f ns at %s, limit 3.000 ns" $mode $verdict $latest $latest_pin]
     set failed [expr {$failed || $verdict eq "FAIL"}]
     set verdict [expr {$skew <= 0.6 ? "PASS" : "FAIL"}]
-    lappend lines [format "skew: %.3f ns (earliest %.3f ns at %s), limit 0.600 ns: %s" $skew $earliest $earliest_pin $verdict]
+    lappend lines [format "ITEM clock_%s_skew %s %.3f ns (earliest %.3f ns at %s), limit 0.600 ns" $mode $verdict $skew $earliest $earliest_pin]
     set failed [expr {$failed || $verdict eq "FAIL"}]
 }
 
@@ -238,7 +243,7 @@ foreach corner {slow fast} offset {1 3} label {ss ff} {
     foreach phase {high low} worst [list $high_worst $low_worst] {
         lassign $worst width name
         set verdict [expr {$width >= 6.6 ? "PASS" : "FAIL"}]
-        lappend lines [format "%s phase at %s: %.3f ns at %s of a %.3f ns period, limit 6.600 ns: %s" $phase $label $width $name $period $verdict]
+        lappend lines [format "ITEM clock_%s_%s_phase_%s %s %.3f ns at %s of a %.3f ns period, limit 6.600 ns" $mode $phase $label $verdict $width $name $period]
         set failed [expr {$failed || $verdict eq "FAIL"}]
     }
 }

@@ -62,13 +62,20 @@ status=$?
 grep "^four_state:" "$work/sim.log"
 verdict=$(grep -E "^FOUR_STATE (PASS|FAIL)" "$work/sim.log" | tail -1)
 echo "four_state: SRAM words are unknown until written (no power-up value in the macro model)"
+counts=$(sed -n 's/^four_state: \([0-9]*\) edges checked, [0-9]* clk_samp edges, \([0-9]*\) other errors$/\1 \2/p' "$work/sim.log" | tail -1)
+read -r edges errors <<< "${counts:-0 0}"
+unknown=$(grep -c "^four_state: .* unknown at " "$work/sim.log")
 case "$verdict" in
   "FOUR_STATE PASS")
     [ $status -eq 0 ] || fail "vvp exited with $status"
     echo "four_state: PASS (no unknown output from two clk_host cycles into reset to the end of the run, $rtl)"
+    echo "ITEM four_state PASS no unknown output at $edges edges checked"
     ;;
   "FOUR_STATE FAIL")
-    fail "unknown outputs or register errors, see $work/sim.log"
+    # with errors of the bench itself the outputs were not checked as intended, so no item is reported
+    [ "$errors" = 0 ] && [ "$unknown" -gt 0 ] || fail "$errors errors of the bench, see $work/sim.log"
+    echo "ITEM four_state FAIL $unknown outputs unknown at $edges edges checked"
+    fail "unknown outputs, see $work/sim.log"
     ;;
   *)
     fail "no verdict from the simulation, see $work/sim.log"

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/own_checks.sh
-# Runs the project's own checks on the final layout and fails unless each one passes or stands in
-# signoff/pending under its own key.
+# Runs the project's own checks on the final layout and judges each item of each check
+# (scripts/own_check_items.py). The run fails unless every item passes or stands in signoff/pending
+# under exactly its own key.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -24,35 +25,42 @@ declare -A commands=(
   # hour a corner so far, so each corner's simulation is cut off after 90 minutes.
   [rate_switch_gate]="env -u RATE_SWITCH_GATE_FAULT RATE_SWITCH_GATE_FLIPS=200 RATE_SWITCH_GATE_CORNERS='ss ff' RATE_SWITCH_GATE_SECONDS=5400 scripts/rate_switch_gate.sh $build/6_final.odb"
 )
-# the pending list's key for each check
-declare -A keys=(
+
+# items of each check, by their keys in signoff/pending
+declare -A items=(
   [four_state]=four_state
   [agc_latency]=agc_latency
   [scan_shift]=scan_shift
   [scan_shift_timed]=scan_shift_timed
-  [floorplan]=floorplan
-  [clock_av]="clock_insertion clock_phase"
-  [clock_ghn]="clock_insertion clock_phase"
+  [floorplan]="floorplan_outline floorplan_core_margin floorplan_utilization floorplan_macro_instances
+    floorplan_macro_orientation floorplan_macro_status floorplan_macro_top_edges floorplan_channels floorplan_banks
+    floorplan_columns floorplan_rows_around_macros floorplan_macro_blockages floorplan_cells_around_macros
+    floorplan_channel_blockages floorplan_pin_sides floorplan_pin_layers floorplan_port_flops floorplan_routing_layers
+    floorplan_signal_wires floorplan_scan_flops floorplan_scan_chains floorplan_chain_balance"
+  [clock_av]="clock_av_sinks clock_av_insertion clock_av_skew clock_av_high_phase_ss clock_av_low_phase_ss
+    clock_av_high_phase_ff clock_av_low_phase_ff"
+  [clock_ghn]="clock_ghn_sinks clock_ghn_insertion clock_ghn_skew clock_ghn_high_phase_ss clock_ghn_low_phase_ss
+    clock_ghn_high_phase_ff clock_ghn_low_phase_ff"
   [rate_switch_gate]=rate_switch_gate
+)
+
+# A check still running after its time here is stopped and fails, so that a hung tool cannot hold
+# the run.
+declare -A seconds=(
+  [four_state]=1800
+  [agc_latency]=1800
+  [scan_shift]=3600
+  [scan_shift_timed]=10800
+  [floorplan]=1800
+  [clock_av]=3600
+  [clock_ghn]=3600
+  [rate_switch_gate]=10800
 )
 
 status=0
 for name in four_state agc_latency scan_shift scan_shift_timed floorplan clock_av clock_ghn rate_switch_gate; do
-  if bash -c "${commands[$name]}" > "$logs/$name.log" 2>&1; then
-    echo "PASS     $name"
-    continue
-  fi
-  listed=0
-  for key in ${keys[$name]}; do
-    if grep -q "^$key[[:space:]]" signoff/pending; then
-      listed=1
-    fi
-  done
-  if [ "$listed" = 1 ]; then
-    echo "PENDING  $name (see $logs/$name.log)"
-  else
-    echo "FAIL     $name (see $logs/$name.log)"
-    status=1
-  fi
+  timeout -k 60 "${seconds[$name]}" bash -c "${commands[$name]}" > "$logs/$name.log" 2>&1
+  code=$?
+  python3 scripts/own_check_items.py "$name" "$code" "$logs/$name.log" signoff/pending ${items[$name]} || status=1
 done
 exit $status

@@ -7,10 +7,11 @@ sdf RAW OUT POINTS [--fault skew]
     With --fault skew, the output fall of the three combining NANDs of the mux is made 0.25 ns
     slower, which must take a clk_samp phase under 6.6 ns: the run then has to fail.
 summary LOG POINTS CORNER FLIPS
-    Reads the simulation log and the points file and prints the corner's lines; exits 1 on a
-    failure (a phase under 6.6 ns, an unknown clock, too few phases or clock changes at a mux output
-    or latest sink, an output not measured, a bench failure, no verdict, or delays that show the SDF
-    did not take effect).
+    Reads the simulation log and the points file and prints the corner's lines. Exits 1 on a miss
+    (a phase under 6.6 ns, an unknown clock, too few phases or clock changes at a mux output or
+    latest sink, or a bench failure), and 2 when the corner was not measured (no phase figures, an
+    output stopped through the flips, no bench verdict, SDF errors, or delays that show the SDF did
+    not take effect).
 """
 import re
 import sys
@@ -113,6 +114,7 @@ def summary(log, points, corner, flips):
     text = open(log, errors="replace").read()
     mux, sink, _ = read_points(points)
     failures = []
+    unmeasured = []
     phases = {}
     for match in re.finditer(r"^GATE PHASES (\S+) highs (\d+) lows (\d+) min_high (\S+) at (\S+) min_low (\S+) at (\S+) short (\d+) unknown (\d+) clock_changes (\d+)", text, re.M):
         phases[match.group(1)] = dict(highs=int(match.group(2)), lows=int(match.group(3)), high=float(match.group(4)),
@@ -132,7 +134,7 @@ def summary(log, points, corner, flips):
         points = (("mux_" + group, "mux output", mux[group]), ("sink_" + group, "latest sink", sink[group]))
         missing = [label for key, label, _ in points if key not in phases]
         if missing:
-            failures.append("no phase figures at the %s %s" % (group, " and ".join(missing)))
+            unmeasured.append("no phase figures at the %s %s" % (group, " and ".join(missing)))
             continue
         for key, label, point in points:
             where = "%s/%s" % (point["name"], point["port"])
@@ -146,7 +148,7 @@ def summary(log, points, corner, flips):
         if not phases["mux_" + group]["highs"] and not phases["mux_" + group]["lows"]:
             print("rate_switch_gate %s: the %s output saw no phase through the flips, so the %s output and tree are NOT MEASURED" % (
                 corner, group, group))
-            failures.append("%s output not measured, stopped through the flips" % group)
+            unmeasured.append("%s output not measured, stopped through the flips" % group)
             continue
         for key, label, _ in points:
             p = phases[key]
@@ -160,23 +162,31 @@ def summary(log, points, corner, flips):
         expected = sink[group]["lag"][corner]
         lag = lags.get(group)
         if lag is None or lag > 1e8:
-            failures.append("no delay from the %s mux output to its latest sink" % group)
+            unmeasured.append("no delay from the %s mux output to its latest sink" % group)
         # the SDF carries no derate, STA's arrival 5% late; half of it means the SDF was not applied
         elif lag < 0.5 * expected:
-            failures.append("the %s latest sink follows its mux output by %.3f ns, STA %.3f ns: the SDF did not take effect" % (group, lag, expected))
+            unmeasured.append("the %s latest sink follows its mux output by %.3f ns, STA %.3f ns: the SDF did not take effect" % (group, lag, expected))
         else:
             print("rate_switch_gate %s: %s latest sink %.3f ns after its mux output (STA %.3f ns)" % (corner, group, lag, expected))
 
     verdict = re.findall(r"^BENCH (PASS|FAIL.*)$", text, re.M)
     if not verdict:
-        failures.append("no bench verdict")
+        unmeasured.append("no bench verdict")
     elif verdict[-1] != "PASS":
         failures.append("bench: " + verdict[-1])
     else:
         print("rate_switch_gate %s: bench checks pass" % corner)
     errors = len(re.findall(r"SDF ERROR", text))
     if errors:
-        failures.append("%d SDF errors" % errors)
+        unmeasured.append("%d SDF errors" % errors)
+
+    shortest = [(p[edge], "%s %s" % (key.split("_")[1], "mux output" if key.startswith("mux") else "latest sink"))
+                for key, p in sorted(phases.items()) for edge, count in (("high", "highs"), ("low", "lows")) if p[count]]
+    if shortest:
+        print("rate_switch_gate %s: shortest phase %.3f ns at the %s" % ((corner,) + min(shortest)))
+    if unmeasured:
+        print("rate_switch_gate %s: %d flips (specification 200): NOT MEASURED (%s)" % (corner, flips, "; ".join(unmeasured + failures)))
+        return 2
     print("rate_switch_gate %s: %d flips (specification 200): %s" % (
         corner, flips, "FAIL (" + "; ".join(failures) + ")" if failures else "PASS"))
     return 1 if failures else 0

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/rate_switch_gate.sh [DATABASE.odb]
-# Exit 0 on a pass with 200 flips, 2 on a pass with fewer (a shortfall), 1 on a failure.
+# Exit 0 on a pass with 200 flips, 2 on a pass with fewer (a shortfall), 1 on a failure. The line
+# ITEM rate_switch_gate PASS|FAIL is printed only when every corner was measured with 200 flips.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -86,24 +87,41 @@ for corner in $corners; do
 done
 
 status=0
+measured=1
+figures=()
 for corner in $corners; do
   wait "${pids[$corner]}"
   code=$?
   case $code in
     0) ;;
-    1) echo "rate_switch_gate $corner: FAIL (the SDF could not be prepared, see $work/sdf_$corner.log)"; status=1; continue ;;
-    2) echo "rate_switch_gate $corner: FAIL (iverilog could not compile, see $work/compile_$corner.log)"; status=1; continue ;;
-    *) echo "rate_switch_gate $corner: FAIL (exit $code)"; status=1; continue ;;
+    1) echo "rate_switch_gate $corner: FAIL (the SDF could not be prepared, see $work/sdf_$corner.log)"; status=1; measured=0; continue ;;
+    2) echo "rate_switch_gate $corner: FAIL (iverilog could not compile, see $work/compile_$corner.log)"; status=1; measured=0; continue ;;
+    *) echo "rate_switch_gate $corner: FAIL (exit $code)"; status=1; measured=0; continue ;;
   esac
   cat "$work/sdf_$corner.log"
   read -r _ seconds _ code < "$work/time_$corner.log"
-  [ "$code" = 124 ] && echo "rate_switch_gate $corner: the simulation did not finish within $limit s"
-  grep -E "^GATE FAIL" "$work/sim_$corner.log" | head -6
-  if ! python3 scripts/rate_switch_gate.py summary "$work/sim_$corner.log" "$work/points.txt" "$corner" "$flips"; then
-    status=1
+  if [ "$code" = 124 ] || [ "$code" = 137 ]; then
+    echo "rate_switch_gate $corner: the simulation did not finish within $limit s"
+    measured=0
   fi
+  grep -E "^GATE FAIL" "$work/sim_$corner.log" | head -6
+  python3 scripts/rate_switch_gate.py summary "$work/sim_$corner.log" "$work/points.txt" "$corner" "$flips" | tee "$work/summary_$corner.log"
+  code=${PIPESTATUS[0]}
+  verdict=$(sed -n "s/^rate_switch_gate $corner: [0-9]* flips (specification 200): //p" "$work/summary_$corner.log")
+  shortest=$(sed -n "s/^rate_switch_gate $corner: shortest phase //p" "$work/summary_$corner.log")
+  if [ "$code" = 0 ] && [ "$verdict" = PASS ]; then
+    :
+  elif [ "$code" = 1 ] && [[ "$verdict" == "FAIL ("* ]]; then
+    status=1
+  else
+    status=1
+    measured=0
+  fi
+  figures+=("$corner ${verdict:-without a verdict}${shortest:+, shortest phase $shortest}")
   echo "rate_switch_gate $corner: simulation $seconds s, log $work/sim_$corner.log"
 done
+figure=$(printf '%s; ' "${figures[@]}")
+figure=${figure%; }
 
 shortfall=""
 [ "$flips" -lt "$specification" ] && shortfall=", $flips flips of the specification's $specification"
@@ -111,6 +129,7 @@ shortfall=""
 # which is a shortfall and not a pass of the specification; 1: a check failed
 if [ $status -ne 0 ]; then
   echo "rate_switch_gate: FAIL ($corners$shortfall, $database)"
+  [ $measured = 1 ] && [ -z "$shortfall" ] && echo "ITEM rate_switch_gate FAIL $figure"
   exit 1
 fi
 if [ -n "$shortfall" ]; then
@@ -118,4 +137,5 @@ if [ -n "$shortfall" ]; then
   exit 2
 fi
 echo "rate_switch_gate: PASS ($corners, $specification flips, $database)"
+echo "ITEM rate_switch_gate PASS $figure"
 exit 0

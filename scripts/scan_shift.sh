@@ -88,13 +88,19 @@ status=$?
 [ $status -eq 124 ] && fail "the simulation did not finish within $limit s"
 grep "^scan_shift:" "$work/sim.log"
 verdict=$(grep -E "^SCAN_SHIFT (PASS|FAIL)" "$work/sim.log" | tail -1)
+wrong=$(awk '/^scan_shift: chain [0-9]+ length/ { bits += $NF == "wrong" ? $(NF - 1) : 0 } END { print bits + 0 }' "$work/sim.log")
 case "$verdict" in
   "SCAN_SHIFT PASS")
     [ $status -eq 0 ] || fail "vvp exited with $status"
     echo "scan_shift: PASS (chain lengths $(echo $lengths), $cycles cycles shifted, $database)"
+    echo "ITEM scan_shift PASS 0 wrong bits, chain lengths $(echo $lengths)"
     ;;
-  "SCAN_SHIFT FAIL"*)
+  "SCAN_SHIFT FAIL")
+    echo "ITEM scan_shift FAIL $wrong wrong bits, chain lengths $(echo $lengths)"
     fail "scan_out differs from scan_in after the traced length, see $work/sim.log"
+    ;;
+  "SCAN_SHIFT FAIL:"*)
+    fail "${verdict#SCAN_SHIFT FAIL: }, see $work/sim.log"
     ;;
   *)
     fail "no verdict from the simulation, see $work/sim.log"

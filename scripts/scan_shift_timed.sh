@@ -106,14 +106,16 @@ for corner in $corners; do
 done
 
 status=0
+measured=1
+figures=()
 for corner in $corners; do
   wait "${pids[$corner]}"
   code=$?
   case $code in
     0) ;;
-    1) echo "scan_shift_timed $corner: FAIL (the SDF could not be prepared, see $work/sdf_$corner.log)"; cat "$work/sdf_$corner.log"; status=1; continue ;;
-    2) echo "scan_shift_timed $corner: FAIL (iverilog could not compile, see $work/compile_$corner.log)"; status=1; continue ;;
-    *) echo "scan_shift_timed $corner: FAIL (exit $code)"; status=1; continue ;;
+    1) echo "scan_shift_timed $corner: FAIL (the SDF could not be prepared, see $work/sdf_$corner.log)"; cat "$work/sdf_$corner.log"; status=1; measured=0; continue ;;
+    2) echo "scan_shift_timed $corner: FAIL (iverilog could not compile, see $work/compile_$corner.log)"; status=1; measured=0; continue ;;
+    *) echo "scan_shift_timed $corner: FAIL (exit $code)"; status=1; measured=0; continue ;;
   esac
   cat "$work/sdf_$corner.log"
   read -r _ seconds _ code < "$work/time_$corner.log"
@@ -122,26 +124,35 @@ for corner in $corners; do
   latest=$(sed -n 's/^scan_shift: scan_out changes from [0-9.]* to \([0-9.]*\) ns after.*/\1/p' "$work/sim_$corner.log")
   grep "^scan_shift:" "$work/sim_$corner.log" | sed "s/^scan_shift:/scan_shift_timed $corner:/"
   verdict=$(grep -E "^SCAN_SHIFT (PASS|FAIL)" "$work/sim_$corner.log" | tail -1)
+  wrong=$(awk '/^scan_shift: chain [0-9]+ length/ { bits += $NF == "wrong" ? $(NF - 1) : 0 } END { print bits + 0 }' "$work/sim_$corner.log")
   if [ "$code" = 124 ] || [ "$code" = 137 ]; then
     echo "scan_shift_timed $corner: FAIL (the simulation did not finish within $limit s)"
     status=1
+    measured=0
   elif [ -z "$latest" ] || ! awk -v t="$latest" 'BEGIN { exit !(t > 1.0) }'; then
     echo "scan_shift_timed $corner: FAIL (scan_out changes at most ${latest:-an unmeasured time} ns after the clock edge, so the SDF did not take effect, log $work/sim_$corner.log)"
     status=1
+    measured=0
   elif [ "$verdict" = "SCAN_SHIFT PASS" ] && [ "$code" = 0 ]; then
     echo "scan_shift_timed $corner: PASS (simulation $seconds s, $cycles cycles, log $work/sim_$corner.log)"
-  elif [[ "$verdict" == "SCAN_SHIFT FAIL"* ]]; then
+    figures+=("0 wrong bits at $corner")
+  elif [ "$verdict" = "SCAN_SHIFT FAIL" ]; then
     echo "scan_shift_timed $corner: FAIL (scan_out differs from scan_in after the traced length, log $work/sim_$corner.log)"
     status=1
+    figures+=("$wrong wrong bits at $corner")
   else
     echo "scan_shift_timed $corner: FAIL (no verdict from the simulation, exit $code, log $work/sim_$corner.log)"
     status=1
+    measured=0
   fi
 done
+figure="$(printf '%s, ' "${figures[@]}")chain lengths $(echo $lengths)"
 
 if [ $status -ne 0 ]; then
   echo "scan_shift_timed: FAIL ($corners, $database)"
+  [ $measured = 1 ] && echo "ITEM scan_shift_timed FAIL $figure"
   exit 1
 fi
 echo "scan_shift_timed: PASS (chain lengths $(echo $lengths), $cycles cycles shifted at $corners, $database)"
+echo "ITEM scan_shift_timed PASS $figure"
 exit 0
