@@ -225,6 +225,8 @@ Both streams use valid/ready on ``clk_phy``. A word moves on a rising edge at wh
 
 **Transmit.** The PHY delivers each symbol as exactly *N* consecutive samples (*N* is the symbol length of the rate in effect, see ``SYM_LEN``). ``tx_last`` is set on the last sample of the last symbol of a frame and is ignored on every other sample. The block inserts the prefix, windows and overlaps the symbols, filters them and sends them to the DAC. ``tx_ready`` is low while the FIFO is full, while ``rst_phy_n`` or ``rst_samp_n`` is asserted, and for the synchronizer delay after either is released.
 
+``ABORT`` and a change of ``rate_sel`` discard every transmit sample that the block holds, in the FIFO and in the framer. A PHY that is sending therefore stops before the host writes ``ABORT`` and sends the next frame once the write is acknowledged. At a change of ``rate_sel`` it stops and sends again once ``STATUS.RATE`` shows the new rate. A word written between those points may be discarded or sent. The first word after them begins a new symbol.
+
 **Receive.** After a frame is detected, the block sends the *N* body samples of every symbol, without guard intervals, in order. ``rx_sof`` is high on the first sample of the frame. The PHY counts *N* samples per symbol from ``rx_sof``. ``rx_valid`` stays low while either reset is asserted.
 
 While a frame is being received, the PHY may hold ``rx_ready`` low for at most 12 ``clk_phy`` cycles at a time, and must then hold it high for at least 48 cycles before the next stall. A stall of 12 cycles adds at most 9 samples at 75 Msps to the words in flight, and the 48 cycles drain them again. A longer stall can fill the FIFO. A sample that finds the FIFO full is an overflow: the rest of the frame is discarded, ``IRQ_STATUS.RX_OVERFLOW`` is set, and output resumes with the next detected frame and its ``rx_sof``. No partial symbol is ever delivered after a lost sample.
@@ -262,9 +264,9 @@ Each reset is asserted asynchronously and released through a synchronizer in its
    * - ``rst_samp_n``
      - Resets the clock mux, every register and state in ``clk_samp``, the sample side of both FIFOs and, through synchronizers, their PHY sides. A frame being sent or received is lost, ``dac_data`` and ``agc_gain`` return to 0 and ``INIT_GAIN`` as soon as the reset is asserted. The detector refills before its first decision. A pending host request waits and is performed after the release. Templates and the other SRAM contents are kept, but the transmit ring is emptied.
    * - ``rst_phy_n``
-     - Clears both FIFOs (each side through a synchronizer). In the sample domain it is an abort: a transmit frame ends at once with its partial symbol discarded, the transmit filter is flushed with zeros, and a receive frame ends. Receive output resumes at the next detected frame with ``rx_sof``. Registers keep their values.
+     - Clears both FIFOs (each side through a synchronizer). In the sample domain it is an abort: a transmit frame ends at once with its partial symbol discarded, the transmit filter is flushed with zeros, and a receive frame ends. Receive output resumes at the next detected frame with ``rx_sof``. Registers keep their values. A pulse of any width has this whole effect.
    * - ``rst_host_n``
-     - Resets the host side of the register handshake. ``reg_ack`` and ``reg_irq`` go low. An access in flight may or may not have been performed. Every register in the sample domain keeps its value.
+     - Resets the host side of the register handshake. ``reg_ack`` and ``reg_irq`` go low. An access in flight may or may not have been performed, and if it was, it used the address and data of its own request. Every register in the sample domain keeps its value.
 
 Registers
 ---------
@@ -383,7 +385,7 @@ CTRL
    * - 2
      - ``ABORT``
      - W1S
-     - Ends the current receive frame and the current transmit frame at once.
+     - Ends the current receive frame and the current transmit frame at once, and discards every transmit sample that the block holds (see PHY streams).
    * - 3
      - ``DET_ENABLE``
      - RW
@@ -586,9 +588,15 @@ Requests that meet
      - The detector restarts and refills.
    * - ``TX_HEADER``, ``TX_LEAD`` or the prefix of ``TX_PAYLOAD`` written during a transmit frame
      - The frame in progress keeps the schedule that it latched at its start. The new value is used from the next frame on. No status bit is set. A write that reaches the register file within two ``clk_samp`` cycles of a frame start may be used by that frame or by the next one.
+   * - ``ABORT`` during a transmit frame, or with transmit words waiting
+     - A frame in progress ends at once without a tail (``TX_END``). Every transmit sample in the framer and the FIFO is discarded, also while the direction is receive. The PHY's first word after the acknowledge begins a new symbol.
    * - ``ABORT`` and a frame end in the same cycle
      - One frame end. ``RX_END`` and ``TX_END`` are set once.
+   * - ``ABORT`` or ``rst_phy_n`` at a frame detection
+     - Either the detection starts no frame and ``FRAME_DET`` is not set, or the frame starts and ends at once, with both ``FRAME_DET`` and ``RX_END`` set.
+   * - ``DIR_REQ`` change to transmit at a frame detection
+     - Either the change is taken and the detection starts no frame (``FRAME_DET`` is not set), or the frame runs in receive and the change waits for its end.
    * - ``IRQ_STATUS`` clear and its event in one cycle
      - The bit stays set.
    * - ``rate_sel`` change during a frame
-     - The frame ends, the framer discards its ring, the detector and guard strip restart. The PHY sends the next frame's symbols at the new rate once ``STATUS.RATE`` shows it.
+     - The frame in progress ends (``RX_END`` or ``TX_END``). Every transmit sample in the framer and the FIFO is discarded, and the detector and guard strip restart, so that no detection made at the old rate starts a frame. The PHY stops sending at the change and sends the next frame's symbols at the new rate once ``STATUS.RATE`` shows it.

@@ -68,7 +68,7 @@ Templates are held in ``u_template``, 8 taps per word, tap 8\ *w* + *i* in bits 
 Decision (``det_control``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``DET_ENABLE`` = 1, ``DET_READY``, no load in progress, the direction receive and no receive frame in progress:
+With ``DET_ENABLE`` = 1, ``DET_READY``, no load in progress, the direction receive with no change pending (``DIR_PENDING`` = 0) and no receive frame in progress:
 
 1. **Search.** Let *A(t)* = (*E_n(t)* + *E_o,0(t)*) >> 1. The autocorrelator arms when *M_0(t)* + (*A(t)* >> ``ACQ_SHIFT``) ≥ 0 and *A(t)* ≥ ``ENERGY_MIN`` · 256.
 2. **Armed.** For up to ``ARM_TIME`` · 256 samples the detector records the autocorrelator peak. The peak starts as (arming sample, *j* = 0). At each sample from the arming sample on, *M_-1*, *M_0* and *M_+1* are compared in that order and replace the peak when strictly greater. The five metrics *M_-2..2* at the peak's sample are kept with it. A matched-filter peak ends the armed state: the first *t* at which \|*y(t-1)*\| ≥ ``MF_THRESH``, \|*y(t-1)*\| ≥ \|*y(t)*\| and \|*y(t-1)*\| > \|*y(t-2)*\|. The frame starts after sample *t_p* = *t* - 1. If ``ARM_TIME`` · 256 samples pass without a peak, the detector returns to search.
@@ -100,7 +100,7 @@ After the last symbol of a frame (the symbol whose last sample had ``tx_last``) 
 
 **Prefix schedule.** A symbol's prefix *P* follows a schedule of three entries, as the receive guards do. At the frame start the framer latches ``TX_HEADER``, ``TX_LEAD`` and the prefix of ``TX_PAYLOAD`` of the rate in effect. Symbol *k* of the frame (0 for the first) then takes *P_h* while *k* is below the header count *H*, *P_l* while *k* is below *H* plus the leading count, and *P_p* for every later symbol. Each prefix is a guard interval plus *R*, so that consecutive symbols of a frame are spaced *N* plus their guard apart and a receiver with the same guard schedule finds each body. In AV the header, leading and payload prefixes are 1,374 + 372, 567 + 372 and 417 + 372 (or 567 + 372). The frame start is the start of the frame's first symbol: the first symbol after reset, after a symbol with ``tx_last``, after an underrun, after ``ABORT`` and after a change of the mode bit. A write to the schedule during a frame is used from the next frame on. With both counts at 0 every symbol takes *P_p*.
 
-*N*, *R* and ``WIN_STEP`` are taken at the start of each symbol (the overlap uses the new symbol's *R*). A change of the mode bit, ``ABORT`` and a PHY reset end the frame at once (the output drops to zero with no tail), empty the ring and restart the framer at the next sample from the TX FIFO, which begins a new symbol.
+*N*, *R* and ``WIN_STEP`` are taken at the start of each symbol (the overlap uses the new symbol's *R*). A change of the mode bit, ``ABORT`` and a PHY reset end the frame at once (the output drops to zero with no tail) and discard every transmit sample that the block holds, in the ring and in the TX FIFO, whatever the direction. The next sample that the PHY writes begins a new symbol.
 
 Transmit filter (``tx_fir``)
 ----------------------------
@@ -112,7 +112,7 @@ Direction
 
 ``STATUS.DIR`` follows ``CTRL.DIR_REQ``:
 
-- to transmit: once no receive frame is in progress
+- to transmit: once no receive frame is in progress or starting
 - to receive: once no transmit frame is in progress and 32 further cycles have flushed the transmit filter with zeros
 
 The transmit groups (framer, the four transmit SRAMs, FIR) are clocked only while ``DIR`` is transmit or the flush runs. The receive groups (autocorrelator, matched filter, ``u_delay``, ``u_prod0`` to ``u_prod2``, template port 1) are clocked only while ``DIR`` is receive. While a group is gated off its outputs into ungated logic are forced to zero and its strobes low. At the return to receive the detector restarts and a coefficient load follows.
@@ -130,7 +130,7 @@ Mains phase (``mains_phase``)
 Register port (``host_port``, ``reg_file``)
 -------------------------------------------
 
-``host_port`` in ``clk_host`` registers the request and its fields, and passes a request level to the sample domain through a two-flop synchronizer. ``reg_file`` performs the access and returns a done level the same way. The address, data and read-data words cross as held data, qualified by these levels. ``host_port`` raises ``reg_ack`` when done arrives, lowers its request level, and lowers ``reg_ack`` once ``reg_req`` is low. It takes a new request only when its synchronized done is low. ``reg_irq`` is the synchronized OR of the enabled status bits.
+``host_port`` in ``clk_host`` registers the request and its fields, and passes a request level to the sample domain through a two-flop synchronizer. ``reg_file`` performs the access and returns a done level the same way. The address, data and read-data words cross as held data, qualified by these levels. Neither domain's reset clears them, because the other side may still be taking them. ``host_port`` raises ``reg_ack`` when done arrives, lowers its request level, and lowers ``reg_ack`` once ``reg_req`` is low. It takes a new request only when its synchronized done is low. ``reg_irq`` is the synchronized OR of the enabled status bits.
 
 Template accesses go to ``u_template`` port 0, which is clocked by the common output of the clock mux and so runs in either direction.
 
@@ -216,7 +216,7 @@ The transmit and receive enables are also 1 while the sample domain is in reset.
 Resets
 ------
 
-``rst_samp_n``, ``rst_phy_n`` and ``rst_host_n`` are each asserted asynchronously and released through a two-flop synchronizer in their own domain (``reset_sync``). In test mode each synchronized reset is replaced by its port. A stream FIFO side is reset by its own domain's reset or by the other side's reset synchronized into its clock.
+``rst_samp_n``, ``rst_phy_n`` and ``rst_host_n`` are each asserted asynchronously and released through a two-flop synchronizer in their own domain (``reset_sync``). In test mode each synchronized reset is replaced by its port. A stream FIFO side is reset by its own domain's reset or by the other side's reset synchronized into its clock. The sample domain takes the abort of a PHY reset from that synchronized copy through a two-flop synchronizer. The copy stays asserted until the second ``clk_samp`` edge after the release, so a pulse of any width aborts.
 
 Units and interfaces
 --------------------
@@ -242,7 +242,7 @@ Units and interfaces
    * - ``sram_512x32``
      - Wrapper of the SRAM macro with registered inputs and read data
    * - ``stream_fifo``
-     - 16-word asynchronous FIFO, Gray pointers
+     - 16-word asynchronous FIFO, Gray pointers, flush on the read side
    * - ``host_port``, ``reg_file``
      - Register handshake and registers
    * - ``rx_agc``, ``rx_guard_strip``
@@ -263,11 +263,11 @@ Cycle-level behaviour
 
 The formulas above fix every output value. The following rules fix the cycles on which the units act, where the bench or the host can see them.
 
-**Detector.** det_matched gives y(t) six cycles after s(t) enters it, for every TAPS, and det_autocorr gives the metrics of s(t) twelve cycles after it. det_control holds y to meet them and raises the frame start 14 cycles after sample t_p + 1 entered the detector. FRAME_TIME changes with the frame start and SFO 12 cycles later, and ``FRAME_DET`` is set one cycle after SFO, so that a host that answers the interrupt reads the new SFO. The sample beside the restart pulse at det_autocorr has u = 0, and after rst_samp_n it is the sample in the first cycle after the release. L and K are taken at the restart, and DET_READY falls in the cycle after it. Each product history word is written at u mod 512, and in the same cycle the word at u - K + 3 is read, so that with the read latency of three cycles each leaving term arrives when its sample is K old and no read meets the write address. The arming sample counts as the first armed sample, so the peak is updated and the matched-filter test is made on it too. The detector searches again from the sample after ARM_TIME · 256 armed samples, which is one sample when ARM_TIME is 0, and it also returns to search on any sample where a decision condition fails. No decision is made on the sample after a decision, nor until 14 cycles after the last coefficient word of a load, so that y(t - 2) to y(t) all come from one template. Decisions resume in the cycle after a frame ends, so the next frame's t_p can lie up to 13 samples before the previous frame's last body sample. Loads run only while the direction is receive. A load cut short by the change to transmit runs again on the return, and its template reads start two cycles after the load starts, after any bank flip. The matched-filter delay line is cleared by rst_samp_n and keeps its samples while the receive clocks are stopped. Every metric lies between -2^24 and 2^23, and the SFO division relies on this range.
+**Detector.** det_matched gives y(t) six cycles after s(t) enters it, for every TAPS, and det_autocorr gives the metrics of s(t) twelve cycles after it. det_control holds y to meet them and raises the frame start 14 cycles after sample t_p + 1 entered the detector. FRAME_TIME changes with the frame start and SFO 12 cycles later, and ``FRAME_DET`` is set one cycle after SFO, so that a host that answers the interrupt reads the new SFO. The sample beside the restart pulse at det_autocorr has u = 0, and after rst_samp_n it is the sample in the first cycle after the release. L and K are taken at the restart, and DET_READY falls in the cycle after it. Each product history word is written at u mod 512, and in the same cycle the word at u - K + 3 is read, so that with the read latency of three cycles each leaving term arrives when its sample is K old and no read meets the write address. The arming sample counts as the first armed sample, so the peak is updated and the matched-filter test is made on it too. The detector searches again from the sample after ARM_TIME · 256 armed samples, which is one sample when ARM_TIME is 0, and it also returns to search on any sample where a decision condition fails. No decision is made on the sample after a decision, nor until 14 cycles after the last coefficient word of a load, so that y(t - 2) to y(t) all come from one template. No decision is made in a cycle in which ``ABORT``, a PHY reset or a change of the mode bit is requested (one cycle before the abort reaches the units), nor in the cycle before a restart pulse reaches det_autocorr. Every decision therefore starts a frame, and every ``FRAME_DET`` is followed by the ``RX_END`` of its frame. Decisions resume in the cycle after a frame ends, so the next frame's t_p can lie up to 13 samples before the previous frame's last body sample. Loads run only while the direction is receive. A load cut short by the change to transmit runs again on the return, and its template reads start two cycles after the load starts, after any bank flip. The matched-filter delay line is cleared by rst_samp_n and keeps its samples while the receive clocks are stopped. Every metric lies between -2^24 and 2^23, and the SFO division relies on this range.
 
 **Receive and transmit units.** The AGC loop has six registers from pin to pin, so a sample captured at edge k changes ``agc_gain`` at edge k + 5. The gain decision for sample t uses ``STATUS.DIR``, ``FREEZE`` and the receive-frame state as they are when sample t + 2 leaves ``rx_agc``, and the port flop content from before the first edge after reset is not averaged. The guard strip accepts a frame start until the cycle in which the first body sample, t_p + 1 plus the first guard, is at its input. With header symbols and no leading symbols, ``RX_PAYLOAD`` is taken at the last body sample of the last header symbol. A write to ``RX_PAYLOAD`` in the cycle of the deadline is taken and is not late. The framer decides on the next symbol 24 cycles before its first output sample. A symbol that is not complete by then ends the frame as an underrun. The same happens, from the second symbol of a frame on, when P + N − 2R is below 24, because the tail read of the previous symbol has not finished. The tail overlapped with a new symbol is the last R samples of the previous one for the new symbol's R, and the framer keeps the last 372 samples of every symbol in the ring until that symbol is finished. The tail that ends a frame uses the R and ``WIN_STEP`` of the last symbol. A new frame starts at least 28 cycles after the previous one ends. Every unit registers its settings, which take effect one cycle after they change.
 
-**Clocks, resets and registers.** Every branch of the clock mux is closed while ``rst_samp_n`` is asserted, so ``clk_samp`` stops during the reset. Each converter branch of the mux leaves reset through a two-flop synchronizer of its own. After the release ``clk_samp`` stays stopped until the branch enable has passed its synchronizer, which takes three falling edges of ``clk_s75`` in AV. In G.hn the ``clk_s75`` branch first hands the right to open over, so ``clk_s75`` must run for three cycles after the release, and ``clk_samp`` starts about 0.1 us later. ``rate_sel`` may change at any time, during the reset too. The sample domain's reset synchronizer holds the domain for the first two ``clk_samp`` edges after the branch opens, so registers that reset synchronously see their reset on an edge. ``test_mode`` must change only while ``rst_samp_n`` is asserted. The mode bit is synchronized without reset and ``STATUS.RATE`` is valid in the first cycle after the release. ``host_port`` takes no request for eight ``clk_host`` cycles after its reset, and ``reg_file`` raises done only while the request is still present. A request cut short by a host reset may therefore have been performed without an acknowledge, and an access performed just before ``rst_samp_n`` may still be acknowledged during that reset. A template write is discarded with ``TPL_WRITE_ERR``, and ``TPL_ADDR`` still advances, when its bank is in use or while ``SWAP_PENDING`` is set, because the pending swap can put either bank in use at the next load. An abort that arrives while the transmit clocks are stopped is held and given to the framer at its next clock edge. A transmit frame that starts during the filter flush returns the direction to transmit. The ``RX_PAYLOAD`` and ``DET_LAG`` write pulses are high in the cycle in which the new value is first seen. Bits 15:12 of ``tx_data`` are not stored, and ``rx_data`` and ``rx_sof`` read zero while ``rx_valid`` is low.
+**Clocks, resets and registers.** Every branch of the clock mux is closed while ``rst_samp_n`` is asserted, so ``clk_samp`` stops during the reset. Each converter branch of the mux leaves reset through a two-flop synchronizer of its own. After the release ``clk_samp`` stays stopped until the branch enable has passed its synchronizer, which takes three falling edges of ``clk_s75`` in AV. In G.hn the ``clk_s75`` branch first hands the right to open over, so ``clk_s75`` must run for three cycles after the release, and ``clk_samp`` starts about 0.1 us later. ``rate_sel`` may change at any time, during the reset too. The sample domain's reset synchronizer holds the domain for the first two ``clk_samp`` edges after the branch opens, so registers that reset synchronously see their reset on an edge. ``test_mode`` must change only while ``rst_samp_n`` is asserted. The mode bit is synchronized without reset and ``STATUS.RATE`` is valid in the first cycle after the release. ``host_port`` takes no request for eight ``clk_host`` cycles after its reset, and ``reg_file`` raises done only while the request is still present. A request cut short by a host reset may therefore have been performed without an acknowledge, with its own address and data, and an access performed just before ``rst_samp_n`` may still be acknowledged during that reset, with its own read data. A template write is discarded with ``TPL_WRITE_ERR``, and ``TPL_ADDR`` still advances, when its bank is in use or while ``SWAP_PENDING`` is set, because the pending swap can put either bank in use at the next load. An abort that arrives while the transmit clocks are stopped is held and given to the framer at its next clock edge. The TX FIFO is on the ungated clock. It drops every word that its read side has seen by the cycle after the abort request, one a cycle, and the framer reads none of them. A transmit frame that starts during the filter flush returns the direction to transmit. The ``RX_PAYLOAD`` and ``DET_LAG`` write pulses are high in the cycle in which the new value is first seen. Bits 15:12 of ``tx_data`` are not stored, and ``rx_data`` and ``rx_sof`` read zero while ``rx_valid`` is low.
 
 Verification
 ------------

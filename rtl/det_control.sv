@@ -4,7 +4,9 @@ module det_control #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               rx_dir,
+  input  logic               dir_pending,
   input  logic               rx_frame,
+  input  logic               abort_request,
   input  logic               det_enable,
   input  logic [3:0]         cfg_acq_shift,
   input  logic [7:0]         cfg_energy_min,
@@ -216,6 +218,7 @@ module det_control #(
   end
 
   // decision
+  logic [3:0]         step;
   logic               allow;
   logic               armed;
   logic               arming;
@@ -226,7 +229,10 @@ module det_control #(
   logic               replace;
   logic               decide;
 
-  assign allow = det_enable && sample_ready && rx_dir && !rx_frame && !frame_start && !loading && !load_wanted && settle == 0;
+  // No decision is made where its frame could not run (a change to transmit at
+  // this edge, an abort at the next, a detector restart), so that every
+  // decision starts a frame.
+  assign allow = det_enable && sample_ready && rx_dir && !dir_pending && !rx_frame && !frame_start && !abort_request && !restart_req && !loading && !load_wanted && settle == 0;
   assign arming = !armed && arm_hit;
   assign armed_sample = allow && (armed || arm_hit);
   assign replace = best_metric > (arming ? held_metric[2] : peak_value);
@@ -305,7 +311,6 @@ module det_control #(
     return 1'(add_select(left, ~right, 1'b1) >> 27);
   endfunction
 
-  logic [3:0]         step;
   logic signed [26:0] numerator;
   logic signed [26:0] outer;
   logic signed [26:0] denominator;
@@ -321,6 +326,8 @@ module det_control #(
   logic [6:0]         quotient;
   logic [7:0]         fraction;
   logic signed [15:0] offset;
+  logic [1:0]         division_lag;
+  logic [15:0]        division_index;
 
   assign doubled = {remainder, 1'b0};
   assign trial = add_select(doubled, ~{1'b0, divisor}, 1'b1);
@@ -336,14 +343,18 @@ module det_control #(
       step <= 4'd1;
     end else if (step == 4'd12) begin
       step <= '0;
-      sfo <= {{6{peak_lag[1]}}, peak_lag, 8'b0} + offset;
-      sfo_index <= peak_index;
+      sfo <= {{6{division_lag[1]}}, division_lag, 8'b0} + offset;
+      sfo_index <= division_index;
     end else if (step != 0) begin
       step <= step + 4'd1;
     end
 
+  // A frame cut short inside the division lets the detector arm again, which
+  // reloads the peak, so its lag and index are kept from the first step.
   always_ff @(posedge clk)
     if (step == 4'd1) begin
+      division_lag <= peak_lag;
+      division_index <= peak_index;
       numerator <= 27'(add_select(27'(lower), ~27'(upper), 1'b1));
       outer <= 27'(add_select(27'(lower), 27'(upper), 1'b0));
     end else if (step == 4'd2) begin

@@ -2,6 +2,7 @@ module dir_control (
   input  logic clk,
   input  logic rst_n,
   input  logic dir_req,
+  input  logic frame_start,
   input  logic rx_frame,
   input  logic tx_frame,
   output logic dir,
@@ -30,7 +31,8 @@ module dir_control (
       rx_return <= 1'b0;
       case (state)
         RECEIVE: begin
-          if (dir_req && !rx_frame) begin
+          // the guard strip raises rx_frame a cycle after the frame start
+          if (dir_req && !frame_start && !rx_frame) begin
             state <= TRANSMIT;
           end
         end

@@ -69,13 +69,10 @@ module host_port (
     end
   end
 
-  // held fields
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cap_we <= 1'b0;
-      cap_addr <= '0;
-      cap_wdata <= '0;
-    end else if (accept) begin
+  // The held fields have no reset, because the sample domain may still start an
+  // access from them while a host reset cuts the request short.
+  always_ff @(posedge clk) begin
+    if (accept) begin
       cap_we <= reg_we;
       cap_addr <= reg_addr;
       cap_wdata <= reg_wdata;

@@ -159,12 +159,14 @@ module lewisia_dfe (
   logic phy_running_previous;
   logic phy_abort;
 
+  // The abort follows the FIFOs' copy of the PHY reset rather than the pin, because that copy stays
+  // asserted until the second clk_samp edge after the release, so a pulse between two edges is seen.
   sync_bit #(
     .RESET_VALUE(1'b1)
   ) u_sync_phy_reset (
     .clk  (clk_samp),
     .rst_n(samp_rst_n),
-    .d    (rst_phy_n),
+    .d    (phy_reset_samp_n),
     .q    (phy_running)
   );
 
@@ -371,6 +373,7 @@ module lewisia_dfe (
     .clk        (clk_samp),
     .rst_n      (samp_rst_n),
     .dir_req    (dir_req),
+    .frame_start(frame_start),
     .rx_frame   (rx_frame),
     .tx_frame   (tx_frame),
     .dir        (dir),
@@ -401,17 +404,20 @@ module lewisia_dfe (
   );
 
   // frame aborts and detector restarts
+  logic abort_request;
   logic abort;
   logic restart_req;
   logic framer_abort_pending;
   logic framer_abort;
+
+  assign abort_request = ctrl_abort || phy_abort || rate_change;
 
   always_ff @(posedge clk_samp or negedge samp_rst_n) begin
     if (!samp_rst_n) begin
       abort <= 1'b0;
       restart_req <= 1'b0;
     end else begin
-      abort <= ctrl_abort || phy_abort || rate_change;
+      abort <= abort_request;
       restart_req <= reset_release || rate_change || lag_write || rx_return;
     end
   end
@@ -705,7 +711,9 @@ module lewisia_dfe (
     .clk           (clk_samp),
     .rst_n         (samp_rst_n),
     .rx_dir        (!dir),
+    .dir_pending   (dir_pending),
     .rx_frame      (rx_frame),
+    .abort_request (abort_request),
     .det_enable    (det_enable),
     .cfg_acq_shift (acq_shift),
     .cfg_energy_min(energy_min),
@@ -783,6 +791,7 @@ module lewisia_dfe (
     .full    (rx_fifo_full),
     .rd_clk  (clk_phy_root),
     .rd_rst_n(fifo_phy_rst_n),
+    .rd_flush(1'b0),
     .rd_en   (rx_ready),
     .rd_data (rx_fifo_rdata),
     .empty   (rx_fifo_empty)
@@ -809,6 +818,7 @@ module lewisia_dfe (
     .full    (tx_fifo_full),
     .rd_clk  (clk_samp),
     .rd_rst_n(fifo_samp_rst_n),
+    .rd_flush(abort),
     .rd_en   (tx_fifo_rd),
     .rd_data (tx_fifo_rdata),
     .empty   (tx_fifo_empty)

@@ -189,7 +189,6 @@ module reg_file (
     if (!rst_n) begin
       state <= IDLE;
       done_level <= 1'b0;
-      samp_rdata <= '0;
       template_wait <= 2'd0;
       tpl_en0 <= 1'b0;
     end else begin
@@ -203,17 +202,11 @@ module reg_file (
           end else if (plain_access) begin
             state <= DONE;
             done_level <= 1'b1;
-            samp_rdata <= read_value;
           end
         end
         TEMPLATE: begin
-          // Read data is taken from the wrapper's register three edges after
-          // the request, and the wrapper holds it until its next read.
           template_wait <= template_wait + 2'd1;
           if (template_wait == 2'd3) begin
-            if (!cap_we) begin
-              samp_rdata <= tpl_rdata0;
-            end
             done_level <= req_synced;
             if (req_synced) begin
               state <= DONE;
@@ -232,6 +225,18 @@ module reg_file (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Read data has no reset, because the host port may still take it while a
+  // sample reset cuts the access short. A template read is taken from the
+  // wrapper's register three edges after the request, and the wrapper holds it
+  // until its next read.
+  always_ff @(posedge clk) begin
+    if (plain_access) begin
+      samp_rdata <= read_value;
+    end else if (state == TEMPLATE && template_wait == 2'd3 && !cap_we) begin
+      samp_rdata <= tpl_rdata0;
     end
   end
 

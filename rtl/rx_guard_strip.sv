@@ -105,7 +105,7 @@ end
 
 // samples from the first body sample (t_p + 1 + guard) to the sample now at the input, negative while in the guard
 assign start_distance = index[13:0] - start_index[13:0] - 14'd1 - {2'd0, start_guard};
-assign start_frame = start && !in_frame && !abort;
+assign start_frame = start && !in_frame;
 
 // symbol end
 logic        segment_end;

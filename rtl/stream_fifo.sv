@@ -8,6 +8,7 @@ module stream_fifo #(
   output logic             full,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
+  input  logic             rd_flush,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
   output logic             empty
@@ -28,11 +29,14 @@ module stream_fifo #(
   logic [4:0]       read_gray_synced;
   logic             pop;
   logic             empty_held;
+  logic [4:0]       write_count_synced;
+  logic [4:0]       discard_end;
+  logic             discard;
 
   // Full and empty also follow the reset inputs directly, so that no word is
   // taken or offered while a side is in reset, whatever its flops hold.
   assign full = full_held || !wr_rst_n;
-  assign empty = empty_held || !rd_rst_n;
+  assign empty = empty_held || discard || !rd_rst_n;
 
   // write side
   assign push = wr_en && !full;
@@ -75,9 +79,30 @@ module stream_fifo #(
   end
 
   // read side
-  assign pop = rd_en && !empty;
+  assign pop = (rd_en && !empty) || discard;
   assign read_count_next = read_count + {4'd0, pop};
   assign read_gray_next = read_count_next ^ (read_count_next >> 1);
+
+  // A flush drops every word that the read side has seen, one a cycle, so that
+  // the read pointer still crosses in Gray steps. Words up to discard_end are
+  // present, so the discard needs no empty test.
+  always_comb begin
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      write_count_synced[bit_index] = ^(write_gray_synced >> bit_index);
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      discard <= 1'b0;
+      discard_end <= '0;
+    end else if (rd_flush) begin
+      discard <= read_count_next != write_count_synced;
+      discard_end <= write_count_synced;
+    end else if (read_count_next == discard_end) begin
+      discard <= 1'b0;
+    end
+  end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin

@@ -119,7 +119,7 @@ reason = "the sample reset is asserted asynchronously and released through two-f
 scheme = "reset"
 from = ["rst_phy_n"]
 modes = ["av", "ghn"]
-reason = "the PHY reset is asserted asynchronously and released through two-flop synchronizers in clk_phy and clk_samp, and a third synchronizer in clk_samp turns its assertion into a frame abort"
+reason = "the PHY reset is asserted asynchronously and released through two-flop synchronizers in clk_phy and clk_samp, and the clk_samp copy, which also resets the sample side of both FIFOs, passes a further two-flop synchronizer that turns its assertion into a frame abort"
 
 [[crossing]]
 scheme = "reset"
