@@ -65,9 +65,9 @@ inputs_detail_place := $(BUILD)/3_4_resize.odb flow/detail_place.tcl constraints
 inputs_cts := $(BUILD)/3_5_place.odb flow/cts.tcl constraints/av.sdc $(SETUP)
 inputs_cts_repair := $(BUILD)/4_1_cts.odb flow/cts_repair.tcl constraints/av.sdc $(SETUP)
 inputs_shift_repair := $(BUILD)/4_2_cts_repair.odb flow/shift_repair.tcl constraints/shift.sdc $(SETUP)
-inputs_global_route := $(BUILD)/4_3_shift_repair.odb flow/global_route.tcl constraints/av.sdc $(SETUP)
+inputs_global_route := $(BUILD)/4_3_shift_repair.odb flow/global_route.tcl flow/legalize.tcl constraints/av.sdc $(SETUP)
 inputs_detail_route := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(SETUP)
-inputs_eco := $(BUILD)/5_2_route.odb flow/eco.tcl constraints/av.sdc $(SETUP)
+inputs_eco := $(BUILD)/5_2_route.odb flow/eco.tcl flow/legalize.tcl constraints/av.sdc $(SETUP)
 inputs_fill := $(BUILD)/5_3_eco.odb flow/fill.tcl $(SETUP)
 
 # Global placement is timing driven unless PLACE_TIMING is 0, which CI's own placement uses. The

@@ -22,6 +22,11 @@ set leaf_load 0.175
 set stage_load 0.180
 set leaf_cap_per_um 0.190e-3
 set upper_cap_per_um 0.215e-3
+# Leaf nets are routed as signals, mostly on met2 at 0.89 ohm/um. On the build of commit d721cd4
+# leaves drawn 850 um from their loads gave 150 to 250 ps at the far clock pins at tt. A leaf
+# driver stays within 300 um of every load, detours included, which keeps its wire's own rise near
+# 100 ps. The levels above run on the wide rule on met3 and met4 and have no such limit.
+set leaf_reach 300.0
 set max_fanout 3
 set strip_width 100.0
 
@@ -117,60 +122,74 @@ proc net_load {x y cluster cap_per_um} {
     return [expr {$load + ([steiner_length $points] + $longest) * $cap_per_um}]
 }
 
+# longest Manhattan run in um from a driver at (x, y) to one of a cluster's loads, with its detour
+proc reach {x y cluster} {
+    lassign [outside_macros $x $y] x y
+    set longest 0.0
+    foreach entry $cluster {
+        lassign $entry iterm load_x load_y
+        lassign [outside_macros $load_x $load_y] load_x load_y
+        set run [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($::dbu) + [detour $x $y $load_x $load_y]}]
+        set longest [expr {max($longest, $run)}]
+    }
+    return $longest
+}
+
+proc fits {x y cluster limit cap_per_um} {
+    return [expr {[net_load $x $y $cluster $cap_per_um] <= $limit && [reach $x $y $cluster] <= $::reach_limit}]
+}
+
 # The driver of a cluster starts at the cluster's middle and moves towards the goal (the middle of
-# the band, or the mux for the last level) as far as its load allows. Every stage is then loaded
-# near the limit, near or far, which balances the paths by stage length rather than by delay cells.
-# Below level 5, a cluster that reaches the middle of the band with load to spare goes on towards
-# the mux: on the tree stage of the detour estimate, stages piled at the middle of the band carried
-# 0.04 to 0.15 pF, and the TX sinks below them came 0.39 ns ahead of the latest TX sink. Level 5
-# stays at the middle of the band, so that its stages can meet in one or two stages of the last
-# level: with level 5 drawn on as well, the common tree's last level had a stage beside the mux
-# and one 400 um away, and its trunk came to 0.23 pF with the port branch.
-proc driver_point {cluster goal limit cap_per_um {beyond ""}} {
+# the band, or the mux for a last level of one stage) as far as its load allows. Every stage is
+# then loaded near the limit, near or far, which balances the paths by stage length rather than by
+# delay cells. Below level 5, a cluster that reaches the middle of the band with load to spare goes
+# on towards the mux: on the tree stage of the detour estimate, stages piled at the middle of the
+# band carried 0.04 to 0.15 pF, and the TX sinks below them came 0.39 ns ahead of the latest TX
+# sink. Levels 5 and 6 stay at the middle of the band, so that their stages meet where the trunk
+# stage can reach them all: with level 5 drawn on as well, the common tree's last level had a stage
+# beside the mux and one 400 um away, and its trunk came to 0.23 pF with the port branch. With the
+# leaves held within their reach, the TX tree's two last stages drawn towards the mux ended 460 um
+# apart and loaded its trunk with 0.206 pF.
+proc middle {cluster} {
     set x 0.0
     set y 0.0
     foreach entry $cluster {
         set x [expr {$x + [lindex $entry 1]}]
         set y [expr {$y + [lindex $entry 2]}]
     }
-    set x [expr {$x / [llength $cluster]}]
-    set y [expr {$y / [llength $cluster]}]
-    if {[net_load $x $y $cluster $cap_per_um] > $limit} {
+    return [list [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]]
+}
+
+# The farthest point from (x, y) towards (goal_x, goal_y), in 64 steps, at which a driver stays
+# within its limits, and whether it is the goal. The detours make the load jump where the line
+# passes a macro, so the steps are tried from the goal back rather than by bisection, which left a
+# stage south of the detector bank where it started, with 0.055 pF.
+proc toward {x y goal_x goal_y cluster limit cap_per_um} {
+    for {set step 64} {$step > 0} {incr step -1} {
+        set point_x [expr {$x + $step / 64.0 * ($goal_x - $x)}]
+        set point_y [expr {$y + $step / 64.0 * ($goal_y - $y)}]
+        if {[fits $point_x $point_y $cluster $limit $cap_per_um]} {
+            return [list $point_x $point_y [expr {$step == 64}]]
+        }
+    }
+    return [list $x $y 0]
+}
+
+proc driver_point {cluster goal limit cap_per_um {beyond ""}} {
+    lassign [middle $cluster] x y
+    if {![fits $x $y $cluster $limit $cap_per_um]} {
         return ""
     }
-    lassign $goal goal_x goal_y
-    set low 0.0
-    set high 1.0
-    if {[net_load $goal_x $goal_y $cluster $cap_per_um] <= $limit} {
-        set low 1.0
+    if {$goal eq ""} {
+        return [list $x $y]
     }
-    for {set step 0} {$step < 12 && $low < 1.0} {incr step} {
-        set middle [expr {($low + $high) / 2}]
-        if {[net_load [expr {$x + $middle * ($goal_x - $x)}] [expr {$y + $middle * ($goal_y - $y)}] $cluster $cap_per_um] <= $limit} {
-            set low $middle
-        } else {
-            set high $middle
-        }
-    }
-    if {$low < 1.0 || $beyond eq ""} {
-        return [list [expr {$x + $low * ($goal_x - $x)}] [expr {$y + $low * ($goal_y - $y)}]]
+    lassign [toward $x $y {*}$goal $cluster $limit $cap_per_um] x y reached
+    if {!$reached || $beyond eq ""} {
+        return [list $x $y]
     }
     # a cluster that reaches the goal with load to spare goes on towards the next goal
-    lassign $beyond next_x next_y
-    set low 0.0
-    set high 1.0
-    if {[net_load $next_x $next_y $cluster $cap_per_um] <= $limit} {
-        set low 1.0
-    }
-    for {set step 0} {$step < 12 && $low < 1.0} {incr step} {
-        set middle [expr {($low + $high) / 2}]
-        if {[net_load [expr {$goal_x + $middle * ($next_x - $goal_x)}] [expr {$goal_y + $middle * ($next_y - $goal_y)}] $cluster $cap_per_um] <= $limit} {
-            set low $middle
-        } else {
-            set high $middle
-        }
-    }
-    return [list [expr {$goal_x + $low * ($next_x - $goal_x)}] [expr {$goal_y + $low * ($next_y - $goal_y)}]]
+    lassign [toward $x $y {*}$beyond $cluster $limit $cap_per_um] x y
+    return [list $x $y]
 }
 
 # leaves
@@ -196,7 +215,7 @@ proc leaf_clusters {entries} {
             set y [expr {$y + [lindex $member 2]}]
         }
         set count [llength $trial]
-        if {[llength $cluster] && [net_load [expr {$x / $count}] [expr {$y / $count}] $trial $::leaf_cap_per_um] > $::leaf_load} {
+        if {[llength $cluster] && ![fits [expr {$x / $count}] [expr {$y / $count}] $trial $::leaf_load $::leaf_cap_per_um]} {
             lappend clusters $cluster
             set cluster [list $entry]
         } else {
@@ -242,7 +261,7 @@ proc level_clusters {nodes goal} {
             }
             set key [lindex $item 1]
             set trial [concat $cluster [list [dict get $free $key]]]
-            if {[driver_point $trial $goal $::stage_load $::upper_cap_per_um] ne ""} {
+            if {[fits {*}[middle $trial] $trial $::stage_load $::upper_cap_per_um]} {
                 set cluster $trial
                 dict unset free $key
             }
@@ -349,7 +368,7 @@ lassign [location [[$block findInst u_clock_mux.u_combine_common] findITerm Y]] 
 set mux_goal [list $mux_x $mux_y]
 
 # Six levels of clkinv_16 hang below each trunk stage: the leaves, four levels drawn to the middle
-# of the band, and a last one drawn to the mux. With the small inverter and the trunk stage, every
+# of the band, and a last one at the middle of the band, or drawn to the mux if it is one stage. With the small inverter and the trunk stage, every
 # path has eight inversions after its combining NAND. Each SRAM clock pin has a leaf of its own,
 # since the two pins of a macro lie over 1 mm apart.
 set levels 6
@@ -363,6 +382,7 @@ foreach group $groups {
             lappend entries $entry
         }
     }
+    set reach_limit $leaf_reach
     set clusters [concat $clusters [leaf_clusters $entries]]
     set limit $leaf_load
     set cap_per_um $leaf_cap_per_um
@@ -371,17 +391,20 @@ foreach group $groups {
         if {$level > 1} {
             set clusters [level_clusters $nodes $goal]
         }
+        set draw_goal [expr {$level == $levels && [llength $clusters] == 1 ? $mux_goal : $band_goal}]
         set nodes {}
         set index 0
         set largest 0.0
+        set farthest 0.0
         foreach cluster $clusters {
-            set point [driver_point $cluster $goal $limit $cap_per_um [expr {$level < $levels - 1 ? $mux_goal : ""}]]
+            set point [driver_point $cluster $draw_goal $limit $cap_per_um [expr {$level < $levels - 1 ? $mux_goal : ""}]]
             if {$point eq ""} {
                 lassign [lindex $cluster 0] iterm
                 error "clk_samp $group level $level: no driver point within $limit pF for [llength $cluster] loads near [[$iterm getInst] getName]"
             }
             set load [net_load {*}$point $cluster $cap_per_um]
             set largest [expr {max($largest, $load)}]
+            set farthest [expr {max($farthest, [reach {*}$point $cluster])}]
             set inst [add_stage $stage_cell clk_samp_${group}_${level}_$index {*}$point]
             if {$level >= 4} {
                 lassign [$inst getLocation] stage_x stage_y
@@ -392,9 +415,10 @@ foreach group $groups {
             lappend nodes [input_entry $inst]
             incr index
         }
-        puts [format "clk_samp %s level %d: %d of %s, largest estimated load %.3f pF" $group $level $index $stage_cell $largest]
+        puts [format "clk_samp %s level %d: %d of %s, largest estimated load %.3f pF, longest reach %.0f um" $group $level $index $stage_cell $largest $farthest]
         set limit $stage_load
         set cap_per_um $upper_cap_per_um
+        set reach_limit 1e9
     }
     dict set tops $group $nodes
 }

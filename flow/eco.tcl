@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 read_stage 5_2_route
 set_thread_count $::env(ROUTE_THREADS)
 set ::clock_tree_built 1
@@ -188,43 +189,6 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
 puts "repair done after [elapsed]"
 report_state "after repair, before routing"
 
-# Unchanged cells are locked while the new and resized ones are legalized, so that no wire
-# moves that the repair did not ask for.
-proc legalize {places} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
-            && [dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    # The clock mux is held FIRM from detailed placement on. On the build of commit 97fafbd the
-    # global route stage's repair widened two of its enable gates in place, and legalization failed
-    # on their overlaps, so a mux cell that repair resized is legalized with the new cells.
-    set released {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $places $name]
-            && [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-            $inst setPlacementStatus PLACED
-            lappend released $inst
-        }
-    }
-    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-    detailed_placement
-    foreach inst $released {
-        $inst setPlacementStatus FIRM
-    }
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    # The antenna diodes of global routing sit against some tie cells inside their padding, so the
-    # check here is for legality only.
-    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
-    check_placement -verbose
-}
 legalize $places
 
 # A net keeps its wires only if its pins and their cells are unchanged.
@@ -337,7 +301,9 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
 legalize $places
 puts "second repair done after [elapsed]: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 route_globally
+set firm [firm_cells]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+hold_firm $firm
 check_placement
 estimate_parasitics -global_routing
 report_state "after the second repair, global-route parasitics"
@@ -390,7 +356,9 @@ proc antenna_rounds {limit} {
             dict set cells_before [$inst getName] 1
         }
         write_db $stage_dir/5_3_eco_before_antenna_round.odb
+        set firm [firm_cells]
         repair_antennas
+        hold_firm $firm
         puts "antenna round $round: [unmark_congested_guides] congested guides written again unmarked"
         if {[catch {detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1} message]} {
             set removed 0

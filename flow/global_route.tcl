@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 read_stage 4_3_shift_repair
 set ::clock_tree_built 1
 read_constraints av
@@ -119,36 +120,7 @@ repair_timing -hold -hold_margin 0.1 -max_utilization 75 -max_buffer_percent 5
 puts "hold repair done after [elapsed]"
 unset_case_analysis [get_ports test_mode]
 
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
-        && [dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-# The clock mux is held FIRM from detailed placement on. On the build of commit 97fafbd this
-# stage's repair widened two of its enable gates in place, and legalization failed on their
-# overlaps, so a mux cell that repair resized is legalized with the new cells.
-set released {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $places $name]
-        && [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus PLACED
-        lappend released $inst
-    }
-}
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-detailed_placement
-foreach inst $released {
-    $inst setPlacementStatus FIRM
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize $places
 route_all
 puts "routed again after [elapsed]"
 
@@ -156,7 +128,9 @@ puts "routed again after [elapsed]"
 # Without -allow_congestion the reroute after a repair keeps ripping up and rerouting the nets
 # around any overflow until none is left, and the overflow along the SRAM top edges cannot be
 # removed. The diodes come after timing repair here, and the ECO stage's repair sees them.
+set firm [firm_cells]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+hold_firm $firm
 check_placement
 check_antennas -report_file $stage_dir/reports/5_1_antenna.rpt
 

@@ -1,0 +1,105 @@
+# The clock mux and the converter port flops are held FIRM from detailed placement on. A FIRM
+# cell that repair resized keeps its place where its new outline overlaps only cells that are
+# locked for legalization, and those beside it are freed to make room. On the build of commit
+# d721cd4 a resized port flop was legalized like a new cell and moved 40 um from its pin. A FIRM
+# cell that would overlap a fixed one or leave the core is legalized with the new cells, as on the
+# build of commit 97fafbd, where resized FIRM mux gates overlapped their locked neighbours.
+proc make_room {places locked} {
+    set block [ord::get_db_block]
+    set movable [dict create]
+    foreach inst $locked {
+        dict set movable [$inst getName] 1
+    }
+    set core [$block getCoreArea]
+    set margin [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set released {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "FIRM" || ![dict exists $places $name]
+            || [dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set blocked [expr {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]
+            || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]}]
+        set freed {}
+        foreach other [$block getInsts] {
+            if {$other eq $inst} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$other_box xMax] <= [$box xMin] - $margin || [$other_box xMin] >= [$box xMax] + $margin
+                || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+                continue
+            }
+            set overlap [expr {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]}]
+            set status [$other getPlacementStatus]
+            if {[dict exists $movable [$other getName]]} {
+                lappend freed $other
+            } elseif {$overlap && ($status in {FIRM FIXED COVER LOCKED} || [[$other getMaster] isBlock])} {
+                set blocked 1
+            }
+        }
+        if {$blocked} {
+            $inst setPlacementStatus PLACED
+            lappend released $inst
+            puts "legalize: [$inst getName] resized, legalized with the new cells"
+        } else {
+            foreach other $freed {
+                $other setPlacementStatus PLACED
+            }
+            puts "legalize: [$inst getName] resized in place, [llength $freed] neighbours freed"
+        }
+    }
+    return $released
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that no wire
+# moves that the repair did not ask for.
+proc legalize {places} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+            && [dict get $places $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set released [make_room $places $locked]
+    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+    detailed_placement
+    foreach inst $released {
+        $inst setPlacementStatus FIRM
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    # The antenna diodes of global routing sit against some tie cells inside their padding, so the
+    # check here is for legality only.
+    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
+    check_placement -verbose
+}
+
+# Antenna repair frees the gates of the nets it repairs after legalizing its diodes, FIRM or not,
+# so the FIRM cells are held again after it.
+proc firm_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc hold_firm {cells} {
+    set freed 0
+    foreach inst $cells {
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            $inst setPlacementStatus FIRM
+            incr freed
+        }
+    }
+    puts "FIRM again after antenna repair: $freed of [llength $cells] cells"
+}
