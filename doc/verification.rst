@@ -10,6 +10,8 @@ Bench runs
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` when every comparison has held. A watchdog ends a run that stalls. All twelve runs together must stay under 40 seconds, because the gate-level and mutant checks repeat them. The layout of the vectors is described in ``tests/cases/README.rst``, and the findings are those of :doc:`design_review`.
 
+Several runs end with sections that meet a frame detection, a frame in progress or a register access with a request or a reset. A section that plays folders starts from all three resets, as a run does. Where a case depends on the exact cycle of a detection, the stimulus is applied at each sample offset of a short sweep around the matched-filter peak *t_p* of a folder's preamble, which spans the decision cycle with a few offsets on each side. The detector is restarted by a ``DET_LAG`` write of the rate in effect before each race, so that no armed window carries over. The races replace the folder's receive settings with one header and one payload symbol, each with a guard of 64, and count the received words without comparing them.
+
 Two comparisons are looser than bit for bit, because the specification leaves the cycle open. Transmit frames are compared one at a time, each from its first sample (found from its first nonzero word), and at least 24 zero samples must lie between the end of one frame and the start of the next. A change of ``agc_gain`` decided within 32 samples of a frame's start or end is loose: its value and its place in the order are checked, but not its sample. Every other gain change is exact in value and sample.
 
 .. list-table::
@@ -23,13 +25,13 @@ Two comparisons are looser than bit for bit, because the specification leaves th
      - An AV receive frame at a sample-clock offset of +100 ppm through the detector, with random ``rx_ready`` stalls of up to 12 ``clk_phy`` cycles and at least 48 ready cycles between them, then an AV transmit frame of four symbols through a filter with all eight coefficients in use. Every port is compared with the model. The run prints ``FIGURE samples_per_clock`` over both frames, which must be at least 1.0, and its activity gives the power figure.
      - S6
    * - ``reset_samp``
-     - ``rst_samp_n`` alone in a transmit frame, with a register write requested during the reset. Checks that the frame ends, the write is performed after the release, registers return to their reset values, a template word is kept, ``dac_data`` is zero, and the words offered since the reset start a clean frame. Then a read raised in the first ``clk_host`` cycle after a release. Then a test-mode section, entered and left with all three resets asserted: ``clk_samp``, ``clk_phy`` and ``clk_host`` follow ``clk_scan`` (the gain steps every 17 ``clk_scan`` cycles, register reads and writes complete, ``tx_ready`` rises), and ``agc_gain``, ``dac_data``, ``reg_ack`` and ``tx_ready`` change only on rising edges of ``clk_scan``. ``clk_scan`` is held low outside test mode.
+     - ``rst_samp_n`` alone in a transmit frame, with a register write requested during the reset. Checks that the frame ends, the write is performed after the release, registers return to their reset values, a template word is kept, ``dac_data`` is zero, and the words offered since the reset start a clean frame. Then a read raised in the first ``clk_host`` cycle after a release. Then a test-mode section, entered and left with all three resets asserted: ``clk_samp``, ``clk_phy`` and ``clk_host`` follow ``clk_scan`` (the gain steps every 17 ``clk_scan`` cycles, register reads and writes complete, ``tx_ready`` rises), and ``agc_gain``, ``dac_data``, ``reg_ack`` and ``tx_ready`` change only on rising edges of ``clk_scan``. ``clk_scan`` is held low outside test mode. Then reads of ``ID`` with ``rst_samp_n`` asserted 30 to 110 ns after ``reg_req`` rose, in steps of 5 ns. A read acknowledged during the reset or after it must return ``ID``, and at least one read must be acknowledged during the reset.
      - F1
    * - ``reset_phy``
-     - ``rst_phy_n`` alone in the middle of a transmit frame and of a receive frame. Checks that the transmit frame ends at once and ``dac_data`` returns to zero, ``TX_END`` and ``RX_END`` are set, registers keep their values, and the next frame in each direction is bit-exact.
+     - ``rst_phy_n`` alone in the middle of a transmit frame and of a receive frame. Checks that the transmit frame ends at once and ``dac_data`` returns to zero, ``TX_END`` and ``RX_END`` are set, registers keep their values, and the next frame in each direction is bit-exact. Then ``rst_phy_n`` pulses that start 1 ns after a ``clk_samp`` edge and end before the next. A 4.6 ns pulse a few samples into the last payload guard and one in the middle of the last body of a G.hn frame, and one in the last payload guard of an AV frame, must each set ``RX_END`` and clear ``RX_FRAME`` at once, and no word may follow without ``rx_sof``. Pulses of 3.7, 1.5 and 18.0 ns in G.hn and of 8.4, 9.3 and 1.5 ns in AV each meet a four-symbol transmit frame that the PHY has stopped sending in its third symbol. From 48 samples after the pulse ``dac_data`` must be zero and ``TX_FRAME`` clear, ``TX_END`` must be set without ``TX_UNDERRUN``, and the next frame must be bit-exact.
      - S4
    * - ``reset_host``
-     - ``rst_host_n`` in three phases of the handshake (request raised, acknowledge high, request lowered) while a frame is received. Checks that ``reg_ack`` and ``reg_irq`` fall, the sample-domain registers and the received frame are kept, and a read raised in the first ``clk_host`` cycle after the release returns the right value.
+     - ``rst_host_n`` in three phases of the handshake (request raised, acknowledge high, request lowered) while a frame is received. Checks that ``reg_ack`` and ``reg_irq`` fall, the sample-domain registers and the received frame are kept, and a read raised in the first ``clk_host`` cycle after the release returns the right value. Then writes to ``MF_THRESH``, the G.hn ``FIR_C45`` and the AV ``TX_LEAD`` in turn, with ``rst_host_n`` asserted 0 to 240 ns after ``reg_req`` rose, in steps of 4 ns up to 48 ns and of 8 ns beyond. The host lowers ``reg_req`` 1 ns after the reset and puts a write of new data to the next of the three registers on the port. The addressed register must hold its old or its new value, and ``CTRL`` and every other read/write register, the next one included, must keep theirs.
      -
    * - ``rate_switch``
      - 200 flips of ``rate_sel`` at random phase under transmit traffic, then a checked single-symbol frame after each of the last five flips. The bench sees only the ports, so it takes the ``clk_samp`` edges from the times at which ``dac_data`` changes. Each change must fall on a rising edge of ``clk_s75`` or ``clk_s50``, no low phase may be shorter than 6.6 ns, and at least 150 of the clock changes must be seen.
@@ -41,22 +43,22 @@ Two comparisons are looser than bit for bit, because the specification leaves th
      - A G.hn mains half-cycle of 40,000 cycles with one frame detected in each eighth, each through its own channel and template. Checks ``rx_data``, ``rx_sof``, ``FRAME_TIME`` and ``SFO`` against the model. Then zero crossings during a transmit frame, and half-cycles of a few samples, with ``MAINS`` and the eighth index read afterwards.
      - R4, R6, R7, R11
    * - ``av_tx_back_to_back``
-     - AV symbols back to back at prefixes of 3,534 and 417 samples, then eight short AV frames through eight sets of filter coefficients that together give every Booth digit of every coefficient each of its values (folders ``fir_digits``), then G.hn symbols at a prefix of 3,534. The short frames also take prefix reads from sample 0, *R* = 0 and two-symbol frames. ``tx_valid`` is high whenever ``tx_ready`` allows, and ``dac_data`` is compared bit for bit. The run ends with the folders of ``tx_schedule``.
+     - AV symbols back to back at prefixes of 3,534 and 417 samples, then eight short AV frames through eight sets of filter coefficients that together give every Booth digit of every coefficient each of its values (folders ``fir_digits``), then G.hn symbols at a prefix of 3,534. The short frames also take prefix reads from sample 0, *R* = 0 and two-symbol frames. ``tx_valid`` is high whenever ``tx_ready`` allows, and ``dac_data`` is compared bit for bit. The run goes on with the folders of ``tx_schedule``. Then a change of ``rate_sel`` at each offset from *t_p* + 9 to *t_p* + 14 of the G.hn preamble of ``tx_rx_tx/rx`` (to AV) and of the AV preamble of ``refill/before`` (to G.hn), with the input silent from the change. From the second ``STATUS`` read at the new rate on, ``RX_FRAME`` must stay clear for 2 us. After 1,500 samples at the new rate ``RX_FRAME`` must be clear and ``DET_READY`` set, ``FRAME_DET`` may only come with ``RX_END``, and no word may have reached the PHY. Each sweep must contain changes before and after the detection. The run ends with transmit words that the block holds when a frame is cut. Four changes of ``rate_sel`` are made while the PHY streams random words at full rate, and after each the PHY sends the single-symbol frame of ``rate_switch`` at the new rate once ``STATUS.RATE`` shows it. ``ABORT`` is written in the first symbol's prefix of an AV frame with every prefix 3,534, *R* = 372 and *N* = 3,072 - 102 (*k* - 1), once the ring is full and the last *k* words (1, 2, 3, 6 and 10) wait in the transmit FIFO, and the AV frame of ``rate_switch`` follows. ``ABORT`` and a change of rate are also made while receiving with the transmit FIFO full of random words, each followed by a change to transmit and a frame. Every frame that follows must be bit-exact from its first sample, and ``ABORT`` must end the cut frame with ``TX_END`` and without ``TX_UNDERRUN``.
      - R1
    * - ``tx_schedule``
      - Transmit frames with a prefix schedule. An AV frame with header, leading and payload prefixes of 1,374 + 372, 567 + 372 and 417 + 372 samples (one, two and two symbols), which follows a frame of random words cut by ``ABORT`` in its header symbol, and a G.hn frame with 576 + 128, 384 + 128 and 192 + 128 (two, one and one symbols). Then two AV frames of *N* = 512, with a new schedule written through the register port in the body of the second symbol of the first frame. Checks ``dac_data`` bit for bit frame by frame, so that the AV frame must start its schedule again after ``ABORT``, the first of the two frames must keep the schedule latched at its start and the second must take the new one, the read-back of the three registers while the first frame is still in progress, and that ``IRQ_STATUS`` holds only ``TX_END``. The sign-off list leaves this run out, because the tool takes at most twelve runs and ``av_tx_back_to_back`` applies the same folders. It can be run alone with ``tb/run.sh tx_schedule``.
      -
    * - ``rx_guards``
-     - Four AV frames back to back with payload guards of 417, 567, 3,534 and 417 samples, the last set by a write after the deadline, and payload samples that cover every 12-bit code. ``SYM_LEN`` is written in the header guard of the first frame, which must keep the *N* of its start. An ``rx_ready`` stall of 30 cycles in the third frame and ``ABORT`` in the last. Checks ``rx_data`` and ``rx_sof`` bit for bit, ``GUARD_LATE``, ``RX_OVERFLOW``, that both frames are cut, and that ``STATUS.RX_FRAME`` falls after each frame end.
+     - Four AV frames back to back with payload guards of 417, 567, 3,534 and 417 samples, the last set by a write after the deadline, and payload samples that cover every 12-bit code. ``SYM_LEN`` is written in the header guard of the first frame, which must keep the *N* of its start. An ``rx_ready`` stall of 30 cycles in the third frame and ``ABORT`` in the last. Checks ``rx_data`` and ``rx_sof`` bit for bit, ``GUARD_LATE``, ``RX_OVERFLOW``, that both frames are cut, and that ``STATUS.RX_FRAME`` falls after each frame end. Then ``ABORT``, and in a second sweep ``rst_phy_n`` asserted for 100 ns, at each offset from *t_p* + 10 to *t_p* + 15 (``ABORT``) and from *t_p* + 12 to *t_p* + 16 (``rst_phy_n``) of the G.hn preamble of ``tx_rx_tx/rx``, and from *t_p* + 9 to *t_p* + 15 and from *t_p* + 12 to *t_p* + 16 of the AV preamble of ``refill/before``, with the input silent from 64 samples after the stimulus. Whenever ``FRAME_DET`` is set, ``RX_END`` must be set too or a receive frame must be in progress, which must then end with ``RX_END``. Without ``FRAME_DET`` there may be no ``RX_END`` and no word. Each sweep must contain a frame that ends at once, which shows a stimulus after the decision, and a race without a detection or with a frame that runs, which shows one at or before it.
      - R4, R5, S3, S6
    * - ``refill``
-     - ``rst_samp_n`` in mid-frame with stale SRAM contents, a change of *K* from 384 to 512, and a return to receive after a transmit frame with a swap pending. Checks that each next preamble is detected with the model's ``FRAME_TIME`` and ``SFO``, and that the return restarts the detector and loads a template before any decision. Then folder ``thresholds``: eight preambles, each played with ``MF_THRESH`` one above the model's peak \|*y*\| (no detection) and then exactly at it (detection on that sample), with templates that give each Booth digit of every tap all its values, and offsets that take the SFO estimate to its clip at both signs.
+     - ``rst_samp_n`` in mid-frame with stale SRAM contents, a change of *K* from 384 to 512, and a return to receive after a transmit frame with a swap pending. Checks that each next preamble is detected with the model's ``FRAME_TIME`` and ``SFO``, and that the return restarts the detector and loads a template before any decision. Then folder ``thresholds``: eight preambles, each played with ``MF_THRESH`` one above the model's peak \|*y*\| (no detection) and then exactly at it (detection on that sample), with templates that give each Booth digit of every tap all its values, and offsets that take the SFO estimate to its clip at both signs. Then ``MF_THRESH`` at 5/8 of the folder's value, at which both preambles are detected inside the preamble, where the autocorrelator arms again as soon as a frame ends. A detection without stimulus gives the reference ``FRAME_TIME`` (here *t_p*), ``SFO`` offset and peak index. ``ABORT`` and, in a second sweep, ``rst_phy_n`` asserted for 200 ns follow at each offset from *t_p* + 11 to *t_p* + 23 and from *t_p* + 13 to *t_p* + 24 of the G.hn preamble, and from *t_p* + 16 to *t_p* + 27 and from *t_p* + 18 to *t_p* + 29 of the AV preamble, with the input silent from 64 samples after the stimulus. The ``SFO`` peak index of every announced detection must lie in its own armed window, no later than ``FRAME_TIME`` + 1 and at most ``ARM_TIME`` · 256 samples before it (modulo 2^16). A detection with the reference ``FRAME_TIME`` and peak index must have the reference offset, and a frame that ended before its first word must read the reference ``FRAME_TIME`` and ``SFO``. A stimulus before the decision can let the detector arm again and detect with a new armed window, so such a detection is held to its window only. In each sweep at least one announced frame must end before its first word.
      - R2, R7, S2, S5
    * - ``agc``
      - A level step that the gain follows, a frame whose preamble the gain adapts on and whose payload it holds over, then one sample above ``HIGH`` with ``SHIFT`` and ``HOLDOFF`` at 0, ``FREEZE``, transmitting and the return to receive. Checks ``agc_gain`` against the model and the loop latency against its limit of 7 cycles.
      -
    * - ``tx_rx_tx``
-     - Transmit, receive and transmit again in G.hn. The PHY offers the second frame's words during the receive part, and exactly 16 of them must enter the transmit FIFO, with ``tx_ready`` low after that. Checks that ``dac_data`` is zero through the receive part, the frame received in between is detected, and the second transmit frame is bit-exact from its first sample.
+     - Transmit, receive and transmit again in G.hn. The PHY offers the second frame's words during the receive part, and exactly 16 of them must enter the transmit FIFO, with ``tx_ready`` low after that. Checks that ``dac_data`` is zero through the receive part, the frame received in between is detected, and the second transmit frame is bit-exact from its first sample. Then ``DIR_REQ`` set to transmit at each offset from *t_p* + 10 to *t_p* + 16 of the G.hn preamble of ``tx_rx_tx/rx`` and from *t_p* + 9 to *t_p* + 14 of the AV preamble of ``refill/before``, with the single-symbol frame of ``rate_switch`` waiting in the transmit FIFO. Either no frame is detected (no ``FRAME_DET``, no ``RX_END`` and no word), or the frame runs in receive. In that case ``STATUS`` never shows ``DIR`` and ``RX_FRAME`` together, every word of the frame arrives, ``RX_END`` is set and the transmit frame reaches ``dac_data`` only after the receive frame's last body sample. The transmit frame must be bit-exact, and both outcomes must occur in each sweep.
      - R9, S5
 
 Mutants and coverage
