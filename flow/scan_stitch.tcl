@@ -191,23 +191,51 @@ foreach entry $order {
     puts [format "  %6d %s" [lindex $entry 1] [lindex $entry 0]]
 }
 
+# chain ends
+# Every chain ends on a flop that feeds no flop, and the ends are chosen together among those within
+# 60 flops of the even shares, so that the longest and shortest chains stay close. Ends taken one at
+# a time, each the nearest to its share, left chains of 952 to 962 flops on CI's placement of
+# commit 8622a97, where long delay-line runs lay across two of the shares.
+set share [expr {double($total) / $chains}]
+set window 60
+set best [dict create 0 [list 0.0 {}]]
+for {set chain 1} {$chain <= $chains} {incr chain} {
+    set ideal [expr {round($chain * $share)}]
+    set candidates {}
+    if {$chain == $chains} {
+        lappend candidates $total
+    } else {
+        for {set position [expr {max(1, $ideal - $window)}]} {$position <= min($total - 1, $ideal + $window)} {incr position} {
+            if {![feeds_flop [lindex $sequence [expr {$position - 1}]]]} {
+                lappend candidates $position
+            }
+        }
+    }
+    set next [dict create]
+    foreach position $candidates {
+        dict for {previous entry} $best {
+            lassign $entry cost path
+            if {$previous >= $position} {
+                continue
+            }
+            set cost [expr {max($cost, abs($position - $previous - $share))}]
+            if {![dict exists $next $position] || $cost < [lindex [dict get $next $position] 0]} {
+                dict set next $position [list $cost [concat $path [list $position]]]
+            }
+        }
+    }
+    if {[dict size $next] == 0} {
+        error "no end for scan chain [expr {$chain - 1}] within $window flops of its share"
+    }
+    set best $next
+}
+set ends [lindex [dict get $best $total] 1]
+
 # stitch
 set lockups 0
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-    # end next to the even share, on a flop that feeds no flop
-    set ideal [expr {($chain + 1) * $total / $chains}]
-    set end $total
-    for {set step 0} {$ideal + $step <= $total || $ideal - $step > $start} {incr step} {
-        if {$ideal + $step <= $total && ![feeds_flop [lindex $sequence [expr {$ideal + $step - 1}]]]} {
-            set end [expr {$ideal + $step}]
-            break
-        }
-        if {$ideal - $step > $start && ![feeds_flop [lindex $sequence [expr {$ideal - $step - 1}]]]} {
-            set end [expr {$ideal - $step}]
-            break
-        }
-    }
+    set end [lindex $ends $chain]
     set members [lrange $sequence $start $end-1]
     set start $end
 
