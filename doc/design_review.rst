@@ -337,8 +337,20 @@ The following were found after the review. Each row says what became of it.
      - With port 0 on the ungated common clock, ``u_template.din0`` loaded the held host data on every edge, and sign-off's crossings check found no enable, select or clock gate that follows from the request's synchronizer. Since commit 338e418 the register loads only under ``en0``, which the register file raises after the synchronized request.
      - 64 crossings in av and ghn on the build of commit d721cd4 (``runs/release_2_0_build.rst``); the RTL change awaits a build
    * - The leaf nets of the release 2.0 trees route on met2.
-     - The global router keeps the clock layer range for the upper stages only, and a leaf drawn towards the middle of the band until it carries 0.175 pF runs most of its wire on met2. The SRAM clock pin leaves carry about 850 um of it.
-     - 248.18 ps at tt, 112 of 7,530 clock pins over 150 ps, on the build of commit d721cd4
+     - The global router keeps the clock layer range for the upper stages only, and a leaf drawn towards the middle of the band until it carries 0.175 pF runs most of its wire on met2. The SRAM clock pin leaves carry about 850 um of it. Since commit 55ee416 every leaf driver stays within 300 um of its loads, and the levels above carry the distance (``runs/clock_tree.rst``, Leaf reach).
+     - 248.18 ps at tt, 112 of 7,530 clock pins over 150 ps, on the build of commit d721cd4; no pin over 150 ps (85.7 ps at the worst ``clk_samp`` pin) on the routed database of the flow of commit 55ee416, read at tt outside sign-off
    * - A converter port flop left its pin in the ECO stage.
-     - The port flops are FIRM up to the shift repair and PLACED after the global route stage, so the ECO stage's legalization moved ``gain_q[5]`` when it resized it.
-     - 59.9 um from ``agc_gain[5]`` against 50 um on the build of commit d721cd4
+     - Antenna repair legalizes its diodes and then sets the gates of the nets it repaired to PLACED, FIRM or not, so some port flops were PLACED after the global route stage and the ECO stage's legalization moved ``gain_q[5]`` when it resized it. Since commit 55ee416 the FIRM cells are set FIRM again after each antenna repair, and a resized FIRM cell keeps its place where only cells locked for legalization lie under its new outline, and those are freed to make room (``flow/legalize.tcl``).
+     - 59.9 um from ``agc_gain[5]`` against 50 um on the build of commit d721cd4; 16 FIRM cells set FIRM again after the global route stage's antenna repair, and all 30 port flops FIRM after detailed routing, on the build of the flow of commit 55ee416
+   * - The reference model does not decide the races of a frame start.
+     - ``model/det_control.py`` makes a decision without the conditions that det_control has since commit 51b5c6c (no direction change pending, no abort, PHY reset abort or mode change requested, no restart request). These arise only in cycle-level races that the model does not represent, and the bench checks them at the ports.
+     - None measured
+   * - The least first guard is given as 24 samples, the detector's latency.
+     - The frame start reaches the guard strip 14 cycles after sample *t_p* + 1 enters the detector, and the RTL accepts a first guard of 14 or more. The specification's 24 is therefore conservative, and the words "the detector's latency" do not name the 14-cycle figure.
+     - Guard strip and det_control read against the specification, not simulated at guards between 14 and 23
+   * - ``IRQ_STATUS.TPL_WRITE_ERR`` names one of its two causes.
+     - The interface chapter's row says a template write to the bank in use. The bit is also set by a write discarded while ``SWAP_PENDING`` is set, as the specification's register port paragraph says.
+     - None measured
+   * - The transmit FIFO's flush drops the words that its read side has seen.
+     - A word that the PHY writes within about two ``clk_samp`` cycles of the abort request may be sent after the abort. The interface chapter asks the PHY to stop before it writes ``ABORT`` and at a change of ``rate_sel``, so such a word is outside the specified use, and the chapter says it may be discarded or sent.
+     - None measured

@@ -518,3 +518,42 @@ The release build of commit d721cd4 (one ``make signoff`` from an empty build) r
      - 9.976 high, 9.993 low
 
 The global router took about a minute a pass on this build (5.43 m of wire), against 29 and 21 minutes on the trial build. The trial build's trees and scan clock nets differ from these, and which of the changes made the difference was not isolated.
+
+Leaf reach
+----------
+
+On the build of commit d721cd4 sign-off found 112 of 7,530 clock pins over 150 ps at tt, worst 248.18 ps at ``u_txbuf3.din0[28]``. The global router keeps its clock layer range (met3 and met4) for the nets above the leaves and routes every leaf net as a signal, mostly on met2 at 0.89 ohm/um. Each leaf driver had been drawn from its cluster towards the middle of the band until it carried 0.175 pF, so a leaf with few loads ran up to 850 um of met2 (``clk_samp_rx_1_2``, an SRAM clock pin, 843 um of met2), and its far pins saw 150 to 330 ps.
+
+From commit 55ee416 every leaf driver stays within 300 um of each of its loads, as a Manhattan run with the detour round the macros, and leaf clusters are also cut on that reach. At 300 um a drawn leaf's wire adds an Elmore delay of about 40 ps, whose rise stays near 100 ps. The levels above the leaves, on the wide rule on met3 and met4, carry the distance instead. That changed the shape of the upper levels, and two more changes were needed:
+
+- The drive points were found by bisection along the line to the goal. The detour estimate jumps where that line passes a macro, so a lone level-5 stage of the RX tree south of the detector bank stayed where it started, with 0.055 pF. The points are now tried in 64 steps back from the goal.
+- The last level was drawn to the mux. With more stages at the top, the TX tree's two last-level stages ended 460 um apart, one beside the mux, and its trunk stage estimated 0.206 pF (the tree stage stops above 0.2 pF). The last level now stays at the middle of the band, where the trunk stage reaches all its stages, unless it is one stage, which is still drawn to the mux.
+
+The trees of this flow on the placement of a build of commit 525794e, with placement parasitics after the tree (``scripts/clock_report.tcl``), had 69, 94 and 60 leaves (TX, RX, common), every leaf within 300 um of its loads, and trunk stages of 0.177 to 0.180 pF. They read 2.891 ns of insertion and 0.460 ns of skew in av, with phases of 6.658 / 6.626 ns at ss and 6.653 / 6.667 ns at ff, and 2.924 / 0.457 ns in ghn.
+
+That build (RTL of commit d479042, flow of commit 55ee416) was routed to the end of detailed routing (0 violations). Its routed database, extracted with the flow's RCX rules and read at tt_025C_1v80 with the TT SRAM Liberty (an engineering check, not the sign-off), had no clock pin over 150 ps: the worst ``clk_samp`` pin read 85.7 ps (``clk_samp_rx_1_60``, ``u_det_matched.coefficients``), the SRAM clock pins 40 ps or less, and the worst pin of the design 126.3 ps on the mux's own ``clk_s50_select`` net. ``scripts/clock_report.tcl`` on the same database and SPEF, before the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 20 22 22
+
+   * - Mode
+     - Insertion (ns)
+     - Skew (ns)
+     - Port flops (ns)
+     - Phases at ss (ns)
+     - Phases at ff (ns)
+   * - av
+     - 2.133
+     - 0.455
+     - 1.678
+     - 6.679 high, 6.642 low
+     - 6.656 high, 6.672 low
+   * - ghn
+     - 2.157
+     - 0.457
+     - 1.699
+     - 10.021 high, 9.965 low
+     - 9.998 high, 9.995 low
+
+The insertion fell by about 0.55 ns against the build of commit d721cd4, because the leaves no longer carry long met2 runs. The release build of commit 55ee416's flow gives the signed figures.

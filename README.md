@@ -8,9 +8,9 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). One `make signoff` from an empty build of commit `d721cd4` meets every clock target of the specification with the routed layout's parasitics, but its verdict is **`SIGNOFF FAIL`** on three checks: `crossings` (the template SRAM's write data register took held host data on every edge once its port clock gate was gone, changed in the RTL of commit `338e418` and not yet rebuilt), `clocks` (112 clock pins over 150 ps at tt, because the leaf nets route on met2) and `record` (the figures moved from release 1.2's). Release 2.0 is therefore not released, and release 1.2, commit `505efe8`, stays the signed-off layout (second table). The record is `runs/release_2_0_build.rst`.
+Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). The first release 2.0 build, one `make signoff` from an empty build of commit `d721cd4`, met every clock target with the routed layout's parasitics, but its verdict was **`SIGNOFF FAIL`** on `crossings`, `clocks` (112 clock pins over 150 ps at tt) and `record` (`runs/release_2_0_build.rst`, first table below). Since then the RTL mends seven races between a frame start and the requests that stop it (commit `51b5c6c`, with tests in the bench runs of commit `8622a97`), the template write data loads only under its request (`338e418`), the leaves of the trees stay within 300 um of their loads, FIRM cells keep their place through antenna repair and resizing, and the scan chain ends are chosen together for balance (`55ee416`, `30664e0`). A new release 2.0 build of these commits has not yet given its verdict, so release 2.0 is not released, and release 1.2, commit `505efe8`, stays the signed-off layout (second table).
 
-| Target | Limit | Release 2.0 build of commit `d721cd4` | Run |
+| Target | Limit | First release 2.0 build, commit `d721cd4` | Run |
 |---|---|---|---|
 | Bench, gate-level simulation, equivalence, structure | pass | pass (19 of 19, 24 of 24) | sign-off of that build |
 | Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93%) / 18 of 20 (90%); survivors covered by `scripts/mutant_tests.sh` or shown equivalent | the same, and `signoff run --only design,bench,mutants,coverage` on the RTL of commit `338e418` |
@@ -78,11 +78,12 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 - Release 2.0 clock targets: insertion, skew, both phases at every sink at ss and ff, and the port flop branch, with the routed parasitics of the build of commit `d721cd4` (`runs/release_2_0_build.rst`, `runs/clock_tree.rst`). The tree script estimates each stage's load with the detour round the SRAMs, fills stages that meet at the middle of the band, and puts a `clkinv_16` after each combining NAND to recentre the phases (`doc/design_review.rst`, known weaknesses).
 - The scan clock's nets are clock nets with a stage beside the mux and one beside the root test muxes; shift timing and hold pass on the release 2.0 build.
 - Scan shift with delays: every chain shifts with the routed layout's delays at ss and at ff, and the check fails with one flop's clock 5 ns late (`runs/scan_shift_timed.rst`).
+- Frame starts, aborts and resets that meet (commit `51b5c6c`): a detection is made only where its frame can run, so every `FRAME_DET` is followed by its `RX_END` and no receive frame runs in transmit or at a new rate; `ABORT` and a mode change flush the transmit FIFO as well as the framer's ring; a `rst_phy_n` pulse of any width aborts; the SFO division keeps its own peak; and the register port's held data keeps no reset. Each case has checks in a bench run that fail on the RTL before the change (commit `8622a97`, `doc/verification.rst`).
 
 ## Open
 
-- Release 2.0 sign-off. The build of commit `d721cd4` fails `crossings`, `clocks` and `record` (`runs/release_2_0_build.rst`). The template SRAM wrapper's write data register now loads only under its request (commit `338e418`, bench, mutants and coverage pass), which a new build must confirm in `crossings`. The leaf nets route as signals, mostly on met2, and the SRAM clock pin leaves run about 850 um of it, so 112 clock pins see more than 150 ps at tt; the leaves need a shorter reach or a wider rule on met2. `runs/signoff.csv` stays release 1.2's until a release 2.0 build signs off. Then `make views`, the release run from an empty build and `runs/release_2_0.rst` follow.
-- On that build the ECO stage resized the port flop `gain_q[5]` and moved it to 59.9 um from its pin (limit 50 um). The port flops are FIRM up to the shift repair but PLACED after the global route stage, for a cause not yet isolated.
+- Release 2.0 sign-off. The first build (commit `d721cd4`) failed `crossings`, `clocks` and `record` (`runs/release_2_0_build.rst`). The template write data register now loads only under its request (`338e418`); the tree leaves stay within 300 um of their loads, and on a routed build of that flow no clock pin read over 150 ps at tt in an engineering check outside sign-off (85.7 ps at the worst `clk_samp` pin, `runs/clock_tree.rst`, Leaf reach); antenna repair set some FIRM port flops to PLACED, which the flow now undoes, so the ECO stage no longer moves a resized port flop from its pin (`flow/legalize.tcl`). A new build must confirm these in sign-off and the own checks. `runs/signoff.csv` stays release 1.2's until a release 2.0 build signs off. Then `make views`, the release run and `runs/release_2_0.rst` follow.
+- The timed scan shift and the gate-level rate switch each report one own check item for both corners (`scan_shift_timed`, `rate_switch_gate`), so a pending row under either key would excuse both corners; these two are not held corner by corner. Every other own check reports its items separately, and `scripts/own_checks.sh` lists a failing item as pending only under a row of `signoff/pending` with exactly its key, while a check that crashes, times out or reports no items fails whatever the rows say (`doc/verification.rst`, Own check items; `runs/own_checks.rst`).
 - The gate-level rate switch, which passes on the release 2.0 build, holds the RX group enable of the mux asserted through the flips, because the bench's `rate_switch` run transmits; TX and RX then run together, which the chip never does, and only the clocks are checked in that time (`doc/verification.rst`).
 - The worst setup paths of release 2.0 in av and ghn end at the D input of a branch latch of the mux, where sign-off reads 0 ns because the latch borrows time.
 - The shift repair of release 2.0 runs one corner a session, because with both corners loaded OpenSTA mixed the corners in the scan clock's latency at the three mux outputs and asked for 3,984 hold buffers. The ECO stage and the functional repairs still load both corners.
@@ -101,7 +102,7 @@ The project needs the machine's installed tools: Yosys (with `read_slang`), Symb
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's pytest, the clock mux proof and its run on a branch gate without its latch (`tests/clock_mux/fault.sh`), the tests of the surviving mutants (`scripts/mutant_tests.sh`), then side by side `signoff run --only lock,design,bench,mutants,coverage` and the flow through global placement (without its timing-driven passes), the constraint and floorplan checks and `signoff run --early` on the placed database |
+| `make ci` | The test command: the model's pytest, the clock mux proof and its run on a branch gate without its latch (`tests/clock_mux/fault.sh`), the tests of the surviving mutants (`scripts/mutant_tests.sh`), the own checks' item judgement on stub logs (`tests/own_checks/items.sh`), then side by side `signoff run --only lock,design,bench,mutants,coverage` and the flow through global placement (without its timing-driven passes), the constraint and floorplan checks and `signoff run --early` on the placed database |
 | `make vectors` | Writes the bench's vectors in `tests/cases/` from the model |
 | `make bench` | Builds the bench with Verilator and runs its twelve runs |
 | `make place` | Synthesis through detailed placement, with timing reports at ss in av and ghn |
