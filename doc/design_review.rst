@@ -338,10 +338,10 @@ The following were found after the review. Each row says what became of it.
      - 64 crossings in av and ghn on the build of commit d721cd4 (``runs/release_2_0_build.rst``); the RTL change awaits a build
    * - The leaf nets of the release 2.0 trees route on met2.
      - The global router keeps the clock layer range for the upper stages only, and a leaf drawn towards the middle of the band until it carries 0.175 pF runs most of its wire on met2. The SRAM clock pin leaves carry about 850 um of it. Since commit 55ee416 every leaf driver stays within 300 um of its loads, and the levels above carry the distance (``runs/clock_tree.rst``, Leaf reach).
-     - 248.18 ps at tt, 112 of 7,530 clock pins over 150 ps, on the build of commit d721cd4; no pin over 150 ps (85.7 ps at the worst ``clk_samp`` pin) on the routed database of the flow of commit 55ee416, read at tt outside sign-off
+     - 248.18 ps at tt, 112 of 7,530 clock pins over 150 ps, on the build of commit d721cd4; 161.66 ps and 126 of 7,664 pins on the build of commit 30664e0, where the SRAM leaves read 93 ps or less and the worst leaves carry 0.18 pF, so the leaf load must come down as well
    * - A converter port flop left its pin in the ECO stage.
      - Antenna repair legalizes its diodes and then sets the gates of the nets it repaired to PLACED, FIRM or not, so some port flops were PLACED after the global route stage and the ECO stage's legalization moved ``gain_q[5]`` when it resized it. Since commit 55ee416 the FIRM cells are set FIRM again after each antenna repair, and a resized FIRM cell keeps its place where only cells locked for legalization lie under its new outline, and those are freed to make room (``flow/legalize.tcl``).
-     - 59.9 um from ``agc_gain[5]`` against 50 um on the build of commit d721cd4; 16 FIRM cells set FIRM again after the global route stage's antenna repair, and all 30 port flops FIRM after detailed routing, on the build of the flow of commit 55ee416
+     - 59.9 um from ``agc_gain[5]`` against 50 um on the build of commit d721cd4; on the build of commit 30664e0 the global route stage set 7 FIRM cells FIRM again after antenna repair, kept a resized port flop (``adc_q[2]``) in place, and all 30 port flops lie within 50 um of their pins
    * - The reference model does not decide the races of a frame start.
      - ``model/det_control.py`` makes a decision without the conditions that det_control has since commit 51b5c6c (no direction change pending, no abort, PHY reset abort or mode change requested, no restart request). These arise only in cycle-level races that the model does not represent, and the bench checks them at the ports.
      - None measured

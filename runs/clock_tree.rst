@@ -531,7 +531,7 @@ From commit 55ee416 every leaf driver stays within 300 um of each of its loads, 
 
 The trees of this flow on the placement of a build of commit 525794e, with placement parasitics after the tree (``scripts/clock_report.tcl``), had 69, 94 and 60 leaves (TX, RX, common), every leaf within 300 um of its loads, and trunk stages of 0.177 to 0.180 pF. They read 2.891 ns of insertion and 0.460 ns of skew in av, with phases of 6.658 / 6.626 ns at ss and 6.653 / 6.667 ns at ff, and 2.924 / 0.457 ns in ghn.
 
-That build (RTL of commit d479042, flow of commit 55ee416) was routed to the end of detailed routing (0 violations). Its routed database, extracted with the flow's RCX rules and read at tt_025C_1v80 with the TT SRAM Liberty (an engineering check, not the sign-off), had no clock pin over 150 ps: the worst ``clk_samp`` pin read 85.7 ps (``clk_samp_rx_1_60``, ``u_det_matched.coefficients``), the SRAM clock pins 40 ps or less, and the worst pin of the design 126.3 ps on the mux's own ``clk_s50_select`` net. ``scripts/clock_report.tcl`` on the same database and SPEF, before the ECO stage:
+The release 2.0 build of commit 30664e0 (``runs/release_2_0_build_30664e0.rst``) read, by ``scripts/clock_report.tcl`` with its SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -544,16 +544,18 @@ That build (RTL of commit d479042, flow of commit 55ee416) was routed to the end
      - Phases at ss (ns)
      - Phases at ff (ns)
    * - av
-     - 2.133
-     - 0.455
-     - 1.678
-     - 6.679 high, 6.642 low
-     - 6.656 high, 6.672 low
+     - 2.776
+     - 0.538
+     - 2.238 to 2.246
+     - 6.653 high, 6.626 low
+     - 6.650 high, 6.669 low
    * - ghn
-     - 2.157
-     - 0.457
-     - 1.699
-     - 10.021 high, 9.965 low
-     - 9.998 high, 9.995 low
+     - 2.836
+     - 0.514
+     - 2.322 to 2.330
+     - 9.987 high, 9.956 low
+     - 9.984 high, 10.009 low
 
-The insertion fell by about 0.55 ns against the build of commit d721cd4, because the leaves no longer carry long met2 runs. The release build of commit 55ee416's flow gives the signed figures.
+Sign-off still found clock pins over 150 ps at tt: 126 of 7,664, worst 161.66 ps at ``u_det_control.denominator[26]``, on seven leaves and one leaf of the ``clk_phy`` tree. The long SRAM leaves are gone (the SRAM clock pins read 93 ps or less), but the worst leaf, ``clk_samp_common_1_9``, carries 0.18 pF over 46 loads, and its ``clkinv_16`` alone rises in 127 ps at tt into that load. The leaf load of 0.175 pF is therefore too high for 150 ps at tt, whatever the reach, and it must come down to about 0.13 pF, which gives more leaves and more stages above them.
+
+An engineering check before the ECO stage had read no clock pin over 150 ps on the detailed routes of two builds of this flow. It is withdrawn: the stage cells then had the names of their output nets, and the SPEF that the check wrote and read back could not tell them apart, so the leaf nets lost their wire (``clk_samp_common_1_9`` read 0.078 pF). The ECO stage renames those cells, and the final SPEF, the flow's and sign-off's alike, agree on 0.18 pF.

@@ -8,27 +8,28 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). The first release 2.0 build, one `make signoff` from an empty build of commit `d721cd4`, met every clock target with the routed layout's parasitics, but its verdict was **`SIGNOFF FAIL`** on `crossings`, `clocks` (112 clock pins over 150 ps at tt) and `record` (`runs/release_2_0_build.rst`, first table below). Since then the RTL mends seven races between a frame start and the requests that stop it (commit `51b5c6c`, with tests in the bench runs of commit `8622a97`), the template write data loads only under its request (`338e418`), the leaves of the trees stay within 300 um of their loads, FIRM cells keep their place through antenna repair and resizing, and the scan chain ends are chosen together for balance (`55ee416`, `30664e0`). A new release 2.0 build of these commits has not yet given its verdict, so release 2.0 is not released, and release 1.2, commit `505efe8`, stays the signed-off layout (second table).
+Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). Its second build, one `make signoff` from an empty build of commit `30664e0`, meets every clock target of the specification with the routed layout's parasitics and passes every check but two: **`SIGNOFF FAIL`**, with `clocks` open (126 clock pins over 150 ps at tt, worst 161.66 ps) and `record` open (the figures moved from release 1.2's), and `crossings` failed only on a stale pending row, now removed (`runs/release_2_0_build_30664e0.rst`). Release 2.0 is therefore not released, and release 1.2, commit `505efe8`, stays the signed-off layout (second table). The first release 2.0 build, of commit `d721cd4`, is recorded in `runs/release_2_0_build.rst`. The figures below come from the build of commit `30664e0`; later commits change documents, records and the pending list only.
 
-| Target | Limit | First release 2.0 build, commit `d721cd4` | Run |
+![Routed layout of the release 2.0 build of commit 30664e0](runs/route_layout_30664e0.png)
+
+| Target | Limit | Release 2.0 build of commit `30664e0` | Run |
 |---|---|---|---|
-| Bench, gate-level simulation, equivalence, structure | pass | pass (19 of 19, 24 of 24) | sign-off of that build |
-| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93%) / 18 of 20 (90%); survivors covered by `scripts/mutant_tests.sh` or shown equivalent | the same, and `signoff run --only design,bench,mutants,coverage` on the RTL of commit `338e418` |
-| Coverage of lines and branches | 90% | 99.0% / 98.2% | the same |
-| Clock mux exclusion and whole phases, three outputs | proved | proved (PDR), and fails on a branch gate without its latch | `tests/clock_mux/run.sh`, `tests/clock_mux/fault.sh` |
-| Crossings | every crossing listed and of its scheme's structure | 15 of 16: `u_template.din0` (64 crossings) without a qualifier (**fail**, pending; RTL changed in `338e418`) | sign-off `crossings` |
-| clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.687 ns and 0.497 ns in av, 2.720 and 0.485 ns in ghn; port flops at 2.189 to 2.196 ns | `scripts/clock_report.tcl` with the build's SPEF |
-| clk_samp phases at the sinks | at least 6.6 ns | av 6.657 / 6.618 ns at ss, 6.657 / 6.661 ns at ff; ghn 9.936 ns or more | the same |
-| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips: every phase at the three outputs and the latest sink of each tree at least 6.637 ns at ss and 6.635 ns at ff, 200 clock changes at each point, bench checks pass (the RX group enable held asserted) | `scripts/rate_switch_gate.sh` in the own checks of the build (4,153 s at ss, 4,018 s at ff, side by side) |
-| Clock pin slew at typical | at most 150 ps | 248.18 ps, 112 of 7,530 pins over (**fail**, pending) | sign-off `clocks` |
-| Setup at ss | no violation | 0 ns in av and ghn at a branch latch of the mux (time borrowed), shift +8.738 ns | sign-off `slack` |
-| Hold at ff | no violation | +0.109 ns in av and ghn, +0.116 ns in shift | sign-off `slack` |
+| Bench, gate-level simulation, equivalence, structure | pass | pass (19 of 19, 24 of 24), with the checks of frame starts, aborts and resets that meet | sign-off of that build |
+| Mutants caught, all modules / control | 85% / 70% | pass; survivors have tests in `scripts/mutant_tests.sh` | sign-off `mutants` |
+| Coverage of lines and branches | 90% | pass | sign-off `coverage` |
+| Crossings | every crossing listed and of its scheme's structure | every crossing passes; the check failed on the stale pending row of the template write data, removed since | sign-off `crossings` |
+| clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.776 ns and 0.538 ns in av, 2.836 and 0.514 ns in ghn; port flops at 2.238 to 2.246 ns | `scripts/clock_report.tcl` with the build's SPEF, in the own checks |
+| clk_samp phases at the sinks | at least 6.6 ns | av 6.653 / 6.626 ns at ss, 6.650 / 6.669 ns at ff; ghn 9.956 ns or more | the same |
+| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips: every phase at the three outputs and the latest sink of each tree at least 6.639 ns at ss and 6.636 ns at ff, bench checks pass (the RX group enable held asserted) | `scripts/rate_switch_gate.sh` in the own checks (200 flips, ss and ff side by side) |
+| Clock pin slew at typical | at most 150 ps | 161.66 ps, 126 of 7,664 pins over (**fail**, pending): seven leaves of 0.18 pF and one `clk_phy` leaf | sign-off `clocks` |
+| Setup at ss | no violation | 0 ns at a branch latch of the mux (time borrowed) | sign-off `slack` |
+| Hold at ff | no violation | +0.104 ns | sign-off `slack` |
 | Routing, DRC, LVS, antennas | clean | clean | sign-off `routing`, `drc`, `lvs`, `antenna` |
 | Slew, capacitance and fanout at every corner | none over | none | sign-off `electrical` |
-| Power and static IR drop | 2% per rail | 120.1 mW (133.8 mW on release 1.2), 0.042% / 0.046% | sign-off `power`, `ir` |
-| Scan shift with delays | 0 wrong bits | 0 wrong bits at ss and ff | `scripts/scan_shift_timed.sh` of commit `0fd2468` on that build |
-| Converter port flops within 50 um of their pins | 30 of 30 | 29 of 30: `gain_q[5]` at 59.9 um (**fail**, pending) | `scripts/check_floorplan.py` in the own checks |
-| CI time | about 20 minutes | 7 min 18 s | `.ci/run` on a clean clone of commit `68fcac8` with an empty `HOME` (later commits change only records, documents and the pending list) |
+| Power | figure | 120.16 mW (133.8 mW on release 1.2) | sign-off `power`, `ir` (pass) |
+| Scan shift | 0 wrong bits | 8 chains of 955 to 958 flops, 0 wrong bits without delays and with the routed delays at ss and ff | `scripts/scan_shift.sh`, `scripts/scan_shift_timed.sh` in the own checks |
+| Floorplan, 22 items | pass | 22 of 22, every converter port flop within 50 um of its pin | `scripts/check_floorplan.py` in the own checks |
+| CI time | about 20 minutes | 12 min 43 s under the load of a build run beside it | `.ci/run` on a clean clone of commit `5930961` with an empty `HOME` |
 
 The release 1.2 table's figures come from the release build of commit `505efe8` (release 1.2, `runs/release_1_2.rst`): one `make signoff` from an empty build in a clean clone of that commit, whose flow, constraints and sign-off configuration are those of commit `4a3b122`. It gave **`SIGNOFF PASS`** with 30 checks passed, `lock` and `record` (20 of 20 figures against `runs/signoff.csv`) included, and its own checks passed or stood in the pending list. Every sign-off figure, the final DEF and the final netlist equal those of the earlier build of commit `4a3b122` (`runs/shift_constraints.rst`). Commit `e16a885` adds the scan shift simulation with the routed layout's delays to the own checks; `scripts/own_checks.sh` of that commit ran on the release build and passed with the same pending items. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed. Release 1.2's own checks miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase (its record); the release 2.0 build meets those targets. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
 
@@ -75,16 +76,19 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 - The sign-off record, `runs/signoff.csv`, written by the passing run on the build of commit `4a3b122`, and matched by the release run (20 of 20 figures).
 - One `make signoff` from an empty build: the release run of commit `505efe8` gave `SIGNOFF PASS` with `lock` and `record` judged (`runs/release_1_2.rst`).
 - Release 2.0 RTL: the three-output mux passes the bench, the mux proof (which fails on a gate without its latch), coverage and mutant runs above; the surviving mutants have tests of their own (`scripts/mutant_tests.sh`, in `make ci`).
-- Release 2.0 clock targets: insertion, skew, both phases at every sink at ss and ff, and the port flop branch, with the routed parasitics of the build of commit `d721cd4` (`runs/release_2_0_build.rst`, `runs/clock_tree.rst`). The tree script estimates each stage's load with the detour round the SRAMs, fills stages that meet at the middle of the band, and puts a `clkinv_16` after each combining NAND to recentre the phases (`doc/design_review.rst`, known weaknesses).
-- The scan clock's nets are clock nets with a stage beside the mux and one beside the root test muxes; shift timing and hold pass on the release 2.0 build.
+- Release 2.0 clock targets: insertion, skew, both phases at every sink at ss and ff, and the port flop branch, with the routed parasitics of the builds of commits `d721cd4` and `30664e0` (`runs/release_2_0_build.rst`, `runs/release_2_0_build_30664e0.rst`, `runs/clock_tree.rst`). The tree script estimates each stage's load with the detour round the SRAMs, fills stages that meet at the middle of the band, and puts a `clkinv_16` after each combining NAND to recentre the phases (`doc/design_review.rst`, known weaknesses).
+- The scan clock's nets are clock nets with a stage beside the mux and one beside the root test muxes; shift timing and hold pass on both release 2.0 builds.
 - Scan shift with delays: every chain shifts with the routed layout's delays at ss and at ff, and the check fails with one flop's clock 5 ns late (`runs/scan_shift_timed.rst`).
+- Release 2.0 crossings: the template write data register loads only under its request (`338e418`), and every crossing passes on the build of commit `30664e0`.
+- Converter port flops by their pins through repair: antenna repair's release of FIRM cells is undone, and a resized FIRM cell keeps its place while its locked neighbours make room (`flow/legalize.tcl`); all 30 within 50 um on the build of commit `30664e0`.
+- Scan chain ends chosen together, so that the chains stay within 1% of each other on every placement seen (955 to 958 flops on that build).
 - Frame starts, aborts and resets that meet (commit `51b5c6c`): a detection is made only where its frame can run, so every `FRAME_DET` is followed by its `RX_END` and no receive frame runs in transmit or at a new rate; `ABORT` and a mode change flush the transmit FIFO as well as the framer's ring; a `rst_phy_n` pulse of any width aborts; the SFO division keeps its own peak; and the register port's held data keeps no reset. Each case has checks in a bench run that fail on the RTL before the change (commit `8622a97`, `doc/verification.rst`).
 
 ## Open
 
-- Release 2.0 sign-off. The first build (commit `d721cd4`) failed `crossings`, `clocks` and `record` (`runs/release_2_0_build.rst`). The template write data register now loads only under its request (`338e418`); the tree leaves stay within 300 um of their loads, and on a routed build of that flow no clock pin read over 150 ps at tt in an engineering check outside sign-off (85.7 ps at the worst `clk_samp` pin, `runs/clock_tree.rst`, Leaf reach); antenna repair set some FIRM port flops to PLACED, which the flow now undoes, so the ECO stage no longer moves a resized port flop from its pin (`flow/legalize.tcl`). A new build must confirm these in sign-off and the own checks. `runs/signoff.csv` stays release 1.2's until a release 2.0 build signs off. Then `make views`, the release run and `runs/release_2_0.rst` follow.
+- Release 2.0 sign-off. The build of commit `30664e0` fails only the clock pin slew at tt and the record (`runs/release_2_0_build_30664e0.rst`). The tree leaves now stay within 300 um of their loads, which removed the long SRAM leaves, but seven leaves filled to the tree script's 0.175 pF leaf load read 0.18 pF, and their `clkinv_16` alone rises in 127 ps at tt; the leaf load must come down to about 0.13 pF, which adds leaves and stages above them (`runs/clock_tree.rst`, Leaf reach). One `clk_phy` leaf of the stock tree builder reads 156 ps as well. `runs/signoff.csv` stays release 1.2's until a release 2.0 build signs off. Then `make views`, the release run and `runs/release_2_0.rst` follow.
 - The timed scan shift and the gate-level rate switch each report one own check item for both corners (`scan_shift_timed`, `rate_switch_gate`), so a pending row under either key would excuse both corners; these two are not held corner by corner. Every other own check reports its items separately, and `scripts/own_checks.sh` lists a failing item as pending only under a row of `signoff/pending` with exactly its key, while a check that crashes, times out or reports no items fails whatever the rows say (`doc/verification.rst`, Own check items; `runs/own_checks.rst`).
-- The gate-level rate switch, which passes on the release 2.0 build, holds the RX group enable of the mux asserted through the flips, because the bench's `rate_switch` run transmits; TX and RX then run together, which the chip never does, and only the clocks are checked in that time (`doc/verification.rst`).
+- The gate-level rate switch holds the RX group enable of the mux asserted through the flips, because the bench's `rate_switch` run transmits; TX and RX then run together, which the chip never does, and only the clocks are checked in that time (`doc/verification.rst`).
 - The worst setup paths of release 2.0 in av and ghn end at the D input of a branch latch of the mux, where sign-off reads 0 ns because the latch borrows time.
 - The shift repair of release 2.0 runs one corner a session, because with both corners loaded OpenSTA mixed the corners in the scan clock's latency at the three mux outputs and asked for 3,984 hold buffers. The ECO stage and the functional repairs still load both corners.
 - Clock tree of release 1.2, the signed-off layout. The mux takes 0.85 ns to its NAND output and the leaf gate 0.42 ns, and about 1,750 leaf gates need six inverting stages from the root, so insertion is about 4.6 ns against 3.0 ns and skew about 2.2 ns against 0.6 ns (4.566 and 2.213 ns in av by `scripts/clock_report.tcl` on the release build of commit `505efe8`), with the port flops at the early edge for the converter output budget. Three structures were tried (`runs/clock_tree.rst`). The `nand3_4` of the mux falls slower than it rises, which takes the av high phase to 6.485 ns against 6.6 ns (same run). Release 2.0 changes the mux and the trees for it (above).
