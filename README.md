@@ -86,7 +86,7 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 
 ## Open
 
-- Release 2.0 sign-off. The build of commit `30664e0` fails only the clock pin slew at tt and the record (`runs/release_2_0_build_30664e0.rst`). The tree leaves now stay within 300 um of their loads, which removed the long SRAM leaves, but seven leaves filled to the tree script's 0.175 pF leaf load read 0.18 pF, and their `clkinv_16` alone rises in 127 ps at tt; the leaf load must come down to about 0.13 pF, which adds leaves and stages above them (`runs/clock_tree.rst`, Leaf reach). One `clk_phy` leaf of the stock tree builder reads 156 ps as well. `runs/signoff.csv` stays release 1.2's until a release 2.0 build signs off. Then `make views`, the release run and `runs/release_2_0.rst` follow.
+- Release 2.0 sign-off. The build of commit `30664e0` leaves the clock pin slew at tt and the record open, and its `crossings` failure came only from a stale pending row, removed since (`runs/release_2_0_build_30664e0.rst`). The tree leaves now stay within 300 um of their loads, which removed the long SRAM leaves, but seven leaves filled to the tree script's 0.175 pF leaf load read 0.18 pF, and their `clkinv_16` alone rises in 127 ps at tt; the leaf load must come down to about 0.13 pF, which adds leaves and stages above them (`runs/clock_tree.rst`, Leaf reach). One `clk_phy` leaf of the stock tree builder reads 156 ps as well. `runs/signoff.csv` stays release 1.2's until a release 2.0 build signs off. Then `make views`, the release run and `runs/release_2_0.rst` follow.
 - The timed scan shift and the gate-level rate switch each report one own check item for both corners (`scan_shift_timed`, `rate_switch_gate`), so a pending row under either key would excuse both corners; these two are not held corner by corner. Every other own check reports its items separately, and `scripts/own_checks.sh` lists a failing item as pending only under a row of `signoff/pending` with exactly its key, while a check that crashes, times out or reports no items fails whatever the rows say (`doc/verification.rst`, Own check items; `runs/own_checks.rst`).
 - The gate-level rate switch holds the RX group enable of the mux asserted through the flips, because the bench's `rate_switch` run transmits; TX and RX then run together, which the chip never does, and only the clocks are checked in that time (`doc/verification.rst`).
 - The worst setup paths of release 2.0 in av and ghn end at the D input of a branch latch of the mux, where sign-off reads 0 ns because the latch borrows time.
