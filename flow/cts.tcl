@@ -15,10 +15,15 @@ repair_clock_inverters
 # Every stage of the clk_samp trees is a clkinv_16 that drives at most 0.2 pF. Loads are estimated
 # from pin capacitance and a Steiner estimate of the wire, at met3's 0.215 fF/um above the leaves,
 # which is what the placement estimate takes for clock nets, and at 0.19 fF/um for leaf nets, most
-# of which are routed on met1 and met2. Leaves and stages are filled to 0.175 and 0.18 pF, which
-# leaves room for the estimate's error.
+# of which are routed on met1 and met2. Stages are filled to 0.18 pF, which leaves room for the
+# estimate's error. Leaves are filled to 0.125 pF, for the clock pin slew limit at tt: on the
+# release 2.0 build of commit 30664e0, leaves filled to 0.175 pF came to 0.18 to 0.20 pF extracted,
+# where a clkinv_16 alone rises in 124 to 137 ps at tt, and the leaf's wire added up to 34 ps more
+# at the far pins (161.66 ps at the worst pin). At 0.125 pF the placement estimate at tt gives at
+# most 104 ps at any leaf pin on that build's placement, which leaves 46 ps for the estimate's
+# error and the routed wire.
 set stage_cell clkinv_16
-set leaf_load 0.175
+set leaf_load 0.125
 set stage_load 0.180
 set leaf_cap_per_um 0.190e-3
 set upper_cap_per_um 0.215e-3
@@ -435,13 +440,15 @@ set drive_cell clkinv_16
 # there; it is then drawn from its loads towards the mux as far as its load allows, and the small
 # inverter drives the rest of the way. With the detours round the macros in the estimate, the RX
 # tree's last level has two stages, which a trunk beside the mux would drive with 0.23 pF.
-# The converter port flops hang on a branch of the common trunk stage: five clkinv_16 stages that
-# zigzag beside the flops, each driving one step of wire, and a leaf over the flops, so that their
-# clock has the same eight inversions and arrives a little ahead of the latest sink.
-# With 450 um steps the port flops came last of the common tree at the tree stage of the detour
-# estimate (2.487 ns at ss against their 2.5 ns), with 300 um first of all sinks (2.274 ns, skew
-# 0.551 ns); 400 um puts them near the earliest tree sinks.
-set port_step 400.0
+# The converter port flops hang on a branch of the common group's small inverter: six clkinv_16
+# stages that zigzag beside the flops, each driving one step of wire, and a leaf over the flops, so
+# that their clock has the same eight inversions as the tree and arrives a little ahead of the
+# latest sink. With the smaller leaves the common tree's last level has two stages, and a trunk
+# that also drove the branch came to 0.257 pF on the placement of commit 30664e0; the branch
+# therefore takes the trunk's place below the small inverter. With 400 um steps the port flops
+# were the earliest sinks at the tree stage (2.371 ns at ss, skew 0.470 ns); 440 um brings them to
+# 2.427 ns and the skew to 0.414 ns.
+set port_step 440.0
 set port_x 0.0
 set port_y 0.0
 foreach entry $port_entries {
@@ -456,16 +463,16 @@ foreach group $groups {
     set small [add_stage $drive_cell clk_samp_${group}_drive [expr {$combine_x + 4.0 * $dbu}] $combine_y]
     [$small findITerm A] connect [[$combine findITerm Y] getNet]
     set loads [dict get $tops $group]
+    set small_loads {}
     if {$group eq "common"} {
-        set driver ""
-        for {set stage 1} {$stage <= 5} {incr stage} {
+        set driver $small
+        for {set stage 1} {$stage <= 6} {incr stage} {
             set x [expr {$port_x + ($stage % 2) * $port_step * $dbu}]
             set inst [add_stage $stage_cell clk_samp_port_$stage $x [expr {$port_y + 10.0 * $dbu}]]
-            if {$driver eq ""} {
-                lappend loads [input_entry $inst]
-            } else {
-                drive $driver [list [$inst findITerm A]]
+            if {$driver eq $small} {
+                lappend small_loads [input_entry $inst]
             }
+            drive $driver [list [$inst findITerm A]]
             set driver $inst
         }
         set leaf [add_stage $stage_cell clk_samp_port $port_x $port_y]
@@ -503,14 +510,17 @@ foreach group $groups {
     drive $trunk [lmap entry $loads {lindex $entry 0}]
     lassign [location [$trunk findITerm Y]] trunk_x trunk_y
     set load [net_load $trunk_x $trunk_y $loads $upper_cap_per_um]
-    set small_load [net_load {*}[location [$small findITerm Y]] [list [input_entry $trunk]] $upper_cap_per_um]
+    set small_load [net_load {*}[location [$small findITerm Y]] [concat [list [input_entry $trunk]] $small_loads] $upper_cap_per_um]
     puts [format "clk_samp %s trunk stage at (%.0f, %.0f) um: %d loads, estimated %.3f pF; its %s drives %.3f pF" \
         $group [expr {$trunk_x / double($dbu)}] [expr {$trunk_y / double($dbu)}] [llength $loads] $load $drive_cell $small_load]
     if {$load > 0.2} {
         error "clk_samp $group: the trunk stage's estimated load $load pF is over 0.2 pF"
     }
+    if {$small_load > 0.2} {
+        error "clk_samp $group: the $drive_cell's estimated load $small_load pF is over 0.2 pF"
+    }
 }
-puts "converter port flops on their own branch: 30, five stages and a leaf"
+puts "converter port flops on their own branch: 30, six stages and a leaf"
 global_connect
 
 # The trunk stages, the port branch and the levels above the leaves run at twice the width and
@@ -640,6 +650,62 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets {clk_p
     -sink_clustering_size 20 -sink_clustering_max_diameter 60 -distance_between_buffers 350 \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# The tree builder can leave a register on a net that also drives its own tree buffers. On the
+# release 2.0 build of commit 30664e0, u_rx_fifo.read_count[0] hung on the clk_phy tree's first
+# level beside seven leaf buffers and a balancing load, whose clkbuf_16 rose in 152 ps at tt into
+# 0.14 pF, and its clock pin rose in 156 ps, against the 150 ps limit at tt. Such a register moves
+# to the leaf net whose driver is nearest; it then has the same number of buffers as the rest.
+proc move_upper_sinks {root} {
+    set block [ord::get_db_block]
+    set leaves {}
+    set moves {}
+    foreach net [$block getNets] {
+        if {![string match "clknet_*_$root" [$net getName]]} {
+            continue
+        }
+        set stages 0
+        set sinks {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[string match "clkbuf_*_$root" $name]} {
+                incr stages
+            } elseif {![string match "clkload*" $name]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$stages == 0 && [llength $sinks]} {
+            lappend leaves [list $net {*}[location $driver]]
+        } elseif {$stages && [llength $sinks]} {
+            lappend moves {*}$sinks
+        }
+    }
+    if {![llength $leaves]} {
+        error "cts: no leaf nets found in the $root tree"
+    }
+    foreach iterm $moves {
+        lassign [location $iterm] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $net]
+            }
+        }
+        set from [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        puts [format "cts: %s/%s moved from %s to leaf net %s, %.0f um from its driver" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $from [[lindex $best 1] getName] [expr {[lindex $best 0] / double($::dbu)}]]
+    }
+    puts "cts: $root tree: [llength $leaves] leaf nets, [llength $moves] registers moved from upper levels"
+}
+move_upper_sinks clk_phy_root
+move_upper_sinks clk_host_root
 
 # legalize the tree cells, then hold them where they stand
 detailed_placement
