@@ -246,9 +246,9 @@ Clock distribution
 
 The ``clk_samp`` mux stands at the west end of the band beside the converter clock pins. It has an output for each clock group (TX, RX and common), and each output's four gates, three branch gates of a latch and a NAND and the combining NAND, stand in a row of their own, so that the NAND pair sees short and equal wires. Each output has a tree of its own, built by ``flow/cts.tcl``. A ``clkinv_16`` beside the combining NAND drives a trunk stage, a ``clkinv_16`` that stands beside it unless its loads are too far for 0.18 pF from there, and six levels of ``clkinv_16`` hang below that. Every path therefore holds eight inverters after its combining NAND and keeps the clock's polarity.
 
-The leaves are filled to an estimated 0.175 pF, taking the sinks in a serpentine through 100 um strips, and each SRAM clock pin has a leaf of its own, since the two pins of a macro lie over 1 mm apart. Each level above joins every node with its nearest neighbours, three at most, while a driver for them stays within 0.18 pF. Every driver then moves from the middle of its loads towards the middle of the band over the channel between the macro columns (towards the mux for the sixth level) as far as its load allows, and below the fifth level a driver that reaches the middle of the band with load to spare goes on towards the mux. Far and near stages thus carry about the same load, and far sinks are balanced against near ones by stage length rather than by delay cells. Loads are estimated from the pins and a Steiner estimate of the wire at met3's 0.215 fF per um above the leaves and 0.19 fF per um on leaf nets, with the detour round any SRAM that lies across a wire, because the SRAMs' obstructions reach met4. The trunk stages, the port branch and the levels above the leaves run on a rule of twice the width and spacing on met3 and met4.
+The leaves are filled to an estimated 0.125 pF, which keeps the rise at their clock pins under 150 ps at tt, taking the sinks in a serpentine through 100 um strips, and each SRAM clock pin has a leaf of its own, since the two pins of a macro lie over 1 mm apart. Each level above joins every node with its nearest neighbours, three at most, while a driver for them stays within 0.18 pF. Every driver then moves from the middle of its loads towards the middle of the band over the channel between the macro columns (towards the mux for the sixth level) as far as its load allows, and below the fifth level a driver that reaches the middle of the band with load to spare goes on towards the mux. Far and near stages thus carry about the same load, and far sinks are balanced against near ones by stage length rather than by delay cells. Loads are estimated from the pins and a Steiner estimate of the wire at met3's 0.215 fF per um above the leaves and 0.19 fF per um on leaf nets, with the detour round any SRAM that lies across a wire, because the SRAMs' obstructions reach met4. The trunk stages, the port branch and the levels above the leaves run on a rule of twice the width and spacing on met3 and met4.
 
-The 30 converter port flops hang on a branch of the common trunk stage: five ``clkinv_16`` stages that zigzag beside the flops, each driving 400 um of wire, and a ``clkinv_16`` leaf over the flops. The branch has the same eight inverters and puts the flops a little ahead of the latest sink, within the 0.6 ns skew and under the 2.5 ns that the output budget allows. The tree builder builds the ``clk_phy`` and ``clk_host`` trees.
+The 30 converter port flops hang on a branch of the common group's small inverter: six ``clkinv_16`` stages that zigzag beside the flops, each driving 440 um of wire, and a ``clkinv_16`` leaf over the flops. The branch has the same eight inverters and puts the flops a little ahead of the latest sink, within the 0.6 ns skew and under the 2.5 ns that the output budget allows. The tree builder builds the ``clk_phy`` and ``clk_host`` trees, and a register that it leaves on a net that also drives its buffers is moved to the nearest leaf net.
 
 Only the SRAM port flops and their read buffers lie outside the band, because soft blockages hold all other logic out of the channels and strips beside the banks. The far macro of the west column in each bank is turned so that its farther clock pin faces the channel between its rows.
 

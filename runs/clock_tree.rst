@@ -559,3 +559,38 @@ The release 2.0 build of commit 30664e0 (``runs/release_2_0_build_30664e0.rst``)
 Sign-off still found clock pins over 150 ps at tt: 126 of 7,664, worst 161.66 ps at ``u_det_control.denominator[26]``, on seven leaves and one leaf of the ``clk_phy`` tree. The long SRAM leaves are gone (the SRAM clock pins read 93 ps or less), but the worst leaf, ``clk_samp_common_1_9``, carries 0.18 pF over 46 loads, and its ``clkinv_16`` alone rises in 127 ps at tt into that load. The leaf load of 0.175 pF is therefore too high for 150 ps at tt, whatever the reach, and it must come down to about 0.13 pF, which gives more leaves and more stages above them.
 
 An engineering check before the ECO stage had read no clock pin over 150 ps on the detailed routes of two builds of this flow. It is withdrawn: the stage cells then had the names of their output nets, and the SPEF that the check wrote and read back could not tell them apart, so the leaf nets lost their wire (``clk_samp_common_1_9`` read 0.078 pF). The ECO stage renames those cells, and the final SPEF, the flow's and sign-off's alike, agree on 0.18 pF.
+Leaf load
+---------
+
+On the final SPEF of the build of commit 30664e0 at tt (read with the tt Liberty and ``av.sdc``), the leaves that the tree script had filled to an estimated 0.175 pF carried 0.17 to 0.20 pF, and their ``clkinv_16`` rose in 124 to 137 ps at its own output. The leaf wire added up to 34 ps at the far pins, on leaves of 140 um reach as well as of 300 um, so the reach is not the cause. Below 0.155 pF extracted the driver rises in about 110 ps or less, which leaves room for that wire. From commit 4bfafb1 the leaves are filled to 0.125 pF. Two more changes came with it:
+
+- The smaller leaves give the common tree two stages at its last level, and its trunk stage, which also drove the converter port branch about 450 um away, estimated 0.257 pF, above the tree stage's 0.2 pF stop. The port branch now hangs on the common group's small inverter, with six stages where it had the trunk stage and five, so it keeps eight inversions. Its steps are 440 um: with 400 um the port flops were the earliest sinks at 2.371 ns and the skew 0.470 ns.
+- The tree builder had left ``u_rx_fifo.read_count[0]`` on the ``clk_phy`` tree's first level, a net of 0.14 pF that also drives seven leaf buffers and a balancing load; its ``clkbuf_16`` rises in 152 ps there at tt, and the register's clock pin read 156 ps. A register on a net that also drives the tree builder's buffers is now moved to the leaf net whose driver is nearest (one register on that placement, 70 um from its new driver).
+
+The trees on the placement of the build of commit 30664e0, with placement parasitics after the tree (``scripts/clock_report.tcl``), have 87, 122 and 79 leaves (TX, RX, common), trunk stages of 0.177 to 0.180 pF and small inverters of 0.154 to 0.194 pF. Placement parasitics at tt give at most 104 ps at any leaf pin, against 140 ps for the leaves of 0.175 pF on the same placement (whose routed worst was 161.66 ps). They read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 20 22 22
+
+   * - Mode
+     - Insertion (ns)
+     - Skew (ns)
+     - Port flops (ns)
+     - Phases at ss (ns)
+     - Phases at ff (ns)
+   * - av
+     - 2.841
+     - 0.414
+     - 2.427 to 2.429
+     - 6.659 high, 6.613 low
+     - 6.651 high, 6.659 low
+   * - ghn
+     - 2.886
+     - 0.411
+     - 2.475 to 2.477
+     - 9.997 high, 9.944 low
+     - 9.989 high, 9.990 low
+
+The leaves of 0.175 pF read 2.864 ns and 0.454 ns in av on the same placement with the same parasitics. The routed figures of the build of commit 4bfafb1 are in its run record.
+
