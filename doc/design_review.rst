@@ -337,8 +337,8 @@ The following were found after the review. Each row says what became of it.
      - With port 0 on the ungated common clock, ``u_template.din0`` loaded the held host data on every edge, and sign-off's crossings check found no enable, select or clock gate that follows from the request's synchronizer. Since commit 338e418 the register loads only under ``en0``, which the register file raises after the synchronized request.
      - 64 crossings in av and ghn on the build of commit d721cd4 (``runs/release_2_0_build.rst``); the RTL change awaits a build
    * - The leaf nets of the release 2.0 trees route on met2.
-     - The global router keeps the clock layer range for the upper stages only, and a leaf drawn towards the middle of the band until it carries 0.175 pF runs most of its wire on met2. The SRAM clock pin leaves carry about 850 um of it. Since commit 55ee416 every leaf driver stays within 300 um of its loads, and the levels above carry the distance (``runs/clock_tree.rst``, Leaf reach).
-     - 248.18 ps at tt, 112 of 7,530 clock pins over 150 ps, on the build of commit d721cd4; 161.66 ps and 126 of 7,664 pins on the build of commit 30664e0, where the SRAM leaves read 93 ps or less and the worst leaves carry 0.18 pF, so the leaf load must come down as well
+     - The global router keeps the clock layer range for the upper stages only, and a leaf drawn towards the middle of the band until it carries 0.175 pF runs most of its wire on met2. The SRAM clock pin leaves carry about 850 um of it. Since commit 55ee416 every leaf driver stays within 300 um of its loads, and the levels above carry the distance (``runs/clock_tree.rst``, Leaf reach). Since commit 4bfafb1 the leaves are filled to 0.125 pF, whose ``clkinv_16`` rises in about 100 ps at tt, the converter port branch hangs on the common group's small inverter, and a register that the stock tree builder leaves on an upper level is moved to a leaf (``runs/clock_tree.rst``, Leaf load).
+     - 248.18 ps at tt, 112 of 7,530 clock pins over 150 ps, on the build of commit d721cd4; 161.66 ps and 126 of 7,664 pins on the build of commit 30664e0, where the SRAM leaves read 93 ps or less and the worst leaves carry 0.18 pF, so the leaf load must come down as well; 137.23 ps and 0 pins over on the build of commit 4bfafb1 (sign-off ``clocks``, ``runs/release_2_0_build_4bfafb1.rst``)
    * - A converter port flop left its pin in the ECO stage.
      - Antenna repair legalizes its diodes and then sets the gates of the nets it repaired to PLACED, FIRM or not, so some port flops were PLACED after the global route stage and the ECO stage's legalization moved ``gain_q[5]`` when it resized it. Since commit 55ee416 the FIRM cells are set FIRM again after each antenna repair, and a resized FIRM cell keeps its place where only cells locked for legalization lie under its new outline, and those are freed to make room (``flow/legalize.tcl``).
      - 59.9 um from ``agc_gain[5]`` against 50 um on the build of commit d721cd4; on the build of commit 30664e0 the global route stage set 7 FIRM cells FIRM again after antenna repair, kept a resized port flop (``adc_q[2]``) in place, and all 30 port flops lie within 50 um of their pins

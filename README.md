@@ -8,28 +8,28 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). Its second build, one `make signoff` from an empty build of commit `30664e0`, meets every clock target of the specification with the routed layout's parasitics and passes every check but two: **`SIGNOFF FAIL`**, with `clocks` open (126 clock pins over 150 ps at tt, worst 161.66 ps) and `record` open (the figures moved from release 1.2's), and `crossings` failed only on a stale pending row, now removed (`runs/release_2_0_build_30664e0.rst`). Release 2.0 is therefore not released, and release 1.2, commit `505efe8`, stays the signed-off layout (second table). The first release 2.0 build, of commit `d721cd4`, is recorded in `runs/release_2_0_build.rst`. The figures below come from the build of commit `30664e0`; later commits change documents, records and the pending list only.
+Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). Its third build, one `make signoff` from an empty build of commit `4bfafb1`, meets every clock target of the specification with the routed layout's parasitics, and every sign-off check passed on it except that `clocks` and `record` failed on their pending rows only: the clock pin slew at tt now passes (137.23 ps at most, 0 pins over 150 ps), and `runs/signoff.csv` still held release 1.2's figures. A `signoff run --record` on that build wrote this build's figures to `runs/signoff.csv`, the two rows were removed, and `signoff run` on the same build with the rows removed gave **`SIGNOFF PASS`** (29 checks passed, `record` 20 of 20; `lock` not applicable in that run) (`runs/release_2_0_build_4bfafb1.rst`). The own checks pass. The hand-off views of release 2.0 (`make views`), its release run with `--release` and its release record are not made yet, so release 1.2, commit `505efe8`, stays the released layout (second table). The earlier release 2.0 builds, of commits `d721cd4` and `30664e0`, are recorded in `runs/release_2_0_build.rst` and `runs/release_2_0_build_30664e0.rst`. The figures below come from the build of commit `4bfafb1`; later commits change documents, records and the pending list only.
 
-![Routed layout of the release 2.0 build of commit 30664e0](runs/route_layout_30664e0.png)
+![Routed layout of the release 2.0 build of commit 4bfafb1](runs/route_layout_4bfafb1.png)
 
-| Target | Limit | Release 2.0 build of commit `30664e0` | Run |
+| Target | Limit | Release 2.0 build of commit `4bfafb1` | Run |
 |---|---|---|---|
 | Bench, gate-level simulation, equivalence, structure | pass | pass (19 of 19, 24 of 24), with the checks of frame starts, aborts and resets that meet | sign-off of that build |
 | Mutants caught, all modules / control | 85% / 70% | pass; survivors have tests in `scripts/mutant_tests.sh` | sign-off `mutants` |
 | Coverage of lines and branches | 90% | pass | sign-off `coverage` |
-| Crossings | every crossing listed and of its scheme's structure | every crossing passes; the check failed on the stale pending row of the template write data, removed since | sign-off `crossings` |
-| clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.776 ns and 0.538 ns in av, 2.836 and 0.514 ns in ghn; port flops at 2.238 to 2.246 ns | `scripts/clock_report.tcl` with the build's SPEF, in the own checks |
-| clk_samp phases at the sinks | at least 6.6 ns | av 6.653 / 6.626 ns at ss, 6.650 / 6.669 ns at ff; ghn 9.956 ns or more | the same |
-| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips: every phase at the three outputs and the latest sink of each tree at least 6.639 ns at ss and 6.636 ns at ff, bench checks pass (the RX group enable held asserted) | `scripts/rate_switch_gate.sh` in the own checks (200 flips, ss and ff side by side) |
-| Clock pin slew at typical | at most 150 ps | 161.66 ps, 126 of 7,664 pins over (**fail**, pending): seven leaves of 0.18 pF and one `clk_phy` leaf | sign-off `clocks` |
+| Crossings | every crossing listed and of its scheme's structure | pass (16 of 16) | sign-off `crossings` |
+| clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.718 ns and 0.476 ns in av, 2.770 and 0.471 ns in ghn; port flops at 2.242 to 2.247 ns in av | `scripts/clock_report.tcl` with the build's SPEF, in the own checks |
+| clk_samp phases at the sinks | at least 6.6 ns | av 6.666 / 6.618 ns at ss, 6.660 / 6.667 ns at ff; ghn 9.951 ns or more | the same |
+| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips: every phase at the three outputs and the latest sink of each tree at least 6.623 ns at ss and 6.636 ns at ff, bench checks pass (the RX group enable held asserted) | `scripts/rate_switch_gate.sh` in the own checks (200 flips, ss and ff side by side) |
+| Clock pin slew at typical | at most 150 ps | 137.23 ps at `u_host_port.cap_we`, 0 of 7,664 pins over | sign-off `clocks` |
 | Setup at ss | no violation | 0 ns at a branch latch of the mux (time borrowed) | sign-off `slack` |
-| Hold at ff | no violation | +0.104 ns | sign-off `slack` |
+| Hold at ff | no violation | +0.099 ns | sign-off `slack` |
 | Routing, DRC, LVS, antennas | clean | clean | sign-off `routing`, `drc`, `lvs`, `antenna` |
 | Slew, capacitance and fanout at every corner | none over | none | sign-off `electrical` |
-| Power | figure | 120.16 mW (133.8 mW on release 1.2) | sign-off `power`, `ir` (pass) |
+| Power | figure | 121.5 mW (133.8 mW on release 1.2) | sign-off `power`, `ir` (pass) |
 | Scan shift | 0 wrong bits | 8 chains of 955 to 958 flops, 0 wrong bits without delays and with the routed delays at ss and ff | `scripts/scan_shift.sh`, `scripts/scan_shift_timed.sh` in the own checks |
 | Floorplan, 22 items | pass | 22 of 22, every converter port flop within 50 um of its pin | `scripts/check_floorplan.py` in the own checks |
-| CI time | about 20 minutes | 12 min 43 s under the load of a build run beside it | `.ci/run` on a clean clone of commit `5930961` with an empty `HOME` |
+| CI time | about 20 minutes | 12 min 20 s under the load of a build run beside it | `.ci/run` on a clean clone of commit `4bfafb1` with an empty `HOME` |
 
 The release 1.2 table's figures come from the release build of commit `505efe8` (release 1.2, `runs/release_1_2.rst`): one `make signoff` from an empty build in a clean clone of that commit, whose flow, constraints and sign-off configuration are those of commit `4a3b122`. It gave **`SIGNOFF PASS`** with 30 checks passed, `lock` and `record` (20 of 20 figures against `runs/signoff.csv`) included, and its own checks passed or stood in the pending list. Every sign-off figure, the final DEF and the final netlist equal those of the earlier build of commit `4a3b122` (`runs/shift_constraints.rst`). Commit `e16a885` adds the scan shift simulation with the routed layout's delays to the own checks; `scripts/own_checks.sh` of that commit ran on the release build and passed with the same pending items. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed. Release 1.2's own checks miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase (its record); the release 2.0 build meets those targets. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
 
@@ -70,23 +70,23 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 - Setup and hold in every mode and corner, shift included. The ECO stage repairs twice, first on the detailed route's extracted parasitics and then on a fresh global route's, where the nets that the first repair adds have wires, with ghn's tighter converter output budget and a 1 mm wire limit (`runs/routing.rst`); its electrical rounds repair setup again on the routed layout's extracted parasitics (`runs/shift_constraints.rst`).
 - Slew, capacitance and fanout at every corner. After its antenna rounds, the ECO stage extracts the routed layout and repairs slew and capacitance on those parasitics with `test_mode` free, repairs setup and hold, routes the changed nets in the same session and repairs their antennas, up to two rounds; a `clkbuf_16` repeater where the scan clock's net branches takes that net from 1.70 ns to within the limit (`runs/routing.rst`).
 - Antennas. Global-route repair with a 30% ratio margin, up to three rounds after the ECO stage's detailed route and two after each electrical round.
-- Clock pin slew at typical on release 1.2. The leaf gates of at most 12 sinks keep every clock pin within 150 ps (open again on release 2.0, below).
+- Clock pin slew at typical. On release 1.2 the leaf gates of at most 12 sinks keep every clock pin within 150 ps; on release 2.0 the tree leaves are filled to 0.125 pF within 300 um of their loads, and a register that the stock tree builder leaves on an upper level of the `clk_phy` or `clk_host` tree moves to a leaf, which gives 137.23 ps at most on the build of commit `4bfafb1` (`runs/clock_tree.rst`, Leaf reach and Leaf load).
 - Scan chains are balanced to within two flops and shift on the routed netlist.
 - Shift timing over every register. The shift constraints hold the scan branch of the sample clock mux open (OpenSTA reads its `sdlclkp_4`, whose GATE is tied low and whose SCE is `test_mode`, as a constant otherwise), hold the resets inactive, name `clk_scan` again at each clock root so that each port group counts its budgets from its own registers, and take the hold relation off the unselected functional D inputs of the scan flops for paths from registers and SRAMs; `scripts/check_scan_enable.tcl` checks by the timer's own constant propagation that every SCE is 1 in shift and is seen to fail in every `make check-constraints` on a copy without the `scan_en` case analysis (`runs/shift_constraints.rst`).
-- The sign-off record, `runs/signoff.csv`, written by the passing run on the build of commit `4a3b122`, and matched by the release run (20 of 20 figures).
+- The sign-off record, `runs/signoff.csv`, written by `signoff run --record` on the release 2.0 build of commit `4bfafb1` (18 figures); release 1.2's record was written on the build of commit `4a3b122` and matched by its release run (20 of 20 figures).
 - One `make signoff` from an empty build: the release run of commit `505efe8` gave `SIGNOFF PASS` with `lock` and `record` judged (`runs/release_1_2.rst`).
 - Release 2.0 RTL: the three-output mux passes the bench, the mux proof (which fails on a gate without its latch), coverage and mutant runs above; the surviving mutants have tests of their own (`scripts/mutant_tests.sh`, in `make ci`).
-- Release 2.0 clock targets: insertion, skew, both phases at every sink at ss and ff, and the port flop branch, with the routed parasitics of the builds of commits `d721cd4` and `30664e0` (`runs/release_2_0_build.rst`, `runs/release_2_0_build_30664e0.rst`, `runs/clock_tree.rst`). The tree script estimates each stage's load with the detour round the SRAMs, fills stages that meet at the middle of the band, and puts a `clkinv_16` after each combining NAND to recentre the phases (`doc/design_review.rst`, known weaknesses).
+- Release 2.0 clock targets: insertion, skew, both phases at every sink at ss and ff, and the port flop branch, with the routed parasitics of the builds of commits `d721cd4`, `30664e0` and `4bfafb1` (`runs/release_2_0_build.rst`, `runs/release_2_0_build_30664e0.rst`, `runs/release_2_0_build_4bfafb1.rst`, `runs/clock_tree.rst`). The tree script estimates each stage's load with the detour round the SRAMs, fills stages that meet at the middle of the band, and puts a `clkinv_16` after each combining NAND to recentre the phases (`doc/design_review.rst`, known weaknesses).
 - The scan clock's nets are clock nets with a stage beside the mux and one beside the root test muxes; shift timing and hold pass on both release 2.0 builds.
 - Scan shift with delays: every chain shifts with the routed layout's delays at ss and at ff, and the check fails with one flop's clock 5 ns late (`runs/scan_shift_timed.rst`).
-- Release 2.0 crossings: the template write data register loads only under its request (`338e418`), and every crossing passes on the build of commit `30664e0`.
-- Converter port flops by their pins through repair: antenna repair's release of FIRM cells is undone, and a resized FIRM cell keeps its place while its locked neighbours make room (`flow/legalize.tcl`); all 30 within 50 um on the build of commit `30664e0`.
+- Release 2.0 crossings: the template write data register loads only under its request (`338e418`), and every crossing passes on the builds of commits `30664e0` and `4bfafb1`.
+- Converter port flops by their pins through repair: antenna repair's release of FIRM cells is undone, and a resized FIRM cell keeps its place while its locked neighbours make room (`flow/legalize.tcl`); all 30 within 50 um on the builds of commits `30664e0` and `4bfafb1`.
 - Scan chain ends chosen together, so that the chains stay within 1% of each other on every placement seen (955 to 958 flops on that build).
-- Frame starts, aborts and resets that meet (commit `51b5c6c`): a detection is made only where its frame can run, so every `FRAME_DET` is followed by its `RX_END` and no receive frame runs in transmit or at a new rate; `ABORT` and a mode change flush the transmit FIFO as well as the framer's ring; a `rst_phy_n` pulse of any width aborts; the SFO division keeps its own peak; and the register port's held data keeps no reset. Each case has checks in a bench run that fail on the RTL before the change (commit `8622a97`, `doc/verification.rst`).
+- Frame starts, aborts and resets that meet (commit `51b5c6c`): a detection is made only where its frame can run, so every `FRAME_DET` is followed by its `RX_END` and no receive frame runs in transmit or at a new rate; `ABORT` and a mode change flush the transmit FIFO as well as the framer's ring; a `rst_phy_n` pulse of any width aborts; the SFO division keeps its own peak; and the register port's held data keeps no reset. Each case has checks in a bench run that fail on the RTL before the change (commit `8622a97`, `doc/verification.rst`), and the bench, gate-level simulation and the other sign-off checks pass on the layout of commit `4bfafb1` (`runs/release_2_0_build_4bfafb1.rst`). No ECO script or metal patch was made for this change; the layout is a new run.
 
 ## Open
 
-- Release 2.0 sign-off. The build of commit `30664e0` leaves the clock pin slew at tt and the record open, and its `crossings` failure came only from a stale pending row, removed since (`runs/release_2_0_build_30664e0.rst`). The tree leaves now stay within 300 um of their loads, which removed the long SRAM leaves, but seven leaves filled to the tree script's 0.175 pF leaf load read 0.18 pF, and their `clkinv_16` alone rises in 127 ps at tt; the leaf load must come down to about 0.13 pF, which adds leaves and stages above them (`runs/clock_tree.rst`, Leaf reach). One `clk_phy` leaf of the stock tree builder reads 156 ps as well. `runs/signoff.csv` stays release 1.2's until a release 2.0 build signs off. Then `make views`, the release run and `runs/release_2_0.rst` follow.
+- Release 2.0 hand-off. The layout of commit `4bfafb1` is checked by sign-off (above), but `make views`, a release run with `--release` from an empty build and the release 2.0 record with its comparison against release 1.2 are not made, so release 2.0 is not released.
 - The timed scan shift and the gate-level rate switch each report one own check item for both corners (`scan_shift_timed`, `rate_switch_gate`), so a pending row under either key would excuse both corners; these two are not held corner by corner. Every other own check reports its items separately, and `scripts/own_checks.sh` lists a failing item as pending only under a row of `signoff/pending` with exactly its key, while a check that crashes, times out or reports no items fails whatever the rows say (`doc/verification.rst`, Own check items; `runs/own_checks.rst`).
 - The gate-level rate switch holds the RX group enable of the mux asserted through the flips, because the bench's `rate_switch` run transmits; TX and RX then run together, which the chip never does, and only the clocks are checked in that time (`doc/verification.rst`).
 - The worst setup paths of release 2.0 in av and ghn end at the D input of a branch latch of the mux, where sign-off reads 0 ns because the latch borrows time.
