@@ -15,7 +15,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export CONSTRAINT_DIR := $(CURDIR)/constraints
 export STAGE_DIR := $(CURDIR)/$(BUILD)
 export TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-export CELL_LEFS := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(KIT)/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
+export CELL_LEFS := $(CURDIR)/$(BUILD)/views/sky130_fd_sc_hd.lef $(KIT)/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
 export SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export SRAM_LIB := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
@@ -28,7 +28,7 @@ CHECK := openroad -python -exit scripts/check_floorplan.py
 
 -include model/vectors.mk
 
-.PHONY: all synth floorplan place route eco gds inspect ci-flow ci-signoff early check-constraints check-floorplan signoff bench ci clean-flow FORCE
+.PHONY: all synth floorplan place route eco gds inspect ci-flow ci-signoff early check-constraints check-floorplan check-cell-antennas signoff bench ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -43,11 +43,21 @@ $(BUILD)/views/$(SRAM).lef: $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
+# The cells' LEF for the flow: the kit's gives the antenna diode's pin a gate area (0.4347 um2, as
+# large as its diffusion), although the diode's layout has no gate, so check_antennas and
+# repair_antennas counted each diode as gate and passed nets that the GDS fails. Every other input
+# pin's gate area equals its layout's (scripts/antenna_gds_cells.py).
+$(BUILD)/views/sky130_fd_sc_hd.lef: $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	@mkdir -p $(@D)
+	sed '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNAGATEAREA/d}' $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^<.*ANTENNAGATEAREA')" = 1
+	mv $@.new $@
+
 $(BUILD)/views/sram_%.lib: $(SRAM_LIB)
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^library *(\([a-zA-Z0-9_]*\))/library (\1_$*)/' $< > $@
 
-VIEWS := $(BUILD)/views/$(SRAM).lef $(BUILD)/views/sram_slow.lib $(BUILD)/views/sram_fast.lib
+VIEWS := $(BUILD)/views/$(SRAM).lef $(BUILD)/views/sky130_fd_sc_hd.lef $(BUILD)/views/sram_slow.lib $(BUILD)/views/sram_fast.lib
 SETUP := flow/setup.tcl flow/rc.tcl $(VIEWS)
 
 # A stage reruns when the content of its inputs changes: each stage depends on a digest of its
@@ -207,6 +217,16 @@ CHECKED := $(BUILD)/3_3_scan_stitch.odb
 check-floorplan: $(BUILD)/2_1_floorplan.odb $(CHECKED)
 	$(CHECK) $(BUILD)/2_1_floorplan.odb $(CHECKED)
 
+# The flow's cell LEF must give each input pin the gate area of its layout; the kit's LEF must fail
+# the same check, on the diode.
+CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+check-cell-antennas: $(BUILD)/views/sky130_fd_sc_hd.lef
+	$(PYTHON_EXE) scripts/antenna_gds_cells.py $< $(CELL_GDS)
+	if $(PYTHON_EXE) scripts/antenna_gds_cells.py $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(CELL_GDS) > $(BUILD)/views/kit_cell_antennas.log 2>&1; then \
+	    echo "the cell antenna check passed the kit's LEF"; exit 1; fi
+	grep -q '^antenna_gds_cells: sky130_fd_sc_hd__diode_2/DIODE: gate area 0.4347' $(BUILD)/views/kit_cell_antennas.log
+	@echo "kit's LEF: $$(tail -1 $(BUILD)/views/kit_cell_antennas.log)"
+
 early: $(BUILD)/3_3_scan_stitch.odb
 	signoff run $(CONFIG) --early $(BUILD)/3_3_scan_stitch.odb -j 4 --out build/signoff/$(TOP).early
 
@@ -222,6 +242,8 @@ ci:
 	tests/clock_mux/fault.sh
 	scripts/mutant_tests.sh
 	tests/own_checks/items.sh
+	PYTHON_EXE=$(PYTHON_EXE) tests/antenna_gds/run.sh
+	$(MAKE) check-cell-antennas
 	$(MAKE) -j 2 ci-signoff ci-flow PLACE_TIMING=0
 
 ci-signoff:

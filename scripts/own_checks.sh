@@ -12,6 +12,7 @@ build=build/lewisia_dfe
 logs=build/checks
 mkdir -p "$logs"
 openroad_run="openroad -no_splash -no_init -exit"
+python_exe=${PYTHON_EXE:-python3}
 
 declare -A commands=(
   [four_state]="scripts/four_state.sh"
@@ -23,6 +24,8 @@ declare -A commands=(
   [clock_ghn]="env MODE=ghn DATABASE=$build/6_final.odb SPEF=$build/6_final.spef REPORT=$logs/clock_ghn.rpt $openroad_run scripts/clock_report.tcl"
   # The rate switch runs the specification's 200 flips at ss and ff side by side, at most about an
   # hour a corner so far, so each corner's simulation is cut off after 90 minutes.
+  # antennas in the GDS with the SRAMs' own metal, gates and diffusion, which check_antennas does not see
+  [antenna_gds]="openroad -python -exit scripts/antenna_gds_pins.py $build/6_final.odb $logs/antenna_gds_pins.json && $python_exe scripts/antenna_gds.py $build/6_final.gds lewisia_dfe $logs/antenna_gds_pins.json $logs/antenna_gds.rpt 8"
   [rate_switch_gate]="env -u RATE_SWITCH_GATE_FAULT RATE_SWITCH_GATE_FLIPS=200 RATE_SWITCH_GATE_CORNERS='ss ff' RATE_SWITCH_GATE_SECONDS=5400 scripts/rate_switch_gate.sh $build/6_final.odb"
 )
 
@@ -41,6 +44,7 @@ declare -A items=(
     clock_av_high_phase_ff clock_av_low_phase_ff"
   [clock_ghn]="clock_ghn_sinks clock_ghn_insertion clock_ghn_skew clock_ghn_high_phase_ss clock_ghn_low_phase_ss
     clock_ghn_high_phase_ff clock_ghn_low_phase_ff"
+  [antenna_gds]="antenna_gds_li1 antenna_gds_met1 antenna_gds_met2 antenna_gds_met3 antenna_gds_met4 antenna_gds_met5"
   [rate_switch_gate]=rate_switch_gate
 )
 
@@ -54,11 +58,12 @@ declare -A seconds=(
   [floorplan]=1800
   [clock_av]=3600
   [clock_ghn]=3600
+  [antenna_gds]=3600
   [rate_switch_gate]=10800
 )
 
 status=0
-for name in four_state agc_latency scan_shift scan_shift_timed floorplan clock_av clock_ghn rate_switch_gate; do
+for name in four_state agc_latency scan_shift scan_shift_timed floorplan clock_av clock_ghn antenna_gds rate_switch_gate; do
   timeout -k 60 "${seconds[$name]}" bash -c "${commands[$name]}" > "$logs/$name.log" 2>&1
   code=$?
   python3 scripts/own_check_items.py "$name" "$code" "$logs/$name.log" signoff/pending ${items[$name]} || status=1
