@@ -391,7 +391,88 @@ proc antenna_rounds {limit} {
         puts "antenna nets left after the rounds: [llength $names]: [join $names { }]"
     }
 }
-antenna_rounds 3
+# Nets that the rounds leave get antenna buffers (flow/legalize.tcl): the new buffers are legalized
+# beside locked cells, the nets whose pins changed or whose cells moved are routed again in detail
+# beside the kept wires, as in an electrical round, and the antenna rounds then run again.
+proc antenna_buffer_round {limit} {
+    global stage_dir drc_report
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set before [$net getName] [lsort $pins]
+    }
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    set rules [dict create]
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            dict set rules [$net getName] [[$net getNonDefaultRule] getName]
+            $net setNonDefaultRule NULL
+        }
+    }
+    global_route -start_incremental -congestion_report_file $::electrical_congestion_report
+    incr ::antenna_buffer_rounds
+    set count [antenna_buffers $stage_dir/reports/5_3_eco_antenna_buffers_$::antenna_buffer_rounds.rpt]
+    legalize $places
+    set moved [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+        if {![dict exists $places $name] || [dict get $places $name] ne $now} {
+            dict set moved $name 1
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set pins {}
+        set touched 0
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getName]
+            lappend pins $cell/[[$iterm getMTerm] getName]
+            if {[dict exists $moved $cell]} {
+                set touched 1
+            }
+        }
+        set name [$net getName]
+        if {$touched || ![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "antenna buffer round $::antenna_buffer_rounds: $count buffers, [dict size $moved] cells added or moved,\
+        $rerouted nets to route again"
+    global_route -end_incremental -congestion_report_file $::electrical_congestion_report
+    foreach {name rule} $rules {
+        set net [$block findNet $name]
+        set ndr [$block findNonDefaultRule $rule]
+        if {$net ne "NULL" && $ndr ne "NULL"} {
+            $net setNonDefaultRule $ndr
+        }
+    }
+    puts "antenna buffer round $::antenna_buffer_rounds: [unmark_congested_guides] congested guides written again unmarked"
+    detailed_route -output_drc $drc_report -or_seed 42 -droute_end_iter 30 -verbose 1
+    puts "antenna buffer round $::antenna_buffer_rounds routed after [elapsed]: [count_markers $drc_report] router markers,\
+        [check_antennas] antenna nets"
+    estimate_parasitics -global_routing
+    antenna_rounds $limit
+}
+set ::antenna_buffer_rounds 0
+proc antenna_repair {limit} {
+    antenna_rounds $limit
+    if {[check_antennas] > 0} {
+        antenna_buffer_round $limit
+    }
+}
+antenna_repair 3
 
 # Electrical rounds, on extracted parasitics. The second repair meets the slew and capacitance
 # limits on global-route parasitics, but on the layout of commit 3070e08 67 pins were over the slew
@@ -500,7 +581,7 @@ proc electrical_round {round} {
     puts "electrical round $round routed after [elapsed]: [count_markers $drc_report] router markers"
     # the antenna rounds run with the estimator on global-route parasitics, as after the full route
     estimate_parasitics -global_routing
-    antenna_rounds 2
+    antenna_repair 2
     return 1
 }
 for {set round 1} {$round <= 2} {incr round} {

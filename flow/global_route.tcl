@@ -132,6 +132,22 @@ set firm [firm_cells]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 hold_firm $firm
 check_placement
+
+# What the repair leaves gets antenna buffers (flow/legalize.tcl); the design is routed again and
+# the repair runs once more.
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+if {[antenna_buffers $stage_dir/reports/5_1_antenna_before_buffers.rpt] > 0} {
+    legalize $places
+    route_all
+    set firm [firm_cells]
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+    hold_firm $firm
+    check_placement
+    puts "antenna buffers routed and repaired after [elapsed]"
+}
 check_antennas -report_file $stage_dir/reports/5_1_antenna.rpt
 
 # The antenna reroute can leave a jumpered net over a macro edge, where the detailed router may

@@ -103,3 +103,62 @@ proc hold_firm {cells} {
     }
     puts "FIRM again after antenna repair: $freed of [llength $cells] cells"
 }
+
+# Antenna buffers. repair_antennas mends a net with jumpers and diodes, but a long wire that ends at
+# one small gate needs more diode area than fits beside it: a gate of 0.126 um2 under 1.4 mm of met4
+# needs about 90 diodes. Each gate pin that check_antennas still finds over the limit gets a buffer
+# with a large input beside it (buf_16, 1.485 um2; clkbuf_16, 0.852 um2, on a clock net), which takes
+# the long wire and drives the gate over a short stub. Returns the number of buffers inserted.
+proc antenna_buffers {report} {
+    set block [ord::get_db_block]
+    check_antennas -report_file $report
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set loads [dict create]
+    set net ""
+    set pin ""
+    set master ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set pin ""
+            continue
+        }
+        if {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
+            continue
+        }
+        if {[string match "*(VIOLATED)*" $line] && $pin ne "" && $master ne "sky130_fd_sc_hd__diode_2"} {
+            if {![dict exists $loads $net] || $pin ni [dict get $loads $net]} {
+                dict lappend loads $net $pin
+            }
+        }
+    }
+    set count 0
+    dict for {net pins} $loads {
+        set db_net [$block findNet $net]
+        if {$db_net eq "NULL"} {
+            error "antenna buffers: no net $net in the database"
+        }
+        set cell sky130_fd_sc_hd__buf_16
+        if {[$db_net getSigType] eq "CLOCK"} {
+            set cell sky130_fd_sc_hd__clkbuf_16
+        }
+        foreach pin $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "antenna buffers: no pin $pin in the database"
+            }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+            insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $pin] -location [list $x $y] \
+                -buffer_name antenna_buffer_$::antenna_buffer_count -net_name antenna_net_$::antenna_buffer_count
+            incr ::antenna_buffer_count
+            incr count
+            puts "antenna buffer: $cell before $pin on $net"
+        }
+    }
+    puts "antenna buffers: $count inserted on [dict size $loads] nets"
+    return $count
+}
+set ::antenna_buffer_count 0
