@@ -148,16 +148,29 @@ proc antenna_buffers {report} {
             if {$iterm eq "NULL"} {
                 error "antenna buffers: no pin $pin in the database"
             }
+            # The buffer is made in the database: insert_buffer stopped with a floating-point
+            # exception in the detailed placer (Opendp::pointOffMacro) when called in the ECO stage.
             set box [$iterm getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-            insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $pin] -location [list $x $y] \
-                -buffer_name antenna_buffer_$::antenna_buffer_count -net_name antenna_net_$::antenna_buffer_count
+            while {[$block findInst antenna_buffer_$::antenna_buffer_count] ne "NULL"
+                   || [$block findNet antenna_net_$::antenna_buffer_count] ne "NULL"} {
+                incr ::antenna_buffer_count
+            }
+            set name antenna_buffer_$::antenna_buffer_count
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+            set stub [odb::dbNet_create $block antenna_net_$::antenna_buffer_count]
+            $stub setSigType [$db_net getSigType]
+            $iterm disconnect
+            $iterm connect $stub
+            [$buffer findITerm A] connect $db_net
+            [$buffer findITerm X] connect $stub
+            $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $buffer setPlacementStatus PLACED
             incr ::antenna_buffer_count
             incr count
             puts "antenna buffer: $cell before $pin on $net"
         }
     }
+    global_connect
     puts "antenna buffers: $count inserted on [dict size $loads] nets"
     return $count
 }
