@@ -354,3 +354,9 @@ The following were found after the review. Each row says what became of it.
    * - The transmit FIFO's flush drops the words that its read side has seen.
      - A word that the PHY writes within about two ``clk_samp`` cycles of the abort request may be sent after the abort. The interface chapter asks the PHY to stop before it writes ``ABORT`` and at a change of ``rate_sel``, so such a word is outside the specified use, and the chapter says it may be discarded or sent.
      - None measured
+   * - Sign-off's antenna check counted each antenna diode as gate.
+     - ``check_antennas`` and ``repair_antennas`` know a cell by its LEF, and the kit's LEF gives the diode's pin 0.4347 um2 of gate, which its layout does not have. Nets with enough diodes passed in the database and failed in the GDS. The flow reads a copy of the LEF without that gate area, ``scripts/antenna_gds_cells.py`` holds every other input pin's gate area to its layout, and the own check ``antenna_gds`` measures the GDS with the SRAMs' own layout (``runs/antenna_gds.rst``).
+     - 138 findings on 137 nets on met2 to met4 in the GDS of the flow of commit ``4bfafb1`` (worst 22,209 against 4,513 on met3), none in its database
+   * - The SRAM's LEF states no metal or diffusion behind its pins.
+     - Each data output joins 50.1 or 105.6 um2 of met4 side area and 0.554 um2 of driver diffusion inside the macro, and each input 0.6 um2 of gate; the flow's LEF copy gives each input 0.06 um2 and the outputs nothing. ``check_antennas`` is therefore low on the outputs' metal and high on the inputs' ratio, and only the GDS check sees the whole net.
+     - SRAM layout traced alone from each pin label (``runs/antenna_gds.rst``)

@@ -309,5 +309,15 @@ Every own check prints one line for each of its items, ``ITEM``, the key, ``PASS
    * - ``rate_switch_gate``
      - ``scripts/rate_switch_gate.sh``
      - ``rate_switch_gate`` (ss and ff, every mux output and latest sink, and the bench's checks)
+   * - ``antenna_gds``
+     - ``scripts/antenna_gds_pins.py``, ``scripts/antenna_gds.py``
+     - ``antenna_gds_li1``, ``antenna_gds_met1``, ``antenna_gds_met2``, ``antenna_gds_met3``, ``antenna_gds_met4``, ``antenna_gds_met5``
+
+Antennas in the GDS
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``antenna`` check runs ``check_antennas`` on the final database, which knows each cell and SRAM only by its LEF. ``scripts/antenna_gds.py`` checks the streamed GDS instead, with the SRAMs' own metal, gates and diffusion. For each of li1 and met1 to met5 it traces the layout again with only the layers up to that one joined (poly, licon, li1, and each metal with the cut below it), as the wafer stands when that layer is etched, and holds the side area of that layer on each net (the merged shapes' perimeter times the technology LEF's ``THICKNESS``) over the net's gate area (poly over diff) to the technology LEF's ``ANTENNADIFFSIDEAREARATIO`` for the diffusion that the same net joins (diff outside poly, through licon). A driver or diode therefore counts only from the layer that joins it. The limit is read as 75 or 400 without diffusion and as its last segment (75 + 450 d or 2600 + 400 d) with it, which is the LEF's piecewise-linear limit wherever no joined diffusion is smaller than 0.0225 um2; the check measures the smallest and fails if one is. Cuts are not checked. ``scripts/antenna_gds_pins.py`` writes the database's pins, so that each finding names its net and gate pins; the full list is in ``build/checks/antenna_gds.rpt``. ``tests/antenna_gds/run.sh`` (in ``make ci``) shows the check failing on met3 for a 0.5 um2 gate under 300 um of met3 and for the same wire with a diode joined only through met4, and passing with the diode joined by met3.
+
+``scripts/antenna_gds_cells.py`` holds each input pin's ``ANTENNAGATEAREA`` in a cell LEF to the gate area that the cell's layout joins to it through met1. The flow's copy of the kit's LEF passes for all 1,311 input pins of the kit's 416 cells with inputs; the kit's own LEF fails on the antenna diode, whose pin it gives 0.4347 um2 of gate where the layout has none (``make check-cell-antennas``, in ``make ci``).
 
 The floorplan check judges ``floorplan_cells_around_macros`` only on a legalized database. On CI's stitched global placement it prints a note in its place, while the own checks, which run on the final database, fail without that item. The items ``scan_shift_timed`` and ``rate_switch_gate`` each cover both corners, and ``rate_switch_gate`` also covers every mux output and latest sink and the bench's checks, so a pending row under either key stands for all of that. A single-item check prints no item line when it could not measure: a tool that stopped, chains that cannot be traced, an SDF that did not take effect, no verdict, or errors of the bench itself in ``four_state`` and ``agc_latency``. Such a run always fails.

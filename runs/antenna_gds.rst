@@ -1,0 +1,57 @@
+Antennas in the GDS
+===================
+
+Sign-off's ``antenna`` check runs ``check_antennas`` on the final database and passed on the build of commit ``4bfafb1`` (``runs/release_2_0_build_4bfafb1.rst``). The layout's GDS, SRAM layouts included, breaks the technology LEF's side-area limits on many nets. This record gives the runs that measured it, the cause, and the flow's answer.
+
+The check
+---------
+
+``scripts/antenna_gds.py`` (:doc:`../doc/verification`, Antennas in the GDS) traces the streamed GDS once for each of li1 and met1 to met5 with only the layers up to that one joined, and holds each net's side area on that layer over its gate area to the LEF's ``ANTENNADIFFSIDEAREARATIO`` for the diffusion that the net joins at that step. ``scripts/antenna_gds_pins.py`` names the nets and gate pins from the database. The check takes about 12.5 minutes on eight threads for the full layout. ``tests/antenna_gds/run.sh`` shows it failing on a long met3 wire and on a diode joined only through met4.
+
+The layout of commit 4bfafb1
+----------------------------
+
+The flow of commits ``4bfafb1`` to ``3aa4a59`` (the same flow) was built again from an empty build in this checkout (``make gds``, 11:27 to 13:15 UTC on 2026-12-25). The check on its ``6_final.gds``:
+
+.. code-block:: text
+
+   ITEM antenna_gds_li1 PASS no net over the limit
+   ITEM antenna_gds_met1 PASS no net over the limit
+   ITEM antenna_gds_met2 FAIL 1 nets over the limit; worst net17707 3458 against 2774
+   ITEM antenna_gds_met3 FAIL 58 nets over the limit; worst net12848 22209 against 4513
+   ITEM antenna_gds_met4 FAIL 79 nets over the limit; worst clk_host 11339 against 4513
+   ITEM antenna_gds_met5 PASS no net over the limit
+
+That is 138 findings on 137 nets, each of them a net that antenna repair had given diodes. The worst ratios (layer, net, ratio, limit, gate area, diffusion area, side area):
+
+.. code-block:: text
+
+   met3  net12848                  22209  4513  0.1260 um2  4.7817 um2  2798.38 um2  (test_mode to the clock mux and test muxes)
+   met4  clk_host                  11339  4513  0.1590      4.7817      1802.85      (the pin to u_test_mux_host.u_cell/A0)
+   met4  net17291                  10621  5938  0.1260      8.3457      1338.27      (_58485_/A1)
+   met4  net17298                  10595  5938  0.1260      8.3457      1334.99      (_58492_/A1)
+   met4  net17355                   9185  5069  0.1260      6.1722      1157.33      (_55430_/A1)
+
+Twelve nets of the same layout had been measured on the GDS of a clean checkout of commit ``3aa4a59`` by another tool. This check finds all twelve, on the same layer and against the same limit, with ratios within 0.5% of those figures and a little lower (net12848 22209 against 22281, clk_host 11339 against 11363): the side area here is the perimeter of the merged shapes.
+
+The cause
+---------
+
+The kit's cell LEF gives the antenna diode's pin (``sky130_fd_sc_hd__diode_2``, ``DIODE``) an ``ANTENNAGATEAREA`` of 0.4347 um2, as large as its diffusion, but the diode's layout has no gate. ``check_antennas`` and ``repair_antennas`` therefore counted each diode that they added as gate, and a net passed once enough diodes stood on it. On the detailed route of the same flow (``5_2_route.odb``), ``u_template.dout0[27]`` runs 1,449 um of met4 from a ``buf_16`` near ``u_template`` to one ``mux2_1`` input (0.126 um2) with 11 diodes:
+
+.. code-block:: text
+
+   check_antennas -net u_template.dout0\[27\] -verbose, met4:  partial side ratio 472.65, required 5047.28
+   scripts/antenna_gds.py, met4:  18410 against 5047 (side 2319.6 um2, gate 0.1260 um2, diffusion 6.1182 um2)
+
+The two agree on the limit, so both join the same diffusion; 2319.6 / (0.126 + 11 x 0.4347) = 472.7. On nets without diodes the two agree (net12783, met1: 1912.14 and 1912).
+
+``scripts/antenna_gds_cells.py`` compared every input pin's LEF gate area with the gate that the cell's layout joins to it through met1: all 1,311 input pins of the kit's 416 cells with inputs agree except the diode's.
+
+The SRAM's own layout, traced alone to met4 from each pin label: each input joins 0.6 um2 of gate inside the macro (the flow's LEF copy gives 0.06), and each data output joins 0.554 um2 of driver diffusion and 50.1 um2 (``dout1``) or 105.6 um2 (``dout0``) of met4 side area, which no LEF states. The SRAM alone passes the check on every layer.
+
+The flow's answer
+-----------------
+
+1. The flow reads a run-time copy of the kit's cell LEF without the diode's ``ANTENNAGATEAREA`` (commit ``4509cbd``, ``Makefile``). The diode pin is the one input pin left without a gate area; giving it 0.06 um2, as for the SRAM's inputs, would hide the same fault again, since its layout has no gate. Built from an empty build (commit ``4509cbd``): repair at global route inserted 14,821 diodes in five iterations (5,840 before) and left 78 nets; the detailed route had 232 nets over the limit by ``check_antennas``. That run was stopped in its ECO stage.
+2. Antenna buffers (commits ``19dc9dd`` and ``49d32bc``, ``flow/legalize.tcl``): each gate pin that ``check_antennas`` still finds over the limit after repair gets a ``buf_16`` beside it (a ``clkbuf_16`` on a clock net), which takes the long wire on its 1.485 um2 input and drives the gate over a short stub. The global route stage does so after its repair, routes again and repairs once more; the ECO stage does so after its antenna rounds and after those of each electrical round, routing the changed nets again in detail.
