@@ -55,3 +55,42 @@ The flow's answer
 
 1. The flow reads a run-time copy of the kit's cell LEF without the diode's ``ANTENNAGATEAREA`` (commit ``4509cbd``, ``Makefile``). The diode pin is the one input pin left without a gate area; giving it 0.06 um2, as for the SRAM's inputs, would hide the same fault again, since its layout has no gate. Built from an empty build (commit ``4509cbd``): repair at global route inserted 14,821 diodes in five iterations (5,840 before) and left 78 nets; the detailed route had 232 nets over the limit by ``check_antennas``. That run was stopped in its ECO stage.
 2. Antenna buffers (commits ``19dc9dd`` and ``49d32bc``, ``flow/legalize.tcl``): each gate pin that ``check_antennas`` still finds over the limit after repair gets a ``buf_16`` beside it (a ``clkbuf_16`` on a clock net), which takes the long wire on its 1.485 um2 input and drives the gate over a short stub. The global route stage does so after its repair, routes again and repairs once more; the ECO stage does so after its antenna rounds and after those of each electrical round, routing the changed nets again in detail.
+
+The build of commit 49d32bc
+---------------------------
+
+The stages up to the shift repair (``4_3_shift_repair.odb``) are those of the empty build of commit ``4509cbd``: their inputs are the same files, so the build's digests held and ``make gds`` in a clean clone of commit ``49d32bc`` began at the global route stage (13:33 UTC); the global route was written at 13:49, the detailed route at 14:09, the ECO stage at 15:21, and the GDS at 15:23 (2026-12-25).
+
+- Global route: repair in five iterations inserted 14,821 diodes and 1,300 jumpers and left 78 nets; 81 antenna buffers on those nets, the route again, and five more iterations (6,447 diodes, 956 jumpers) left 26.
+- Detailed route: ``check_antennas`` found 168 nets over the limit.
+- ECO stage: the antenna rounds took 144 nets to 10, 3 and 2 (``net16990`` and ``net17543``, both into an SRAM data input); the buffer round put a ``buf_16`` before ``u_prod1.u_macro/din0[25]`` and ``din0[10]`` and left none. The first electrical round's rounds took 11 nets to 0, the second's 1 to 0. The layout holds 23,591 antenna diodes and 83 antenna buffers.
+
+The GDS check on its ``6_final.gds`` (own check command, four threads, 759 s):
+
+.. code-block:: text
+
+   ITEM antenna_gds_li1 PASS no net over the limit
+   ITEM antenna_gds_met1 PASS no net over the limit
+   ITEM antenna_gds_met2 PASS no net over the limit
+   ITEM antenna_gds_met3 PASS no net over the limit
+   ITEM antenna_gds_met4 PASS no net over the limit
+   ITEM antenna_gds_met5 PASS no net over the limit
+
+``signoff run signoff/lewisia_dfe.toml -j 8`` on the same build (15:24 to 15:59 UTC), with the pending list empty:
+
+.. code-block:: text
+
+   FAIL  electrical   22 of 28 items passed
+           fail slew/av/ss_100C_1v60: 85 pins over; worst ANTENNA_6390/DIODE 1.691 ns (at most 1.5)
+           fail capacitance/av/ss_100C_1v60: 1 pins over; worst clk_host 393.4 fF (at most 353.4)
+           (the same in ghn and shift)
+   FAIL  record       18 of 20 items passed
+           fail cell_area_um2: 6.5298e+05, recorded as 6.1038e+05 (within 1.22e+04)
+           fail excepted_endpoints: 12749, recorded as 11705 (within 0.02)
+   SIGNOFF FAIL lewisia_dfe (not signed off): 28 passed; failed: electrical, record
+
+Every other check passed: antenna, bench (19 of 19), gate-level simulation (24 of 24), equivalence, RTL, mutants, coverage, crossings (16 of 16), structure, placement, macros, grid, routing, DRC, LVS, parasitics, slack, clocks, corners, IR drop, power, constraints, exceptions and goals. Figures: setup 0 ns (a branch latch of the mux borrows time), hold +0.099 ns at ff, shift setup +8.635 ns at ss; power 121.81 mW; cell area 652,975 um2 (610,380 on the build of commit ``4bfafb1``); wire 4.692 m; 496,144 vias; IR drop 0.832 mV; clock pin slew at tt 135.33 ps.
+
+Both electrical misses are the port net ``clk_host``: its 1.5 mm wire from the pin to ``u_test_mux_host.u_cell/A0`` now carries 83 diodes (11 on the build of commit ``4bfafb1``), and an input port has no driver that repair could size. An antenna buffer before the test mux would let the wire end at a 0.852 um2 gate and need a few diodes; the flow inserts one only where the diodes do not suffice, and here they did.
+
+Own checks on the same build, run beside sign-off: ``four_state``, ``agc_latency`` and ``scan_shift`` pass; the floorplan check passes 22 of 22 items (30 port flops within 50 um, chains of 956 to 958 flops); ``scripts/clock_report.tcl`` with the build's SPEF gives av insertion 2.714 ns and skew 0.480 ns, phases 6.660 / 6.625 ns at ss and 6.655 / 6.671 ns at ff, ghn 2.765 / 0.493 ns, every clock item passing.

@@ -8,9 +8,13 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). Its third build, one `make signoff` from an empty build of commit `4bfafb1`, meets every clock target of the specification with the routed layout's parasitics, and every sign-off check passed on it except that `clocks` and `record` failed on their pending rows only: the clock pin slew at tt now passes (137.23 ps at most, 0 pins over 150 ps), and `runs/signoff.csv` still held release 1.2's figures. A `signoff run --record` on that build wrote this build's figures to `runs/signoff.csv`, the two rows were removed, and `signoff run` on the same build with the rows removed gave **`SIGNOFF PASS`** (29 checks passed, `record` 20 of 20; `lock` not applicable in that run) (`runs/release_2_0_build_4bfafb1.rst`). The own checks pass. The hand-off views of release 2.0 (`make views`), its release run with `--release` and its release record are not made yet, so release 1.2, commit `505efe8`, stays the released layout (second table). The earlier release 2.0 builds, of commits `d721cd4` and `30664e0`, are recorded in `runs/release_2_0_build.rst` and `runs/release_2_0_build_30664e0.rst`. The figures below come from the build of commit `4bfafb1`; later commits change documents, records and the pending list only.
+Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). Its third build, one `make signoff` from an empty build of commit `4bfafb1`, meets every clock target of the specification with the routed layout's parasitics, and every sign-off check passed on it except that `clocks` and `record` failed on their pending rows only: the clock pin slew at tt now passes (137.23 ps at most, 0 pins over 150 ps), and `runs/signoff.csv` still held release 1.2's figures. A `signoff run --record` on that build wrote this build's figures to `runs/signoff.csv`, the two rows were removed, and `signoff run` on the same build with the rows removed gave **`SIGNOFF PASS`** (29 checks passed, `record` 20 of 20; `lock` not applicable in that run) (`runs/release_2_0_build_4bfafb1.rst`). The own checks pass. The hand-off views of release 2.0 (`make views`), its release run with `--release` and its release record are not made yet, so release 1.2, commit `505efe8`, stays the released layout (second table). The earlier release 2.0 builds, of commits `d721cd4` and `30664e0`, are recorded in `runs/release_2_0_build.rst` and `runs/release_2_0_build_30664e0.rst`. The table's figures come from the build of commit `4bfafb1` unless a row names another run; commits `4509cbd` to `49d32bc` change the flow for antennas, and the figures of the build of commit `49d32bc` are in the next paragraph and in `runs/antenna_gds.rst`.
+
+Antennas. The GDS of that layout, SRAM layouts included, breaks the technology LEF's antenna limits on 137 nets (138 findings on met2 to met4, worst 22,209 against 4,513 on met3), measured by the own check `antenna_gds` (`scripts/antenna_gds.py`) on a rebuild of the same flow, although sign-off's `antenna` check passed: the kit's cell LEF gives the antenna diode's pin 0.4347 um² of gate, which its layout does not have, so `check_antennas` and `repair_antennas` counted each diode as gate (`runs/antenna_gds.rst`). The flow now reads a copy of that LEF without the diode's gate area (commit `4509cbd`), and a gate pin that diodes and jumpers leave over the limit gets an antenna buffer, a `buf_16` beside it that takes the long wire (commits `19dc9dd`, `49d32bc`). The build of commit `49d32bc` (stages up to the shift repair from an empty build of commit `4509cbd`, whose inputs are the same) passes the GDS check on every layer and sign-off's `antenna`, `drc`, `lvs`, `slack`, `clocks` and every other check but two: **`SIGNOFF FAIL`** with `electrical` failing on the port net `clk_host` alone, which now carries 83 diodes on its 1.5 mm wire to the test mux (slew 1.691 ns against 1.5 ns at 85 pins, 393.4 fF against 353.4 fF at the port, at ss in every mode), and `record` failing on the cell area (652,975 um², with 23,591 diodes and 83 antenna buffers) and the excepted endpoints. Both stand in `signoff/pending`. So no layout with a clean GDS is signed off yet.
 
 ![Routed layout of the release 2.0 build of commit 4bfafb1](runs/route_layout_4bfafb1.png)
+
+![Routed layout of the build of commit 49d32bc, with the antenna fix](runs/route_layout_49d32bc.png)
 
 | Target | Limit | Release 2.0 build of commit `4bfafb1` | Run |
 |---|---|---|---|
@@ -24,7 +28,8 @@ Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clo
 | Clock pin slew at typical | at most 150 ps | 137.23 ps at `u_host_port.cap_we`, 0 of 7,664 pins over | sign-off `clocks` |
 | Setup at ss | no violation | 0 ns at a branch latch of the mux (time borrowed) | sign-off `slack` |
 | Hold at ff | no violation | +0.099 ns | sign-off `slack` |
-| Routing, DRC, LVS, antennas | clean | clean | sign-off `routing`, `drc`, `lvs`, `antenna` |
+| Routing, DRC, LVS | clean | clean | sign-off `routing`, `drc`, `lvs` |
+| Antennas | no violation | none in the database, but 138 findings on 137 nets on met2 to met4 in the GDS (worst 22,209 against 4,513 on met3): sign-off's check counted each antenna diode as gate | sign-off `antenna`; own check `antenna_gds` on a rebuild of the same flow (`runs/antenna_gds.rst`) |
 | Slew, capacitance and fanout at every corner | none over | none | sign-off `electrical` |
 | Power | figure | 121.5 mW (133.8 mW on release 1.2) | sign-off `power`, `ir` (pass) |
 | Scan shift | 0 wrong bits | 8 chains of 955 to 958 flops, 0 wrong bits without delays and with the routed delays at ss and ff | `scripts/scan_shift.sh`, `scripts/scan_shift_timed.sh` in the own checks |
@@ -52,7 +57,7 @@ The release 1.2 table's figures come from the release build of commit `505efe8` 
 | clk_samp phases at the sinks | at least 6.6 ns | av high 6.485 ns, low 6.616 ns; ghn 9.814 and 9.955 ns | `scripts/clock_report.tcl` |
 | Rate switch with cell delays | no phase under 6.6 ns, symbols bit-exact | 200 flips: mux output 6.672 / 6.662 ns at ss, 6.675 / 6.659 ns at ff; latest sink high phase 6.524 ns at ss (fail), 6.627 ns at ff; bench checks pass at both (30 flips in the own checks give the same figures) | `RATE_SWITCH_GATE_FLIPS=200 scripts/rate_switch_gate.sh` by hand on the release build, and `scripts/rate_switch_gate.sh` with 30 flips in the own checks (a shortfall against 200) |
 | Routing, DRC, LVS | clean | clean: no router marker, no KLayout marker, LVS matches | sign-off `routing`, `drc`, `lvs` |
-| Antennas | no violation | none | sign-off `antenna` |
+| Antennas | no violation | none in the database; the GDS was not checked (the flow counted each antenna diode as gate, as on the layout of commit `4bfafb1`, which fails in the GDS) | sign-off `antenna` |
 | Setup at ss | no violation | av +0.179 ns, ghn +0.238 ns, shift +6.605 ns | sign-off `slack` |
 | Hold at ff | no violation | +0.080 ns in av, ghn and shift (a scan hop inside `clk_samp`); shift output hold +0.232 ns | sign-off `slack` |
 | Clock pin slew at typical | at most 150 ps | 140.30 ps | sign-off `clocks` |
@@ -69,7 +74,7 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 - DRC and LVS. No KLayout marker and a matching layout, with the npc.2 padding of `and2_0` and `conb_1` in every legalization.
 - Setup and hold in every mode and corner, shift included. The ECO stage repairs twice, first on the detailed route's extracted parasitics and then on a fresh global route's, where the nets that the first repair adds have wires, with ghn's tighter converter output budget and a 1 mm wire limit (`runs/routing.rst`); its electrical rounds repair setup again on the routed layout's extracted parasitics (`runs/shift_constraints.rst`).
 - Slew, capacitance and fanout at every corner. After its antenna rounds, the ECO stage extracts the routed layout and repairs slew and capacitance on those parasitics with `test_mode` free, repairs setup and hold, routes the changed nets in the same session and repairs their antennas, up to two rounds; a `clkbuf_16` repeater where the scan clock's net branches takes that net from 1.70 ns to within the limit (`runs/routing.rst`).
-- Antennas. Global-route repair with a 30% ratio margin, up to three rounds after the ECO stage's detailed route and two after each electrical round.
+- Antennas in the GDS, on the build of commit `49d32bc`: no net over the technology LEF's limits on li1 or met1 to met5 with the SRAMs' own layout (own check `antenna_gds`), and none in the database (sign-off `antenna`). The flow's cell LEF counts the antenna diode as diffusion only (`make check-cell-antennas` holds every input pin's gate area to its layout); global-route repair with a 30% ratio margin, antenna buffers where diodes and jumpers do not suffice, up to three rounds after the ECO stage's detailed route and two after each electrical round, each followed by a buffer round where nets are left (`runs/antenna_gds.rst`).
 - Clock pin slew at typical. On release 1.2 the leaf gates of at most 12 sinks keep every clock pin within 150 ps; on release 2.0 the tree leaves are filled to 0.125 pF within 300 um of their loads, and a register that the stock tree builder leaves on an upper level of the `clk_phy` or `clk_host` tree moves to a leaf, which gives 137.23 ps at most on the build of commit `4bfafb1` (`runs/clock_tree.rst`, Leaf reach and Leaf load).
 - Scan chains are balanced to within two flops and shift on the routed netlist.
 - Shift timing over every register. The shift constraints hold the scan branch of the sample clock mux open (OpenSTA reads its `sdlclkp_4`, whose GATE is tied low and whose SCE is `test_mode`, as a constant otherwise), hold the resets inactive, name `clk_scan` again at each clock root so that each port group counts its budgets from its own registers, and take the hold relation off the unselected functional D inputs of the scan flops for paths from registers and SRAMs; `scripts/check_scan_enable.tcl` checks by the timer's own constant propagation that every SCE is 1 in shift and is seen to fail in every `make check-constraints` on a copy without the `scan_en` case analysis (`runs/shift_constraints.rst`).
@@ -86,6 +91,9 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 
 ## Open
 
+- `clk_host` on the build of commit `49d32bc`: 83 antenna diodes on the 1.5 mm wire from the pin to `u_test_mux_host.u_cell/A0` take the slew to 1.691 ns against 1.5 ns at 85 pins and the port's load to 393.4 fF against 353.4 fF at ss (sign-off `electrical`, in `signoff/pending`). An input port has no driver that repair can size; an antenna buffer before the test mux would let a few diodes do, but the flow puts one only where diodes do not suffice. Not built yet.
+- The layouts before commit `49d32bc` break the antenna rule in their GDS: 137 nets on the build of the flow of commit `4bfafb1`, whose `SIGNOFF PASS` rested on a check that counted each diode as gate; release 1.2's GDS was built with the same cell LEF and has not been measured. `runs/signoff.csv` still holds the figures of the build of commit `4bfafb1` (`signoff/pending`, `record`).
+- The timed scan shift and the gate-level rate switch were not run on the build of commit `49d32bc` in this record; its other own checks (`four_state`, `agc_latency`, `scan_shift`, floorplan, clock reports, `antenna_gds`) pass.
 - Release 2.0 hand-off. The layout of commit `4bfafb1` is checked by sign-off (above), but `make views`, a release run with `--release` from an empty build and the release 2.0 record with its comparison against release 1.2 are not made, so release 2.0 is not released.
 - The timed scan shift and the gate-level rate switch each report one own check item for both corners (`scan_shift_timed`, `rate_switch_gate`), so a pending row under either key would excuse both corners; these two are not held corner by corner. Every other own check reports its items separately, and `scripts/own_checks.sh` lists a failing item as pending only under a row of `signoff/pending` with exactly its key, while a check that crashes, times out or reports no items fails whatever the rows say (`doc/verification.rst`, Own check items; `runs/own_checks.rst`).
 - The gate-level rate switch holds the RX group enable of the mux asserted through the flips, because the bench's `rate_switch` run transmits; TX and RX then run together, which the chip never does, and only the clocks are checked in that time (`doc/verification.rst`).
@@ -102,11 +110,11 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 
 ## Use
 
-The project needs the machine's installed tools: Yosys (with `read_slang`), SymbiYosys with Yices, OpenROAD, OpenROAD-flow-scripts under `$FLOW_HOME` (for the KLayout technology template and the GDS merge script), KLayout, Verilator, Icarus Verilog, Python 3 with NumPy and pytest, the sky130A kit under `$PDK_ROOT`, and the sign-off command `signoff`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+The project needs the machine's installed tools: Yosys (with `read_slang`), SymbiYosys with Yices, OpenROAD, OpenROAD-flow-scripts under `$FLOW_HOME` (for the KLayout technology template and the GDS merge script), KLayout, Verilator, Icarus Verilog, Python 3 with NumPy and pytest, a Python with KLayout's module (`$PYTHON_EXE`, for the GDS antenna check), the sky130A kit under `$PDK_ROOT`, and the sign-off command `signoff`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's pytest, the clock mux proof and its run on a branch gate without its latch (`tests/clock_mux/fault.sh`), the tests of the surviving mutants (`scripts/mutant_tests.sh`), the own checks' item judgement on stub logs (`tests/own_checks/items.sh`), then side by side `signoff run --only lock,design,bench,mutants,coverage` and the flow through global placement (without its timing-driven passes), the constraint and floorplan checks and `signoff run --early` on the placed database |
+| `make ci` | The test command: the model's pytest, the clock mux proof and its run on a branch gate without its latch (`tests/clock_mux/fault.sh`), the tests of the surviving mutants (`scripts/mutant_tests.sh`), the own checks' item judgement on stub logs (`tests/own_checks/items.sh`), the GDS antenna check on small layouts (`tests/antenna_gds/run.sh`), the cell LEF's gate areas against the cells' layouts (`make check-cell-antennas`), then side by side `signoff run --only lock,design,bench,mutants,coverage` and the flow through global placement (without its timing-driven passes), the constraint and floorplan checks and `signoff run --early` on the placed database |
 | `make vectors` | Writes the bench's vectors in `tests/cases/` from the model |
 | `make bench` | Builds the bench with Verilator and runs its twelve runs |
 | `make place` | Synthesis through detailed placement, with timing reports at ss in av and ghn |
@@ -114,6 +122,6 @@ The project needs the machine's installed tools: Yosys (with `read_slang`), Symb
 | `make eco` | The ECO stage alone: repair on the detailed route's extracted parasitics, a fresh global route, a second repair on its parasitics, the whole route again, up to three antenna rounds, and up to two electrical rounds on the extracted parasitics of the route |
 | `make views` | The hand-off views in `build/lewisia_dfe/handoff/` (GDS, abstract, netlists, SPEF, timing models, SDC), with a check of the abstract, of each timing model against flat timing and of each hand-off SDC as the chip's top reads it (`doc/integration.rst`); it goes on past a failed check |
 | `make pin-table` | Writes the pin table of the integration notes (`doc/pins.inc`) from the final database |
-| `make signoff` | The whole flow, `signoff run signoff/lewisia_dfe.toml` in every mode and corner, and the own checks (`scripts/own_checks.sh`, with the scan shift with delays of `scripts/scan_shift_timed.sh` and the gate-level rate switch of `scripts/rate_switch_gate.sh`) |
+| `make signoff` | The whole flow, `signoff run signoff/lewisia_dfe.toml` in every mode and corner, and the own checks (`scripts/own_checks.sh`, with the scan shift with delays of `scripts/scan_shift_timed.sh`, the GDS antenna check of `scripts/antenna_gds.py` and the gate-level rate switch of `scripts/rate_switch_gate.sh`) |
 
 `build/` holds every generated file and is never committed.
