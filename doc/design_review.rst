@@ -360,3 +360,6 @@ The following were found after the review. Each row says what became of it.
    * - The SRAM's LEF states no metal or diffusion behind its pins.
      - Each data output joins 50.1 or 105.6 um2 of met4 side area and 0.554 um2 of driver diffusion inside the macro, and each input 0.6 um2 of gate; the flow's LEF copy gives each input 0.06 um2 and the outputs nothing. ``check_antennas`` is therefore low on the outputs' metal and high on the inputs' ratio, and only the GDS check sees the whole net.
      - SRAM layout traced alone from each pin label (``runs/antenna_gds.rst``)
+   * - Antenna repair loads the ``clk_host`` port with diodes.
+     - With the diode counted as diffusion only, repair puts 83 diodes on the 1.5 mm wire from the ``clk_host`` pin to its test mux, since diodes suffice there, and an input port has no driver that repair could size. An antenna buffer before the test mux would let a few diodes do; the flow puts one only where diodes do not suffice.
+     - 1.691 ns against 1.5 ns at 85 pins and 393.4 fF against 353.4 fF at the port, at ss, on the build of commit ``49d32bc`` (sign-off ``electrical``, ``runs/antenna_gds.rst``)
