@@ -93,6 +93,6 @@ Every other check passed: antenna, bench (19 of 19), gate-level simulation (24 o
 
 Both electrical misses are the port net ``clk_host``: its 1.5 mm wire from the pin to ``u_test_mux_host.u_cell/A0`` now carries 83 diodes (11 on the build of commit ``4bfafb1``), and an input port has no driver that repair could size. An antenna buffer before the test mux would let the wire end at a 0.852 um2 gate and need a few diodes; the flow inserts one only where the diodes do not suffice, and here they did.
 
-Own checks on the same build, run beside sign-off: ``four_state``, ``agc_latency`` and ``scan_shift`` pass; the floorplan check passes 22 of 22 items (30 port flops within 50 um, chains of 956 to 958 flops); ``scripts/clock_report.tcl`` with the build's SPEF gives av insertion 2.714 ns and skew 0.480 ns, phases 6.660 / 6.625 ns at ss and 6.655 / 6.671 ns at ff, ghn 2.765 / 0.493 ns, every clock item passing.
+Own checks on the same build (``scripts/own_checks.sh``, started at 15:37 UTC beside sign-off): ``four_state``, ``agc_latency``, ``scan_shift``, ``scan_shift_timed`` (0 wrong bits at ss and ff) and the six ``antenna_gds`` items (756 s on eight threads) pass; the gate-level rate switch had no result when this record was written. The floorplan check passes 22 of 22 items (30 port flops within 50 um, chains of 956 to 958 flops); ``scripts/clock_report.tcl`` with the build's SPEF gives av insertion 2.714 ns and skew 0.480 ns, phases 6.660 / 6.625 ns at ss and 6.655 / 6.671 ns at ff, ghn 2.765 / 0.493 ns, every clock item passing.
 
 With the three rows of ``signoff/pending`` (the two electrical items and ``record``), ``signoff run signoff/lewisia_dfe.toml --only electrical,record -j 4`` on the same build (16:00 to 16:09 UTC) gave ``OPEN electrical 22 of 28 items passed`` and ``OPEN record``, ``SIGNOFF PARTIAL`` for that subset; every other check passed in the full run above.

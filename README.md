@@ -93,7 +93,7 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 
 - `clk_host` on the build of commit `49d32bc`: 83 antenna diodes on the 1.5 mm wire from the pin to `u_test_mux_host.u_cell/A0` take the slew to 1.691 ns against 1.5 ns at 85 pins and the port's load to 393.4 fF against 353.4 fF at ss (sign-off `electrical`, in `signoff/pending`). An input port has no driver that repair can size; an antenna buffer before the test mux would let a few diodes do, but the flow puts one only where diodes do not suffice. Not built yet.
 - The layouts before commit `49d32bc` break the antenna rule in their GDS: 137 nets on the build of the flow of commit `4bfafb1`, whose `SIGNOFF PASS` rested on a check that counted each diode as gate; release 1.2's GDS was built with the same cell LEF and has not been measured. `runs/signoff.csv` still holds the figures of the build of commit `4bfafb1` (`signoff/pending`, `record`).
-- The timed scan shift and the gate-level rate switch were not run on the build of commit `49d32bc` in this record; its other own checks (`four_state`, `agc_latency`, `scan_shift`, floorplan, clock reports, `antenna_gds`) pass.
+- Own checks on the build of commit `49d32bc` (`scripts/own_checks.sh`, started after the GDS): `four_state`, `agc_latency`, `scan_shift`, `scan_shift_timed` (0 wrong bits at ss and ff), the 22 floorplan items, the 14 clock items (av insertion 2.714 ns, skew 0.480 ns, least phase 6.625 ns at ss) and the six `antenna_gds` items pass; the gate-level rate switch (`rate_switch_gate`) was still running when this record was written, so it has no result on that build.
 - Release 2.0 hand-off. The layout of commit `4bfafb1` is checked by sign-off (above), but `make views`, a release run with `--release` from an empty build and the release 2.0 record with its comparison against release 1.2 are not made, so release 2.0 is not released.
 - The timed scan shift and the gate-level rate switch each report one own check item for both corners (`scan_shift_timed`, `rate_switch_gate`), so a pending row under either key would excuse both corners; these two are not held corner by corner. Every other own check reports its items separately, and `scripts/own_checks.sh` lists a failing item as pending only under a row of `signoff/pending` with exactly its key, while a check that crashes, times out or reports no items fails whatever the rows say (`doc/verification.rst`, Own check items; `runs/own_checks.rst`).
 - The gate-level rate switch holds the RX group enable of the mux asserted through the flips, because the bench's `rate_switch` run transmits; TX and RX then run together, which the chip never does, and only the clocks are checked in that time (`doc/verification.rst`).
