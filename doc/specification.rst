@@ -190,7 +190,7 @@ A change of ``rate_sel`` takes the following falling edges, counted on the clock
      - new
      - 1
 
-The new branch therefore opens about 0.11 us after a change from AV to G.hn and 0.12 us after one from G.hn to AV, and ``clk_samp`` stops for the last 0.06 to 0.07 us of that. A change that is reversed before the handover arrives sends the right back, which the new branch does without opening. For any timing of ``rate_sel`` and of both clocks, the branch that ``rate_sel`` selects is open within 8 rounds after its last change or after the release of ``rst_samp_n``, where a round ends once each converter clock has fallen since the previous round ended.
+The new branch therefore opens about 0.11 us after a change from AV to G.hn and 0.12 us after one from G.hn to AV, and ``clk_samp`` stops for the last 0.06 to 0.07 us of that. A change that is reversed before the falling edge of the new clock that takes the handover toggle (the first one after the old clock's 4th falling edge since the change) never opens the new branch. A later reversal acts as a second change. For any timing of ``rate_sel`` and of both clocks, the branch that ``rate_sel`` selects is open within 8 rounds after its last change or after the release of ``rst_samp_n``, where a round ends once each converter clock has fallen since the previous round ended.
 
 Clock gating is part of the mux, and no other clock gate is kept:
 
