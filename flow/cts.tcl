@@ -643,6 +643,15 @@ proc scan_clock_repeater {} {
 }
 scan_clock_repeater
 
+# The host clock's port buffer drives about 1.5 mm to the host root's test mux, on the wide rule too.
+foreach iterm [[[$block findBTerm clk_host] getNet] getITerms] {
+    if {[string match clk_host_input* [[$iterm getInst] getName]]} {
+        set host_net [[[$iterm getInst] findITerm X] getNet]
+        assign_ndr -ndr clk_trunk -net [$host_net getName]
+        puts "cts: host clock net [$host_net getName] on the wide rule"
+    }
+}
+
 # PHY and host clocks
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
