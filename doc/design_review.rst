@@ -356,10 +356,13 @@ The following were found after the review. Each row says what became of it.
      - None measured
    * - Sign-off's antenna check counted each antenna diode as gate.
      - ``check_antennas`` and ``repair_antennas`` know a cell by its LEF, and the kit's LEF gives the diode's pin 0.4347 um2 of gate, which its layout does not have. Nets with enough diodes passed in the database and failed in the GDS. The flow reads a copy of the LEF without that gate area, ``scripts/antenna_gds_cells.py`` holds every other input pin's gate area to its layout, and the own check ``antenna_gds`` measures the GDS with the SRAMs' own layout (``runs/antenna_gds.rst``).
-     - 138 findings on 137 nets on met2 to met4 in the GDS of the flow of commit ``4bfafb1`` (worst 22,209 against 4,513 on met3), none in its database
+     - 138 findings on 137 nets on met2 to met4 in the GDS of the flow of commit ``4bfafb1`` (worst 22,209 against 4,513 on met3), none in its database; none in the GDS on li1 or met1 to met5 on the builds of commits ``49d32bc`` and ``e0be227`` (own check ``antenna_gds``)
    * - The SRAM's LEF states no metal or diffusion behind its pins.
      - Each data output joins 50.1 or 105.6 um2 of met4 side area and 0.554 um2 of driver diffusion inside the macro, and each input 0.6 um2 of gate; the flow's LEF copy gives each input 0.06 um2 and the outputs nothing. ``check_antennas`` is therefore low on the outputs' metal and high on the inputs' ratio, and only the GDS check sees the whole net.
      - SRAM layout traced alone from each pin label (``runs/antenna_gds.rst``)
-   * - Antenna repair loads the ``clk_host`` port with diodes.
-     - With the diode counted as diffusion only, repair puts 83 diodes on the 1.5 mm wire from the ``clk_host`` pin to its test mux, since diodes suffice there, and an input port has no driver that repair could size. An antenna buffer before the test mux would let a few diodes do; the flow puts one only where diodes do not suffice.
-     - 1.691 ns against 1.5 ns at 85 pins and 393.4 fF against 353.4 fF at the port, at ss, on the build of commit ``49d32bc`` (sign-off ``electrical``, ``runs/antenna_gds.rst``)
+   * - Antenna repair loaded the ``clk_host`` port with diodes.
+     - With the diode counted as diffusion only, repair put 83 diodes on the 1.5 mm wire from the ``clk_host`` pin to its test mux, since a port has no diffusion and diodes sufficed there, and an input port has no driver that repair could size. Since commit ``e0be227`` the pin has a ``clkbuf_16`` beside it, as ``clk_scan`` has, whose output carries the long wire on the clock layers and the wide rule with its own diffusion.
+     - 1.691 ns against 1.5 ns at 85 pins and 393.4 fF against 353.4 fF at the port, at ss, on the build of commit ``49d32bc``; on the build of commit ``e0be227`` the port net holds the pin and the buffer alone and ``electrical`` passes 28 of 28 items (sign-off, ``runs/antenna_gds.rst``)
+   * - The ``clk_host`` tree's worst clock pin is 0.29 ps under the slew limit at tt.
+     - Behind the new port buffer the tree builder built a different ``clk_host`` tree, and its leaf at ``u_host_port.cap_addr[0]`` rises in 149.71 ps at tt against 150 ps. The check passes, but a small change of that leaf's load or wire would fail it. The ``clk_phy`` and ``clk_host`` trees are the stock tree builder's (clusters of at most 20 sinks and 60 um), not the own tree script's leaves filled to a load.
+     - 149.71 ps, 0 of 7,664 pins over, on the build of commit ``e0be227`` (135.33 ps on the build of commit ``49d32bc``; sign-off ``clocks``)

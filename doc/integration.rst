@@ -56,7 +56,7 @@ The mux closes the running branch on that branch's own clock and opens the new b
 
 Every clock is constrained with a 50% duty cycle. The 6.6 ns limit on each phase of ``clk_samp`` assumes ``clk_s75`` at 50% duty at the pin (6.667 ns phases), and the block may use up to 0.067 ns of that for its own difference between rise and fall delay. On the routed database of the release layout, with routed parasitics at ss, the clock phase report (``scripts/clock_report.tcl``) gives a shortest high phase of 6.479 ns and a shortest low phase of 6.625 ns over the ``clk_samp`` sinks in av. The high phase therefore misses the limit inside the block (``signoff/pending``, ``clock_phase``), and no duty-cycle error of the converter PLL can be absorbed until the tree is rebuilt. In ghn the phases at the sinks are 9.816 and 9.954 ns (own checks of the release build, ``runs/release_1_1.rst``).
 
-``clk_s75`` and ``clk_s50`` enter through a ``clkbuf_8`` and ``clk_scan`` through a ``clkbuf_16`` beside the pin. ``clk_phy`` and ``clk_host`` have no input buffer, and each pin drives its test mux over the routed wire, about 0.3 mm for ``clk_phy`` and 1.5 mm with 11 antenna diodes for ``clk_host``. Their insertion therefore depends on the chip's driver. On the release layout at ss the mean arrival at the port registers is 1.34 ns for ``clk_phy`` and 1.27 ns for ``clk_host`` with an ideal edge at the pin (``make views``), and 1.53 and 2.61 ns behind a ``sky130_fd_sc_hd__buf_4`` (sign-off on the release build). The timing views assume an ideal edge at the clock pins, so the chip must drive ``clk_phy`` and ``clk_host`` with a strong clock buffer close to the pin or allow for the difference.
+``clk_s75`` and ``clk_s50`` enter through a ``clkbuf_8``, and ``clk_scan`` and ``clk_host`` through a ``clkbuf_16``, beside the pin. ``clk_phy`` has no input buffer, and its pin drives its test mux over about 0.3 mm of routed wire with one antenna diode, so its insertion depends on the chip's driver. On the release layout, where ``clk_host`` had no input buffer either and its pin drove 1.5 mm of wire, the mean arrival at the port registers at ss is 1.34 ns for ``clk_phy`` and 1.27 ns for ``clk_host`` with an ideal edge at the pin (``make views``), and 1.53 and 2.61 ns behind a ``sky130_fd_sc_hd__buf_4`` (sign-off on the release build). On the layout of commit ``e0be227``, with the ``clk_host`` buffer, sign-off gives a mean arrival at ss of 1.46 ns for ``clk_phy`` and 1.93 ns for ``clk_host`` behind that driver (``runs/antenna_gds.rst``). The timing views assume an ideal edge at the clock pins, so the chip must drive ``clk_phy`` and ``clk_host`` with a strong clock buffer close to the pin or allow for the difference.
 
 ``clk_scan`` runs at 20 MHz in shift and must be held low in functional operation. Crossings between ``clk_samp``, ``clk_phy`` and ``clk_host`` are bounded in the block's constraints by a maximum delay at the faster period, with hold removed. A chip-level SDC for flat timing should keep those bounds and must not replace them by clock groups.
 

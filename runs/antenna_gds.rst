@@ -55,6 +55,7 @@ The flow's answer
 
 1. The flow reads a run-time copy of the kit's cell LEF without the diode's ``ANTENNAGATEAREA`` (commit ``4509cbd``, ``Makefile``). The diode pin is the one input pin left without a gate area; giving it 0.06 um2, as for the SRAM's inputs, would hide the same fault again, since its layout has no gate. Built from an empty build (commit ``4509cbd``): repair at global route inserted 14,821 diodes in five iterations (5,840 before) and left 78 nets; the detailed route had 232 nets over the limit by ``check_antennas``. That run was stopped in its ECO stage.
 2. Antenna buffers (commits ``19dc9dd`` and ``49d32bc``, ``flow/legalize.tcl``): each gate pin that ``check_antennas`` still finds over the limit after repair gets a ``buf_16`` beside it (a ``clkbuf_16`` on a clock net), which takes the long wire on its 1.485 um2 input and drives the gate over a short stub. The global route stage does so after its repair, routes again and repairs once more; the ECO stage does so after its antenna rounds and after those of each electrical round, routing the changed nets again in detail.
+3. A ``clkbuf_16`` beside the ``clk_host`` pin (commit ``e0be227``, ``flow/resize.tcl``), as ``clk_scan`` has. A port has no diffusion, so the 1.5 mm wire from the pin to the host root's test mux needed 83 diodes on the build of commit ``49d32bc``, which took the port net over sign-off's slew and capacitance limits. The buffer's output, with its driver's diffusion, carries that wire on the clock layers and the wide rule.
 
 The build of commit 49d32bc
 ---------------------------
@@ -93,6 +94,32 @@ Every other check passed: antenna, bench (19 of 19), gate-level simulation (24 o
 
 Both electrical misses are the port net ``clk_host``: its 1.5 mm wire from the pin to ``u_test_mux_host.u_cell/A0`` now carries 83 diodes (11 on the build of commit ``4bfafb1``), and an input port has no driver that repair could size. An antenna buffer before the test mux would let the wire end at a 0.852 um2 gate and need a few diodes; the flow inserts one only where the diodes do not suffice, and here they did.
 
-Own checks on the same build (``scripts/own_checks.sh``, started at 15:37 UTC beside sign-off): ``four_state``, ``agc_latency``, ``scan_shift``, ``scan_shift_timed`` (0 wrong bits at ss and ff) and the six ``antenna_gds`` items (756 s on eight threads) pass; the gate-level rate switch had no result when this record was written. The floorplan check passes 22 of 22 items (30 port flops within 50 um, chains of 956 to 958 flops); ``scripts/clock_report.tcl`` with the build's SPEF gives av insertion 2.714 ns and skew 0.480 ns, phases 6.660 / 6.625 ns at ss and 6.655 / 6.671 ns at ff, ghn 2.765 / 0.493 ns, every clock item passing.
+Own checks on the same build (``scripts/own_checks.sh``, started at 15:37 UTC beside sign-off): ``four_state``, ``agc_latency``, ``scan_shift``, ``scan_shift_timed`` (0 wrong bits at ss and ff) and the six ``antenna_gds`` items (756 s on eight threads) pass; the gate-level rate switch, which had no result when the other checks ended, was run again on the same build with the own check's command (17:47 to 19:07 UTC, ss and ff side by side) and passed: 200 flips, shortest phase 6.630 ns at ss (the common group's latest sink) and 6.635 ns at ff (the TX group's latest sink). The floorplan check passes 22 of 22 items (30 port flops within 50 um, chains of 956 to 958 flops); ``scripts/clock_report.tcl`` with the build's SPEF gives av insertion 2.714 ns and skew 0.480 ns, phases 6.660 / 6.625 ns at ss and 6.655 / 6.671 ns at ff, ghn 2.765 / 0.493 ns, every clock item passing.
 
 With the three rows of ``signoff/pending`` (the two electrical items and ``record``), ``signoff run signoff/lewisia_dfe.toml --only electrical,record -j 4`` on the same build (16:00 to 16:09 UTC) gave ``OPEN electrical 22 of 28 items passed`` and ``OPEN record``, ``SIGNOFF PARTIAL`` for that subset; every other check passed in the full run above.
+
+The build of commit e0be227
+---------------------------
+
+The build of commit ``49d32bc`` was copied, and ``make gds`` in this checkout of commit ``e0be227`` began at the resize stage, whose script had changed (17:48 UTC on 2026-12-25); the tree stage was written at 17:52, the global route at 18:08, the detailed route at 18:25 and the GDS at 19:22. The ``clk_host`` net now holds the pin and ``clk_host_input12569`` (a ``clkbuf_16``) alone, with no diode.
+
+- Global route: repair in five iterations inserted 15,090 diodes and 1,289 jumpers; 82 antenna buffers on 81 nets, the route again, and five more iterations (6,572 diodes, 920 jumpers) left 27 nets.
+- Detailed route: ``check_antennas`` found 197 nets over the limit.
+- ECO stage (56 minutes): the antenna rounds took 155 nets to 5, 1 and 0, so the buffer round had nothing to do. The first electrical round mended 12 pins over the slew limit and 3 over capacitance, and its antenna rounds took 7 nets to 2 and 0; the second round found none. The layout holds 24,600 antenna diodes and 82 antenna buffers.
+
+``signoff run signoff/lewisia_dfe.toml -j 8 --record`` on this build (19:29 to 20:05 UTC, the pending list empty): ``SIGNOFF PASS``, 29 checks passed, ``record`` not applicable (18 figures written to ``runs/signoff.csv``). ``electrical`` passed 28 of 28 items. Figures: setup 0 ns (a branch latch of the mux borrows time), hold +0.102 ns at ff, shift setup +8.485 ns at ss; power 121.9 mW; cell area 655,085 um2; wire 4.697 m; 498,529 vias; IR drop 0.832 mV; clock pin slew at tt 149.71 ps at ``u_host_port.cap_addr[0]``, 0.29 ps under the 150 ps limit (135.33 ps on the build of commit ``49d32bc``, where the host tree was built behind the unbuffered pin). The mean ``clk_host`` arrival at its port registers at ss is 1.93 ns behind the SDC's ``buf_4`` driver.
+
+The pending rows of the build of commit ``49d32bc`` (the two electrical items and ``record``) were removed before that run. ``signoff run signoff/lewisia_dfe.toml -j 8`` on the same build with the new record (20:06 to 20:52 UTC) gave **``SIGNOFF PASS``**: 30 checks passed, ``record`` 20 of 20, ``lock`` 2 of 2, ``drc`` 3 of 3 (KLayout, 236 rules), not applicable ``frozen``, ``rebuilt``, ``levels`` and ``faults`` (``runs/signoff_e0be227.txt``, the run's output). The routed layout's picture is ``runs/route_layout_e0be227.png``.
+
+The own check ``antenna_gds`` on its ``6_final.gds`` (inside ``scripts/own_checks.sh``, eight threads, 804 s):
+
+.. code-block:: text
+
+   ITEM antenna_gds_li1 PASS no net over the limit
+   ITEM antenna_gds_met1 PASS no net over the limit
+   ITEM antenna_gds_met2 PASS no net over the limit
+   ITEM antenna_gds_met3 PASS no net over the limit
+   ITEM antenna_gds_met4 PASS no net over the limit
+   ITEM antenna_gds_met5 PASS no net over the limit
+
+The other own checks on the same build (``scripts/own_checks.sh``, 19:29 to 21:46 UTC, beside the two sign-off runs and a CI run): ``four_state``, ``agc_latency``, ``scan_shift``, ``scan_shift_timed`` (0 wrong bits at ss and ff), the 22 floorplan items (30 port flops within 50 um, chains of 956 to 958 flops) and the 14 clock items pass: av insertion 2.750 ns and skew 0.506 ns, phases 6.657 / 6.617 ns at ss and 6.657 / 6.664 ns at ff; ghn 2.787 / 0.484 ns, phases 9.951 ns or more. ``rate_switch_gate`` failed: both corners' simulations (started 20:16) were stopped at their 5,400 s limit with no figures, and the check reports no item, which counts as a failure. On the build of commit ``49d32bc``, alone on the machine, the ff simulation took 4,396 s.

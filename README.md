@@ -8,33 +8,31 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). Its third build, one `make signoff` from an empty build of commit `4bfafb1`, meets every clock target of the specification with the routed layout's parasitics, and every sign-off check passed on it except that `clocks` and `record` failed on their pending rows only: the clock pin slew at tt now passes (137.23 ps at most, 0 pins over 150 ps), and `runs/signoff.csv` still held release 1.2's figures. A `signoff run --record` on that build wrote this build's figures to `runs/signoff.csv`, the two rows were removed, and `signoff run` on the same build with the rows removed gave **`SIGNOFF PASS`** (29 checks passed, `record` 20 of 20; `lock` not applicable in that run) (`runs/release_2_0_build_4bfafb1.rst`). The own checks pass. The hand-off views of release 2.0 (`make views`), its release run with `--release` and its release record are not made yet, so release 1.2, commit `505efe8`, stays the released layout (second table). The earlier release 2.0 builds, of commits `d721cd4` and `30664e0`, are recorded in `runs/release_2_0_build.rst` and `runs/release_2_0_build_30664e0.rst`. The table's figures come from the build of commit `4bfafb1` unless a row names another run; commits `4509cbd` to `49d32bc` change the flow for antennas, and the figures of the build of commit `49d32bc` are in the next paragraph and in `runs/antenna_gds.rst`.
+Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). The build of commit `e0be227` meets every clock target of the specification with the routed layout's parasitics, its GDS passes the own antenna check on every layer, and `signoff run` on it gave **`SIGNOFF PASS`** with 30 checks passed, `record` 20 of 20 against the figures that `signoff run --record` wrote on the same build (`runs/antenna_gds.rst`, The build of commit e0be227; `runs/signoff_e0be227.txt`). That build was made in stages: `make gds` began at the resize stage, from a copy of the build of commit `49d32bc`, whose stages up to the shift repair come from an empty build of commit `4509cbd` with the same inputs; no single `make signoff` from an empty build has been run on this flow. The own checks on that build pass except the gate-level rate switch (`rate_switch_gate`): inside `scripts/own_checks.sh`, beside sign-off and a CI run, its ss and ff simulations were stopped at their 5,400 s limit with no result, which the check reports as a failure; it is being run again alone (Open). The hand-off views of release 2.0 (`make views`), its release run with `--release` from an empty build and its release record are not made yet, so release 1.2, commit `505efe8`, stays the released layout (second table). The earlier release 2.0 builds, of commits `d721cd4`, `30664e0` and `4bfafb1`, are recorded in `runs/release_2_0_build.rst`, `runs/release_2_0_build_30664e0.rst` and `runs/release_2_0_build_4bfafb1.rst`. The table's figures come from the build of commit `e0be227` unless a row names another run.
 
-Antennas. The GDS of that layout, SRAM layouts included, breaks the technology LEF's antenna limits on 137 nets (138 findings on met2 to met4, worst 22,209 against 4,513 on met3), measured by the own check `antenna_gds` (`scripts/antenna_gds.py`) on a rebuild of the same flow, although sign-off's `antenna` check passed: the kit's cell LEF gives the antenna diode's pin 0.4347 um² of gate, which its layout does not have, so `check_antennas` and `repair_antennas` counted each diode as gate (`runs/antenna_gds.rst`). The flow now reads a copy of that LEF without the diode's gate area (commit `4509cbd`), and a gate pin that diodes and jumpers leave over the limit gets an antenna buffer, a `buf_16` beside it that takes the long wire (commits `19dc9dd`, `49d32bc`). The build of commit `49d32bc` (stages up to the shift repair from an empty build of commit `4509cbd`, whose inputs are the same) passes the GDS check on every layer and sign-off's `antenna`, `drc`, `lvs`, `slack`, `clocks` and every other check but two: **`SIGNOFF FAIL`** with `electrical` failing on the port net `clk_host` alone, which now carries 83 diodes on its 1.5 mm wire to the test mux (slew 1.691 ns against 1.5 ns at 85 pins, 393.4 fF against 353.4 fF at the port, at ss in every mode), and `record` failing on the cell area (652,975 um², with 23,591 diodes and 83 antenna buffers) and the excepted endpoints. Both stand in `signoff/pending`. So no layout with a clean GDS is signed off yet.
+Antennas. The layouts up to the build of commit `4bfafb1` passed sign-off's `antenna` check, but their GDS, SRAM layouts included, breaks the technology LEF's antenna limits: on a rebuild of the flow of commit `4bfafb1`, 137 nets (138 findings on met2 to met4, worst 22,209 against 4,513 on met3), measured by the own check `antenna_gds` (`scripts/antenna_gds.py`). The kit's cell LEF gives the antenna diode's pin 0.4347 um² of gate, which its layout does not have, so `check_antennas` and `repair_antennas` counted each diode as gate (`runs/antenna_gds.rst`). The flow now reads a copy of that LEF without the diode's gate area (commit `4509cbd`), a gate pin that diodes and jumpers leave over the limit gets an antenna buffer, a `buf_16` beside it that takes the long wire (commits `19dc9dd`, `49d32bc`), and the `clk_host` pin gets a `clkbuf_16` beside it (commit `e0be227`): a port has no diffusion, so its 1.5 mm wire to the host root's test mux took 83 diodes on the build of commit `49d32bc`, which broke sign-off's slew and capacitance limits on that net. Release 1.2's GDS was built with the kit's LEF and has not been measured.
 
-![Routed layout of the release 2.0 build of commit 4bfafb1](runs/route_layout_4bfafb1.png)
+![Routed layout of the build of commit e0be227](runs/route_layout_e0be227.png)
 
-![Routed layout of the build of commit 49d32bc, with the antenna fix](runs/route_layout_49d32bc.png)
-
-| Target | Limit | Release 2.0 build of commit `4bfafb1` | Run |
+| Target | Limit | Build of commit `e0be227` | Run |
 |---|---|---|---|
 | Bench, gate-level simulation, equivalence, structure | pass | pass (19 of 19, 24 of 24), with the checks of frame starts, aborts and resets that meet | sign-off of that build |
 | Mutants caught, all modules / control | 85% / 70% | pass; survivors have tests in `scripts/mutant_tests.sh` | sign-off `mutants` |
 | Coverage of lines and branches | 90% | pass | sign-off `coverage` |
 | Crossings | every crossing listed and of its scheme's structure | pass (16 of 16) | sign-off `crossings` |
-| clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.718 ns and 0.476 ns in av, 2.770 and 0.471 ns in ghn; port flops at 2.242 to 2.247 ns in av | `scripts/clock_report.tcl` with the build's SPEF, in the own checks |
-| clk_samp phases at the sinks | at least 6.6 ns | av 6.666 / 6.618 ns at ss, 6.660 / 6.667 ns at ff; ghn 9.951 ns or more | the same |
-| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips: every phase at the three outputs and the latest sink of each tree at least 6.623 ns at ss and 6.636 ns at ff, bench checks pass (the RX group enable held asserted) | `scripts/rate_switch_gate.sh` in the own checks (200 flips, ss and ff side by side) |
-| Clock pin slew at typical | at most 150 ps | 137.23 ps at `u_host_port.cap_we`, 0 of 7,664 pins over | sign-off `clocks` |
-| Setup at ss | no violation | 0 ns at a branch latch of the mux (time borrowed) | sign-off `slack` |
-| Hold at ff | no violation | +0.099 ns | sign-off `slack` |
+| clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.750 ns and 0.506 ns in av, 2.787 and 0.484 ns in ghn; earliest sink a converter port flop at 2.244 ns in av | `scripts/clock_report.tcl` with the build's SPEF, in the own checks |
+| clk_samp phases at the sinks | at least 6.6 ns | av 6.657 / 6.617 ns at ss, 6.657 / 6.664 ns at ff; ghn 9.951 ns or more | the same |
+| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | no result: both corners stopped at 5,400 s inside the own checks run beside sign-off and CI; the build of commit `49d32bc` passed (200 flips, 6.630 ns at ss, 6.635 ns at ff) | `scripts/rate_switch_gate.sh` in the own checks (200 flips, ss and ff side by side) |
+| Clock pin slew at typical | at most 150 ps | 149.71 ps at `u_host_port.cap_addr[0]`, 0 of 7,664 pins over (0.29 ps under the limit) | sign-off `clocks` |
+| Setup at ss | no violation | 0 ns at a branch latch of the mux (time borrowed); shift +8.485 ns | sign-off `slack` |
+| Hold at ff | no violation | +0.102 ns | sign-off `slack` |
 | Routing, DRC, LVS | clean | clean | sign-off `routing`, `drc`, `lvs` |
-| Antennas | no violation | none in the database, but 138 findings on 137 nets on met2 to met4 in the GDS (worst 22,209 against 4,513 on met3): sign-off's check counted each antenna diode as gate | sign-off `antenna`; own check `antenna_gds` on a rebuild of the same flow (`runs/antenna_gds.rst`) |
-| Slew, capacitance and fanout at every corner | none over | none | sign-off `electrical` |
-| Power | figure | 121.5 mW (133.8 mW on release 1.2) | sign-off `power`, `ir` (pass) |
+| Antennas | no violation | none in the database; none in the GDS on li1 and met1 to met5, SRAM layouts included (24,600 diodes, 82 antenna buffers) | sign-off `antenna`; own check `antenna_gds` (`runs/antenna_gds.rst`) |
+| Slew, capacitance and fanout at every corner | none over | none (28 of 28 items) | sign-off `electrical` |
+| Power | figure | 121.9 mW (133.8 mW on release 1.2); static IR drop 0.832 mV | sign-off `power`, `ir` (pass) |
 | Scan shift | 0 wrong bits | 8 chains of 955 to 958 flops, 0 wrong bits without delays and with the routed delays at ss and ff | `scripts/scan_shift.sh`, `scripts/scan_shift_timed.sh` in the own checks |
 | Floorplan, 22 items | pass | 22 of 22, every converter port flop within 50 um of its pin | `scripts/check_floorplan.py` in the own checks |
-| CI time | about 20 minutes | 12 min 20 s under the load of a build run beside it | `.ci/run` on a clean clone of commit `4bfafb1` with an empty `HOME` |
+| CI time | about 20 minutes | 11 min 9 s, beside the gate-level rate switch of the own checks | `.ci/run` on a clean clone of commit `e0be227` with an empty `HOME` |
 
 The release 1.2 table's figures come from the release build of commit `505efe8` (release 1.2, `runs/release_1_2.rst`): one `make signoff` from an empty build in a clean clone of that commit, whose flow, constraints and sign-off configuration are those of commit `4a3b122`. It gave **`SIGNOFF PASS`** with 30 checks passed, `lock` and `record` (20 of 20 figures against `runs/signoff.csv`) included, and its own checks passed or stood in the pending list. Every sign-off figure, the final DEF and the final netlist equal those of the earlier build of commit `4a3b122` (`runs/shift_constraints.rst`). Commit `e16a885` adds the scan shift simulation with the routed layout's delays to the own checks; `scripts/own_checks.sh` of that commit ran on the release build and passed with the same pending items. Since commit `6aca366` the shift constraints time every register: the sample clock's scan branch is held open by case analysis, and every port group counts its shift budgets from its own registers, so 60,010 endpoints are timed. Release 1.2's own checks miss the clk_samp tree's insertion, skew and av high phase, and the gate-level rate switch at ss for the same phase (its record); the release 2.0 build meets those targets. Release 1.1 (commit `08e1b20`, `runs/release_1_1.rst`) is the earlier layout, signed off with shift timed only outside `clk_samp`.
 
@@ -74,27 +72,29 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 - DRC and LVS. No KLayout marker and a matching layout, with the npc.2 padding of `and2_0` and `conb_1` in every legalization.
 - Setup and hold in every mode and corner, shift included. The ECO stage repairs twice, first on the detailed route's extracted parasitics and then on a fresh global route's, where the nets that the first repair adds have wires, with ghn's tighter converter output budget and a 1 mm wire limit (`runs/routing.rst`); its electrical rounds repair setup again on the routed layout's extracted parasitics (`runs/shift_constraints.rst`).
 - Slew, capacitance and fanout at every corner. After its antenna rounds, the ECO stage extracts the routed layout and repairs slew and capacitance on those parasitics with `test_mode` free, repairs setup and hold, routes the changed nets in the same session and repairs their antennas, up to two rounds; a `clkbuf_16` repeater where the scan clock's net branches takes that net from 1.70 ns to within the limit (`runs/routing.rst`).
-- Antennas in the GDS, on the build of commit `49d32bc`: no net over the technology LEF's limits on li1 or met1 to met5 with the SRAMs' own layout (own check `antenna_gds`), and none in the database (sign-off `antenna`). The flow's cell LEF counts the antenna diode as diffusion only (`make check-cell-antennas` holds every input pin's gate area to its layout); global-route repair with a 30% ratio margin, antenna buffers where diodes and jumpers do not suffice, up to three rounds after the ECO stage's detailed route and two after each electrical round, each followed by a buffer round where nets are left (`runs/antenna_gds.rst`).
-- Clock pin slew at typical. On release 1.2 the leaf gates of at most 12 sinks keep every clock pin within 150 ps; on release 2.0 the tree leaves are filled to 0.125 pF within 300 um of their loads, and a register that the stock tree builder leaves on an upper level of the `clk_phy` or `clk_host` tree moves to a leaf, which gives 137.23 ps at most on the build of commit `4bfafb1` (`runs/clock_tree.rst`, Leaf reach and Leaf load).
+- Antennas in the GDS, on the builds of commits `49d32bc` and `e0be227`: no net over the technology LEF's limits on li1 or met1 to met5 with the SRAMs' own layout (own check `antenna_gds`), and none in the database (sign-off `antenna`). The flow's cell LEF counts the antenna diode as diffusion only (`make check-cell-antennas` holds every input pin's gate area to its layout); global-route repair with a 30% ratio margin, antenna buffers where diodes and jumpers do not suffice, up to three rounds after the ECO stage's detailed route and two after each electrical round, each followed by a buffer round where nets are left; every clock port but `clk_phy` (0.3 mm to its test mux, one diode) enters through a clock buffer beside its pin, so that no clock port drives a long wire (`runs/antenna_gds.rst`).
+- Sign-off of the build of commit `e0be227`: `SIGNOFF PASS`, 30 checks passed, `electrical` 28 of 28 with the `clk_host` port buffer (`runs/signoff_e0be227.txt`).
+- Clock pin slew at typical. On release 1.2 the leaf gates of at most 12 sinks keep every clock pin within 150 ps; on release 2.0 the tree leaves are filled to 0.125 pF within 300 um of their loads, and a register that the stock tree builder leaves on an upper level of the `clk_phy` or `clk_host` tree moves to a leaf, which gave 137.23 ps at most on the build of commit `4bfafb1` and gives 149.71 ps on the build of commit `e0be227`, where the `clk_host` tree was built again behind its new port buffer (`runs/clock_tree.rst`, Leaf reach and Leaf load; the small margin is listed under Open).
 - Scan chains are balanced to within two flops and shift on the routed netlist.
 - Shift timing over every register. The shift constraints hold the scan branch of the sample clock mux open (OpenSTA reads its `sdlclkp_4`, whose GATE is tied low and whose SCE is `test_mode`, as a constant otherwise), hold the resets inactive, name `clk_scan` again at each clock root so that each port group counts its budgets from its own registers, and take the hold relation off the unselected functional D inputs of the scan flops for paths from registers and SRAMs; `scripts/check_scan_enable.tcl` checks by the timer's own constant propagation that every SCE is 1 in shift and is seen to fail in every `make check-constraints` on a copy without the `scan_en` case analysis (`runs/shift_constraints.rst`).
-- The sign-off record, `runs/signoff.csv`, written by `signoff run --record` on the release 2.0 build of commit `4bfafb1` (18 figures); release 1.2's record was written on the build of commit `4a3b122` and matched by its release run (20 of 20 figures).
+- The sign-off record, `runs/signoff.csv`, written by `signoff run --record` on the build of commit `e0be227` (18 figures) and matched 20 of 20 by the next run on that build; release 1.2's record was written on the build of commit `4a3b122` and matched by its release run (20 of 20 figures).
 - One `make signoff` from an empty build: the release run of commit `505efe8` gave `SIGNOFF PASS` with `lock` and `record` judged (`runs/release_1_2.rst`).
 - Release 2.0 RTL: the three-output mux passes the bench, the mux proof (which fails on a gate without its latch), coverage and mutant runs above; the surviving mutants have tests of their own (`scripts/mutant_tests.sh`, in `make ci`).
-- Release 2.0 clock targets: insertion, skew, both phases at every sink at ss and ff, and the port flop branch, with the routed parasitics of the builds of commits `d721cd4`, `30664e0` and `4bfafb1` (`runs/release_2_0_build.rst`, `runs/release_2_0_build_30664e0.rst`, `runs/release_2_0_build_4bfafb1.rst`, `runs/clock_tree.rst`). The tree script estimates each stage's load with the detour round the SRAMs, fills stages that meet at the middle of the band, and puts a `clkinv_16` after each combining NAND to recentre the phases (`doc/design_review.rst`, known weaknesses).
+- Release 2.0 clock targets: insertion, skew, both phases at every sink at ss and ff, and the port flop branch, with the routed parasitics of the builds of commits `d721cd4`, `30664e0`, `4bfafb1` and `e0be227` (`runs/release_2_0_build.rst`, `runs/release_2_0_build_30664e0.rst`, `runs/release_2_0_build_4bfafb1.rst`, `runs/antenna_gds.rst`, `runs/clock_tree.rst`). The tree script estimates each stage's load with the detour round the SRAMs, fills stages that meet at the middle of the band, and puts a `clkinv_16` after each combining NAND to recentre the phases (`doc/design_review.rst`, known weaknesses).
 - The scan clock's nets are clock nets with a stage beside the mux and one beside the root test muxes; shift timing and hold pass on both release 2.0 builds.
 - Scan shift with delays: every chain shifts with the routed layout's delays at ss and at ff, and the check fails with one flop's clock 5 ns late (`runs/scan_shift_timed.rst`).
-- Release 2.0 crossings: the template write data register loads only under its request (`338e418`), and every crossing passes on the builds of commits `30664e0` and `4bfafb1`.
-- Converter port flops by their pins through repair: antenna repair's release of FIRM cells is undone, and a resized FIRM cell keeps its place while its locked neighbours make room (`flow/legalize.tcl`); all 30 within 50 um on the builds of commits `30664e0` and `4bfafb1`.
+- Release 2.0 crossings: the template write data register loads only under its request (`338e418`), and every crossing passes on the builds of commits `30664e0`, `4bfafb1` and `e0be227`.
+- Converter port flops by their pins through repair: antenna repair's release of FIRM cells is undone, and a resized FIRM cell keeps its place while its locked neighbours make room (`flow/legalize.tcl`); all 30 within 50 um on the builds of commits `30664e0`, `4bfafb1` and `e0be227`.
 - Scan chain ends chosen together, so that the chains stay within 1% of each other on every placement seen (955 to 958 flops on that build).
 - Frame starts, aborts and resets that meet (commit `51b5c6c`): a detection is made only where its frame can run, so every `FRAME_DET` is followed by its `RX_END` and no receive frame runs in transmit or at a new rate; `ABORT` and a mode change flush the transmit FIFO as well as the framer's ring; a `rst_phy_n` pulse of any width aborts; the SFO division keeps its own peak; and the register port's held data keeps no reset. Each case has checks in a bench run that fail on the RTL before the change (commit `8622a97`, `doc/verification.rst`), and the bench, gate-level simulation and the other sign-off checks pass on the layout of commit `4bfafb1` (`runs/release_2_0_build_4bfafb1.rst`). No ECO script or metal patch was made for this change; the layout is a new run.
 
 ## Open
 
-- `clk_host` on the build of commit `49d32bc`: 83 antenna diodes on the 1.5 mm wire from the pin to `u_test_mux_host.u_cell/A0` take the slew to 1.691 ns against 1.5 ns at 85 pins and the port's load to 393.4 fF against 353.4 fF at ss (sign-off `electrical`, in `signoff/pending`). An input port has no driver that repair can size; an antenna buffer before the test mux would let a few diodes do, but the flow puts one only where diodes do not suffice. Not built yet.
-- The layouts before commit `49d32bc` break the antenna rule in their GDS: 137 nets on the build of the flow of commit `4bfafb1`, whose `SIGNOFF PASS` rested on a check that counted each diode as gate; release 1.2's GDS was built with the same cell LEF and has not been measured. `runs/signoff.csv` still holds the figures of the build of commit `4bfafb1` (`signoff/pending`, `record`).
-- Own checks on the build of commit `49d32bc` (`scripts/own_checks.sh`, started after the GDS): `four_state`, `agc_latency`, `scan_shift`, `scan_shift_timed` (0 wrong bits at ss and ff), the 22 floorplan items, the 14 clock items (av insertion 2.714 ns, skew 0.480 ns, least phase 6.625 ns at ss) and the six `antenna_gds` items pass; the gate-level rate switch (`rate_switch_gate`) was still running when this record was written, so it has no result on that build.
-- Release 2.0 hand-off. The layout of commit `4bfafb1` is checked by sign-off (above), but `make views`, a release run with `--release` from an empty build and the release 2.0 record with its comparison against release 1.2 are not made, so release 2.0 is not released.
+- The `clk_host` tree's worst clock pin, `u_host_port.cap_addr[0]`, rises in 149.71 ps at tt on the build of commit `e0be227`, 0.29 ps under the 150 ps limit: the check passes, but with almost no margin. The `clk_phy` and `clk_host` trees are the stock tree builder's, not the own tree script's load-filled leaves (`doc/design_review.rst`, known weaknesses).
+- The layouts before commit `49d32bc` break the antenna rule in their GDS: 137 nets on the build of the flow of commit `4bfafb1`, whose `SIGNOFF PASS` rested on a check that counted each diode as gate; release 1.2's GDS was built with the same cell LEF and has not been measured.
+- The GDS antenna check measures each layer's side area from the merged shapes' perimeter; it does not check the cut (via) layers' ratios, which only sign-off's `antenna` check covers, on the database.
+- Release 2.0 hand-off. The layout of commit `e0be227` is signed off (above), but it was built in stages from earlier builds, and `make views`, a release run with `--release` from an empty build and the release 2.0 record with its comparison against release 1.2 are not made, so release 2.0 is not released.
+- The gate-level rate switch (`rate_switch_gate`) on the build of commit `e0be227` failed in the own checks because its simulations, at about 73 minutes a corner when the machine is otherwise idle, passed their 90-minute limit while sign-off and a CI run shared the machine. It is run again alone.
 - The timed scan shift and the gate-level rate switch each report one own check item for both corners (`scan_shift_timed`, `rate_switch_gate`), so a pending row under either key would excuse both corners; these two are not held corner by corner. Every other own check reports its items separately, and `scripts/own_checks.sh` lists a failing item as pending only under a row of `signoff/pending` with exactly its key, while a check that crashes, times out or reports no items fails whatever the rows say (`doc/verification.rst`, Own check items; `runs/own_checks.rst`).
 - The gate-level rate switch holds the RX group enable of the mux asserted through the flips, because the bench's `rate_switch` run transmits; TX and RX then run together, which the chip never does, and only the clocks are checked in that time (`doc/verification.rst`).
 - The worst setup paths of release 2.0 in av and ghn end at the D input of a branch latch of the mux, where sign-off reads 0 ns because the latch borrows time.
