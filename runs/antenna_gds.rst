@@ -122,4 +122,4 @@ The own check ``antenna_gds`` on its ``6_final.gds`` (inside ``scripts/own_check
    ITEM antenna_gds_met4 PASS no net over the limit
    ITEM antenna_gds_met5 PASS no net over the limit
 
-The other own checks on the same build (``scripts/own_checks.sh``, 19:29 to 21:46 UTC, beside the two sign-off runs and a CI run): ``four_state``, ``agc_latency``, ``scan_shift``, ``scan_shift_timed`` (0 wrong bits at ss and ff), the 22 floorplan items (30 port flops within 50 um, chains of 956 to 958 flops) and the 14 clock items pass: av insertion 2.750 ns and skew 0.506 ns, phases 6.657 / 6.617 ns at ss and 6.657 / 6.664 ns at ff; ghn 2.787 / 0.484 ns, phases 9.951 ns or more. ``rate_switch_gate`` failed: both corners' simulations (started 20:16) were stopped at their 5,400 s limit with no figures, and the check reports no item, which counts as a failure. On the build of commit ``49d32bc``, alone on the machine, the ff simulation took 4,396 s.
+The other own checks on the same build (``scripts/own_checks.sh``, 19:29 to 21:46 UTC, beside the two sign-off runs and a CI run): ``four_state``, ``agc_latency``, ``scan_shift``, ``scan_shift_timed`` (0 wrong bits at ss and ff), the 22 floorplan items (30 port flops within 50 um, chains of 956 to 958 flops) and the 14 clock items pass: av insertion 2.750 ns and skew 0.506 ns, phases 6.657 / 6.617 ns at ss and 6.657 / 6.664 ns at ff; ghn 2.787 / 0.484 ns, phases 9.951 ns or more. ``rate_switch_gate`` failed: both corners' simulations (started 20:16) were stopped at their 5,400 s limit with no figures, and the check reports no item, which counts as a failure. On the build of commit ``49d32bc``, alone on the machine, the ff simulation took 4,396 s. The same command (``scripts/own_checks.sh``'s, judged by ``scripts/own_check_items.py``) was run again alone on the machine (21:50 to 23:20 UTC) and passed: 200 flips, shortest phase 6.628 ns at ss (the common group's latest sink) and 6.633 ns at ff (the RX group's latest sink), bench checks pass at both; the simulations took 5,348 s at ss and 5,249 s at ff, within 1% of the 5,400 s limit.

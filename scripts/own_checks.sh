@@ -22,8 +22,9 @@ declare -A commands=(
   [floorplan]="openroad -python -exit scripts/check_floorplan.py $build/2_1_floorplan.odb $build/6_final.odb"
   [clock_av]="env MODE=av DATABASE=$build/6_final.odb SPEF=$build/6_final.spef REPORT=$logs/clock_av.rpt $openroad_run scripts/clock_report.tcl"
   [clock_ghn]="env MODE=ghn DATABASE=$build/6_final.odb SPEF=$build/6_final.spef REPORT=$logs/clock_ghn.rpt $openroad_run scripts/clock_report.tcl"
-  # The rate switch runs the specification's 200 flips at ss and ff side by side, at most about an
-  # hour a corner so far, so each corner's simulation is cut off after 90 minutes.
+  # The rate switch runs the specification's 200 flips at ss and ff side by side, 73 to 89 minutes a
+  # corner alone on the machine so far, and each corner's simulation is cut off after 90 minutes:
+  # beside a sign-off run both corners passed that limit and the check failed.
   # antennas in the GDS with the SRAMs' own metal, gates and diffusion, which check_antennas does not see
   [antenna_gds]="openroad -python -exit scripts/antenna_gds_pins.py $build/6_final.odb $logs/antenna_gds_pins.json && $python_exe scripts/antenna_gds.py $build/6_final.gds lewisia_dfe $logs/antenna_gds_pins.json $logs/antenna_gds.rpt 8"
   [rate_switch_gate]="env -u RATE_SWITCH_GATE_FAULT RATE_SWITCH_GATE_FLIPS=200 RATE_SWITCH_GATE_CORNERS='ss ff' RATE_SWITCH_GATE_SECONDS=5400 scripts/rate_switch_gate.sh $build/6_final.odb"

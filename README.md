@@ -8,7 +8,7 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`, `doc
 
 ## Status
 
-Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). The build of commit `e0be227` meets every clock target of the specification with the routed layout's parasitics, its GDS passes the own antenna check on every layer, and `signoff run` on it gave **`SIGNOFF PASS`** with 30 checks passed, `record` 20 of 20 against the figures that `signoff run --record` wrote on the same build (`runs/antenna_gds.rst`, The build of commit e0be227; `runs/signoff_e0be227.txt`). That build was made in stages: `make gds` began at the resize stage, from a copy of the build of commit `49d32bc`, whose stages up to the shift repair come from an empty build of commit `4509cbd` with the same inputs; no single `make signoff` from an empty build has been run on this flow. The own checks on that build pass except the gate-level rate switch (`rate_switch_gate`): inside `scripts/own_checks.sh`, beside sign-off and a CI run, its ss and ff simulations were stopped at their 5,400 s limit with no result, which the check reports as a failure; it is being run again alone (Open). The hand-off views of release 2.0 (`make views`), its release run with `--release` from an empty build and its release record are not made yet, so release 1.2, commit `505efe8`, stays the released layout (second table). The earlier release 2.0 builds, of commits `d721cd4`, `30664e0` and `4bfafb1`, are recorded in `runs/release_2_0_build.rst`, `runs/release_2_0_build_30664e0.rst` and `runs/release_2_0_build_4bfafb1.rst`. The table's figures come from the build of commit `e0be227` unless a row names another run.
+Release 2.0 replaces the `clk_samp` clocking: the mux has an output for each clock group (TX, RX and common), each branch gate is a latch and a NAND of the combining NAND's kind, clock gating is part of the mux, and the flow builds a tree of `clkinv_16` stages of at most 0.2 pF for each output, eight inversions on every path (`doc/floorplan.rst`, Clock distribution; `runs/clock_tree.rst`). The build of commit `e0be227` meets the specification's insertion, skew and phase targets of `clk_samp` with the routed layout's parasitics, its GDS passes the own antenna check on every layer, and `signoff run` on it gave **`SIGNOFF PASS`** with 30 checks passed, `record` 20 of 20 against the figures that `signoff run --record` wrote on the same build (`runs/antenna_gds.rst`, The build of commit e0be227; `runs/signoff_e0be227.txt`). That build was made in stages: `make gds` began at the resize stage, from a copy of the build of commit `49d32bc`, whose stages up to the shift repair come from an empty build of commit `4509cbd` with the same inputs; no single `make signoff` from an empty build has been run on this flow. The own checks on that build pass. The gate-level rate switch (`rate_switch_gate`) failed inside `scripts/own_checks.sh`, run beside sign-off and a CI run, when both simulations reached their 5,400 s limit with no result; run again alone with the same command and judged by the same item script, it passed, with 5,348 s at ss and 5,249 s at ff, close to that limit (Open). The hand-off views of release 2.0 (`make views`), its release run with `--release` from an empty build and its release record are not made yet, so release 1.2, commit `505efe8`, stays the released layout (second table). The earlier release 2.0 builds, of commits `d721cd4`, `30664e0` and `4bfafb1`, are recorded in `runs/release_2_0_build.rst`, `runs/release_2_0_build_30664e0.rst` and `runs/release_2_0_build_4bfafb1.rst`. The table's figures come from the build of commit `e0be227` unless a row names another run.
 
 Antennas. The layouts up to the build of commit `4bfafb1` passed sign-off's `antenna` check, but their GDS, SRAM layouts included, breaks the technology LEF's antenna limits: on a rebuild of the flow of commit `4bfafb1`, 137 nets (138 findings on met2 to met4, worst 22,209 against 4,513 on met3), measured by the own check `antenna_gds` (`scripts/antenna_gds.py`). The kit's cell LEF gives the antenna diode's pin 0.4347 um² of gate, which its layout does not have, so `check_antennas` and `repair_antennas` counted each diode as gate (`runs/antenna_gds.rst`). The flow now reads a copy of that LEF without the diode's gate area (commit `4509cbd`), a gate pin that diodes and jumpers leave over the limit gets an antenna buffer, a `buf_16` beside it that takes the long wire (commits `19dc9dd`, `49d32bc`), and the `clk_host` pin gets a `clkbuf_16` beside it (commit `e0be227`): a port has no diffusion, so its 1.5 mm wire to the host root's test mux took 83 diodes on the build of commit `49d32bc`, which broke sign-off's slew and capacitance limits on that net. Release 1.2's GDS was built with the kit's LEF and has not been measured.
 
@@ -22,7 +22,7 @@ Antennas. The layouts up to the build of commit `4bfafb1` passed sign-off's `ant
 | Crossings | every crossing listed and of its scheme's structure | pass (16 of 16) | sign-off `crossings` |
 | clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.750 ns and 0.506 ns in av, 2.787 and 0.484 ns in ghn; earliest sink a converter port flop at 2.244 ns in av | `scripts/clock_report.tcl` with the build's SPEF, in the own checks |
 | clk_samp phases at the sinks | at least 6.6 ns | av 6.657 / 6.617 ns at ss, 6.657 / 6.664 ns at ff; ghn 9.951 ns or more | the same |
-| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | no result: both corners stopped at 5,400 s inside the own checks run beside sign-off and CI; the build of commit `49d32bc` passed (200 flips, 6.630 ns at ss, 6.635 ns at ff) | `scripts/rate_switch_gate.sh` in the own checks (200 flips, ss and ff side by side) |
+| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree 200 flips: every phase at the three outputs and the latest sink of each tree at least 6.628 ns at ss and 6.633 ns at ff, bench checks pass (the RX group enable held asserted); run alone after a run beside sign-off stopped at the time limit | `scripts/rate_switch_gate.sh` in the own checks (200 flips, ss and ff side by side) |
 | Clock pin slew at typical | at most 150 ps | 149.71 ps at `u_host_port.cap_addr[0]`, 0 of 7,664 pins over (0.29 ps under the limit) | sign-off `clocks` |
 | Setup at ss | no violation | 0 ns at a branch latch of the mux (time borrowed); shift +8.485 ns | sign-off `slack` |
 | Hold at ff | no violation | +0.102 ns | sign-off `slack` |
@@ -94,7 +94,7 @@ The matched filter has 64 taps. The first synthesis at the planned TAPS = 128 co
 - The layouts before commit `49d32bc` break the antenna rule in their GDS: 137 nets on the build of the flow of commit `4bfafb1`, whose `SIGNOFF PASS` rested on a check that counted each diode as gate; release 1.2's GDS was built with the same cell LEF and has not been measured.
 - The GDS antenna check measures each layer's side area from the merged shapes' perimeter; it does not check the cut (via) layers' ratios, which only sign-off's `antenna` check covers, on the database.
 - Release 2.0 hand-off. The layout of commit `e0be227` is signed off (above), but it was built in stages from earlier builds, and `make views`, a release run with `--release` from an empty build and the release 2.0 record with its comparison against release 1.2 are not made, so release 2.0 is not released.
-- The gate-level rate switch (`rate_switch_gate`) on the build of commit `e0be227` failed in the own checks because its simulations, at about 73 minutes a corner when the machine is otherwise idle, passed their 90-minute limit while sign-off and a CI run shared the machine. It is run again alone.
+- The gate-level rate switch's simulations take 5,249 to 5,348 s a corner alone on the machine on the build of commit `e0be227`, against the own check's 5,400 s limit: beside sign-off and a CI run both corners reached the limit and the check failed. `make signoff` runs the own checks after sign-off, not beside it, but the margin is under 1%.
 - The timed scan shift and the gate-level rate switch each report one own check item for both corners (`scan_shift_timed`, `rate_switch_gate`), so a pending row under either key would excuse both corners; these two are not held corner by corner. Every other own check reports its items separately, and `scripts/own_checks.sh` lists a failing item as pending only under a row of `signoff/pending` with exactly its key, while a check that crashes, times out or reports no items fails whatever the rows say (`doc/verification.rst`, Own check items; `runs/own_checks.rst`).
 - The gate-level rate switch holds the RX group enable of the mux asserted through the flips, because the bench's `rate_switch` run transmits; TX and RX then run together, which the chip never does, and only the clocks are checked in that time (`doc/verification.rst`).
 - The worst setup paths of release 2.0 in av and ghn end at the D input of a branch latch of the mux, where sign-off reads 0 ns because the latch borrows time.
