@@ -22,7 +22,7 @@ Antennas. The layouts up to the build of commit `4bfafb1` passed sign-off's `ant
 | Crossings | every crossing listed and of its scheme's structure | pass (16 of 16) | sign-off `crossings` |
 | clk_samp insertion and skew | 3.0 ns, 0.6 ns | 2.750 ns and 0.506 ns in av, 2.787 and 0.484 ns in ghn; earliest sink a converter port flop at 2.244 ns in av | `scripts/clock_report.tcl` with the build's SPEF, in the own checks |
 | clk_samp phases at the sinks | at least 6.6 ns | av 6.657 / 6.617 ns at ss, 6.657 / 6.664 ns at ff; ghn 9.951 ns or more | the same |
-| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree 200 flips: every phase at the three outputs and the latest sink of each tree at least 6.628 ns at ss and 6.633 ns at ff, bench checks pass (the RX group enable held asserted); run alone after a run beside sign-off stopped at the time limit | `scripts/rate_switch_gate.sh` in the own checks (200 flips, ss and ff side by side) |
+| Rate switch with cell delays | no phase under 6.6 ns at each mux output and tree | 200 flips: every phase at the three outputs and the latest sink of each tree at least 6.628 ns at ss and 6.633 ns at ff, bench checks pass (the RX group enable held asserted); run alone after a run beside sign-off stopped at the time limit | `scripts/rate_switch_gate.sh` in the own checks (200 flips, ss and ff side by side) |
 | Clock pin slew at typical | at most 150 ps | 149.71 ps at `u_host_port.cap_addr[0]`, 0 of 7,664 pins over (0.29 ps under the limit) | sign-off `clocks` |
 | Setup at ss | no violation | 0 ns at a branch latch of the mux (time borrowed); shift +8.485 ns | sign-off `slack` |
 | Hold at ff | no violation | +0.102 ns | sign-off `slack` |
